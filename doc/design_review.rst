@@ -1,0 +1,151 @@
+mtt design review
+=================
+
+The plan was reviewed before design work by reviewers who had no part in it and who had only the
+requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets
+and reported only the faults that they could show with a failing case. A second review of the plan
+worked further cases through the invalidation and page paths in the same way. Every fault was fixed in
+the plan, and the fixes are part of the mtt specification. The table gives each failing case, its
+severity, its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lookup reads generation 17, an invalidate writes 18 while the lookup is in L3, and the lookup
+       still hits the old line and delivers after the fence.
+     - serious
+     - Every stale-marked lookup is replayed, whatever its outcome, and the fence counts it as done.
+     - fence_offsets (command write in each cycle from L2 to L6, ``resp_ready`` high and low), pipeline
+       model
+   * - R2
+     - Nine cycles from acceptance to response is exactly the limit, so a bubble or replay start after
+       acceptance, or a port register behind the queue, makes a hit take ten.
+     - serious
+     - The port register is the queue head and is written directly when the queue is empty. Bubbles
+       and replay starts are scheduled a cycle ahead with ``lookup_ready`` low.
+     - workload (``hit_latency_cycles``), random_mix (latency checked on every hit)
+   * - R3
+     - The scan reads a set and finds a way dead, a fill writes that way, and the later reclaim write
+       replaces the new row, so the live tag returns the reclaim pattern.
+     - serious
+     - A fill between the scan's read and write clears its way from the reclaim mask, and a reclaimed
+       data row is a miss.
+     - reclaim_fill, pipeline model
+   * - R4
+     - With the walker holding ``miss_ready`` low, the 49th distinct miss is admitted and finds no free
+       pending entry.
+     - serious
+     - A miss that can neither merge nor allocate joins an overflow list through its payload row and
+       is replayed when an entry frees.
+     - miss_storm, backpressure
+   * - R5
+     - During a reset the first edge closes the clock gates, so the logic behind them keeps unknown or
+       old state.
+     - serious
+     - The synchronized reset is ORed into every gate enable, and the minimum reset length covers the
+       synchronizer, the enable register and the deepest pipeline.
+     - reset_core, reset_apb, reset_both, four-state reset simulation
+   * - R6
+     - A fill from before a core reset matches a reused entry with the restarted generation and
+       installs a wrong frame.
+     - serious
+     - The walker is reset with ``rst_n``. The fill echoes index, slot and generation, and a fill for a
+       free entry or with another echo is dropped and counted.
+     - reset_core (late fill after the reset)
+   * - R7
+     - A region fill passes its stale check, an invalidate of the key follows, and the fill is written
+       after it, so the fence completes with the old registration installed.
+     - serious
+     - The stale decision is made again at the macro write, and the broadcast also matches fills in
+       transit.
+     - fence_offsets (command in each cycle of the fill's path), pipeline model
+   * - R8
+     - A refill and a reregister of one set interleave and write one generation for two keys, and 256
+       refills wrap a generation with no blocking scan.
+     - serious
+     - One sequencer for every region read-modify-write, one per set at a time, with the generation
+       from the last row written. Any wrap runs the blocking scan.
+     - message model, wrap (wrap by refills alone)
+   * - R9
+     - With about 100 ps of clock to output, 33 ps of setup and 30 ps of uncertainty, a stage of 850 ps
+       cannot close at the slow corner.
+     - serious
+     - Stage budget of about 740 ps with RVT flops. The pending table is one compact block with its
+       next free entry chosen a cycle ahead and may use LVT and SLVT.
+     - placement at SS (worst paths of L2, L5 and L6)
+   * - R10
+     - Neither page-cluster shape fitted the zones, one being wider than the centre zone and the other
+       too tall for the final height.
+     - serious
+     - Four pairs two macros high with an 8 um gap for the select point, and a 47 um south band. The
+       three-high cluster is kept as the alternative.
+     - placement at SS in both outlines
+   * - R11
+     - About 960 port and L0 flops stay clocked in idle, which puts idle power near 18 to 27% of full
+       load.
+     - serious
+     - Port data registers and L0 load only on a transfer, unit gates close the stages, the base is RVT
+       and SLVT is held near 10%.
+     - workload (full-load and idle windows), first full pass (idle power at SS)
+   * - R12
+     - Hold cells were not budgeted, and an APB-domain endpoint at the fast corner needs about 255 ps
+       more delay.
+     - serious
+     - The enables and counters move to the core domain, delay cells are allowed, and 4,000 hold cells
+       are budgeted.
+     - first full pass (hold at FF in both modes, cell count)
+   * - m1
+     - A lookup transfers on the first edge after ``rst_n`` falls and is then cleared.
+     - minor
+     - The synchronized reset asserts at once and forces every valid and ready output low.
+     - reset_core, reset_apb, reset_both (reset in each phase of a transfer)
+   * - m2
+     - An early macro clock of 50 ps at the slow corner shrinks to about 28 ps at the fast corner, and
+       faster launch flops then miss the SRAMs' hold.
+     - minor
+     - At least 40 ps of offset at the fast corner, and RVT flops launch into the macros.
+     - first full pass (hold at FF on every macro pin)
+   * - m3
+     - A lookup for a reregistered key merges into the stale region entry and waits two walker round
+       trips.
+     - minor
+     - Stale entries take no new merges.
+     - fence_offsets
+   * - S1
+     - An invalidate of a key that is not resident leaves a region fill for that key in flight, so the
+       old region is cached after the fence.
+     - serious
+     - Every command takes a region write slot and broadcasts its key to pending entries, to lookups in
+       L2 to L6 and to fills in transit, even when no row matches.
+     - fence_offsets, message model
+   * - S2
+     - A miss reaches L6 just after its page's fill, makes a second copy of the line, and way select
+       ORs two different addresses.
+     - serious
+     - An entry stays matchable until its fill's slot passes L6, late merges are replayed for region
+       and page fills, and a region fill for a resident key is discarded.
+     - stale_fill, pipeline model
+   * - S3
+     - A region of more than 2^24 pages aliases in the page cache.
+     - serious
+     - A region spans at most 2^24 pages at its page size. Reregister commands beyond it are executed as
+       an invalidate with fence status rejected, and every lookup checks it (BOUNDS).
+     - random_mix (generated cases), fence_offsets
+   * - S4
+     - A write that crosses a page boundary gets one physical address for its whole length.
+     - serious
+     - Each response carries bytes valid, and the DMA engine issues the remainder as a new lookup.
+     - random_mix (generated cases)
+   * - S5
+     - Lookups just behind a generation wrap hit lines from 256 generations earlier.
+     - serious
+     - Lookups and replays are held from the sequencer's read of generation 255 until the blocking scan
+       ends.
+     - wrap, pipeline model

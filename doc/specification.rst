@@ -1,0 +1,559 @@
+mtt specification
+=================
+
+mtt is the receive-side memory translation cache of the storage-target RDMA adapter. It turns each
+incoming RDMA write, given as key, offset, length and tag, into a physical translation or a fault, and
+it sustains one translation per cycle of the 1.0 GHz core clock on hits. Host reregister and
+invalidate commands change the cached registrations, and each command returns a fence completion once
+no older lookup can still deliver the old translation.
+
+The block is one flat level named ``mtt`` in ASAP7, with 20 SRAM macros and about 50,000 standard
+cells. It is not partitioned, because every candidate boundary would cut either the one-cycle
+pending-table loop or the way-select gather, which are its two hardest paths. Ports, word layouts,
+registers and the ordering rules seen at the ports are specified in the document mtt interface.
+
+Function
+--------
+
+A lookup reads the region cache (2 ways by 256 sets) at set ``key[7:0]`` and checks the key tag, the
+span, the bounds and the rights. It then forms the page number within the region, reads the page cache
+(8 ways by 256 sets) and returns the physical address, the page attributes and the number of bytes
+that fall inside the page. A lookup that misses in either cache sends a miss to the table walker,
+waits in the pending table and is replayed through the pipeline once its fill has been written. Faults
+travel through the pipeline like hits.
+
+Each region slot (set and way) owns an 8-bit generation, kept in its region row. The generation
+increments whenever the row is written by a command or by a region fill. A page line hits only when
+its region slot and generation equal those of the region row that the lookup read, so a generation
+increment retires every page line of the old region at once. The background scan later reclaims the
+space of those lines, and a blocking scan clears the whole slot before a generation is reused after a
+wrap from 255 to 0.
+
+Lookup pipeline
+---------------
+
+A slot enters L0 at edge n. The table gives the work of each stage and the edge that ends it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 50 28
+
+   * - Stage
+     - Name
+     - Work
+     - Ends at
+   * - L0
+     - accept
+     - Lookup register (the port register), replay and slot arbitration, reservation of a
+       response-queue entry and a payload row, write of the lookup into its payload row
+     - Region macros and payload regfiles latch at n+1
+   * - L1
+     - region read
+     - Both region macros read at set ``key[7:0]``
+     - Region rows registered at n+2
+   * - L2
+     - region check
+     - Way compare on valid and key tag, span, bounds, rights
+     - Check result registered at n+3
+   * - L3
+     - page index
+     - Page number by page size, page set and page index, set address buffered out to the 16 page
+       macros
+     - Page macros latch at n+4
+   * - L4
+     - page read
+     - Eight tag and eight data macros read
+     - Rows registered beside each macro at n+5
+   * - L5
+     - way select
+     - Per-way tag compare in each channel, per-channel AND-OR of the data rows, final OR at the
+       select point
+     - Way-select result registered at n+6
+   * - L6
+     - translate
+     - Parity, physical address, bytes valid, status, and the pending-table match, merge or
+       allocate of a miss
+     - Translate result and pending-table update at n+7
+   * - L7
+     - respond
+     - Write of the response-queue head, which is the response port register
+     - Response port register at n+8
+
+The response transfers at edge n+9 when ``resp_ready`` is high, so the hit latency is nine cycles,
+which is the limit. No cycle can be added anywhere between the request port and the response port. The
+port register is therefore the head of the response queue, and L7 writes it directly when the queue is
+empty. The pipeline never stalls after acceptance, and an accepted lookup never waits in L0. Bubbles
+for fills, commands, scans and replay starts are scheduled one cycle ahead by holding ``lookup_ready``
+low. If a stage cannot close in placement, its cycle is found by feeding the macro outputs straight
+into the next stage's logic (the region rows into L2), never by adding a tenth cycle.
+
+L0 admits a lookup only when a response-queue entry and a payload row are reserved for it. A
+reservation lives from acceptance to the response transfer, nine cycles, and ``lookup_ready`` is
+decided a cycle ahead, so full rate needs ten queue entries. The queue has 12, which absorbs two
+cycles of ``resp_ready`` low without stopping acceptance. A lookup that misses gives back its queue
+entry at L6 and keeps its payload row. A replay reads its payload row on the edge before it enters L0,
+and it is given priority over new lookups.
+
+Every macro access is a single-port slot of one cycle, latched at the L1 edge for the region macros
+and at the L4 edge for the page macros. Region reads and writes of the sequencer take the L1 slot.
+Page fill reads and writes, scan slots and the clear sweep take the L4 slot. Their order is given in
+the document mtt interface, section Ordering and collisions.
+
+Memories
+--------
+
+Each macro sits behind a wrapper module of the project. The macros have no write mask, so a write
+replaces the whole row. No replacement state is kept in flops. A fill takes an invalid way first, then
+for the page cache a reclaimed way, and otherwise the way given by a free-running counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 8 16 12 16
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Power (mW)
+   * - Region cache, 2 ways x 256 sets
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84
+     - 2,809
+     - 7.0
+   * - Page tags, 8 ways x 256 sets
+     - ``fakeram7_256x34``
+     - 8
+     - 8.93 x 42
+     - 3,000
+     - 9.6
+   * - Page data, 8 ways x 256 sets
+     - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42
+     - 5,618
+     - 16.0
+   * - Pending payload, two halves of a 128-bit lookup
+     - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28
+     - 468
+     - 2.0
+   * - Total
+     -
+     - 20
+     -
+     - 11,896
+     - 34.6
+
+The region row, page tag row and page data row are laid out as in the document mtt interface, section
+Memory rows. The payload regfiles have separate read and write ports, and both ``rclk`` and ``wclk``
+are on ``clk``. The power column is the count times the estimated figure of one macro (3.5, 1.2, 2.0
+and 1.0 mW). The kit's SRAM models are abstract and characterized at one typical condition, so every
+macro timing and power figure in this document is an estimate.
+
+Pending table
+-------------
+
+The pending table holds ``PENDING_DEPTH`` entries in flops, 48 by default. Each entry holds valid,
+kind (region or page miss), stale, its state (miss queued, miss sent, fill taken), the 41-bit match
+key, and the head and tail of its list of waiting lookups. The match key of a page miss is the region
+slot (9 bits), the generation (8 bits) and the page number (24 bits), and that of a region miss is the
+32-bit key. The 64 payload rows are linked by next pointers held in flops. A miss that can neither
+merge nor allocate joins an overflow list through its payload row, and the whole list is replayed when
+an entry frees.
+
+In one cycle (L6) the table matches a new miss against every entry, merges it or allocates a free
+entry, takes a fill, and applies an invalidation broadcast, all together. The next free entry is
+chosen a cycle ahead, so allocation is only a decode. Stale entries take no new merges. An entry stays
+matchable until the write slot of its fill has passed L6, so that every lookup that read the macros
+before the write either hits after its replay or merges into this entry. The entry is then freed and
+its waiting lookups are replayed. A fill whose entry is stale, or that a broadcast matches on its way
+to the macros, is dropped, and its waiting lookups are replayed. The stale decision is made again at
+the macro write for this reason. The outcome of every collision is stated in the document mtt
+interface, section Ordering and collisions.
+
+The depth is the sizing parameter, with a legal range of 32 to 64, and it is fixed from the area of
+trial synthesis. Each entry costs about 350 cells, so 16 entries move the total by about 5,600 cells,
+or about 850 um2 of cells and 1,550 um2 of core at 55% utilization. That is about 4% of the final
+outline. The depth is also the largest number of walks in flight, so the miss rate that the block can
+sustain is the depth divided by the walker's round trip. The payload rows and the response queue do
+not change with the depth.
+
+Invalidation engine and fences
+------------------------------
+
+Commands are taken one at a time, in arrival order. Region fills and commands are both
+read-modify-writes of a region row, and they pass through one sequencer. The sequencer allows one
+operation per set at a time, takes the generation from the last row it wrote, and writes the row back
+with the generation incremented. The effect of each command and fill on the row is given in the
+document mtt interface, section Commands and scans.
+
+In the cycle of each write, and in the write slot of a command that writes nothing, the engine
+broadcasts the region slot, the key and the set. Pending entries match on the key (region misses) or
+on the slot (page misses) and are marked stale. Fills in transit to the macros match in the same way.
+Lookups in L2 to L6, which have read the region set before the write and not yet passed the translate
+stage, are marked stale by set, so over-marking costs a replay and never a wrong translation. A stale
+lookup is replayed whether it hits, misses or faults, and it never delivers.
+
+The fence word of a command is presented once the write slot has passed, any blocking scan that the
+write started has ended, and every response that was in L7 or in the response queue at the write has
+transferred. Lookups that were in L0 to L6 at the write either read the region after it or were marked
+stale, and lookups waiting in the pending table are replayed and read the region again. The fence does
+not wait for the background scan.
+
+Scans
+-----
+
+The engine keeps a dead list of (region slot, old generation) pairs, whose rules are given in the
+document mtt interface, section Commands and scans. A refill may skip its pair, because lines of a
+dead generation can never hit, and the scan only reclaims their space.
+
+The background scan takes one page-macro slot in four, so lookups keep three cycles in four. In each
+slot it reads the eight tag rows of set s and writes the reclaim pattern into the data rows of the
+dead ways of set s-1, which were found from the registered tag rows of the previous slot. A pass
+visits the 256 sets in order and takes 257 slots, so its last slot comes 1,024 cycles after its first.
+A fill that writes a way of the set between the scan's read and its reclaim write clears that way from
+the reclaim mask.
+
+When a generation wraps from 255 to 0, a blocking scan marks every line of that region slot reclaimed,
+whatever its generation, while lookups are held. It uses consecutive page slots and writes the reclaim
+mask of set s-2 while it reads set s, because the mask is computed from registered tag rows, so it
+takes 256 + 2 = 258 cycles. One wrap comes with every 256 generation increments on average, so the
+blocking scan costs about one lookup cycle per increment.
+
+After ``rst_n`` is released, a clear sweep of 256 cycles writes every region and page row to zero,
+which makes every row invalid with generation 0.
+
+Register bank and clock-domain crossings
+----------------------------------------
+
+The APB bank runs on ``apb_clk`` and holds only its state machine, its read data and the
+synchronizers, because every hold path in that domain needs about 300 ps of delay. The enables and the
+fault counters live in the core domain and are reset by ``rst_n``. An access is carried to the core by
+a four-phase request and acknowledge handshake with held address, write data and read data. The
+registers are listed in the document mtt interface, section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Crossing
+     - From
+     - To
+     - Method
+   * - Request
+     - ``apb_clk``
+     - ``clk``
+     - Two-flop synchronizer
+   * - Address, write flag, write data
+     - ``apb_clk``
+     - ``clk``
+     - Held from the request until the acknowledge
+   * - Acknowledge
+     - ``clk``
+     - ``apb_clk``
+     - Two-flop synchronizer
+   * - Read data and error flag
+     - ``clk``
+     - ``apb_clk``
+     - Held from the acknowledge until the request falls
+   * - Core reset
+     - ``rst_n`` pin
+     - ``apb_clk``
+     - Reset synchronizer that asserts at once and releases on ``apb_clk``
+
+Each crossing path is bounded by ``set_max_delay`` of one core period. The held values are stable for
+at least two core cycles before the synchronized request or acknowledge is seen, so the bound leaves a
+full cycle of margin. The APB side completes an access with ``apb_slverr`` while its copy of the core
+reset is asserted, and it drops its request on the same edge. That copy asserts as soon as ``rst_n``
+falls, so even the shortest legal core reset is seen by the bank.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 16 36
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Uncertainty (hold, setup)
+   * - Core
+     - ``clk``
+     - 1.0 ns
+     - 5.0 ns
+     - 8 ps, 30 ps
+   * - Register bank
+     - ``apb_clk``
+     - 10.0 ns
+     - 5.0 ns
+     - 300 ps, 300 ps
+
+In ``func`` both ``scan_en`` and ``test_mode`` are 0, and in ``shift`` both are 1. The two clocks are
+asynchronous to each other in both modes. In ``shift`` no chain crosses between them, and in ``func``
+every crossing is one of those listed above.
+
+The core tree is built from ``clk`` at the centre of the south edge, and the APB tree from ``apb_clk``
+at the south-west corner. Port registers are clocked within 30 ps of the mean clock arrival. The macro
+clock pins are clocked early on purpose, at least 40 ps ahead of their launching registers at the fast
+corner, which is about 75 ps at the slow corner, because the SRAM inputs need 50 ps of hold.
+
+Resets
+------
+
+Both resets are asynchronous at their pins and active low. Each passes through a reset synchronizer in
+its own domain, whose output asserts at once and releases on a clock edge. The logic is then cleared
+synchronously, because the kit's scan flops have no asynchronous reset. The synchronized reset is ORed
+into the enable of every clock gate, so that gated logic is cleared too, and it forces every valid and
+ready output of its domain low from the moment it asserts.
+
+A reset of the core alone clears the pending table, the queues, the lists, the registers, the dead
+list and any command in progress, whose fence word is never sent. The clear sweep follows its release.
+The APB domain keeps working, and it answers every access with ``apb_slverr`` until it has seen the
+release. A reset of the APB domain alone clears the bank's state machine and its side of the
+handshake, abandons an access in progress and leaves the core running. A reset of both clears both
+domains, and the handshake starts idle on both sides. The behaviour at the ports is given in the
+document mtt interface, section Resets.
+
+The minimum core reset covers the two synchronizer flops, the gate enable register, which opens the
+clock gates one cycle after the reset reaches it, and the nine cycles of the deepest pipeline, from
+acceptance to the response transfer, so that the clear has passed through every stage. With four
+cycles of margin that is 2 + 1 + 9 + 4 = 16 clk cycles. The same 16 ns is longer than one ``apb_clk``
+period, so the bank has dropped the request of an access in flight before the core leaves reset. The
+minimum APB reset covers the two synchronizer flops, the gate enable register and one cycle to clear
+the state machine and the request flop, which is 4 ``apb_clk`` cycles. Each clock must run while its
+reset is asserted.
+
+Clock gating and idle power
+---------------------------
+
+Clock gates sit at two levels. Unit gates near the root, one for each of the lookup stages L1 to L7
+with their macros, one for the pending table with its regfiles, one for the response queue and one for
+the invalidation engine, open on registered enables one cycle ahead of use. Leaf gates from synthesis
+cover each register group that has a load enable, the port data registers and L0 included. The port
+data registers load only on a transfer, so they are idle with their interface. Every gate is an
+integrated clock gate behind a wrapper, with ``scan_en | test_mode`` on its test enable.
+
+The idle limit is 15% of full-load standard-cell power. Full load is estimated at 6 to 8 mW, so the
+limit lies between 0.9 and 1.2 mW, and the design is planned against 0.9 mW. In idle only the trunk to
+the unit gates, about 50 free-running valid, ready and credit flops, the APB domain and leakage
+remain. At about 0.65 uW each the free-running flops take about 33 uW, and the leakage of 10,500 RVT
+flops at about 3.7 nW each is about 39 uW at the slow corner. Most of the budget is therefore left for
+the trunk and for combinational leakage, which is why SLVT cells are kept few. Leaf gating alone would
+leave about 960 port and L0 flops clocked, about 0.62 mW, so the unit gates are needed. Idle power is
+measured in the idle window of the workload run and compared with its full-load window.
+
+Design for test
+---------------
+
+Every flop except those of the reset synchronizers is a scan flop (``SDFHx*``, whose output is
+inverted). About 10,500 flops form 16 chains, none of which mixes clocks. One chain holds the flops of
+the ``apb_clk`` domain and the other 15 share the core flops evenly. The chains are stitched after
+placement, in placement order. Until then ``scan_out`` is tied low in the RTL. With ``test_mode`` high
+the synchronized resets follow their pins, so that the tester controls them. In ``shift`` both clocks
+run at 200 MHz and the scan ports have 40% of the shift period as their budget.
+
+Floorplan
+---------
+
+The outline is a wide rectangle of about 1.3:1. The final outline keeps the width of the base and is
+10% shorter. It is sized for 55% utilization, counted as standard cells with taps and macros over the
+core area. With 11,896 um2 of macros and about 7,700 um2 of cells after layout, the final core needs
+(11,896 + 7,700) / 0.55 = 35,630 um2. A base of height H and width 1.3 H gives a final area of 1.3 H x
+0.9 H = 35,630 um2, so H is 174.5 um and the width is 226.9 um. The first estimates are therefore 227
+x 175 um for the base and 227 x 157.5 um for the final outline, at 49.3% and 54.8% utilization. Both
+outlines are fixed from the measured area at RTL freeze.
+
+Data flows from west to east, with misses and fills to the south and commands to the north. The zones
+below are given in the final outline and hold in the base too, since no macro lies in the north strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Zone
+     - Place
+     - Contents
+   * - West
+     - x 0 to 50 um, y 50 to 134 um
+     - Lookup pins, L0 to L3, both region macros facing one shared channel
+   * - Centre
+     - x 50 to 213 um, y 50 to 134 um
+     - Page cluster, with 14 um of cells to its east
+   * - South band
+     - y 0 to 47 um
+     - L6, L7, the response queue and the response pins (low on the east edge), the pending table
+       and its regfiles under the miss and fill pins, the APB bank and reset synchronizers at the
+       south-west corner, the clock pin at the centre
+   * - North band
+     - y 134 um to the top
+     - Invalidation engine, command and fence registers under the north pins
+   * - North strip
+     - Top 10% of the base height, y 157.5 to 175 um
+     - Standard cells only, never a macro
+
+The page cluster is four column pairs, each two macros high (2 x 42 = 84 um). Each pair is a data
+column in MY with its pins east and a tag column in R0 with its pins west, facing a channel of about
+12 um that holds the pair's address copy, output registers, tag compare and AND-OR. A pair is
+therefore 16.72 + 12 + 8.93 = 37.65 um wide. Back-to-back pairs leave 2 um, except an 8 um gap between
+pairs 2 and 3 that holds the select point, so the cluster is 4 x 37.65 + 2 + 8 + 2 = 162.6 um wide,
+about 163 x 84 um. The farthest channel is then about 59 um from the select point. The two region
+macros (16.72 x 84 um) face a shared channel of about 12 um, 45.4 um in all, which fits the 50 um west
+zone. The west zone leaves about 1,390 um2 beside the region macros for the 1,070 um2 of L0 to L3
+cells, so that zone is the densest and its logic may spread into the bands above and below it.
+
+The three heights add up in the final outline as 47 um of south band, 3 um of clearance, 84 um of
+cluster and 23.5 um of north band, which is 157.5 um. If placement shows the gather or the south band
+congested, the alternative is three pairs three macros high, about 117 x 126 um, with the pending
+table, L6, L7 and the response queue in a column of about 60 um east of the cluster.
+
+Macros stay in orientations R0 and MY, with their pins (on M4, on one vertical side) facing logic and
+never the core edge. The pins per edge are 130 west, 130 east, 347 south and 324 north, so even the
+south edge has about 0.65 um of edge per pin. West, east and south pins keep their exact places in
+both outlines, so west and east pins lie in the lower 90% of the base height. North pins keep their
+order and x positions and move down 17.5 um with the edge. The north strip carries only cells, which
+are placed again for the final outline from the same netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Unit
+     - Flops
+     - Cells
+   * - L0 to L3 and region check
+     - 900
+     - 7,000
+   * - L4 to L7 and way select
+     - 1,500
+     - 8,000
+   * - Pending table (48)
+     - 4,300
+     - 17,000
+   * - Response queue (12 entries)
+     - 1,600
+     - 4,000
+   * - Invalidation engine, scans, fence
+     - 1,000
+     - 5,000
+   * - Miss and fill interfaces
+     - 700
+     - 2,500
+   * - Register bank, counters, crossings
+     - 500
+     - 2,500
+   * - Clock gates, resets, scan ports
+     -
+     - 500
+   * - Hold buffers (scan, macro inputs, APB domain)
+     -
+     - 4,000
+   * - Total
+     - 10,500
+     - 50,500
+
+Power grid and IR drop
+----------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has rails on M1 and M2, thin straps on
+M5 and M6 that leave at least 90% of those tracks to signals, and the main mesh on M8 and M9. The
+macro supply pins on M4 are joined by M5 straps over the macros. Supply enters at bump sites on M9,
+each modelled as source points over its pad.
+
+The static drop limit is 3% of 0.63 V, or 18.9 mV on each rail, at the slow corner. The 20 macros are
+estimated at 34.6 mW (table above) and the cells at up to 8 mW, so each rail carries about 42.6 mW /
+0.63 V = 68 mA. A region macro alone draws about 5.6 mA through the straps over it, and it is the
+densest load of the block. The limit is measured from the M9 source points, so the drop of the chip's
+grid above them adds to it.
+
+Timing budget
+-------------
+
+All setup targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% derates, and hold targets at the
+fast corner as well. An SDFHx1 takes about 100 ps from clock to output and needs 33 ps of setup at the
+slow corner. Of the 1,000 ps period, 30 ps of uncertainty and 33 ps of setup leave 937 ps for the
+arrival at the capturing flop. The launch path is derated by 5%, so 1.05 x (100 ps + logic and wire)
+must fit in 937 ps, which leaves 792 ps. About 50 ps more is kept for the derate on the unshared clock
+branches and for the skew that appear only once the tree is built, so a stage holds about 740 ps of
+logic and wire with RVT flops. At placement, with scan flops, clock gates, derates and uncertainty in,
+the worst setup slack must be within 50 ps of zero.
+
+The early macro clock takes about 75 ps from the stages that drive macro inputs (L0, L3 and the
+sequencer, fill and scan address paths) and gives it to the stages that read macro outputs. L4 holds
+the estimated 218 ps access and a short wire to the registers beside each macro. L5 holds the tag
+compare, the AND-OR in each channel and about 59 um of wire to the select point. The pending-table
+loop in L6 is the tightest stage. It is placed as one compact block, and its compare, OR and allocate
+logic may use LVT and SLVT cells.
+
+The port budget is the external delay of both directions of an interface, counted from the mean clock
+arrival at the registers. Ports are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF. The time
+left inside the block is the period less the budget, the uncertainty and the setup (inputs) or clock
+to output (outputs), before derates. Every port is registered next to its pin, so this time only has
+to cover the pin-to-register wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 16 16
+
+   * - Interface
+     - Edge
+     - Budget
+     - Inside, inputs
+     - Inside, outputs
+   * - Lookup request
+     - west
+     - 450 ps
+     - 487 ps
+     - 420 ps
+   * - Response
+     - east
+     - 400 ps
+     - 537 ps
+     - 470 ps
+   * - Miss, fill
+     - south
+     - 500 ps
+     - 437 ps
+     - 370 ps
+   * - Host command, fence
+     - north
+     - 550 ps
+     - 387 ps
+     - 320 ps
+   * - Register bank
+     - south
+     - 4 ns
+     - 5.67 ns
+     - 5.60 ns
+   * - Other ports in ``func``
+     - south
+     - 500 ps
+     - 437 ps
+     - 370 ps
+   * - Every port in ``shift``
+     -
+     - 2.0 ns (40%)
+     -
+     -
+
+Hold uses 8 ps of uncertainty on ``clk`` and 300 ps on ``apb_clk`` in both modes. The kit's delay
+cells (``HB*``) are allowed for hold repair, and 4,000 hold cells are in the cell budget. The
+registers that launch into macros are RVT, so that the early macro clock still covers the SRAMs' 50 ps
+of hold at the fast corner.
+
+Threshold-voltage mix
+---------------------
+
+The base is RVT, and every flop is RVT. LVT and SLVT cells are used in the pending-table compare, OR
+and allocate logic and wherever placed timing needs them. SLVT is held near 10% of cells against the
+limit of 25%, because at the slow corner one SLVT flop leaks about 160 nW, as much as 40 RVT flops,
+and leakage is the largest idle term that the flow controls.
+
+Protocol model findings
+-----------------------
+
+The protocol models and their results are described in the document Protocol model.
