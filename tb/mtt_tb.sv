@@ -1,0 +1,2219 @@
+`timescale 1ns/1ps
+
+module mtt_tb;
+  import mtt_tb_pkg::*;
+
+  localparam int ERROR_LIMIT = 20;
+  localparam int STALL_LIMIT = 20000;
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_BURSTS = 3;
+
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  int cycle = 0;
+  real period_ns = 1.0;
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  int cycle_limit = 100000;
+  int progress_cycle = 0;
+  int progress_responses = 0;
+  logic finished = 1'b0;
+  logic [63:0] random_state = 64'h7E57_BE9C_0000_0001;
+  real core_assert_time = -1000.0;
+  real core_release_time = -1000.0;
+
+  logic         lookup_valid;
+  logic         lookup_ready;
+  logic [127:0] lookup_data;
+  logic         resp_valid;
+  logic         resp_ready;
+  logic [127:0] resp_data;
+  logic         miss_valid;
+  logic         miss_ready;
+  logic [95:0]  miss_data;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [127:0] fill_data;
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [255:0] cmd_data;
+  logic         fence_valid;
+  logic         fence_ready;
+  logic [63:0]  fence_data;
+  logic         apb_sel;
+  logic         apb_enable;
+  logic         apb_write;
+  logic [11:0]  apb_addr;
+  logic [31:0]  apb_wdata;
+  logic [31:0]  apb_rdata;
+  logic         apb_ready;
+  logic         apb_slverr;
+  logic [15:0]  scan_out;
+
+  mtt dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .lookup_valid(lookup_valid),
+    .lookup_ready(lookup_ready),
+    .lookup_data (lookup_data),
+    .resp_valid  (resp_valid),
+    .resp_ready  (resp_ready),
+    .resp_data   (resp_data),
+    .miss_valid  (miss_valid),
+    .miss_ready  (miss_ready),
+    .miss_data   (miss_data),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_data   (fill_data),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .cmd_data    (cmd_data),
+    .fence_valid (fence_valid),
+    .fence_ready (fence_ready),
+    .fence_data  (fence_data),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_sel     (apb_sel),
+    .apb_enable  (apb_enable),
+    .apb_write   (apb_write),
+    .apb_addr    (apb_addr),
+    .apb_wdata   (apb_wdata),
+    .apb_rdata   (apb_rdata),
+    .apb_ready   (apb_ready),
+    .apb_slverr  (apb_slverr),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (16'd0),
+    .scan_out    (scan_out)
+  );
+
+  mtt_tb_lookup_driver lookups (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (cycle),
+    .lookup_valid(lookup_valid),
+    .lookup_ready(lookup_ready),
+    .lookup_data (lookup_data),
+    .resp_valid  (resp_valid),
+    .resp_ready  (resp_ready),
+    .resp_data   (resp_data)
+  );
+
+  mtt_tb_response_sink responses (
+    .clk  (clk),
+    .ready(resp_ready)
+  );
+
+  mtt_tb_walker walker (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cycle     (cycle),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_data (miss_data),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_data (fill_data)
+  );
+
+  mtt_tb_host host (
+    .clk        (clk),
+    .cycle      (cycle),
+    .cmd_valid  (cmd_valid),
+    .cmd_ready  (cmd_ready),
+    .cmd_data   (cmd_data),
+    .fence_valid(fence_valid),
+    .fence_ready(fence_ready),
+    .fence_data (fence_data)
+  );
+
+  mtt_tb_apb apb (
+    .apb_clk   (apb_clk),
+    .apb_rst_n (apb_rst_n),
+    .apb_sel   (apb_sel),
+    .apb_enable(apb_enable),
+    .apb_write (apb_write),
+    .apb_addr  (apb_addr),
+    .apb_wdata (apb_wdata),
+    .apb_rdata (apb_rdata),
+    .apb_ready (apb_ready),
+    .apb_slverr(apb_slverr)
+  );
+
+  mtt_tb_scoreboard scoreboard (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (cycle),
+    .lookup_valid(lookup_valid),
+    .lookup_ready(lookup_ready),
+    .lookup_data (lookup_data),
+    .resp_valid  (resp_valid),
+    .resp_ready  (resp_ready),
+    .resp_data   (resp_data),
+    .miss_valid  (miss_valid),
+    .miss_ready  (miss_ready),
+    .miss_data   (miss_data),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .cmd_data    (cmd_data),
+    .fence_valid (fence_valid),
+    .fence_ready (fence_ready),
+    .fence_data  (fence_data),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_ready   (apb_ready),
+    .apb_slverr  (apb_slverr)
+  );
+
+  // clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk;
+    end
+  end
+
+  // the offset keeps apb_clk edges away from clk edges at the usual periods
+  initial begin
+    #3.3;
+    forever begin
+      #5.0;
+      apb_clk = !apb_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // reporting
+
+  function automatic int total_errors();
+    return errors + scoreboard.errors + walker.errors + apb.errors;
+  endfunction
+
+  function automatic void report(string text);
+    errors++;
+    $display("BENCH FAIL %s at %0t ns (cycle %0d): %s", test_name, $time, cycle, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("summary %s: %0d cycles, %0d lookups, %0d responses, %0d misses, %0d good fills, %0d bogus fills, %0d commands, %0d core resets, %0d clean hits checked",
+             test_name, cycle, scoreboard.lookups, scoreboard.responses, walker.misses, walker.good_fills,
+             walker.bogus_fills, scoreboard.commands, scoreboard.reset_count, scoreboard.clean_checked);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s with %0d errors", test_name, total_errors());
+    end
+    $finish;
+  endfunction
+
+  always @(negedge clk) begin
+    if (!finished) begin
+      if (cycle > cycle_limit) begin
+        report($sformatf("watchdog: the run passed its limit of %0d cycles", cycle_limit));
+        finish_run();
+      end
+      if (total_errors() >= ERROR_LIMIT) begin
+        finish_run();
+      end
+      if (scoreboard.responses != progress_responses || scoreboard.outstanding == 0) begin
+        progress_responses = scoreboard.responses;
+        progress_cycle = cycle;
+      end else if (cycle - progress_cycle > STALL_LIMIT) begin
+        report($sformatf("watchdog: no response for %0d cycles with %0d lookups outstanding", STALL_LIMIT,
+                         scoreboard.outstanding));
+        finish_run();
+      end
+    end
+  end
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state = random_step(random_state);
+    if (limit == 0) begin
+      return 0;
+    end
+    return int'(random_state % 64'(limit));
+  endfunction
+
+  // registrations
+
+  function automatic registration_t make_registration(logic present, logic [51:0] base, logic [34:0] length,
+                                                      logic [2:0] page_code, logic [3:0] rights,
+                                                      logic [7:0] holes = 8'd0);
+    registration_t registration;
+    registration.present = present;
+    registration.base = base;
+    registration.length = length;
+    registration.page_code = page_code;
+    registration.rights = rights;
+    registration.holes = holes;
+    return registration;
+  endfunction
+
+  function automatic logic [63:0] region_start(registration_t registration);
+    return {registration.base, 12'd0};
+  endfunction
+
+  function automatic logic [63:0] page_address(registration_t registration, int page);
+    return region_start(registration) + (64'(page) << page_shift(registration.page_code));
+  endfunction
+
+  function automatic void define(logic [31:0] key, registration_t registration);
+    scoreboard.define_key(key, registration);
+  endfunction
+
+  function automatic logic [63:0] page_of(logic [31:0] key, int page);
+    return page_address(scoreboard.current_registration(key), page);
+  endfunction
+
+  // waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_apb_cycles(int count);
+    repeat (count) @(negedge apb_clk);
+  endtask
+
+  task automatic wait_until_cycle(int target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic logic quiet();
+    return lookups.idle() && scoreboard.outstanding == 0 && walker.outstanding == 0 && !fill_valid
+           && walker.inject_words.size() == 0 && host.idle() && !scoreboard.command_pending;
+  endfunction
+
+  // every task call is inlined by the simulator, so the longer steps run in service processes and the tests
+  // only post a request and wait for it
+
+  int service_requested = 0;
+  int service_done = 0;
+  int service_kind = 0;
+  string service_label = "";
+  int service_limit = 0;
+  logic [31:0] service_key = '0;
+  logic [63:0] service_offset = '0;
+  logic [23:0] service_length = '0;
+  logic [3:0] service_opcode = '0;
+  registration_t service_registration = '0;
+  logic [127:0] service_response = '0;
+  logic [63:0] service_fence = '0;
+
+  localparam int SERVICE_DRAIN = 1;
+  localparam int SERVICE_LOOKUP = 2;
+  localparam int SERVICE_COMMAND = 3;
+  localparam int SERVICE_COUNTERS = 4;
+  localparam int SERVICE_READY = 5;
+  localparam int SERVICE_KEY_DONE = 6;
+  localparam int SERVICE_FENCE = 7;
+  localparam int SERVICE_DEAD_LIST = 8;
+
+  task automatic call_service(int kind);
+    service_kind = kind;
+    service_requested++;
+    wait (service_done == service_requested);
+  endtask
+
+  task automatic drain(string where, int limit = 40000);
+    service_label = where;
+    service_limit = limit;
+    call_service(SERVICE_DRAIN);
+  endtask
+
+  task automatic wait_ready(int limit = 1000);
+    service_limit = limit;
+    call_service(SERVICE_READY);
+  endtask
+
+  task automatic wait_key_done(logic [31:0] key, int limit = 4000);
+    service_key = key;
+    service_limit = limit;
+    call_service(SERVICE_KEY_DONE);
+  endtask
+
+  task automatic wait_fence(int count_before, int limit = 20000);
+    service_offset = 64'(count_before);
+    service_limit = limit;
+    call_service(SERVICE_FENCE);
+  endtask
+
+  task automatic lookup_serial(logic [31:0] key, logic [63:0] offset, logic [23:0] length,
+                               output logic [127:0] response);
+    service_key = key;
+    service_offset = offset;
+    service_length = length;
+    call_service(SERVICE_LOOKUP);
+    response = service_response;
+  endtask
+
+  task automatic command_serial(logic [3:0] opcode, logic [31:0] key, registration_t registration,
+                                output logic [63:0] fence);
+    service_opcode = opcode;
+    service_key = key;
+    service_registration = registration;
+    call_service(SERVICE_COMMAND);
+    fence = service_fence;
+  endtask
+
+  task automatic check_counters(string where);
+    service_label = where;
+    call_service(SERVICE_COUNTERS);
+  endtask
+
+  task automatic wait_dead_list_empty(int limit = 8000);
+    service_limit = limit;
+    service_offset = 64'd0;
+    call_service(SERVICE_DEAD_LIST);
+  endtask
+
+  // a command waits while the dead list is full, so sweeps that place a command on a given cycle
+  // first leave room for its pair and for a refill's
+  task automatic wait_command_room(int limit = 8000);
+    service_limit = limit;
+    service_offset = 64'd2;
+    call_service(SERVICE_DEAD_LIST);
+  endtask
+
+  // register bank, served by its own process so that register reads can run beside the other services
+
+  int apb_requested = 0;
+  int apb_done = 0;
+  logic apb_op_write = 1'b0;
+  logic [11:0] apb_op_address = '0;
+  logic [31:0] apb_op_data = '0;
+  int apb_op_check = 0;
+  logic [31:0] apb_op_expected = '0;
+  logic [31:0] apb_op_mask = '0;
+  logic apb_op_expected_error = 1'b0;
+  int apb_op_allow_abort = 0;
+  logic [31:0] apb_op_result = '0;
+  logic apb_op_error = 1'b0;
+  logic apb_op_aborted = 1'b0;
+
+  task automatic apb_call(logic write, logic [11:0] address, logic [31:0] data, int check, logic [31:0] expected,
+                          logic [31:0] mask, logic expected_error, int allow_abort);
+    apb_op_write = write;
+    apb_op_address = address;
+    apb_op_data = data;
+    apb_op_check = check;
+    apb_op_expected = expected;
+    apb_op_mask = mask;
+    apb_op_expected_error = expected_error;
+    apb_op_allow_abort = allow_abort;
+    apb_requested++;
+    wait (apb_done == apb_requested);
+  endtask
+
+  task automatic apb_access(logic write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data,
+                            output logic error, output logic aborted);
+    apb_call(write, address, data, 0, 32'd0, 32'd0, 1'b0, 1);
+    read_data = apb_op_result;
+    error = apb_op_error;
+    aborted = apb_op_aborted;
+  endtask
+
+  task automatic register_read(logic [11:0] address, output logic [31:0] read_data, output logic error);
+    apb_call(1'b0, address, 32'd0, 0, 32'd0, 32'd0, 1'b0, 0);
+    read_data = apb_op_result;
+    error = apb_op_error;
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
+                             logic expected_error = 1'b0);
+    apb_call(1'b0, address, 32'd0, 1, expected, mask, expected_error, 0);
+  endtask
+
+  task automatic expect_write(logic [11:0] address, logic [31:0] data, logic expected_error = 1'b0);
+    apb_call(1'b1, address, data, 1, 32'd0, 32'd0, expected_error, 0);
+  endtask
+
+  initial begin
+    int start;
+    forever begin
+      wait (apb_requested != apb_done);
+      @(negedge apb_clk);
+      if (apb_op_write && apb_op_address == ADDRESS_CONTROL) begin
+        scoreboard.control_write_started();
+      end
+      apb.start(apb_op_write, apb_op_address, apb_op_data);
+      start = apb.apb_cycle;
+      while (apb.busy() && apb.apb_cycle - start < 600) begin
+        @(negedge apb_clk);
+      end
+      if (apb.busy()) begin
+        report($sformatf("apb access to %03h did not complete", apb_op_address));
+      end
+      apb_op_result = apb.result_data;
+      apb_op_error = apb.result_error;
+      apb_op_aborted = apb.result_aborted;
+      if (apb_op_aborted && apb_op_allow_abort == 0) begin
+        report($sformatf("apb access to %03h abandoned without a reset", apb_op_address));
+      end
+      if (apb_op_write && !apb_op_aborted && !apb_op_error) begin
+        if (apb_op_address == ADDRESS_CONTROL) begin
+          scoreboard.control_write_finished(apb_op_data, apb.done_core_cycle);
+        end
+        if (apb_op_address >= ADDRESS_BOUNDS_FAULTS && apb_op_address <= ADDRESS_PARITY_FAULTS) begin
+          scoreboard.clear_count(apb_op_address);
+        end
+        if (apb_op_address == ADDRESS_STALE_FILLS) begin
+          walker.clear_stale_records();
+        end
+      end
+      if (apb_op_check != 0 && !apb_op_write
+          && (apb_op_error != apb_op_expected_error || (apb_op_result & apb_op_mask) != (apb_op_expected & apb_op_mask))) begin
+        report($sformatf("read of %03h gave %08h slverr %b, expected %08h (mask %08h) slverr %b", apb_op_address,
+                         apb_op_result, apb_op_error, apb_op_expected, apb_op_mask, apb_op_expected_error));
+      end
+      if (apb_op_check != 0 && apb_op_write && apb_op_error != apb_op_expected_error) begin
+        report($sformatf("write of %08h to %03h gave slverr %b, expected %b", apb_op_data, apb_op_address,
+                         apb_op_error, apb_op_expected_error));
+      end
+      apb_done = apb_requested;
+    end
+  end
+
+  initial begin
+    int start;
+    int count_before;
+    int minimum;
+    int maximum;
+    logic [31:0] data;
+    logic error;
+    logic [31:0] status;
+    forever begin
+      wait (service_requested != service_done);
+      start = cycle;
+      case (service_kind)
+        SERVICE_DRAIN, SERVICE_LOOKUP, SERVICE_COUNTERS: begin
+          while (!quiet() && cycle - start < ((service_kind == SERVICE_DRAIN) ? service_limit : 40000)) begin
+            @(negedge clk);
+          end
+          if (!quiet()) begin
+            report($sformatf("%s: traffic did not drain (%0d lookups outstanding, %0d misses unanswered, command pending %b, driver idle %0d)",
+                             (service_kind == SERVICE_LOOKUP) ? "before a serial lookup" : service_label,
+                             scoreboard.outstanding, walker.outstanding, scoreboard.command_pending, lookups.idle()));
+          end
+          wait_cycles(4);
+        end
+        default: ;
+      endcase
+      case (service_kind)
+        SERVICE_READY: begin
+          while (!(lookup_ready && cmd_ready && fill_ready) && cycle - start < service_limit) begin
+            @(negedge clk);
+          end
+          if (!(lookup_ready && cmd_ready && fill_ready)) begin
+            report($sformatf("block not ready %0d cycles after reset (lookup_ready %b cmd_ready %b fill_ready %b)",
+                             service_limit, lookup_ready, cmd_ready, fill_ready));
+          end
+        end
+        SERVICE_KEY_DONE: begin
+          @(negedge clk);
+          while ((lookups.requests.size() != 0 || (lookup_valid && lookup_data[31:0] == service_key)
+                  || scoreboard.key_outstanding(service_key) != 0) && cycle - start < service_limit) begin
+            @(negedge clk);
+          end
+          if (scoreboard.key_outstanding(service_key) != 0) begin
+            report($sformatf("lookups of key %h not answered in %0d cycles", service_key, service_limit));
+          end
+        end
+        SERVICE_FENCE: begin
+          while (scoreboard.fences == int'(service_offset) && cycle - start < service_limit) begin
+            @(negedge clk);
+          end
+          if (scoreboard.fences == int'(service_offset)) begin
+            report($sformatf("no fence within %0d cycles", service_limit));
+          end
+        end
+        SERVICE_LOOKUP: begin
+          count_before = scoreboard.responses;
+          lookups.push(service_key, service_offset, service_length);
+          start = cycle;
+          while ((scoreboard.responses == count_before || scoreboard.outstanding != 0) && cycle - start < 20000) begin
+            @(negedge clk);
+          end
+          if (scoreboard.responses == count_before) begin
+            report($sformatf("serial lookup of key %h offset %h got no response", service_key, service_offset));
+          end
+          service_response = scoreboard.last_response;
+        end
+        SERVICE_COMMAND: begin
+          count_before = scoreboard.fences;
+          void'(host.send(service_opcode, service_key, service_registration));
+          while (scoreboard.fences == count_before && cycle - start < 20000) begin
+            @(negedge clk);
+          end
+          if (scoreboard.fences == count_before) begin
+            report($sformatf("command %0d on key %h got no fence", service_opcode, service_key));
+          end
+          service_fence = scoreboard.last_fence;
+        end
+        SERVICE_COUNTERS: begin
+          for (int i = 0; i < 4; i++) begin
+            logic [11:0] address;
+            address = ADDRESS_BOUNDS_FAULTS + 12'(4 * i);
+            register_read(address, data, error);
+            if (error || data != 32'(scoreboard.fault_count(address))) begin
+              report($sformatf("%s: fault counter %03h reads %0d (slverr %b), the responses counted %0d",
+                               service_label, address, data, error, scoreboard.fault_count(address)));
+            end
+          end
+          walker.stale_bounds(minimum, maximum);
+          register_read(ADDRESS_STALE_FILLS, data, error);
+          if (error || int'(data) < minimum || int'(data) > maximum) begin
+            report($sformatf("%s: STALE_FILLS reads %0d (slverr %b), the walker expects %0d to %0d", service_label,
+                             data, error, minimum, maximum));
+          end
+          $display("%s: counters bounds %0d rights %0d not_present %0d parity %0d, stale fills %0d (expected %0d to %0d)",
+                   service_label, scoreboard.fault_bounds, scoreboard.fault_rights, scoreboard.fault_not_present,
+                   scoreboard.fault_parity, data, minimum, maximum);
+        end
+        SERVICE_DEAD_LIST: begin
+          register_read(ADDRESS_STATUS, status, error);
+          while ((error || 64'(status[18:16]) > service_offset) && cycle - start < service_limit) begin
+            wait_cycles(64);
+            register_read(ADDRESS_STATUS, status, error);
+          end
+          if (error || 64'(status[18:16]) > service_offset) begin
+            report($sformatf("dead list still holds %0d pairs after %0d cycles", status[18:16], service_limit));
+          end
+        end
+        default: ;
+      endcase
+      service_done = service_requested;
+    end
+  end
+
+  // resets
+
+  task automatic start_clean();
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    wait_cycles(CORE_RESET_MINIMUM + 4);
+    wait_apb_cycles(APB_RESET_MINIMUM + 1);
+    #0.3;
+    apb_rst_n = 1'b1;
+    @(negedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    wait_ready();
+  endtask
+
+  function automatic void set_garbage(int value);
+    lookups.garbage = value;
+    responses.garbage = value;
+    walker.garbage = value;
+    host.garbage = value;
+    host.fence_sink.garbage = value;
+    apb.garbage = value;
+  endfunction
+
+  // inputs stay random from time zero until the reset is asserted, and in reset until just before release
+  task automatic random_start(int apb_length);
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    set_garbage(1);
+    wait_cycles(40 + random_below(20));
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    core_assert_time = $realtime;
+    fork
+      begin
+        repeat (CORE_RESET_MINIMUM - 3) @(posedge clk);
+        lookups.garbage = 0;
+        responses.garbage = 0;
+        walker.garbage = 0;
+        host.garbage = 0;
+        host.fence_sink.garbage = 0;
+        repeat (3) @(posedge clk);
+        #(period_ns * 0.2);
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+      end
+      begin
+        repeat (apb_length - 1) @(posedge apb_clk);
+        apb.garbage = 0;
+        @(posedge apb_clk);
+        #1.1;
+        apb_rst_n = 1'b1;
+      end
+    join
+    wait_ready();
+  endtask
+
+  // reset edges fall between clock edges, anywhere but on one
+  function automatic real edge_offset();
+    return period_ns * (0.05 + 0.004 * real'(random_below(100)) + ((random_below(2) != 0) ? 0.5 : 0.0));
+  endfunction
+
+  task automatic core_reset(int length);
+    #(edge_offset());
+    rst_n = 1'b0;
+    core_assert_time = $realtime;
+    repeat (length) @(posedge clk);
+    #(edge_offset());
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  task automatic apb_reset(int length);
+    #(1.1 + 0.25 * real'(random_below(30)));
+    apb_rst_n = 1'b0;
+    repeat (length) @(posedge apb_clk);
+    #(1.1 + 0.25 * real'(random_below(12)));
+    apb_rst_n = 1'b1;
+  endtask
+
+  // translation function against the model's vectors
+
+  logic [511:0] translate_cases[4096];
+  logic [255:0] region_cases[256];
+  logic [511:0] sequence_steps[2048];
+
+  task automatic check_translate_vectors();
+    translation_t result;
+    logic [511:0] record;
+    int count;
+    int mismatches;
+    for (int i = 0; i < 4096; i++) begin
+      translate_cases[i] = '0;
+    end
+    $readmemh("tests/cases/translate.hex", translate_cases);
+    count = 0;
+    mismatches = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4096 && translate_cases[i][383]; i++) begin
+      record = translate_cases[i];
+      result = translate(record[127:0], record[320], record[255:128], record[321], record[319:256], record[324:322]);
+      count++;
+      if (result.outcome != record[329:328] || result.response != record[511:384]
+          || (result.outcome == OUTCOME_PAGE_MISS && result.page_number != record[353:330])) begin
+        mismatches++;
+        if (mismatches <= 5) begin
+          report($sformatf("translation vector %0d: bench gives outcome %0d page %h response %h, model %0d page %h response %h",
+                           i, result.outcome, result.page_number, result.response, record[329:328], record[353:330],
+                           record[511:384]));
+        end
+      end
+    end
+    if (count < 1000) begin
+      report($sformatf("read only %0d translation vectors", count));
+    end
+    $display("translation vectors: %0d checked against the model, %0d differ", count, mismatches);
+  endtask
+
+  task automatic run_sequence();
+    logic [511:0] step;
+    logic [127:0] response;
+    logic [31:0] data;
+    logic error;
+    int steps;
+    int count_before;
+    for (int i = 0; i < 256; i++) begin
+      region_cases[i] = '0;
+    end
+    for (int i = 0; i < 2048; i++) begin
+      sequence_steps[i] = '0;
+    end
+    $readmemh("tests/cases/regions.hex", region_cases);
+    $readmemh("tests/cases/sequence.hex", sequence_steps);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 256 && region_cases[i][255]; i++) begin
+      define(region_cases[i][31:0],
+             make_registration(region_cases[i][32], region_cases[i][99:48], region_cases[i][134:100],
+                               region_cases[i][39:37], region_cases[i][36:33], region_cases[i][47:40]));
+    end
+    steps = 0;
+    for (int i = 0; i < 2048 && sequence_steps[i][511]; i++) begin
+      step = sequence_steps[i];
+      steps++;
+      case (step[3:0])
+        4'd1: begin
+          lookup_serial(step[159:128], step[223:160], step[247:224], response);
+          if (response[127:8] != step[383:264]) begin
+            report($sformatf("sequence step %0d: key %h offset %h length %0d gave %h, the model gives %h", i,
+                             step[159:128], step[223:160], step[247:224], response, step[383:256]));
+          end
+        end
+        4'd2: begin
+          drain("sequence command");
+          count_before = scoreboard.fences;
+          host.send_word(step[383:128]);
+          wait_fence(count_before);
+          if (scoreboard.last_fence != step[447:384]) begin
+            report($sformatf("sequence step %0d: fence %h, the model gives %h", i, scoreboard.last_fence,
+                             step[447:384]));
+          end
+        end
+        4'd3: begin
+          drain("sequence read");
+          expect_read(step[139:128], step[175:144], 32'hFFFF_FFFF, step[176]);
+        end
+        4'd4: begin
+          drain("sequence write");
+          expect_write(step[139:128], step[175:144], step[176]);
+        end
+        4'd5: begin
+          drain("sequence fill");
+          count_before = walker.bogus_fills;
+          walker.inject(step[255:128]);
+          while (walker.bogus_fills == count_before) begin
+            @(negedge clk);
+          end
+        end
+        default: report($sformatf("sequence step %0d has unknown kind %0d", i, step[3:0]));
+      endcase
+    end
+    if (steps < 100) begin
+      report($sformatf("read only %0d sequence steps", steps));
+    end
+    $display("sequence: %0d steps from the model run", steps);
+  endtask
+
+  // traffic set-up shared by several runs
+
+  logic [31:0] traffic_keys[$];
+
+  task automatic define_traffic(int count, logic [7:0] first_set, int sets, logic [31:0] tag_base, int pages,
+                                int variety);
+    traffic_keys.delete();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] key;
+      registration_t registration;
+      int choice;
+      key = tag_base + (32'(i) << 8) + 32'(first_set) + 32'(i % sets);
+      choice = (variety != 0) ? random_below(16) : 15;
+      registration = make_registration(1'b1, 52'(64'h10_0000 * (i + 1) + random_below(4096)), 35'(pages),
+                                       3'd0, 4'h1, 8'd0);
+      if (choice == 0) begin
+        registration.present = 1'b0;
+      end else if (choice == 1) begin
+        registration.rights = 4'h6;
+      end else if (choice == 2) begin
+        registration.holes = 8'd4;
+      end else if (choice == 3) begin
+        registration.page_code = 3'd1;
+        registration.length = 35'(pages * 2);
+      end else if (choice == 4) begin
+        registration.page_code = 3'd3;
+        registration.length = 35'(pages * 16);
+      end
+      define(key, registration);
+      traffic_keys.push_back(key);
+    end
+  endtask
+
+  task automatic window_traffic(int margin_pages, int length_limit);
+    lookups.clear_windows();
+    foreach (traffic_keys[i]) begin
+      registration_t registration;
+      logic [63:0] page;
+      registration = scoreboard.current_registration(traffic_keys[i]);
+      page = 64'd1 << page_shift(registration.page_code);
+      lookups.add_window(traffic_keys[i], region_start(registration) - 64'(margin_pages) * page,
+                         {registration.length, 12'd0} + 64'(2 * margin_pages) * page, 24'(length_limit));
+    end
+  endtask
+
+  function automatic registration_t random_reregistration(logic [31:0] key);
+    registration_t registration;
+    registration = scoreboard.current_registration(key);
+    registration.present = 1'b1;
+    registration.base = registration.base + 52'(1 + random_below(64));
+    if (registration.length == 0) begin
+      registration.length = 35'd64;
+    end
+    registration.rights = (random_below(8) == 0) ? 4'h2 : 4'h1;
+    return registration;
+  endfunction
+
+  int commands_requested = 0;
+  int commands_done = 0;
+  int commands_count = 0;
+  int commands_spacing = 0;
+
+  task automatic random_commands(int count, int spacing);
+    commands_count = count;
+    commands_spacing = spacing;
+    commands_requested++;
+    wait (commands_done == commands_requested);
+  endtask
+
+  initial begin
+    forever begin
+      wait (commands_requested != commands_done);
+      for (int i = 0; i < commands_count; i++) begin
+        logic [31:0] key;
+        int choice;
+        wait_cycles(commands_spacing / 2 + random_below(commands_spacing));
+        key = traffic_keys[random_below(traffic_keys.size())];
+        choice = random_below(10);
+        if (choice < 6) begin
+          void'(host.send(OPCODE_REREGISTER, key, random_reregistration(key)));
+        end else if (choice < 9) begin
+          void'(host.send(OPCODE_INVALIDATE, key, scoreboard.current_registration(key)));
+        end else begin
+          void'(host.send(4'(3 + random_below(13)), key, scoreboard.current_registration(key)));
+        end
+      end
+      commands_done = commands_requested;
+    end
+  end
+
+  // hits at full rate, a background scan, then idle
+
+  task automatic run_workload();
+    logic [31:0] working_keys[16];
+    logic [31:0] scan_key;
+    logic [127:0] response;
+    int window_start;
+    int window_end;
+    int responses_before;
+    int misses_before;
+    int throughput;
+    int full_load_start;
+    int full_load_end;
+    int idle_start;
+    int idle_end;
+    int fences_before;
+    int quiet_cycles;
+    int gap;
+    int first_index;
+    int slots;
+    int span;
+    int accepted;
+    int scan_pct;
+    int histogram[17];
+
+    cycle_limit = 40000;
+    start_clean();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      working_keys[i] = 32'h5A00_0000 | (32'(i) << 8) | (32'h40 + 32'(i));
+      define(working_keys[i], make_registration(1'b1, 52'(64'h10_0000 * (i + 1)), 35'd256, 3'd0, 4'h1));
+    end
+    scan_key = 32'h5A00_00A0;
+    define(scan_key, make_registration(1'b1, 52'h80_0000, 35'd16, 3'd0, 4'h1));
+
+    // warm the working set, one line in each page set
+    for (int pass = 0; pass < 2; pass++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 16; i++) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < 16; j++) begin
+          lookups.push(working_keys[i], page_of(working_keys[i], i * 16 + j) + 64'h40, 24'd64);
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 4; j++) begin
+        lookups.push(scan_key, page_of(scan_key, j) + 64'h10, 24'd16);
+      end
+      drain("workload warm-up");
+    end
+    wait_dead_list_empty();
+
+    lookups.clear_windows();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      lookups.add_window(working_keys[i], page_of(working_keys[i], i * 16), 64'(16 * 4096 - 64), 24'd64);
+    end
+    lookups.gap_percent = 0;
+    lookups.generate_lookups = 1;
+    wait_cycles(100);
+
+    misses_before = walker.misses;
+    window_start = cycle;
+    full_load_start = int'($realtime);
+    responses_before = scoreboard.responses;
+    scoreboard.window_latency_max = 0;
+    scoreboard.measure_latency = 1;
+    wait_cycles(10000);
+    scoreboard.measure_latency = 0;
+    window_end = cycle;
+    full_load_end = int'($realtime);
+    throughput = (scoreboard.responses - responses_before) * 100 / (window_end - window_start);
+    $display("FIGURE hit_latency_cycles %0d", scoreboard.window_latency_max);
+    $display("FIGURE hit_throughput_pct %0d", throughput);
+    if (walker.misses != misses_before) begin
+      report($sformatf("%0d misses in the hit window over a resident working set", walker.misses - misses_before));
+    end
+    if (throughput < 100) begin
+      report($sformatf("hit throughput %0d%% over %0d cycles, below one translation per cycle", throughput,
+                       window_end - window_start));
+    end
+    if (scoreboard.window_latency_max > HIT_LATENCY_LIMIT) begin
+      report($sformatf("hit latency %0d cycles in the hit window", scoreboard.window_latency_max));
+    end
+
+    // background scan started by invalidating a resident key, with hits offered every cycle
+    scoreboard.stall_cycles.delete();
+    scoreboard.accept_cycles.delete();
+    scoreboard.record_stalls = 1;
+    fences_before = scoreboard.fences;
+    void'(host.send(OPCODE_INVALIDATE, scan_key, scoreboard.current_registration(scan_key)));
+    wait_fence(fences_before);
+    quiet_cycles = 0;
+    for (int i = 0; i < 4000 && quiet_cycles < 64; i++) begin
+      @(negedge clk);
+      if (scoreboard.stall_cycles.size() != 0 && scoreboard.stall_cycles[$] == cycle - 1) begin
+        quiet_cycles = 0;
+      end else begin
+        quiet_cycles++;
+      end
+    end
+    scoreboard.record_stalls = 0;
+
+    // the pass is the longest run of stalls, counted back from the last, that keeps the usual spacing
+    for (int i = 0; i < 17; i++) begin
+      histogram[i] = 0;
+    end
+    for (int i = 1; i < scoreboard.stall_cycles.size(); i++) begin
+      int difference;
+      difference = scoreboard.stall_cycles[i] - scoreboard.stall_cycles[i - 1];
+      if (difference <= 16) begin
+        histogram[difference]++;
+      end
+    end
+    gap = 1;
+    for (int i = 1; i < 17; i++) begin
+      if (histogram[i] > histogram[gap]) begin
+        gap = i;
+      end
+    end
+    slots = 0;
+    span = 0;
+    accepted = 0;
+    scan_pct = 0;
+    if (scoreboard.stall_cycles.size() == 0) begin
+      report("no scan slot seen after invalidating a resident key");
+    end else begin
+      first_index = scoreboard.stall_cycles.size() - 1;
+      while (first_index > 0
+             && scoreboard.stall_cycles[first_index] - scoreboard.stall_cycles[first_index - 1] == gap) begin
+        first_index--;
+      end
+      slots = scoreboard.stall_cycles.size() - first_index;
+      span = scoreboard.stall_cycles[$] - scoreboard.stall_cycles[first_index];
+      foreach (scoreboard.accept_cycles[i]) begin
+        if (scoreboard.accept_cycles[i] >= scoreboard.stall_cycles[first_index]
+            && scoreboard.accept_cycles[i] < scoreboard.stall_cycles[first_index] + span + gap) begin
+          accepted++;
+        end
+      end
+      scan_pct = accepted * 100 / (span + gap);
+    end
+    $display("scan: %0d slots %0d cycles apart, %0d stalls in all", slots, gap, scoreboard.stall_cycles.size());
+    $display("FIGURE scan_cycles %0d", span);
+    $display("FIGURE scan_lookup_pct %0d", scan_pct);
+    if (slots < 256) begin
+      report($sformatf("scan pass showed %0d slots, fewer than the 256 sets", slots));
+    end
+    if (span > 1024) begin
+      report($sformatf("scan pass took %0d cycles from its first slot to its last, more than 1024", span));
+    end
+    if (scan_pct < 75) begin
+      report($sformatf("lookups took %0d%% of the cycles during the scan, less than three in four", scan_pct));
+    end
+
+    lookups.generate_lookups = 0;
+    drain("workload scan");
+    idle_start = int'($realtime);
+    wait_cycles(2000);
+    idle_end = int'($realtime);
+    $display("FIGURE full_load_start_ns %0d", full_load_start);
+    $display("FIGURE full_load_end_ns %0d", full_load_end);
+    $display("FIGURE idle_start_ns %0d", idle_start);
+    $display("FIGURE idle_end_ns %0d", idle_end);
+    lookup_serial(working_keys[3], page_of(working_keys[3], 48) + 64'h8, 24'd8, response);
+    check_counters("workload");
+    test_ended = 1'b1;
+  endtask
+
+  // model sequence, then random traffic of every kind
+
+  task automatic run_random_mix();
+    logic [31:0] data;
+    logic error;
+    cycle_limit = 90000;
+    start_clean();
+    run_sequence();
+    check_counters("random_mix sequence");
+
+    define_traffic(24, 8'h60, 8, 32'h6100_0000, 384, 1);
+    window_traffic(2, 9000);
+    lookups.gap_percent = 15;
+    lookups.generate_lookups = 1;
+    responses.set_mode(READY_RANDOM, 80);
+    host.fence_sink.set_mode(READY_RANDOM, 70);
+    walker.set_latency(1, 40, 1);
+    walker.set_ready(READY_RANDOM, 85);
+    walker.inject_percent = 4;
+    walker.inject_kinds = 7;
+    fork
+      random_commands(40, 400);
+      begin
+        for (int i = 0; i < 30; i++) begin
+          wait_cycles(300 + random_below(300));
+          expect_read(ADDRESS_CONFIG, CONFIG_VALUE);
+          expect_read(ADDRESS_STATUS, 32'd1, 32'd1);
+        end
+      end
+    join
+    lookups.generate_lookups = 0;
+    walker.inject_percent = 0;
+    responses.set_mode(READY_ALWAYS);
+    host.fence_sink.set_mode(READY_ALWAYS);
+    check_counters("random_mix");
+    test_ended = 1'b1;
+  endtask
+
+  // misses under walker back-pressure, hits behind them, and late misses after a fill
+
+  task automatic run_miss_storm();
+    logic [31:0] hit_key;
+    logic [31:0] miss_key;
+    logic [31:0] line_key;
+    logic [127:0] response;
+    int count_before;
+    int misses_before;
+    cycle_limit = 60000;
+    start_clean();
+    hit_key = 32'h4400_0010;
+    miss_key = 32'h4400_0011;
+    line_key = 32'h4400_0012;
+    define(hit_key, make_registration(1'b1, 52'h1_0000, 35'd64, 3'd0, 4'h1));
+    define(miss_key, make_registration(1'b1, 52'h2_0000, 35'd4096, 3'd0, 4'h1));
+    define(line_key, make_registration(1'b1, 52'h3_0000, 35'd256, 3'd0, 4'h1));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 32; j++) begin
+      lookups.push(hit_key, page_of(hit_key, j), 24'd8);
+    end
+    lookup_serial(miss_key, page_of(miss_key, 4000), 24'd8, response);
+    lookup_serial(line_key, page_of(line_key, 255), 24'd8, response);
+    drain("miss_storm warm-up");
+    lookups.clear_windows();
+    lookups.add_window(hit_key, page_of(hit_key, 0), 64'(32 * 4096 - 64), 24'd64);
+
+    // every payload row taken by a miss while the walker refuses misses
+    walker.set_ready(READY_LOW);
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 64; j++) begin
+      lookups.push(miss_key, page_of(miss_key, j) + 64'(j), 24'd32);
+    end
+    lookups.generate_lookups = 1;
+    wait_cycles(600);
+    walker.set_ready(READY_ALWAYS);
+    wait_cycles(400);
+    lookups.generate_lookups = 0;
+    drain("miss_storm full table");
+
+    // with rows still free, hits must keep flowing while the misses wait
+    walker.set_ready(READY_LOW);
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 56; j++) begin
+      lookups.push(miss_key, page_of(miss_key, 100 + j), 24'd32);
+    end
+    wait_cycles(150);
+    count_before = scoreboard.responses;
+    lookups.generate_lookups = 1;
+    wait_cycles(1000);
+    if (scoreboard.responses - count_before < 100) begin
+      report($sformatf("only %0d hits answered in 1000 cycles with 56 misses waiting and 8 payload rows free",
+                       scoreboard.responses - count_before));
+    end
+    walker.set_ready(READY_ALWAYS);
+    lookups.generate_lookups = 0;
+    drain("miss_storm partial table");
+
+    // a page looked up every cycle while its miss is answered after each latency
+    for (int latency = 0; latency < 16; latency++) begin
+      int start;
+      walker.set_latency(latency, latency);
+      misses_before = walker.misses;
+      start = cycle + 2;
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 48; j++) begin
+        lookups.push(line_key, page_of(line_key, 16 + latency) + 64'(j * 8), 24'd8, start + j);
+      end
+      drain("miss_storm late misses");
+      if (walker.misses - misses_before != 1) begin
+        report($sformatf("page looked up every cycle with walker latency %0d made %0d misses, expected one", latency,
+                         walker.misses - misses_before));
+      end
+    end
+
+    // 64 misses under random back-pressure and out-of-order fills, with hits at full rate
+    walker.set_latency(10, 200, 1);
+    walker.set_ready(READY_BURSTS, 100, 40);
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 64; j++) begin
+      lookups.push(miss_key, page_of(miss_key, 200 + j * 3), 24'd16);
+    end
+    lookups.generate_lookups = 1;
+    wait_cycles(3000);
+    lookups.generate_lookups = 0;
+    walker.set_ready(READY_ALWAYS);
+    walker.set_latency(2, 6);
+    check_counters("miss_storm");
+    test_ended = 1'b1;
+  endtask
+
+  // commands and fences at every offset from a lookup, and against region fills in flight
+
+  task automatic offset_sweep(logic [31:0] key, logic [3:0] opcode, int hold);
+    logic [127:0] response;
+    logic [63:0] fence;
+    registration_t registration;
+    int start;
+    for (int offset = -4; offset <= 10; offset++) begin
+      registration = scoreboard.current_registration(key);
+      if (!registration.present) begin
+        registration.present = 1'b1;
+        command_serial(OPCODE_REREGISTER, key, registration, fence);
+        drain("offset sweep restore");
+      end
+      lookup_serial(key, page_of(key, 0) + 64'h100, 24'd16, response);
+      lookup_serial(key, page_of(key, 1) + 64'h100, 24'd16, response);
+      wait_command_room();
+      start = cycle + 4;
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 8; b++) begin
+        lookups.push(key, page_of(key, b % 2) + 64'(b * 64), 24'd8, start + b);
+      end
+      if (hold != 0) begin
+        responses.set_mode(READY_LOW);
+      end
+      registration = scoreboard.current_registration(key);
+      registration.base = registration.base ^ 52'h3000;
+      void'(host.send(opcode, key, registration, start + offset));
+      if (hold != 0) begin
+        wait_until_cycle(start + 60);
+        responses.set_mode(READY_ALWAYS);
+      end
+      drain("offset sweep");
+      lookup_serial(key, page_of(key, 0) + 64'h20, 24'd16, response);
+    end
+  endtask
+
+  task automatic run_fence_offsets();
+    logic [31:0] key;
+    logic [127:0] response;
+    logic [63:0] fence;
+    registration_t registration;
+    int start;
+    int count_before;
+    cycle_limit = 150000;
+    start_clean();
+    key = 32'h3000_0030;
+    define(key, make_registration(1'b1, 52'h1000, 35'd64, 3'd0, 4'h1));
+    for (int hold = 0; hold < 2; hold++) begin
+      offset_sweep(key, OPCODE_REREGISTER, hold);
+      offset_sweep(key, OPCODE_INVALIDATE, hold);
+    end
+
+    // a command in each cycle of a region fill's path, for a key that is not resident
+    walker.set_latency(0, 0);
+    for (int opcode = 1; opcode <= 2; opcode++) begin
+      for (int offset = -3; offset <= 14; offset++) begin
+        logic [31:0] fresh;
+        fresh = 32'h3100_0031 + (32'(opcode * 32 + offset + 3) << 8);
+        define(fresh, make_registration(1'b1, 52'h5000 + 52'(opcode * 64 + offset), 35'd16, 3'd0, 4'h1));
+        drain("region fill sweep");
+        wait_command_room();
+        walker.hold_key(fresh);
+        lookups.push(fresh, page_of(fresh, 2) + 64'h8, 24'd8);
+        start = cycle;
+        while (walker.entries_for(fresh, 0) == 0 && cycle - start < 200) begin
+          @(negedge clk);
+        end
+        if (walker.entries_for(fresh, 0) == 0) begin
+          report($sformatf("no region miss for key %h", fresh));
+        end
+        wait_cycles(2);
+        registration = scoreboard.current_registration(fresh);
+        registration.base = registration.base + 52'h100;
+        start = cycle;
+        walker.release_key(fresh);
+        void'(host.send(4'(opcode), fresh, registration, start + offset));
+        drain("region fill sweep command");
+        lookup_serial(fresh, page_of(fresh, 2) + 64'h8, 24'd8, response);
+        if (opcode == 2 && response[10:8] != STATUS_NOT_PRESENT) begin
+          report($sformatf("key %h invalidated with its region fill in flight answers status %0d", fresh,
+                           response[10:8]));
+        end
+      end
+    end
+
+    walker.set_latency(2, 6);
+
+    // a stale region entry takes no new lookups
+    begin
+      logic [31:0] stale_key;
+      stale_key = 32'h3200_0032;
+      define(stale_key, make_registration(1'b1, 52'h7000, 35'd16, 3'd0, 4'h1));
+      walker.hold_key(stale_key);
+      lookups.push(stale_key, page_of(stale_key, 1), 24'd8);
+      start = cycle;
+      while (walker.entries_for(stale_key, 0) == 0 && cycle - start < 200) begin
+        @(negedge clk);
+      end
+      registration = scoreboard.current_registration(stale_key);
+      registration.base = registration.base + 52'h40;
+      count_before = scoreboard.fences;
+      void'(host.send(OPCODE_REREGISTER, stale_key, registration));
+      wait_fence(count_before, 4000);
+      lookups.push(stale_key, page_of(stale_key, 3), 24'd8);
+      start = cycle;
+      wait_cycles(2);
+      while (walker.entries_for(stale_key, 0) < 2 && scoreboard.key_outstanding(stale_key) > 1
+             && cycle - start < 200) begin
+        @(negedge clk);
+      end
+      if (walker.entries_for(stale_key, 0) < 2 && scoreboard.key_outstanding(stale_key) > 1) begin
+        report($sformatf("a lookup after the fence waits with the stale region entry (%0d region misses, %0d lookups, command at cycle %0d, fence at cycle %0d)",
+                         walker.entries_for(stale_key, 0), scoreboard.key_outstanding(stale_key),
+                         scoreboard.command_accept, scoreboard.fence_first));
+      end
+      walker.release_key(stale_key);
+      drain("stale region entry");
+    end
+
+    // a command on a key whose page miss is held by the walker
+    begin
+      logic [31:0] page_key;
+      page_key = 32'h3300_0033;
+      define(page_key, make_registration(1'b1, 52'h9000, 35'd32, 3'd0, 4'h1));
+      lookup_serial(page_key, page_of(page_key, 0), 24'd8, response);
+      walker.hold_key(page_key);
+      lookups.push(page_key, page_of(page_key, 5), 24'd8);
+      start = cycle;
+      while (walker.entries_for(page_key, 1) == 0 && cycle - start < 200) begin
+        @(negedge clk);
+      end
+      registration = scoreboard.current_registration(page_key);
+      registration.base = registration.base + 52'h80;
+      count_before = scoreboard.fences;
+      void'(host.send(OPCODE_REREGISTER, page_key, registration));
+      wait_fence(count_before, 4000);
+      walker.release_key(page_key);
+      drain("held page miss");
+      lookup_serial(page_key, page_of(page_key, 5), 24'd8, response);
+    end
+
+    // commands back to back with fences held, and rejected opcodes
+    host.fence_sink.set_mode(READY_BURSTS, 100, 30);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++) begin
+      registration = scoreboard.current_registration(key);
+      registration.present = 1'b1;
+      registration.base = registration.base + 52'h10;
+      void'(host.send(4'((i % 6 == 5) ? 7 : ((i % 3 == 2) ? 2 : 1)), key, registration));
+      lookups.push(key, page_of(key, i % 4), 24'd8, cycle + i);
+    end
+    drain("command train");
+    host.fence_sink.set_mode(READY_ALWAYS);
+    check_counters("fence_offsets");
+    test_ended = 1'b1;
+  endtask
+
+  // a fill to each set in each cycle around the scan's read and reclaim write
+
+  task automatic run_reclaim_fill();
+    logic [31:0] dead_key;
+    logic [31:0] fill_key;
+    logic [127:0] response;
+    logic [63:0] fence;
+    int sets[40];
+    int indexes[40];
+    int scan_start;
+    int start;
+    int offsets_seen[64];
+    cycle_limit = 60000;
+    start_clean();
+    expect_write(ADDRESS_CONTROL, 32'h5);
+    dead_key = 32'h7100_0010;
+    fill_key = 32'h7200_0011;
+    define(dead_key, make_registration(1'b1, 52'h1_0000, 35'd2048, 3'd0, 4'h1));
+    define(fill_key, make_registration(1'b1, 52'h2_0000, 35'd256, 3'd0, 4'h1));
+
+    // eight lines of one key in every page set
+    walker.set_latency(1, 3);
+    /*verilator unroll_disable*/
+    for (int way = 0; way < 8; way++) begin
+      /*verilator unroll_disable*/
+      for (int set = 0; set < 256; set++) begin
+        lookups.push(dead_key, page_of(dead_key, way * 256 + set) + 64'h10, 24'd8);
+      end
+    end
+    drain("reclaim_fill set-up", 60000);
+    lookup_serial(fill_key, page_of(fill_key, 0) + 64'h10, 24'd8, response);
+    command_serial(OPCODE_INVALIDATE, dead_key, scoreboard.current_registration(dead_key), fence);
+
+    walker.hold_key(fill_key);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 40; k++) begin
+      sets[k] = 16 + 5 * k;
+      lookups.push(fill_key, page_of(fill_key, sets[k]) + 64'h20, 24'd8);
+    end
+    start = cycle;
+    while (walker.entries_for(fill_key, 1) < 40 && cycle - start < 2000) begin
+      @(negedge clk);
+    end
+    if (walker.entries_for(fill_key, 1) < 40) begin
+      report($sformatf("only %0d of 40 page misses reached the walker", walker.entries_for(fill_key, 1)));
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 40; k++) begin
+      indexes[k] = walker.find_entry(fill_key, 1, 24'(sets[k]));
+    end
+
+    // the first stall of resident hits after the enable is the scan's first slot
+    lookups.clear_windows();
+    lookups.add_window(fill_key, page_of(fill_key, 0), 64'(4096 - 64), 24'd32);
+    lookups.generate_lookups = 1;
+    wait_cycles(50);
+    scoreboard.stall_cycles.delete();
+    scoreboard.accept_cycles.delete();
+    scoreboard.record_stalls = 1;
+    expect_write(ADDRESS_CONTROL, 32'h7);
+    start = cycle;
+    while (scoreboard.stall_cycles.size() == 0 && cycle - start < 500) begin
+      @(negedge clk);
+    end
+    scan_start = (scoreboard.stall_cycles.size() != 0) ? scoreboard.stall_cycles[0] : cycle;
+    if (scoreboard.stall_cycles.size() == 0) begin
+      report("no scan slot after scan_enable was set with a dead pair listed");
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 40; k++) begin
+      if (indexes[k] >= 0) begin
+        walker.schedule(indexes[k], scan_start + 4 * sets[k] + (k % 20) - 5);
+      end
+    end
+    walker.release_key(fill_key);
+    wait_cycles(4 * 256 + 200);
+    scoreboard.record_stalls = 0;
+
+    for (int i = 0; i < 64; i++) begin
+      offsets_seen[i] = 0;
+    end
+    for (int k = 0; k < 40; k++) begin
+      logic [40:0] line;
+      if (indexes[k] >= 0) begin
+        line = {walker.pending_word[indexes[k]][15:7], walker.pending_word[indexes[k]][23:16], 24'(sets[k])};
+        if (walker.line_fills.exists(line)) begin
+          int offset;
+          offset = walker.line_fills[line].fill_time - (scan_start + 4 * sets[k]);
+          if (offset >= -16 && offset < 48) begin
+            offsets_seen[offset + 16]++;
+          end
+        end
+      end
+    end
+    $write("reclaim_fill: fills accepted at cycles from the scan slot of their set:");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 64; i++) begin
+      if (offsets_seen[i] != 0) begin
+        $write(" %0d(x%0d)", i - 16, offsets_seen[i]);
+      end
+    end
+    $write("\n");
+
+    // each line filled around its set's scan must still hit
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 40; k++) begin
+      lookups.push(fill_key, page_of(fill_key, sets[k]) + 64'h40, 24'd8);
+    end
+    wait_cycles(200);
+    lookups.generate_lookups = 0;
+    drain("reclaim_fill re-lookups");
+    check_counters("reclaim_fill");
+    test_ended = 1'b1;
+  endtask
+
+  // generation wrap by refills alone and by a command, with lookups right behind
+
+  task automatic run_wrap();
+    logic [31:0] hit_key;
+    logic [31:0] wrap_key;
+    logic [127:0] response;
+    logic [95:0] miss;
+    int slot_generation[2];
+    logic history_valid[2][256];
+    logic [31:0] history_key[2][256];
+    int history_page[2][256];
+    int refill_wraps;
+    int wrap_slot;
+    int start;
+    int slot;
+    int generation;
+    int longest;
+    int run_length;
+    int fences_before;
+    int command_cycle;
+    cycle_limit = 95000;
+    start_clean();
+    expect_write(ADDRESS_CONTROL, 32'h5);
+    hit_key = 32'h7800_0078;
+    define(hit_key, make_registration(1'b1, 52'h50_0000, 35'd8, 3'd0, 4'h1));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++) begin
+      lookups.push(hit_key, page_of(hit_key, j), 24'd8);
+    end
+    drain("wrap warm-up");
+    for (int s = 0; s < 2; s++) begin
+      slot_generation[s] = -1;
+      for (int g = 0; g < 256; g++) begin
+        history_valid[s][g] = 1'b0;
+      end
+    end
+    lookups.clear_windows();
+    lookups.add_window(hit_key, page_of(hit_key, 0), 64'(4 * 4096 - 64), 24'd64);
+    lookups.gap_percent = 30;
+    lookups.generate_lookups = 1;
+
+    refill_wraps = 0;
+    wrap_key = 32'd0;
+    for (int i = 1; i < 1400; i++) begin
+      logic [31:0] key;
+      int page;
+      key = (32'(i) << 8) | 32'h77;
+      page = i % 256;
+      define(key, make_registration(1'b1, 52'(i) << 12, 35'd256, 3'd0, 4'h1));
+      scoreboard.stall_cycles.delete();
+      scoreboard.record_stalls = 1;
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 3; j++) begin
+        lookups.push(key, page_of(key, page) + 64'(j * 16), 24'd16);
+      end
+      wait_key_done(key);
+      scoreboard.record_stalls = 0;
+      if (!walker.last_miss.exists(key)) begin
+        report($sformatf("no page miss seen for fresh key %h", key));
+        break;
+      end
+      miss = walker.last_miss[key];
+      slot = int'(miss[7]);
+      generation = int'(miss[23:16]);
+      if (slot_generation[slot] >= 0 && generation != ((slot_generation[slot] + 1) % 256)) begin
+        report($sformatf("slot %0d went from generation %0d to %0d on one refill", miss[15:7],
+                         slot_generation[slot], generation));
+      end
+      slot_generation[slot] = generation;
+      if (generation == 0) begin
+        longest = 0;
+        run_length = 0;
+        for (int s = 0; s < scoreboard.stall_cycles.size(); s++) begin
+          if (s > 0 && scoreboard.stall_cycles[s] == scoreboard.stall_cycles[s - 1] + 1) begin
+            run_length++;
+          end else begin
+            run_length = 1;
+          end
+          if (run_length > longest) begin
+            longest = run_length;
+          end
+        end
+        $display("wrap: slot %0d wrapped by refill of key %h, lookups held for %0d cycles", miss[15:7], key, longest);
+        if (longest < 256) begin
+          report($sformatf("generation wrap of slot %0d by refill held lookups for only %0d cycles", miss[15:7],
+                           longest));
+        end
+        refill_wraps++;
+      end
+      if (history_valid[slot][generation]) begin
+        lookups.push(key, page_of(key, history_page[slot][generation]) + 64'h30, 24'd8);
+        wait_key_done(key);
+      end
+      history_valid[slot][generation] = 1'b1;
+      history_key[slot][generation] = key;
+      history_page[slot][generation] = page;
+      if (refill_wraps != 0 && (slot_generation[0] == 255 || slot_generation[1] == 255)) begin
+        wrap_slot = (slot_generation[0] == 255) ? 0 : 1;
+        wrap_key = history_key[wrap_slot][255];
+        break;
+      end
+    end
+    if (refill_wraps == 0) begin
+      report("no generation wrapped by refills");
+    end
+
+    // the slot at generation 255 wraps on a reregister
+    if (wrap_key != 0) begin
+      registration_t registration;
+      expect_write(ADDRESS_CONTROL, 32'h7);
+      wait_dead_list_empty();
+      lookups.gap_percent = 0;
+      registration = scoreboard.current_registration(wrap_key);
+      registration.base = registration.base + 52'h800;
+      fences_before = scoreboard.fences;
+      void'(host.send(OPCODE_REREGISTER, wrap_key, registration));
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 6; j++) begin
+        lookups.push(wrap_key, page_of(wrap_key, j), 24'd8, cycle + 2 + j);
+      end
+      wait_fence(fences_before, 4000);
+      command_cycle = scoreboard.command_accept;
+      $display("wrap: command wrap fence presented %0d cycles after the command", scoreboard.fence_first - command_cycle);
+      if (scoreboard.fence_first - command_cycle < 256) begin
+        report($sformatf("fence of a wrapping command came %0d cycles after it, count_before a blocking scan",
+                         scoreboard.fence_first - command_cycle));
+      end
+      if (history_valid[wrap_slot][0]) begin
+        lookups.push(wrap_key, page_of(wrap_key, history_page[wrap_slot][0]) + 64'h30, 24'd8);
+      end
+      if (history_valid[wrap_slot][1]) begin
+        lookups.push(wrap_key, page_of(wrap_key, history_page[wrap_slot][1]) + 64'h30, 24'd8);
+      end
+    end
+    wait_cycles(200);
+    lookups.generate_lookups = 0;
+    lookups.gap_percent = 0;
+    check_counters("wrap");
+    test_ended = 1'b1;
+  endtask
+
+  // stale, late, free-entry, mismatched and repeated fills
+
+  task automatic run_stale_fill();
+    int minimum;
+    int maximum;
+    cycle_limit = 60000;
+    start_clean();
+    define_traffic(8, 8'h50, 4, 32'h5100_0000, 256, 0);
+    window_traffic(0, 64);
+    walker.set_latency(1, 30, 1);
+    walker.set_ready(READY_RANDOM, 80);
+    walker.inject_percent = 25;
+    walker.inject_kinds = 7;
+    lookups.gap_percent = 10;
+    lookups.generate_lookups = 1;
+    wait_cycles(5000);
+    lookups.generate_lookups = 0;
+    walker.inject_percent = 0;
+    check_counters("stale_fill injected");
+
+    walker.set_latency(40, 300, 1);
+    walker.inject_percent = 10;
+    lookups.generate_lookups = 1;
+    random_commands(30, 250);
+    lookups.generate_lookups = 0;
+    walker.inject_percent = 0;
+    check_counters("stale_fill with commands");
+
+    walker.set_latency(0, 4);
+    walker.inject_percent = 50;
+    walker.inject_kinds = 4;
+    lookups.generate_lookups = 1;
+    wait_cycles(3000);
+    lookups.generate_lookups = 0;
+    walker.inject_percent = 0;
+    check_counters("stale_fill repeated fills");
+
+    expect_write(ADDRESS_STALE_FILLS, 32'hFFFF_FFFF);
+    walker.stale_bounds(minimum, maximum);
+    expect_read(ADDRESS_STALE_FILLS, 32'd0);
+    walker.set_latency(2, 6);
+    walker.set_ready(READY_ALWAYS);
+    test_ended = 1'b1;
+  endtask
+
+  // back-pressure on every port at once
+
+  task automatic run_backpressure();
+    cycle_limit = 60000;
+    start_clean();
+    define_traffic(8, 8'h20, 4, 32'h2200_0000, 128, 1);
+    window_traffic(1, 5000);
+    lookups.gap_percent = 30;
+    lookups.generate_lookups = 1;
+    responses.set_mode(READY_BURSTS, 100, 40);
+    host.fence_sink.set_mode(READY_RANDOM, 40);
+    walker.set_latency(1, 80, 1);
+    walker.set_ready(READY_BURSTS, 100, 30);
+    walker.inject_percent = 3;
+    walker.inject_kinds = 7;
+    host.gap_percent = 50;
+    fork
+      random_commands(25, 400);
+      begin
+        for (int i = 0; i < 25; i++) begin
+          wait_cycles(200 + random_below(200));
+          expect_read(ADDRESS_CONFIG, CONFIG_VALUE);
+        end
+      end
+      begin
+        wait_cycles(3000);
+        responses.set_mode(READY_LOW);
+        wait_cycles(400);
+        responses.set_mode(READY_RANDOM, 30);
+        wait_cycles(2000);
+        responses.set_mode(READY_BURSTS, 100, 40);
+      end
+    join
+    lookups.generate_lookups = 0;
+    walker.inject_percent = 0;
+    responses.set_mode(READY_ALWAYS);
+    host.fence_sink.set_mode(READY_ALWAYS);
+    host.gap_percent = 0;
+    check_counters("backpressure");
+    test_ended = 1'b1;
+  endtask
+
+  // register bank
+
+  task automatic run_registers();
+    logic [31:0] fault_key;
+    logic [31:0] rights_key;
+    logic [31:0] absent_key;
+    logic [31:0] dead_key;
+    logic [127:0] response;
+    logic [63:0] fence;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic error;
+    logic aborted;
+    int start;
+    cycle_limit = 40000;
+    start_clean();
+    expect_read(ADDRESS_CONTROL, 32'h7);
+    expect_read(ADDRESS_CONFIG, CONFIG_VALUE);
+    expect_read(ADDRESS_STATUS, 32'h1, 32'h0007_7F01);
+    for (int i = 0; i < 5; i++) begin
+      expect_read(ADDRESS_BOUNDS_FAULTS + 12'(4 * i), 32'd0);
+    end
+    for (int i = 0; i < 10; i++) begin
+      logic [11:0] address;
+      case (i)
+        0: address = 12'h00C;
+        1: address = 12'h024;
+        2: address = 12'h028;
+        3: address = 12'h040;
+        4: address = 12'h3FC;
+        5: address = 12'h800;
+        6: address = 12'h001;
+        7: address = 12'h012;
+        8: address = 12'h023;
+        default: address = 12'hFFC;
+      endcase
+      expect_read(address, 32'd0, 32'hFFFF_FFFF, 1'b1);
+      expect_write(address, 32'h0, 1'b1);
+    end
+    expect_write(12'h002, 32'h0, 1'b1);
+    expect_read(ADDRESS_CONTROL, 32'h7);
+    expect_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    expect_write(ADDRESS_CONFIG, 32'h0);
+    expect_read(ADDRESS_CONFIG, CONFIG_VALUE);
+    expect_read(ADDRESS_STATUS, 32'h1, 32'h0007_7F01);
+
+    fault_key = 32'h4400_0044;
+    rights_key = 32'h4400_0045;
+    absent_key = 32'h4400_0046;
+    dead_key = 32'h4400_0047;
+    define(fault_key, make_registration(1'b1, 52'h4_0000, 35'd64, 3'd0, 4'h1));
+    define(rights_key, make_registration(1'b1, 52'h5_0000, 35'd64, 3'd0, 4'h6));
+    define(absent_key, make_registration(1'b0, 52'h6_0000, 35'd64, 3'd0, 4'h1));
+    define(dead_key, make_registration(1'b1, 52'h7_0000, 35'd16, 3'd0, 4'h1));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 5; i++) begin
+      lookups.push(fault_key, page_of(fault_key, 0) - 64'(i + 1), 24'd4);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      lookups.push(rights_key, page_of(rights_key, i), 24'd4);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      lookups.push(absent_key, page_of(absent_key, i), 24'd4);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      lookups.push(fault_key, page_of(fault_key, i), 24'd4);
+    end
+    drain("register faults");
+    expect_read(ADDRESS_BOUNDS_FAULTS, 32'd5);
+    expect_read(ADDRESS_RIGHTS_FAULTS, 32'd3);
+    expect_read(ADDRESS_NOT_PRESENT_FAULTS, 32'd4);
+    expect_read(ADDRESS_PARITY_FAULTS, 32'd0);
+    check_counters("registers faults");
+    expect_write(ADDRESS_BOUNDS_FAULTS, 32'h1234);
+    expect_read(ADDRESS_BOUNDS_FAULTS, 32'd0);
+    expect_read(ADDRESS_RIGHTS_FAULTS, 32'd3);
+    expect_write(ADDRESS_RIGHTS_FAULTS, 32'h0);
+    expect_write(ADDRESS_NOT_PRESENT_FAULTS, 32'hFFFF_FFFF);
+    expect_write(ADDRESS_PARITY_FAULTS, 32'h1);
+    for (int i = 0; i < 4; i++) begin
+      expect_read(ADDRESS_BOUNDS_FAULTS + 12'(4 * i), 32'd0);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 7; i++) begin
+      lookups.push(fault_key, page_of(fault_key, 60) + 64'h800, 24'h10_0000);
+    end
+    drain("register faults again");
+    expect_read(ADDRESS_BOUNDS_FAULTS, 32'd7);
+
+    // lookups with lookup_enable clear
+    expect_write(ADDRESS_CONTROL, 32'h6);
+    expect_read(ADDRESS_CONTROL, 32'h6);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      lookups.push(fault_key, page_of(fault_key, 0) - 64'd1, 24'd4);
+      lookups.push(absent_key, page_of(absent_key, i), 24'd4);
+      lookups.push(fault_key, page_of(fault_key, i + 8), 24'd4);
+      lookups.push(32'h4499_0000 + 32'(i), 64'd0, 24'd1);
+    end
+    drain("lookups disabled");
+    if (scoreboard.last_response[10:8] != STATUS_DISABLED) begin
+      report($sformatf("lookup with lookup_enable clear answered status %0d", scoreboard.last_response[10:8]));
+    end
+    expect_read(ADDRESS_BOUNDS_FAULTS, 32'd7);
+    expect_read(ADDRESS_NOT_PRESENT_FAULTS, 32'd0);
+    expect_write(ADDRESS_CONTROL, 32'h3);
+    expect_read(ADDRESS_CONTROL, 32'h3);
+    lookup_serial(fault_key, page_of(fault_key, 9), 24'd4, response);
+    if (response[10:8] != STATUS_OK) begin
+      report($sformatf("lookup after lookup_enable was set again answered status %0d", response[10:8]));
+    end
+    expect_write(ADDRESS_CONTROL, 32'h7);
+
+    // pending entries in use
+    walker.hold_all = 1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 5; i++) begin
+      lookups.push(fault_key, page_of(fault_key, 20 + i), 24'd4);
+    end
+    start = cycle;
+    while (walker.outstanding < 5 && cycle - start < 300) begin
+      @(negedge clk);
+    end
+    wait_cycles(20);
+    expect_read(ADDRESS_STATUS, 32'h0000_0501, 32'h0000_7F01);
+    walker.hold_all = 0;
+    drain("pending entries");
+    expect_read(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_7F01);
+
+    // scan_enable holds the background scan
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      lookups.push(dead_key, page_of(dead_key, i), 24'd4);
+    end
+    drain("scan key warm-up");
+    wait_dead_list_empty();
+    expect_write(ADDRESS_CONTROL, 32'h5);
+    command_serial(OPCODE_INVALIDATE, dead_key, scoreboard.current_registration(dead_key), fence);
+    expect_read(ADDRESS_STATUS, 32'h0001_0001, 32'h0007_0001);
+    lookups.clear_windows();
+    lookups.add_window(fault_key, page_of(fault_key, 0), 64'(8 * 4096 - 64), 24'd32);
+    lookups.generate_lookups = 1;
+    wait_cycles(100);
+    scoreboard.stall_cycles.delete();
+    scoreboard.accept_cycles.delete();
+    scoreboard.record_stalls = 1;
+    wait_cycles(300);
+    if (scoreboard.stall_cycles.size() != 0) begin
+      report($sformatf("%0d lookup stalls in 300 cycles of hits with scan_enable clear", scoreboard.stall_cycles.size()));
+    end
+    expect_write(ADDRESS_CONTROL, 32'h7);
+    scoreboard.stall_cycles.delete();
+    wait_cycles(300);
+    scoreboard.record_stalls = 0;
+    if (scoreboard.stall_cycles.size() < 40) begin
+      report($sformatf("only %0d lookup stalls in 300 cycles after scan_enable was set with a dead pair",
+                       scoreboard.stall_cycles.size()));
+    end
+    lookups.generate_lookups = 0;
+    drain("scan enable");
+    wait_dead_list_empty();
+
+    // counters and control during a core reset
+    rst_n = 1'b0;
+    core_assert_time = $realtime;
+    wait_cycles(4);
+    apb_access(1'b0, ADDRESS_BOUNDS_FAULTS, 32'd0, data, error, aborted);
+    judge_access("counter read in a core reset", 1'b0, 32'd0);
+    if (!error) begin
+      report("counter read with the core in reset completed without slverr");
+    end
+    apb_access(1'b1, ADDRESS_CONTROL, 32'h0, data, error, aborted);
+    judge_access("CONTROL write in a core reset", 1'b0, 32'd0);
+    apb_access(1'b0, ADDRESS_CONFIG, 32'd0, data, error, aborted);
+    judge_access("CONFIG read in a core reset", 1'b0, 32'd0);
+    wait_cycles(4);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    apb_access(1'b0, ADDRESS_CONFIG, 32'd0, data, error, aborted);
+    judge_access("CONFIG read right after the core reset", 1'b1, CONFIG_VALUE);
+    wait_apb_cycles(3);
+    apb_access(1'b0, ADDRESS_STATUS, 32'd0, data, error, aborted);
+    judge_access("STATUS read in the clear sweep", 1'b1, 32'd0);
+    wait_apb_cycles(4);
+    expect_read(ADDRESS_CONFIG, CONFIG_VALUE);
+    wait_ready();
+    expect_read(ADDRESS_CONTROL, 32'h7);
+    expect_read(ADDRESS_BOUNDS_FAULTS, 32'd0);
+    expect_read(ADDRESS_STATUS, 32'h1, 32'h0007_7F01);
+    lookup_serial(fault_key, page_of(fault_key, 0) - 64'd8, 24'd4, response);
+    expect_read(ADDRESS_BOUNDS_FAULTS, 32'd1);
+
+    // back-to-back accesses while traffic runs
+    lookups.generate_lookups = 1;
+    for (int i = 0; i < 20; i++) begin
+      expect_read(ADDRESS_CONFIG, CONFIG_VALUE);
+      expect_write(ADDRESS_CONTROL, 32'h7);
+    end
+    lookups.generate_lookups = 0;
+    check_counters("registers");
+    test_ended = 1'b1;
+  endtask
+
+  // resets
+
+  task automatic traffic_on(int commands);
+    window_traffic(1, 8192);
+    lookups.gap_percent = 20;
+    lookups.generate_lookups = 1;
+    responses.set_mode(READY_RANDOM, 85);
+    walker.set_latency(1, 60, 1);
+    walker.set_ready(READY_RANDOM, 90);
+  endtask
+
+  task automatic traffic_off();
+    lookups.generate_lookups = 0;
+    responses.set_mode(READY_ALWAYS);
+    walker.set_ready(READY_ALWAYS);
+    walker.set_latency(2, 6);
+  endtask
+
+  task automatic check_first_lookup_after_reset(string where);
+    int accepted_before;
+    int start;
+    accepted_before = scoreboard.lookups;
+    lookups.push(traffic_keys[0], page_of(traffic_keys[0], 3), 24'd8);
+    start = cycle;
+    while (!lookup_ready && cycle - start < 1000) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    if (scoreboard.lookups == accepted_before) begin
+      report($sformatf("%s: lookup offered through the reset was not taken in the first ready cycle", where));
+    end
+  endtask
+
+  // an access that meets rst_n asserted ends with slverr and zero data, one set up three apb_clk cycles
+  // after the release is served normally, and one in between may end either way
+  function automatic void judge_access(string what, logic check_value, logic [31:0] value);
+    logic overlap;
+    logic settled;
+    if (apb.result_aborted) begin
+      return;
+    end
+    overlap = core_assert_time <= apb.done_time
+              && (core_release_time < core_assert_time || core_release_time >= apb.setup_time);
+    settled = !overlap && apb.setup_time >= core_release_time + 30.0;
+    if (overlap && !(apb.result_error && apb.result_data == 0)) begin
+      report($sformatf("%s: access to %03h set up at %0t ns and ended at %0t ns met the core reset asserted at %0t ns but gave %08h slverr %b",
+                       what, apb.request_address, apb.setup_time, apb.done_time, core_assert_time, apb.result_data,
+                       apb.result_error));
+    end else if (settled && (apb.result_error || (check_value && apb.result_data != value))) begin
+      report($sformatf("%s: access to %03h set up %0t ns after the core reset release gave %08h slverr %b", what,
+                       apb.request_address, apb.setup_time - core_release_time, apb.result_data,
+                       apb.result_error));
+    end else if (apb.result_error && apb.result_data != 0) begin
+      report($sformatf("%s: access to %03h gave slverr with data %08h", what, apb.request_address,
+                       apb.result_data));
+    end else if (!apb.result_error && check_value && apb.result_data != value) begin
+      report($sformatf("%s: access to %03h gave %08h, expected %08h", what, apb.request_address, apb.result_data,
+                       value));
+    end
+  endfunction
+
+  task automatic apb_during_reset(int core, int apb_side, int position);
+    logic [31:0] data;
+    logic error;
+    logic aborted;
+    int setup;
+    @(negedge apb_clk);
+    apb.start(1'b0, (position % 2 == 0) ? ADDRESS_CONFIG : ADDRESS_BOUNDS_FAULTS, 32'd0);
+    while (apb.state == 0 && apb.busy()) begin
+      @(negedge apb_clk);
+    end
+    setup = apb.setup_cycle;
+    while (apb.apb_cycle < setup + position && apb.busy()) begin
+      @(negedge apb_clk);
+    end
+    fork
+      begin
+        if (core != 0) begin
+          core_reset(CORE_RESET_MINIMUM);
+        end
+      end
+      begin
+        if (apb_side != 0) begin
+          apb_reset(APB_RESET_MINIMUM);
+        end
+      end
+    join
+    while (apb.busy() && apb.apb_cycle < setup + 500) begin
+      @(negedge apb_clk);
+    end
+    if (apb.busy()) begin
+      report($sformatf("apb access with a reset %0d cycles after its setup never completed", position));
+    end else begin
+      judge_access($sformatf("access with a reset %0d cycles after its setup", position),
+                   apb.request_address == ADDRESS_CONFIG, CONFIG_VALUE);
+    end
+    apb_access(1'b0, ADDRESS_CONFIG, 32'd0, data, error, aborted);
+    if (aborted) begin
+      report("first access after the reset was abandoned");
+    end
+    judge_access($sformatf("first access after a reset %0d cycles into an access", position), 1'b1, CONFIG_VALUE);
+    if (core != 0) begin
+      wait_ready();
+    end
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] late_key;
+    logic [127:0] response;
+    logic [31:0] data;
+    logic error;
+    int start;
+    cycle_limit = 60000;
+    random_start(APB_RESET_MINIMUM);
+    define_traffic(12, 8'h90, 6, 32'h9100_0000, 256, 1);
+    traffic_on(1);
+    for (int i = 0; i < 8; i++) begin
+      fork
+        random_commands(2, 200);
+        wait_cycles(300 + random_below(500));
+      join
+      core_reset((i % 2 == 0) ? CORE_RESET_MINIMUM : CORE_RESET_MINIMUM + random_below(50));
+      check_first_lookup_after_reset("core reset in traffic");
+    end
+    traffic_off();
+    drain("reset_core traffic");
+
+    // the walker is reset with the core, so a walk in flight never returns
+    late_key = 32'h9200_0095;
+    define(late_key, make_registration(1'b1, 52'hA_0000, 35'd64, 3'd0, 4'h1));
+    walker.hold_key(late_key);
+    lookups.push(late_key, page_of(late_key, 3), 24'd8);
+    lookups.push(traffic_keys[1], page_of(traffic_keys[1], 7), 24'd8);
+    start = cycle;
+    while (walker.entries_for(late_key, -1) == 0 && cycle - start < 300) begin
+      @(negedge clk);
+    end
+    wait_cycles(30);
+    core_reset(CORE_RESET_MINIMUM);
+    walker.release_key(late_key);
+    wait_ready();
+    lookup_serial(late_key, page_of(late_key, 3), 24'd8, response);
+    lookup_serial(late_key, page_of(late_key, 4), 24'd8, response);
+    lookup_serial(traffic_keys[1], page_of(traffic_keys[1], 7), 24'd8, response);
+
+    // a core reset in each apb_clk cycle of a register access
+    for (int position = 0; position < 12; position++) begin
+      apb_during_reset(1, 0, position);
+    end
+    expect_read(ADDRESS_CONTROL, 32'h7);
+
+    traffic_on(0);
+    wait_cycles(2000);
+    traffic_off();
+    check_counters("reset_core");
+    test_ended = 1'b1;
+  endtask
+
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    logic error;
+    logic aborted;
+    int setup;
+    cycle_limit = 60000;
+    random_start(APB_RESET_MINIMUM);
+    define_traffic(12, 8'hA0, 6, 32'hA100_0000, 256, 1);
+    traffic_on(1);
+    fork
+      random_commands(10, 400);
+      begin
+        for (int position = 0; position < 12; position++) begin
+          apb_during_reset(0, 1, position);
+          expect_read(ADDRESS_CONTROL, 32'h7);
+        end
+      end
+    join
+
+    // an abandoned CONTROL write leaves either value, and the next access is served
+    for (int position = 0; position < 8; position++) begin
+      @(negedge apb_clk);
+      scoreboard.control_write_started();
+      apb.start(1'b1, ADDRESS_CONTROL, (position % 2 == 0) ? 32'h3 : 32'h7);
+      while (apb.state == 0 && apb.busy()) begin
+        @(negedge apb_clk);
+      end
+      setup = apb.setup_cycle;
+      while (apb.apb_cycle < setup + position && apb.busy()) begin
+        @(negedge apb_clk);
+      end
+      apb_reset(APB_RESET_MINIMUM + position % 3);
+      while (apb.busy()) begin
+        @(negedge apb_clk);
+      end
+      apb_access(1'b0, ADDRESS_CONTROL, 32'd0, data, error, aborted);
+      if (error || !(data == 32'h3 || data == 32'h7)) begin
+        report($sformatf("CONTROL after an abandoned write reads %08h slverr %b", data, error));
+      end
+      scoreboard.control_write_finished(data, cycle);
+      expect_write(ADDRESS_CONTROL, 32'h7);
+    end
+
+    // apb resets in mid-traffic with accesses going on
+    for (int i = 0; i < 6; i++) begin
+      fork
+        begin
+          for (int j = 0; j < 4; j++) begin
+            apb_access(1'b0, ADDRESS_CONFIG, 32'd0, data, error, aborted);
+            if (!aborted && (error || data != CONFIG_VALUE)) begin
+              report($sformatf("CONFIG read in mid-traffic gave %08h slverr %b", data, error));
+            end
+          end
+        end
+        begin
+          wait_apb_cycles(3 + random_below(20));
+          apb_reset(APB_RESET_MINIMUM + random_below(4));
+        end
+      join
+      expect_read(ADDRESS_CONFIG, CONFIG_VALUE);
+    end
+    traffic_off();
+    check_counters("reset_apb");
+    test_ended = 1'b1;
+  endtask
+
+  task automatic run_reset_both();
+    logic [127:0] response;
+    logic [31:0] data;
+    logic error;
+    logic aborted;
+    cycle_limit = 60000;
+    random_start(APB_RESET_MINIMUM);
+    define_traffic(12, 8'hB0, 6, 32'hB100_0000, 256, 1);
+    expect_read(ADDRESS_CONFIG, CONFIG_VALUE);
+    traffic_on(1);
+    for (int i = 0; i < 6; i++) begin
+      fork
+        random_commands(2, 200);
+        wait_cycles(300 + random_below(400));
+      join
+      fork
+        core_reset(CORE_RESET_MINIMUM + ((i % 3 == 2) ? 40 : 0));
+        apb_reset((i % 3 == 1) ? APB_RESET_MINIMUM + 8 : APB_RESET_MINIMUM);
+      join
+      apb_access(1'b0, ADDRESS_CONFIG, 32'd0, data, error, aborted);
+      judge_access("first access after both resets", 1'b1, CONFIG_VALUE);
+      check_first_lookup_after_reset("both resets in traffic");
+    end
+    traffic_off();
+    drain("reset_both traffic");
+    for (int position = 0; position < 12; position++) begin
+      apb_during_reset(1, 1, position);
+    end
+    expect_read(ADDRESS_CONTROL, 32'h7);
+    traffic_on(0);
+    wait_cycles(1500);
+    traffic_off();
+    check_counters("reset_both");
+    test_ended = 1'b1;
+  endtask
+
+  // main
+
+  logic test_started = 1'b0;
+  logic test_ended = 1'b0;
+
+  initial begin
+    wait (test_started);
+    case (test_name)
+      "workload": run_workload();
+      "random_mix": run_random_mix();
+      "miss_storm": run_miss_storm();
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (test_started);
+    case (test_name)
+      "fence_offsets": run_fence_offsets();
+      "reclaim_fill": run_reclaim_fill();
+      "wrap": run_wrap();
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (test_started);
+    case (test_name)
+      "stale_fill": run_stale_fill();
+      "backpressure": run_backpressure();
+      "registers": run_registers();
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (test_started);
+    case (test_name)
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "reset_both": run_reset_both();
+      default: ;
+    endcase
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = mix64(64'(seed) ^ 64'h7E57) | 64'd1;
+    lookups.seed(64'(seed));
+    responses.seed(64'(seed));
+    walker.seed(64'(seed));
+    host.seed(64'(seed));
+    check_translate_vectors();
+    if (!(test_name inside {"workload", "random_mix", "miss_storm", "fence_offsets", "reclaim_fill", "wrap",
+                            "stale_fill", "backpressure", "registers", "reset_core", "reset_apb", "reset_both"})) begin
+      report($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    test_started = 1'b1;
+    wait (test_ended);
+    if (walker.outstanding != 0 || scoreboard.outstanding != 0) begin
+      report($sformatf("run ended with %0d lookups and %0d misses outstanding", scoreboard.outstanding,
+                       walker.outstanding));
+    end
+    finish_run();
+  end
+
+endmodule
