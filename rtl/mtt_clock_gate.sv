@@ -1,0 +1,18 @@
+module mtt_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // synthesis maps this module to the kit's integrated clock gate
+  logic enable_latched;
+
+  always_latch begin
+    if (!clk)
+      enable_latched = enable | test_enable;
+  end
+
+  assign gated_clk = clk & enable_latched;
+
+endmodule

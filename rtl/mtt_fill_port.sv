@@ -1,0 +1,180 @@
+module mtt_fill_port
+  import mtt_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic block_ready,
+
+  input  logic fill_valid,
+  output logic fill_ready,
+  input  logic [127:0] fill_data,
+
+  output logic check,
+  output logic [ENTRY_BITS-1:0] check_entry,
+  input  logic read_valid,
+  input  logic read_kind,
+  input  logic read_stale,
+  input  logic read_sent,
+  input  logic read_taken,
+  input  logic [40:0] read_match_key,
+  input  logic [2:0] read_victim,
+  output logic take_fill,
+
+  input  logic [2:0] write_stage_kind,
+  input  logic [ENTRY_BITS-1:0] write_stage_entry,
+
+  output logic fill_slot_request,
+  input  logic fill_slot_grant,
+  output logic [ENTRY_BITS-1:0] fill_slot_entry,
+  output logic [7:0] fill_set,
+  output logic [2:0] fill_way,
+  output logic [33:0] fill_tag_row,
+  output logic [63:0] fill_data_row,
+  output logic fill_write,
+
+  output logic region_fill_valid,
+  input  logic region_fill_ready,
+  output logic [ENTRY_BITS-1:0] region_fill_entry,
+  output logic [31:0] region_fill_key,
+  output logic region_fill_not_present,
+  output logic [93:0] region_fill_fields,
+
+  output logic count_stale_fill,
+  output logic busy
+);
+
+  typedef enum logic [2:0] {
+    FILL_IDLE,
+    FILL_CHECK,
+    FILL_SLOT,
+    FILL_FLIGHT,
+    FILL_REGION
+  } fill_state_t;
+
+  fill_state_t state;
+  fill_state_t state_next;
+  fill_t fill_word;
+  logic transfer;
+
+  assign fill_word = fill_data;
+  assign transfer = fill_valid & fill_ready;
+
+  // fill register, held until its slot or the sequencer takes it
+  logic echo_kind;
+  logic [ENTRY_BITS-1:0] echo_index;
+  logic [8:0] echo_slot;
+  logic [7:0] echo_generation;
+  logic fill_not_present;
+  logic [93:0] fill_payload;
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      echo_kind <= fill_word.kind;
+      echo_index <= fill_word.index;
+      echo_slot <= fill_word.slot;
+      echo_generation <= fill_word.generation;
+      fill_not_present <= fill_word.not_present;
+      fill_payload <= fill_word.payload;
+    end
+  end
+
+  // check against the entry, one cycle after the transfer
+  logic echo_match;
+  logic accept;
+  logic to_slot;
+
+  assign check = state == FILL_CHECK;
+  assign check_entry = echo_index;
+  assign echo_match = read_kind ? {echo_slot, echo_generation} == read_match_key[40:24] : {echo_slot, echo_generation} == 17'd0;
+  assign accept = read_valid & read_sent & ~read_taken & (read_kind == echo_kind) & echo_match;
+  assign take_fill = check & accept;
+  assign to_slot = read_stale | (echo_kind == MISS_PAGE);
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      FILL_IDLE: begin
+        if (transfer)
+          state_next = FILL_CHECK;
+      end
+      FILL_CHECK: begin
+        if (!accept)
+          state_next = FILL_IDLE;
+        else if (to_slot)
+          state_next = FILL_SLOT;
+        else
+          state_next = FILL_REGION;
+      end
+      FILL_SLOT: begin
+        if (fill_slot_grant)
+          state_next = FILL_FLIGHT;
+      end
+      FILL_FLIGHT: begin
+        if (write_stage_kind == SLOT_PFILL)
+          state_next = FILL_IDLE;
+      end
+      FILL_REGION: begin
+        if (region_fill_ready)
+          state_next = FILL_IDLE;
+      end
+      default: begin
+        state_next = FILL_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= FILL_IDLE;
+      fill_ready <= 1'b0;
+      count_stale_fill <= 1'b0;
+      fill_write <= 1'b0;
+    end else begin
+      state <= state_next;
+      fill_ready <= block_ready && state_next == FILL_IDLE;
+      count_stale_fill <= check & (~accept | read_stale);
+      if (take_fill)
+        fill_write <= ~read_stale & (echo_kind == MISS_PAGE);
+    end
+  end
+
+  // entry fields for the slot and the sequencer
+  logic [31:0] entry_key;
+  logic [2:0] entry_victim;
+  logic data_parity;
+
+  always_ff @(posedge clk) begin
+    if (take_fill) begin
+      entry_key <= read_match_key[31:0];
+      entry_victim <= read_victim;
+      data_parity <= ^{~fill_not_present, fill_payload[60:0]};
+    end
+  end
+
+  // page fill slot, written at stage 3
+  assign fill_slot_request = state == FILL_SLOT && !fill_slot_grant;
+  assign fill_slot_entry = echo_index;
+  assign fill_set = entry_key[7:0];
+  assign fill_way = entry_victim;
+  assign fill_tag_row = {echo_slot, echo_generation, entry_key[23:8], 1'b1};
+  assign fill_data_row = {data_parity, 1'b0, ~fill_not_present, fill_payload[60:0]};
+
+  // region fill to the sequencer
+  assign region_fill_valid = state == FILL_REGION;
+  assign region_fill_entry = echo_index;
+  assign region_fill_key = entry_key;
+  assign region_fill_not_present = fill_not_present;
+  assign region_fill_fields = fill_payload;
+
+  assign busy = state != FILL_IDLE;
+
+  // only this port asks for fill slots, one at a time
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (write_stage_kind != SLOT_PFILL || (state == FILL_FLIGHT && write_stage_entry == echo_index));
+      assert (!fill_slot_grant || state == FILL_SLOT);
+      assert (!transfer || state == FILL_IDLE);
+    end
+  end
+
+endmodule

@@ -1,0 +1,302 @@
+module mtt_region_sequencer
+  import mtt_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+
+  input  logic command_waiting,
+  input  logic command_reregister,
+  input  logic [31:0] command_key,
+  input  region_fields_t command_fields,
+  input  logic fill_waiting,
+  input  logic [ENTRY_BITS-1:0] fill_entry,
+  input  logic [31:0] fill_key,
+  input  logic fill_not_present,
+  input  region_fields_t fill_fields,
+  input  logic stale_query_result,
+  input  logic dead_fill_room,
+  input  logic blocking_busy,
+
+  output logic sequencer_read_request,
+  input  logic sequencer_read_grant,
+  output logic sequencer_write_request,
+  input  logic sequencer_write_grant,
+  output logic sequencer_write_entry_valid,
+  output logic [ENTRY_BITS-1:0] sequencer_write_entry,
+  output logic [7:0] sequencer_set,
+  output logic sequencer_write_way,
+  output logic [127:0] sequencer_write_row,
+  output logic sequencer_write_enable,
+  input  logic [127:0] region_row_0,
+  input  logic [127:0] region_row_1,
+  input  logic [2:0] stage0_kind,
+  input  logic [2:0] stage1_kind,
+  input  logic [2:0] stage2_kind,
+
+  output logic broadcast_valid,
+  output logic [7:0] broadcast_set,
+  output logic broadcast_way,
+  output logic broadcast_slot_valid,
+  output logic [31:0] broadcast_key,
+  output logic command_broadcast,
+
+  output logic command_taken,
+  output logic fill_done,
+  output logic dead_add,
+  output logic [8:0] dead_add_slot,
+  output logic [7:0] dead_add_generation,
+  output logic wrap_detected,
+  output logic blocking_start,
+  output logic busy
+);
+
+  typedef enum logic [2:0] {
+    SEQUENCER_IDLE,
+    SEQUENCER_READ_REQUEST,
+    SEQUENCER_READ_WAIT,
+    SEQUENCER_WRITE_REQUEST,
+    SEQUENCER_WRITE_SLOT
+  } sequencer_state_t;
+
+  sequencer_state_t state;
+  logic operation_is_fill;
+  logic prefer_fill;
+  logic stale_seen;
+  logic victim_way;
+
+  logic decided_write;
+  logic decided_broadcast;
+  logic decided_wrap;
+  logic decided_dead;
+  logic [7:0] decided_dead_generation;
+
+  logic start;
+  logic start_fill;
+  logic read_data_valid;
+  logic write_granted;
+  logic write_slot_now;
+  logic stale_now;
+
+  logic [31:0] operation_key;
+  region_fields_t operation_fields;
+  logic operation_present;
+  logic operation_installs;
+
+  region_row_t row_0;
+  region_row_t row_1;
+  logic [REGION_WAYS-1:0] way_hit;
+  logic any_hit;
+  logic hit_way;
+  logic free_way;
+  logic chosen_way;
+  logic old_valid;
+  logic [7:0] old_generation;
+  logic [7:0] new_generation;
+  logic choose_write;
+  logic choose_wrap;
+  region_row_t new_row;
+
+  // operation source
+  assign operation_key = operation_is_fill ? fill_key : command_key;
+  assign operation_fields = operation_is_fill ? fill_fields : command_fields;
+  assign operation_present = operation_is_fill ? ~fill_not_present : 1'b1;
+  assign operation_installs = operation_is_fill | command_reregister;
+
+  assign start = (state == SEQUENCER_IDLE) & ~blocking_busy & (command_waiting | fill_waiting);
+  assign start_fill = fill_waiting & (prefer_fill | ~command_waiting);
+  assign command_taken = start & ~start_fill;
+  assign read_data_valid = (state == SEQUENCER_READ_WAIT) & (stage2_kind == SLOT_RREAD);
+  assign write_granted = (state == SEQUENCER_WRITE_REQUEST) & sequencer_write_grant;
+  assign write_slot_now = (state == SEQUENCER_WRITE_SLOT) & (stage0_kind == SLOT_RWRITE);
+  assign stale_now = operation_is_fill & (stale_seen | stale_query_result);
+
+  // way choice on the rows read
+  assign row_0 = region_row_0;
+  assign row_1 = region_row_1;
+  assign way_hit[0] = row_0.valid & (row_0.key_tag == operation_key[31:8]);
+  assign way_hit[1] = row_1.valid & (row_1.key_tag == operation_key[31:8]);
+  assign any_hit = |way_hit;
+  assign hit_way = ~way_hit[0];
+  assign free_way = row_0.valid ? (row_1.valid ? victim_way : 1'b1) : 1'b0;
+  assign chosen_way = any_hit ? hit_way : free_way;
+  assign old_valid = chosen_way ? row_1.valid : row_0.valid;
+  assign old_generation = chosen_way ? row_1.generation : row_0.generation;
+  assign new_generation = old_generation + 8'd1;
+
+  always_comb begin
+    if (operation_is_fill)
+      choose_write = ~any_hit & ~stale_now;
+    else
+      choose_write = command_reregister | any_hit;
+  end
+
+  assign choose_wrap = choose_write & (old_generation == 8'hFF);
+
+  always_comb begin
+    new_row = '0;
+    new_row.generation = new_generation;
+    if (operation_installs) begin
+      new_row.valid = 1'b1;
+      new_row.present = operation_present;
+      new_row.key_tag = operation_key[31:8];
+      new_row.page_code = operation_fields.page_code;
+      new_row.rights = operation_fields.rights;
+      new_row.base = operation_fields.base;
+      new_row.length = operation_fields.length;
+    end
+  end
+
+  assign wrap_detected = read_data_valid & choose_wrap;
+  assign blocking_start = write_granted & decided_wrap;
+
+  // one read-modify-write at a time
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= SEQUENCER_IDLE;
+      operation_is_fill <= 1'b0;
+      prefer_fill <= 1'b0;
+      stale_seen <= 1'b0;
+      sequencer_read_request <= 1'b0;
+      sequencer_write_request <= 1'b0;
+      sequencer_write_enable <= 1'b0;
+      decided_write <= 1'b0;
+      decided_broadcast <= 1'b0;
+      decided_wrap <= 1'b0;
+      decided_dead <= 1'b0;
+    end
+    else begin
+      case (state)
+        SEQUENCER_IDLE: begin
+          if (start) begin
+            operation_is_fill <= start_fill;
+            prefer_fill <= ~start_fill;
+            stale_seen <= 1'b0;
+            sequencer_read_request <= 1'b1;
+            state <= SEQUENCER_READ_REQUEST;
+          end
+        end
+
+        SEQUENCER_READ_REQUEST: begin
+          stale_seen <= stale_now;
+          if (sequencer_read_grant) begin
+            sequencer_read_request <= 1'b0;
+            state <= SEQUENCER_READ_WAIT;
+          end
+        end
+
+        SEQUENCER_READ_WAIT: begin
+          stale_seen <= stale_now;
+          if (read_data_valid) begin
+            decided_write <= choose_write;
+            decided_broadcast <= ~operation_is_fill | choose_write;
+            decided_wrap <= choose_wrap;
+            decided_dead <= choose_write & old_valid & ~choose_wrap;
+            sequencer_write_request <= 1'b1;
+            state <= SEQUENCER_WRITE_REQUEST;
+          end
+        end
+
+        SEQUENCER_WRITE_REQUEST: begin
+          stale_seen <= stale_now;
+          if (sequencer_write_grant) begin
+            sequencer_write_request <= 1'b0;
+            sequencer_write_enable <= decided_write & ~stale_now;
+            state <= SEQUENCER_WRITE_SLOT;
+          end
+        end
+
+        SEQUENCER_WRITE_SLOT: begin
+          if (write_slot_now) begin
+            sequencer_write_enable <= 1'b0;
+            state <= SEQUENCER_IDLE;
+          end
+        end
+
+        default: begin
+          state <= SEQUENCER_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // operation set and fill entry, held to the end of the write slot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sequencer_set <= '0;
+      sequencer_write_entry_valid <= 1'b0;
+      sequencer_write_entry <= '0;
+    end
+    else if (start) begin
+      sequencer_set <= start_fill ? fill_key[7:0] : command_key[7:0];
+      sequencer_write_entry_valid <= start_fill;
+      sequencer_write_entry <= fill_entry;
+    end
+  end
+
+  // write row, built from the rows read in stage 2
+  always_ff @(posedge clk) begin
+    if (reset)
+      sequencer_write_way <= 1'b0;
+    else if (read_data_valid)
+      sequencer_write_way <= chosen_way;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_data_valid) begin
+      sequencer_write_row <= new_row;
+      decided_dead_generation <= old_generation;
+    end
+  end
+
+  // free-running victim choice
+  always_ff @(posedge clk) begin
+    if (reset)
+      victim_way <= 1'b0;
+    else
+      victim_way <= ~victim_way;
+  end
+
+  // broadcast while the write slot is in stage 1
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      broadcast_valid <= 1'b0;
+      command_broadcast <= 1'b0;
+    end
+    else begin
+      broadcast_valid <= write_slot_now & (decided_broadcast & (~operation_is_fill | sequencer_write_enable));
+      command_broadcast <= write_slot_now & ~operation_is_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      broadcast_set <= '0;
+      broadcast_way <= 1'b0;
+      broadcast_slot_valid <= 1'b0;
+      broadcast_key <= '0;
+    end
+    else if (write_slot_now) begin
+      broadcast_set <= sequencer_set;
+      broadcast_way <= sequencer_write_way;
+      broadcast_slot_valid <= sequencer_write_enable;
+      broadcast_key <= operation_key;
+    end
+  end
+
+  // completion events
+  assign fill_done = write_slot_now & operation_is_fill;
+  assign dead_add = write_slot_now & decided_dead & sequencer_write_enable & (~operation_is_fill | dead_fill_room);
+  assign dead_add_slot = {sequencer_set, sequencer_write_way};
+  assign dead_add_generation = decided_dead_generation;
+  assign busy = (state != SEQUENCER_IDLE) | broadcast_valid;
+
+  // invariants
+  assert property (@(posedge clk) disable iff (reset) !(sequencer_read_request & sequencer_write_request));
+  assert property (@(posedge clk) disable iff (reset) !sequencer_read_grant | (state == SEQUENCER_READ_REQUEST));
+  assert property (@(posedge clk) disable iff (reset) !sequencer_write_grant | (state == SEQUENCER_WRITE_REQUEST));
+  assert property (@(posedge clk) disable iff (reset) (state != SEQUENCER_WRITE_SLOT) | (stage0_kind == SLOT_RWRITE));
+  assert property (@(posedge clk) disable iff (reset) !broadcast_valid | (stage1_kind == SLOT_RWRITE));
+  assert property (@(posedge clk) disable iff (reset) (stage0_kind != SLOT_RREAD) | (state == SEQUENCER_READ_WAIT));
+  assert property (@(posedge clk) disable iff (reset) (stage0_kind != SLOT_RWRITE) | (state == SEQUENCER_WRITE_SLOT));
+
+endmodule
