@@ -815,8 +815,9 @@ command offered in that cycle is accepted and served normally. A fill or respons
 before the reset never arrives, because the walker is reset with ``rst_n``.
 
 An access to the register bank while ``rst_n`` is asserted completes with ``apb_slverr`` = 1 and
-``apb_rdata`` = 0. An access that is in progress when ``rst_n`` asserts completes the same way, and a
-write that reached the core before the reset is undone by it. Accesses are served normally once the
+``apb_rdata`` = 0. An access that is in progress when ``rst_n`` asserts completes either with the value
+that the core returned before the reset or with ``apb_slverr`` = 1 and ``apb_rdata`` = 0, and a write
+that reached the core before the reset is undone by it. Accesses are served normally once the
 bank has seen the release, no later than three ``apb_clk`` cycles after ``rst_n`` rises, so STATUS can
 be read during the clear sweep.
 

@@ -43,6 +43,14 @@ module mtt_accept
   output logic block_ready
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   logic sweeping;
   logic [7:0] sweep_set;
   logic plan_sweep;
@@ -220,11 +228,11 @@ module mtt_accept
 
   // plan is one-hot and reservations stay within the queue
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset_seen && !reset)
       assert (reserved <= 4'(RESPONSE_DEPTH));
-    if (!reset)
+    if (reset_seen && !reset)
       assert ((plan_vector & (plan_vector - 7'd1)) == 7'd0);
-    if (!reset && scan_request)
+    if (reset_seen && !reset && scan_request)
       assert (!sweeping);
   end
 

@@ -21,6 +21,14 @@ module mtt_apb_bridge (
   input  logic error
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_reset)
+      reset_seen <= 1'b1;
+  end
+
   typedef enum logic [1:0] {
     BRIDGE_IDLE,
     BRIDGE_WAIT,
@@ -113,8 +121,8 @@ module mtt_apb_bridge (
   end
 
   // invariants
-  assert property (@(posedge apb_clk) disable iff (apb_reset) !apb_ready | (state == BRIDGE_RESPOND));
-  assert property (@(posedge apb_clk) disable iff (apb_reset) !request | (state == BRIDGE_REQUEST));
-  assert property (@(posedge apb_clk) disable iff (apb_reset) !apb_ready | (apb_sel & apb_enable));
+  assert property (@(posedge apb_clk) disable iff (apb_reset || !reset_seen) !apb_ready | (state == BRIDGE_RESPOND));
+  assert property (@(posedge apb_clk) disable iff (apb_reset || !reset_seen) !request | (state == BRIDGE_REQUEST));
+  assert property (@(posedge apb_clk) disable iff (apb_reset || !reset_seen) !apb_ready | (apb_sel & apb_enable));
 
 endmodule

@@ -62,6 +62,14 @@ module mtt_control
   output logic [2:0] dead_entries
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   logic engine_clk;
   logic engine_enable;
   logic engine_busy;
@@ -105,6 +113,8 @@ module mtt_control
   logic scan_busy;
   logic background_load;
   logic background_write;
+  logic [1:0] writes_in_flight;
+  logic scan_needed;
   logic fence_transfer;
   logic fence_waiting;
 
@@ -284,16 +294,19 @@ module mtt_control
     .add_generation(dead_add_generation),
     .background_load(background_load),
     .background_write(background_write),
+    .writes_in_flight(writes_in_flight),
     .pair_valid(pair_valid),
     .pair_slot(pair_slot),
     .pair_generation(pair_generation),
-    .dead_entries(dead_entries)
+    .dead_entries(dead_entries),
+    .scan_needed(scan_needed)
   );
 
   mtt_scan u_scan (
     .clk(engine_clk),
     .reset(reset),
     .scan_enable(scan_enable),
+    .scan_needed(scan_needed),
     .pair_valid(pair_valid),
     .pair_slot(pair_slot),
     .pair_generation(pair_generation),
@@ -316,6 +329,7 @@ module mtt_control
     .blocking_busy(blocking_busy),
     .background_load(background_load),
     .background_write(background_write),
+    .writes_in_flight(writes_in_flight),
     .busy(scan_busy)
   );
 
@@ -337,8 +351,8 @@ module mtt_control
   );
 
   // invariants
-  assert property (@(posedge clk) disable iff (reset) !(stage_kind[1] == SLOT_RWRITE) | (stage_aux_valid[1] == sequencer_write_entry_valid));
-  assert property (@(posedge clk) disable iff (reset) !((stage_kind[1] == SLOT_RWRITE) & stage_aux_valid[1]) | (stage_aux[1][ENTRY_BITS-1:0] == sequencer_write_entry));
-  assert property (@(posedge clk) disable iff (reset) !(cmd_valid & cmd_ready) | ~command_held);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(stage_kind[1] == SLOT_RWRITE) | (stage_aux_valid[1] == sequencer_write_entry_valid));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !((stage_kind[1] == SLOT_RWRITE) & stage_aux_valid[1]) | (stage_aux[1][ENTRY_BITS-1:0] == sequencer_write_entry));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(cmd_valid & cmd_ready) | ~command_held);
 
 endmodule

@@ -9,12 +9,22 @@ module mtt_dead_list
   input  logic [7:0] add_generation,
   input  logic background_load,
   input  logic background_write,
+  input  logic [1:0] writes_in_flight,
 
   output logic [DEAD_DEPTH-1:0] pair_valid,
   output logic [DEAD_DEPTH-1:0][8:0] pair_slot,
   output logic [DEAD_DEPTH-1:0][7:0] pair_generation,
-  output logic [2:0] dead_entries
+  output logic [2:0] dead_entries,
+  output logic scan_needed
 );
+
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
 
   // sets written by the background scan since the pair joined
   logic [DEAD_DEPTH-1:0][7:0] covered;
@@ -44,6 +54,16 @@ module mtt_dead_list
   end
 
   assign valid_next = (pair_valid & ~retire) | add_select;
+
+  // stop asking for slots once those in flight give every pair its last write,
+  // so that a pass ends on its 257th slot
+  always_comb begin
+    scan_needed = 1'b0;
+    for (int i = 0; i < DEAD_DEPTH; i++) begin
+      if (pair_valid[i] & (({1'b0, covered[i]} + 9'(writes_in_flight)) < 9'd256))
+        scan_needed = 1'b1;
+    end
+  end
 
   always_comb begin
     count_next = '0;
@@ -86,8 +106,8 @@ module mtt_dead_list
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (reset) !add | ~&pair_valid);
-  assert property (@(posedge clk) disable iff (reset) dead_entries <= 3'd4);
-  assert property (@(posedge clk) disable iff (reset) !(background_load & background_write));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !add | ~&pair_valid);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) dead_entries <= 3'd4);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(background_load & background_write));
 
 endmodule

@@ -19,6 +19,14 @@ module mtt_fence
   output logic waiting
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // responses still ahead of the command's write
   logic [4:0] count;
   logic present;
@@ -65,9 +73,9 @@ module mtt_fence
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (reset) !(fence_valid & ~$past(fence_valid)) | (($past(count) == 5'd0) & ~$past(blocking_busy)));
-  assert property (@(posedge clk) disable iff (reset) !present | ~fence_valid);
-  assert property (@(posedge clk) disable iff (reset) !command_broadcast | (responses_ahead >= {4'd0, response_transfer}));
-  assert property (@(posedge clk) disable iff (reset) !(command_broadcast & command_without_slot));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(fence_valid & ~$past(fence_valid)) | (($past(count) == 5'd0) & ~$past(blocking_busy)));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !present | ~fence_valid);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !command_broadcast | (responses_ahead >= {4'd0, response_transfer}));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(command_broadcast & command_without_slot));
 
 endmodule

@@ -43,6 +43,14 @@ module mtt_fill_port
   output logic busy
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   typedef enum logic [2:0] {
     FILL_IDLE,
     FILL_CHECK,
@@ -170,7 +178,7 @@ module mtt_fill_port
 
   // only this port asks for fill slots, one at a time
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (write_stage_kind != SLOT_PFILL || (state == FILL_FLIGHT && write_stage_entry == echo_index));
       assert (!fill_slot_grant || state == FILL_SLOT);
       assert (!transfer || state == FILL_IDLE);

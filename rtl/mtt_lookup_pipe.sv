@@ -81,6 +81,14 @@ module mtt_lookup_pipe
   output logic count_parity
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // unit clocks
   logic pipe_clk;
   logic queue_clk;
@@ -409,7 +417,7 @@ module mtt_lookup_pipe
 
   // a response loaded straight from L7 entered L0 exactly eight edges earlier
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset_seen && !reset)
       assert (!$past(direct_load) || (resp_valid && response_row == $past(slot_row, 8) && $past(slot_kind, 8) == SLOT_LOOKUP));
   end
 

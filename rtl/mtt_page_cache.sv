@@ -29,6 +29,14 @@ module mtt_page_cache
   output logic [2:0] translate_victim
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   logic lookup_read;
   logic scan;
   logic fill;
@@ -174,9 +182,9 @@ module mtt_page_cache
 
   // one operation per macro and edge, and never two hit ways
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset_seen && !reset)
       assert ((4'(lookup_read) + 4'(scan) + 4'(fill) + 4'(sweep)) <= 4'd1);
-    if (!reset && select_kind == SLOT_LOOKUP && select_page_read)
+    if (reset_seen && !reset && select_kind == SLOT_LOOKUP && select_page_read)
       assert ((way_hit & (way_hit - 8'd1)) == 8'd0);
   end
 

@@ -14,6 +14,14 @@ module mtt_payload_store
   output logic [127:0] read_data
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // the write is registered here, so that the unit gate sees it one cycle ahead
   logic write_valid;
   logic [ROW_BITS-1:0] write_row_q;
@@ -48,7 +56,7 @@ module mtt_payload_store
 
   // a row is never read in the cycle it is written
   always @(posedge clk) begin
-    if (!reset)
+    if (reset_seen && !reset)
       assert (!(write_valid && read_enable && write_row_q == read_row));
   end
 

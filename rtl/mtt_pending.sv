@@ -69,6 +69,14 @@ module mtt_pending
   output logic [6:0] entries_in_use
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // unit clock gate for the table, the replay unit and the payload macros
   logic table_clk;
   logic gate_enable;
@@ -260,7 +268,7 @@ module mtt_pending
 
   // stage 6 events come only from lookups
   always @(posedge clk) begin
-    if (!reset)
+    if (reset_seen && !reset)
       assert (!(l6_miss_valid || l6_stale_valid) || stage_kind[6] == SLOT_LOOKUP);
   end
 

@@ -53,6 +53,14 @@ module mtt_pending_table
   output logic busy
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   localparam int DEPTH = PENDING_DEPTH;
 
   function automatic logic [DEPTH-1:0] entry_decode(input logic [ENTRY_BITS-1:0] index);
@@ -263,13 +271,23 @@ module mtt_pending_table
     end
   end
 
+  // the count follows the valid bits one edge later, which keeps it out of the loop
+  logic allocated;
+  logic completed;
+
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
+      allocated <= 1'b0;
+      completed <= 1'b0;
       entries_in_use <= '0;
-    else if (allocate)
-      entries_in_use <= entries_in_use + 7'd1;
-    else if (complete_valid)
-      entries_in_use <= entries_in_use - 7'd1;
+    end else begin
+      allocated <= allocate;
+      completed <= complete_valid;
+      if (allocated && !completed)
+        entries_in_use <= entries_in_use + 7'd1;
+      else if (completed && !allocated)
+        entries_in_use <= entries_in_use - 7'd1;
+    end
   end
 
   // miss queue, entries in allocation order
@@ -391,7 +409,7 @@ module mtt_pending_table
     end
   end
 
-  assign busy = entries_in_use != 7'd0 || replay_valid || overflow_valid || link_valid_a || link_valid_b;
+  assign busy = entries_in_use != 7'd0 || allocated || replay_valid || overflow_valid || link_valid_a || link_valid_b;
 
   // row membership, kept for the checks only
   logic [PAYLOAD_ROWS-1:0] row_listed;
@@ -411,7 +429,7 @@ module mtt_pending_table
 
   // one event per cycle at stage 6, and a row joins at most one list
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(l6_miss_valid && l6_stale_valid) && !(l6_miss_valid && complete_valid) && !(l6_stale_valid && complete_valid));
       assert (!l6_miss_valid || !row_listed[l6_miss_row]);
       assert (!l6_stale_valid || !row_listed[l6_stale_row]);
@@ -431,8 +449,7 @@ module mtt_pending_table
   end
 
   always @(posedge clk) begin
-    if (!reset) begin
-      assert (valid_count == entries_in_use);
+    if (reset_seen && !reset) begin
       assert ((match & (match - 1'b1)) == '0);
       assert (!free_valid || (free_onehot & entry_valid) == '0);
       assert (free_valid || &entry_valid);
@@ -445,7 +462,7 @@ module mtt_pending_table
 
   // never two open entries of one kind and key
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       for (int a = 0; a < DEPTH; a++) begin
         for (int b = a + 1; b < DEPTH; b++) begin
           assert (!(entry_valid[a] && !entry_stale[a] && entry_valid[b] && !entry_stale[b] && entry_kind[a] == entry_kind[b] && entry_match_key[a] == entry_match_key[b]));
@@ -463,9 +480,11 @@ module mtt_pending_table
   logic [DEPTH-1:0] previous_match;
   logic [ROW_BITS-1:0] previous_merge_tail;
   logic [ROW_BITS-1:0] previous_row;
+  logic [6:0] previous_valid_count;
 
   always @(posedge clk) begin
     checked <= !reset;
+    previous_valid_count <= valid_count;
     previous_allocate <= allocate;
     previous_merge <= merge;
     previous_allocate_onehot <= allocate_onehot;
@@ -476,7 +495,8 @@ module mtt_pending_table
   end
 
   always @(posedge clk) begin
-    if (checked && !reset) begin
+    if (reset_seen && checked && !reset) begin
+      assert (entries_in_use == previous_valid_count);
       assert (!previous_allocate || (previous_allocate_onehot & entry_valid) != '0);
       assert ((previous_marked & ~entry_stale) == '0);
       assert (!previous_merge || (link_valid_a && link_row_a == previous_merge_tail && link_next_a == previous_row));

@@ -16,6 +16,14 @@ module mtt_region_cache
   output logic [REGION_WAYS-1:0][127:0] region_rows
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   logic lookup_read;
   logic sequencer_read;
   logic sequencer_write;
@@ -72,7 +80,7 @@ module mtt_region_cache
 
   // one operation per macro and edge
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset_seen && !reset)
       assert ((4'(lookup_read) + 4'(sequencer_read) + 4'(sequencer_write) + 4'(sweep_write)) <= 4'd1);
   end
 

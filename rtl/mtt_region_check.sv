@@ -26,6 +26,14 @@ module mtt_region_check
   output logic [ROW_BITS-1:0] index_row
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   logic [64:0] request_end;
   lookup_t read_lookup;
   logic [ROW_BITS-1:0] read_row;
@@ -64,7 +72,8 @@ module mtt_region_check
   endfunction
 
   // L0 and L1: end of the request, added in the port register cycle, which has no other work on the offset
-  assign request_end = {1'b0, slot_lookup.offset} + 65'(slot_lookup.length);
+  // a zero-length write counts as one byte, so that an offset at the region end is out of bounds
+  assign request_end = {1'b0, slot_lookup.offset} + 65'({slot_lookup.length[23:1], slot_lookup.length[0] | (slot_lookup.length == 24'd0)});
 
   always_ff @(posedge clk) begin
     if (access_kind == SLOT_LOOKUP) begin
@@ -162,7 +171,7 @@ module mtt_region_check
 
   // the sequencer keeps a key in at most one way of its set
   always_ff @(posedge clk) begin
-    if (!reset && check_kind == SLOT_LOOKUP)
+    if (reset_seen && !reset && check_kind == SLOT_LOOKUP)
       assert (!(way_match[0] && way_match[1]));
   end
 

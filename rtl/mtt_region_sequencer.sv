@@ -50,6 +50,14 @@ module mtt_region_sequencer
   output logic busy
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   typedef enum logic [2:0] {
     SEQUENCER_IDLE,
     SEQUENCER_READ_REQUEST,
@@ -127,7 +135,7 @@ module mtt_region_sequencer
     if (operation_is_fill)
       choose_write = ~any_hit & ~stale_now;
     else
-      choose_write = command_reregister | any_hit;
+      choose_write = any_hit;
   end
 
   assign choose_wrap = choose_write & (old_generation == 8'hFF);
@@ -291,12 +299,12 @@ module mtt_region_sequencer
   assign busy = (state != SEQUENCER_IDLE) | broadcast_valid;
 
   // invariants
-  assert property (@(posedge clk) disable iff (reset) !(sequencer_read_request & sequencer_write_request));
-  assert property (@(posedge clk) disable iff (reset) !sequencer_read_grant | (state == SEQUENCER_READ_REQUEST));
-  assert property (@(posedge clk) disable iff (reset) !sequencer_write_grant | (state == SEQUENCER_WRITE_REQUEST));
-  assert property (@(posedge clk) disable iff (reset) (state != SEQUENCER_WRITE_SLOT) | (stage0_kind == SLOT_RWRITE));
-  assert property (@(posedge clk) disable iff (reset) !broadcast_valid | (stage1_kind == SLOT_RWRITE));
-  assert property (@(posedge clk) disable iff (reset) (stage0_kind != SLOT_RREAD) | (state == SEQUENCER_READ_WAIT));
-  assert property (@(posedge clk) disable iff (reset) (stage0_kind != SLOT_RWRITE) | (state == SEQUENCER_WRITE_SLOT));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(sequencer_read_request & sequencer_write_request));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !sequencer_read_grant | (state == SEQUENCER_READ_REQUEST));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !sequencer_write_grant | (state == SEQUENCER_WRITE_REQUEST));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (state != SEQUENCER_WRITE_SLOT) | (stage0_kind == SLOT_RWRITE));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !broadcast_valid | (stage1_kind == SLOT_RWRITE));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (stage0_kind != SLOT_RREAD) | (state == SEQUENCER_READ_WAIT));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (stage0_kind != SLOT_RWRITE) | (state == SEQUENCER_WRITE_SLOT));
 
 endmodule

@@ -26,6 +26,14 @@ module mtt_register_bank #(
   output logic parity_enable
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   localparam logic [11:0] ADDRESS_CONTROL = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h004;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h008;
@@ -170,6 +178,6 @@ module mtt_register_bank #(
   );
 
   // invariants
-  assert property (@(posedge clk) disable iff (reset) !(access & $past(access)));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(access & $past(access)));
 
 endmodule

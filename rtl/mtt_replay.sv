@@ -17,6 +17,14 @@ module mtt_replay
   output logic busy
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // the payload macro output holds the staged row until the next read
   logic staged;
 
@@ -43,7 +51,7 @@ module mtt_replay
   end
 
   always @(posedge clk) begin
-    if (!reset)
+    if (reset_seen && !reset)
       assert (!replay_grant || staged);
   end
 

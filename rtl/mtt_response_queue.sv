@@ -25,6 +25,14 @@ module mtt_response_queue
   output logic direct_load
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   localparam int QUEUE_DEPTH = RESPONSE_DEPTH - 1;
 
   typedef struct packed {
@@ -121,9 +129,9 @@ module mtt_response_queue
   end
 
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset_seen && !reset)
       assert (responses_ahead <= 5'(RESPONSE_DEPTH));
-    if (!reset && push && !pop)
+    if (reset_seen && !reset && push && !pop)
       assert (queue_count < 4'(QUEUE_DEPTH));
   end
 

@@ -13,6 +13,14 @@ module mtt_row_free_list
   output logic next_available
 );
 
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   localparam int GROUPS = PAYLOAD_ROWS / 8;
 
   logic [PAYLOAD_ROWS-1:0] free_rows;
@@ -70,9 +78,9 @@ module mtt_row_free_list
 
   // no row is handed out twice or freed twice
   always_ff @(posedge clk) begin
-    if (!reset && offer)
+    if (reset_seen && !reset && offer)
       assert (free_rows[candidate]);
-    if (!reset && release_valid)
+    if (reset_seen && !reset && release_valid)
       assert (!free_rows[release_row]);
   end
 

@@ -5,6 +5,7 @@ module mtt_scan
   input  logic reset,
 
   input  logic scan_enable,
+  input  logic scan_needed,
   input  logic [DEAD_DEPTH-1:0] pair_valid,
   input  logic [DEAD_DEPTH-1:0][8:0] pair_slot,
   input  logic [DEAD_DEPTH-1:0][7:0] pair_generation,
@@ -29,10 +30,18 @@ module mtt_scan
   output logic blocking_busy,
   output logic background_load,
   output logic background_write,
+  output logic [1:0] writes_in_flight,
   output logic busy
 );
 
-  localparam logic [8:0] PASS_LAST = 9'd256;
+  // checks start after the first reset, since the power-up state is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   localparam logic [8:0] BLOCKING_SLOTS = 9'd258;
   localparam logic [8:0] BLOCKING_LAST = 9'd257;
 
@@ -74,7 +83,7 @@ module mtt_scan
   logic [PAGE_WAYS-1:0] blocking_match;
   logic [PAGE_WAYS-1:0] background_mask;
 
-  assign background_go = (|pair_valid) & scan_enable & (blocking_state == BLOCKING_IDLE) & ~wrap_detected;
+  assign background_go = scan_needed & scan_enable & (blocking_state == BLOCKING_IDLE) & ~wrap_detected;
   assign background_request = background_go & (phase == 2'd3);
   assign blocking_request = ((blocking_state == BLOCKING_PENDING) & blocking_start) | ((blocking_state == BLOCKING_REQUEST) & (blocking_requests != BLOCKING_SLOTS));
 
@@ -170,9 +179,9 @@ module mtt_scan
     end
     else begin
       if (background_stage3) begin
-        background_position <= (background_position == PASS_LAST) ? 9'd0 : background_position + 9'd1;
+        background_position <= {1'b0, background_position[7:0] + 8'd1};
         pending_set <= background_position[7:0];
-        read_outstanding <= (background_position != PASS_LAST);
+        read_outstanding <= 1'b1;
         fill_clear <= '0;
       end
       else if (fill_into_pending) begin
@@ -180,7 +189,7 @@ module mtt_scan
       end
 
       if (background_stage5)
-        pending_mask <= read_outstanding ? background_match : '0;
+        pending_mask <= background_match;
     end
   end
 
@@ -210,23 +219,34 @@ module mtt_scan
     end
     else begin
       scan_read_set = background_position[7:0];
-      scan_write_set = background_position[7:0] - 8'd1;
-      scan_write_mask = background_mask;
+      scan_write_set = pending_set;
+      scan_write_mask = read_outstanding ? background_mask : '0;
     end
   end
 
-  assign background_load = background_stage5 & read_outstanding;
-  assign background_write = background_stage3 & (background_position != 9'd0);
+  // background slots asked for whose reclaim write has not reached stage 3
+  always_ff @(posedge clk) begin
+    if (reset)
+      writes_in_flight <= '0;
+    else if ((scan_request & ~request_blocking) & ~background_stage3)
+      writes_in_flight <= writes_in_flight + 2'd1;
+    else if (~(scan_request & ~request_blocking) & background_stage3)
+      writes_in_flight <= writes_in_flight - 2'd1;
+  end
+
+  // a slot writes the set that the previous slot read, wherever the scan stopped
+  assign background_load = background_stage5;
+  assign background_write = background_stage3 & read_outstanding;
   assign blocking_busy = (blocking_state != BLOCKING_IDLE);
   assign busy = blocking_busy | scan_request | scan_grant | (|scan_at);
 
   // invariants
-  assert property (@(posedge clk) disable iff (reset) !$past(scan_request) | scan_grant);
-  assert property (@(posedge clk) disable iff (reset) !scan_grant | $past(scan_request));
-  assert property (@(posedge clk) disable iff (reset) ((stage3_kind == SLOT_SCAN) == scan_at[3]) & ((stage5_kind == SLOT_SCAN) == scan_at[5]));
-  assert property (@(posedge clk) disable iff (reset) !(background_stage3 & (background_stage5 | ((stage4_kind == SLOT_SCAN) & ~blocking_at[4]))));
-  assert property (@(posedge clk) disable iff (reset) !(blocking_stage3 & (blocking_position >= 9'd2)) | blocking_stage5);
-  assert property (@(posedge clk) disable iff (reset) !(blocking_request & background_request));
-  assert property (@(posedge clk) disable iff (reset) !wrap_detected | (blocking_state == BLOCKING_IDLE));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !$past(scan_request) | scan_grant);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !scan_grant | $past(scan_request));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) ((stage3_kind == SLOT_SCAN) == scan_at[3]) & ((stage5_kind == SLOT_SCAN) == scan_at[5]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(background_stage3 & (background_stage5 | ((stage4_kind == SLOT_SCAN) & ~blocking_at[4]))));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(blocking_stage3 & (blocking_position >= 9'd2)) | blocking_stage5);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(blocking_request & background_request));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !wrap_detected | (blocking_state == BLOCKING_IDLE));
 
 endmodule

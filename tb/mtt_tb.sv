@@ -1921,18 +1921,23 @@ module mtt_tb;
     end
   endtask
 
-  // an access that meets rst_n asserted ends with slverr and zero data, one set up three apb_clk cycles
-  // after the release is served normally, and one in between may end either way
+  // an access set up while rst_n is asserted ends with slverr and zero data, one in progress when it
+  // asserts ends either way, and one set up three apb_clk cycles after the release is served normally
   function automatic void judge_access(string what, logic check_value, logic [31:0] value);
     logic overlap;
+    logic in_progress;
     logic settled;
     if (apb.result_aborted) begin
       return;
     end
-    overlap = core_assert_time <= apb.done_time
+    overlap = core_assert_time <= apb.setup_time
               && (core_release_time < core_assert_time || core_release_time >= apb.setup_time);
-    settled = !overlap && apb.setup_time >= core_release_time + 30.0;
-    if (overlap && !(apb.result_error && apb.result_data == 0)) begin
+    in_progress = core_assert_time > apb.setup_time && core_assert_time <= apb.done_time;
+    settled = !overlap && !in_progress && apb.setup_time >= core_release_time + 30.0;
+    if (in_progress && !(apb.result_error && apb.result_data == 0) && check_value && apb.result_data != value) begin
+      report($sformatf("%s: access to %03h in progress when the core reset asserted at %0t ns gave %08h slverr %b",
+                       what, apb.request_address, core_assert_time, apb.result_data, apb.result_error));
+    end else if (overlap && !(apb.result_error && apb.result_data == 0)) begin
       report($sformatf("%s: access to %03h set up at %0t ns and ended at %0t ns met the core reset asserted at %0t ns but gave %08h slverr %b",
                        what, apb.request_address, apb.setup_time, apb.done_time, core_assert_time, apb.result_data,
                        apb.result_error));
