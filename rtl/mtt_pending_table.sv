@@ -314,7 +314,7 @@ module mtt_pending_table
   // the tail's link is unused until the next allocation, so it is written on every miss
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (l6_miss_valid & free_valid & queue_tail_onehot[e])
+      if (l6_miss_valid & queue_tail_onehot[e])
         entry_next[e] <= free_index;
     end
   end
