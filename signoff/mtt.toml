@@ -30,5 +30,4 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeregfile_64x64"
-lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
 model = ["sim/fakeregfile_64x64.sv"]

@@ -6,26 +6,26 @@ DESIGN mtt ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 231336 179280 ) ;
 COMPONENTS 20 ;
-    - u_page.g_way\[0\].u_data.u_macro fakeram_256x64 + FIXED ( 52164 51840 ) FN ;
-    - u_page.g_way\[0\].u_tag.u_macro fakeram7_256x34 + FIXED ( 80892 51840 ) N ;
-    - u_page.g_way\[1\].u_data.u_macro fakeram_256x64 + FIXED ( 52164 95040 ) FN ;
-    - u_page.g_way\[1\].u_tag.u_macro fakeram7_256x34 + FIXED ( 80892 95040 ) N ;
-    - u_page.g_way\[2\].u_data.u_macro fakeram_256x64 + FIXED ( 91854 51840 ) FN ;
-    - u_page.g_way\[2\].u_tag.u_macro fakeram7_256x34 + FIXED ( 120582 51840 ) N ;
-    - u_page.g_way\[3\].u_data.u_macro fakeram_256x64 + FIXED ( 91854 95040 ) FN ;
-    - u_page.g_way\[3\].u_tag.u_macro fakeram7_256x34 + FIXED ( 120582 95040 ) N ;
-    - u_page.g_way\[4\].u_data.u_macro fakeram_256x64 + FIXED ( 137538 51840 ) FN ;
-    - u_page.g_way\[4\].u_tag.u_macro fakeram7_256x34 + FIXED ( 166266 51840 ) N ;
-    - u_page.g_way\[5\].u_data.u_macro fakeram_256x64 + FIXED ( 137538 95040 ) FN ;
-    - u_page.g_way\[5\].u_tag.u_macro fakeram7_256x34 + FIXED ( 166266 95040 ) N ;
-    - u_page.g_way\[6\].u_data.u_macro fakeram_256x64 + FIXED ( 177228 51840 ) FN ;
-    - u_page.g_way\[6\].u_tag.u_macro fakeram7_256x34 + FIXED ( 205956 51840 ) N ;
-    - u_page.g_way\[7\].u_data.u_macro fakeram_256x64 + FIXED ( 177228 95040 ) FN ;
-    - u_page.g_way\[7\].u_tag.u_macro fakeram7_256x34 + FIXED ( 205956 136080 ) N ;
-    - u_payload_table.g_half\[0\].u_ram.u_macro fakeregfile_64x64 + FIXED ( 100170 4320 ) FN ;
-    - u_payload_table.g_half\[1\].u_ram.u_macro fakeregfile_64x64 + FIXED ( 118530 4320 ) N ;
-    - u_region.g_way\[0\].u_ram.u_macro fakeram_256x128 + FIXED ( 5184 51840 ) FN ;
-    - u_region.g_way\[1\].u_ram.u_macro fakeram_256x128 + FIXED ( 33912 51840 ) N ;
+    - u_pending.u_payload.g_half\[0\].u_ram.u_macro fakeregfile_64x64 + FIXED ( 100170 4320 ) FN ;
+    - u_pending.u_payload.g_half\[1\].u_ram.u_macro fakeregfile_64x64 + FIXED ( 118530 4320 ) N ;
+    - u_pipe.u_page.g_way\[0\].u_data.u_macro fakeram_256x64 + FIXED ( 52164 51840 ) FN ;
+    - u_pipe.u_page.g_way\[0\].u_tag.u_macro fakeram7_256x34 + FIXED ( 80892 51840 ) N ;
+    - u_pipe.u_page.g_way\[1\].u_data.u_macro fakeram_256x64 + FIXED ( 52164 95040 ) FN ;
+    - u_pipe.u_page.g_way\[1\].u_tag.u_macro fakeram7_256x34 + FIXED ( 80892 95040 ) N ;
+    - u_pipe.u_page.g_way\[2\].u_data.u_macro fakeram_256x64 + FIXED ( 91854 51840 ) FN ;
+    - u_pipe.u_page.g_way\[2\].u_tag.u_macro fakeram7_256x34 + FIXED ( 120582 51840 ) N ;
+    - u_pipe.u_page.g_way\[3\].u_data.u_macro fakeram_256x64 + FIXED ( 91854 95040 ) FN ;
+    - u_pipe.u_page.g_way\[3\].u_tag.u_macro fakeram7_256x34 + FIXED ( 120582 95040 ) N ;
+    - u_pipe.u_page.g_way\[4\].u_data.u_macro fakeram_256x64 + FIXED ( 137538 51840 ) FN ;
+    - u_pipe.u_page.g_way\[4\].u_tag.u_macro fakeram7_256x34 + FIXED ( 166266 51840 ) N ;
+    - u_pipe.u_page.g_way\[5\].u_data.u_macro fakeram_256x64 + FIXED ( 137538 95040 ) FN ;
+    - u_pipe.u_page.g_way\[5\].u_tag.u_macro fakeram7_256x34 + FIXED ( 166266 95040 ) N ;
+    - u_pipe.u_page.g_way\[6\].u_data.u_macro fakeram_256x64 + FIXED ( 177228 51840 ) FN ;
+    - u_pipe.u_page.g_way\[6\].u_tag.u_macro fakeram7_256x34 + FIXED ( 205956 51840 ) N ;
+    - u_pipe.u_page.g_way\[7\].u_data.u_macro fakeram_256x64 + FIXED ( 177228 95040 ) FN ;
+    - u_pipe.u_page.g_way\[7\].u_tag.u_macro fakeram7_256x34 + FIXED ( 205956 136080 ) N ;
+    - u_pipe.u_region.g_way\[0\].u_ram.u_macro fakeram_256x128 + FIXED ( 5184 51840 ) FN ;
+    - u_pipe.u_region.g_way\[1\].u_ram.u_macro fakeram_256x128 + FIXED ( 33912 51840 ) N ;
 END COMPONENTS
 PINS 5 ;
     - lookup_data[127] + NET lookup_data[127] + DIRECTION INPUT + USE SIGNAL
@@ -50,6 +50,8 @@ PINS 5 ;
         + FIXED ( 21036 179180 ) N ;
 END PINS
 BLOCKAGES 20 ;
+    - PLACEMENT RECT ( 99170 3320 ) ( 109530 33320 ) ;
+    - PLACEMENT RECT ( 117530 3320 ) ( 127890 33320 ) ;
     - PLACEMENT RECT ( 51164 50840 ) ( 69884 94840 ) ;
     - PLACEMENT RECT ( 79892 50840 ) ( 90822 94840 ) ;
     - PLACEMENT RECT ( 51164 94040 ) ( 69884 138040 ) ;
@@ -66,8 +68,6 @@ BLOCKAGES 20 ;
     - PLACEMENT RECT ( 204956 50840 ) ( 215886 94840 ) ;
     - PLACEMENT RECT ( 176228 94040 ) ( 194948 138040 ) ;
     - PLACEMENT RECT ( 204956 135080 ) ( 215886 179080 ) ;
-    - PLACEMENT RECT ( 99170 3320 ) ( 109530 33320 ) ;
-    - PLACEMENT RECT ( 117530 3320 ) ( 127890 33320 ) ;
     - PLACEMENT RECT ( 4184 50840 ) ( 22904 136840 ) ;
     - PLACEMENT RECT ( 32912 50840 ) ( 51632 136840 ) ;
 END BLOCKAGES

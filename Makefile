@@ -1,0 +1,120 @@
+DESIGN := mtt
+OUTLINE ?= base
+THREADS ?= 8
+PYTHON ?= python3
+DESIGN_JSON ?= design.json
+SDC_FILE ?= constraints/mtt_func.sdc
+FLOW_HOME ?= /opt/orfs/flow
+REGFILE_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+CORE_WIDTH ?= 227
+CORE_HEIGHT_BASE ?= 175
+CORE_HEIGHT_FINAL ?= 157.5
+SYNTH_VT ?= RVT LVT SLVT
+PENDING_DEPTH ?=
+
+BUILD_DIR := build/$(DESIGN)
+SYNTH_DIR := $(BUILD_DIR)/synth
+STAGE_DIR := $(BUILD_DIR)/$(OUTLINE)
+BASE_PINS := $(BUILD_DIR)/base/pins.tcl
+RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+export FLOW_HOME OUTLINE THREADS SDC_FILE REGFILE_LIB CORE_WIDTH CORE_HEIGHT_BASE CORE_HEIGHT_FINAL
+export SYNTH_VT PENDING_DEPTH SYNTH_DIR STAGE_DIR BASE_PINS
+
+# the layout picture is drawn without a display
+export QT_QPA_PLATFORM := offscreen
+TIMED = /usr/bin/time -f "%e s elapsed, %M kB peak" -o
+
+FLOW_LIB := flow/settings.tcl flow/layout_settings.tcl flow/lib.tcl flow/checks.tcl
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(REGFILE_LIB) flow/settings.tcl flow/synth.tcl flow/clock_gate_map.v
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN).v $(SDC_FILE) $(REGFILE_LIB) $(FLOW_LIB) \
+	flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_final.tcl flow/pdn.tcl \
+	$(if $(filter final,$(OUTLINE)),$(BASE_PINS))
+PLACE_INPUTS = $(STAGE_DIR)/floorplan.odb $(SDC_FILE) $(REGFILE_LIB) $(FLOW_LIB) flow/place.tcl flow/image.tcl
+OUTLINE_VARS = $(FLOW_HOME) $(OUTLINE) $(CORE_WIDTH) $(CORE_HEIGHT_BASE) $(CORE_HEIGHT_FINAL) $(SYNTH_VT)
+
+# a stage reruns when the contents of its inputs change, not their dates, so that a fresh checkout
+# keeps a restored build: each stamp is rewritten only when its hashes differ
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.DEFAULT_GOAL := all
+.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault clean FORCE ci
+.PHONY: cts route final signoff
+
+all:
+	$(MAKE) place OUTLINE=base
+	$(MAKE) place OUTLINE=final
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+floorplan: $(STAGE_DIR)/floorplan.odb
+place: $(STAGE_DIR)/place.odb
+
+ci-flow:
+	$(MAKE) place OUTLINE=base
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(FLOW_HOME) $(SYNTH_VT) $(PENDING_DEPTH))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
+	RTL_FILES="$(RTL_FILES)" $(TIMED) $(SYNTH_DIR)/synth.time yosys -c flow/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/cell_count.txt
+
+# floorplan
+$(STAGE_DIR)/floorplan.sha256: FORCE $(SYNTH_DIR)/$(DESIGN).v $(if $(filter final,$(OUTLINE)),$(BASE_PINS))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(OUTLINE_VARS))
+
+$(STAGE_DIR)/floorplan.odb: $(STAGE_DIR)/floorplan.sha256
+	$(TIMED) $(STAGE_DIR)/floorplan.time openroad -no_init -no_splash -exit flow/floorplan.tcl > $(STAGE_DIR)/floorplan.log 2>&1 \
+		|| { tail -20 $(STAGE_DIR)/floorplan.log; exit 1; }
+
+ifeq ($(OUTLINE),final)
+$(BASE_PINS): FORCE
+	$(MAKE) floorplan OUTLINE=base
+endif
+
+# placement
+$(STAGE_DIR)/place.sha256: FORCE $(STAGE_DIR)/floorplan.odb
+	$(call stamp,$(PLACE_INPUTS),$(OUTLINE_VARS))
+
+$(STAGE_DIR)/place.odb: $(STAGE_DIR)/place.sha256
+	$(TIMED) $(STAGE_DIR)/place.time openroad -no_init -no_splash -exit flow/place.tcl > $(STAGE_DIR)/place.log 2>&1 \
+		|| { tail -20 $(STAGE_DIR)/place.log; exit 1; }
+	IMAGE_STAGE=place openroad -no_init -no_splash -exit flow/image.tcl > $(STAGE_DIR)/place_image.log 2>&1 \
+		|| { tail -20 $(STAGE_DIR)/place_image.log; exit 1; }
+	@cat $(STAGE_DIR)/place_summary.rpt
+
+# floorplan check
+check-floorplan: $(STAGE_DIR)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(STAGE_DIR)/place.def --settings flow/layout_settings.tcl
+
+check-floorplan-fault:
+	@mkdir -p $(BUILD_DIR)
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/faults/north_strip_macro.def \
+		--settings flow/layout_settings.tcl > $(BUILD_DIR)/check_floorplan_fault.log 2>&1; then \
+		echo "check-floorplan-fault: the check passed a faulty floorplan"; exit 1; fi
+	@grep -q "^FAIL  macros out of the north strip: u_pipe.u_page.g_way\[7\].u_tag.u_macro" $(BUILD_DIR)/check_floorplan_fault.log \
+		&& grep -q "^FAIL  west and east pins below the north strip: lookup_data\[127\]" $(BUILD_DIR)/check_floorplan_fault.log \
+		|| { cat $(BUILD_DIR)/check_floorplan_fault.log; echo "check-floorplan-fault: expected failures missing"; exit 1; }
+	@echo "check-floorplan-fault: the check rejects the faulty floorplan as expected"
+
+# later stages
+cts route final signoff:
+	@echo "$@: this stage is not part of the flow yet" >&2
+	@exit 1
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+-include model/Makefile.model
+
+# continuous integration, as .ci/run calls it
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh

@@ -1,0 +1,84 @@
+# outline
+# first estimates in um, fixed from the measured area at RTL freeze
+set outline $::env(OUTLINE)
+set core_width $::env(CORE_WIDTH)
+set core_height(base) $::env(CORE_HEIGHT_BASE)
+set core_height(final) $::env(CORE_HEIGHT_FINAL)
+set core_margin 2.16
+set macro_grid_x 0.054
+set macro_grid_y 2.16
+
+# macro placement
+# offsets in um from the core's lower-left corner
+set macro_halo 1.0
+set region_origin {3.0 49.68}
+set region_channel 12.0
+set page_origin {50.0 49.68}
+set page_channel 12.0
+set page_pair_gaps {2.0 8.0 2.0}
+set payload_origin {98.0 2.0}
+set payload_channel 10.0
+
+# pins
+# each group spans the given range along its edge, in um from the core's lower-left corner
+set pin_layer(west) M4
+set pin_layer(east) M4
+set pin_layer(south) M5
+set pin_layer(north) M5
+set pin_groups(west) {
+  {{lookup_valid lookup_ready lookup_data} 50.0 134.0}
+}
+set pin_groups(east) {
+  {{resp_valid resp_ready resp_data} 4.0 44.0}
+}
+set pin_groups(south) {
+  {{apb_clk apb_rst_n apb_sel apb_enable apb_write apb_addr apb_wdata apb_rdata apb_ready apb_slverr rst_n} 4.0 44.0}
+  {{scan_en test_mode scan_in scan_out} 46.0 62.0}
+  {{miss_valid miss_ready miss_data} 64.0 108.0}
+  {{clk} 113.5 113.5}
+  {{fill_valid fill_ready fill_data} 118.0 176.0}
+}
+set pin_groups(north) {
+  {{cmd_valid cmd_ready cmd_data} 10.0 170.0}
+  {{fence_valid fence_ready fence_data} 172.0 217.0}
+}
+set pin_length 0.2
+
+# power grid
+set supply_net VDD
+set ground_net VSS
+set pdn_rail_width 0.018
+set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
+set pdn_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set pdn_m8 {width 1.6 spacing 0.4 pitch 21.6 offset 5.4}
+set pdn_m9 {width 1.6 spacing 0.4 pitch 21.6 offset 5.4}
+set pdn_macro_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
+set pdn_cut_pitch_m5_m8 0.078
+set pdn_cut_pitch_m8_m9 0.114
+
+# placement
+# placement repairs and reports setup at the slow corner alone, which keeps its timing-driven passes short
+set place_corners {ss}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_limit 30.0
+set place_density 0.62
+set place_pad 1
+set routability_driven 0
+set congestion_iterations 10
+
+# routing layers
+set signal_layer_min M2
+set signal_layer_max M7
+set clock_layer_min M4
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+set supply_only_layers {M8 M9}
+
+# scan
+set scan_chain_count 16
+set scan_chains_by_clock {clk 15 apb_clk 1}
+
+# floorplan check
+set macro_pin_clearance 5.0
+set utilization_range(base) {0.40 0.60}
+set utilization_range(final) {0.50 0.60}

@@ -1,0 +1,209 @@
+proc mtt_kit_libs {corner} {
+  global lib_dir logic_vts kit_lib_groups corner_tag
+  set libs {}
+  foreach vt $logic_vts {
+    foreach {group release} $kit_lib_groups {
+      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_$corner_tag($corner)_nldm_${release}.lib*]
+    }
+  }
+  return $libs
+}
+
+proc mtt_read_kit {corners} {
+  global tech_lef platform_dir logic_vts vt_suffix macro_masters macro_lef macro_lib
+  source $platform_dir/liberty_suppressions.tcl
+
+  # the macros' typical Liberty is read at every corner, and the fast SIMPLE library has arcs that the slow one lacks
+  suppress_message STA 1140
+  suppress_message STA 1111
+  read_lef $tech_lef
+  foreach vt $logic_vts {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_$vt_suffix($vt)_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $macro_lef($master)
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [mtt_kit_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $macro_lib($master)
+    }
+  }
+}
+
+proc mtt_set_rc {} {
+  global rc_script upper_layer_resistance signal_layer_min signal_layer_max clock_layer_min
+  source $rc_script
+  foreach {layer resistance} $upper_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+}
+
+# a name that matches nothing only warns in OpenSTA, so these warnings are made fatal
+proc mtt_read_sdc {sdc_file report_file} {
+  utl::teeStringBegin
+  read_sdc $sdc_file
+  set log [utl::teeStringEnd]
+  set misses [regexp -all -inline -line {^\[WARNING STA-\d+\].*(?:not found|no valid objects|matches nothing).*$} $log]
+  mtt_write_file $report_file "$log"
+  if {[llength $misses] > 0} {
+    utl::error FLW 1 "[llength $misses] SDC references match nothing in $sdc_file, see $report_file"
+  }
+}
+
+proc mtt_check_setup {report_file} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set log [utl::teeStringEnd]
+  mtt_write_file $report_file $log
+  set problems [regexp -all -inline -line {^Warning: .*$} $log]
+  if {[llength $problems] > 0} {
+    utl::error FLW 2 "check_setup: [join $problems {; }]"
+  }
+}
+
+proc mtt_write_file {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+proc mtt_macro_index {inst} {
+  if {![regexp {g_(way|half)\\?\[([0-9]+)\\?\]} [$inst getName] -> kind index]} {
+    utl::error FLW 3 "macro [$inst getName] has no way or half index in its name"
+  }
+  return $index
+}
+
+proc mtt_macros {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [mtt_macro_index $inst] $inst]
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+proc mtt_all_macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc mtt_um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc mtt_dbu {um} {
+  return [ord::microns_to_dbu $um]
+}
+
+proc mtt_load_stage {stage corners sdc_report} {
+  mtt_read_kit $corners
+  read_db $::env(STAGE_DIR)/$stage.odb
+  mtt_read_sdc $::env(SDC_FILE) $sdc_report
+  mtt_set_rc
+}
+
+proc mtt_save_stage {stage} {
+  write_db $::env(STAGE_DIR)/$stage.odb
+  write_def $::env(STAGE_DIR)/$stage.def
+}
+
+# utilization counts standard cells, taps and macros over the core
+proc mtt_utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {$cell_area / $core_area}]
+}
+
+proc mtt_report_cells {report_file} {
+  global vt_suffix logic_vts icg_cell async_flop_cell
+  set counts [dict create]
+  set total 0
+  set flops 0
+  set gates 0
+  set taps 0
+  set macros 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      incr macros
+      continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      incr taps
+      continue
+    }
+    incr total
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} $name -> suffix]} {
+      dict incr counts $suffix
+    }
+    if {[string match SDFH* $name] || [string match DFF* $name]} {
+      incr flops
+    }
+    if {[string match ICG* $name]} {
+      incr gates
+    }
+  }
+  set text [format "%-20s %8d\n" "cells" $total]
+  foreach vt $logic_vts {
+    set count 0
+    if {[dict exists $counts $vt_suffix($vt)]} {
+      set count [dict get $counts $vt_suffix($vt)]
+    }
+    append text [format "%-20s %8d  %5.1f%%\n" "cells $vt" $count [expr {100.0 * $count / max(1, $total)}]]
+  }
+  append text [format "%-20s %8d\n" "flops" $flops]
+  append text [format "%-20s %8d\n" "clock gates" $gates]
+  append text [format "%-20s %8d\n" "taps" $taps]
+  append text [format "%-20s %8d\n" "macros" $macros]
+  append text [format "%-20s %8.1f%%\n" "utilization" [expr {100.0 * [mtt_utilization]}]]
+  mtt_write_file $report_file $text
+  puts $text
+}
+
+proc mtt_outline {name} {
+  global core_width core_height core_margin site_width row_height
+  set width [expr {round($core_width / $site_width) * $site_width}]
+  set height [expr {round($core_height($name) / $row_height) * $row_height}]
+  set die_width [expr {$width + 2 * $core_margin}]
+  set die_height [expr {$height + 2 * $core_margin}]
+  set box {}
+  foreach value [list $die_width $die_height $core_margin $core_margin $width $height] {
+    lappend box [format %.3f $value]
+  }
+  return $box
+}
+
+# step times for the stage summary
+set mtt_laps {}
+set mtt_lap_time [clock seconds]
+proc mtt_lap {label} {
+  global mtt_laps mtt_lap_time
+  set now [clock seconds]
+  if {$label ne "start"} {
+    lappend mtt_laps $label [expr {$now - $mtt_lap_time}]
+  }
+  set mtt_lap_time $now
+}
