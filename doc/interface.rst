@@ -737,8 +737,10 @@ row or macro slot.
      - The first fill that meets the acceptance rule is taken. Every later fill for the entry is
        dropped and counted.
    * - Fill and fill, one page set
-     - Fills are written in acceptance order. The later fill chooses its way from the set as the
-       earlier left it, so it takes another way while the set has an invalid or reclaimed one.
+     - Fills are written in acceptance order. Each fill takes the way that its entry chose when the
+       missing lookup read the set, so two entries that missed on one set while it was unchanged take
+       the same way, and the later fill evicts the earlier line. The evicted page misses again on its
+       next lookup. Translations are not affected.
    * - Region fill for a resident key
      - Discarded without being counted, and its lookups are replayed.
    * - Command and command

@@ -850,6 +850,45 @@ module mtt_tb;
     return registration;
   endfunction
 
+  // a present region of any page size and span, anywhere in the address space
+  function automatic registration_t scattered_registration();
+    registration_t registration;
+    logic [63:0] limit;
+    logic [63:0] length;
+    int shift;
+    registration = '0;
+    registration.present = 1'b1;
+    registration.page_code = 3'(random_below(8));
+    registration.rights = 4'(random_below(16)) | 4'h1;
+    shift = page_shift(registration.page_code);
+    limit = (shift >= 23) ? 64'h7_FFFF_FFFF : 64'd1 << (12 + shift);
+    random_state = random_step(random_state);
+    length = random_state % (64'd1 << (13 + random_below(23)));
+    if (length < 64'd4096) begin
+      length = 64'd4096;
+    end
+    if (length > limit) begin
+      length = limit;
+    end
+    registration.length = length[34:0];
+    random_state = random_step(random_state);
+    registration.base = 52'(random_state % ((64'd1 << 52) - length + 64'd1));
+    return registration;
+  endfunction
+
+  // any length up to 2^24 - 1 at any offset that keeps the request inside the region
+  function automatic void push_scattered_lookup(logic [31:0] key);
+    registration_t registration;
+    logic [63:0] span;
+    logic [23:0] length;
+    registration = scoreboard.current_registration(key);
+    random_state = random_step(random_state);
+    length = random_state[23:0] >> random_below(12);
+    span = {17'd0, registration.length, 12'd0} - ((length == 0) ? 64'd1 : 64'(length)) + 64'd1;
+    random_state = random_step(random_state);
+    lookups.push(key, region_start(registration) + random_state % span, length);
+  endfunction
+
   int commands_requested = 0;
   int commands_done = 0;
   int commands_count = 0;
@@ -1090,6 +1129,51 @@ module mtt_tb;
     test_ended = 1'b1;
   endtask
 
+  // one key tag per way in all 256 region sets, so that sets one address bit apart hold rows of one tag in one
+  // way and a row read from the wrong set would hit, each key looked up twice at random offsets and lengths
+  task automatic spread_regions(logic [255:0] shared_sets);
+    logic [23:0] tags[2];
+    int unexpected;
+    int misses_before;
+    tags[0] = 24'h96_A55A;
+    tags[1] = 24'h69_5AA5;
+    misses_before = walker.misses;
+    /*verilator unroll_disable*/
+    for (int way = 0; way < 2; way++) begin
+      /*verilator unroll_disable*/
+      for (int set = 0; set < 256; set++) begin
+        define({tags[way], 8'(set)}, scattered_registration());
+        push_scattered_lookup({tags[way], 8'(set)});
+      end
+      drain("spread regions fill");
+    end
+    /*verilator unroll_disable*/
+    for (int way = 0; way < 2; way++) begin
+      /*verilator unroll_disable*/
+      for (int set = 0; set < 256; set++) begin
+        push_scattered_lookup({tags[way], 8'(set)});
+      end
+    end
+    drain("spread regions lookups");
+
+    // both keys of a set that no other key uses stay resident, so each missed its region once
+    unexpected = 0;
+    /*verilator unroll_disable*/
+    for (int way = 0; way < 2; way++) begin
+      /*verilator unroll_disable*/
+      for (int set = 0; set < 256; set++) begin
+        if (!shared_sets[set] && walker.region_misses_of({tags[way], 8'(set)}) != 1) begin
+          unexpected++;
+          if (unexpected <= 4) begin
+            report($sformatf("key %h of a region set with two keys made %0d region misses, expected one",
+                             {tags[way], 8'(set)}, walker.region_misses_of({tags[way], 8'(set)})));
+          end
+        end
+      end
+    end
+    $display("spread regions: 512 keys over 256 region sets, %0d misses", walker.misses - misses_before);
+  endtask
+
   // misses under walker back-pressure, hits behind them, and late misses after a fill
 
   task automatic run_miss_storm();
@@ -1097,6 +1181,7 @@ module mtt_tb;
     logic [31:0] miss_key;
     logic [31:0] line_key;
     logic [127:0] response;
+    logic [255:0] shared_sets;
     int count_before;
     int misses_before;
     cycle_limit = 60000;
@@ -1177,6 +1262,14 @@ module mtt_tb;
     lookups.generate_lookups = 0;
     walker.set_ready(READY_ALWAYS);
     walker.set_latency(2, 6);
+    drain("miss_storm out-of-order fills");
+
+    // keys in every region set, with lookups that miss and are replayed at random offsets and lengths
+    shared_sets = '0;
+    shared_sets[hit_key[7:0]] = 1'b1;
+    shared_sets[miss_key[7:0]] = 1'b1;
+    shared_sets[line_key[7:0]] = 1'b1;
+    spread_regions(shared_sets);
     check_counters("miss_storm");
     test_ended = 1'b1;
   endtask
@@ -1339,6 +1432,103 @@ module mtt_tb;
     test_ended = 1'b1;
   endtask
 
+  // one line of a key in each of the 32 page sets, with the walker holding fills until every miss is in, so that
+  // the table's entries up to 31 each carry one fill
+  task automatic fill_page_row(logic [31:0] key, int row, int sets[32]);
+    int start;
+    walker.hold_all = 1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 32; k++) begin
+      lookups.push(key, page_of(key, row * 256 + sets[k]) + 64'h18, 24'd8);
+    end
+    start = cycle;
+    while (walker.outstanding < 32 && cycle - start < 1000) begin
+      @(negedge clk);
+    end
+    if (walker.outstanding < 32) begin
+      report($sformatf("only %0d of 32 page misses of key %h reached the walker", walker.outstanding, key));
+    end
+    walker.hold_all = 0;
+    drain("page row fill");
+  endtask
+
+  task automatic expect_no_misses(logic [31:0] first_key, logic [31:0] second_key, int sets[32], string where);
+    int misses_before;
+    misses_before = walker.misses;
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 4; row++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 32; k++) begin
+        lookups.push(first_key, page_of(first_key, row * 256 + sets[k]) + 64'h28, 24'd8);
+        lookups.push(second_key, page_of(second_key, row * 256 + sets[k]) + 64'h28, 24'd8);
+      end
+    end
+    drain(where);
+    if (walker.misses != misses_before) begin
+      report($sformatf("%s: %0d misses looking up 8 resident lines in each of 32 page sets", where,
+                       walker.misses - misses_before));
+    end
+  endtask
+
+  // page sets hold four lines of a key that is then invalidated and four live lines, and after a full
+  // background pass the dead lines are the first ways that new fills take, so no live line is evicted
+  task automatic check_reclaim_order();
+    logic [31:0] dead_key;
+    logic [31:0] live_key;
+    logic [31:0] new_key;
+    logic [31:0] first_key;
+    logic [31:0] second_key;
+    logic [31:0] late_key;
+    logic [127:0] response;
+    logic [63:0] fence;
+    int sets[32];
+    dead_key = 32'h7300_0020;
+    live_key = 32'h7300_0021;
+    new_key = 32'h7300_0022;
+    first_key = 32'h7300_0023;
+    second_key = 32'h7300_0024;
+    late_key = 32'h7300_0025;
+    define(dead_key, make_registration(1'b1, 52'h3_0000, 35'd1024, 3'd0, 4'h1));
+    define(live_key, make_registration(1'b1, 52'h4_0000, 35'd1024, 3'd0, 4'h1));
+    define(new_key, make_registration(1'b1, 52'h5_0000, 35'd1024, 3'd0, 4'h1));
+    define(first_key, make_registration(1'b1, 52'h6_0000, 35'd16, 3'd0, 4'h1));
+    define(second_key, make_registration(1'b1, 52'h6_1000, 35'd16, 3'd0, 4'h1));
+    define(late_key, make_registration(1'b1, 52'h6_2000, 35'd16, 3'd0, 4'h1));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 32; k++) begin
+      sets[k] = 7 + 8 * k;
+    end
+    expect_write(ADDRESS_CONTROL, 32'h5);
+    lookup_serial(dead_key, page_of(dead_key, 0), 24'd8, response);
+    lookup_serial(live_key, page_of(live_key, 0), 24'd8, response);
+    lookup_serial(new_key, page_of(new_key, 0), 24'd8, response);
+    lookup_serial(first_key, page_of(first_key, 0), 24'd8, response);
+    lookup_serial(second_key, page_of(second_key, 0), 24'd8, response);
+
+    // a dead and a live line in turn, each fill into a set with invalid ways
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 4; row++) begin
+      fill_page_row(dead_key, row, sets);
+      fill_page_row(live_key, row, sets);
+    end
+    expect_no_misses(dead_key, live_key, sets, "full page sets");
+
+    // the dead key's pair is the third in the list, and a region fill follows its command before the pass
+    command_serial(OPCODE_INVALIDATE, first_key, scoreboard.current_registration(first_key), fence);
+    command_serial(OPCODE_INVALIDATE, second_key, scoreboard.current_registration(second_key), fence);
+    command_serial(OPCODE_INVALIDATE, dead_key, scoreboard.current_registration(dead_key), fence);
+    lookup_serial(late_key, page_of(late_key, 0), 24'd8, response);
+    expect_read(ADDRESS_STATUS, 32'h0003_0001, 32'h0007_0001);
+    expect_write(ADDRESS_CONTROL, 32'h7);
+    wait_dead_list_empty();
+
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 4; row++) begin
+      fill_page_row(new_key, row, sets);
+    end
+    expect_no_misses(live_key, new_key, sets, "page sets refilled after a scan pass");
+  endtask
+
   // a fill to each set in each cycle around the scan's read and reclaim write
 
   task automatic run_reclaim_fill();
@@ -1351,8 +1541,9 @@ module mtt_tb;
     int scan_start;
     int start;
     int offsets_seen[64];
-    cycle_limit = 60000;
+    cycle_limit = 80000;
     start_clean();
+    check_reclaim_order();
     expect_write(ADDRESS_CONTROL, 32'h5);
     dead_key = 32'h7100_0010;
     fill_key = 32'h7200_0011;

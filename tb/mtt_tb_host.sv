@@ -24,7 +24,8 @@ module mtt_tb_host
   logic garbage_offered = 1'b0;
   int accepted = 0;
   int fences = 0;
-  logic [47:0] next_id = 48'h0000_C0DE_0000;
+  int sent = 0;
+  logic [63:0] id_seed = 64'h0000_C0DE_0000_0000;
   logic [63:0] random_state = 64'h3333_0000_7777_1111;
 
   mtt_tb_response_sink fence_sink (
@@ -47,17 +48,20 @@ module mtt_tb_host
 
   function automatic void seed(logic [63:0] value);
     random_state = mix64(value ^ 64'h686F_7374) | 64'd1;
+    id_seed = mix64(value ^ 64'h6964);
     fence_sink.seed(value ^ 64'h1);
   endfunction
 
   function automatic logic [47:0] send(logic [3:0] opcode, logic [31:0] key, registration_t registration,
                                        int earliest = 0);
     command_t command;
-    next_id = next_id + 48'd1;
-    command.word = command_word(opcode, next_id, key, registration);
+    logic [47:0] command_id;
+    sent++;
+    command_id = 48'(mix64(id_seed ^ 64'(sent)));
+    command.word = command_word(opcode, command_id, key, registration);
     command.earliest = earliest;
     commands.push_back(command);
-    return next_id;
+    return command_id;
   endfunction
 
   function automatic void send_word(logic [255:0] word, int earliest = 0);

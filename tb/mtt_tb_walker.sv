@@ -84,6 +84,7 @@ module mtt_tb_walker
   line_record_t line_fills[logic [40:0]];
   line_record_t region_key_fills[logic [31:0]];
   logic [95:0] last_miss[logic [31:0]];
+  int key_region_misses[logic [31:0]];
 
   initial begin
     miss_ready = 1'b0;
@@ -169,6 +170,10 @@ module mtt_tb_walker
       end
     end
     return -1;
+  endfunction
+
+  function automatic int region_misses_of(logic [31:0] key);
+    return key_region_misses.exists(key) ? key_region_misses[key] : 0;
   endfunction
 
   function automatic void schedule(int index, int due);
@@ -443,6 +448,7 @@ module mtt_tb_walker
         misses++;
         if (!miss_data[0]) begin
           region_misses++;
+          key_region_misses[miss_data[55:24]] = region_misses_of(miss_data[55:24]) + 1;
         end else begin
           last_miss[miss_data[55:24]] = miss_data;
         end
