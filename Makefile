@@ -43,7 +43,7 @@ endef
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault clean FORCE ci
-.PHONY: cts route final signoff
+.PHONY: cts route final signoff picture
 
 all:
 	$(MAKE) place OUTLINE=base
@@ -118,3 +118,7 @@ FORCE:
 # continuous integration, as .ci/run calls it
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
+
+# layout picture for the README, from the placed base outline
+picture: $(BUILD_DIR)/base/place.odb
+	convert $(BUILD_DIR)/base/place_cells.png -resize 640x -colors 64 doc/images/mtt_place_base.png

@@ -260,15 +260,18 @@ registers are listed in the document mtt interface, section Registers.
      - ``apb_clk``
      - Held from the acknowledge until the request falls
    * - Core reset
-     - ``rst_n`` pin
+     - ``clk``
      - ``apb_clk``
-     - Reset synchronizer that asserts at once and releases on ``apb_clk``
+     - Two-flop synchronizer of the core's synchronized reset
 
 Each crossing path is bounded by ``set_max_delay`` of one core period. The held values are stable for
 at least two core cycles before the synchronized request or acknowledge is seen, so the bound leaves a
 full cycle of margin. The APB side completes an access with ``apb_slverr`` while its copy of the core
-reset is asserted, and it drops its request on the same edge. That copy asserts as soon as ``rst_n``
-falls, so even the shortest legal core reset is seen by the bank.
+reset is asserted, and it drops its request on the same edge. The core's synchronized reset stays
+high for at least 18 ns at the minimum reset length, so the APB side samples it at least once. Because
+a short core reset can end before the APB side sees it, the bank ignores requests for 48 core cycles
+after its reset, so that an access which the APB side has already failed is not carried out later.
+This requires an ``apb_clk`` of at least 60 MHz.
 
 Clocks and modes
 ----------------
@@ -353,8 +356,8 @@ Design for test
 Every flop except those of the reset synchronizers is a scan flop (``SDFHx*``, whose output is
 inverted). About 10,500 flops form 16 chains, none of which mixes clocks. One chain holds the flops of
 the ``apb_clk`` domain and the other 15 share the core flops evenly. The chains are stitched after
-placement, in placement order. Until then ``scan_out`` is tied low in the RTL. With ``test_mode`` high
-the synchronized resets follow their pins, so that the tester controls them. In ``shift`` both clocks
+placement, in placement order. Until then ``scan_out`` is tied low in the RTL. The tester holds
+``rst_n`` and ``apb_rst_n`` high during shift. In ``shift`` both clocks
 run at 200 MHz and the scan ports have 40% of the shift period as their budget.
 
 Floorplan
