@@ -205,7 +205,9 @@ module mtt_pending_table
   assign read_sent = |(read_onehot & entry_sent);
   assign read_taken = |(read_onehot & entry_taken);
 
-  assign stale_query_result = |(entry_decode(stale_query_entry) & (entry_stale | broadcast_hit));
+  // registered state only: the sequencer is the one source of broadcasts, and its own last broadcast
+  // has reached entry_stale before its next operation reads this
+  assign stale_query_result = |(entry_decode(stale_query_entry) & entry_stale);
 
   // entry state
   always_ff @(posedge clk) begin

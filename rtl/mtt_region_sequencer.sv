@@ -304,6 +304,7 @@ module mtt_region_sequencer
   assert property (@(posedge clk) disable iff (reset || !reset_seen) !sequencer_write_grant | (state == SEQUENCER_WRITE_REQUEST));
   assert property (@(posedge clk) disable iff (reset || !reset_seen) (state != SEQUENCER_WRITE_SLOT) | (stage0_kind == SLOT_RWRITE));
   assert property (@(posedge clk) disable iff (reset || !reset_seen) !broadcast_valid | (stage1_kind == SLOT_RWRITE));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !broadcast_valid | (state == SEQUENCER_IDLE) | (state == SEQUENCER_READ_REQUEST));
   assert property (@(posedge clk) disable iff (reset || !reset_seen) (stage0_kind != SLOT_RREAD) | (state == SEQUENCER_READ_WAIT));
   assert property (@(posedge clk) disable iff (reset || !reset_seen) (stage0_kind != SLOT_RWRITE) | (state == SEQUENCER_WRITE_SLOT));
 
