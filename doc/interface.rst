@@ -613,8 +613,10 @@ The background scan runs while the dead list is not empty and ``CONTROL.scan_ena
 one page slot in four and visits the 256 sets in order, and a pass takes 1,024 cycles from its first
 slot to its last. With ``scan_enable`` at 0 no pair retires, so once the list is full ``cmd_ready``
 stays low until ``scan_enable`` is set again. A generation wrap, by a command or by a region fill,
-starts a blocking scan of 258 cycles that marks every line of the slot reclaimed. Blocking scans run
-whatever the value of ``scan_enable``.
+starts a blocking scan of 258 cycles that marks every line of the slot reclaimed. The wrapping write
+records no pair and removes every pair of its slot from the dead list, because after the wrap an old
+generation of that slot can be reused by a live line. Blocking scans run whatever the value of
+``scan_enable``.
 
 Registers
 ---------

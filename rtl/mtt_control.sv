@@ -295,6 +295,8 @@ module mtt_control
     .background_load(background_load),
     .background_write(background_write),
     .writes_in_flight(writes_in_flight),
+    .purge(blocking_start),
+    .purge_slot({sequencer_set, sequencer_write_way}),
     .pair_valid(pair_valid),
     .pair_slot(pair_slot),
     .pair_generation(pair_generation),

@@ -10,6 +10,8 @@ module mtt_dead_list
   input  logic background_load,
   input  logic background_write,
   input  logic [1:0] writes_in_flight,
+  input  logic purge,
+  input  logic [8:0] purge_slot,
 
   output logic [DEAD_DEPTH-1:0] pair_valid,
   output logic [DEAD_DEPTH-1:0][8:0] pair_slot,
@@ -46,10 +48,13 @@ module mtt_dead_list
       add_select = '0;
   end
 
-  // a pair retires on its 256th covered write
+  // a pair retires on its 256th covered write, or when its slot wraps, since the
+  // blocking scan then clears the slot and its old generations come back into use
   always_comb begin
     for (int i = 0; i < DEAD_DEPTH; i++) begin
       retire[i] = pair_valid[i] & included[i] & background_write & (covered[i] == 8'hFF);
+      if (purge & (pair_slot[i] == purge_slot))
+        retire[i] = pair_valid[i];
     end
   end
 
