@@ -204,14 +204,34 @@ module mtt_accept
   assign payload_write_data = slot_lookup;
 
   // response reservations, taken at the plan and returned by misses, stale lookups and transfers
+  // returns are registered first, which keeps the resp_ready and lookup_valid pins and the stage-6
+  // decision out of the counter; a reservation is then held one cycle longer, and 11 of the 12 still
+  // cover a hit from its plan to its transfer
+  logic unused_returned;
+  logic release_returned;
+  logic transfer_returned;
+
   assign reservation_take = replay_grant_next | lookup_ready_next;
   assign reservation_unused = lookup_ready & !lookup_valid;
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      unused_returned <= 1'b0;
+      release_returned <= 1'b0;
+      transfer_returned <= 1'b0;
+    end
+    else begin
+      unused_returned <= reservation_unused;
+      release_returned <= reservation_release;
+      transfer_returned <= response_transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset)
       reserved <= '0;
-    else if ((reservation_take ^ reservation_unused) || reservation_release || response_transfer)
-      reserved <= reserved + 4'(reservation_take) - 4'(reservation_unused) - 4'(reservation_release) - 4'(response_transfer);
+    else if ((reservation_take ^ unused_returned) || release_returned || transfer_returned)
+      reserved <= reserved + 4'(reservation_take) - 4'(unused_returned) - 4'(release_returned) - 4'(transfer_returned);
   end
 
   mtt_row_free_list u_rows (
