@@ -6,7 +6,8 @@ requirements and the plan. They worked concrete cases through it step by step, r
 and reported only the faults that they could show with a failing case. A second review of the plan
 worked further cases through the invalidation and page paths in the same way. Every fault was fixed in
 the plan, and the fixes are part of the mtt specification. The table gives each failing case, its
-severity, its fix and the test or run that covers it.
+severity, its fix and the test or run that covers it. Row F1 is a fault that the protocol model found
+in the rules after the reviews.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +150,12 @@ severity, its fix and the test or run that covers it.
      - Lookups and replays are held from the sequencer's read of generation 255 until the blocking scan
        ends.
      - wrap, pipeline model
+   * - F1
+     - Found by the message model. A refill records the dead pair of slot 0 at generation 1, and three
+       more refills wrap the slot to 0 before a background pass retires the pair. A fourth refill brings
+       the slot back to generation 1, a fill writes a live line under it, and the background scan
+       reclaims that line.
+     - minor
+     - The wrapping write records no pair and removes every pair of its slot from the dead list. The
+       blocking scan already clears the slot.
+     - message model (fails again without the fix)

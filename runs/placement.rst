@@ -50,3 +50,75 @@ for the pending table near the miss and fill pins, timing repair after placement
 pending-table compare. Whether ``PENDING_DEPTH`` stays at 48 depends on that loop: the placed count of
 51,241 cells includes about 10,200 tie cells on scan inputs, which stitching removes, so the design
 without them is near 41,000 cells, and 64 entries would add about 5,600.
+
+P5 took the first of these fixes. The sequencer's stale query now reads the registered stale bits of
+the entries, which is safe because the sequencer is the only source of broadcasts and its own last
+broadcast has reached the entries before its next operation reads them. The worst path moved to the
+pending unit's miss queue and the table's entry state, and the worst slack came within the target.
+
+.. code-block:: text
+
+   worst setup slack (ss)           -49.6 ps
+   total negative slack             -2053.5 ps
+   failing setup endpoints          159
+   utilization                      49.2%
+
+   u_pending.queue_head[3]_reg/D (SDFHx1_ASAP7_75t_R)  947.01  996.64  -49.63 (VIOLATED)
+   u_pending.u_table.link_row_a[5]_reg/D (SDFHx1_ASAP7_75t_R)  928.85  969.26  -40.41 (VIOLATED)
+   _61975_/ENA (ICGx1_ASAP7_75t_R)       917.20  954.68  -37.48 (VIOLATED)
+   u_pending.u_table.entry_valid[35]_reg/D (SDFHx1_ASAP7_75t_R)  928.02  952.27  -24.25 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P2
+     - P5
+   * - Worst setup slack (ps)
+     - -70.5
+     - -49.6
+   * - Total negative slack (ps)
+     - -1,350
+     - -2,054
+   * - Failing endpoints
+     - 75
+     - 159
+   * - Cells
+     - 51,241
+     - 50,575
+
+The margin is 0.4 ps, and the total negative slack grew, so the pending-table loop and the miss queue
+are the next work.
+
+P6 and P7 placed the next commit, whose only logic change removes a wrapped slot's pairs from the dead
+list. That small change moved the placement enough to bring back a worse path, the response
+reservation counter in L0 (base -80.4 ps, final -75.8 ps). The counter added the ``resp_ready`` and
+``lookup_valid`` pins, whose budgets leave 600 and 550 ps, and the stage-6 release in one cycle.
+
+.. code-block:: text
+
+   u_pipe.u_accept.reserved[3]_reg/D (SDFHx1_ASAP7_75t_R)  929.70 1010.11  -80.41 (VIOLATED)
+   u_pipe.u_accept.reserved[2]_reg/D (SDFHx1_ASAP7_75t_R)  929.62 1000.29  -70.66 (VIOLATED)
+   fill_ready (output)                   470.00  490.11  -20.11 (VIOLATED)
+   resp_data[14]_reg/D (SDFHx1_ASAP7_75t_R)  928.30  945.84  -17.53 (VIOLATED)
+
+The spread between P5 and P6 shows that the placement moves the worst slack by about 30 ps for a
+small netlist change, so a single run at the target is not closure. The returns into the counter are
+now registered (commit 38f096f), which holds a reservation one cycle longer and leaves 11 of the 12
+covering a hit from its plan to its transfer; the bench still measures 100% throughput.
+
+P8 and P9 placed commit 38f096f. The reservation counter left the list, and the pending table leads
+in both outlines.
+
+.. code-block:: text
+
+   base  worst setup slack (ss) -63.2 ps, total negative slack -3028.8 ps, 68 failing endpoints
+   u_pending.u_table.entry_taken[9]_reg/D (SDFHx1_ASAP7_75t_R)  928.54  991.79  -63.25 (VIOLATED)
+   final worst setup slack (ss) -77.9 ps, total negative slack -4827.3 ps, 145 failing endpoints
+   u_pending.queue_head[3]_reg/D (SDFHx1_ASAP7_75t_R)  946.62 1024.57  -77.95 (VIOLATED)
+   u_pending.u_table.entry_stale[7]_reg/D (SDFHx1_ASAP7_75t_R)  947.60 1016.37  -68.77 (VIOLATED)
+
+The next run should take the remaining fixes together: a placement region for the pending table next
+to the miss and fill pins, the miss-queue head and the fill-taken decode out of the stage-6 cycle,
+LVT for the table's compare, a local copy of the reset gate at each port group, the wrap compare one
+cycle earlier, and timing repair after placement.

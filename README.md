@@ -11,7 +11,7 @@ described in the [mtt specification](doc/specification.rst), its ports and regis
 
 ![Placed base outline, 227 x 175 um core](doc/images/mtt_place_base.png)
 
-The picture is the base outline after placement (run P4, commit b9a14eb): region macros on the west,
+The picture is the base outline after placement (run P8, commit 38f096f): region macros on the west,
 the page cluster of four column pairs in the centre, the payload register files in the south band.
 
 **Status: not signed off.** The design has been taken to a placed database in both outlines. Clock
@@ -22,17 +22,18 @@ target.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency | at most 9 cycles | 9 | bench workload, commit 586c665 |
-| Hit throughput | 100% | 100 | bench workload, commit 586c665 |
-| Background scan | at most 1,024 cycles | 1,024 | bench workload, commit 586c665 |
-| Lookups during a scan | at least 75% | 75 | bench workload, commit 586c665 |
-| Bench runs | all pass | 12 of 12 | signoff bench, commit 586c665 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | M2, commit 586c665 |
-| Setup at placement, SS, func | within 50 ps of zero | -70.5 ps base, -77.6 ps final | P2, P3 |
+| Hit latency | at most 9 cycles | 9 | bench workload, commit 38f096f |
+| Hit throughput | 100% | 100 | bench workload, commit 38f096f |
+| Background scan | at most 1,024 cycles | 1,024 | bench workload, commit 38f096f |
+| Lookups during a scan | at least 75% | 75 | bench workload, commit 38f096f |
+| Bench runs | all pass | 12 of 12 | signoff bench, commit 38f096f |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | CI run P8, commit 38f096f |
+| Protocol models | no error within 5 minutes | 3.2 M and 8.9 M states, no error | make model, commit 711fc8c |
+| Setup at placement, SS, func | within 50 ps of zero | -63.2 ps base, -77.9 ps final (-49.6 ps base at 3f1d4e3) | P8, P9 (P5) |
 | Setup and hold at SS and FF, both modes, extracted | no negative slack | not run | |
-| SLVT share | at most 25% of cells | 7.5% placed, 15.3% synthesized | P2, S1 |
-| Utilization, final outline | 55% | 54.8% | P3 |
-| Cells | about 50,000 | 51,241 placed (about 10,200 of them scan tie cells), 37,851 synthesized | P2, S1 |
+| SLVT share | at most 25% of cells | 8.1% placed, 16.3% synthesized | P8 |
+| Utilization, final outline | 55% | 54.7% | P9 |
+| Cells | about 50,000 | 50,919 placed (about 10,200 of them scan tie cells), 37,781 synthesized, 10,138 flops | P8 |
 | Routing layers | signals M1 to M7, supply on M8 and M9 | M1 to M7 set; not routed yet | check-floorplan |
 | Standard-cell idle power | at most 15% of full load | not measured | |
 | Static IR drop | at most 3% per rail | not run | |
@@ -48,6 +49,10 @@ of the runs that decided something.
   register bank on its own clock. `PENDING_DEPTH` is 48.
 - Reference model (`model/mtt_model.py`) and the self-checking bench (`tb/`), twelve runs, all passing
   with the four figures within their goals. Mutants pass both draws.
+- Protocol models of the messages and of the pipeline (`model/`), run by `make model` outside CI.
+  They were written alongside the RTL rather than before it. The message model found that a dead
+  pair could outlive a generation wrap, and the RTL and the interface document now follow its fix
+  (design review row F1).
 - Constraints for `func` and `shift` (`constraints/`), synthesis with scan flops and clock gates, the
   floorplan, pins, power grid and placement for both outlines, and the record of north-pin moves.
 - CI: the function checks with mutants, the flow through placement, the early sign-off run on the
@@ -55,8 +60,10 @@ of the runs that decided something.
 
 ## Open
 
-- Placed timing misses the 50 ps target in both outlines. The causes and the planned fixes are in
-  the record "Placement".
+- Placed timing misses the 50 ps target at the current commit (base -63.2 ps, final -77.9 ps). One
+  run of an earlier commit reached -49.6 ps, but the worst slack moves by about 30 ps between small
+  netlist changes, and the pending table now leads. The causes and the planned fixes are in the record
+  "Placement".
 - `PENDING_DEPTH` stays at 48 until the pending-table loop closes. Without the scan tie cells that
   stitching removes, the placed design is near 41,000 cells.
 - Scan stitching, clock tree, routing, GDS, the full `signoff run` in both modes, the own checks for
@@ -65,6 +72,8 @@ of the runs that decided something.
 - Two entries that miss on one unchanged page set take the same victim way, so the later fill evicts
   the earlier line and that page misses again. Translations are correct.
 - Mutant survivors with no effect at the ports are listed in the record "Mutants".
+- The protocol model's counterexample (design review row F1) has no bench run yet: it needs 256
+  increments of one slot within one background pass.
 - The register bank ignores requests for 48 core cycles after a core reset, which assumes an
   `apb_clk` of at least 60 MHz (the integration notes give the access time).
 
