@@ -199,10 +199,12 @@ The change made for C1 was reviewed in the same way, which gave rows C2 to C6.
        gate enable 150.8 ps from the pin, and the wire to its eight copies alone takes 179 ps
        (-209.2 ps in C3). The command port's gate has the same shape (-227.1 ps from ``cmd_valid``).
      - serious
-     - Open. Load the slot register on ``replay_grant | lookup_ready``, both registers, and budget
-       the 134 flops that then clock in idle while ``lookup_ready`` is high (about 87 uW); treat the
-       command port the same way.
-     - C3 paths from ``lookup_valid`` and ``cmd_valid``
+     - The slot register loads on ``replay_grant | lookup_ready`` and the command register on
+       ``cmd_ready``, all registers. The 134 slot flops and 184 command flops then clock in idle
+       while ready is high (about 200 uW at SS by the plan's figure of 0.65 uW a flop), which the
+       idle-power check counts.
+     - Bench, coverage and mutants on the changed RTL; paths from ``lookup_valid`` and ``cmd_valid``
+       in the next pass
    * - C5
      - Found by the review of C1. With the leaf gates moved, the macros are the only sinks left behind
        a unit gate's own tree and are clocked after their launching registers (page data way 4 122.8

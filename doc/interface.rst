@@ -230,8 +230,10 @@ Every valid/ready port transfers on a rising ``clk`` edge at which valid and rea
 sender may not withdraw valid or change the data before the transfer. A ready output never depends
 combinationally on a valid input. Every output of the block is a register output, and the valid and
 ready outputs are forced low from the moment the reset of their domain asserts. Data outputs are
-undefined while their valid is low. Input data registers load only on a transfer, except the L0 slot register, which loads whenever
-``lookup_valid`` is high and is read only in the cycle after an accepted transfer.
+undefined while their valid is low. Input data registers load only on a transfer, except the L0 slot
+register and the command register. The slot register loads whenever ``lookup_ready`` is high or a
+replay starts, and is read only in the cycle after an accepted transfer or replay start. The command
+register loads whenever ``cmd_ready`` is high, and is read only while the command that it took is held.
 
 ``lookup_ready`` is low during reset and the clear sweep, during a generation-wrap hold, when no
 response-queue entry or payload row can be reserved, and in any cycle given to a replay start, a

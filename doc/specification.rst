@@ -340,7 +340,10 @@ Clock gates sit at two levels. Unit gates near the root, one for each of the loo
 with their macros, one for the pending table with its regfiles, one for the response queue and one for
 the invalidation engine, open on registered enables one cycle ahead of use. Leaf gates from synthesis
 cover each register group that has a load enable, the port data registers and L0 included. The port
-data registers load only on a transfer, or on a valid input, so they are idle with their interface. Every gate is an
+data registers load only on a transfer, so they are idle with their interface. The L0 slot register
+and the command register are the exceptions: they load whenever their port offers ready, so that their
+gate enables come from registers and not from the ``lookup_valid`` and ``cmd_valid`` pins, and they
+clock in idle while ready is high. Every gate is an
 integrated clock gate behind a wrapper, with ``scan_en | test_mode`` on its test enable.
 
 In the layout every wide gate is copied by location. A leaf gate with more than 32 registers and a

@@ -182,14 +182,14 @@ module mtt_accept
     end
   end
 
-  // the slot register loads on lookup_valid alone, since only a slot marked as an accepted lookup is
-  // read, and only in the next cycle. Its clock gate then sees the pin and not the ready term, whose
-  // path through the gate enable does not fit the input budget.
+  // the slot register loads whenever a slot is offered, since only a slot marked as an accepted
+  // lookup is read, and only in the next cycle. Its clock gate enable then comes from registers
+  // alone: a path from the lookup_valid pin to the gate does not fit the input budget.
   always_ff @(posedge clk) begin
     if (replay_grant) begin
       slot_lookup <= replay_lookup;
       slot_row <= replay_row;
-    end else if (lookup_valid) begin
+    end else if (lookup_ready) begin
       slot_lookup <= lookup_data;
       slot_row <= row_candidate;
     end

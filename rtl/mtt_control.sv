@@ -140,11 +140,13 @@ module mtt_control
   );
 
   // command port register
+  // it loads whenever cmd_ready is high and is read only while a command is held, so that its clock
+  // gate enable comes from a register and not from the cmd_valid pin
   assign command_word = cmd_data;
   assign command_transfer = cmd_valid & cmd_ready;
 
   always_ff @(posedge clk) begin
-    if (command_transfer) begin
+    if (cmd_ready) begin
       command_opcode <= command_word.opcode;
       command_id <= command_word.id;
       command_key <= command_word.key;
