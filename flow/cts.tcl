@@ -3,6 +3,8 @@ source flow/layout_settings.tcl
 source flow/lib.tcl
 source flow/checks.tcl
 source flow/clock_gates.tcl
+source flow/scan.tcl
+source flow/scan_order.tcl
 set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
 
@@ -34,6 +36,12 @@ mtt_free_test_inputs
 estimate_parasitics -placement
 detailed_placement
 mtt_lap "legalization"
+
+# scan chains by clock leaf net
+# in C3 most hold cells sat on scan links between leaf nets of different branches, so each chain
+# now visits its flops one leaf net at a time
+mtt_reorder_scan $stage_dir
+mtt_lap "scan reordering"
 
 # timing of the bare tree, before any repair
 estimate_parasitics -placement

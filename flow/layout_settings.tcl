@@ -16,7 +16,9 @@ set region_channel 12.0
 set page_origin {50.0 49.68}
 set page_channel 12.0
 set page_pair_gaps {2.0 8.0 2.0}
-set payload_origin {98.0 2.0}
+# the payload regfiles sit at the west end of the south band, next to L0, which writes and reads
+# them: in the middle of the band the pending table's horizontal wires had only M6 over them
+set payload_origin {3.0 17.28}
 set payload_channel 10.0
 
 # pins

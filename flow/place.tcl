@@ -31,7 +31,11 @@ mtt_save_stage place
 mtt_lap "legalization and checks"
 
 # congestion estimate
-# the placed database is saved before this, so global routing serves only the report
+# the placed database is saved before this, so global routing serves only the report. It uses the
+# routing stage's layer adjustments, so that its overflow predicts that stage's
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 utl::teeStringBegin
 global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $stage_dir/place_congestion.rpt

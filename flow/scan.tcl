@@ -118,15 +118,11 @@ proc mtt_stitch_scan {report_dir} {
   # timing repair may have given a scan flop another drive or threshold voltage, so only the family counts
   set scan_masters [lsort -unique [lmap cell $scan_flop_cells {regsub {x[0-9]+(p[0-9]+)?_.*$} $cell {}}]]
   set domains [dict create]
-  set excluded {}
   set flop_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
     if {[regsub {x[0-9]+(p[0-9]+)?_.*$} $master_name {}] ni $scan_masters} {
-      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* $master_name]} {
-        lappend excluded [$inst getName]
-      }
       continue
     }
     set tie [[$inst findITerm SI] getNet]
@@ -292,35 +288,67 @@ proc mtt_stitch_scan {report_dir} {
   }
 
   set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+  mtt_write_scan_chains $report_dir [lmap chain $chains {lrange $chain 0 2}] [lmap chain $chains {lindex $chain 3}] \
+    [mtt_non_scan_flops] \
+    [list [format "%-32s %d" "tie cells removed" $removed] [format "%-32s %.1f s" "stitching time" $seconds]]
+  utl::info FLW 58 "stitched $flop_count scan flops into [llength $chains] chains in $seconds s, $removed tie cells removed"
+}
 
-  # chain list
-  # every scan flop has only an inverting output, so a chain of n flops inverts n times
+# chain list and summary
+# every scan flop has only an inverting output, so a chain of n flops inverts n times
+proc mtt_write_scan_chains {report_dir heads orders excluded extra_lines} {
+  set block [ord::get_db_block]
   set entries {}
-  foreach chain $chains report $reports {
-    lassign $chain clock input output ordered
-    set index [lindex $report 0]
+  set lines [list [format "%-6s %-8s %-13s %-13s %7s %10s  %s" chain clock "scan in" "scan out" flops "links um" "first and last flop"]]
+  set flop_count 0
+  set links 0
+  set wire 0
+  foreach head $heads ordered $orders {
+    lassign $head clock input output
+    regexp {\[([0-9]+)\]} $input -> index
+    set chain_wire 0
+    set previous ""
+    foreach inst $ordered {
+      if {$previous ne ""} {
+        lassign [$previous getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set chain_wire [expr {$chain_wire + abs($x1 - $x0) + abs($y1 - $y0)}]
+        incr links
+      }
+      set previous $inst
+    }
+    incr flop_count [llength $ordered]
+    set wire [expr {$wire + $chain_wire}]
     set names [lmap inst $ordered {string map {\\ {}} [$inst getName]}]
     set flop_list [join [lmap name $names {format {"%s"} $name}] ",\n        "]
     lappend entries [format "    {\"index\": %d, \"clock\": \"%s\", \"scan_in\": \"%s\", \"scan_out\": \"%s\", \"length\": %d, \"inversions\": %d, \"link_length_um\": %.1f,\n      \"flops\": \[\n        %s\n      \]}" \
-      $index $clock $input $output [llength $ordered] [llength $ordered] [lindex $report 5] $flop_list]
+      $index $clock $input $output [llength $ordered] [llength $ordered] [mtt_um $chain_wire] $flop_list]
+    lappend lines [format "%-6d %-8s %-13s %-13s %7d %10.1f  %s ... %s" $index $clock $input $output [llength $ordered] \
+      [mtt_um $chain_wire] [lindex $names 0] [lindex $names end]]
   }
-  set excluded_list [join [lmap name $excluded {format {"%s"} [string map {\\ {}} $name]}] ", "]
+  set excluded_list [join [lmap name $excluded {format {"%s"} $name}] ", "]
   mtt_write_file $report_dir/scan_chains.json \
     "{\n  \"design\": \"[$block getName]\",\n  \"flop_output\": \"QN\",\n  \"non_scan_flops\": \[$excluded_list\],\n  \"chains\": \[\n[join $entries ",\n"]\n  \]\n}\n"
-
-  # summary
-  set lines [list [format "%-6s %-8s %-13s %-13s %7s %10s  %s" chain clock "scan in" "scan out" flops "links um" "first and last flop"]]
-  foreach report $reports {
-    lassign $report index clock input output length chain_wire first last
-    lappend lines [format "%-6d %-8s %-13s %-13s %7d %10.1f  %s ... %s" $index $clock $input $output $length $chain_wire $first $last]
-  }
   lappend lines "" \
     [format "%-32s %d" "scan flops" $flop_count] \
     [format "%-32s %d" "flops left out (not scan cells)" [llength $excluded]] \
     [format "%-32s %.1f um" "scan links, Manhattan" [mtt_um $wire]] \
     [format "%-32s %.1f um" "mean link" [expr {[mtt_um $wire] / max(1, $links)}]] \
-    [format "%-32s %d" "tie cells removed" $removed] \
-    [format "%-32s %.1f s" "stitching time" $seconds]
+    {*}$extra_lines
   mtt_write_file $report_dir/scan_chains.rpt "[join $lines \n]\n"
-  utl::info FLW 58 "stitched $flop_count scan flops into [llength $chains] chains in $seconds s, $removed tie cells removed"
+}
+
+proc mtt_non_scan_flops {} {
+  global scan_flop_cells
+  set scan_masters [lsort -unique [lmap cell $scan_flop_cells {regsub {x[0-9]+(p[0-9]+)?_.*$} $cell {}}]]
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[regsub {x[0-9]+(p[0-9]+)?_.*$} $master_name {}] ni $scan_masters && [$master isSequential] \
+      && ![$master isBlock] && ![string match ICG* $master_name]} {
+      lappend names [string map {\\ {}} [$inst getName]]
+    }
+  }
+  return $names
 }
