@@ -5,6 +5,7 @@ source flow/checks.tcl
 source flow/clock_gates.tcl
 source flow/scan.tcl
 source flow/scan_order.tcl
+source flow/macro_clocks.tcl
 set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
 
@@ -33,6 +34,13 @@ mtt_lap "clock tree"
 set ::clock_tree_built 1
 mtt_read_sdc $::env(SDC_FILE) $stage_dir/cts_sdc_propagated.log
 mtt_free_test_inputs
+estimate_parasitics -placement
+
+# macro clocks ahead of their launching registers
+mtt_early_macro_clocks $stage_dir/cts_macro_taps.rpt $macro_clock_lead $macro_tap_allowance $macro_tap_buffer \
+  $macro_taps_per_net
+mtt_lap "macro clock taps"
+
 estimate_parasitics -placement
 detailed_placement
 mtt_lap "legalization"

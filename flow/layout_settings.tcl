@@ -92,6 +92,11 @@ set tree_repair_tns 100
 set tree_repair_iterations 600
 set tree_hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# macro clock pins lead their launching registers by 80 ps at SS, which is about 45 ps at FF
+set macro_clock_lead 80
+set macro_tap_allowance 35
+set macro_tap_buffer BUFx4_ASAP7_75t_R
+set macro_taps_per_net 3
 
 # routing
 set route_layer_adjustments {M2-M7 0.25}

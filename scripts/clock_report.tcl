@@ -122,9 +122,14 @@ proc unit_of {pin_name} {
   return [lindex [split $inst .] 0]
 }
 
-# unit gates come from the clock gate wrapper, whose cell keeps the hierarchical name u_*.u_icg
+# unit gates come from the clock gate wrapper, whose cell keeps the hierarchical name u_*.u_icg, and the
+# clock-tree stage names their copies u_*.u_icg_copyN
 proc is_unit_gate {name} {
-  return [string match *.u_icg $name]
+  return [regexp {\.u_icg(_copy[0-9]+)?$} $name]
+}
+
+proc unit_name {gate} {
+  return [regsub {\.u_icg(_copy[0-9]+)?$} [sta_name $gate] {}]
 }
 
 # a leaf gate that the flow moved ahead of its unit gate takes the unit's enable through an AND gate
@@ -133,7 +138,7 @@ foreach entry $gates {
   set name [lindex $entry 1]
   if {[is_unit_gate $name]} {
     set net [[[$block findInst $name] findITerm ENA] getNet]
-    dict set unit_enables [$net getName] [string range [sta_name $name] 0 end-6]
+    dict set unit_enables [$net getName] [unit_name $name]
   }
 }
 set enabled_by_unit [dict create]
@@ -171,7 +176,7 @@ foreach sink $sinks {
   } else {
     set top_gate [lindex $chain 0]
     if {[is_unit_gate $top_gate]} {
-      set unit [string range $top_gate 0 end-6]
+      set unit [unit_name $top_gate]
       set group [expr {[llength $chain] == 1 ? "unit gate $unit" : "leaf gates under $unit"}]
     } elseif {[dict exists $enabled_by_unit $top_gate]} {
       set group "leaf gates of [dict get $enabled_by_unit $top_gate], on the trunk"
