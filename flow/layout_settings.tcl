@@ -95,7 +95,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # macro clock pins lead their launching registers by 80 ps at SS, which is about 45 ps at FF
 set macro_clock_lead 80
 set macro_tap_allowance 35
-set macro_tap_buffer BUFx4_ASAP7_75t_R
+set macro_tap_buffer BUFx12_ASAP7_75t_R
 set macro_taps_per_net 3
 
 # routing

@@ -82,11 +82,16 @@ proc mtt_reorder_scan {report_dir} {
   foreach head $heads entry $orders {
     lassign $head clock input output
     lassign $entry first_pin flops
-    # the last flop stays last, since its path to the scan output, buffered by the repairs, may also
-    # serve its functional loads
+    if {[llength $flops] < 4} {
+      lappend new_orders $flops
+      continue
+    }
+    # the first and last flops stay where they are, since placement repaired their links to the scan
+    # ports, and the last one's buffered path to its port may also serve its functional loads
+    set head [lindex $flops 0]
     set tail [lindex $flops end]
     set groups [dict create]
-    foreach flop [lrange $flops 0 end-1] {
+    foreach flop [lrange $flops 1 end-1] {
       dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
     }
     set centres {}
@@ -100,14 +105,10 @@ proc mtt_reorder_scan {report_dir} {
       }
       lappend centres [list $name [expr {double($sx) / [llength $members]}] [expr {double($sy) / [llength $members]}]]
     }
-    set ordered {}
-    set last_x ""
-    set last_y ""
+    set ordered [list $head]
+    lassign [$head getLocation] last_x last_y
     foreach centre [mtt_scan_order $centres [mtt_dbu $scan_group_band]] {
       set left [dict get $groups [lindex $centre 0]]
-      if {$last_x eq ""} {
-        lassign [[lindex $left 0] getLocation] last_x last_y
-      }
       while {[llength $left] > 0} {
         set best 0
         set best_distance ""
