@@ -45,7 +45,7 @@ endef
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault clean FORCE ci
-.PHONY: cts route final gds views signoff picture power-sources compare-pins compare-pins-fault
+.PHONY: cts route eco final gds views signoff picture power-sources compare-pins compare-pins-fault
 
 all:
 	$(MAKE) place OUTLINE=base
@@ -189,10 +189,22 @@ $(STAGE_DIR)/$(3): $(STAGE_DIR)/$(1).sha256
 endef
 $(eval $(call later_stage,cts,place,cts.odb,flow/clock_gates.tcl flow/scan.tcl flow/scan_order.tcl flow/macro_clocks.tcl constraints/mtt_common.tcl))
 $(eval $(call later_stage,route,cts,route.odb))
-$(eval $(call later_stage,final,route,6_final.odb))
+$(eval $(call later_stage,final,eco,6_final.odb))
+
+# repair round on the routed database, with parasitics extracted in a session of their own
+$(STAGE_DIR)/eco.sha256: FORCE $(STAGE_DIR)/route.odb
+	$(call stamp,$(STAGE_DIR)/route.odb $(LATER_INPUTS) flow/eco.tcl flow/eco_extract.tcl,$(OUTLINE_VARS))
+
+$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.sha256
+	$(TIMED) $(STAGE_DIR)/eco_extract.time openroad -no_init -no_splash -exit flow/eco_extract.tcl \
+		> $(STAGE_DIR)/eco_extract.log 2>&1 || { tail -20 $(STAGE_DIR)/eco_extract.log; exit 1; }
+	$(TIMED) $(STAGE_DIR)/eco.time openroad -no_init -no_splash -exit flow/eco.tcl > $(STAGE_DIR)/eco.log 2>&1 \
+		|| { tail -20 $(STAGE_DIR)/eco.log; exit 1; }
+	@cat $(STAGE_DIR)/eco_summary.rpt
 
 cts: $(STAGE_DIR)/cts.odb
 route: $(STAGE_DIR)/route.odb
+eco: $(STAGE_DIR)/eco.odb
 final: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 

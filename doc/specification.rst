@@ -408,8 +408,8 @@ below are given in the final outline and hold in the base too, since no macro li
    * - South band
      - y 0 to 47 um
      - L6, L7, the response queue and the response pins (low on the east edge), the pending table
-       and its regfiles under the miss and fill pins, the APB bank and reset synchronizers at the
-       south-west corner, the clock pin at the centre
+       under the miss and fill pins, the payload regfiles, the APB bank and reset synchronizers at
+       the south-west corner, the clock pin at the centre
    * - North band
      - y 134 um to the top
      - Invalidation engine, command and fence registers under the north pins
@@ -426,6 +426,11 @@ about 163 x 84 um. The farthest channel is then about 59 um from the select poin
 macros (16.72 x 84 um) face a shared channel of about 12 um, 45.4 um in all, which fits the 50 um west
 zone. The west zone leaves about 1,390 um2 beside the region macros for the 1,070 um2 of L0 to L3
 cells, so that zone is the densest and its logic may spread into the bands above and below it.
+
+The payload regfiles face each other across a 10 um channel in the south-west corner, below the
+region macros and next to L0, which writes a lookup into its row and reads the row back for a replay.
+In the middle of the band, where the pending table sits, they left the table's horizontal wires only
+M6 over their 28 um height, and global routing overflowed there by about 5,000 (run R1).
 
 The three heights add up in the final outline as 47 um of south band, 3 um of clearance, 84 um of
 cluster and 23.5 um of north band, which is 157.5 um. If placement shows the gather or the south band

@@ -92,3 +92,31 @@ proc mtt_split_clock_gates {report_file kind limit} {
   mtt_write_file $report_file "[llength $lines] $kind gates over $limit sinks, $copies copies added\n[join $lines \n]\n"
   puts "[llength $lines] $kind gates over $limit sinks, $copies copies added"
 }
+
+# buffers left driving nothing after a netlist edit, removed from the given net upward
+proc mtt_remove_unloaded_buffers {name} {
+  set block [ord::get_db_block]
+  set removed 0
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+    if {$loads > 0 || !([string match BUF* $master] || [string match HB* $master])} {
+      break
+    }
+    set upstream [[$driver getFirstInput] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $upstream
+  }
+  return $removed
+}

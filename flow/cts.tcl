@@ -35,20 +35,15 @@ set ::clock_tree_built 1
 mtt_read_sdc $::env(SDC_FILE) $stage_dir/cts_sdc_propagated.log
 mtt_free_test_inputs
 estimate_parasitics -placement
-
-# macro clocks ahead of their launching registers
-mtt_early_macro_clocks $stage_dir/cts_macro_taps.rpt $macro_clock_lead $macro_tap_allowance $macro_tap_buffer \
-  $macro_taps_per_net
-mtt_lap "macro clock taps"
-
-estimate_parasitics -placement
 detailed_placement
 mtt_lap "legalization"
 
 # scan chains by clock leaf net
 # in C3 most hold cells sat on scan links between leaf nets of different branches, so each chain
-# now visits its flops one leaf net at a time
+# now visits its flops one leaf net at a time. Its longer links then get buffers.
 mtt_reorder_scan $stage_dir
+estimate_parasitics -placement
+repair_design
 mtt_lap "scan reordering"
 
 # timing of the bare tree, before any repair
@@ -62,6 +57,13 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $tree_setup_margin -repair_tns $tree_repair_tns \
   -max_iterations $tree_repair_iterations -verbose
 mtt_lap "setup repair"
+
+# macro clocks ahead of their launching registers
+mtt_early_macro_clocks $stage_dir/cts_macro_taps.rpt $macro_clock_lead $macro_tap_allowance $macro_tap_buffer \
+  $macro_taps_per_net
+detailed_placement
+estimate_parasitics -placement
+mtt_lap "macro clock taps"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $tree_hold_margin -verbose
 set_dont_use $hold_cells

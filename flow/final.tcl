@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
 
 set ::clock_tree_built 1
-mtt_load_stage route $tree_corners $stage_dir/final_sdc.log
+mtt_load_stage eco $tree_corners $stage_dir/final_sdc.log
 mtt_lap start
 
 # final database and netlist

@@ -101,7 +101,8 @@ set macro_taps_per_net 3
 # routing
 set route_layer_adjustments {M2-M7 0.25}
 set route_end_iteration 64
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# the filler placer needs fillers of every threshold voltage in use
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # routing layers
 set signal_layer_min M2

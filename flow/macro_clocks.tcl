@@ -1,6 +1,6 @@
 # the tree builder balances the macro clock pins with the registers, but the macros' 50 ps of input
-# hold wants them early. Each macro clock pin is moved to a tap buffer of its own, fed from the lowest
-# net of its branch that is early enough, and never from above the branch's clock gate.
+# hold wants them early. Each macro clock pin may move to a tap buffer of its own, fed from a net of
+# its branch that is early enough, never from above the branch's clock gate.
 
 proc mtt_sta_pin {inst pin} {
   return [sta::find_pin "[regsub -all {\\(.)} [$inst getName] {\1}]/$pin"]
@@ -94,12 +94,44 @@ proc mtt_clock_branch {iterm} {
   return $branch
 }
 
+# worst setup slack at a macro's data and control inputs
+proc mtt_macro_input_slack {macro} {
+  set worst ""
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [mtt_is_macro_clock $iterm] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set value [get_property [mtt_sta_pin $macro [[$iterm getMTerm] getName]] slack_max]
+    if {[string is double -strict $value] && abs($value) < 1e6 && ($worst eq "" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# a tap stands just outside the macro's halo, level with the pin, so that legalization leaves it there
+proc mtt_tap_location {macro iterm} {
+  global macro_halo
+  set box [$macro getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set clearance [mtt_dbu [expr {$macro_halo + 1.0}]]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $clearance}]
+  } else {
+    set x [expr {[$box xMax] + $clearance}]
+  }
+  return [list $x $y]
+}
+
+# the taps are chosen after setup repair, and one stays only if the pin comes out earlier and every
+# input of its macro still meets setup
 proc mtt_early_macro_clocks {report_file lead allowance buffer taps_per_net} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
-  set lines [list [format "%-48s %-5s %8s %8s %8s %8s  %s" macro pin launch before target after "tap"]]
+  set lines [list [format "%-48s %-5s %8s %8s %8s %8s %8s  %s" macro pin launch before target after "input ps" "tap"]]
   set index 0
   set moved 0
+  set removed 0
   set taps_on [dict create]
   foreach macro [mtt_all_macros] {
     lassign [mtt_macro_launch $macro] count launch
@@ -113,65 +145,76 @@ proc mtt_early_macro_clocks {report_file lead allowance buffer taps_per_net} {
         utl::error FLW 70 "[$macro getName]/$pin_name: no clock arrival at the pin or at its $count launching registers"
       }
       set target [expr {$launch - $lead}]
+      set input_slack [mtt_macro_input_slack $macro]
       set row [format "%-48s %-5s %8.1f %8.1f %8.1f" [$macro getName] $pin_name $launch $before $target]
       if {$before <= $target} {
-        lappend lines "$row        -  kept, early enough"
+        lappend lines "$row        -        -  kept, early enough"
+        continue
+      }
+      if {$input_slack eq "" || $input_slack <= 0} {
+        lappend lines "$row        - [format %8.1f $input_slack]  kept, its inputs miss setup already"
         continue
       }
 
-      # the lowest net that is early enough, or else the earliest one, if a tap there gains
-      set chosen ""
-      set best ""
-      set level 0
+      # candidates from the lowest net that is early enough down towards the pin
+      set candidates {}
       foreach entry [mtt_clock_branch $iterm] {
-        incr level
         lassign $entry net arrival
         if {$arrival eq "" || ([dict exists $taps_on [$net getName]] && [dict get $taps_on [$net getName]] >= $taps_per_net)} {
           continue
         }
-        set expected [expr {$arrival + $allowance}]
-        if {$best eq "" || $expected < $best} {
-          set best $expected
-          set chosen $net
+        if {$arrival + $allowance >= $before} {
+          continue
         }
-        if {$expected <= $target} {
+        set candidates [linsert $candidates 0 $net]
+        if {$arrival + $allowance <= $target} {
           break
         }
       }
-      if {$chosen eq "" || $best >= $before} {
-        lappend lines "$row        -  kept, no earlier net in its branch"
+      if {[llength $candidates] == 0} {
+        lappend lines "$row        - [format %8.1f $input_slack]  kept, no earlier net in its branch"
         continue
       }
 
-      # the tap stays only if the pin comes out earlier
       set old_net [$iterm getNet]
-      lassign [$iterm getAvgXY] found x y
-      set tap [odb::dbInst_create $block $master "macro_clock_tap_$index"]
-      set tap_net [odb::dbNet_create $block "macro_clock_tap_$index"]
-      $tap_net setSigType CLOCK
-      incr index
-      $tap setLocation $x $y
-      $tap setPlacementStatus PLACED
-      $iterm disconnect
-      [$tap findITerm A] connect $chosen
-      [$tap findITerm Y] connect $tap_net
-      $iterm connect $tap_net
-      estimate_parasitics -placement
-      set after [mtt_late_arrival [mtt_sta_pin $macro $pin_name]]
-      if {$after eq "" || $after > $before - 5.0} {
+      set kept ""
+      foreach chosen [lrange $candidates 0 1] {
+        while {[$block findInst "macro_clock_tap_$index"] ne "NULL" || [$block findNet "macro_clock_tap_$index"] ne "NULL"} {
+          incr index
+        }
+        set tap [odb::dbInst_create $block $master "macro_clock_tap_$index"]
+        set tap_net [odb::dbNet_create $block "macro_clock_tap_$index"]
+        $tap_net setSigType CLOCK
+        incr index
+        $tap setLocation {*}[mtt_tap_location $macro $iterm]
+        $tap setPlacementStatus PLACED
+        $iterm disconnect
+        [$tap findITerm A] connect $chosen
+        [$tap findITerm Y] connect $tap_net
+        $iterm connect $tap_net
+        estimate_parasitics -placement
+        set after [mtt_late_arrival [mtt_sta_pin $macro $pin_name]]
+        set slack_after [mtt_macro_input_slack $macro]
+        if {$after ne "" && $after <= $before - 5.0 && $slack_after ne "" && $slack_after >= 0} {
+          set kept $chosen
+          break
+        }
         $iterm disconnect
         $iterm connect $old_net
         odb::dbInst_destroy $tap
         odb::dbNet_destroy $tap_net
         estimate_parasitics -placement
-        lappend lines "$row [format %8.1f $after]  removed again, tap on [$chosen getName] gained nothing"
+      }
+      if {$kept eq ""} {
+        lappend lines "$row        - [format %8.1f $input_slack]  kept, no tap gained while its inputs met setup"
         continue
       }
-      dict incr taps_on [$chosen getName]
+      dict incr taps_on [$kept getName]
+      incr removed [mtt_remove_unloaded_buffers [$old_net getName]]
       incr moved
-      lappend lines "$row [format %8.1f $after]  on [$chosen getName], [format %.1f [expr {$launch - $after}]] ps early"
+      lappend lines "$row [format %8.1f $after] [format %8.1f $slack_after]  on [$kept getName], [format %.1f [expr {$launch - $after}]] ps early"
     }
   }
   mtt_write_file $report_file "[join $lines \n]\n"
-  utl::info FLW 71 "$moved macro clock pins moved to tap buffers"
+  utl::info FLW 71 "$moved macro clock pins moved to tap buffers, $removed buffers of their old branches removed"
 }

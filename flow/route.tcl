@@ -42,6 +42,7 @@ mtt_lap "timing on global routes"
 # detailed routing
 detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/route_maze.log \
   -droute_end_iter $route_end_iteration -drc_report_iter_step 5 -verbose 1
+write_db $stage_dir/route_detailed.odb
 mtt_lap "detailed routing"
 
 # fill

@@ -1,4 +1,5 @@
-set scan_group_band 10.0
+# a step to another leaf net counts as this much longer, in dbu (20 um)
+set scan_leaf_penalty 27000
 
 proc mtt_scan_is_buffer {inst} {
   set master [[$inst getMaster] getName]
@@ -35,7 +36,7 @@ proc mtt_scan_reach {net} {
 # after the tree is built, each chain keeps its flops but visits them one clock leaf net at a time, so
 # that most links join two flops of one leaf buffer, whose clocks differ too little to need hold cells
 proc mtt_reorder_scan {report_dir} {
-  global scan_group_band
+  global scan_leaf_penalty
   set started [clock milliseconds]
   set block [ord::get_db_block]
   set ports [mtt_scan_ports]
@@ -94,39 +95,38 @@ proc mtt_reorder_scan {report_dir} {
     foreach flop [lrange $flops 1 end-1] {
       dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
     }
-    set centres {}
+    # each step goes to the nearest flop left, and then stays in that flop's leaf net until it is done
+    set leaf_of [dict create]
     dict for {name members} $groups {
-      set sx 0
-      set sy 0
       foreach flop $members {
-        lassign [$flop getLocation] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
+        dict set leaf_of $flop $name
       }
-      lappend centres [list $name [expr {double($sx) / [llength $members]}] [expr {double($sy) / [llength $members]}]]
     }
     set ordered [list $head]
     lassign [$head getLocation] last_x last_y
-    foreach centre [mtt_scan_order $centres [mtt_dbu $scan_group_band]] {
-      set left [dict get $groups [lindex $centre 0]]
-      while {[llength $left] > 0} {
-        set best 0
-        set best_distance ""
-        set index 0
-        foreach flop $left {
-          lassign [$flop getLocation] x y
-          set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-          if {$best_distance eq "" || $distance < $best_distance} {
-            set best $index
-            set best_distance $distance
-          }
-          incr index
+    set left [lrange $flops 1 end-1]
+    set current ""
+    while {[llength $left] > 0} {
+      set best ""
+      set best_distance ""
+      set index 0
+      foreach flop $left {
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$current ne "" && [dict get $leaf_of $flop] ne $current} {
+          set distance [expr {$distance + $scan_leaf_penalty}]
         }
-        set flop [lindex $left $best]
-        set left [lreplace $left $best $best]
-        lappend ordered $flop
-        lassign [$flop getLocation] last_x last_y
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
       }
+      set flop [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend ordered $flop
+      set current [dict get $leaf_of $flop]
+      lassign [$flop getLocation] last_x last_y
     }
 
     lappend ordered $tail
@@ -154,26 +154,7 @@ proc mtt_reorder_scan {report_dir} {
       set net [[$flop findITerm QN] getNet]
     }
     foreach name [lsort -unique $old_nets] {
-      set net [$block findNet $name]
-      while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set loads 0
-        set driver ""
-        foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal]} {
-            incr loads
-          } elseif {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
-        if {$loads > 0 || $driver eq "" || ![mtt_scan_is_buffer $driver]} {
-          break
-        }
-        set upstream [[$driver getFirstInput] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        incr removed
-        set net $upstream
-      }
+      incr removed [mtt_remove_unloaded_buffers $name]
     }
   }
 
