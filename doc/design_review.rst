@@ -8,7 +8,11 @@ worked further cases through the invalidation and page paths in the same way. Ev
 the plan, and the fixes are part of the mtt specification. The table gives each failing case, its
 severity, its fix and the test or run that covers it. Row F1 is a fault that the protocol model found
 in the rules after the reviews, and row C1 one that the first clock tree showed in the clock structure.
-The change made for C1 was reviewed in the same way, which gave rows C2 to C6.
+The change made for C1 was reviewed in the same way, which gave rows C2 to C6. Row C7 comes from the
+clock tree of the second pass, and the changes made for the second pass were reviewed in the same way,
+which gave rows C8 to C11. The same review worked the move of the payload regfiles to the south-west
+corner through fit, taps, pins, orientation, the final outline and the replay and payload write paths,
+and found no fault in it.
 
 .. list-table::
    :header-rows: 1
@@ -210,9 +214,9 @@ The change made for C1 was reviewed in the same way, which gave rows C2 to C6.
        a unit gate's own tree and are clocked after their launching registers (page data way 4 122.8
        ps late at SS), so the macros' 50 ps input hold rests on delay cells (5,011 in C3).
      - minor
-     - Open. Give the macro clock pins an early tap of their own and check hold at FF on every macro
-       pin.
-     - clock-tree check on C3
+     - The clock-tree stage moves each macro clock pin to a tap buffer on an earlier net of its branch,
+       never above its gate (see row C9 for how the taps are chosen).
+     - clock-tree check; hold at FF on every macro pin in the signoff run
    * - C6
      - Found by the review of C1. The specification said that the synchronized reset is ORed into the
        enable of every clock gate, and the interface that input data registers load only on a
@@ -220,3 +224,49 @@ The change made for C1 was reviewed in the same way, which gave rows C2 to C6.
      - minor
      - Both documents now describe the registered unit gate enables and the slot register's loads.
      - review of the documents
+   * - C7
+     - Found on the bare tree of the second pass (C5). The response queue writes an entry only when a
+       response cannot go straight to the port register, and that choice reads ``resp_ready``
+       (400 ps budget), so the pin reaches the enables of the 11 entry gates, which sit about 260 ps
+       ahead of the mean register clock (-272.3 ps in C5, about -75 ps after repair in C6).
+     - serious
+     - Open. Write the free entry at the write pointer on every response, which is safe because a
+       direct load happens only with the queue empty, so that the entry enables come from registers.
+       The port register's own enable keeps the ``resp_ready`` term.
+     - C5 and C6 worst paths
+   * - C8
+     - Found by the review of the second pass's changes. With the slot and command registers loading
+       on ready (row C4), both gates stay open in idle: 113.8 uW and 117.2 uW at SS with their gates and
+       leaf buffers, which takes the idle share measured in T8 from 16.8% to about 18.3%.
+     - serious
+     - Open. Raise ``lookup_ready`` and ``cmd_ready`` only within a few cycles of a registered valid,
+       which costs one cycle on the first lookup after a gap and on each command, and leaves the hit
+       latency (counted from acceptance) and the full-rate throughput as they are.
+     - idle-power check
+   * - C9
+     - Found by the same review. The macro taps were chosen on the bare tree against the earliest of
+       each macro's launching registers, whose clocks spread from 610.8 to 850.2 ps at SS for page data
+       way 0, so that pin led its worst launcher by about 396 ps and its write data missed setup by
+       116.6 ps after repair in C6. Legalization and repair then moved the taps and the root buffer, and
+       11 of 20 macros led by less than 40 ps at FF.
+     - serious
+     - The taps are chosen after setup repair, stand outside the macro halo, and stay only where the pin
+       comes out earlier and every input of the macro still meets setup (commit 2db6da2). The 40 ps at
+       FF is judged by the clock-tree check on the final layout, and moving the launching registers
+       onto the macro's own branch stays open.
+     - clock-tree check; tap report of the clock-tree stage
+   * - C10
+     - Found by the same review. The first chain reordering took the scan wire of the final outline
+       from 17,767 to 45,907 um, with links up to 114.4 um left unbuffered and scan-input slews up to
+       438 ps against the 320 ps limit, and the routing stage runs no repair.
+     - serious
+     - Each step goes to the nearest flop left, a step to another leaf net counting 20 um longer, and
+       ``repair_design`` follows the reordering (commit 2db6da2). The repair round on the routed
+       database also starts with ``repair_design``.
+     - chain report of the clock-tree stage; signoff electrical check
+   * - C11
+     - Found by the same review. A macro pin moved to a tap left its old branch driving nothing: 39
+       BUFx12 on gated clock nets in C6, about 140 uW at full load.
+     - minor
+     - The tap step removes the buffers of the old branch that are left without loads (commit 2db6da2).
+     - tap report of the clock-tree stage

@@ -341,6 +341,72 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 35,753
      - n/a
      - first_pass
+   * - P16
+     - RTL of ce4d274, regfiles in the south-west corner, base
+     - placement
+     - +5.7
+     - 0
+     - not run
+     - 0
+     - not run
+     - 39,725
+     - 40,323
+     - second_pass
+   * - P17
+     - The same, final outline
+     - placement
+     - +0.6
+     - 0
+     - not run
+     - 0
+     - not run
+     - 35,753
+     - n/a
+     - second_pass
+   * - C5
+     - Clock tree on P16: macro taps on the bare tree, chains by leaf net
+     - clock tree
+     - -106.4
+     - -7,062
+     - -150.6
+     - -
+     - -
+     - 39,725
+     - 48,082
+     - second_pass
+   * - C6
+     - The same on P17
+     - clock tree
+     - -202.2
+     - -32,693
+     - -2.4
+     - -
+     - -
+     - 35,753
+     - 48,039
+     - second_pass
+   * - T9
+     - Leaf nets balanced to a target arrival, on the bare tree of C5
+     - clock tree, no repair
+     - -274.4 (SS alone)
+     - -69,281
+     - -
+     - -
+     - -
+     - 39,725
+     - n/a
+     - second_pass
+   * - R3
+     - Routing of C6
+     - detailed route
+     - -392.3 (global-route estimate)
+     - -179,376
+     - -69.3 (global-route estimate)
+     - 0
+     - 0 (router)
+     - 35,753
+     - n/a
+     - second_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -419,3 +485,7 @@ databases. R2's detailed routing was stopped for memory, and R1's was stopped at
 after 13 iterations, since at about 7 minutes an iteration it could not reach its 64 within the time
 left.
 
+P16, P17, C5, C6, T9 and R3 belong to the second full pass on the RTL of commit ce4d274 and the
+flow of commit 57a8266, described in the record "Second full pass". R3's detailed routing ended with
+no violation after 31 minutes, and the stage then stopped in filler placement, before it saved its
+database, so no routed database of R3 exists.

@@ -1,0 +1,198 @@
+Second full pass
+================
+
+The second pass takes the RTL of commit ce4d274 (the frozen RTL of commit 374073c with the slot and
+command register loads of design review row C4) from synthesis to GDS in both outlines, with the flow
+changes that the first pass called for. Synthesis gave 37,767 cells.
+
+Changes before the pass
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - Payload regfiles moved to the south-west corner (commit 9e72cc8)
+     - In R1, 3,475 of the 5,102 overflow were in gcells of horizontal capacity 6 over the two regfiles,
+       which sat in the middle of the pending table's band with only M6 over them.
+   * - Placement's congestion estimate with the routing stage's layer adjustments
+     - P14 read no overflow at 15% usage, where R1 then overflowed by 5,102.
+   * - Slot register loads on ``replay_grant | lookup_ready``, command register on ``cmd_ready``
+       (commit ce4d274)
+     - Review row C4: the ``lookup_valid`` and ``cmd_valid`` pins reached clock gate enables, at -209.2
+       and -227.1 ps in C3.
+   * - Macro clock pins moved to BUFx12 taps on earlier nets of their branches (commits 035bdf7, 57a8266)
+     - Review row C5: the macros were clocked up to 123 ps after their launching registers at SS.
+   * - Scan chains reordered by clock leaf net after the tree (commits 9e72cc8, 57a8266)
+     - In C3, 2,854 of the 4,461 loads behind hold cells were scan inputs.
+
+Placement, P16 and P17
+----------------------
+
+Both outlines met the 50 ps bound with ideal clocks, and the congestion estimate, now with the
+routing stage's adjustments, reads no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P16, base
+     - P17, final
+   * - Worst setup slack at SS (ps)
+     - +5.7
+     - +0.6
+   * - Cells
+     - 40,323
+     - n/a
+   * - Utilization
+     - 48.1%
+     - 53.3%
+   * - Global routing estimate
+     - 19.42% usage, overflow 0
+     - 21.95% usage, overflow 0
+
+Clock tree, C5 and C6
+---------------------
+
+The tree builder inserted 374 delay buffers to balance the branches. The macro taps moved 18 (base)
+and 22 (final) of the 22 macro clock pins, and the scan reordering cut the chain links between
+different leaf nets from 7,861 to 2,316 (base) and from 7,773 to 2,348 (final).
+
+.. code-block:: text
+
+   [INFO FLW-0071] 18 macro clock pins moved to tap buffers
+   [INFO FLW-0064] scan chains reordered by clock leaf net in 1.15 s: 7861 links across leaf nets before, 2316 after
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C3, base (first pass)
+     - C5, base
+     - C4, final (first pass)
+     - C6, final
+   * - Bare tree, worst setup slack at SS (ps)
+     - -315.1
+     - -272.3
+     - n/a
+     - -291.3
+   * - Repaired, worst setup slack at SS (ps)
+     - -235.6
+     - -106.4
+     - -275.6
+     - -202.2
+   * - Total negative slack (ps)
+     - -36,285
+     - -7,062
+     - -41,562
+     - -32,693
+   * - Failing setup endpoints
+     - 527
+     - 235
+     - 576
+     - 792
+   * - Worst hold slack at FF (ps)
+     - +7.4
+     - -150.6 (47 endpoints)
+     - +7.0
+     - -2.4 (6 endpoints)
+   * - Hold cells (HB4)
+     - 5,011
+     - 3,957
+     - 5,486
+     - 4,180
+   * - Cells
+     - 50,553
+     - 48,082
+     - 51,037
+     - 48,039
+   * - Utilization
+     - 51.6%
+     - 51.2%
+     - 57.4%
+     - 56.8%
+
+On the bare tree the worst paths ran from the ``resp_ready`` pin into the response queue's entry
+gates (-272.3 ps in C5), where the entry write enable depends on ``resp_ready`` through the direct
+load into the port register (design review row C7). Repair brought those to about -75 ps in C6. After
+repair the worst paths of C6 are the pending table's one-cycle loop (``l6_miss_generation`` to the
+queue head and its gates, -202.2 ps; the fill state machine to ``entry_taken``, -139.2 ps) and the
+write data of the page data macros, which the taps clock early.
+
+The 47 hold misses left in C5 are the scan links of the ``apb_clk`` chain and its scan input, which
+carry the domain's 300 ps of hold uncertainty. Hold repair spent 1,196 s on them without clearing
+them. In C6 the same links were repaired.
+
+T9: balancing the leaf nets
+---------------------------
+
+The leaf nets of C5's tree have tight spreads (at most 15 ps), but their mean register arrivals
+range from 701 ps (10th percentile) to 884 ps (90th percentile) at SS. A trial step outside the flow
+added buffers above each leaf gate by its latest register and then moved the early registers of
+each net behind buffer chains, up to a target percentile of the register arrivals. It was judged on
+the bare tree with the constraints read again afterwards, so that the port budgets followed the
+moved mean arrival. The figures come from a timing session with the SS corner alone, which reads the
+unbalanced tree at -318.3 ps where the stage report, with both corners loaded, reads C5's bare tree
+at -272.3 ps, so they compare only with each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Buffers added
+     - Register arrivals, p10 / median / p90 (ps)
+     - Worst setup slack (ps)
+     - Total negative slack (ps)
+   * - No balancing (taps only)
+     - 0
+     - 712 / 816 / 884
+     - -318.3
+     - -70,116
+   * - Target at the 85th percentile
+     - 1,367
+     - 853 / 867 / 884
+     - -274.4
+     - -69,281
+   * - Target at the 60th percentile
+     - 717
+     - 813 / 833 / 884
+     - -297.4
+     - -69,568
+
+The spread fell by about 120 ps, but total negative slack did not move: the failing paths are set by
+the pending table's loop, the input pins into gate enables and the macro inputs, not by the spread.
+The step was not taken into the flow, since its buffers would cost idle power without a gain.
+
+R3: routing of C6
+-----------------
+
+With the regfiles out of the pending table's band, global routing of C6 ended with no overflow at
+25.41% usage (R1 had left 5,102 on the base outline), and detailed routing cleared every violation in nine
+iterations and 31 minutes, at a peak of 25.2 GB.
+
+.. code-block:: text
+
+   Layer    Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M4         682101   189932     27.85%       0 / 0 / 0
+   M6         644088   174522     27.10%       0 / 0 / 0
+   Total     4349739  1105102     25.41%       0 / 0 / 0
+
+   [INFO DRT-0199]   Number of violations = 20005.
+   [INFO DRT-0199]   Number of violations = 3512.
+   [INFO DRT-0199]   Number of violations = 2492.
+   [INFO DRT-0199]   Number of violations = 63.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+On the global routes C6 read -392.3 ps of setup and -69.3 ps of hold (722 endpoints), against -202.2
+and -2.4 ps on the placement estimate. The stage then stopped in filler placement, because the filler
+list held only RVT fillers and the placer wants one for each threshold voltage in use:
+
+.. code-block:: text
+
+   [ERROR DPL-0050] No fillers found for SLVTN.
+
+The stage had not saved its database yet, so the routed layout was lost. The filler list now holds the
+RVT, LVT and SLVT fillers, and the stage saves its database right after detailed routing.
