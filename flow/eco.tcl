@@ -29,6 +29,7 @@ set eco_hold_margin 5
 set eco_setup_passes 2
 remove_fillers
 global_route -start_incremental
+repair_design
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 set_dont_use $hold_cells
