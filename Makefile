@@ -254,6 +254,8 @@ include scripts/own_checks.mk
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
-# layout picture for the README, from the placed base outline
-picture: $(BUILD_DIR)/base/place.odb
-	convert $(BUILD_DIR)/base/place_cells.png -resize 640x -colors 64 doc/images/mtt_place_base.png
+# layout picture for the README, from the routed base outline
+picture: $(BUILD_DIR)/base/6_final.odb
+	STAGE_DIR=$(BUILD_DIR)/base IMAGE_STAGE=6_final openroad -no_init -no_splash -exit flow/image.tcl \
+		> $(BUILD_DIR)/base/final_image.log 2>&1 || { tail -20 $(BUILD_DIR)/base/final_image.log; exit 1; }
+	convert $(BUILD_DIR)/base/6_final.png -colors 64 doc/images/mtt_final_base.png

@@ -407,6 +407,39 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 35,753
      - n/a
      - second_pass
+   * - C7
+     - Clock tree on P16 after review rows C9 to C11
+     - clock tree
+     - -106.9
+     - -6,848
+     - -0.6
+     - -
+     - -
+     - 39,725
+     - 48,135
+     - second_pass
+   * - C8
+     - The same on P17
+     - clock tree
+     - -200.2
+     - -24,148
+     - -2.4
+     - -
+     - -
+     - 35,753
+     - 47,228
+     - second_pass
+   * - R4
+     - Routing of C8
+     - detailed route
+     - -344.8 (global-route estimate)
+     - -98,513
+     - -37.0 (global-route estimate)
+     - 0
+     - 0 (router)
+     - 35,753
+     - n/a
+     - second_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -486,6 +519,7 @@ after 13 iterations, since at about 7 minutes an iteration it could not reach it
 left.
 
 P16, P17, C5, C6, T9 and R3 belong to the second full pass on the RTL of commit ce4d274 and the
-flow of commit 57a8266, described in the record "Second full pass". R3's detailed routing ended with
+flow of commit 57a8266, and C7, C8 and R4 to the same pass with the flow of commit 2166728, all
+described in the record "Second full pass". R3's detailed routing ended with
 no violation after 31 minutes, and the stage then stopped in filler placement, before it saved its
 database, so no routed database of R3 exists.

@@ -196,3 +196,80 @@ list held only RVT fillers and the placer wants one for each threshold voltage i
 
 The stage had not saved its database yet, so the routed layout was lost. The filler list now holds the
 RVT, LVT and SLVT fillers, and the stage saves its database right after detailed routing.
+
+C7 and C8: the clock tree after the review
+-------------------------------------------
+
+Design review rows C9 to C11 changed the clock-tree stage (commit 2db6da2): the macro taps are chosen
+after setup repair and kept only where every input of the macro still meets setup, the unloaded
+buffers of a tapped pin's old branch are removed, and the chains go to the nearest flop with a 20 um
+penalty for leaving a leaf net, followed by ``repair_design``. The filler change reran floorplan and
+placement, which repeated P16 and P17 exactly. C7 is the base outline and C8 the final outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C5, base
+     - C7, base
+     - C6, final
+     - C8, final
+   * - Bare tree, total negative slack at SS (ps)
+     - -66,237
+     - -42,119
+     - -117,831
+     - -43,528
+   * - Repaired, worst setup slack at SS (ps)
+     - -106.4
+     - -106.9
+     - -202.2
+     - -200.2
+   * - Total negative slack (ps)
+     - -7,062
+     - -6,848
+     - -32,693
+     - -24,148
+   * - Failing setup endpoints
+     - 235
+     - 235
+     - 792
+     - 554
+   * - Worst hold slack at FF (ps)
+     - -150.6 (47)
+     - -0.6 (2)
+     - -2.4 (6)
+     - -2.4 (6)
+   * - Hold cells (HB4)
+     - 3,957
+     - 4,012
+     - 4,180
+     - 3,398
+   * - Scan links (um)
+     - 48,786
+     - 39,262
+     - 45,907
+     - 36,885
+   * - Macro clock pins on taps
+     - 18
+     - 6
+     - 22
+     - 8
+   * - Cells
+     - 48,082
+     - 48,135
+     - 48,039
+     - 47,228
+
+With the taps held to the macros' setup slack, most page macros keep their tree position, and many
+are clocked after their launching registers (page data way 7 in C8: 869.5 ps against its earliest launcher at
+601.5 ps at SS), because their inputs have little setup slack to give. The launching registers'
+clocks spread too widely for one tap to lead all of them, which is the open part of review row C9.
+Hold repair in C7 took 948 s, most of it on the ``apb_clk`` chain's links, and cleared them this time.
+
+R4: routing of C8
+-----------------
+
+Global routing of C8 ended with no overflow at 24.86% usage, and detailed routing reached no
+violation after seven iterations in 29 minutes (19,705, 3,272, 2,314, 33, 6, 6, 0). On the global
+routes the stage reads -344.8 ps of setup and -37.0 ps of hold on 240 endpoints. The utilization of
+93.5% in the stage summary counts the fillers, which the utilization check leaves out.
