@@ -77,7 +77,46 @@ global_route -end_incremental
 mtt_lap "legalization"
 
 # routing of the changed nets
-detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# the router can stop on a pin without an access point (DRT-1231) on a net that was not touched, and
+# then the wires of every net around that cell are taken up and the routing is run again
+proc mtt_clear_around {inst distance} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set margin [mtt_dbu $distance]
+  set cleared 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+        || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  return $cleared
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $route_log -> name]} {
+    error $message
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  utl::warn FLW 81 "routing attempt $attempt stopped at [$inst getName], [mtt_clear_around $inst 3.0] nets around it cleared"
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name $stage_dir/eco_check_fill.rpt

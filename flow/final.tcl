@@ -10,7 +10,15 @@ mtt_load_stage eco $tree_corners $stage_dir/final_sdc.log
 mtt_lap start
 
 # final database and netlist
-# both are written before extraction, which drops the router's patches
+# both are written before extraction, which drops the router's patches. Verilog keeps nets and cells
+# in one name space, so a net named like a cell is renamed first.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+  }
+}
 write_db $stage_dir/6_final.odb
 write_def $stage_dir/6_final.def
 write_verilog $stage_dir/6_final.v
