@@ -440,6 +440,39 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 35,753
      - n/a
      - second_pass
+   * - R5
+     - Routing of C7
+     - detailed route
+     - -311.3 (global-route estimate)
+     - -100,006
+     - -30.2 (global-route estimate)
+     - 0
+     - 0 (router)
+     - 39,725
+     - n/a
+     - second_pass
+   * - E1
+     - Repair round on R4, extracted
+     - final database
+     - -302.3
+     - -50,711
+     - -25.1
+     - -
+     - 0 (router)
+     - 35,753
+     - 47,544
+     - second_pass
+   * - S2
+     - signoff run of E1, final outline
+     - sign-off
+     - -302.3 (signoff, SS)
+     - 414 endpoints
+     - -92.3 (signoff, SS), -42.5 (FF)
+     - -
+     - 86 (drc)
+     - 35,735
+     - n/a
+     - second_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis

@@ -273,3 +273,90 @@ Global routing of C8 ended with no overflow at 24.86% usage, and detailed routin
 violation after seven iterations in 29 minutes (19,705, 3,272, 2,314, 33, 6, 6, 0). On the global
 routes the stage reads -344.8 ps of setup and -37.0 ps of hold on 240 endpoints. The utilization of
 93.5% in the stage summary counts the fillers, which the utilization check leaves out.
+
+E1: repair round on R4
+----------------------
+
+The repair round (``make eco``) extracted R4 in a session of its own and repaired it on those
+parasitics: ``repair_design``, hold at both corners with a 5 ps margin (275 delay cells, 21 resized),
+then two bounded passes of setup repair (2,021 cells resized, 1,798 of them to a lower threshold
+voltage, 11 cloned). The nets of the 5,084 changed cells lost their wires, and detailed routing
+reached no violation again after six iterations in 31 minutes, at a peak of about 25 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted
+     - R4, before the round
+     - E1, after the round
+   * - Worst setup slack at SS (ps)
+     - -372.0
+     - -302.3
+   * - Total negative slack (ps)
+     - -116,808
+     - -50,711
+   * - Failing setup endpoints
+     - 1,494
+     - 571
+   * - Worst hold slack at FF (ps)
+     - -34.7 (99 endpoints)
+     - -25.1 (17 endpoints)
+
+Extracted timing is about 100 ps worse than the clock-tree stage's placement estimate (C8 -200.2
+ps). The worst paths are the pending table's one-cycle loop: from ``l6_miss_slot`` and the fill state
+machine through the match and allocate logic into ``entry_taken``, ``entry_stale``, ``entry_valid``
+and the table's leaf gate enables.
+
+S2: sign-off of the final outline
+---------------------------------
+
+``signoff run signoff/mtt_final.toml -j 6 --record`` on E1 (commit e22bfc5, whose final stage renames
+the nets that carried the name of a macro tap cell, since Yosys rejected the netlist in the
+equivalence check) took 21 minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL mtt_final (not signed off): 23 passed; failed: ir, drc, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Result
+   * - passed
+     - lock, design, size, structure, bench (16), placement, crossings, coverage, grid, lvs, equiv,
+       gatesim (24 runs), power, routing, parasitics, corners, macros, exceptions, constrained, sdc,
+       rtl, mutants, goals
+   * - slack
+     - setup -302.3 ps at SS on 414 of 22,266 endpoints; hold -92.3 ps at SS and -42.5 ps at FF on
+       input ports (``fence_ready`` to ``command_started``, ``miss_ready`` to ``miss_valid_q``),
+       which the flow's hold repair at FF did not reach
+   * - clocks
+     - port register skew 159 ps at SS against 50 ps (446 of 860 port registers); clock slew 192 ps
+       at TT on 57 register clock pins against 60 ps
+   * - electrical
+     - slew over 320 ps on 23 pins at SS, worst 408 ps at a page data register input
+   * - ir
+     - static drop 20.7% (VDD) and 20.1% (VSS) at the payload regfile, and 17% at the worst standard
+       cell, against 3%
+   * - drc
+     - 62 M6.W.2 and 24 V7.M7.EN.1 markers on the power straps at y 28 to 31 um
+
+The project's own checks on E1: the scan shift simulation passed on all 16 chains and the four-state
+reset simulation passed on the final netlist. The SLVT share is 14.2% of 47,544 cells (after the
+round's threshold-voltage swaps), the utilization 56.7% of the final core, and clock branches are
+within 50 ps of the mean at FF. Clock branches miss at SS (up to 91.6 ps) and TT, 17 of 20 macros are
+clocked less than 40 ps ahead of their launching registers at FF, and standard-cell idle power is
+22.9% of full load (3.61 of 15.77 mW).
+
+The drop of 17 to 21% says that the grid between the cells and the bumps is far too resistive, not
+only at the macros. It was not diagnosed further in this pass.
+
+R5: routing of C7
+-----------------
+
+The base outline routed as the final one did: no overflow at 22.12% usage, and no router violation
+after five iterations (18,663, 3,223, 2,285, 110, 0). On the global routes it reads -311.3 ps of setup
+and -30.2 ps of hold on 261 endpoints.
