@@ -11,110 +11,110 @@ described in the [mtt specification](doc/specification.rst), its ports and regis
 
 ![Placed base outline, 227 x 175 um core](doc/images/mtt_place_base.png)
 
-The picture is the base outline after placement (run P14, commit e1b7d57): the region macros on the
-west, the page cluster of four column pairs in the centre, the payload register files in the south
-band, and the standard cells with the pending table dense in the south. The north strip holds no
-macro.
+The picture is the base outline after placement in the first pass (run P14, commit e1b7d57), before
+the payload register files moved to the south-west corner: the region macros on the west, the page
+cluster of four column pairs in the centre, the payload register files and the dense pending table in
+the south band. The north strip holds no macro.
 
-**Status: not signed off.** The frozen RTL has been taken through scan stitching and the clock tree in
-both outlines, and the base outline through 13 iterations of detailed routing. The clock tree misses setup by about
-240 ps on the placement estimate, and routing meets congestion around the pending table, so the
-first full `signoff run` of a routed layout has not been reached. The review of the clock-structure
-change (design review rows C2 to C6) gives the fixes for the next pass.
+**Status: not signed off.** The final outline has been taken from the RTL through scan stitching, the
+clock tree, routing, a repair round on the routed database, GDS and a whole `signoff run` in both
+modes, and the base outline through routing. Most checks pass (23 of 28 for the final outline), and
+setup and hold timing, clock skew and slew, signal slew, static IR drop and DRC on the power straps
+miss. Every miss stands
+in `signoff/pending` with its figure.
 
 ## Targets and results
 
+Figures of the final outline come from runs E1 and S2, on the RTL of commit ce4d274 and the flow of
+commits 2166728 to e22bfc5 (record "Second full pass"). The base outline is routed (R5), and its repair
+round and sign-off run are not recorded at this commit.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency | at most 9 cycles | 9 | bench workload, commit 374073c |
-| Hit throughput | 100% | 100 | bench workload, commit 374073c |
-| Background scan | at most 1,024 cycles | 1,024 | bench workload, commit 374073c |
-| Lookups during a scan | at least 75% | 75 | bench workload, commit 374073c |
-| Bench runs | all pass | 12 of 12 | CI, commit 3753db5 |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.1% branches without exclusions; passes with two exclusions | CI, commit 3753db5 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | CI, commit 3753db5 |
+| Hit latency | at most 9 cycles | 9 | bench workload in S2 |
+| Hit throughput | 100% | 100 | bench workload in S2 |
+| Background scan | at most 1,024 cycles | 1,024 | bench workload in S2 |
+| Lookups during a scan | at least 75% | 75 | bench workload in S2 |
+| Bench runs | all pass | 16 of 16 items | S2 |
+| Coverage | 90% of lines and branches | pass, with two default-arm exclusions | S2 |
+| Mutants | 26 of 30, 14 of 20 | pass (survivors listed in the record "Mutants") | S2 |
 | Protocol models | no error within 5 minutes | 3.2 M and 8.9 M states, no error | make model, commit 711fc8c |
-| Setup at placement, SS, func, ideal clocks | within 50 ps of zero | +8.5 ps base, +7.1 ps final | P14, P15 (CI reproduced P14) |
-| Setup after the clock tree, SS, func | no negative slack | -235.6 ps base, -275.6 ps final | C3, C4 |
-| Hold after the clock tree, FF, func | no negative slack | +7.4 ps base, +7.0 ps final | C3, C4 |
-| Setup and hold, extracted, both modes | no negative slack | not run yet | |
-| Equivalence and gate-level runs | pass | pass on the clock-tree database of C3 (24 gate-level runs) | signoff equiv, gatesim |
-| Scan | 16 chains, one on apb_clk | 15 x 671 or 672 flops on clk, 59 on apb_clk; shift simulation passes on the placed netlist, not yet run on a final one | P14 |
-| Four-state reset | no control output unknown | pass on the synthesized and the placed netlist | CI, P14 |
-| SLVT share | at most 25% of cells | 8.4% base, 8.6% final | C3, C4 |
-| Utilization, final outline | 55% | 53.9% placed, 57.4% after the tree | P15, C4 |
-| Cells | about 50,000 | 50,553 after the tree (42,074 placed, 37,709 synthesized, 10,138 flops) | C3 |
-| Standard-cell idle power | at most 15% of full load | 27.0% (3.67 of 13.57 mW) base; 26.7% and 18.4% on C1, C2 | own check on C3 |
-| Macro clock early at FF | at least 40 ps | -50.4 to +5.1 ps (late to slightly early) | own check on C3 |
-| Routing layers | signals M1 to M7, supply on M8 and M9 | set; base outline detailed routing stopped at 1,014 violations after 13 iterations | R1 |
-| Placement, macros, grid, size (signoff) | pass | pass on the clock-tree database of C3 | signoff --only |
-| Crossings, structure (signoff) | pass | pass on C3 with the listed crossings and reserved bits | signoff --only |
-| Static IR drop | at most 3% per rail | not run yet | |
-| DRC, LVS | sign-off | not run yet | |
+| Setup at placement, SS, ideal clocks | within 50 ps of zero | +5.7 ps base, +0.6 ps final | P16, P17 |
+| Setup, extracted, SS, both modes | no negative slack | -302.3 ps final (414 endpoints) | S2 |
+| Hold, extracted, every corner, both modes | no negative slack | -92.3 ps at SS, -42.5 ps at FF final, on input ports | S2 |
+| Port register skew | within 50 ps of the mean | 159 ps at SS final | S2 |
+| Equivalence, gate-level runs | pass | pass (24 gate-level runs) | S2 |
+| LVS, routing, grid, placement, macros | pass | pass | S2 |
+| DRC | no class beyond a stock block's | 86 markers (M6.W.2, V7.M7.EN.1) on power straps, final | S2 |
+| Static IR drop | at most 3% per rail | 20.7% final | S2 |
+| Scan | 16 chains, one on apb_clk, shift through every chain | 15 chains on clk, 1 on apb_clk; shift simulation passes on the final outline's netlist | E1 |
+| Four-state reset | no control output unknown | pass on the final outline's netlist | E1 |
+| SLVT share | at most 25% of cells | 14.2% final | E1 |
+| Utilization, final outline | 55% | 56.7% | E1 |
+| Standard-cell idle power | at most 15% of full load | 22.9% final (3.61 of 15.77 mW) | E1 |
+| Macro clock early at FF | at least 40 ps | 17 of 20 macros short, worst -114.7 ps, final | E1 |
+| Routing layers | signals M1 to M7, supply on M8 and M9 | as set; routing check passes | S2 |
+| Cells | about 50,000 | 47,544 final (37,747 synthesized, 10,138 flops) | E1 |
 
-Run names refer to the [table of runs](runs/README.rst), which holds the table of runs and the records
-of the runs that decided something.
+Run names refer to the [table of runs](runs/README.rst), which holds the records of the runs that
+decided something.
 
 ## RTL freeze
 
-The RTL is frozen at commit 374073c. A later RTL change needs a reason from a report, a review or a
-failing test, written in its commit message and in the run record that follows it.
+The RTL was frozen at commit 374073c. Commit ce4d274 changed it once since, for design review row
+C4: the L0 slot register loads on `replay_grant | lookup_ready` and the command register on
+`cmd_ready`, so that no input pin reaches a clock gate enable. A later RTL change needs a reason from
+a report, a review or a failing test, written in its commit message and in the run record that
+follows it.
 
 ## Outline
 
-The outlines are still the first estimates, 227 x 175 um (base) and 227 x 157.5 um (final). After
-the clock tree the cells, taps and macros of C4 cover 57.4% of the final core, so 55% in the final
-outline needs a final core of about 37,300 um2 (20,510 um2 / 0.55). At 1.3:1 for the base, with the
-final 10% shorter, that is 232 x 178.5 um (base) and 232 x 160.7 um (final). The outlines are changed
-only with the routed area of a pass that meets timing.
+The outlines are still the first estimates, 227 x 175 um (base) and 227 x 157.5 um (final). The
+routed final outline (E1) holds 56.7% of its core in cells, taps and macros, inside the range of 53 to
+57% around the 55% target, so the final outline can stand. The outlines are fixed only with the
+routed area of a pass that meets timing.
 
 ## Closed
 
-- Specification, interface, design review table (review rows R1 to R12, m1 to m3, S1 to S5, F1 and
-  C1) and integration notes in `doc/`.
+- Specification, interface, design review table (rows R1 to R12, m1 to m3, S1 to S5, F1, C1 to C11)
+  and integration notes in `doc/`.
 - Full-size RTL with all 20 macros behind wrappers, unit clock gates, reset synchronizers and the
-  register bank on its own clock; `PENDING_DEPTH` is 48, and the design after the clock tree holds
-  50,553 cells.
-- Reference model, protocol models, and the self-checking bench: twelve runs, all passing with the
-  four figures within their goals, the protocol model's counterexample F1 in the wrap run, coverage
-  and mutants in CI.
-- Placed timing within the 50 ps bound at SS in both outlines (P14 +8.5 ps, P15 +7.1 ps); CI on a
-  clean clone of commit 3660c1e passed all nine steps in 17 minutes at 4 threads and repeated P14.
-- Scan: 16 chains stitched by location at global placement, a shift simulation through every chain,
-  and the chain check in CI.
-- Flow through the clock tree, routing, the final database, GDS and hand-off views, driven by make,
-  and `make signoff` for both outlines with the own checks (scan shift, four-state reset, SLVT share,
-  utilization, clock tree by branch, idle power, pin comparison), each seen to fail on a fault input.
-- Sign-off configurations for both outlines (`signoff/mtt.toml`, `signoff/mtt_final.toml`) with the
-  crossings, reserved port bits, coverage exclusions and supply bump sites.
+  register bank on its own clock; `PENDING_DEPTH` is 48.
+- Reference model, protocol models, and the self-checking bench: its runs pass with the four figures
+  within their goals; coverage and mutants in CI.
+- Flow from synthesis to GDS in both outlines, driven by make: scan stitching by place, clock gates
+  copied by location, a clock tree with macro clock taps and chains reordered by clock leaf net,
+  routing without overflow or router violation, a repair round on the routed database (`make eco`),
+  extraction, GDS and hand-off views.
+- A whole `signoff run` in both modes on the final outline, with the passing checks listed in the record
+  "Second full pass", and the own checks (scan shift, four-state reset, SLVT share, utilization,
+  clock tree by branch and corner, idle power, pin comparison), each seen to fail on a fault input.
 
 ## Open
 
-- Timing after the clock tree. The tree's insertion delay is about 800 ps at SS and its branches
-  differ by up to about 250 ps, and the pending table's one-cycle loop and its leaf gate enables miss
-  by up to 240 ps. The trials and their figures are in the record "Clock tree". The next step is a
-  hand-built trunk with the unit gates at its taps.
-- Hold repair added about 5,000 delay cells, because consecutive chain flops often sit on branches of
-  different insertion delay. Ordering the chains by clock branch is the next step.
-- Idle power: the clock tree that stays free-running in idle takes most of the idle power (26.7% and
-  18.4% of full load in the two trial databases, against 15%).
-- Macro clock pins are not clocked 40 ps early at FF.
-- Routing congestion around the pending table (global routing leaves about 5,000 overflow on M4 and
-  M6 at x 100 to 140 um, y 0 to 60 um).
-- Routing: global routing leaves about 5,000 overflow around the pending table, the timing on the
-  global routes reads -819 ps (base) and -1,103 ps (final), and repair on global routes was too slow
-  to finish (record "First full pass"). The final outline's detailed routing was stopped for memory
-  while the base routed.
-- The full `signoff run` of a routed layout in both modes, with timing, electrical, IR drop, DRC and
-  LVS, and the hand-off views. `signoff/pending` will list the misses that such a run judges. The
-  checks that need no routing were run on the clock-tree database of C3 (see the table).
-- Design review rows C2 to C5: the leaf gates moved onto the free-running tree cost 1.2 mW in idle
-  and are clocked about 310 ps before their enables' registers; the slot and command port gates
-  still miss; the macros are clocked late. A trial of the review's fix on P14 (T8: unit gates copied
-  by location, leaf gates kept behind them) gave -274.7 ps on the bare tree against C3's -315.1 ps,
-  took the leaf gate enables off the worst paths and brought idle power to 16.8%. The flow's
-  clock-tree stage now makes these copies, and no pass has run it through routing yet.
-- The outline is not yet fixed from a routed area.
+- Setup timing. Extracted setup misses by about 300 ps on the pending table's one-cycle loop (match,
+  allocate and stale-mark into `entry_taken`, `entry_stale`, `entry_valid` and the table's gate
+  enables), which met timing with ideal clocks. The clock tree adds about 800 ps of insertion at SS
+  with leaf-net mean arrivals spread over about 180 ps, and the response queue's entry gates still see
+  the `resp_ready` pin (design review row C7). Balancing the leaf nets (trial T9) narrowed the spread
+  without changing total negative slack.
+- Hold at the input ports: the flow repairs hold at FF, and sign-off also finds input-port hold misses
+  at SS and TT (`fence_ready`, `miss_ready`).
+- Clock checks: port register skew (159 ps at SS), clock slew at TT on 57 pins, and branch means at SS
+  and TT more than 50 ps from the mean register arrival.
+- Static IR drop of 17 to 21%: the grid between the cells and the bump sites is far too resistive,
+  not only at the macros. Not yet diagnosed.
+- DRC markers on the M6 and M7 power straps (M6.W.2, V7.M7.EN.1).
+- Idle power at 22.9% of full load: the slot and command registers clock in idle since commit ce4d274
+  (design review row C8), the free-running trunk and the leakage of the repair round's lower
+  threshold voltages add to it.
+- Macro clock pins: taps are kept only where the macro's inputs keep their setup, so most page macros
+  stay behind their launching registers (design review row C9).
+- The flow's summaries count fillers in the utilization and cell count after routing; the
+  utilization check and sign-off leave them out.
+- The final outline's repair round ran before commit e22bfc5 added its retry on a pin without access;
+  that path did not arise there, so a rerun takes the same steps. Its hand-off views were written by
+  the view script outside make for the same reason.
 - Two entries that miss on one unchanged page set take the same victim way, so the later fill evicts
   the earlier line and that page misses again. Translations are correct.
 - The register bank ignores requests for 48 core cycles after a core reset, which assumes an
@@ -133,7 +133,7 @@ outside CI.
 
     make ci                     # the test command, as .ci/run calls it
     make place OUTLINE=base     # synthesis, floorplan, global placement with scan stitching, placement
-    make gds OUTLINE=final      # on through the clock tree, routing, the final database and GDS
+    make gds OUTLINE=final      # on through the clock tree, routing, the repair round, the final database and GDS
     make views OUTLINE=base     # hand-off views: Liberty at SS, TT and FF, LEF, netlist, SDC, SPEF, GDS, pins
     make signoff                # both outlines from a clean checkout, signoff run and the own checks
     make model                  # protocol models
