@@ -473,6 +473,39 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 35,735
      - n/a
      - second_pass
+   * - E2
+     - Repair round on R5, extracted
+     - final database
+     - -277.1
+     - -37,101
+     - -100.4
+     - -
+     - 776 (router), 0 (signoff)
+     - 39,725
+     - 48,569
+     - second_pass
+   * - S3
+     - signoff run of R5 without the repair round, base
+     - sign-off
+     - -373.0 (signoff, SS)
+     - 886 endpoints
+     - -42.7 (signoff, SS), -32.8 (FF)
+     - -
+     - 89 (drc)
+     - 39,725
+     - n/a
+     - second_pass
+   * - S4
+     - signoff run of E2, base
+     - sign-off
+     - -277.1 (signoff, SS)
+     - 419 endpoints
+     - -98.6 (signoff, SS), -50.9 (FF)
+     - -
+     - 89 (drc)
+     - 39,725
+     - n/a
+     - second_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -552,7 +585,7 @@ after 13 iterations, since at about 7 minutes an iteration it could not reach it
 left.
 
 P16, P17, C5, C6, T9 and R3 belong to the second full pass on the RTL of commit ce4d274 and the
-flow of commit 57a8266, and C7, C8 and R4 to the same pass with the flow of commit 2166728, all
-described in the record "Second full pass". R3's detailed routing ended with
+flow of commit 57a8266, and C7, C8, R4, R5, E1, E2 and S2 to S4 to the same pass with the flow of commits 2166728 to
+e22bfc5, all described in the record "Second full pass". R3's detailed routing ended with
 no violation after 31 minutes, and the stage then stopped in filler placement, before it saved its
 database, so no routed database of R3 exists.

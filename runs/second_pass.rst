@@ -360,3 +360,103 @@ R5: routing of C7
 The base outline routed as the final one did: no overflow at 22.12% usage, and no router violation
 after five iterations (18,663, 3,223, 2,285, 110, 0). On the global routes it reads -311.3 ps of setup
 and -30.2 ps of hold on 261 endpoints.
+
+E2: repair round on R5
+----------------------
+
+The base outline's repair round (377 delay cells, 1,725 cells resized, 1,481 of them to a lower
+threshold voltage, 21 cloned) stopped twice in detailed routing on a pin without an access point,
+each time on a net that the round had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_pending.u_table.entry_match_key\[1220\]_reg/SE does not have access point
+   [WARNING FLW-0081] routing attempt 1 stopped at u_pending.u_table.entry_match_key\[1220\]_reg, 409 nets around it cleared
+   [WARNING FLW-0081] routing attempt 2 stopped at u_pipe.u_page.g_way\[4\].data_row\[21\]_reg, 183 nets around it cleared
+
+The first run of the round had no retry and failed there. With the retry (commit e22bfc5) the third
+attempt ran to its last iteration but stayed at 776 router violations, after 59 minutes of routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted
+     - R5, before the round
+     - E2, after the round
+   * - Worst setup slack at SS (ps)
+     - -373.0
+     - -277.1
+   * - Total negative slack (ps)
+     - -120,360
+     - -37,101
+   * - Failing setup endpoints
+     - 1,184
+     - 444
+   * - Worst hold slack at FF (ps)
+     - -32.8 (337 endpoints)
+     - -100.4 (583 endpoints)
+   * - Router violations
+     - 0
+     - 776
+
+Setup improved as in E1, but hold got worse, and the routing is no longer clean. The round's setup
+repair swapped threshold voltages after its hold repair, and the three routing attempts rerouted
+the cleared nets. Which of the two caused the hold misses was not examined.
+
+S3: sign-off of R5 without the repair round
+-------------------------------------------
+
+Because E2 might not finish in the session, R5 was also taken through the final stage and GDS by the
+stage scripts in a folder of its own (``build/mtt/base_r5``), with the routed database in place of the
+repair round's, and ``signoff run signoff/mtt.toml -D outline=base_r5`` ran on it (not recorded in
+``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Result
+   * - passed
+     - lock, design, size, structure, crossings, lvs, grid, coverage, bench, placement, parasitics,
+       corners, routing, power, equiv, macros, gatesim, exceptions, constrained, sdc, rtl
+   * - slack
+     - setup -373.0 ps at SS on 886 endpoints; hold -42.7 ps at SS and -32.8 ps at FF
+   * - clocks
+     - port register skew 141 ps at SS (299 of 855 port registers over 50 ps); clock slew 130 ps at TT
+       on 100 pins
+   * - electrical
+     - slew over 320 ps on 229 pins at SS, worst 459 ps
+   * - ir
+     - static drop 20.5% (VDD) and 20.0% (VSS) at the same payload regfile as in S2
+   * - drc
+     - 70 M6.W.2 and 19 V7.M7.EN.1 markers on the power straps, at the same places as in S2
+
+S4: sign-off of the base outline
+--------------------------------
+
+``signoff run signoff/mtt.toml -j 6 --record`` on E2 gave the same verdict as S2:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mtt (not signed off): 23 passed; failed: ir, drc, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its routing check, which runs the router's checker afresh, passed despite the 776 violations that the
+repair round's router counted. Setup misses by 277.1 ps at SS (419 endpoints, the pending table's loop
+again), hold by 98.6 ps at SS and 50.9 ps at FF (260 endpoints, worst on scan inputs), port register
+skew is 190 ps at SS, signal slew is over on 26 pins at SS, the drop is 20.5% and DRC finds the same 89
+power-strap markers as in S3. The own checks on E2: SLVT share 13.4% of 48,569 cells, utilization
+51.3% of the base core (just over the top of its range), idle power 22.0% of full load (3.42 of 15.57
+mW), 19 of 20 macros less than 40 ps ahead of their launching registers at FF, and clock branches up to
+102.9 ps from the mean at SS.
+The scan shift simulation (16 chains) and the four-state reset simulation passed on the base netlist,
+and the pin comparison of the two final layouts passed: west, east and south pins unchanged, north
+pins moved down by 17.55 um in order. The final outline's hand-off views (Liberty at FF, TT and SS,
+LEF, netlist, SDC, SPEF, GDS and pins) were written by the view script run outside make, since make
+would first have repeated that outline's repair round for the retry added in commit e22bfc5. The
+base outline's views were not written in this pass.
+
+Not run or not examined in this pass: the cause of the IR drop, the cause of the DRC markers on the
+power straps, the cause of E2's hold loss, and the design review rows C7 and C8, which need RTL
+changes.

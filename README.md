@@ -9,25 +9,23 @@ flat ASAP7 block with 20 SRAM macros: a region cache of 2 ways by 256 sets, a pa
 described in the [mtt specification](doc/specification.rst), its ports and registers in the
 [mtt interface](doc/interface.rst) document.
 
-![Placed base outline, 227 x 175 um core](doc/images/mtt_place_base.png)
+![Routed base outline, 227 x 175 um core](doc/images/mtt_final_base.png)
 
-The picture is the base outline after placement in the first pass (run P14, commit e1b7d57), before
-the payload register files moved to the south-west corner: the region macros on the west, the page
-cluster of four column pairs in the centre, the payload register files and the dense pending table in
-the south band. The north strip holds no macro.
+The picture is the routed base outline (run E2, flow of commit e22bfc5) with placement density
+under the wiring: the region macros on the west, the page cluster of four column pairs in the centre, the two
+payload register files in the south-west corner, and the pending table dense in the south band. The
+north strip holds no macro.
 
-**Status: not signed off.** The final outline has been taken from the RTL through scan stitching, the
+**Status: not signed off.** Both outlines have been taken from the RTL through scan stitching, the
 clock tree, routing, a repair round on the routed database, GDS and a whole `signoff run` in both
-modes, and the base outline through routing. Most checks pass (23 of 28 for the final outline), and
-setup and hold timing, clock skew and slew, signal slew, static IR drop and DRC on the power straps
-miss. Every miss stands
-in `signoff/pending` with its figure.
+modes. Most checks pass (23 of 28 in each outline), and setup and hold timing, clock skew and slew,
+signal slew, static IR drop and DRC on the power straps miss. Every miss stands in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
-Figures of the final outline come from runs E1 and S2, on the RTL of commit ce4d274 and the flow of
-commits 2166728 to e22bfc5 (record "Second full pass"). The base outline is routed (R5), and its repair
-round and sign-off run are not recorded at this commit.
+Figures of the final outline come from runs E1 and S2, those of the base outline from E2 and S4, all
+on the RTL of commit ce4d274 and the flow of commits 2166728 to e22bfc5 (record "Second full pass").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,21 +38,22 @@ round and sign-off run are not recorded at this commit.
 | Mutants | 26 of 30, 14 of 20 | pass (survivors listed in the record "Mutants") | S2 |
 | Protocol models | no error within 5 minutes | 3.2 M and 8.9 M states, no error | make model, commit 711fc8c |
 | Setup at placement, SS, ideal clocks | within 50 ps of zero | +5.7 ps base, +0.6 ps final | P16, P17 |
-| Setup, extracted, SS, both modes | no negative slack | -302.3 ps final (414 endpoints) | S2 |
-| Hold, extracted, every corner, both modes | no negative slack | -92.3 ps at SS, -42.5 ps at FF final, on input ports | S2 |
-| Port register skew | within 50 ps of the mean | 159 ps at SS final | S2 |
-| Equivalence, gate-level runs | pass | pass (24 gate-level runs) | S2 |
-| LVS, routing, grid, placement, macros | pass | pass | S2 |
-| DRC | no class beyond a stock block's | 86 markers (M6.W.2, V7.M7.EN.1) on power straps, final | S2 |
-| Static IR drop | at most 3% per rail | 20.7% final | S2 |
-| Scan | 16 chains, one on apb_clk, shift through every chain | 15 chains on clk, 1 on apb_clk; shift simulation passes on the final outline's netlist | E1 |
-| Four-state reset | no control output unknown | pass on the final outline's netlist | E1 |
-| SLVT share | at most 25% of cells | 14.2% final | E1 |
-| Utilization, final outline | 55% | 56.7% | E1 |
-| Standard-cell idle power | at most 15% of full load | 22.9% final (3.61 of 15.77 mW) | E1 |
-| Macro clock early at FF | at least 40 ps | 17 of 20 macros short, worst -114.7 ps, final | E1 |
-| Routing layers | signals M1 to M7, supply on M8 and M9 | as set; routing check passes | S2 |
-| Cells | about 50,000 | 47,544 final (37,747 synthesized, 10,138 flops) | E1 |
+| Setup, extracted, SS, both modes | no negative slack | -277.1 ps base (419 endpoints); -302.3 ps final (414 endpoints) | S4, S2 |
+| Hold, extracted, every corner, both modes | no negative slack | -98.6 ps at SS, -50.9 ps at FF base, worst on scan inputs; -92.3 ps at SS, -42.5 ps at FF final, on input ports | S4, S2 |
+| Port register skew | within 50 ps of the mean | 190 ps at SS base; 159 ps at SS final | S4, S2 |
+| Equivalence, gate-level runs | pass | pass (24 gate-level runs) | S2, S4 |
+| LVS, routing, grid, placement, macros | pass | pass | S2, S4 |
+| DRC | no class beyond a stock block's | 86 markers (M6.W.2, V7.M7.EN.1) on power straps, final; 89 markers of the same two rules base | S2, S4 |
+| Static IR drop | at most 3% per rail | 20.7% final; 20.5% base | S2, S4 |
+| Scan | 16 chains, one on apb_clk, shift through every chain | 15 chains on clk, 1 on apb_clk; shift simulation passes on both final netlists | E1, E2 |
+| Pin comparison of the outlines | west, east and south pins unchanged, north pins moved down in order | pass, north pins down by 17.55 um | E1, E2 |
+| Four-state reset | no control output unknown | pass on both final netlists | E1, E2 |
+| SLVT share | at most 25% of cells | 14.2% final; 13.4% base | E1, E2 |
+| Utilization, final outline | 55% | 56.7% final; 51.3% of the base core, just over its range | E1, E2 |
+| Standard-cell idle power | at most 15% of full load | 22.9% final (3.61 of 15.77 mW); 22.0% base (3.42 of 15.57 mW) | E1, E2 |
+| Macro clock early at FF | at least 40 ps | 17 of 20 macros short, worst -114.7 ps, final; 19 short base | E1, E2 |
+| Routing layers | signals M1 to M7, supply on M8 and M9 | as set; routing check passes | S2, S4 |
+| Cells | about 50,000 | 47,544 final, 48,569 base (37,747 synthesized, 10,138 flops) | E1, E2 |
 
 Run names refer to the [table of runs](runs/README.rst), which holds the records of the runs that
 decided something.
@@ -86,7 +85,7 @@ routed area of a pass that meets timing.
   copied by location, a clock tree with macro clock taps and chains reordered by clock leaf net,
   routing without overflow or router violation, a repair round on the routed database (`make eco`),
   extraction, GDS and hand-off views.
-- A whole `signoff run` in both modes on the final outline, with the passing checks listed in the record
+- A whole `signoff run` in both modes on both outlines, with the passing checks listed in the record
   "Second full pass", and the own checks (scan shift, four-state reset, SLVT share, utilization,
   clock tree by branch and corner, idle power, pin comparison), each seen to fail on a fault input.
 
@@ -112,6 +111,10 @@ routed area of a pass that meets timing.
   stay behind their launching registers (design review row C9).
 - The flow's summaries count fillers in the utilization and cell count after routing; the
   utilization check and sign-off leave them out.
+- The base outline's repair round (E2) stopped twice on a pin without an access point, and its third
+  routing attempt ended at 776 router violations, which the sign-off routing check, run afresh, does
+  not find. Its hold got worse (-100.4 ps at FF against -32.8 ps before the round), for a cause not yet
+  examined. S3 ran sign-off on the base outline's routing without the round, for comparison.
 - The final outline's repair round ran before commit e22bfc5 added its retry on a pin without access;
   that path did not arise there, so a rerun takes the same steps. Its hand-off views were written by
   the view script outside make for the same reason.
