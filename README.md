@@ -70,7 +70,8 @@ follows it.
 
 The outlines are still the first estimates, 227 x 175 um (base) and 227 x 157.5 um (final). The
 routed final outline (E1) holds 56.7% of its core in cells, taps and macros, inside the range of 53 to
-57% around the 55% target, so the final outline can stand. The outlines are fixed only with the
+57% around the 55% target, so the final outline can stand. The base outline (E2) holds 51.3%, just
+over the top of the range that the same cells give its taller core. The outlines are fixed only with the
 routed area of a pass that meets timing.
 
 ## Closed
@@ -83,8 +84,8 @@ routed area of a pass that meets timing.
   within their goals; coverage and mutants in CI.
 - Flow from synthesis to GDS in both outlines, driven by make: scan stitching by place, clock gates
   copied by location, a clock tree with macro clock taps and chains reordered by clock leaf net,
-  routing without overflow or router violation, a repair round on the routed database (`make eco`),
-  extraction, GDS and hand-off views.
+  routing without overflow or router violation (R4, R5), a repair round on the routed database
+  (`make eco`), extraction, GDS and hand-off views (written for the final outline).
 - A whole `signoff run` in both modes on both outlines, with the passing checks listed in the record
   "Second full pass", and the own checks (scan shift, four-state reset, SLVT share, utilization,
   clock tree by branch and corner, idle power, pin comparison), each seen to fail on a fault input.
@@ -99,7 +100,7 @@ routed area of a pass that meets timing.
   without changing total negative slack.
 - Hold at the input ports: the flow repairs hold at FF, and sign-off also finds input-port hold misses
   at SS and TT (`fence_ready`, `miss_ready`).
-- Clock checks: port register skew (159 ps at SS), clock slew at TT on 57 pins, and branch means at SS
+- Clock checks: port register skew (159 ps final and 190 ps base at SS), clock slew at TT on 57 pins, and branch means at SS
   and TT more than 50 ps from the mean register arrival.
 - Static IR drop of 17 to 21%: the grid between the cells and the bump sites is far too resistive,
   not only at the macros. Not yet diagnosed.
@@ -117,7 +118,7 @@ routed area of a pass that meets timing.
   examined. S3 ran sign-off on the base outline's routing without the round, for comparison.
 - The final outline's repair round ran before commit e22bfc5 added its retry on a pin without access;
   that path did not arise there, so a rerun takes the same steps. Its hand-off views were written by
-  the view script outside make for the same reason.
+  the view script outside make for the same reason. The base outline's views were not written.
 - Two entries that miss on one unchanged page set take the same victim way, so the later fill evicts
   the earlier line and that page misses again. Translations are correct.
 - The register bank ignores requests for 48 core cycles after a core reset, which assumes an
