@@ -46,8 +46,8 @@ define stamp
 endef
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault clean FORCE ci
-.PHONY: cts route eco final gds views signoff picture power-sources compare-pins compare-pins-fault correlate
+.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault clean FORCE ci bench-case7
+.PHONY: cts route eco eco2 eco3 final gds views signoff picture power-sources compare-pins compare-pins-fault correlate
 
 all:
 	$(MAKE) place OUTLINE=base
@@ -217,23 +217,40 @@ $(STAGE_DIR)/$(3): $(STAGE_DIR)/$(1).sha256
 	@cat $(STAGE_DIR)/$(1)_summary.rpt
 endef
 $(eval $(call later_stage,cts,place,cts.odb,flow/clock_gates.tcl flow/clock_trunk.tcl flow/scan.tcl flow/scan_order.tcl flow/scan_kept.tcl flow/macro_clocks.tcl constraints/mtt_common.tcl))
-$(eval $(call later_stage,route,cts,route.odb))
-$(eval $(call later_stage,final,eco,6_final.odb))
+$(eval $(call later_stage,final,eco3,6_final.odb))
 
-# repair round on the routed database, with parasitics extracted in a session of their own
-$(STAGE_DIR)/eco.sha256: FORCE $(STAGE_DIR)/route.odb
-	$(call stamp,$(STAGE_DIR)/route.odb $(LATER_INPUTS) flow/eco.tcl flow/eco_extract.tcl,$(OUTLINE_VARS))
+# routing; the final outline runs it through flow/route_final.tcl
+ROUTE_SCRIPT := $(if $(filter final,$(OUTLINE)),flow/route_final.tcl)
+$(STAGE_DIR)/route.sha256: FORCE $(STAGE_DIR)/cts.odb
+	$(call stamp,$(STAGE_DIR)/cts.odb $(LATER_INPUTS) flow/route.tcl $(ROUTE_SCRIPT),$(OUTLINE_VARS))
 
-$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.sha256
-	$(TIMED) $(STAGE_DIR)/eco_extract.time openroad -no_init -no_splash -exit flow/eco_extract.tcl \
-		> $(STAGE_DIR)/eco_extract.log 2>&1 || { tail -20 $(STAGE_DIR)/eco_extract.log; exit 1; }
-	$(TIMED) $(STAGE_DIR)/eco.time openroad -no_init -no_splash -exit flow/eco.tcl > $(STAGE_DIR)/eco.log 2>&1 \
-		|| { tail -20 $(STAGE_DIR)/eco.log; exit 1; }
-	@cat $(STAGE_DIR)/eco_summary.rpt
+$(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha256
+	$(TIMED) $(STAGE_DIR)/route.time openroad -no_init -no_splash -exit $(or $(ROUTE_SCRIPT),flow/route.tcl) \
+		> $(STAGE_DIR)/route.log 2>&1 || { tail -20 $(STAGE_DIR)/route.log; exit 1; }
+	@cat $(STAGE_DIR)/route_summary.rpt
+
+# three repair rounds on the routed database, each starting from a database and parasitics saved in a
+# session of its own
+define eco_stage
+$(STAGE_DIR)/$(1).sha256: FORCE $(STAGE_DIR)/$(2).odb
+	$$(call stamp,$(STAGE_DIR)/$(2).odb $(LATER_INPUTS) flow/eco.tcl flow/eco_extract.tcl,$(OUTLINE_VARS))
+
+$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(1).sha256
+	ECO_STAGE=$(1) ECO_INPUT=$(2) $(TIMED) $(STAGE_DIR)/$(1)_extract.time openroad -no_init -no_splash -exit flow/eco_extract.tcl \
+		> $(STAGE_DIR)/$(1)_extract.log 2>&1 || { tail -20 $(STAGE_DIR)/$(1)_extract.log; exit 1; }
+	ECO_STAGE=$(1) $(TIMED) $(STAGE_DIR)/$(1).time openroad -no_init -no_splash -exit flow/eco.tcl \
+		> $(STAGE_DIR)/$(1).log 2>&1 || { tail -20 $(STAGE_DIR)/$(1).log; exit 1; }
+	@cat $(STAGE_DIR)/$(1)_summary.rpt
+endef
+$(eval $(call eco_stage,eco,route))
+$(eval $(call eco_stage,eco2,eco))
+$(eval $(call eco_stage,eco3,eco2))
 
 cts: $(STAGE_DIR)/cts.odb
 route: $(STAGE_DIR)/route.odb
 eco: $(STAGE_DIR)/eco.odb
+eco2: $(STAGE_DIR)/eco2.odb
+eco3: $(STAGE_DIR)/eco3.odb
 final: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 
@@ -332,22 +349,27 @@ FORCE:
 -include model/Makefile.model
 include scripts/own_checks.mk
 
+# directed run for design review row F2, outside the sign-off bench list because it fails on the
+# present RTL (a listed miss)
+bench-case7:
+	bash scripts/bench_case.sh case7
+
 # continuous integration, as .ci/run calls it
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
-# layout picture for the README, from the routed base outline
-picture: $(BUILD_DIR)/base/6_final.odb
-	STAGE_DIR=$(BUILD_DIR)/base IMAGE_STAGE=6_final openroad -no_init -no_splash -exit flow/image.tcl \
-		> $(BUILD_DIR)/base/final_image.log 2>&1 || { tail -20 $(BUILD_DIR)/base/final_image.log; exit 1; }
-	convert $(BUILD_DIR)/base/6_final.png -colors 64 doc/images/mtt_final_base.png
+# layout picture of the routed outline for the README
+picture: $(STAGE_DIR)/6_final.odb
+	IMAGE_STAGE=6_final openroad -no_init -no_splash -exit flow/image.tcl \
+		> $(STAGE_DIR)/final_image.log 2>&1 || { tail -20 $(STAGE_DIR)/final_image.log; exit 1; }
+	convert $(STAGE_DIR)/6_final.png -colors 64 doc/images/mtt_final_$(OUTLINE).png
 
-# estimate against extraction on a routed stage, for the run records
-CORRELATE_STAGE ?= route
-correlate: $(STAGE_DIR)/$(CORRELATE_STAGE).odb
+# estimate against extraction on the routed layout before the repair rounds, for the run records
+# the first round saves that layout with its parasitics, with no net named like a cell
+correlate: $(STAGE_DIR)/eco.odb
 	@mkdir -p build/correlate
-	CORRELATE_STAGE=$(CORRELATE_STAGE) CORRELATE_SPEF=$(STAGE_DIR)/$(CORRELATE_STAGE).spef \
-		CORRELATE_REPORT=build/correlate/$(OUTLINE)_$(CORRELATE_STAGE).tsv openroad -no_init -no_splash -exit \
-		flow/correlate.tcl > build/correlate/$(OUTLINE)_$(CORRELATE_STAGE).log 2>&1 \
-		|| { tail -20 build/correlate/$(OUTLINE)_$(CORRELATE_STAGE).log; exit 1; }
-	$(PYTHON) scripts/correlate_summary.py build/correlate/$(OUTLINE)_$(CORRELATE_STAGE).tsv --def $(STAGE_DIR)/$(CORRELATE_STAGE).def
+	CORRELATE_STAGE=eco_start CORRELATE_SPEF=$(STAGE_DIR)/eco_start.spef \
+		CORRELATE_REPORT=build/correlate/$(OUTLINE)_route.tsv openroad -no_init -no_splash -exit \
+		flow/correlate.tcl > build/correlate/$(OUTLINE)_route.log 2>&1 \
+		|| { tail -20 build/correlate/$(OUTLINE)_route.log; exit 1; }
+	$(PYTHON) scripts/correlate_summary.py build/correlate/$(OUTLINE)_route.tsv --def $(STAGE_DIR)/route.def

@@ -6,8 +6,8 @@ requirements and the plan. They worked concrete cases through it step by step, r
 and reported only the faults that they could show with a failing case. A second review of the plan
 worked further cases through the invalidation and page paths in the same way. Every fault was fixed in
 the plan, and the fixes are part of the mtt specification. The table gives each failing case, its
-severity, its fix and the test or run that covers it. Row F1 is a fault that the protocol model found
-in the rules after the reviews, and row C1 one that the first clock tree showed in the clock structure.
+severity, its fix and the test or run that covers it. Rows F1 and F2 are faults that the protocol model
+found in the rules after the reviews, and row C1 one that the first clock tree showed in the clock structure.
 The change made for C1 was reviewed in the same way, which gave rows C2 to C6. Row C7 comes from the
 clock tree of the second pass, and the changes made for the second pass were reviewed in the same way,
 which gave rows C8 to C11. The same review worked the move of the payload regfiles to the south-west
@@ -384,3 +384,18 @@ test enable of every gate and the protection rule with commands, wraps and fence
      - fence_offsets (a command accepted while a region fill of its set runs, with a region miss of
        its key made before the broadcast and sent at once or held past the fence, 96 trials that must
        reach the case), random_mix (a command every 20 to 60 cycles on six keys of two region sets)
+   * - F2
+     - Found by the message model once the protection rule of S6 was added to it. A page entry stops
+       protecting its region way when its fill is written and its waiting lookups are sent to replay,
+       before they read the region row again. Three keys share a region set and key 0 stays in way 1.
+       The page fill of key 1 in way 0 is written, the region fill of key 2 reaches the sequencer
+       before key 1's replay and takes way 0, key 1's replay misses the region and walks again, and
+       the same follows with the two keys swapped. No lookup of keys 1 and 2 completes (61 steps). The
+       protection of the last two slots written lapses 15 cycles after a write when no replay runs, so
+       with walks of hundreds of cycles it does not cover the window.
+     - serious
+     - Open, the RTL still follows the rule of S6. In the message model the lookups that a page fill
+       replays also protect its slot until they pass L6 unmarked, and with that rule the model passes.
+     - the message model's copy without that protection, which ``make model`` requires to fail on the
+       progress assertion; the bench run ``case7`` (``make bench-case7``), which fails on the present
+       RTL in its trial with ``resp_ready`` held low

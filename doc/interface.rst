@@ -767,7 +767,10 @@ row or macro slot.
      - The fill does not replace a way whose key has a page miss waiting or lookups being replayed
        after its own region fill. With both ways protected it waits, as described under Commands and
        scans, so keys that collide in one set take turns and every lookup completes. With more keys
-       than ways colliding, a lookup can wait for several walks of the other keys.
+       than ways colliding, a lookup can wait for several walks of the other keys. A region fill that
+       arrives after a page fill of the way is written and before its replayed lookups read the row
+       again can still take the way (specification, Region fills), and in that case the lookups of two
+       keys taking turns in one way do not complete.
    * - Command and command
      - Executed one at a time in arrival order. Fence words leave in command order.
    * - Command and region fill, one set or slot

@@ -6,7 +6,10 @@ messages between them, with every interleaving allowed. The pipeline model in ``
 steps the lookup pipeline edge by edge, because the pipeline reads the region and page rows in one
 cycle and updates the pending table and the rows several cycles later. Both are checked with rumur on
 4 threads. ``make model`` generates, compiles and runs them into ``build/model/`` and fails on an
-error, a deadlock or a run longer than 300 s. It runs outside CI.
+error, a deadlock or a run longer than 300 s. It also runs three copies of the message model that it
+generates by changing constants. One has three lookups (see Sizes), and it must pass. The other two
+remove a rule of the region-way protection, and each must fail on the progress assertion. It runs
+outside CI.
 
 Message model
 -------------
@@ -22,6 +25,17 @@ sequencer, which does one read-modify-write at a time. Each write increments the
 broadcasts, stale-marks lookups and entries, records a dead pair and, on a wrap, starts the blocking
 scan with lookups held off. The background scan reads a set in one step and writes its reclaim mask
 in its next step, and a fill between the two clears its way from the mask.
+
+A region fill takes an invalid way first and then an unprotected one. When both ways are valid and
+neither is protected, or when a waiting fill gives up, it may take either way, which stands for the
+free-running victim counter. A way is protected while a page entry of its slot is valid and not stale,
+and while a lookup that a fill of the way replayed has not yet passed the translate step unmarked.
+These lookups are the waiters of the region fill that wrote the way and of every page fill written
+under its slot. While both ways are protected the fill waits, and commands and page fills go ahead. It
+stops waiting when another region fill is waiting behind it, or when its bound has passed. The model
+has no cycles, so the bound of 1,023 cycles is replaced by what it implies, because it is longer than
+a walk, a page fill write and a replay. The fill may give up once every walk sent before it began to
+wait has been answered and no page fill or replayed lookup is still pending.
 
 Every message is received by a ``switch`` on the receiver's state, and a state that does not expect
 the message reaches an ``error``. This covers a fill for an entry that is not waiting for one, a miss
@@ -71,42 +85,58 @@ Sizes
 -----
 
 Each model has the smallest size at which its requests collide. The message model has three keys so
-that a refill can evict another key, which two keys in two ways cannot do. The pipeline model was cut
-down to one key to finish within 300 s, and its own table below says what that leaves out.
+that a refill can evict another key, which two keys in two ways cannot do. This is also the smallest
+size at which region fills can evict each other for ever (design review, case S6). Two keys take turns
+in one way while the third stays in the other, so two lookups are enough. At two lookups, however, a
+fill never finds both ways protected, because its own lookup is one of the two. The copy with three
+lookups and three entries reaches the wait. It leaves out host commands. A run of it with commands and
+without the background scan had explored 27.5 million states without error when it was stopped at
+300 s. The pipeline model was cut down to one key to finish within 300 s, and its own table below says
+what that leaves out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Item
      - Message model
+     - Message model, three lookups
      - Pipeline model
    * - Keys sharing the region set
+     - 3
      - 3
      - 1
    * - Region ways
      - 2
+     - 2
      - 1
    * - Page sets and ways per set
+     - 1 and 1
      - 1 and 1
      - 2 and 1
    * - Pending entries
      - 2
+     - 3
      - 2
    * - Lookups in flight
      - 2
+     - 3
      - 2
    * - Generation
+     - 2 bits
      - 2 bits
      - 2 bits
    * - Dead-list entries
      - 1
      - 1
+     - 1
    * - Commands in flight
      - 1
+     - 0
      - 1
    * - Response queue
      - 2
+     - 3
      - 2
 
 Idle fields are undefined: free entries, empty lookups and stages, stale entries and stale lookups
@@ -148,6 +178,16 @@ both. A ghost bit marks a page line live until its slot is written again.
    * - Deadlock
      - Rumur's deadlock check on both models. The message model also has the liveness property that
        from every state some path completes every lookup and command.
+   * - Progress
+     - In the message model, at most six region fills write a row between two lookups that complete
+       their translation. A command write starts the count again, because a host that reregisters a
+       key over and over can keep its lookups from completing. Six fills are three rounds of the
+       shortest livelock, in which two keys take turns. With the protection rule the count never
+       passes the number of lookups.
+
+Rumur's liveness property cannot show the livelock of case S6. It asks only that from every state
+some path completes every request, and the walker could always answer in an order that lets a lookup
+complete. The progress count is a safety property, so the livelock fails it after a few turns.
 
 Results
 -------
@@ -161,16 +201,31 @@ Results
      - Rules fired
      - Result and checker time
    * - Message model
-     - 3,171,911
-     - 12,673,770
-     - no error, 75 s
+     - 7,152,511
+     - 27,444,045
+     - no error, 174 s
+   * - Message model, three lookups
+     - 1,923,106
+     - 7,440,339
+     - no error, 93 s
    * - Pipeline model
      - 8,907,500
      - 23,287,600
-     - no error, 76 s
+     - no error, 66 s
+   * - Message model without region-way protection
+     - 897,996
+     - 2,922,130
+     - progress assertion fails as required, 5 s
+   * - Message model without protection after a page fill
+     - 4,428,969
+     - 15,788,802
+     - progress assertion fails as required, 26 s
 
 These figures come from ``make model`` on 4 threads. The whole target, with generation and compilation,
-took 2 min 51 s of wall time.
+took 6 min 25 s of wall time. The two copies that fail are generated from the message model at its own
+size, and their traces are described under Findings. Their state counts change a little from run to
+run, because the 4 threads reach the error in a different order. The protection state and the progress count
+took the message model from 3,171,911 states to 7,152,511.
 
 Each rule below was checked by a run that removes it from a copy of a model. Every such run except
 the last fails, so each remaining rule is needed and each check can fail.
@@ -215,6 +270,17 @@ the last fails, so each remaining rule is needed and each check can fail.
    * - Fence counter set to zero at the write (message model)
      - translation delivered after the fence
      - 19 steps
+   * - Region-way protection, so that a fill takes any valid way (message model, design review,
+       case S6)
+     - region fills without a completed lookup
+     - 45 steps
+   * - Protection of a slot by the lookups that its page fill replays (message model)
+     - region fills without a completed lookup
+     - 61 steps
+   * - Protection of a slot by its valid page entries, and by the lookups that its page fill replays
+       (message model)
+     - region fills without a completed lookup
+     - 62 steps
    * - A miss on the edge that stale-marks its entry merges and waits
      - no error, 3,313,701 states
      -
@@ -222,21 +288,47 @@ the last fails, so each remaining rule is needed and each check can fail.
 Findings
 --------
 
-The message model found one fault in the rules, with the dead list and a generation wrap. Pair
-(slot 0, generation 1) is recorded when a refill evicts the key in slot 0. Three more evicting refills
-take the slot to generation 2, 3 and, by a wrap, 0. The wrap's blocking scan reclaims every line of
-the slot, but the pair stays in the list, because it has not yet seen a full background pass. A fourth
-refill brings the slot back to generation 1, and a page fill writes a live line under (slot 0,
-generation 1). The next background scan slot masks that line by the old pair and reclaims it. No wrong
-translation follows, since a reclaimed line misses, but a live line is lost and the scan no longer
-reclaims only dead lines. Refills are not held back by a full dead list. With 8-bit generations it
-needs 256 increments of one slot within one pass of 1,024 cycles, which refills of three or more keys
-thrashing one set can reach. The fix, applied in both models, is that a wrap removes every dead pair
-of its slot and records none for the wrapping write. The blocking scan already reclaims every line of
-the slot, and within one epoch a listed generation is always behind the slot's current one. With the
-fix removed, the message model fails again after 445,124 states in 2 s.
+The message model found two faults in the rules. The first is with the dead list and a generation
+wrap. Pair (slot 0, generation 1) is recorded when a refill evicts the key in slot 0. Three more
+evicting refills take the slot to generation 2, 3 and, by a wrap, 0. The wrap's blocking scan reclaims
+every line of the slot, but the pair stays in the list, because it has not yet seen a full background
+pass. A fourth refill brings the slot back to generation 1, and a page fill writes a live line under
+(slot 0, generation 1). The next background scan slot masks that line by the old pair and reclaims it.
+No wrong translation follows, since a reclaimed line misses, but a live line is lost and the scan no
+longer reclaims only dead lines. Refills are not held back by a full dead list. With 8-bit generations
+it needs 256 increments of one slot within one pass of 1,024 cycles, which refills of three or more
+keys thrashing one set can reach. The fix, applied in both models, is that a wrap removes every dead
+pair of its slot and records none for the wrapping write. The blocking scan already reclaims every
+line of the slot, and within one epoch a listed generation is always behind the slot's current one.
+With the fix removed, the message model fails again after 445,124 states in 2 s.
 
-Two early counterexamples came from the models themselves, and each fixed a rule:
+The second is in the region-way protection of case S6, as the specification first stated it. There a
+way was protected only while a page entry of its slot was valid, and by the lookups replayed after
+its own region fill. A page entry frees at its fill's write and replays its waiters, which have not
+yet read the region row again. A region fill that reaches the sequencer at that moment finds the way
+unprotected and may take it, and the replayed lookups then miss the region. In the trace of 61 steps,
+key 0 stays in way 1 after its lookup has completed, and keys 1 and 2 take turns in way 0. In each
+turn the page fill of the key in way 0 is written, the region fill of the other key takes way 0
+before the replay, and the replay misses the region and walks it again. No lookup completes after
+step 13, and the seventh region fill fails the progress assertion. At two lookups this needs the
+region fill to reach the sequencer just after the page fill is written. In a run of the three-lookup
+copy with the fix removed (412,596 states, 4 s, 46 steps) a fill waits with both ways protected, the
+write of one protecting page fill ends the wait, and the fill takes that way before its lookups
+replay. There the timing comes by itself. The fix, applied in the message model, is that the lookups
+a page fill replays also protect its slot until they pass the translate step unmarked. The RTL
+still follows the first rule. Its protection of the last two slots written lapses 15 cycles after a
+write when no replay runs, so with walks of hundreds of cycles and no other replays it does not
+cover the release. The bench run ``case7`` drives the case into the RTL and fails when the replay
+is held back by ``resp_ready`` (``make bench-case7``, outside the sign-off bench list).
+
+Without the region-way protection the message model fails after 45 steps. Keys 1 and 2 again take
+turns in way 0, and each region fill evicts the other key while its lookup waits to be replayed
+after its own region fill. This is the livelock of case S6 at the model's size. With only the
+protection by the lookups replayed after a region fill left in place, the trace (62 steps) is the
+failing case of the review. Each region fill evicts the key whose page walk is in flight, its entry
+is marked stale, its fill is dropped and it misses the region again.
+
+Three early counterexamples came from the models themselves, and each fixed a rule:
 
 * The blocking scan reclaimed a line that the background scan had already masked, and the background
   scan's lagged write then met an invalid row. Writing the reclaim pattern to a row that is already
@@ -245,13 +337,20 @@ Two early counterexamples came from the models themselves, and each fixed a rule
   slot comes 4 edges after the wrapping write, because the bubbles of the hold-off reach the page
   macros 4 edges after they enter L0, and the lookups already in L1 to L3 finish their page reads
   first. Those lookups are stale.
+* A lookup replayed after a region fill was marked stale by the write of the other way, and it lost
+  its protection at the translate step. A third key's fill then took its way before the lookup read
+  the row again. A stale lookup now keeps its protection until it translates unmarked.
 
 Reachability probes showed that a region fill for a key that is already resident never occurs. A key
 becomes resident only through its one non-stale region entry or through a reregister, which
 stale-marks that entry. The discard stays as a safeguard. In the message model every busy entry keeps
 a waiter until it frees, so the overflow list cannot be reached with two lookups. The pipeline model
 reaches it through the same-edge rule, which replays a merged miss at once and can leave an entry
-without a waiter.
+without a waiter. In the message model at two lookups a region fill passes over a protected way, but
+it never waits. In the three-lookup copy, probes with cover statements reached a fill waiting with
+both ways protected (48,750 hits) and a fill that gave up after its bound with both ways still
+protected (1,460 hits). A fill that gives way to a region fill behind it needs four lookups and is
+not reached.
 
 Decisions
 ---------
@@ -293,6 +392,16 @@ Decisions
        from where its pair joined.
    * - Replay order
      - The replay list is first in, first out.
+   * - Region-way protection
+     - A way is protected by a page entry of its slot that is valid and not stale, and by the
+       lookups that a region fill of the way or a page fill under its slot replayed, until each
+       passes the translate step unmarked. The wait looks at protection alone, as the sequencer's
+       start does, so a protected invalid way still holds a fill back.
+   * - Wait bound
+     - The 1,023 cycles are taken as longer than a walk, a page fill write and a replay. A fill gives
+       up only once the walks sent before it began to wait are answered and no page fill or replayed
+       lookup is pending. When only the walks counted, the model let a fill give up while a page fill
+       was still waiting for its write, which the bound does not allow.
 
 What the models leave out
 -------------------------
@@ -311,12 +420,17 @@ leave out the way choice within a page set and more than one page way.
    * - Message model
      - Cycle timing: the sequencer's read and write are one step, a page fill is written in the step
        that takes it, and the late-merge window is absent. One page set. A dead-list depth of 1.
+       For the region-way protection, the registered protected ways, the cycles between the
+       sequencer's start and its read, other region sets and the RTL's form of the protection by the
+       last two slots written. Replays leave in any order, and with both ways free of protection the
+       fill may take either. The three-lookup copy also leaves out host commands.
    * - Pipeline model
      - More than one key and region way, so evictions and marking by set of other keys' lookups, which
        the message model covers. A run with two keys in one way explored 20.9 million states without
        error and had not finished after 300 s. The dead pair's slot and generation, with the scan masking every dead
        line it reads. Fence-port back-pressure. The liveness property, whose proof ran past 300 s.
-       A fixed sequencer order.
+       A fixed sequencer order. With one key and one way a region fill always finds its way invalid,
+       so the region-way protection does not arise and is not in this model.
 
 Bench tests from counterexamples
 --------------------------------

@@ -242,6 +242,13 @@ the round waits rather than cut short another key's page walk, so at least one k
 round, and a lookup completes within a number of walker round trips that grows with the number of keys
 that collide in its set.
 
+The rule leaves one window open (design review, row F2). A page entry stops protecting its way when
+its fill is written, before the lookups that the fill replays read the region row again, and a region
+fill of another key of the set that reaches the sequencer in that window takes the way. Those lookups
+then miss the region and walk again. Three keys in one set, two of them taking turns in one way in this
+manner, never complete. The protocol model closes the window by letting the lookups that a page fill
+replays protect its slot until they pass L6, and the RTL does not yet do so.
+
 Invalidation engine and fences
 ------------------------------
 

@@ -4,15 +4,23 @@ source flow/lib.tcl
 source flow/checks.tcl
 set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
+set eco_stage $::env(ECO_STAGE)
 
+# parasitics ahead of constraints
+# a port budget takes the register nearest the mean clock arrival when the constraints are read, so the
+# extracted parasitics are loaded first, as sign-off loads them
 set ::clock_tree_built 1
-mtt_load_stage route $tree_corners $stage_dir/eco_sdc.log
-set_dont_use $dont_use_cells
+mtt_read_kit $tree_corners
+read_db $stage_dir/${eco_stage}_start.odb
+mtt_set_rc
 foreach corner $tree_corners {
-  read_spef -corner $corner $stage_dir/route.spef
+  read_spef -corner $corner $stage_dir/${eco_stage}_start.spef
 }
+mtt_read_sdc $::env(SDC_FILE) $stage_dir/${eco_stage}_sdc.log
+mtt_free_test_inputs
+set_dont_use $dont_use_cells
 mtt_lap start
-mtt_report_stage eco_before
+mtt_report_stage ${eco_stage}_before
 
 # cells before the round
 # only new and resized cells may move, and the nets of every cell that changed are routed again
@@ -23,20 +31,23 @@ foreach inst [$block getInsts] {
 }
 
 # repair on the extracted parasitics
-# setup repair swaps cells to faster threshold voltages, which shortens hold paths, so hold is
-# repaired last, at every corner, and may not break setup. Both are bounded, since every changed
-# cell costs routing
-set eco_hold_margin 5
-set eco_setup_passes 2
+# a resized cell keeps its routed nets, whose extracted parasitics then still hold, while a new buffer's
+# nets are timed without wires until they are routed and extracted. Slew and setup are therefore
+# repaired by cell size and threshold voltage first, and buffers are left to the nets that sizing cannot
+# mend. Hold is repaired last, at every corner, and may not break setup. The next round, on the routed
+# and extracted result, repairs what this one misjudged.
+set eco_hold_margin 8
+set eco_setup_margin 10
 set eco_slew_margin 10
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin
 
 # clock slew
 # the tree builder sized its buffers on the estimate, and on the extracted wires a few of them leave
 # their far clock pins over the 60 ps that sign-off allows at TT. Each such driver takes the next size
-# of its kind and threshold voltage, and the loads are checked again, at the slowest loaded corner.
+# of its kind and threshold voltage, and the loads are checked again, at the slowest loaded corner. The
+# trunk is left as flow/clock_trunk.tcl placed and balanced it, since a copy of one of its buffers
+# would put half the block a branch behind the other half.
 set clock_slew_limit 55.0
 set clock_driver_sizes {
   BUF {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
@@ -105,7 +116,7 @@ for {set round 0} {$round < 3} {incr round} {
   set resized_now 0
   foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
-    if {![string match BUF* $master] && ![string match ICG* $master]} {
+    if {(![string match BUF* $master] && ![string match ICG* $master]) || [string match clock_trunk* [get_full_name $inst]]} {
       continue
     }
     set output [get_pins -of_objects $inst -filter "direction == output"]
@@ -113,14 +124,16 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set worst 0.0
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    foreach load $loads {
       set worst [expr {max($worst, [get_property $load slew_max])}]
     }
     set next [mtt_next_clock_size $master]
     if {$worst > $clock_slew_limit && $next ne ""} {
       replace_cell $inst $next
       incr resized_now
-    } elseif {$worst > $clock_slew_limit && [string match BUF* $master] && ![string match *_split [get_full_name $inst]]} {
+    } elseif {$worst > $clock_slew_limit && [string match BUF* $master] && ![string match *_split [get_full_name $inst]]
+              && [llength $loads] > 1} {
       lappend clock_split_nets {*}[mtt_split_clock_load [get_full_name $inst]]
       incr resized_now
     }
@@ -131,7 +144,132 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 utl::info FLW 82 "$clock_resized clock drivers resized or split for clock slew"
-repair_timing -setup -setup_margin 0 -max_passes $eco_setup_passes -skip_last_gasp -verbose
+
+# signal slew by driver size
+# each driver that leaves a load within the margin of the slew limit takes the next larger cell of its
+# function and threshold voltage, for three rounds
+set slew_limit [expr {[sta::time_sta_ui [rsz::default_max_slew]] - $eco_slew_margin}]
+proc mtt_next_drive {master} {
+  global dont_use_cells hold_cells
+  if {$master in $hold_cells || ![regexp {^(.+?)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} $master -> function suffix]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set best ""
+  set best_area 0.0
+  foreach cell [get_lib_cells */${function}x*_$suffix] {
+    set name [get_name $cell]
+    if {![regexp "^${function}x\[0-9p\]+f?_$suffix\$" $name]} {
+      continue
+    }
+    set banned 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set banned 1
+      }
+    }
+    set cell_area [get_property $cell area]
+    if {!$banned && $cell_area > $area && ($best eq "" || $cell_area < $best_area)} {
+      set best $name
+      set best_area $cell_area
+    }
+  }
+  return $best
+}
+set slew_resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin ne "NULL"} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    if {$driver ne "" && $worst > $slew_limit && ![[$driver getMaster] isBlock]} {
+      dict set drivers [$driver getName] $driver
+    }
+  }
+  set resized_now 0
+  dict for {name driver} $drivers {
+    set next [mtt_next_drive [[$driver getMaster] getName]]
+    if {$next ne ""} {
+      replace_cell [sta::find_instance [regsub -all {\\(.)} $name {\1}]] $next
+      incr resized_now
+    }
+  }
+  incr slew_resized $resized_now
+  if {$resized_now == 0} {
+    break
+  }
+}
+utl::info FLW 83 "$slew_resized drivers resized for signal slew"
+
+# signal slew by a buffer
+# where the largest driver still leaves loads over the limit, the routed net is longer than any estimate of
+# it, and the repair's own buffering, which judges the net by its estimate, leaves it as it is. A delay
+# cell or a macro output drives the buffer from beside it. Any other driver is already at its largest, so
+# the wire is the cause, and the buffer goes to the middle of the far loads, or halfway to them when
+# every load is far.
+set slew_buffer_cell BUFx4f_ASAP7_75t_R
+set slew_buffered 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  set far {}
+  set loads 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin ne "NULL" && [get_property $pin slew_max] > $slew_limit} {
+        lassign [$iterm getAvgXY] found x y
+        lappend far $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+  }
+  if {$driver eq "" || [llength $far] == 0} {
+    continue
+  }
+  set driver_master [[$driver getInst] getMaster]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far_x [expr {$sum_x / [llength $far]}]
+  set far_y [expr {$sum_y / [llength $far]}]
+  if {[$driver_master isBlock] || [$driver_master getName] in $hold_cells} {
+    set location [list $driver_x $driver_y]
+  } elseif {[llength $far] == $loads} {
+    set location [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]]
+  } else {
+    set location [list $far_x $far_y]
+  }
+  set net_option [expr {[llength $far] > 1 ? [list -net [sta::find_net [$net getName]]] : {}}]
+  insert_buffer -buffer_cell $slew_buffer_cell {*}$net_option -load_pins $far \
+    -location [list [mtt_um [lindex $location 0]] [mtt_um [lindex $location 1]]] \
+    -buffer_name slew_buffer_$slew_buffered -net_name slew_net_$slew_buffered
+  incr slew_buffered
+}
+utl::info FLW 84 "$slew_buffered nets buffered for signal slew"
+
+# setup by size and threshold voltage
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -verbose
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 set_dont_use $hold_cells
@@ -207,7 +345,7 @@ proc mtt_clear_around {inst distance} {
 
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $stage_dir/${eco_stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -223,13 +361,15 @@ for {set attempt 1} {1} {incr attempt} {
 }
 filler_placement $fill_cells
 global_connect
-check_placement -verbose -report_file_name $stage_dir/eco_check_fill.rpt
-mtt_check_supplies $stage_dir/eco_power_grid.rpt
-mtt_save_stage eco
+check_placement -verbose -report_file_name $stage_dir/${eco_stage}_check_fill.rpt
+mtt_check_supplies $stage_dir/${eco_stage}_power_grid.rpt
+mtt_save_stage $eco_stage
 mtt_lap "routing"
 
 set violations [detailed_route_num_drvs]
 estimate_parasitics -global_routing
-mtt_report_stage eco [list [format "%-32s %d" "router violations" $violations] \
+mtt_report_stage $eco_stage [list [format "%-32s %d" "router violations" $violations] \
   [format "%-32s %d" "nets routed again" [dict size $changed]] \
-  [format "%-32s %d" "clock drivers resized" $clock_resized]]
+  [format "%-32s %d" "clock drivers resized" $clock_resized] \
+  [format "%-32s %d" "drivers resized for slew" $slew_resized] \
+  [format "%-32s %d" "nets buffered for slew" $slew_buffered]]

@@ -6,7 +6,9 @@ set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
 
 set ::clock_tree_built 1
-mtt_load_stage eco $tree_corners $stage_dir/final_sdc.log
+mtt_read_kit $tree_corners
+read_db $stage_dir/eco3.odb
+mtt_set_rc
 mtt_lap start
 
 # final database and netlist
@@ -32,6 +34,10 @@ write_spef $stage_dir/6_final.spef
 foreach corner $tree_corners {
   read_spef -corner $corner $stage_dir/6_final.spef
 }
+
+# constraints after the parasitics, so that the port budgets refer to the extracted mean clock arrival
+mtt_read_sdc $::env(SDC_FILE) $stage_dir/final_sdc.log
+mtt_free_test_inputs
 mtt_lap "extraction"
 
 # reports on the extracted layout

@@ -8,6 +8,14 @@ const
   GENERATIONS: 4;
   DEAD_DEPTH: 1;
 
+  -- region fills allowed between two completed lookups
+  FILL_LIMIT: 6;
+
+  -- switched off in the copies that make model generates
+  PROTECTION: true;
+  RELEASE_PROTECTION: true;
+  HOST_COMMANDS: true;
+
 type
   key_t: scalarset(KEY_COUNT);
   way_t: scalarset(WAY_COUNT);
@@ -20,6 +28,7 @@ type
   queue_index_t: 0..LOOKUP_COUNT-1;
   queue_count_t: 0..LOOKUP_COUNT;
   pass_t: 0..PAGE_SETS;
+  fill_count_t: 0..FILL_LIMIT;
 
   -- a copy of a registration is current, replaced by a command whose fence
   -- is not yet presented, or fenced, and a fenced copy must never be delivered
@@ -54,6 +63,7 @@ type
     page: page_t;
     stale: boolean;
     age: age_t;
+    before_wait: boolean;
   end;
 
   lookup_state_t: enum { UNUSED, IN_FLIGHT, WAITING, OVERFLOW, REPLAY, RESPONDING };
@@ -68,6 +78,7 @@ type
     generation: generation_t;
     age: age_t;
     entry: entry_t;
+    guard: way_t;
   end;
 
   command_state_t: enum { NO_COMMAND, QUEUED, FENCE_WAIT, FENCE_PRESENTED };
@@ -118,6 +129,7 @@ var
   dead: array [dead_t] of dead_pair_t;
   scan: scan_rec_t;
   blocking: scan_rec_t;
+  fills_without_response: fill_count_t;
 
 -- ghost ages
 
@@ -199,6 +211,7 @@ end;
 
 procedure push_response(l: lookup_t);
 begin
+  fills_without_response := 0;
   lookups[l].state := RESPONDING;
   undefine lookups[l].stale;
   undefine lookups[l].region_hit;
@@ -232,6 +245,7 @@ begin
   undefine entries[e].page;
   undefine entries[e].stale;
   undefine entries[e].age;
+  undefine entries[e].before_wait;
   for l: lookup_t do
     if lookups[l].state = OVERFLOW then
       send_replay(l);
@@ -282,6 +296,7 @@ begin
         entries[e].age := CURRENT;
       endif;
       entries[e].stale := false;
+      entries[e].before_wait := false;
       send_miss(e);
       wait_on(l, e);
     endif;
@@ -328,6 +343,70 @@ begin
           mark_stale(e);
         endif;
       endif;
+    endif;
+  end;
+end;
+
+-- region fill protection
+
+function way_protected(w: way_t): boolean;
+begin
+  return (exists e: entry_t do
+      entries[e].state != FREE & entries[e].kind = PAGE_MISS & !entries[e].stale & entries[e].slot = w
+    end)
+    | (exists l: lookup_t do !isundefined(lookups[l].guard) & lookups[l].guard = w end);
+end;
+
+-- the lookups that a fill of way w replays keep it protected until they
+-- pass the translate step unmarked
+
+procedure guard_waiters(e: entry_t; w: way_t);
+begin
+  for l: lookup_t do
+    if lookups[l].state = WAITING & lookups[l].entry = e then
+      lookups[l].guard := w;
+    endif;
+  end;
+end;
+
+function fill_behind(e: entry_t): boolean;
+begin
+  return exists f: entry_t do f != e & entries[f].state = FILLED & entries[f].kind = REGION_MISS end;
+end;
+
+-- the wait looks at protection alone, as the sequencer's start does. its
+-- bound of 1,023 cycles is longer than a walk, a page fill write and a
+-- replay, so the fill gives up only once the walks sent before it began
+-- to wait are answered and no page fill or replayed lookup is pending
+
+function fill_waits(e: entry_t): boolean;
+begin
+  return PROTECTION & (forall w: way_t do way_protected(w) end) & !fill_behind(e)
+    & ((exists f: entry_t do
+         (entries[f].state = SENT & entries[f].before_wait)
+         | (entries[f].state = FILLED & entries[f].kind = PAGE_MISS)
+       end)
+       | (exists l: lookup_t do !isundefined(lookups[l].guard) end));
+end;
+
+-- an invalid way first, then an unprotected one
+
+function way_allowed(w: way_t): boolean;
+begin
+  if exists v: way_t do !region[v].valid end then
+    return !region[w].valid;
+  elsif PROTECTION & (exists v: way_t do !way_protected(v) end) then
+    return !way_protected(w);
+  else
+    return true;
+  endif;
+end;
+
+procedure start_wait(waiting: boolean);
+begin
+  for e: entry_t do
+    if entries[e].state = SENT then
+      entries[e].before_wait := waiting;
     endif;
   end;
 end;
@@ -473,12 +552,14 @@ begin
     undefine entries[e].page;
     undefine entries[e].stale;
     undefine entries[e].age;
+    undefine entries[e].before_wait;
     walker[e] := false;
   end;
   for l: lookup_t do
     lookups[l].state := UNUSED;
     undefine lookups[l].key;
     undefine lookups[l].page;
+    undefine lookups[l].guard;
     clear_lookup(l);
   end;
   undefine queue;
@@ -493,6 +574,7 @@ begin
   undefine sequencer.fill;
   undefine sequencer.way;
   hold := false;
+  fills_without_response := 0;
   for d: dead_t do
     drop_dead(d);
   end;
@@ -534,6 +616,12 @@ ruleset l: lookup_t do
   begin
     merged := false;
     page_hit := false;
+
+    -- a stale lookup keeps its guard, because it reads the row again
+    if !lookups[l].stale then
+      undefine lookups[l].guard;
+    endif;
+
     if lookups[l].stale then
       lookups[l].state := REPLAY;
       clear_lookup(l);
@@ -614,10 +702,14 @@ ruleset e: entry_t do
     switch entries[e].state
     case SENT:
       walker[e] := false;
+      undefine entries[e].before_wait;
       if entries[e].stale then
         free_entry(e);
       else
         entries[e].state := FILLED;
+        if entries[e].kind = REGION_MISS & !fill_behind(e) then
+          start_wait(true);
+        endif;
       endif;
     else
       error "fill for an entry that is not waiting for one";
@@ -657,6 +749,9 @@ ruleset e: entry_t do
       if sequencer.state = BLOCKING & blocking.pending & blocking.set = p then
         blocking.mask[target] := false;
       endif;
+      if PROTECTION & RELEASE_PROTECTION then
+        guard_waiters(e, entries[e].slot);
+      endif;
       free_entry(e);
     endif;
   end;
@@ -678,7 +773,7 @@ end;
 ruleset e: entry_t; w: way_t do
   rule "refill"
     sequencer.state = READY & entries[e].state = FILLED & entries[e].kind = REGION_MISS
-    & (!region[w].valid | forall v: way_t do region[v].valid end)
+    & !fill_waits(e) & way_allowed(w)
   ==>
   var
     wraps: boolean;
@@ -686,12 +781,18 @@ ruleset e: entry_t; w: way_t do
     wraps := false;
     if !entries[e].stale then
       if !exists v: way_t do region[v].valid & region[v].key = entries[e].key end then
+        assert fills_without_response < FILL_LIMIT "region fills without a completed lookup";
+        fills_without_response := fills_without_response + 1;
         wraps := region[w].generation = GENERATIONS - 1;
         write_region(w, true, entries[e].key, entries[e].age, false);
         broadcast(true, w, false, entries[e].key);
+        if PROTECTION then
+          guard_waiters(e, w);
+        endif;
       endif;
     endif;
     free_entry(e);
+    start_wait(exists f: entry_t do entries[f].state = FILLED & entries[f].kind = REGION_MISS end);
     if wraps then
       start_blocking(w, true);
     endif;
@@ -708,6 +809,7 @@ var
 begin
   wraps := false;
   resident := false;
+  fills_without_response := 0;
   for w: way_t do
     if region[w].valid & region[w].key = command.key then
       resident := true;
@@ -840,7 +942,7 @@ end;
 
 ruleset k: key_t; o: opcode_t do
   rule "command"
-    command.state = NO_COMMAND & !dead_list_full()
+    HOST_COMMANDS & command.state = NO_COMMAND & !dead_list_full()
   ==>
   begin
     switch host_waiting

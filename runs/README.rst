@@ -616,6 +616,72 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 39,725
      - n/a
      - third_pass
+   * - P19
+     - Final outline placed from E4's netlist
+     - placement
+     - +12.1
+     - 0
+     - -
+     - 4
+     - -
+     - 35,753
+     - 40,528
+     - fourth_pass
+   * - C10
+     - Clock tree of P19
+     - clock tree
+     - -10.7 (estimate), -226.1 (global routes)
+     - -18
+     - -0.3 (FF, estimate)
+     - -
+     - -
+     - 35,753
+     - 47,792
+     - fourth_pass
+   * - R8
+     - Routing of C10, stopped by its incremental global route (GRT-0232)
+     - routing
+     - failed
+     - -
+     - -
+     - 8
+     - -
+     - 35,753
+     - -
+     - fourth_pass
+   * - E5
+     - First repair round on R7, trunk without parasitics in the round
+     - repair round
+     - not extracted
+     - -
+     - -
+     - -
+     - 0 router
+     - 39,725
+     - -
+     - fourth_pass
+   * - E6
+     - Second repair round on E5, the same
+     - repair round
+     - -19.0
+     - -60
+     - -1.3 (SS), -3.9 (TT), -15.9 (FF)
+     - -
+     - 0 router
+     - 39,725
+     - -
+     - fourth_pass
+   * - E7
+     - First repair round on R7 with the trunk's parasitics, trunk split
+     - repair round
+     - -123.1
+     - -6,170
+     - -6.8 (SS), -1.2 (FF)
+     - -
+     - 0 router
+     - 39,725
+     - -
+     - fourth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -706,3 +772,9 @@ checkout with the committed files and their build was taken over, since make reb
 T10 and T11 ran the clock-tree stage up to the bare tree only. The comparison of the estimates with
 extraction on R5 and E2 is the record "Estimate against extraction", and the power grid's calculation
 and trial the record "Power grid".
+
+P19, C10, R8 and E5 to E7 belong to the fourth pass, described in the record "Fourth pass". P19 and C10
+ran by make in a copy of the checkout with the committed files of commit efd1449 and E4's build. R8
+and E5 to E6 ran with flow changes that the record describes, before they were committed in their
+final form (R8 without ``flow/route_final.tcl``, E5 and E6 without the renaming of nets in
+``flow/eco_extract.tcl``, E7 with the trunk in the clock loop), so make does not rebuild them.

@@ -2473,6 +2473,216 @@ module mtt_tb;
     test_ended = 1'b1;
   endtask
 
+  // three keys of one region set, the first resident in way 1 and the other two taking turns in way 0. A page walk
+  // of the resident key keeps way 1 protected, so that the victim counter has no say, and with resp_ready held
+  // low hits of that key fill the response queue, so that a replay waits for a reservation.
+
+  localparam int CASE7_WALK = 400;
+  localparam int CASE7_LEAD = 64;
+  localparam int CASE7_TURNS = 16;
+  localparam int CASE7_HITS = 14;
+  localparam int CASE7_HOLD_BEFORE = 24;
+  localparam int CASE7_HOLD_AFTER = 40;
+  localparam int CASE7_TRIALS = 3;
+  localparam int CASE7_LOOKUP_BOUND = 6 * CASE7_WALK;
+
+  task automatic case7_trial(int trial, int region_offset, int hold, output int late);
+    logic [31:0] filler_key;
+    logic [31:0] resident_key;
+    logic [31:0] keys[2];
+    int pages[2];
+    int accepted_at[2];
+    int answered_at[2];
+    logic [127:0] response;
+    logic [63:0] fence;
+    logic [8:0] resident_slot;
+    logic [7:0] set;
+    int page_entry;
+    int region_entry;
+    int page_due;
+    int region_due;
+    int resident_due;
+    int resident_page;
+    int resident_waiting;
+    int paired_time;
+    int hold_from;
+    int hold_until;
+    int turns;
+    int start;
+    int deadline;
+    string release_text;
+    string page_misses[$];
+    set = 8'h40 + 8'(trial);
+    filler_key = 32'h6F00_0000 | 32'(set);
+    resident_key = 32'h6800_0000 | 32'(set);
+    keys[0] = 32'h6900_0000 | 32'(set);
+    keys[1] = 32'h6A00_0000 | 32'(set);
+    pages[0] = 3;
+    pages[1] = 4;
+    define(filler_key, make_registration(1'b1, 52'h31_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(resident_key, make_registration(1'b1, 52'h32_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(keys[0], make_registration(1'b1, 52'h33_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(keys[1], make_registration(1'b1, 52'h34_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+
+    // the resident key takes way 1 behind a filler in way 0, and the filler is then invalidated
+    walker.set_latency(2, 6);
+    lookup_serial(filler_key, page_of(filler_key, 1) + 64'h40, 24'd8, response);
+    lookup_serial(resident_key, page_of(resident_key, 2) + 64'h40, 24'd8, response);
+    resident_slot = walker.last_miss.exists(resident_key) ? walker.last_miss[resident_key][15:7] : 9'h1FF;
+    if (resident_slot != {set, 1'b1}) begin
+      report($sformatf("case7: resident key %h took slot %0d, expected slot %0d", resident_key, resident_slot,
+                       {set, 1'b1}));
+    end
+    command_serial(OPCODE_INVALIDATE, filler_key, scoreboard.current_registration(filler_key), fence);
+    wait_dead_list_empty();
+
+    // the first key's region fill lands in the invalid way, and the second key's region miss is sent beside
+    // the first key's page miss
+    walker.set_latency(CASE7_WALK, CASE7_WALK);
+    start = cycle + 8;
+    lookups.push(keys[0], page_of(keys[0], pages[0]) + 64'h40, 24'd8, start);
+    lookups.push(keys[1], page_of(keys[1], pages[1]) + 64'h40, 24'd8, start + CASE7_WALK);
+    accepted_at[0] = -1;
+    accepted_at[1] = -1;
+    answered_at[0] = -1;
+    answered_at[1] = -1;
+    paired_time = -1;
+    hold_from = -1;
+    hold_until = -1;
+    resident_due = 0;
+    resident_page = 0;
+    resident_waiting = 0;
+    turns = 0;
+    deadline = start + CASE7_WALK + CASE7_LOOKUP_BOUND + 8;
+    while (cycle < deadline) begin
+      @(negedge clk);
+      if (miss_valid && miss_ready && miss_data[0] && miss_data[31:24] == set && miss_data[55:32] != resident_key[31:8]
+          && page_misses.size() < 40) begin
+        page_misses.push_back($sformatf(" %0d:%0d/%0d", cycle, (miss_data[55:24] == keys[0]) ? 1 : 2, miss_data[7]));
+      end
+
+      // one turn: the page fill of the key in way 0 and the other key's region fill, released together
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 2; k++) begin
+        page_entry = walker.find_entry(keys[k], 1, 24'(pages[k]));
+        region_entry = walker.find_entry(keys[1 - k], 0, 24'd0);
+        if (page_entry >= 0 && region_entry >= 0 && walker.pending_time[region_entry] != paired_time
+            && turns < CASE7_TURNS) begin
+          page_due = walker.pending_time[page_entry] + CASE7_WALK - CASE7_LEAD;
+          region_due = page_due + region_offset;
+          if (region_due > walker.pending_time[region_entry] + CASE7_WALK) begin
+            region_due = walker.pending_time[region_entry] + CASE7_WALK;
+          end
+          walker.schedule(page_entry, page_due);
+          walker.schedule(region_entry, region_due);
+          paired_time = walker.pending_time[region_entry];
+          resident_page = 8 + turns;
+          resident_due = page_due + CASE7_HOLD_AFTER + 16;
+          resident_waiting = 1;
+          lookups.push(resident_key, page_of(resident_key, resident_page) + 64'h40, 24'd8);
+          if (hold != 0) begin
+            hold_from = page_due - CASE7_HOLD_BEFORE;
+            hold_until = page_due + CASE7_HOLD_AFTER;
+            /*verilator unroll_disable*/
+            for (int i = 0; i < CASE7_HITS; i++) begin
+              lookups.push(resident_key, page_of(resident_key, 2) + 64'(8 * i), 24'd8, hold_from);
+            end
+          end
+          turns++;
+        end
+      end
+      if (resident_waiting != 0) begin
+        page_entry = walker.find_entry(resident_key, 1, 24'(resident_page));
+        if (page_entry >= 0) begin
+          walker.schedule(page_entry, resident_due);
+          resident_waiting = 0;
+        end
+      end
+      if (cycle == hold_from) begin
+        responses.set_mode(READY_LOW);
+      end
+      if (cycle == hold_until) begin
+        responses.set_mode(READY_ALWAYS);
+      end
+
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 2; k++) begin
+        if (accepted_at[k] < 0 && scoreboard.key_outstanding(keys[k]) != 0) begin
+          accepted_at[k] = cycle;
+        end else if (accepted_at[k] >= 0 && answered_at[k] < 0 && scoreboard.key_outstanding(keys[k]) == 0) begin
+          answered_at[k] = cycle;
+        end
+      end
+      if (answered_at[0] >= 0 && answered_at[1] >= 0) begin
+        break;
+      end
+    end
+    responses.set_mode(READY_ALWAYS);
+
+    if (region_offset < 0) begin
+      release_text = $sformatf("%0d cycles ahead of", -region_offset);
+    end else begin
+      release_text = $sformatf("%0d cycles behind", region_offset);
+    end
+    if (hold != 0) begin
+      release_text = {release_text, " the page fill, resp_ready held low"};
+    end else begin
+      release_text = {release_text, " the page fill, resp_ready high"};
+    end
+    $write("case7: set %02h, region fill released %s, page misses as cycle:key/way:", set, release_text);
+    foreach (page_misses[i]) begin
+      $write("%s", page_misses[i]);
+    end
+    $write("\n");
+    late = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 2; k++) begin
+      if (accepted_at[k] < 0) begin
+        report($sformatf("case7: lookup of key %h was never accepted", keys[k]));
+        late++;
+      end else if (answered_at[k] < 0) begin
+        report($sformatf("case7: lookup of key %h accepted at cycle %0d has no response after %0d cycles, the bound of %0d walker latencies (%0d region and %0d page misses of the key so far, %0d turns)",
+                         keys[k], accepted_at[k], cycle - accepted_at[k], CASE7_LOOKUP_BOUND / CASE7_WALK,
+                         walker.region_misses_of(keys[k]), walker.page_misses_of(keys[k]), turns));
+        late++;
+      end else if (answered_at[k] - accepted_at[k] > CASE7_LOOKUP_BOUND) begin
+        report($sformatf("case7: lookup of key %h accepted at cycle %0d was answered after %0d cycles, beyond the bound of %0d walker latencies (%0d region and %0d page misses of the key)",
+                         keys[k], accepted_at[k], answered_at[k] - accepted_at[k], CASE7_LOOKUP_BOUND / CASE7_WALK,
+                         walker.region_misses_of(keys[k]), walker.page_misses_of(keys[k])));
+      end else begin
+        $display("case7: key %h answered %0d cycles after acceptance, %0d region and %0d page misses",
+                 keys[k], answered_at[k] - accepted_at[k], walker.region_misses_of(keys[k]),
+                 walker.page_misses_of(keys[k]));
+      end
+    end
+    if (late == 0) begin
+      drain("case7 trial");
+    end
+  endtask
+
+  task automatic run_case7();
+    int region_offsets[CASE7_TRIALS];
+    int holds[CASE7_TRIALS];
+    int late;
+    cycle_limit = 20000;
+    start_clean();
+
+    // the region fill ahead of the page fill, right behind it, and right behind it with the replay held
+    region_offsets = '{-4, 1, 1};
+    holds = '{0, 0, 1};
+    late = 0;
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < CASE7_TRIALS && late == 0; trial++) begin
+      case7_trial(trial, region_offsets[trial], holds[trial], late);
+    end
+
+    // a livelocked block never drains, so the run ends here with its lookups counted as outstanding
+    if (late == 0) begin
+      check_counters("case7");
+    end
+    test_ended = 1'b1;
+  endtask
+
   // register bank
 
   task automatic run_registers();
@@ -3003,6 +3213,7 @@ module mtt_tb;
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
       "case6": run_case6();
+      "case7": run_case7();
       default: ;
     endcase
   end
@@ -3018,7 +3229,7 @@ module mtt_tb;
     check_translate_vectors();
     if (!(test_name inside {"workload", "random_mix", "miss_storm", "fence_offsets", "reclaim_fill", "wrap",
                             "stale_fill", "backpressure", "registers", "reset_core", "reset_apb", "reset_both",
-                            "case6"})) begin
+                            "case6", "case7"})) begin
       report($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -22,6 +22,9 @@ rows. Its sign-off run S6 passes 26 checks, among them IR drop, DRC, LVS, equiva
 skew and clock slew, which failed before, and every own check passes on it. Setup (-95.2 ps on 35
 endpoints), hold (-15.9 ps) and signal slew on 8 pins stand in `signoff/pending`. The final outline was not rebuilt
 from the new base netlist in this pass, so its figures below are the second pass's, on the old RTL.
+A fourth pass found why the repair round misjudged its own changes (the clock trunk had no parasitics
+in its session) and rebuilt it as three rounds (record "Fourth pass"). Its runs from R7 are not yet
+signed off, so the base figures below are still E4's.
 
 ## Targets and results
 
@@ -81,14 +84,15 @@ the base's scan order and its west, south and east pins in place.
 
 ## Closed
 
-- Specification, interface, design review table (rows R1 to R12, m1 to m3, S1 to S6, F1, C1 to C11,
-  D1, G1 to G3) and integration notes in `doc/`.
+- Specification, interface, design review table (rows R1 to R12, m1 to m3, S1 to S6, F1, F2, C1 to
+  C11, D1, G1 to G3) and integration notes in `doc/`.
 - Full-size RTL with all 20 macros behind wrappers; reference model, protocol models and the
   self-checking bench, including the five-key region case (case6).
 - Flow from synthesis to GDS driven by make: scan stitching by place, a clock trunk placed by query
   with unit-gate copies at its taps, chains reordered by clock leaf net, timing on global routes at
-  placement and after the tree, a repair round on the routed database with hold last at SS, TT and
-  FF, extraction, GDS and hand-off views (`make views`, committed under `views/`).
+  placement and after the tree, three repair rounds on the routed database, each on the previous
+  round's extracted layout (cell sizes first, hold last at SS, TT and FF), extraction, GDS and
+  hand-off views (`make views`, committed under `views/`).
 - Estimate calibrated against extraction (record "Estimate against extraction").
 - Power grid: static drop 2.07% and no DRC marker on the base outline (record "Power grid").
 - In S6: IR drop, DRC, LVS, equivalence, gate-level runs, crossings, clocks (port register skew and
@@ -107,6 +111,11 @@ the base's scan order and its west, south and east pins in place.
   copies at many taps.
 - Review row G1: a region fill can wait up to 1,023 cycles while unrelated replays keep the last
   two written slots protected. It ends in bounded time; not fixed in this pass.
+- Review row F2, found by the protocol model: a page entry stops protecting its region way when its
+  fill is written, before its replayed lookups read the row again, and a region fill of another key
+  can take the way in between. Two keys taking turns in one way then never complete. The bench run
+  `case7` (`make bench-case7`, outside the sign-off bench list) fails on the present RTL when the
+  replay is held back by `resp_ready`. The RTL is not changed yet.
 - The final outline was not rebuilt from the new base netlist in this pass: its figures, pending rows
   and committed views are the second pass's, and its `[frozen]` check stands in `signoff/pending`.
 - `make signoff` from a clean checkout was not run in this pass.
@@ -128,7 +137,7 @@ outside CI.
 
     make ci                     # the test command, as .ci/run calls it
     make place OUTLINE=base     # synthesis, floorplan, global placement with scan stitching, placement
-    make gds OUTLINE=final      # on through the clock tree, routing, the repair round, the final database and GDS
+    make gds OUTLINE=final      # on through the clock tree, routing, the repair rounds, the final database and GDS
     make views OUTLINE=base     # hand-off views: Liberty by mode at SS, TT and FF, LEF, netlist, SDC, SPEF, GDS, pins
     make read-back OUTLINE=base # time the block from its LEF and Liberty in a wrapper, read the GDS
     make correlate OUTLINE=base # estimate against extraction on the routed stage
