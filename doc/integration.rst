@@ -8,7 +8,7 @@ registers and the same scan chains, in a die that is 10% shorter. The ports, wor
 and ordering rules are specified in the document mtt interface, and the design in the document mtt
 specification.
 
-Figures below that come from a layout name their run in the table of runs. Runs E2 (base) and E1
+Figures below that come from a layout name their run in the table of runs. Runs E10 (base) and E1
 (final) are the current routed databases. The views are regenerated from each new pass, and these
 figures with them.
 
@@ -52,18 +52,18 @@ clock tree path of each clock pin, so a top-level tree is balanced against it.
      - ``clk`` latest
      - ``apb_clk`` earliest
      - ``apb_clk`` latest
-   * - Base (E2)
+   * - Base (E10)
      - SS
-     - 400 ps
-     - 827 ps
-     - 123 ps
-     - 147 ps
-   * - Base (E2)
+     - 249 ps
+     - 487 ps
+     - 125 ps
+     - 149 ps
+   * - Base (E10)
      - FF
-     - 227 ps
-     - 463 ps
-     - 67 ps
-     - 78 ps
+     - 163 ps
+     - 298 ps
+     - 68 ps
+     - 79 ps
    * - Final (E1)
      - SS
      - 424 ps
@@ -240,7 +240,7 @@ in their height and in the y of the north pins.
    * - Base
      - 231.336 x 179.280 um
      - y 179.180
-     - E2
+     - E10
    * - Final
      - 231.336 x 161.730 um
      - y 161.630
@@ -286,15 +286,15 @@ The block takes the whole static drop limit of the specification, 3% of 0.63 V o
 the slow corner, measured from these bump sites with the macro power figures of the specification.
 The drop of the chip's grid and package above the bump sites adds to it, so the chip's budget must set
 this share aside for ``mtt`` and give the levels above it their own. With the current grid, sign-off's
-drop check read 1.65% on ``VDD`` and 1.88% on ``VSS`` in the base outline and 2.24% and 2.05% in the
-final outline, on the routed databases E2 and E1 with the grid rebuilt (run record Power grid).
+drop check read 2.09% on ``VDD`` and 1.95% on ``VSS`` in the base outline (sign-off run S8 on E10),
+and 2.24% and 2.05% in the final outline on E1 with the grid rebuilt (run record Power grid).
 
 Scan and test mode
 ------------------
 
-Every flop except the four reset synchronizer flops is a scan flop, 10,134 in all, in 16 chains. Chains
-0 to 14 hold the ``clk`` flops, 671 or 672 each, and chain 15 holds the 59 flops of the ``apb_clk``
-domain (run E2). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan flop has only an
+Every flop except the four reset synchronizer flops is a scan flop, 10,360 in all, in 16 chains. Chains
+0 to 14 hold the ``clk`` flops, 686 or 687 each, and chain 15 holds the 59 flops of the ``apb_clk``
+domain (run E10). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan flop has only an
 inverted output, so a chain inverts once per flop, and the chain list of the hand-off views gives
 each chain's flops in shift order. The final outline keeps the base outline's chains and order, so that patterns made for one
 outline hold for the other.
@@ -400,41 +400,40 @@ The models and the abstract were read back as the top level reads them (``make r
 fresh session the
 abstract and the three models of a mode were loaded, the block was placed in a die of its own with a
 register on every pin, and each corner was timed. The GDS was read with KLayout and its top cell held
-to the abstract's outline. The netlist, its parasitics and the ``func`` constraints, timed flat in
-OpenSTA at SS, gave a worst setup slack of -277.1 ps, the figure of sign-off run S4 on E2. Their worst
-hold slack read -145.2 ps at ``scan_in[13]``, where S4 gives -98.6 ps, and the difference has not been
-examined.
+to the abstract's outline. The block's own flat timing, of the netlist with its parasitics, is that
+of sign-off run S8 on E10: +12.0 ps of setup at SS and +8.0 ps of hold at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Base outline (E2), ``func``, worst slack
+   * - Base outline (E10), ``func``, worst slack
      - SS
      - TT
      - FF
    * - Setup into the block, balanced clocks
-     - 542.9 ps
-     - 554.5 ps
-     - 543.1 ps
+     - 603.5 ps
+     - 663.2 ps
+     - 680.9 ps
    * - Setup out of the block, balanced clocks
-     - 652.8 ps
-     - 958.8 ps
-     - 1,131.8 ps
+     - 615.0 ps
+     - 821.4 ps
+     - 929.5 ps
    * - Hold into the block, balanced clocks
-     - 302.9 ps
-     - 285.5 ps
-     - 166.0 ps
+     - 244.8 ps
+     - 289.3 ps
+     - 169.1 ps
    * - Hold out of the block, balanced clocks
-     - 312.5 ps
-     - 110.6 ps
-     - -26.4 ps
+     - 274.3 ps
+     - 118.5 ps
+     - -30.9 ps (2 paths)
 
 With balanced clocks the models leave out the block's insertion delay, as a top tree balanced to it
-does. With the wrapper's registers at the clock root instead, setup out of the block misses by 173.8
-ps and hold into it by 523.7 ps at SS, which is the insertion delay of the table in section Clocks. The
-final outline's models (E1) give figures within 60 ps of these, and the ``shift`` models of both
-outlines meet setup by more than 3 ns.
+does. Hold out of the block then misses by 30.9 ps at FF on two outputs, which the top must cover with
+its own hold margin at those pins. With the wrapper's registers at the clock root instead, hold into
+the block misses by 242.3 ps at SS on 446 paths, which is the insertion delay of the table in section
+Clocks. The ``shift`` models meet setup by more than 3 ns. The final outline's models are those of E1,
+from the second pass.
 
 Known weaknesses
 ----------------
@@ -454,9 +453,14 @@ Known weaknesses
      - The bank ignores requests for 48 ``clk`` cycles after a core reset, so that an access which the
        APB side has already failed is not carried out later. This holds only with an ``apb_clk`` of at
        least 60 MHz.
-   * - Not signed off
-     - Setup and hold timing, clock skew and slew, signal slew and idle power still miss their limits
-       in both outlines (runs S2 and S4). The README lists each miss with its figure.
+   * - Final outline not signed off
+     - The base outline is signed off (run S8 on E10). The final outline has not been rebuilt from that
+       netlist, and its figures and views are still the second pass's (E1, S2), which miss setup,
+       hold, clock skew and slew, signal slew and idle power. The README lists each miss.
+   * - Region-way protection (design review row F2)
+     - A region fill that arrives after a page fill of a way is written and before the lookups that it
+       replays read the row again can take the way. Two keys of one region set that take turns in one
+       way in this manner never complete their lookups.
 
 The SRAM macros are abstract models characterized at one typical condition, so every macro timing and
 power figure, and the block's figures that depend on them, are estimates.

@@ -682,6 +682,94 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 39,725
      - -
      - fourth_pass
+   * - E8
+     - First repair round on R7 (make eco)
+     - repair round
+     - 0.0
+     - 0
+     - -3.1 (SS), -1.3 (FF)
+     - -
+     - 0 router
+     - 39,725
+     - -
+     - fourth_pass
+   * - E9
+     - Second repair round (make eco2)
+     - repair round
+     - +12.0
+     - 0
+     - +10.5 (SS), +8.0 (FF)
+     - -
+     - 0 router
+     - 39,725
+     - -
+     - fourth_pass
+   * - E10
+     - Third repair round (make eco3), nothing to repair
+     - repair round
+     - +12.0
+     - 0
+     - +10.5 (SS), +8.0 (FF)
+     - -
+     - 0 router
+     - 39,725
+     - -
+     - fourth_pass
+   * - S7
+     - signoff run of E10, base, with stale pending rows
+     - sign-off
+     - +12.0 (signoff, SS)
+     - 0
+     - +10.5 (SS), +8.0 (FF)
+     - -
+     - 0 (drc)
+     - 39,725
+     - 48,778
+     - fourth_pass
+   * - S8
+     - signoff run of E10, base: SIGNOFF PASS
+     - sign-off
+     - +12.0 (signoff, SS)
+     - 0
+     - +10.5 (SS), +8.0 (FF)
+     - -
+     - 0 (drc)
+     - 39,725
+     - 48,778
+     - fourth_pass
+   * - P20
+     - Final outline placed from E10's netlist
+     - placement
+     - +14.8
+     - 0
+     - -
+     - 0
+     - -
+     - 35,753
+     - -
+     - fourth_pass
+   * - C11
+     - Clock tree of P20
+     - clock tree
+     - +10.0 (estimate), -143.6 (global routes)
+     - 0
+     - -
+     - -
+     - -
+     - 35,753
+     - 47,683
+     - fourth_pass
+   * - R9
+     - Routing of C11, repair on global routes
+     - routing
+     - -137.3 (global routes, after repair)
+     - -
+     - -26.5 (FF, global routes)
+     - -
+     - not finished
+     - 35,753
+     - -
+     - fourth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -773,8 +861,11 @@ T10 and T11 ran the clock-tree stage up to the bare tree only. The comparison of
 extraction on R5 and E2 is the record "Estimate against extraction", and the power grid's calculation
 and trial the record "Power grid".
 
-P19, C10, R8 and E5 to E7 belong to the fourth pass, described in the record "Fourth pass". P19 and C10
+P19, C10, R8, E5 to E10, S7, S8, P20, C11 and R9 belong to the fourth pass, described in the record "Fourth pass". P19 and C10
 ran by make in a copy of the checkout with the committed files of commit efd1449 and E4's build. R8
 and E5 to E6 ran with flow changes that the record describes, before they were committed in their
 final form (R8 without ``flow/route_final.tcl``, E5 and E6 without the renaming of nets in
-``flow/eco_extract.tcl``, E7 with the trunk in the clock loop), so make does not rebuild them.
+``flow/eco_extract.tcl``, E7 with the trunk in the clock loop), so make does not rebuild them. E8 to
+E10 ran by make on R7 with the flow of commit b67879e, and the figures of E8 and E9 are the next
+round's reading of their extracted layouts. P20, C11 and R9 ran by make with the flow of commit
+b67879e after S8, and R9's detailed routing had not finished when the record was written.

@@ -3,7 +3,8 @@ Fourth pass: repair rounds on extracted parasitics
 
 The third pass left the base outline at -95.2 ps of setup, -15.9 ps of hold and 8 slew misses after
 its repair round (E4, S6), where the round had predicted -9.4 ps of setup and +5.1 ps of hold. This
-pass finds why the round misjudged its own changes and rebuilds it as three rounds.
+pass finds why the round misjudged its own changes and rebuilds it as three rounds, which took the
+base outline from R7 to sign-off (S8: SIGNOFF PASS).
 
 Why the repair round misjudged
 ------------------------------
@@ -99,6 +100,120 @@ round then stopped on a clock buffer with a single load, which the split cannot 
 buffer as ``flow/clock_trunk.tcl`` placed it and splits only drivers with more than one load, and the
 three rounds ran again from R7.
 
+E8 to E10, the three rounds from R7
+-----------------------------------
+
+The three rounds then ran by make from R7 (commit b67879e's flow, at 8 threads). Each figure below is
+the next round's own reading of the extracted layout, which now has the trunk's wires, and the last
+column is the final report's.
+
+.. list-table:: Repair rounds on R7, base outline, extracted (ps)
+   :header-rows: 1
+
+   * - Figure
+     - R7
+     - E8
+     - E9
+     - E10
+   * - Worst setup slack at SS
+     - -86.9
+     - 0.0
+     - +12.0
+     - +12.0
+   * - Failing setup endpoints
+     - 49
+     - 0
+     - 0
+     - 0
+   * - Worst hold slack at SS, TT, FF
+     - -7.1, -3.1, -8.1
+     - -3.1, +6.7, -1.3
+     - +10.5, +12.8, +8.0
+     - +10.5, +12.8, +8.0
+   * - Clock drivers resized or split
+     - -
+     - 52
+     - 6
+     - 0
+   * - Signal drivers resized, nets buffered for slew
+     - -
+     - 39, 14
+     - 1, 0
+     - 0, 0
+   * - Setup cells resized (larger, lower threshold voltage)
+     - -
+     - 45 (3, 42)
+     - 7 (1, 6)
+     - 0
+   * - Hold cells inserted
+     - -
+     - 84
+     - 88
+     - 0
+   * - Nets routed again, detailed routing time
+     - -
+     - 486, 1,233 s
+     - 220, 1,200 s
+     - 0, 647 s
+
+Each round ended with no router violation and none stopped at DRT-1231. E8's own session had
+predicted +10.8 ps of setup and +8.0 ps of hold, and the extraction read 0.0 ps and -3.1 ps, the
+difference being the 14 slew buffers, the split clock nets and the hold cells, whose new nets it timed
+without wires. E9's prediction (+12.5 ps and +8.0 ps) was met within 0.5 ps. E10 found nothing to
+repair and only rerouted, as a check that the rounds have settled.
+
+Sign-off of E10, S7 and S8
+--------------------------
+
+S7 ran ``signoff run signoff/mtt.toml`` on E10 with the views that ``make views`` had just built. Every
+figure met its limit, and the run failed only because ``signoff/pending`` still held the rows for
+slack and electrical, under which nothing failed any more:
+
+.. code-block:: text
+
+   FAIL  slack        42 of 43 items passed, 281 s
+           fail pending/*: nothing fails under the pending row mtt:slack: remove the row
+
+With both rows removed, S8 ran the same command on the same layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS mtt: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table:: Base outline, sign-off before and after (func and shift, worst of the modes)
+   :header-rows: 1
+
+   * - Figure
+     - S6 on E4
+     - S8 on E10
+   * - Setup at SS
+     - -95.2 ps, 35 endpoints
+     - +12.0 ps (``broadcast_key[24]`` into ``count_stale_fill``)
+   * - Hold at SS, TT, FF
+     - -15.3, -3.9, -15.9 ps
+     - +10.5, +13.7, +8.0 ps
+   * - Signal slew, worst pin at SS
+     - 394 ps, 8 pins over 320 ps
+     - 308 ps (``_46626_/C``), none over
+   * - Clock slew at TT
+     - 47.0 ps
+     - 44.9 ps
+   * - Port register skew at SS
+     - 27.0 ps
+     - 27.2 ps
+   * - Static IR drop, VDD and VSS
+     - 2.09%
+     - 2.09% and 1.95%
+   * - Checks passed
+     - 26
+     - 29, SIGNOFF PASS
+
+The project's own checks on E10 (``make own-checks``, ``scan-sim`` and ``four-state-sim``) all pass:
+SLVT 6.5% of 48,778 cells, idle power 14.6% of full load (2.205 of 15.125 mW), every macro clock at
+least 50.1 ps ahead of its launchers at FF, every branch within 12.0 ps of the mean register arrival,
+the shift through all 16 chains and the four-state reset. The base outline's utilization is 51.6%
+(reported only). ``make signoff`` from a clean checkout was not run.
+
 Final outline from E4
 ---------------------
 
@@ -126,3 +241,17 @@ stage up to detailed routing, at 4 threads, passed the incremental route with th
 16.7 fF at 284 ps of slew), where the repair had ended at +30 ps. A second repair by cell size after it
 was tried in the same way, and its own incremental route stopped at GRT-0232 even with the flag, so
 it was left out. The final outline was not routed in this pass.
+
+Final outline from E10
+----------------------
+
+Once S8 had passed, ``make`` built the final outline from E10's netlist. Placement (P20) met with ideal
+clocks (+14.8 ps, no overflow) at 53.6% utilization, and the tree stage (C11) read +10.0 ps on the
+calibrated estimate and -143.6 ps (249 endpoints) on its own global routes. The routing stage (R9)
+read -135.9 ps on its global routes before its repair and -137.3 ps (108 endpoints, hold -26.5 ps at
+FF) after the repair and the incremental route, which ``flow/route_final.tcl`` let keep its overflow.
+The repair took setup to its margin on the routes that it judged, and the incremental route then
+moved the repaired nets, as in the scratch run on E4's netlist. Detailed routing of R9 was still
+running when this record was written, and the repair rounds, sign-off and views of the final outline
+follow in the next pass. The gap between the tree's estimate and its global routes in the final
+outline (about 150 ps, against about 70 ps in the base) is the first thing to take up there.
