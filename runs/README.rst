@@ -760,13 +760,13 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 47,683
      - fourth_pass
    * - R9
-     - Routing of C11, repair on global routes
+     - Routing of C11, repair on global routes, extracted
      - routing
-     - -137.3 (global routes, after repair)
+     - -144.1
+     - -7,629
+     - -28.1 (FF)
      - -
-     - -26.5 (FF, global routes)
-     - -
-     - not finished
+     - 0 router
      - 35,753
      - -
      - fourth_pass
@@ -868,4 +868,5 @@ final form (R8 without ``flow/route_final.tcl``, E5 and E6 without the renaming 
 ``flow/eco_extract.tcl``, E7 with the trunk in the clock loop), so make does not rebuild them. E8 to
 E10 ran by make on R7 with the flow of commit b67879e, and the figures of E8 and E9 are the next
 round's reading of their extracted layouts. P20, C11 and R9 ran by make with the flow of commit
-b67879e after S8, and R9's detailed routing had not finished when the record was written.
+b67879e after S8. R9's figures are those of its extraction at the start of the first repair round,
+which was then stopped.

@@ -251,7 +251,11 @@ calibrated estimate and -143.6 ps (249 endpoints) on its own global routes. The 
 read -135.9 ps on its global routes before its repair and -137.3 ps (108 endpoints, hold -26.5 ps at
 FF) after the repair and the incremental route, which ``flow/route_final.tcl`` let keep its overflow.
 The repair took setup to its margin on the routes that it judged, and the incremental route then
-moved the repaired nets, as in the scratch run on E4's netlist. Detailed routing of R9 was still
-running when this record was written, and the repair rounds, sign-off and views of the final outline
-follow in the next pass. The gap between the tree's estimate and its global routes in the final
+moved the repaired nets, as in the scratch run on E4's netlist. Detailed routing of R9 ended its first
+iteration with 24,472 violations (R7's ended with 19,811) and routed to none in 2,295 s. Extracted,
+with the trunk renamed, R9 read -144.1 ps of setup on 168 endpoints (the worst
+``u_pending.u_fill.state[1]``, then ``select_bytes_valid``, ``miss_data`` and ``fill_write``) and
+-23.6, -26.3 and -28.1 ps of hold at SS, TT and FF. The first repair round on it was stopped at its
+start for the end of the session, so the repair rounds, sign-off and views of the final outline follow
+in the next pass. The gap between the tree's estimate and its global routes in the final
 outline (about 150 ps, against about 70 ps in the base) is the first thing to take up there.

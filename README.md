@@ -102,8 +102,8 @@ the base's scan order and its west, south and east pins in place.
 ## Open
 
 - The final outline was not rebuilt from the signed-off base netlist in this pass. Its build from E10
-  reached the routing stage, where global routes read -137.3 ps after the stage's repair (record
-  "Fourth pass"). Its figures, pending rows and committed views are still the second pass's, and its
+  was routed (R9) and read -144.1 ps of setup and -28.1 ps of hold extracted, before any repair round
+  (record "Fourth pass"). Its figures, pending rows and committed views are still the second pass's, and its
   `[frozen]` check stands in `signoff/pending`. The hand-off views of the final outline, the pin
   comparison and release 1.0 wait for it.
 - `make signoff` from a clean checkout was not run.
