@@ -337,9 +337,11 @@ power-sources: $(STAGE_DIR)/floorplan.odb
 	$(PYTHON) scripts/power_sources.py --def $(STAGE_DIR)/floorplan.def --settings flow/layout_settings.tcl \
 		--outline $(OUTLINE) --out signoff/mtt_power_$(OUTLINE).toml
 
-# sign-off of both outlines from a clean checkout, with the project's own checks
+# sign-off of both outlines from a clean checkout, with the project's own checks;
+# OUTLINES=base (or final) runs one outline's steps and leaves the pin comparison out
+OUTLINES ?= base final
 signoff:
-	THREADS=$(THREADS) bash scripts/signoff.sh
+	THREADS=$(THREADS) OUTLINES="$(OUTLINES)" bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -3,9 +3,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
+outlines="${OUTLINES:-base final}"
 source scripts/steps.sh
 
-for outline in base final; do
+for outline in $outlines; do
+  case "$outline" in base|final) ;; *) echo "unknown outline: $outline"; exit 2 ;; esac
   config=signoff/mtt.toml
   [ "$outline" = final ] && config=signoff/mtt_final.toml
   step "$outline: layout to GDS and views" make views OUTLINE="$outline" THREADS="$threads"
@@ -15,8 +17,13 @@ for outline in base final; do
   step "$outline: four-state reset simulation" make four-state-sim OUTLINE="$outline"
 done
 step "scan shift simulation on a broken chain" make scan-sim-fault OUTLINE=base
-step "pins of the two outlines" make compare-pins
-step "pin comparison on a moved pin" make compare-pins-fault
 step "own checks on their fault inputs" make own-checks-faults
+# the pin comparison needs both outlines' layouts
+if [ "$outlines" = "base final" ]; then
+  step "pins of the two outlines" make compare-pins
+  step "pin comparison on a moved pin" make compare-pins-fault
+else
+  echo "== pin comparison not run: it needs both outlines (OUTLINES=$outlines)"
+fi
 
 steps_summary

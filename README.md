@@ -141,6 +141,7 @@ outside CI.
     make correlate OUTLINE=base # estimate against extraction on the routed layout before the repair rounds
     make bench-case7            # directed run for review row F2 (fails on the present RTL)
     make signoff                # both outlines from a clean checkout, signoff run and the own checks
+    make signoff OUTLINES=base  # one outline's steps only (no pin comparison)
     make model                  # protocol models
 
 `THREADS` (default 8) sets the thread count of every tool, so that runs repeat exactly. Each stage
