@@ -230,16 +230,25 @@ $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha256
 	@cat $(STAGE_DIR)/route_summary.rpt
 
 # three repair rounds on the routed database, each starting from a database and parasitics saved in a
-# session of its own
+# session of its own; a round whose routing stopped on a pin without an access point (exit status 3) is
+# routed again in new sessions, twice at most
 define eco_stage
 $(STAGE_DIR)/$(1).sha256: FORCE $(STAGE_DIR)/$(2).odb
-	$$(call stamp,$(STAGE_DIR)/$(2).odb $(LATER_INPUTS) flow/eco.tcl flow/eco_extract.tcl,$(OUTLINE_VARS))
+	$$(call stamp,$(STAGE_DIR)/$(2).odb $(LATER_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl,$(OUTLINE_VARS))
 
 $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(1).sha256
 	ECO_STAGE=$(1) ECO_INPUT=$(2) $(TIMED) $(STAGE_DIR)/$(1)_extract.time openroad -no_init -no_splash -exit flow/eco_extract.tcl \
 		> $(STAGE_DIR)/$(1)_extract.log 2>&1 || { tail -20 $(STAGE_DIR)/$(1)_extract.log; exit 1; }
+	@rm -f $(STAGE_DIR)/$(1)_retry*.log
 	ECO_STAGE=$(1) $(TIMED) $(STAGE_DIR)/$(1).time openroad -no_init -no_splash -exit flow/eco.tcl \
-		> $(STAGE_DIR)/$(1).log 2>&1 || { tail -20 $(STAGE_DIR)/$(1).log; exit 1; }
+		> $(STAGE_DIR)/$(1).log 2>&1; status=$$$$?; log=$(STAGE_DIR)/$(1).log; \
+	for attempt in 2 3; do \
+		[ $$$$status -eq 3 ] || break; \
+		log=$(STAGE_DIR)/$(1)_retry$$$$attempt.log; \
+		ECO_STAGE=$(1) $(TIMED) $(STAGE_DIR)/$(1)_retry$$$$attempt.time openroad -no_init -no_splash -exit \
+			flow/eco_route.tcl > $$$$log 2>&1; status=$$$$?; \
+	done; \
+	[ $$$$status -eq 0 ] || { tail -20 $$$$log; exit 1; }
 	@cat $(STAGE_DIR)/$(1)_summary.rpt
 endef
 $(eval $(call eco_stage,eco,route))

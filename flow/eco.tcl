@@ -318,58 +318,7 @@ utl::info FLW 80 "[dict size $changed] nets of changed cells are routed again"
 global_route -end_incremental
 mtt_lap "legalization"
 
-# routing of the changed nets
-# the router can stop on a pin without an access point (DRT-1231) on a net that was not touched, and
-# then the wires of every net around that cell are taken up and the routing is run again
-proc mtt_clear_around {inst distance} {
-  set block [ord::get_db_block]
-  set box [$inst getBBox]
-  set margin [mtt_dbu $distance]
-  set cleared 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
-        || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  return $cleared
-}
-
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $stage_dir/${eco_stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $route_log -> name]} {
-    error $message
-  }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error $message
-  }
-  utl::warn FLW 81 "routing attempt $attempt stopped at [$inst getName], [mtt_clear_around $inst 3.0] nets around it cleared"
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose -report_file_name $stage_dir/${eco_stage}_check_fill.rpt
-mtt_check_supplies $stage_dir/${eco_stage}_power_grid.rpt
-mtt_save_stage $eco_stage
-mtt_lap "routing"
-
-set violations [detailed_route_num_drvs]
-estimate_parasitics -global_routing
-mtt_report_stage $eco_stage [list [format "%-32s %d" "router violations" $violations] \
-  [format "%-32s %d" "nets routed again" [dict size $changed]] \
-  [format "%-32s %d" "clock drivers resized" $clock_resized] \
-  [format "%-32s %d" "drivers resized for slew" $slew_resized] \
-  [format "%-32s %d" "nets buffered for slew" $slew_buffered]]
+# routing, with the figures of the repair for the stage report
+set eco_counts [list [dict size $changed] $clock_resized $slew_resized $slew_buffered]
+mtt_write_file $stage_dir/${eco_stage}_counts.tcl "set eco_counts {$eco_counts}\n"
+source flow/eco_route.tcl
