@@ -29,7 +29,12 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
 make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
 
-# the bench exits with 0 after a failure too, so its last line decides
+# the bench exits with 0 after a failure too, so its verdict line decides; Verilator writes its own
+# report after it
 "$out/obj/bench" +verilator+seed+1 +test="$test_name" +period_ns=1 > "$out/$test_name.log" 2>&1 || true
 grep -E "^(case|BENCH|summary)" "$out/$test_name.log" | tail -40
-[ "$(tail -n 1 "$out/$test_name.log")" = "BENCH PASS" ]
+verdict=$(grep -E "^BENCH (PASS|FAIL)" "$out/$test_name.log" | tail -n 1)
+if [ "$verdict" != "BENCH PASS" ] || grep -q "^BENCH FAIL" "$out/$test_name.log"; then
+  echo "bench_case: $test_name failed (verdict: ${verdict:-none})"
+  exit 1
+fi
