@@ -770,6 +770,116 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 35,753
      - -
      - fourth_pass
+   * - E11
+     - First repair round of R9, final; router stopped (DRT-1231) and routed again in the same session
+     - repair
+     - -
+     - -
+     - -
+     - -
+     - 8,141 router
+     - 35,753
+     - -
+     - fifth_pass
+   * - E12
+     - The same round, routed again in a new session
+     - repair
+     - -26.7
+     - -72
+     - -35.4 (FF)
+     - -
+     - 0 router
+     - 35,753
+     - -
+     - fifth_pass
+   * - E13
+     - Second repair round, final
+     - repair
+     - -29.2
+     - -40
+     - +3.5 (FF)
+     - -
+     - 0 router
+     - 35,753
+     - -
+     - fifth_pass
+   * - E14
+     - Third repair round, final
+     - repair
+     - -29.8
+     - -31
+     - -4.6 (FF)
+     - -
+     - 0 router
+     - 35,753
+     - 48,723
+     - fifth_pass
+   * - S9
+     - signoff run of E14, final: 23 checks pass; slack and clocks open
+     - sign-off
+     - -29.8 (signoff, SS)
+     - -31
+     - -4.6 (FF)
+     - -
+     - 0 (drc)
+     - 35,753
+     - 48,723
+     - fifth_pass
+   * - P21
+     - Base placement on a clean clone (commit 10df4ec)
+     - placement
+     - +10.5
+     - 0
+     - -
+     - 0
+     - -
+     - 39,725
+     - -
+     - fifth_pass
+   * - C12
+     - Clock tree of P21
+     - clock tree
+     - +10.9 (estimate), -98.2 (global routes)
+     - 0
+     - +7.5 (FF)
+     - -
+     - -
+     - 39,725
+     - -
+     - fifth_pass
+   * - R10
+     - Routing of C12, extracted
+     - routing
+     - -54.5
+     - -557
+     - -20.8 (FF)
+     - -
+     - 0 router
+     - 39,725
+     - -
+     - fifth_pass
+   * - E15
+     - First repair round of R10, clean clone
+     - repair
+     - -7.5
+     - -15
+     - -6.8 (FF)
+     - -
+     - 0 router
+     - 39,725
+     - -
+     - fifth_pass
+   * - E16
+     - Second repair round, clean clone
+     - repair
+     - +10.0
+     - 0
+     - +4.2 (FF)
+     - -
+     - 0 router
+     - 39,725
+     - -
+     - fifth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -870,3 +980,11 @@ E10 ran by make on R7 with the flow of commit b67879e, and the figures of E8 and
 round's reading of their extracted layouts. P20, C11 and R9 ran by make with the flow of commit
 b67879e after S8. R9's figures are those of its extraction at the start of the first repair round,
 which was then stopped.
+
+E11 to E14 and S9 belong to the fifth pass, described in the record "Fifth pass". E11 ran by make
+with the flow of commit 80fcc47 and E12 to E14 with that of commit 1d5693f, on R9, with the base
+outline's E10 taken as built (``make -o build/mtt/base/6_final.odb``, since the repair rounds'
+scripts changed after E10 was made). Each round's figures are the next round's reading of its
+extracted layout, and E14's those of the final report. P21, C12, R10 and E15 to E17 ran by make on a
+clean clone of commit 80fcc47, moved to commit 10df4ec before its repair rounds (the stages before
+them have the same inputs in both), and S10 is its ``make signoff OUTLINES=base``.

@@ -24,20 +24,20 @@ mtt_final,bench_full_load_end_ns,12963
 mtt_final,bench_full_load_start_ns,2963
 mtt_final,bench_hit_latency_cycles,9
 mtt_final,bench_hit_throughput_pct,100
-mtt_final,bench_idle_end_ns,16081
-mtt_final,bench_idle_start_ns,14081
+mtt_final,bench_idle_end_ns,16082
+mtt_final,bench_idle_start_ns,14082
 mtt_final,bench_scan_cycles,1024
 mtt_final,bench_scan_lookup_pct,75
-mtt_final,cell_area_um2,8159.76
+mtt_final,cell_area_um2,8347.66
 mtt_final,core_area_um2,35734.6
 mtt_final,die_area_um2,37414
-mtt_final,excepted_endpoints,944
+mtt_final,excepted_endpoints,976
 mtt_final,exceptions,12
-mtt_final,hold_slack_ns,-0.092251
+mtt_final,hold_slack_ns,-0.004636
 mtt_final,max_delays_ns,1
 mtt_final,period_ns,1
-mtt_final,power_mw,100.38
-mtt_final,setup_slack_ns,-0.30233
-mtt_final,synth_cells,37747
-mtt_final,timed_endpoints,45134
-mtt_final,wire_length_um,628685
+mtt_final,power_mw,99.6801
+mtt_final,setup_slack_ns,-0.029762
+mtt_final,synth_cells,38013
+mtt_final,timed_endpoints,46212
+mtt_final,wire_length_um,652064
