@@ -47,6 +47,7 @@ endef
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault clean FORCE ci bench-case7
+.PHONY: bench-case8 bench-case9 bench-protect bench-protect-fault
 .PHONY: cts route eco eco2 eco3 final gds views signoff picture power-sources compare-pins compare-pins-fault correlate
 
 all:
@@ -360,10 +361,40 @@ FORCE:
 -include model/Makefile.model
 include scripts/own_checks.mk
 
-# directed run for design review row F2, outside the sign-off bench list because it fails on the
-# present RTL (a listed miss)
+# the sign-off bench holds twelve runs at most and may not reach inside the design, so the directed runs
+# of review rows F2 and F3 and the region-way protection monitor run here, on every sign-off run too
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(chr(34) + r + chr(34) for r in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
 bench-case7:
 	bash scripts/bench_case.sh case7
+
+bench-case8:
+	bash scripts/bench_case.sh case8
+
+bench-case9:
+	bash scripts/bench_case.sh case9
+
+bench-protect:
+	bash scripts/bench_case.sh $(BENCH_RUNS) $(foreach seed,2 3 4 5,"test=random_mix seed=$(seed)") case7 case8 case9
+
+# each fault is a copy of the RTL under build/bench_fault/NAME, and the run named with it must fail on the
+# monitor's own check: a record that loses its stale tail, a region record released by the first unmarked
+# lookup, and a region record left out of protected_ways until its tail loads
+BENCH_FAULTS = protect_no_stale_tail:case8 protect_early_region_release:case9 protect_hidden_region_record:case9
+
+define bench_fault
+	@mkdir -p build/bench_fault/$(1)
+	@$(PYTHON) tests/faults/$(1).py --rtl rtl --out build/bench_fault/$(1)/rtl
+	@if BENCH_OUT=build/bench_fault/$(1) BENCH_RTL=build/bench_fault/$(1)/rtl bash scripts/bench_case.sh $(2) \
+		> build/bench_fault/$(1)/$(2).out 2>&1; then \
+		echo "bench-protect-fault: $(2) passed with the fault $(1)"; exit 1; fi
+	@grep -q "^BENCH FAIL $(2) .*region-way protection" build/bench_fault/$(1)/$(2).out \
+		|| { tail -20 build/bench_fault/$(1)/$(2).out; echo "bench-protect-fault: no monitor failure with $(1)"; exit 1; }
+	@echo "bench-protect-fault: the monitor rejects $(1) in $(2) as expected"
+
+endef
+
+bench-protect-fault:
+	$(foreach fault,$(BENCH_FAULTS),$(call bench_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault)))))
 
 # continuous integration, as .ci/run calls it
 ci:

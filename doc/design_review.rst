@@ -18,6 +18,10 @@ changes made for D1, S6, C7 and C8, the synthesis of gated registers with a sync
 clock trunk were reviewed in the same way, which gave rows G1 to G3. The same review worked the
 response queue, the readies, the table's staging cycle by cycle, the reset of gated registers, the
 test enable of every gate and the protection rule with commands, wraps and fences without a fault.
+Row F2 was then fixed in the RTL with protection records. That change was reviewed in the same way,
+which gave rows F3 and H1 to H7, and its second form, which also covers region fills, gave rows K1 to
+K7. That review found no cycle in which a slot that the rule protects was left unprotected in its
+runs, and no take of a record when none was free.
 
 .. list-table::
    :header-rows: 1
@@ -329,15 +333,11 @@ test enable of every gate and the protection rule with commands, wraps and fence
        first. The specification's bound, that each wait ends within one page walk of the protecting
        entries plus the replay of their lookups, does not hold.
      - minor
-     - Open. Bound the written protection by the write's own replays. Record the replay-list tail at the
-       broadcast and clear that slot's protection once this row has passed L6 (or after a fixed
-       count from the write), and do not reload it from unrelated replays. Do not put a slot that a
-       command wrote invalid on the written list. Alternatively let a fill whose ways are both
-       protected start its read, and go back to waiting only if both rows are valid.
-     - A directed test like the scratch test ``rev_protect`` (two region fills of one set
-       back to back under page misses of another set every 6 cycles, then a third key of the set,
-       with and without an invalidate of the first): the third key's region fill must start within
-       a few cycles of its arrival, since no slot of its set has a page entry or a replay outstanding
+     - Fixed with row F3, as proposed: the list of the last two slots written and its settle count
+       are gone, and the record of each write ends when the last lookup that the write replays has
+       passed L6, without reloading from unrelated replays. A command's write takes no record.
+     - the protection monitor's per-cycle checks in ``make bench-protect``; the scratch test
+       ``rev_protect`` that showed the case was not made a bench run
    * - G2
      - ``flow/sync_reset_map.v`` puts the port handshake pins back into leaf clock gate enables.
        Tracing every gate enable of the synthesized netlist back to its input ports (synthesis of
@@ -394,8 +394,141 @@ test enable of every gate and the protection rule with commands, wraps and fence
        protection of the last two slots written lapses 15 cycles after a write when no replay runs, so
        with walks of hundreds of cycles it does not cover the window.
      - serious
-     - Open, the RTL still follows the rule of S6. In the message model the lookups that a page fill
-       replays also protect its slot until they pass L6 unmarked, and with that rule the model passes.
+     - Fixed. Protection records in ``mtt_pending`` hold the slot of each page fill that writes its
+       line, from the fill's L3 cycle until the last lookup that it replays (the record's tail) has
+       passed L6 unmarked; a stale-marked lookup of the slot goes round the list again and becomes the
+       tail. A writing page fill waits at the fill port for a free record. The message model keeps the
+       same rule.
      - the message model's copy without that protection, which ``make model`` requires to fail on the
-       progress assertion; the bench run ``case7`` (``make bench-case7``), which fails on the present
-       RTL in its trial with ``resp_ready`` held low
+       progress assertion; the bench run ``case7`` (``make bench-case7``), which failed on the RTL of
+       S6 in its trial with ``resp_ready`` held low and passes now; the protection monitor bound into
+       the design in every run of ``make bench-protect``
+   * - F3
+     - Found by the review of the first form of the F2 fix. The lookups replayed after a region fill
+       were protected only through the last two slots that the sequencer wrote. A third region write
+       anywhere in the block pushed a slot out of that list while its lookups still waited to be
+       replayed, and a region fill of another key of the set could then take the way. In random_mix
+       seed 1 at cycle 36,814 the replays after the region fills of both ways of set 0x70 had not
+       passed L6, the list held slots 0x0E2 and 0x0E1, and a fill took way 0 without giving up.
+     - serious
+     - Fixed. A region fill that writes takes a protection record at its broadcast, loads the tail
+       from its completion and frees it like a page fill's record. The list of the last two slots
+       written and its settle count are removed. The records number five, so that a page fill and a
+       region fill can each have one open; a held region fill starts only when a record is free
+       beyond one that a granted page fill will take.
+     - the protection monitor in ``make bench-protect`` (random_mix seeds 1 to 5 failed on the first
+       form of the fix and pass now); ``make bench-protect-fault``
+   * - H1
+     - A region fill judges protection at its start and chooses its way five or six cycles later. A
+       way that becomes protected in between (a new page entry) leaves both ways protected at the
+       choice, and the fill then takes the way opposite the victim counter, evicting a protected way
+       without giving up. Random_mix seeds 1 to 5 gave 4, 0, 4, 1 and 1 such choices.
+     - minor
+     - Open. The window is short, the evicted entries are marked stale and walk again, and no result
+       is wrong. The specification and the interface's collision table state it. The message model
+       leaves the cycles between start and choice out.
+     - the protection monitor counts such choices as allowed by the specification
+   * - H2
+     - A replayed lookup that misses its page again while all 48 entries are in use joins the overflow
+       list, and if it is its record's tail the record ends at that pass, leaving the slot unprotected
+       until an entry frees and the list is replayed.
+     - minor
+     - Kept, and the text corrected: a lookup protects through the entry that it allocates or merges
+       into, and not while it waits in the overflow list, since holding a record for the overflow
+       list would make records wait on fills, which wait on records.
+     - not driven by any run (no run reached a tail into the overflow list)
+   * - H3
+     - A writing page fill waits at the fill port while all records are taken, and a stale-marked
+       lookup of any key of the set became a record's new tail, so writes to the set could extend
+       the wait; the interface did not describe the wait.
+     - minor
+     - Fixed in part: a record's tail moves only with a stale-marked lookup of its own slot. The
+       interface states that ``fill_ready`` stays low while a writing page fill waits for a record,
+       that the wait ends once the replays pass with ``resp_ready`` high, and that writes to the slot
+       and blocking scans extend it without a bound inside the block.
+     - ``make bench-protect`` (stale_fill, miss_storm); the longest measured waits are in the
+       specification
+   * - H4
+     - Documents still described the protection of row S6 and row F2 as open after the change.
+     - minor
+     - Fixed: specification, interface, protocol model notes, integration notes, bench notes and
+       README.
+     - reading of the documents
+   * - H5
+     - No bench run failed when the stale-marked lookup no longer moved its record's tail; only a
+       scratch checker saw the window.
+     - minor
+     - Fixed: the protection monitor, bound into the design by ``scripts/bench_case.sh`` (the sign-off
+       bench may not reach inside the design), and the directed run ``case8``.
+     - ``make bench-protect-fault``, which requires the monitor to fail case8 on a copy of the RTL
+       without the tail move
+   * - H6
+     - The records' assertion checked bookkeeping only, and not that one slot has at most one record.
+     - minor
+     - Fixed: ``$onehot0`` over the records that match the slot at a take, a free record found at
+       every take, and no two takes on one free record.
+     - the assertions fire on copies of the RTL without the record claims or the open flags
+       (scratch runs of the review)
+   * - H7
+     - The records' tail registers sit on leaf clock gates whose enables carry the L6 stale decision
+       and the broadcast-set compare from the sequencer, and a gate enable settles earlier than a
+       data input.
+     - minor
+     - Open until measured: all inputs are registers and none is a result of the table's loop. If the
+       next placement shows these enables near the limit, the tail registers move behind the table's
+       unit gate like the loop's state.
+     - setup of the records' gate enables in the next placed run (row K6)
+   * - K1
+     - A page fill whose entry was marked stale after the fill port's check still writes and takes a
+       record, so its way can become protected between a region fill's start and its choice. In
+       random_mix seed 3, set 0x71, such a record appeared at cycle 35,341, the held region fill
+       started at 35,342 on the protected ways of the cycle before, and at its choice at 35,348 both
+       ways were protected, so it evicted way 0 and marked three page entries stale.
+     - minor
+     - Open, with row H1: no result is wrong, and the cost is walks again for one set. The fix
+       proposed is to drop the write of a page fill whose slot was broadcast between its check and
+       its L3 cycle, or to choose on the ways protected at the start.
+     - the monitor's count of choices with both ways protected and no give-up
+   * - K2
+     - The protection monitor judged only the outcome of each way choice, counted a way protected
+       only after 16 cycles, and started a region fill's protection at its L6 pass. A copy of the RTL
+       that hid a region record from the protected ways until its tail loaded passed every run.
+     - minor
+     - Fixed: the monitor checks in every cycle that the rule's protection of the presented set
+       shows in the protected ways a cycle later and that every protected slot is held by a record
+       or an open page entry, with a region fill's protection from the cycle after its broadcast.
+     - ``make bench-protect-fault``, with a copy of the RTL whose region records release at the first
+       lookup that passes L6
+   * - K3
+     - No directed run covered a region fill's record: case7 and case8 passed on copies of the RTL
+       with no region records.
+     - minor
+     - Fixed: the directed run ``case9`` (a region fill of key A with its replays held back, two
+       region fills of other sets, then key B's region fill of A's set), with ``resp_ready`` held low
+       and pulsing.
+     - ``make bench-case9``, part of ``make bench-protect``
+   * - K4
+     - The interface said that with ``resp_ready`` low the wait for a record lasts until the response
+       queue drains, and that the fill port stays open for page fills while a region fill waits; it
+       left out commands and blocking scans.
+     - minor
+     - Fixed in the interface and the specification (row H3).
+     - reading of the documents
+   * - K5
+     - Documents cited row F3 before it existed and still called F2 open.
+     - minor
+     - Fixed with row H4.
+     - reading of the documents
+   * - K6
+     - ``fill_slot_request`` now passes through the record count on its way to the L0 plan, which
+       decides ``lookup_ready`` and the reservations, and the records' tail gates carry the stale
+       decision (row H7). Neither path has been timed.
+     - minor
+     - Open until the next placement of both outlines, whose timing reports these paths.
+     - setup of ``lookup_ready``, the plan registers and the records' gate enables in the next
+       placed run
+   * - K7
+     - Nothing ran the protection monitor automatically.
+     - minor
+     - Fixed: continuous integration runs ``make bench-protect`` and ``make bench-protect-fault``.
+     - the CI run

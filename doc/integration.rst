@@ -457,10 +457,13 @@ Known weaknesses
      - The base outline is signed off (run S8 on E10). The final outline has not been rebuilt from that
        netlist, and its figures and views are still the second pass's (E1, S2), which miss setup,
        hold, clock skew and slew, signal slew and idle power. The README lists each miss.
-   * - Region-way protection (design review row F2)
-     - A region fill that arrives after a page fill of a way is written and before the lookups that it
-       replays read the row again can take the way. Two keys of one region set that take turns in one
-       way in this manner never complete their lookups.
+   * - Fill waits for a protection record
+     - A page fill that writes its line waits at the fill port (``fill_ready`` low) while the
+       protection records are taken, and a record frees only when the lookups replayed after its
+       fill have passed the pipeline. The wait cannot end while ``resp_ready`` is low and the
+       response queue is full (349 cycles in the bench's stale-fill run), and commands to the same
+       region set and blocking scans lengthen it, without a bound inside the block under a sustained
+       command stream to one set.
 
 The SRAM macros are abstract models characterized at one typical condition, so every macro timing and
 power figure, and the block's figures that depend on them, are estimates.

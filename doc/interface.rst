@@ -246,8 +246,12 @@ queue holds a response.
 
 ``miss_valid`` is high while a pending entry has a miss to send. Misses are sent in any order, and no
 two outstanding misses share a pending index. ``fill_ready`` is low during reset and the clear sweep,
-and while an earlier fill waits for its macro slots. It never waits for ``miss_ready``, so a walker
-that takes one miss at a time cannot deadlock the block.
+while an earlier fill waits for its macro slots, and while an earlier region fill waits for the
+invalidation engine, which holds one region fill at a time. It is also low while an earlier page fill
+that writes its line waits for a protection record, as described under Commands and scans. That wait
+cannot end while ``resp_ready`` is low and the response queue is full, and under a sustained stream of
+commands to one region set the block puts no bound on it. ``fill_ready`` never waits for
+``miss_ready``, so a walker that takes one miss at a time cannot deadlock the block.
 
 ``cmd_ready`` is low during reset and the clear sweep, from the acceptance of a command until its
 fence word has transferred, while the dead list is full, and during a blocking scan. Like
@@ -610,12 +614,35 @@ key, whether or not it writes a row, so that a region fill in flight for that ke
 
 A region fill that is taken writes its row with the generation incremented, unless its key is already
 valid in the set. It takes an invalid way of the set first. A valid way is protected while a page miss
-of its slot waits for its fill, and while the lookups replayed after a region write to that way have
-not passed L6. The fill takes an unprotected way, and the way given by a free-running counter only
-when both ways are free of protection. While both ways are protected the fill waits, and its lookups
-with it, while commands and page fills go ahead. It stops waiting and replaces the way given by the
-counter once another region fill has been accepted behind it, or after 1,023 cycles. While a fill
-waits, the fill port stays open for page fills.
+of its slot waits for its fill in a pending entry, and while the lookups that a region fill of that way
+or a page fill under its slot replayed have not all passed L6 without being marked stale. A lookup that
+waits on the overflow list protects nothing. That list is replayed only when an entry frees, which
+needs a fill, and a page fill can be waiting for a protection record, described below, so a record kept
+for such a lookup could wait for a fill that waits for it. The fill takes an unprotected way, and the
+way given by a free-running counter only when both ways are free of protection. While both ways are
+protected the fill waits, and its lookups with it, while commands go ahead. It stops waiting once
+another region fill has been accepted behind it, or after 1,023 cycles. The fill judges the protection
+in the cycle before its start, but it chooses its way some cycles later, when its read of the set
+returns. When both ways are protected at the choice, whether or not it has stopped waiting, it replaces
+the way other than the counter's. The outcome is given in section Ordering and collisions.
+
+The replayed lookups are followed by five protection records, each of which holds one region slot. A
+region fill or a page fill that writes takes a record, and a record is released when the last lookup
+that its fill replayed passes L6 without being marked stale. A lookup that is marked stale keeps the
+protection only if it hit the region in that slot. A page fill that writes waits at the fill port, with
+``fill_ready`` low, until a record is free, or until two are free while the invalidation engine holds a
+region fill, so that the held fill always finds one. While the records are full the fill port is
+therefore closed to page fills that write, including those that would end a protection, and to every
+fill behind them. A region fill waits in the invalidation engine until a record is free beyond one that
+a granted page fill has still to take. Neither wait gives up, and neither depends on the walker,
+because records are released only as replayed lookups pass L6.
+
+Replays need a response-queue entry, so a wait for a record cannot end while ``resp_ready`` is low and
+the queue is full. It ends once ``resp_ready`` is high and the lookups up to a record's last one have
+passed L6. A reregister or invalidate of a key of the region set, or a region fill that writes a row of
+it, marks that last lookup stale if it is in L2 to L6 and sends it round the replay list again. A
+blocking scan holds every replay for up to 258 cycles. Both extend the wait, and under a sustained
+stream of commands to one set nothing in the block bounds it.
 
 Every generation wraps from 255 to 0. The fence word of a command is presented once its write slot
 has passed, any blocking scan that its write started has ended, and every response produced before
@@ -764,13 +791,18 @@ row or macro slot.
    * - Region fill for a resident key
      - Discarded without being counted, and its lookups are replayed.
    * - Region fill and page misses, one region set
-     - The fill does not replace a way whose key has a page miss waiting or lookups being replayed
-       after its own region fill. With both ways protected it waits, as described under Commands and
-       scans, so keys that collide in one set take turns and every lookup completes. With more keys
-       than ways colliding, a lookup can wait for several walks of the other keys. A region fill that
-       arrives after a page fill of the way is written and before its replayed lookups read the row
-       again can still take the way (specification, Region fills), and in that case the lookups of two
-       keys taking turns in one way do not complete.
+     - A way is protected while its key has a page miss waiting in a pending entry, or lookups being
+       replayed after a region fill of the way or a page fill under its slot that have not yet passed
+       L6 unmarked. The fill does not start while both ways are protected, and waits as described
+       under Commands and scans, so keys that collide in one set take turns. With more keys than ways
+       colliding, a lookup can wait for several walks of the other keys. A fill that gives up after
+       1,023 cycles, or because another region fill waits behind it, may replace a protected way. A
+       fill that started with a way free chooses its way some cycles later and replaces a protected
+       way when both are protected at the choice, which happens when a way becomes protected in
+       between, by a page miss of its key or by a page fill whose entry was marked stale after the
+       fill port checked it. In either case the page misses of the replaced key are marked stale, its
+       lookups miss the region and walk again, and no translation is wrong. The window between the
+       start and the choice is open (design review, rows H1 and K1).
    * - Command and command
      - Executed one at a time in arrival order. Fence words leave in command order.
    * - Command and region fill, one set or slot

@@ -316,10 +316,13 @@ copy with the fix removed (412,596 states, 4 s, 46 steps) a fill waits with both
 write of one protecting page fill ends the wait, and the fill takes that way before its lookups
 replay. There the timing comes by itself. The fix, applied in the message model, is that the lookups
 a page fill replays also protect its slot until they pass the translate step unmarked. The RTL
-still follows the first rule. Its protection of the last two slots written lapses 15 cycles after a
-write when no replay runs, so with walks of hundreds of cycles and no other replays it does not
-cover the release. The bench run ``case7`` drives the case into the RTL and fails when the replay
-is held back by ``resp_ready`` (``make bench-case7``, outside the sign-off bench list).
+first followed the first rule, protecting the lookups replayed after a region fill by the last two
+slots that the sequencer wrote, for 15 cycles after a write when no replay ran. The bench run
+``case7`` drove the case into that RTL and failed when the replay was held back by ``resp_ready``.
+The RTL now keeps the rule of the model with protection records (specification, Region fills): a
+record holds the slot of each written page or region fill until the last lookup that the fill
+replays has passed L6 unmarked. ``case7`` and ``case8`` pass on it, with the bench's protection
+monitor checking the rule in every run (``make bench-protect``).
 
 Without the region-way protection the message model fails after 45 steps. Keys 1 and 2 again take
 turns in way 0, and each region fill evicts the other key while its lookup waits to be replayed
@@ -421,9 +424,10 @@ leave out the way choice within a page set and more than one page way.
      - Cycle timing: the sequencer's read and write are one step, a page fill is written in the step
        that takes it, and the late-merge window is absent. One page set. A dead-list depth of 1.
        For the region-way protection, the registered protected ways, the cycles between the
-       sequencer's start and its read, other region sets and the RTL's form of the protection by the
-       last two slots written. Replays leave in any order, and with both ways free of protection the
-       fill may take either. The three-lookup copy also leaves out host commands.
+       sequencer's start and its read, other region sets, and the RTL's protection records with their
+       count of five, the waits for a free record and a lookup that waits in the overflow list.
+       Replays leave in any order, and with both ways free of protection the fill may take either.
+       The three-lookup copy also leaves out host commands.
    * - Pipeline model
      - More than one key and region way, so evictions and marking by set of other keys' lookups, which
        the message model covers. A run with two keys in one way explored 20.9 million states without

@@ -225,29 +225,167 @@ entry that a key makes after its region fill is always marked stale before its p
 fill is dropped, the lookup misses the region again and no lookup of those keys ever completes.
 
 A valid way is therefore protected while a page entry of its slot is valid and not stale, and while
-the lookups replayed after a region write to it have not all passed L6. The second condition covers
-the cycles between a region fill and the page misses of its lookups. The table reports the protected
-ways of the set that the sequencer presents, and the last two slots written stay protected until the
-replay list has been empty, with no replay waiting, for eight cycles.
+the lookups that a fill of the slot replays have not all passed L6 without a stale mark. Such a fill
+is a region fill that wrote the way or a page fill written under its slot. The second condition covers
+the cycles after a fill in which its lookups wait in no entry, until they read the region row again.
+The table reports the protected ways of the set that the sequencer presents, from a register whose
+inputs are all flops.
+
+The lookups that fills replay are followed by five records, each of which holds a region slot and the
+payload row of the last lookup that its fill replays. A page fill that writes its line takes a record
+when its slot is in L3, as the page macros latch its write. A region fill that writes its row takes a
+record at its broadcast, one edge after the write. A fill reopens the record of its slot if one is
+valid. Otherwise a page fill takes the lowest free record and a region fill the highest, so that both
+can take one in the same cycle, and when both take the same slot in that cycle they share one record.
+One edge after the fill's slot has passed L6 and freed the entry, the record takes the last row of the
+entry's list of waiting lookups as its tail. The replay list is a queue and replayed lookups reach L6
+in its order, so every lookup of that list has passed L6 once the tail has. A lookup that is stale at
+L6 rejoins the list at its end and is replayed again, and if it hit the region in the record's slot it
+becomes the record's tail. A stale lookup that no longer hits the slot, because its key was
+invalidated or its way was replaced, gains nothing from the slot and leaves the tail as it is. A record
+is released when its tail passes L6 without a stale mark, whether the lookup hits, faults or misses.
+
+A replayed lookup that misses the page again is protected from the next edge on by the entry that it
+allocates or merges into, through the table's staging register. When every entry is in use it joins the
+overflow list instead, and it protects nothing while it waits there, so a region fill of another key of
+the set can take the way and the lookup then walks the region again. Keeping the record until such a
+lookup passes L6 again would make the release wait for a fill, because the overflow list is replayed
+only when an entry completes, while a page fill that finds no record free waits at the fill port, so
+records and fills could wait on each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Register, per record
+     - Bits
+     - Contents
+   * - ``guard_valid``
+     - 1
+     - The record protects ``guard_slot``
+   * - ``guard_page_open``
+     - 1
+     - A page fill has taken the record and its tail is not yet known. Set at the take in L3 and
+       cleared one edge after the fill's slot has freed the entry in L6.
+   * - ``guard_region_open``
+     - 1
+     - A region fill has taken the record and its tail is not yet known. Set at the broadcast and
+       cleared one edge after the write slot has freed the entry in L6.
+   * - ``guard_slot``
+     - 9
+     - Region slot of the fill
+   * - ``guard_tail``
+     - 6
+     - Payload row of the last lookup that the fill replays. Loaded with the open flag's clearing, and
+       moved to every lookup of the slot that is stale at L6.
+
+The entry protects the slot up to the cycle in which the page fill's slot passes L6, and the record
+from the cycle after that slot leaves L3, so the slot stays protected from the write until the last
+replayed lookup has read the region row again. A region fill's record is valid from the cycle after its
+broadcast, and the protected ways that a later region fill starts on are read at least two cycles after
+that. A record is released only by its own tail at L6, so the protection holds while ``resp_ready``
+holds the replays back and while other lists are replayed. It does not hold a waiting region fill back
+for ever, because the fill gives up after 1,023 cycles or when another region fill waits behind it, as
+described below, and then replaces a protected way if both are still protected at its choice.
+
+A page fill that writes asks for its fill slot only while a record is free, or two while a region fill
+is held in the invalidation engine, from its hand-over to the engine until its write slot. The
+sequencer starts a held region fill only while a record is free beyond one that a granted page fill has
+still to take. Both decisions read registers that lag by one cycle. A page fill that is granted in the
+cycle before the start asked for its slot two cycles before it, when the fill may not yet have been
+held, and it is kept out of the start's count by the ``page_granted`` term of ``record_room``, which
+holds back the record of a page fill from its grant until it takes the record in L3. A page fill that
+asks in the cycle before the start or later is granted at the start at the earliest, and it has seen
+the fill held, because a held fill waits at least two cycles before it can start, so it has asked only
+while two records were free. A record is therefore free for every take. At most one record is open for
+a page fill, because the fill port takes one fill at a time and a fill reaches L3 only after the one
+before it has left L7, and at most one for a region fill, because the sequencer runs one operation at a
+time and a region fill's broadcast comes more than six cycles after the one before. A page fill that
+finds no record waits at the fill port, and a region fill that finds none waits in the holding
+register. The release that either waits for depends only on replays and responses, never on a fill or
+on the sequencer, so neither wait can deadlock. A wait ends at the next release. A replay needs a
+response-queue reservation, so with ``resp_ready`` low the replays stop once the queue is full, and
+from then on no record is released until ``resp_ready`` is high again, since the queue cannot drain
+before. With ``resp_ready`` high the release comes once the replay list has reached a tail, which is
+within the replay of the 64 payload rows. A reregister or invalidate of a key of the set, or a region
+fill that writes a row of it, marks a tail that is in L2 to L6 stale and adds a further pass of the
+list, and a blocking scan holds every replay for up to 258 cycles. Under a sustained stream of commands
+to one set the wait therefore has no bound inside the block. While a page fill that writes waits for a
+record, ``fill_ready`` is low, so the fill port does not stay open for page fills while the records are
+full. The records are flops behind the pending table's unit clock gate, which stays open while a record
+is valid and while a region fill is held, because its entry is valid, so the protected ways and both
+decisions follow the block's state. Once every replayed lookup has passed L6 no record is valid and the
+gate closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Register
+     - Bits
+     - Contents
+   * - ``region_held``
+     - 1
+     - A region fill was held in the invalidation engine in the cycle before
+   * - ``record_room``
+     - 1
+     - In the cycle before, a record was free beyond one that a granted page fill had still to take
+
+The ``guard_tail`` fields have load enables, so synthesis puts them on leaf clock gates, unlike the
+loop flops of the table. The enables of those gates carry the L6 stale decision, which includes the
+compare of the lookup's set with the broadcast set that comes from the sequencer in the north band, and
+the compare of the lookup's slot with the record's. A gate enable closes earlier than a data input by
+the gate's setup and its lead on its registers. The slot request of a page fill passes through the free
+count of the five records, ``region_held`` and ``fill_write`` before it reaches the L0 slot plan, which
+decides ``lookup_ready``, so the record count lengthens that path from the pending table in the south
+band to L0. Neither path has been measured, and both are checked in the next placement (design review,
+row K6). If the gate enables are close, ``guard_tail`` is left out of leaf gating like the loop
+flops.
 
 A region fill takes an invalid way first and then an unprotected one, using the victim counter only
 when both are free of protection. While both ways of its set are protected, the fill waits in the
 invalidation engine's holding register and is not started, and commands go ahead of it. It stops
-waiting and replaces the way given by the victim counter when another region fill is waiting behind
-it at the fill port, or after 1,023 cycles. Waiting never holds up the page fills that end the
-protection, because the fill port is free while the engine holds the region fill, and the fill gives
-up as soon as a second region fill needs the port. Each wait therefore ends within one page walk of the protecting entries
-plus the replay of their lookups, or earlier. In each round of region fills to a set, the last fill of
-the round waits rather than cut short another key's page walk, so at least one key completes in every
-round, and a lookup completes within a number of walker round trips that grows with the number of keys
-that collide in its set.
+waiting when another region fill is waiting behind it at the fill port, or after 1,023 cycles, and
+starts whatever protects the ways. It waits for a free record as well, and never gives that wait up.
+The fill port is free while the engine holds the region fill, but the held fill keeps one record for
+itself, so a page fill that writes, including one that would end the protection, waits at the fill port
+while fewer than two records are free. That wait ends at the next release of a record, which needs only
+replays. Each wait for protection therefore ends within one page walk of the protecting entries, the
+wait of their fills for a record and the replay of their lookups, or earlier. In each round of region
+fills to a set, the last fill of the round waits rather than cut short another key's page walk, so at
+least one key completes in every round, and a lookup completes within a number of walker round trips
+that grows with the number of keys that collide in its set.
 
-The rule leaves one window open (design review, row F2). A page entry stops protecting its way when
-its fill is written, before the lookups that the fill replays read the region row again, and a region
-fill of another key of the set that reaches the sequencer in that window takes the way. Those lookups
-then miss the region and walk again. Three keys in one set, two of them taking turns in one way in this
-manner, never complete. The protocol model closes the window by letting the lookups that a page fill
-replays protect its slot until they pass L6, and the RTL does not yet do so.
+A record can protect a slot for longer than the rule requires in two cases. A stale lookup of the slot
+that the fill did not replay, such as a new lookup of the same key, can become its tail, and a page
+fill whose entry is marked stale after the fill port has checked it still writes and takes a record.
+Both end once the record's tail has passed L6 unmarked. Neither can hold a region fill back beyond its
+bound, since the fill gives up after 1,023 cycles or when another region fill waits behind it,
+whatever protects the ways.
+
+A region fill starts on the protected ways registered in the cycle before its start, but it chooses its
+way when the rows that it read reach L2, some cycles later. When both ways are protected at the choice
+it replaces the way opposite the victim counter, whether or not it has given up waiting. A way can
+become protected between the start and the choice, by a page entry that a lookup of its key allocates,
+or by the record of a page fill whose entry was marked stale after the fill port's check, which is the
+second case above. The fill then replaces a protected way without having given up, and that can be the
+way that the rule protected at the start. The page entries of the replaced key are marked stale, so
+their walks are lost and their fills dropped, and its lookups miss the region and walk again. No lookup
+returns a wrong translation, because the write increments the slot's generation and broadcasts the slot
+like every region write. Such a replacement cuts short a walk that the round argument above assumes a
+waiting fill leaves alone, so it can add rounds for the replaced key. The window is open (design
+review, rows H1 and K1).
+
+A protection by the page entries alone leaves a window open (design review, row F2). A page entry is
+freed when the slot of its fill passes L6, before the lookups that the fill replays read the region
+row again. A region fill of another key of the set that reached the sequencer in that window would
+take the way, those lookups would miss the region and walk again, and with three keys in one set two of
+them could take turns in one way in this manner and never complete. A protection of the lookups
+replayed after a region fill by the last two slots that the sequencer wrote leaves a like window
+(design review, row F3), because a third region write anywhere in the block pushes a slot out while its
+lookups still wait. The records close both windows with the rule of the protocol model, in which the
+lookups that a region fill of the way or a page fill under its slot replays protect the slot until
+they pass L6 unmarked.
 
 Invalidation engine and fences
 ------------------------------

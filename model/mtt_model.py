@@ -392,7 +392,7 @@ class Mtt:
         """Way that a region fill takes, or None while it has to wait.
 
         An invalid way comes first. A valid way is protected while a page entry of its slot waits or
-        lookups replayed after its own region fill have not passed L6. A fill never takes a protected
+        lookups replayed after a page or region fill of the slot have not passed L6. A fill never takes a protected
         way while it can wait, and it waits while both ways are protected, unless must_place is set
         (another region fill waits behind it, or it has waited 1,023 cycles).
         """

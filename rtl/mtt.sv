@@ -145,6 +145,8 @@ module mtt
   logic [ENTRY_BITS-1:0] stale_query_entry;
   logic stale_query_result;
   logic [1:0] protected_ways;
+  logic region_fill_held;
+  logic record_room;
 
   // fence accounting
   logic [4:0] responses_ahead;
@@ -298,6 +300,8 @@ module mtt
     .stale_query_entry(stale_query_entry),
     .stale_query_result(stale_query_result),
     .protected_ways(protected_ways),
+    .region_fill_held(region_fill_held),
+    .record_room(record_room),
     .count_stale_fill(count_stale_fill),
     .entries_in_use(entries_in_use)
   );
@@ -347,6 +351,8 @@ module mtt
     .stale_query_entry(stale_query_entry),
     .stale_query_result(stale_query_result),
     .protected_ways(protected_ways),
+    .record_room(record_room),
+    .region_fill_held(region_fill_held),
     .broadcast_valid(broadcast_valid),
     .broadcast_set(broadcast_set),
     .broadcast_way(broadcast_way),

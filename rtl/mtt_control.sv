@@ -50,6 +50,8 @@ module mtt_control
   output logic [ENTRY_BITS-1:0] stale_query_entry,
   input  logic stale_query_result,
   input  logic [1:0] protected_ways,
+  input  logic record_room,
+  output logic region_fill_held,
 
   output logic broadcast_valid,
   output logic [7:0] broadcast_set,
@@ -264,6 +266,7 @@ module mtt_control
   end
 
   assign stale_query_entry = fill_entry;
+  assign region_fill_held = fill_held;
 
   // a fill keeps one dead-list entry free for the command that is held or may be accepted now
   assign dead_fill_room = ({1'b0, dead_entries} + {3'd0, command_held & command_known & ~command_written} + {3'd0, command_room}) < 4'd4;
@@ -282,6 +285,7 @@ module mtt_control
     .fill_fields(fill_fields),
     .stale_query_result(stale_query_result),
     .protected_ways(protected_ways),
+    .record_room(record_room),
     .fill_behind(region_fill_valid),
     .dead_fill_room(dead_fill_room),
     .blocking_busy(blocking_busy),

@@ -31,6 +31,7 @@ module mtt_fill_port
   output logic [33:0] fill_tag_row,
   output logic [63:0] fill_data_row,
   output logic fill_write,
+  output logic slot_granted,
 
   output logic region_fill_valid,
   input  logic region_fill_ready,
@@ -169,6 +170,7 @@ module mtt_fill_port
   assign fill_way = entry_victim;
   assign fill_tag_row = {echo_slot, echo_generation, entry_key[23:8], 1'b1};
   assign fill_data_row = {data_parity, 1'b0, ~fill_not_present, fill_payload[60:0]};
+  assign slot_granted = (state == FILL_SLOT && fill_slot_grant) || state == FILL_FLIGHT;
 
   // region fill to the sequencer
   assign region_fill_valid = state == FILL_REGION;

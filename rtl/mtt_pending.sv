@@ -66,6 +66,8 @@ module mtt_pending
   output logic stale_query_result,
 
   output logic [1:0] protected_ways,
+  input  logic region_fill_held,
+  output logic record_room,
   output logic count_stale_fill,
   output logic [6:0] entries_in_use
 );
@@ -133,8 +135,11 @@ module mtt_pending
 
   logic replay_list_valid;
   logic [ROW_BITS-1:0] replay_list_head;
+  logic [ROW_BITS-1:0] completed_tail;
   logic replay_list_pop;
   logic [1:0] page_protected;
+  logic fill_port_slot_request;
+  logic slot_granted;
 
   mtt_pending_table #(
     .PENDING_DEPTH(PENDING_DEPTH)
@@ -176,6 +181,7 @@ module mtt_pending
     .miss_sent_entry(miss_sent_entry),
     .replay_list_valid(replay_list_valid),
     .replay_list_head(replay_list_head),
+    .completed_tail(completed_tail),
     .replay_list_pop(replay_list_pop),
     .stale_query_entry(stale_query_entry),
     .stale_query_result(stale_query_result),
@@ -220,7 +226,7 @@ module mtt_pending
     .take_fill(take_fill),
     .write_stage_kind(stage_kind[3]),
     .write_stage_entry(stage_aux[3][ENTRY_BITS-1:0]),
-    .fill_slot_request(fill_slot_request),
+    .fill_slot_request(fill_port_slot_request),
     .fill_slot_grant(fill_slot_grant),
     .fill_slot_entry(fill_slot_entry),
     .fill_set(fill_set),
@@ -228,6 +234,7 @@ module mtt_pending
     .fill_tag_row(fill_tag_row),
     .fill_data_row(fill_data_row),
     .fill_write(fill_write),
+    .slot_granted(slot_granted),
     .region_fill_valid(region_fill_valid),
     .region_fill_ready(region_fill_ready),
     .region_fill_entry(region_fill_entry),
@@ -238,54 +245,152 @@ module mtt_pending
     .busy(fill_busy)
   );
 
-  // region ways protected from a fill
-  // a row just written stays protected until the lookups replayed after it have passed L6, which covers
-  // the cycles between a region fill and the page misses of its lookups
-  logic [8:0] written_slot_0;
-  logic [8:0] written_slot_1;
-  logic written_valid_0;
-  logic written_valid_1;
-  logic [3:0] settle;
-  logic [1:0] written_protected;
+  // slots owed to replayed lookups
+  // a record holds a region slot from a fill's write until the last lookup that the fill replays passes
+  // L6 unmarked. A written page fill takes one when its slot is in L3, and a written region fill at its
+  // broadcast. One edge after the fill's slot has freed the entry, the record takes the last row of the
+  // entry's list as its tail, and a stale lookup of the slot, which rejoins the replay list at its end,
+  // becomes the tail.
+  localparam int GUARDS = 5;
+
+  logic [GUARDS-1:0] guard_valid;
+  logic [GUARDS-1:0] guard_page_open;
+  logic [GUARDS-1:0] guard_region_open;
+  logic [GUARDS-1:0][8:0] guard_slot;
+  logic [GUARDS-1:0][ROW_BITS-1:0] guard_tail;
+  logic [GUARDS-1:0] page_same;
+  logic [GUARDS-1:0] region_same;
+  logic [GUARDS-1:0] lowest_free;
+  logic [GUARDS-1:0] highest_free;
+  logic [GUARDS-1:0] page_allocate;
+  logic [GUARDS-1:0] region_allocate;
+  logic [GUARDS-1:0] page_hold;
+  logic [GUARDS-1:0] region_hold;
+  logic [GUARDS-1:0] guard_stale;
+  logic [GUARDS-1:0] guard_passed;
+  logic [1:0] guard_protected;
+  logic page_take;
+  logic region_take;
+  logic [8:0] page_slot;
+  logic [8:0] region_slot;
+  logic takes_share;
+  logic page_tail_load;
+  logic region_tail_load;
+  logic translate_pass;
+  logic translate_slot_stale;
+
+  assign page_take = stage_kind[3] == SLOT_PFILL && fill_write;
+  assign page_slot = fill_tag_row[33:25];
+  assign region_take = broadcast_valid && broadcast_slot_valid && stage_kind[1] == SLOT_RWRITE && stage_aux_valid[1];
+  assign region_slot = {broadcast_set, broadcast_way};
+  assign takes_share = page_take && region_take && page_slot == region_slot;
+  assign page_tail_load = stage_kind[7] == SLOT_PFILL;
+  assign region_tail_load = stage_kind[7] == SLOT_RWRITE && stage_aux_valid[7];
+  assign translate_pass = stage_kind[6] == SLOT_LOOKUP && !l6_stale_valid;
+  assign translate_slot_stale = stage_kind[6] == SLOT_LOOKUP && l6_stale_valid && l6_miss_kind == MISS_PAGE;
+
+  for (genvar g = 0; g < GUARDS; g++) begin : g_guard
+    assign page_same[g] = guard_valid[g] && guard_slot[g] == page_slot;
+    assign region_same[g] = guard_valid[g] && guard_slot[g] == region_slot;
+    assign guard_stale[g] = translate_slot_stale && guard_valid[g] && l6_miss_slot == guard_slot[g];
+    assign guard_passed[g] = translate_pass && !guard_page_open[g] && !guard_region_open[g] && l6_miss_row == guard_tail[g];
+  end
+
+  // a take of a slot already held reopens that record. Otherwise a page fill takes the lowest free
+  // record and a region fill the highest, so that two takes in one cycle never meet, and the two fills
+  // share one record when they take the same slot in one cycle.
+  always_comb begin
+    lowest_free = '0;
+    highest_free = '0;
+    for (int g = GUARDS - 1; g >= 0; g--) begin
+      if (!guard_valid[g])
+        lowest_free = GUARDS'(1) << g;
+    end
+    for (int g = 0; g < GUARDS; g++) begin
+      if (!guard_valid[g])
+        highest_free = GUARDS'(1) << g;
+    end
+  end
+
+  assign page_allocate = (page_take && page_same == '0) ? lowest_free : '0;
+  assign region_allocate = (region_take && region_same == '0 && !takes_share) ? highest_free : '0;
+  assign page_hold = page_take ? (page_same | page_allocate) : '0;
+  assign region_hold = region_take ? (region_same | region_allocate | (takes_share ? page_allocate : '0)) : '0;
 
   always_ff @(posedge table_clk) begin
     if (reset) begin
-      written_valid_0 <= 1'b0;
-      written_valid_1 <= 1'b0;
-      settle <= '0;
-    end else if (broadcast_valid && broadcast_slot_valid) begin
-      written_valid_0 <= 1'b1;
-      written_valid_1 <= written_valid_0;
-      settle <= 4'd15;
-    end else if (replay_list_valid || replay_busy) begin
-      settle <= 4'd8;
-    end else if (settle != 4'd0) begin
-      settle <= settle - 4'd1;
+      guard_valid <= '0;
+      guard_page_open <= '0;
+      guard_region_open <= '0;
     end else begin
-      written_valid_0 <= 1'b0;
-      written_valid_1 <= 1'b0;
+      guard_valid <= (guard_valid & ~guard_passed) | page_hold | region_hold;
+      guard_page_open <= page_hold | (guard_page_open & ~{GUARDS{page_tail_load}});
+      guard_region_open <= region_hold | (guard_region_open & ~{GUARDS{region_tail_load}});
     end
   end
 
   always_ff @(posedge table_clk) begin
-    if (broadcast_valid && broadcast_slot_valid) begin
-      written_slot_0 <= {broadcast_set, broadcast_way};
-      written_slot_1 <= written_slot_0;
+    for (int g = 0; g < GUARDS; g++) begin
+      if (page_allocate[g])
+        guard_slot[g] <= page_slot;
+      else if (region_allocate[g])
+        guard_slot[g] <= region_slot;
+      if (guard_stale[g])
+        guard_tail[g] <= l6_miss_row;
+      else if ((page_tail_load && guard_page_open[g]) || (region_tail_load && guard_region_open[g]))
+        guard_tail[g] <= completed_tail;
     end
   end
 
-  for (genvar w = 0; w < 2; w++) begin : g_written
-    assign written_protected[w] = (written_valid_0 && written_slot_0 == {broadcast_set, 1'(w)}) || (written_valid_1 && written_slot_1 == {broadcast_set, 1'(w)});
+  always_comb begin
+    guard_protected = '0;
+    for (int g = 0; g < GUARDS; g++) begin
+      if (guard_valid[g] && guard_slot[g][8:1] == broadcast_set)
+        guard_protected[guard_slot[g][0]] = 1'b1;
+    end
   end
 
   always_ff @(posedge table_clk) begin
     if (reset)
       protected_ways <= '0;
     else
-      protected_ways <= page_protected | written_protected;
+      protected_ways <= page_protected | guard_protected;
   end
 
-  assign protection_busy = written_valid_0 | (protected_ways != 2'b00);
+  assign protection_busy = (|guard_valid) | (protected_ways != 2'b00);
+
+  // record claims
+  // a written page fill asks for its slot while a record is free, or two while a region fill is held, and
+  // the sequencer starts a region fill while a record is free beyond the one of a granted page fill. Both
+  // flags are registers and lag by a cycle, which is safe because a held fill waits two cycles before it
+  // can start, so a page fill granted in the cycle before the start has already seen it held.
+  logic free_one;
+  logic free_two;
+  logic page_granted;
+  logic region_held;
+
+  always_comb begin
+    free_one = 1'b0;
+    free_two = 1'b0;
+    for (int g = 0; g < GUARDS; g++) begin
+      free_two = free_two | (free_one & ~guard_valid[g]);
+      free_one = free_one | ~guard_valid[g];
+    end
+  end
+
+  assign page_granted = fill_write & slot_granted;
+
+  always_ff @(posedge table_clk) begin
+    if (reset) begin
+      region_held <= 1'b0;
+      record_room <= 1'b0;
+    end else begin
+      region_held <= region_fill_held;
+      record_room <= free_two | (free_one & ~page_granted);
+    end
+  end
+
+  assign fill_slot_request = fill_port_slot_request & (free_two | (free_one & ~region_held) | ~fill_write);
 
   // replay unit and payload store
   logic payload_read_enable;
@@ -321,6 +426,16 @@ module mtt_pending
   always @(posedge clk) begin
     if (reset_seen && !reset)
       assert (!(l6_miss_valid || l6_stale_valid) || stage_kind[6] == SLOT_LOOKUP);
+  end
+
+  // a take finds a record, reopens at most one, and never meets an open record of its own kind
+  always @(posedge clk) begin
+    if (reset_seen && !reset && page_take)
+      assert ($onehot0(page_same) && page_hold != '0 && (guard_page_open & guard_valid) == '0);
+    if (reset_seen && !reset && region_take)
+      assert ($onehot0(region_same) && region_hold != '0 && (guard_region_open & guard_valid) == '0);
+    if (reset_seen && !reset)
+      assert (((guard_page_open | guard_region_open) & ~guard_valid) == '0 && (page_allocate & region_allocate) == '0);
   end
 
 endmodule

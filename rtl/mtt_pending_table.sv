@@ -45,6 +45,7 @@ module mtt_pending_table
 
   output logic replay_list_valid,
   output logic [ROW_BITS-1:0] replay_list_head,
+  output logic [ROW_BITS-1:0] completed_tail,
   input  logic replay_list_pop,
 
   input  logic [ENTRY_BITS-1:0] stale_query_entry,
@@ -523,6 +524,9 @@ module mtt_pending_table
       link_next_b <= overflow_first;
     end
   end
+
+  // the last row of a completed entry's own list, for one cycle after its completion
+  assign completed_tail = link_row_b;
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < PAYLOAD_ROWS; r++) begin

@@ -15,6 +15,7 @@ module mtt_region_sequencer
   input  region_fields_t fill_fields,
   input  logic stale_query_result,
   input  logic [1:0] protected_ways,
+  input  logic record_room,
   input  logic fill_behind,
   input  logic dead_fill_room,
   input  logic blocking_busy,
@@ -123,7 +124,7 @@ module mtt_region_sequencer
   assign operation_fields = operation_is_fill ? fill_fields : command_fields;
   assign operation_present = operation_is_fill ? ~fill_not_present : 1'b1;
 
-  assign fill_may_start = fill_waiting & (query_age == 2'd2) & (~&protected_ways | must_place);
+  assign fill_may_start = fill_waiting & (query_age == 2'd2) & (~&protected_ways | must_place) & record_room;
   assign start = (state == SEQUENCER_IDLE) & ~blocking_busy & (command_waiting | fill_may_start);
   assign start_fill = fill_may_start & (prefer_fill | ~command_waiting);
   assign command_taken = start & ~start_fill;
@@ -256,7 +257,7 @@ module mtt_region_sequencer
   // protected ways of the held fill's set
   // the fill starts only when a way of its set is unprotected, and gives up waiting when another region
   // fill waits behind it or after 1,023 cycles, so that the page fills which end the protection are
-  // never held up for long
+  // never held up for long. It also waits for a free protection record, which replays alone release.
   assign must_place = fill_behind | (&wait_cycles);
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,8 @@ source scripts/steps.sh
 
 step "function sign-off (lock, design, bench, mutants, coverage)" \
   signoff run signoff/mtt.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci_function
+step "directed runs and the region-way protection monitor" make bench-protect
+step "protection monitor on a faulty RTL" make bench-protect-fault
 step "flow through placement" make ci-flow THREADS="$threads"
 step "early sign-off on the placed database" \
   signoff run signoff/mtt.toml --early build/mtt/base/place.odb -j "$threads" --out build/signoff/ci_early

@@ -2683,6 +2683,319 @@ module mtt_tb;
     test_ended = 1'b1;
   endtask
 
+  // lookups of one page fill's list, stale-marked while the list is replayed. The response queue is held full,
+  // so that one reservation is freed at a time. The first replayed lookup meets a reregister of its key in
+  // L2 to L6 and goes round the list again, the next one faults under the new registration and frees nothing
+  // more, and the first then waits with the slot still owed to it. Two region fills of other sets are written
+  // next, and a region fill of a third key of the set arrives while a page walk of the resident key protects
+  // the other way. Whether that fill met a stale-marked lookup in some trial can only be seen inside the
+  // block, so the protection monitor judges it.
+
+  localparam int CASE8_TRIALS = 12;
+  localparam int CASE8_WALK = 4000;
+  localparam int CASE8_PAGE = 4;
+  localparam int CASE8_QUEUE = 12;
+  localparam int CASE8_FILL_LEAD = 24;
+  localparam int CASE8_OTHER_SPACING = 32;
+  localparam int CASE8_INCOMING = 80;
+  localparam int CASE8_HOLD = 160;
+  localparam int CASE8_LATE_WALK = 40;
+
+  task automatic case8_trial(int trial, int command_offset);
+    logic [31:0] filler_key;
+    logic [31:0] resident_key;
+    logic [31:0] listed_key;
+    logic [31:0] incoming_key;
+    logic [31:0] other_set_keys[2];
+    logic [127:0] response;
+    logic [63:0] fence;
+    registration_t registration;
+    logic [8:0] slot;
+    logic [7:0] set;
+    int start;
+    int pulse;
+    int waited;
+    string change;
+    string side;
+    set = 8'h50 + 8'(trial);
+    filler_key = 32'h7A00_0000 | 32'(set);
+    resident_key = 32'h7B00_0000 | 32'(set);
+    listed_key = 32'h7C00_0000 | 32'(set);
+    incoming_key = 32'h7D00_0000 | 32'(set);
+    other_set_keys[0] = 32'h7E00_0000 | 32'(8'hA0 + 8'(2 * trial));
+    other_set_keys[1] = 32'h7E00_0000 | 32'(8'hA1 + 8'(2 * trial));
+    define(filler_key, make_registration(1'b1, 52'h41_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(resident_key, make_registration(1'b1, 52'h42_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(listed_key, make_registration(1'b1, 52'h43_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(incoming_key, make_registration(1'b1, 52'h44_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(other_set_keys[0], make_registration(1'b1, 52'h45_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(other_set_keys[1], make_registration(1'b1, 52'h46_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+
+    // the resident key in way 1 and the listed key in way 0
+    walker.set_latency(2, 6);
+    lookup_serial(filler_key, page_of(filler_key, 1) + 64'h40, 24'd8, response);
+    lookup_serial(resident_key, page_of(resident_key, 2) + 64'h40, 24'd8, response);
+    command_serial(OPCODE_INVALIDATE, filler_key, scoreboard.current_registration(filler_key), fence);
+    lookup_serial(listed_key, page_of(listed_key, 1) + 64'h40, 24'd8, response);
+    slot = walker.last_miss.exists(listed_key) ? walker.last_miss[listed_key][15:7] : 9'h1FF;
+    if (slot != {set, 1'b0}) begin
+      report($sformatf("case8: listed key %h took slot %0d, expected slot %0d", listed_key, slot, {set, 1'b0}));
+    end
+    slot = walker.last_miss.exists(resident_key) ? walker.last_miss[resident_key][15:7] : 9'h1FF;
+    if (slot != {set, 1'b1}) begin
+      report($sformatf("case8: resident key %h took slot %0d, expected slot %0d", resident_key, slot, {set, 1'b1}));
+    end
+    wait_dead_list_empty();
+
+    // walks held: a page of the resident key, one page of the listed key with two lookups waiting, and the
+    // region misses of the incoming key and of the two keys of other sets
+    walker.set_latency(CASE8_WALK, CASE8_WALK);
+    lookups.push(resident_key, page_of(resident_key, 9) + 64'h40, 24'd8);
+    lookups.push(listed_key, page_of(listed_key, CASE8_PAGE) + 64'h40, 24'd8);
+    lookups.push(listed_key, page_of(listed_key, CASE8_PAGE) + 64'h80, 24'd8);
+    lookups.push(incoming_key, page_of(incoming_key, 1) + 64'h40, 24'd8);
+    lookups.push(other_set_keys[0], page_of(other_set_keys[0], 1) + 64'h40, 24'd8);
+    lookups.push(other_set_keys[1], page_of(other_set_keys[1], 1) + 64'h40, 24'd8);
+    waited = 0;
+    while (walker.outstanding < 5 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (walker.outstanding != 5) begin
+      report($sformatf("case8: %0d of 5 misses sent in set %02h", walker.outstanding, set));
+    end
+
+    // the response queue is filled with hits of the resident key and held
+    responses.set_mode(READY_LOW);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < CASE8_QUEUE; i++) begin
+      lookups.push(resident_key, page_of(resident_key, 2) + 64'(8 * i), 24'd8);
+    end
+    waited = 0;
+    while (lookups.idle() == 0 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(16);
+
+    registration = scoreboard.current_registration(listed_key);
+    if (trial % 2 == 0) begin
+      registration.rights = 4'h6;
+      change = "without remote write";
+    end else begin
+      registration.length = 35'd2;
+      change = "two 4 KB units long";
+    end
+    start = cycle;
+    pulse = start + CASE8_FILL_LEAD;
+    walker.schedule(walker.find_entry(listed_key, 1, 24'(CASE8_PAGE)), start);
+    void'(host.send(OPCODE_REREGISTER, listed_key, registration, pulse + command_offset));
+    walker.schedule(walker.find_entry(other_set_keys[0], 0, 24'd0), pulse + CASE8_OTHER_SPACING);
+    walker.schedule(walker.find_entry(other_set_keys[1], 0, 24'd0), pulse + 2 * CASE8_OTHER_SPACING);
+    walker.schedule(walker.find_entry(incoming_key, 0, 24'd0), pulse + CASE8_INCOMING);
+    walker.schedule(walker.find_entry(resident_key, 1, 24'd9), pulse + CASE8_HOLD + CASE8_LATE_WALK);
+
+    // one response leaves at the pulse, and the queue is then held until every fill above has arrived
+    wait_until_cycle(pulse);
+    responses.set_mode(READY_ALWAYS);
+    wait_cycles(1);
+    responses.set_mode(READY_LOW);
+    wait_until_cycle(pulse + CASE8_HOLD);
+    responses.set_mode(READY_ALWAYS);
+    wait_until_cycle(pulse + CASE8_HOLD + CASE8_LATE_WALK + 8);
+    walker.set_latency(2, 6);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 64; i++) begin
+      if (walker.pending_valid[i]) begin
+        walker.schedule(i, cycle + 2);
+      end
+    end
+    drain("case8 trial", 8000);
+
+    side = "after";
+    if (command_offset < 0) begin
+      side = "before";
+    end
+    $display("case8: set %02h, reregister %s %0d cycles %s the pulse", set, change,
+             (command_offset < 0) ? -command_offset : command_offset, side);
+  endtask
+
+  task automatic run_case8();
+    cycle_limit = 60000;
+    start_clean();
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < CASE8_TRIALS; trial++) begin
+      case8_trial(trial, trial - 6);
+    end
+    check_counters("case8");
+    test_ended = 1'b1;
+  endtask
+
+  // a region fill of key A lands in the invalid way while A's lookups wait for reservations behind a
+  // response queue held full, and a page walk of the resident key protects the other way. Two region fills
+  // of other sets are written next, and then the region fill of key B of the same set arrives. A's lookups
+  // fault on bounds, so no page entry of A protects the way, and only the lookups of A's own list do. B
+  // must wait until every lookup of A has read the region row again, or take the other way, which the
+  // resident key's walk forbids. Either way no lookup of A or of the resident key misses the region twice.
+  // The queue is released either at once or one response at a time.
+
+  localparam int CASE9_TRIALS = 4;
+  localparam int CASE9_WALK = 4000;
+  localparam int CASE9_LOOKUPS = 10;
+  localparam int CASE9_QUEUE = 12;
+  localparam int CASE9_OTHER_SPACING = 32;
+  localparam int CASE9_INCOMING = 96;
+  localparam int CASE9_HOLD = 200;
+  localparam int CASE9_PULSE = 12;
+  localparam int CASE9_RESIDENT_WALK = 1500;
+
+  task automatic case9_trial(int trial, logic pulsing);
+    logic [31:0] filler_key;
+    logic [31:0] resident_key;
+    logic [31:0] first_key;
+    logic [31:0] second_key;
+    logic [31:0] other_set_keys[2];
+    logic [127:0] response;
+    logic [63:0] fence;
+    logic [8:0] slot;
+    logic [7:0] set;
+    int resident_region_misses;
+    int second_entry;
+    int second_accepted;
+    int first_answered;
+    int start;
+    int arrival;
+    int waited;
+    set = 8'h60 + 8'(trial);
+    filler_key = 32'h8A00_0000 | 32'(set);
+    resident_key = 32'h8B00_0000 | 32'(set);
+    first_key = 32'h8C00_0000 | 32'(set);
+    second_key = 32'h8D00_0000 | 32'(set);
+    other_set_keys[0] = 32'h8E00_0000 | 32'(8'hB0 + 8'(2 * trial));
+    other_set_keys[1] = 32'h8E00_0000 | 32'(8'hB1 + 8'(2 * trial));
+    define(filler_key, make_registration(1'b1, 52'h51_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(resident_key, make_registration(1'b1, 52'h52_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(first_key, make_registration(1'b1, 52'h53_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(second_key, make_registration(1'b1, 52'h54_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(other_set_keys[0], make_registration(1'b1, 52'h55_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(other_set_keys[1], make_registration(1'b1, 52'h56_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+
+    // the resident key in way 1 and way 0 invalid
+    walker.set_latency(2, 6);
+    lookup_serial(filler_key, page_of(filler_key, 1) + 64'h40, 24'd8, response);
+    lookup_serial(resident_key, page_of(resident_key, 2) + 64'h40, 24'd8, response);
+    command_serial(OPCODE_INVALIDATE, filler_key, scoreboard.current_registration(filler_key), fence);
+    slot = walker.last_miss.exists(resident_key) ? walker.last_miss[resident_key][15:7] : 9'h1FF;
+    if (slot != {set, 1'b1}) begin
+      report($sformatf("case9: resident key %h took slot %0d, expected slot %0d", resident_key, slot, {set, 1'b1}));
+    end
+    wait_dead_list_empty();
+    resident_region_misses = walker.region_misses_of(resident_key);
+
+    // walks held: a page of the resident key, and the region misses of both keys of the set and of the two
+    // keys of other sets. The lookups of the first key lie past the end of its region.
+    walker.set_latency(CASE9_WALK, CASE9_WALK);
+    lookups.push(resident_key, page_of(resident_key, 9) + 64'h40, 24'd8);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < CASE9_LOOKUPS; i++) begin
+      lookups.push(first_key, page_of(first_key, 64 + i) + 64'h40, 24'd8);
+    end
+    lookups.push(second_key, page_of(second_key, 1) + 64'h40, 24'd8);
+    lookups.push(other_set_keys[0], page_of(other_set_keys[0], 1) + 64'h40, 24'd8);
+    lookups.push(other_set_keys[1], page_of(other_set_keys[1], 1) + 64'h40, 24'd8);
+    waited = 0;
+    while (walker.outstanding < 5 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (walker.outstanding != 5) begin
+      report($sformatf("case9: %0d of 5 misses sent in set %02h", walker.outstanding, set));
+    end
+    walker.set_latency(2, 6);
+
+    // the response queue is filled with hits of the resident key and held
+    responses.set_mode(READY_LOW);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < CASE9_QUEUE; i++) begin
+      lookups.push(resident_key, page_of(resident_key, 2) + 64'(8 * i), 24'd8);
+    end
+    waited = 0;
+    while (lookups.idle() == 0 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(16);
+
+    start = cycle;
+    arrival = start + CASE9_INCOMING;
+    second_entry = walker.find_entry(second_key, 0, 24'd0);
+    walker.schedule(walker.find_entry(first_key, 0, 24'd0), start);
+    walker.schedule(walker.find_entry(other_set_keys[0], 0, 24'd0), start + CASE9_OTHER_SPACING);
+    walker.schedule(walker.find_entry(other_set_keys[1], 0, 24'd0), start + 2 * CASE9_OTHER_SPACING);
+    walker.schedule(second_entry, arrival);
+    walker.schedule(walker.find_entry(resident_key, 1, 24'd9), start + CASE9_RESIDENT_WALK);
+
+    // the queue is released at once after the hold, or one response every few cycles
+    second_accepted = -1;
+    first_answered = -1;
+    while (cycle < start + CASE9_RESIDENT_WALK) begin
+      @(negedge clk);
+      if (fill_valid && fill_ready && !fill_data[0] && int'(fill_data[6:1]) == second_entry && second_accepted < 0) begin
+        second_accepted = cycle;
+      end
+      if (first_answered < 0 && scoreboard.key_outstanding(first_key) == 0) begin
+        first_answered = cycle;
+      end
+      if (cycle >= arrival + CASE9_HOLD) begin
+        responses.set_mode(READY_ALWAYS);
+      end else if (pulsing && cycle > arrival + 16 && (cycle - arrival) % CASE9_PULSE == 0) begin
+        responses.set_mode(READY_ALWAYS);
+      end else begin
+        responses.set_mode(READY_LOW);
+      end
+    end
+    responses.set_mode(READY_ALWAYS);
+    walker.set_latency(2, 6);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 64; i++) begin
+      if (walker.pending_valid[i]) begin
+        walker.schedule(i, cycle + 2);
+      end
+    end
+    drain("case9 trial", 8000);
+
+    // the trial counts only if the second key's fill arrived while lookups of the first were still waiting
+    slot = walker.last_miss.exists(second_key) ? walker.last_miss[second_key][15:7] : 9'h1FF;
+    if (second_accepted < 0) begin
+      report($sformatf("case9: the region fill of key %h was not accepted", second_key));
+    end else if (first_answered >= 0 && first_answered <= second_accepted) begin
+      report($sformatf("case9: every lookup of key %h was answered at cycle %0d, before the region fill of key %h arrived at cycle %0d",
+                       first_key, first_answered, second_key, second_accepted));
+    end
+    if (walker.region_misses_of(first_key) != 1) begin
+      report($sformatf("case9: key %h missed the region %0d times, so the fill of key %h took its way while its lookups were replayed",
+                       first_key, walker.region_misses_of(first_key), second_key));
+    end
+    if (walker.region_misses_of(resident_key) != resident_region_misses) begin
+      report($sformatf("case9: resident key %h missed the region %0d more times, so the fill of key %h took its way during its page walk",
+                       resident_key, walker.region_misses_of(resident_key) - resident_region_misses, second_key));
+    end
+    $display("case9: set %02h, queue %s, fill of key %h accepted at cycle %0d, lookups of key %h answered by cycle %0d, key %h in slot %0d",
+             set, pulsing ? "released one response at a time" : "held and released at once", second_key,
+             second_accepted - start, first_key, first_answered - start, second_key, slot);
+  endtask
+
+  task automatic run_case9();
+    cycle_limit = 40000;
+    start_clean();
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < CASE9_TRIALS; trial++) begin
+      case9_trial(trial, trial % 2 == 1);
+    end
+    check_counters("case9");
+    test_ended = 1'b1;
+  endtask
+
   // register bank
 
   task automatic run_registers();
@@ -3214,6 +3527,8 @@ module mtt_tb;
       "reset_both": run_reset_both();
       "case6": run_case6();
       "case7": run_case7();
+      "case8": run_case8();
+      "case9": run_case9();
       default: ;
     endcase
   end
@@ -3229,7 +3544,7 @@ module mtt_tb;
     check_translate_vectors();
     if (!(test_name inside {"workload", "random_mix", "miss_storm", "fence_offsets", "reclaim_fill", "wrap",
                             "stale_fill", "backpressure", "registers", "reset_core", "reset_apb", "reset_both",
-                            "case6", "case7"})) begin
+                            "case6", "case7", "case8", "case9"})) begin
       report($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -1,0 +1,582 @@
+`timescale 1ns/1ps
+
+module mtt_protection_monitor
+  import mtt_pkg::*;
+#(
+  parameter int PENDING_DEPTH = 48,
+  parameter int RECORDS = 5
+) (
+  input logic clk,
+  input logic rst_n,
+
+  input logic miss_valid,
+  input logic miss_ready,
+  input logic [95:0] miss_data,
+  input logic fill_valid,
+  input logic fill_ready,
+  input logic [127:0] fill_data,
+
+  input logic [7:0][2:0] stage_kind,
+  input logic [7:0][7:0] stage_aux,
+  input logic [7:0] stage_aux_valid,
+  input logic [ROW_BITS-1:0] l6_miss_row,
+  input logic [31:0] l6_miss_key,
+  input logic l6_miss_valid,
+  input logic l6_stale_valid,
+
+  input logic [PENDING_DEPTH-1:0] entry_valid,
+  input logic [PENDING_DEPTH-1:0] entry_kind,
+  input logic [PENDING_DEPTH-1:0] entry_stale,
+  input logic [PENDING_DEPTH-1:0][40:0] entry_match_key,
+  input logic staged_allocate,
+  input logic staged_born_stale,
+  input logic staged_kind,
+  input logic [ENTRY_BITS-1:0] staged_index,
+  input logic [40:0] staged_match_key,
+  input logic [PENDING_DEPTH-1:0] staged_merge,
+
+  input logic [7:0] sequencer_set,
+  input logic sequencer_write_way,
+  input logic [127:0] sequencer_write_row,
+  input logic sequencer_write_enable,
+  input logic sequencer_write_entry_valid,
+  input logic [ENTRY_BITS-1:0] sequencer_write_entry,
+  input logic fill_start,
+  input logic [7:0] presented_set,
+  input logic [1:0] protected_ways,
+  input logic [RECORDS-1:0] record_valid,
+  input logic [RECORDS-1:0][8:0] record_slot
+);
+
+  localparam int PROTECT_ROWS = 64;
+  localparam int PROTECT_ENTRIES = 64;
+  localparam int PROTECT_SLOTS = 512;
+  localparam int NO_SLOT = -1;
+  localparam int NO_ENTRY = -1;
+  localparam int REGION_FILL_BOUND = 1023;
+  localparam int MESSAGE_LIMIT = 20;
+  localparam int NOTE_LIMIT = 10;
+
+  string test_name = "workload";
+  int cycle = 0;
+  int failures = 0;
+
+  logic armed = 1'b0;
+  int protect_slot[PROTECT_ROWS];
+  int protect_since[PROTECT_ROWS];
+  int protect_entry[PROTECT_ROWS];
+  int protect_fill[PROTECT_ROWS];
+  int protect_stale[PROTECT_ROWS];
+  string protect_kind[PROTECT_ROWS];
+  logic [23:0] protect_tag[PROTECT_ROWS];
+  int wait_entry[PROTECT_ROWS];
+  logic [23:0] wait_tag[PROTECT_ROWS];
+  int region_fill_slot[PROTECT_ENTRIES];
+  int region_fill_accept[PROTECT_ENTRIES];
+  logic miss_open[PROTECT_ENTRIES];
+  logic [95:0] miss_word[PROTECT_ENTRIES];
+  int waiting_fill_accept[$];
+  int protect_fills = 0;
+  logic miss_staged = 1'b0;
+  int miss_staged_row = 0;
+  logic [23:0] miss_staged_tag = '0;
+  logic [PROTECT_SLOTS-1:0] protected_now = '0;
+  logic [PROTECT_SLOTS-1:0] protected_before = '0;
+  logic [PROTECT_SLOTS-1:0] region_way_valid = '0;
+  logic presented_valid = 1'b0;
+  logic [7:0] presented_before = '0;
+
+  logic start_valid = 1'b0;
+  int start_cycle = 0;
+  logic [1:0] start_rule = '0;
+  logic [1:0] start_reported = '0;
+
+  logic choice_valid = 1'b0;
+  int choice_cycle = 0;
+  int choice_entry = 0;
+  int choice_start = 0;
+  logic [7:0] choice_set = '0;
+  logic [1:0] choice_protected = '0;
+  logic [1:0] choice_reported = '0;
+  logic [1:0] choice_start_rule = '0;
+  string choice_reason[2];
+
+  int judged = 0;
+  int requeued = 0;
+  int decisive = 0;
+  int presented_checked = 0;
+  int held_checked = 0;
+  int over_protected = 0;
+  int start_races = 0;
+  int gave_up = 0;
+  int requeue_set[$];
+  int requeue_fill[$];
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  function automatic void report(string text);
+    failures++;
+    if (failures <= MESSAGE_LIMIT) begin
+      $display("BENCH FAIL %s at %0t ns (cycle %0d): region-way protection: %s", test_name, $time, cycle, text);
+    end
+  endfunction
+
+  function automatic void clear();
+    for (int r = 0; r < PROTECT_ROWS; r++) begin
+      protect_slot[r] = NO_SLOT;
+      protect_stale[r] = 0;
+      wait_entry[r] = NO_ENTRY;
+    end
+    for (int e = 0; e < PROTECT_ENTRIES; e++) begin
+      region_fill_slot[e] = NO_SLOT;
+      region_fill_accept[e] = -1;
+      miss_open[e] = 1'b0;
+    end
+    protected_now = '0;
+    protected_before = '0;
+    region_way_valid = '0;
+    presented_valid = 1'b0;
+    miss_staged = 1'b0;
+    start_valid = 1'b0;
+    choice_valid = 1'b0;
+    waiting_fill_accept.delete();
+    requeue_set.delete();
+    requeue_fill.delete();
+  endfunction
+
+  function automatic logic page_entry_open(int entry);
+    return entry_valid[entry] && entry_kind[entry] && !entry_stale[entry];
+  endfunction
+
+  function automatic int page_entry_slot(int entry);
+    return int'(entry_match_key[entry][40:32]);
+  endfunction
+
+  function automatic string protection_reason(int slot);
+    string text;
+    text = "";
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      if (page_entry_open(e) && page_entry_slot(e) == slot) begin
+        text = {text, $sformatf(" page entry %0d (generation %0d, page %h) is open;", e,
+                                entry_match_key[e][31:24], entry_match_key[e][23:0])};
+      end
+    end
+    for (int r = 0; r < PROTECT_ROWS; r++) begin
+      if (protect_slot[r] == slot) begin
+        text = {text, $sformatf(" the lookup in payload row %0d, replayed by the %s fill of entry %0d at cycle %0d, has not passed L6 unmarked (%0d stale passes);",
+                                r, protect_kind[r], protect_entry[r], protect_since[r], protect_stale[r])};
+      end
+    end
+    if (text == "") begin
+      text = " the staged page miss names it;";
+    end
+    return text;
+  endfunction
+
+  function automatic int fill_set_owing(int fill);
+    for (int r = 0; r < PROTECT_ROWS; r++) begin
+      if (protect_slot[r] != NO_SLOT && protect_fill[r] == fill) begin
+        return protect_slot[r] / 2;
+      end
+    end
+    return -1;
+  endfunction
+
+  // a lookup released while a stale-marked lookup of the same list still owes the slot opens a requeue
+  // window for that set, which lasts until the last such lookup passes
+  function automatic void release_row(int row);
+    int fill;
+    int set;
+    fill = protect_fill[row];
+    set = protect_slot[row] / 2;
+    protect_slot[row] = NO_SLOT;
+    for (int i = requeue_fill.size() - 1; i >= 0; i--) begin
+      if (fill_set_owing(requeue_fill[i]) < 0) begin
+        requeue_fill.delete(i);
+        requeue_set.delete(i);
+      end
+    end
+    for (int r = 0; r < PROTECT_ROWS; r++) begin
+      if (protect_slot[r] != NO_SLOT && protect_fill[r] == fill && protect_stale[r] != 0) begin
+        requeued++;
+        if (test_name == "case8") begin
+          $display("case8: the lookup in payload row %0d passed L6 at cycle %0d while the stale-marked lookup in row %0d still owed slot %0d",
+                   row, cycle, r, protect_slot[r]);
+        end
+        requeue_set.push_back(set);
+        requeue_fill.push_back(fill);
+        break;
+      end
+    end
+  endfunction
+
+  function automatic logic requeue_open(int set);
+    for (int i = 0; i < requeue_fill.size(); i++) begin
+      if (requeue_set[i] == set && fill_set_owing(requeue_fill[i]) == set) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // the lookups of a completed entry owe the slot that its fill wrote, and nothing after a dropped fill. A
+  // region fill's lookups are taken at its broadcast, and again when the entry is freed, for late merges.
+  function automatic void replay_list(int entry, int slot, string kind, logic freed);
+    protect_fills++;
+    for (int r = 0; r < PROTECT_ROWS; r++) begin
+      if (wait_entry[r] == entry) begin
+        if (slot != NO_SLOT) begin
+          protect_slot[r] = slot;
+          protect_since[r] = cycle;
+          protect_entry[r] = entry;
+          protect_fill[r] = protect_fills;
+          protect_stale[r] = 0;
+          protect_kind[r] = kind;
+          protect_tag[r] = wait_tag[r];
+        end
+        if (freed) begin
+          wait_entry[r] = NO_ENTRY;
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic region_fill_behind(int accepted, int last);
+    foreach (waiting_fill_accept[i]) begin
+      if (waiting_fill_accept[i] > accepted && waiting_fill_accept[i] <= last) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void note(string text);
+    if (over_protected + start_races <= NOTE_LIMIT) begin
+      $display("note %s at %0t ns (cycle %0d): region-way protection: %s", test_name, $time, cycle, text);
+    end
+  endfunction
+
+  // the start reads the protected ways that cover the rule of the cycle before it, and the choice those
+  // that cover the rule of the cycle before the read rows reach L2. A way that is protected only from
+  // after the start, or only by a record held past the rule, is a case that the specification admits,
+  // so it is counted and not failed.
+  function automatic void judge_region_fill(int slot);
+    int way;
+    int other;
+    int accepted;
+    logic behind;
+    logic waited;
+    logic both_valid;
+    string where;
+    way = slot % 2;
+    other = slot - way + (1 - way);
+    judged++;
+    if (!choice_valid || choice_set != 8'(slot / 2) || choice_entry != int'(sequencer_write_entry)) begin
+      report($sformatf("region fill of entry %0d wrote slot %0d with no way choice seen for its set",
+                       sequencer_write_entry, slot));
+      return;
+    end
+    accepted = region_fill_accept[choice_entry];
+    behind = region_fill_behind(accepted, choice_start);
+    waited = accepted >= 0 && choice_start - accepted >= REGION_FILL_BOUND;
+    both_valid = region_way_valid[slot] && region_way_valid[other];
+    where = $sformatf("region fill of entry %0d (accepted at cycle %0d, %0s) wrote slot %0d (set %02h way %0d), started at cycle %0d on protected_ways %b with rule %b, chosen at cycle %0d with protected_ways %b and rule %b",
+                      choice_entry, accepted, behind ? "a region fill waiting behind it" : "none waiting behind it",
+                      slot, slot / 2, way, choice_start, start_reported, choice_start_rule, choice_cycle,
+                      choice_reported, choice_protected);
+    if (both_valid && choice_start_rule == 2'b11 && (behind || waited)) begin
+      gave_up++;
+    end
+
+    if (region_way_valid[slot] && !region_way_valid[other]) begin
+      report($sformatf("%s, a valid way, while way %0d was invalid", where, 1 - way));
+    end else if (both_valid && choice_start_rule == 2'b11 && !behind && !waited) begin
+      report($sformatf("%s, started while the rule protected both ways and the fill had neither a region fill waiting behind it nor waited %0d cycles. Way %0d:%s way %0d:%s",
+                       where, REGION_FILL_BOUND, way, choice_reason[way], 1 - way, choice_reason[1 - way]));
+    end else if (both_valid && choice_protected[way] && !choice_protected[1 - way] && !choice_reported[1 - way]) begin
+      report($sformatf("%s, a protected way, while way %0d was free and reported free. Way %0d:%s",
+                       where, 1 - way, way, choice_reason[way]));
+    end else if (both_valid && choice_protected[way] && !choice_protected[1 - way]) begin
+      over_protected++;
+      note($sformatf("%s, a protected way, while a record held way %0d beyond the rule. Way %0d:%s",
+                     where, 1 - way, way, choice_reason[way]));
+    end else if (both_valid && choice_protected[way] && !behind && !waited) begin
+      start_races++;
+      note($sformatf("%s, after the rule came to protect both ways between the start and the choice. Way %0d:%s way %0d:%s",
+                     where, way, choice_reason[way], 1 - way, choice_reason[1 - way]));
+    end
+    for (int i = waiting_fill_accept.size() - 1; i >= 0; i--) begin
+      if (waiting_fill_accept[i] <= accepted) begin
+        waiting_fill_accept.delete(i);
+      end
+    end
+    choice_valid = 1'b0;
+  endfunction
+
+  always @(negedge clk) begin
+    int row;
+    int entry;
+    int slot;
+    int set;
+    if (!rst_n) begin
+      armed = 1'b1;
+      clear();
+    end else if (armed) begin
+      protected_before = protected_now;
+
+      // the rule of the cycle before, for the set presented then, is in the table's report now
+      if (presented_valid) begin
+        presented_checked++;
+        for (int w = 0; w < 2; w++) begin
+          slot = int'({presented_before, 1'(w)});
+          if (protected_before[slot] && !protected_ways[w]) begin
+            report($sformatf("slot %0d (set %02h way %0d) was protected in the cycle before and protected_ways is %b.%s",
+                             slot, presented_before, w, protected_ways, protection_reason(slot)));
+          end
+        end
+      end
+
+      // misses at the miss port, for the set of each region fill
+      if (miss_valid && miss_ready) begin
+        entry = int'(miss_data[6:1]);
+        miss_open[entry] = 1'b1;
+        miss_word[entry] = miss_data;
+      end
+
+      // region fills at the fill port
+      // a region fill that meets the acceptance rule for an entry that is not stale waits at the fill port
+      // until the engine takes it, which gives a held region fill its reason to stop waiting
+      if (fill_valid && !fill_data[0]) begin
+        if (fill_ready) begin
+          entry = int'(fill_data[6:1]);
+          region_fill_accept[entry] = cycle;
+          set = int'(miss_word[entry][31:24]);
+          if (miss_open[entry] && miss_word[entry][0] == 1'b0 && fill_data[23:7] == miss_word[entry][23:7]
+              && !entry_stale[entry]) begin
+            waiting_fill_accept.push_back(cycle);
+          end
+          if (miss_open[entry] && miss_word[entry][0] == 1'b0 && fill_data[23:7] == miss_word[entry][23:7]
+              && requeue_open(set)) begin
+            decisive++;
+            if (test_name == "case8") begin
+              $display("case8: region fill of entry %0d at cycle %0d arrived while a stale-marked lookup still owed a slot of set %02h",
+                       entry, cycle, set);
+            end
+          end
+        end
+      end
+      if (fill_valid && fill_ready) begin
+        entry = int'(fill_data[6:1]);
+        if (miss_open[entry] && fill_data[0] == miss_word[entry][0] && fill_data[23:7] == miss_word[entry][23:7]) begin
+          miss_open[entry] = 1'b0;
+        end
+      end
+
+      // the entry that the last miss at L6 joined, if it did not overflow
+      if (miss_staged) begin
+        wait_tag[miss_staged_row] = miss_staged_tag;
+        if (staged_allocate) begin
+          wait_entry[miss_staged_row] = int'(staged_index);
+        end else begin
+          wait_entry[miss_staged_row] = NO_ENTRY;
+          for (int e = 0; e < PENDING_DEPTH; e++) begin
+            if (staged_merge[e]) begin
+              wait_entry[miss_staged_row] = e;
+            end
+          end
+        end
+        miss_staged = 1'b0;
+      end
+
+      // a fill's slot at L6 frees its entry
+      if (stage_kind[6] == SLOT_PFILL) begin
+        entry = int'(stage_aux[6][5:0]);
+        replay_list(entry, page_entry_open(entry) ? page_entry_slot(entry) : NO_SLOT, "page", 1'b1);
+      end else if (stage_kind[6] == SLOT_RWRITE && stage_aux_valid[6]) begin
+        entry = int'(stage_aux[6][5:0]);
+        replay_list(entry, region_fill_slot[entry], "region", 1'b1);
+        region_fill_slot[entry] = NO_SLOT;
+      end
+
+      // a lookup at L6
+      if (stage_kind[6] == SLOT_LOOKUP) begin
+        row = int'(l6_miss_row);
+        wait_entry[row] = NO_ENTRY;
+        if (l6_stale_valid) begin
+          if (protect_slot[row] != NO_SLOT) begin
+            protect_stale[row]++;
+          end
+        end else begin
+          if (protect_slot[row] != NO_SLOT) begin
+            release_row(row);
+          end
+          if (l6_miss_valid) begin
+            miss_staged = 1'b1;
+            miss_staged_row = row;
+            miss_staged_tag = l6_miss_key[31:8];
+          end
+        end
+      end
+
+      // a region fill's lookups protect its slot from the cycle after its broadcast
+      if (stage_kind[2] == SLOT_RWRITE && stage_aux_valid[2]) begin
+        entry = int'(stage_aux[2][5:0]);
+        if (region_fill_slot[entry] != NO_SLOT) begin
+          replay_list(entry, region_fill_slot[entry], "region", 1'b0);
+        end
+      end
+
+      // region rows written by the sequencer
+      if (stage_kind[0] == SLOT_RWRITE && sequencer_write_enable) begin
+        slot = int'({sequencer_set, sequencer_write_way});
+        if (sequencer_write_entry_valid) begin
+          judge_region_fill(slot);
+          region_fill_slot[int'(sequencer_write_entry)] = slot;
+        end
+        region_way_valid[slot] = sequencer_write_row[0];
+
+        // a lookup whose key no longer holds the slot has nothing left to protect there
+        for (int r = 0; r < PROTECT_ROWS; r++) begin
+          if (protect_slot[r] == slot && (!sequencer_write_row[0] || sequencer_write_row[25:2] != protect_tag[r])) begin
+            protect_slot[r] = NO_SLOT;
+          end
+        end
+      end
+
+      // protected slots in this cycle
+      protected_now = '0;
+      for (int e = 0; e < PENDING_DEPTH; e++) begin
+        if (page_entry_open(e)) begin
+          protected_now[page_entry_slot(e)] = 1'b1;
+        end
+      end
+      if (staged_allocate && !staged_born_stale && staged_kind) begin
+        protected_now[staged_match_key[40:32]] = 1'b1;
+      end
+      for (int r = 0; r < PROTECT_ROWS; r++) begin
+        if (protect_slot[r] != NO_SLOT) begin
+          protected_now[protect_slot[r]] = 1'b1;
+        end
+      end
+
+      // every slot that the rule protects is held by a record or by an open page entry
+      for (int s = 0; s < PROTECT_SLOTS; s++) begin
+        if (protected_now[s]) begin
+          logic held;
+          held = 1'b0;
+          held_checked++;
+          for (int g = 0; g < RECORDS; g++) begin
+            if (record_valid[g] && int'(record_slot[g]) == s) begin
+              held = 1'b1;
+            end
+          end
+          for (int e = 0; e < PENDING_DEPTH; e++) begin
+            if (page_entry_open(e) && page_entry_slot(e) == s) begin
+              held = 1'b1;
+            end
+          end
+          if (staged_allocate && !staged_born_stale && staged_kind && int'(staged_match_key[40:32]) == s) begin
+            held = 1'b1;
+          end
+          if (!held) begin
+            report($sformatf("slot %0d is held by no record and no open page entry.%s", s, protection_reason(s)));
+          end
+        end
+      end
+
+      // a held region fill starts on the protected ways of its set
+      if (fill_start) begin
+        start_valid = 1'b1;
+        start_cycle = cycle;
+        start_reported = protected_ways;
+        start_rule = '0;
+        if (presented_valid && presented_before == presented_set) begin
+          start_rule = {protected_before[{presented_set, 1'b1}], protected_before[{presented_set, 1'b0}]};
+        end
+      end
+
+      // the sequencer chooses a region fill's way in L2, from the rows that it read
+      if (stage_kind[2] == SLOT_RREAD && sequencer_write_entry_valid) begin
+        choice_valid = 1'b1;
+        choice_cycle = cycle;
+        choice_entry = int'(sequencer_write_entry);
+        choice_set = sequencer_set;
+        choice_reported = protected_ways;
+        choice_start = start_valid ? start_cycle : cycle;
+        choice_start_rule = start_valid ? start_rule : 2'b00;
+        start_valid = 1'b0;
+        for (int w = 0; w < 2; w++) begin
+          slot = int'({sequencer_set, 1'(w)});
+          choice_protected[w] = protected_before[slot];
+          choice_reason[w] = protected_before[slot] ? protection_reason(slot) : " not protected;";
+        end
+      end
+
+      presented_valid = 1'b1;
+      presented_before = presented_set;
+    end
+  end
+
+  // the run's verdict line comes from the bench before this, so a failure here is repeated as the last
+  // verdict line, which the run scripts read
+  final begin
+    if (test_name == "case8" && decisive == 0) begin
+      report("case8: in no trial did a region fill arrive while a stale-marked lookup owed a slot of its set");
+    end
+    $display("summary protection %s: %0d region fills judged, %0d lookups went round a list stale, %0d region fills arrived while such a lookup owed their set, %0d failures",
+             test_name, judged, requeued, decisive, failures);
+    $display("summary protection %s: %0d cycles of the presented set checked, %0d protected slot-cycles checked for a record or entry, %0d fills gave up, notes: %0d chosen beside a way held beyond the rule, %0d chosen after both ways became protected between start and choice",
+             test_name, presented_checked, held_checked, gave_up, over_protected, start_races);
+    if (failures != 0) begin
+      $display("BENCH FAIL %s with %0d region-way protection failures", test_name, failures);
+    end
+  end
+
+endmodule
+
+bind mtt mtt_protection_monitor #(
+  .PENDING_DEPTH(PENDING_DEPTH)
+) u_protection_monitor (
+  .clk(clk),
+  .rst_n(rst_n),
+  .miss_valid(miss_valid),
+  .miss_ready(miss_ready),
+  .miss_data(miss_data),
+  .fill_valid(fill_valid),
+  .fill_ready(fill_ready),
+  .fill_data(fill_data),
+  .stage_kind(stage_kind),
+  .stage_aux(stage_aux),
+  .stage_aux_valid(stage_aux_valid),
+  .l6_miss_row(l6_miss_row),
+  .l6_miss_key(l6_miss_key),
+  .l6_miss_valid(l6_miss_valid),
+  .l6_stale_valid(l6_stale_valid),
+  .entry_valid(u_pending.u_table.entry_valid),
+  .entry_kind(u_pending.u_table.entry_kind),
+  .entry_stale(u_pending.u_table.entry_stale),
+  .entry_match_key(u_pending.u_table.entry_match_key),
+  .staged_allocate(u_pending.u_table.staged_allocate),
+  .staged_born_stale(u_pending.u_table.staged_born_stale),
+  .staged_kind(u_pending.u_table.staged_kind),
+  .staged_index(u_pending.u_table.staged_index),
+  .staged_match_key(u_pending.u_table.staged_match_key),
+  .staged_merge(u_pending.u_table.staged_merge),
+  .sequencer_set(sequencer_set),
+  .sequencer_write_way(sequencer_write_way),
+  .sequencer_write_row(sequencer_write_row),
+  .sequencer_write_enable(sequencer_write_enable),
+  .sequencer_write_entry_valid(sequencer_write_entry_valid),
+  .sequencer_write_entry(sequencer_write_entry),
+  .fill_start(u_control.u_sequencer.start && u_control.u_sequencer.start_fill),
+  .presented_set(broadcast_set),
+  .protected_ways(protected_ways),
+  .record_valid(u_pending.guard_valid),
+  .record_slot(u_pending.guard_slot)
+);
