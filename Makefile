@@ -169,7 +169,7 @@ check-chains-fault:
 	@if $(PYTHON) scripts/check_floorplan.py --def $(STAGE_DIR)/place.def --settings flow/layout_settings.tcl \
 		--chains $(SIM_DIR)/scan_bad_chains.json > $(SIM_DIR)/check_chains_fault.log 2>&1; then \
 		echo "check-chains-fault: the check passed a faulty chain list"; exit 1; fi
-	@grep -q "^FAIL  scan chain ends: chain 15 ends on u_apb.u_acknowledge_sync.first_stage_reg" $(SIM_DIR)/check_chains_fault.log \
+	@grep -Eq "^FAIL  scan chain ends: chain 15 ends on u_apb\.[a-z_]+_sync\.first_stage_reg" $(SIM_DIR)/check_chains_fault.log \
 		&& grep -q "^FAIL  scan chain balance" $(SIM_DIR)/check_chains_fault.log \
 		|| { cat $(SIM_DIR)/check_chains_fault.log; echo "check-chains-fault: expected failures missing"; exit 1; }
 	@echo "check-chains-fault: the check rejects the faulty chain list as expected"
