@@ -8,9 +8,12 @@ registers and the same scan chains, in a die that is 10% shorter. The ports, wor
 and ordering rules are specified in the document mtt interface, and the design in the document mtt
 specification.
 
-Figures below that come from a layout name their run in the table of runs. Runs E10 (base) and E1
-(final) are the current routed databases. The views are regenerated from each new pass, and these
-figures with them.
+Figures below that come from a layout name their run in the table of runs. Runs E10 (base) and E14
+(final) are the current routed databases and the source of the committed views. The clock insertion
+rows of the final outline and the driving-cell figure of the models were measured on E1 of the second
+pass and have not been measured again on E14. Neither layout contains the protection records of
+design review rows F2 and F3, which the RTL has had since; the views are rebuilt with the next layout
+of both outlines, and these figures with them.
 
 Clocks
 ------
@@ -244,7 +247,7 @@ in their height and in the y of the north pins.
    * - Final
      - 231.336 x 161.730 um
      - y 161.630
-     - E1
+     - E14
 
 West, east and south pins keep their exact places, and west and east pins lie below the final outline's
 north edge. North pins keep their order and x positions and move down 17.55 um with the edge, which is
@@ -287,7 +290,7 @@ the slow corner, measured from these bump sites with the macro power figures of 
 The drop of the chip's grid and package above the bump sites adds to it, so the chip's budget must set
 this share aside for ``mtt`` and give the levels above it their own. With the current grid, sign-off's
 drop check read 2.09% on ``VDD`` and 1.95% on ``VSS`` in the base outline (sign-off run S8 on E10),
-and 2.24% and 2.05% in the final outline on E1 with the grid rebuilt (run record Power grid).
+and 2.20% and 1.87% in the final outline (sign-off run S9 on E14).
 
 Scan and test mode
 ------------------
@@ -432,8 +435,9 @@ With balanced clocks the models leave out the block's insertion delay, as a top 
 does. Hold out of the block then misses by 30.9 ps at FF on two outputs, which the top must cover with
 its own hold margin at those pins. With the wrapper's registers at the clock root instead, hold into
 the block misses by 242.3 ps at SS on 446 paths, which is the insertion delay of the table in section
-Clocks. The ``shift`` models meet setup by more than 3 ns. The final outline's models are those of E1,
-from the second pass.
+Clocks. The ``shift`` models meet setup by more than 3 ns. The final outline's models (E14) read back
+in the same way meet hold out of the block with balanced clocks by 0.8 ps at FF, and miss hold into it
+by 250.8 ps at SS with the wrapper's registers at the root.
 
 Known weaknesses
 ----------------
@@ -454,9 +458,15 @@ Known weaknesses
        APB side has already failed is not carried out later. This holds only with an ``apb_clk`` of at
        least 60 MHz.
    * - Final outline not signed off
-     - The base outline is signed off (run S8 on E10). The final outline has not been rebuilt from that
-       netlist, and its figures and views are still the second pass's (E1, S2), which miss setup,
-       hold, clock skew and slew, signal slew and idle power. The README lists each miss.
+     - The base outline is signed off (run S8 on E10). The final outline, built from E10's netlist
+       (E14), leaves setup at -29.8 ps on 2 endpoints, hold at -4.6 ps at FF on 14 endpoints and one
+       port register 52.0 ps from the mean in its sign-off S9, and holds 57.2% of its core against
+       55%. The README lists each miss.
+   * - Layouts older than the RTL
+     - Both layouts and their views are of the RTL before the protection records (design review rows
+       F2 and F3). In that RTL two keys of one region set can take turns in one way without either
+       completing, and the records fix it. The next layout of both outlines is built from the
+       present RTL.
    * - Fill waits for a protection record
      - A page fill that writes its line waits at the fill port (``fill_ready`` low) while the
        protection records are taken, and a record frees only when the lookups replayed after its
