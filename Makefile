@@ -383,7 +383,7 @@ BENCH_FAULTS = protect_no_stale_tail:case8 protect_early_region_release:case9 pr
 
 define bench_fault
 	@mkdir -p build/bench_fault/$(1)
-	@$(PYTHON) tests/faults/$(1).py --rtl rtl --out build/bench_fault/$(1)/rtl
+	@$(PYTHON) tests/faults/protect_rtl_fault.py --fault $(1) --rtl rtl --out build/bench_fault/$(1)/rtl
 	@if BENCH_OUT=build/bench_fault/$(1) BENCH_RTL=build/bench_fault/$(1)/rtl bash scripts/bench_case.sh $(2) \
 		> build/bench_fault/$(1)/$(2).out 2>&1; then \
 		echo "bench-protect-fault: $(2) passed with the fault $(1)"; exit 1; fi
