@@ -880,6 +880,28 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 39,725
      - -
      - fifth_pass
+   * - E17
+     - Third repair round, clean clone
+     - repair
+     - +10.0
+     - 0
+     - +8.0 (FF)
+     - -
+     - 0 router
+     - 39,725
+     - -
+     - fifth_pass
+   * - S10
+     - signoff run of E17 in make signoff on the clean clone: 28 checks pass, rebuilt fails
+     - sign-off
+     - +10.0 (signoff, SS)
+     - 0
+     - +8.0 (FF)
+     - -
+     - 0 (drc)
+     - 39,725
+     - 48,570
+     - fifth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis

@@ -134,6 +134,39 @@ would be about 38,850 um2, over the locked goal of 38,200 um2. Within that goal,
 2.7 um taller (and the base core the same 2.7 / 0.9 um taller, since the final is 10% shorter) would
 bring it to about 56%. This changes the floorplan of both outlines and waits for their next build.
 
+Base outline from a clean clone
+-------------------------------
+
+``make signoff OUTLINES=base`` ran on a clean clone of the repository, started at commit 80fcc47 and
+moved to commit 10df4ec before its repair rounds (the stages before them have the same inputs in
+both, and make kept them). Its detailed-routing stages waited on the final outline's rounds for
+memory, and its third round was killed once by the kernel for memory when the final outline's views
+and sign-off ran beside it; it was run again by make.
+
+The clone did not repeat E10. Its placement log equals the kept build's line for line, at 8 threads
+in both, but its ``place.def`` orders the pins of two nets (``net22060`` and ``net22181``, made by the
+placement's repair) differently, and from the clock-tree stage on the figures part: C12 read +10.9 ps
+on its estimate and -98.2 ps on global routes where the kept build's tree read +9.6 and -60.6 ps, and
+R10 read -54.5 ps extracted where R7 read -86.9 ps. The repair rounds then closed it: E15 -7.5 ps,
+E16 +10.0 ps, E17 +10.0 ps of setup with +8.7, +13.7 and +8.0 ps of hold at SS, TT and FF.
+
+S10, the sign-off run inside ``make signoff``, passed 28 checks (setup +10.0 ps, hold +8.0 ps, port
+register skew 41.0 ps, clock slew 49.8 ps at TT, insertion 449 ps, IR drop 2.07%, 48,570 cells, DRC,
+LVS, equivalence, gate-level runs, mutants, and ``record``, whose main figures lie within 2% of
+S8's) and failed one: ``rebuilt``, since the views built from E17 differ from the committed views of
+E10 by more than the 1% that it allows (2,722 to 2,796 Liberty entries per file, pin capacitances
+and arcs). The verdict is therefore SIGNOFF FAIL, and the base outline is not signed off from a clean
+checkout: a clean build makes a layout as good as E10 but not E10. Until placement repeats exactly,
+or the committed views are those of the layout that the checkout rebuilds, ``rebuilt`` cannot pass on
+a clean checkout. The source of the difference was not found in this pass; the placement's repair is
+where the two builds first differ.
+The own checks of ``make signoff`` on E17: SLVT 6.8%, idle power 14.7% of full load (2.24 of
+15.23 mW), clock branches within 11.8 ps of the mean, the scan shift through 16 chains and the
+four-state reset pass, and the macro clock lead fails: the macros of way 4 lead their earliest
+launching registers by 31.5 ps (data) and 32.3 ps (tag) at FF against 40, where E10 gave at least
+50.1 ps. ``make signoff OUTLINES=base`` ended with 5 steps passed and 2 failed (the sign-off run and
+the own checks).
+
 Region-way protection in the RTL (review rows F2 and F3)
 --------------------------------------------------------
 

@@ -18,7 +18,7 @@ strip holds no macro.
 
 **Status: base outline signed off, final outline not; the RTL has changed since both layouts.** The
 base outline reaches `SIGNOFF PASS` on `signoff/mtt.toml` (run S8 on layout E10, flow of commit
-b67879e), and every own check passes on the same layout. `make signoff OUTLINES=base` on a clean clone was started in this pass and had not ended when this was written. The final outline, built
+b67879e), and every own check passes on the same layout. `make signoff OUTLINES=base` on a clean clone built another layout (E17, +10.0 ps of setup, +8.0 ps of hold) whose sign-off S10 passes 28 checks and fails `rebuilt`, because the layout does not repeat E10 and its views differ from the committed ones; on E17 the macros of way 4 also lead by only 31.5 ps against 40, so the base is not yet signed off from a clean checkout. The final outline, built
 from E10's netlist through three repair rounds (E14), passes 23 sign-off checks in S9 and leaves
 setup at -29.8 ps on 2 endpoints, hold at -4.6 ps at FF on 14 endpoints and one port register 52.0 ps
 from the mean; its utilization is 57.2% against 55% (record "Fifth pass"). Since these layouts, the
@@ -133,9 +133,12 @@ the base's scan order and its west, south and east pins in place.
   (70 ps in the base), from nets that cross the page cluster east to west and detour over M6 or
   round the columns (record "Fifth pass"); the floorplan is not changed yet.
 - Runs at one thread count repeat their logs but not always their databases: a clean clone's
-  placement at 8 threads ordered the pins of two nets differently from the kept build's, and its
-  clock tree then read +10.9 ps against +9.6 ps.
-- `make signoff` of both outlines from a clean checkout has not been run to its end.
+  placement at 8 threads ordered the pins of two nets differently from the kept build's, and from its
+  clock tree on the figures parted (+10.9 ps against +9.6 ps on the estimate).
+- `make signoff` from a clean checkout: the base half (S10 on E17) fails `rebuilt` and the macro
+  clock lead, since a clean build does not repeat the committed layout (record "Fifth pass"); the
+  source of the difference, first seen in the placement's repair, is not found. The final half was
+  not run.
 - Release 1.0 is not declared.
 - Two entries that miss on one unchanged page set take the same victim way, so the later fill evicts
   the earlier line and that page misses again. Translations are correct.
@@ -144,6 +147,8 @@ the base's scan order and its west, south and east pins in place.
 - Scan chain tracing is repeated in `flow/scan_kept.tcl` and `flow/scan_order.tcl`, and the bench and
   the scripts keep two copies of the regfile model, because Icarus cannot compile the bench's package
   counter.
+- The directed runs `case8` and `case9` repeat much of their trial set-up in `tb/mtt_tb.sv`, and the
+  protection monitor repeats the pending unit's parameters.
 - Mutant survivors with no effect at the ports are listed in the record "Mutants".
 
 ## Tools
@@ -168,5 +173,6 @@ outside CI.
     make signoff OUTLINES=base  # one outline's steps only (no pin comparison)
     make model                  # protocol models
 
-`THREADS` (default 8) sets the thread count of every tool, so that runs repeat exactly. Each stage
+`THREADS` (default 8) sets the thread count of every tool. Runs at one count repeat their logs, but a
+clean build has not repeated a kept layout exactly (see Open). Each stage
 saves its database in `build/mtt/OUTLINE/` and reruns only when the contents of its inputs change.
