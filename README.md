@@ -18,9 +18,12 @@ strip holds no macro.
 
 **Status: base outline signed off, final outline not; the RTL has changed since both layouts.** The
 base outline reaches `SIGNOFF PASS` on `signoff/mtt.toml` (run S8 on layout E10, flow of commit
-b67879e), and every own check passes on the same layout. `make signoff OUTLINES=base` on a clean clone built another layout (E17, +10.0 ps of setup, +8.0 ps of hold) whose sign-off S10 passes 28 checks and fails `rebuilt`, because the layout does not repeat E10 and its views differ from the committed ones; on E17 the macros of way 4 also lead by only 31.5 ps against 40, so the base is not yet signed off from a clean checkout. The final outline, built
-from E10's netlist through three repair rounds (E14), passes 23 sign-off checks in S9 and leaves
-setup at -29.8 ps on 2 endpoints, hold at -4.6 ps at FF on 14 endpoints and one port register 52.0 ps
+b67879e), and every own check passes on the same layout. `make signoff OUTLINES=base` on a clean
+clone built another layout (E17, +10.0 ps of setup, +8.0 ps of hold), whose sign-off S10 passes 28
+checks and fails `rebuilt`, because the layout does not repeat E10 and its views differ from the
+committed ones; on E17 the macros of way 4 also lead by only 31.5 ps against 40. The base is
+therefore not yet signed off from a clean checkout. The final outline, built from E10's netlist
+through three repair rounds (E14), passes 23 sign-off checks in S9 and leaves setup at -29.8 ps on 2 endpoints, hold at -4.6 ps at FF on 14 endpoints and one port register 52.0 ps
 from the mean; its utilization is 57.2% against 55% (record "Fifth pass"). Since these layouts, the
 RTL has protection records that fix review rows F2 and F3, in which two keys of one region set could
 take turns in one way and never complete; no layout contains them yet, and both outlines are to be
@@ -88,8 +91,8 @@ The outlines are 227 x 175 um (base) and 227 x 157.5 um (final) of core, inside 
 goals. The final outline holds 57.2% of its core in cells, taps and macros (E14), over the own
 check's range of 53 to 57%. At 55% its core would need 37,170 um2, which with its margins exceeds the
 locked die goal, so the 55% is not reachable with these cells inside that goal; a core about 2.7 um
-taller in both outlines would give about 56% (record "Fifth pass"). The final outline is built from the base outline's final netlist (`[frozen]` logic and pin order), with
-the base's scan order and its west, south and east pins in place.
+taller in both outlines would give about 56% (record "Fifth pass"). The final outline is built from
+the base outline's final netlist (`[frozen]` logic and pin order), with the base's scan order and its west, south and east pins in place.
 
 ## Closed
 
@@ -98,8 +101,9 @@ the base's scan order and its west, south and east pins in place.
   layout (idle power, SLVT share, macro clock lead, clock branches, scan shift, four-state reset).
 - Final outline (E14, S9): frozen logic and pin order against the base netlist, electrical, IR drop,
   DRC, LVS, equivalence, gate-level runs, idle power, SLVT share, clock branches, scan shift,
-  four-state reset and the pin comparison pass; the hand-off views of both outlines come from make and
-  pass sign-off's `[[rebuilt]]` comparison.
+  four-state reset and the pin comparison pass. The hand-off views of both outlines come from make
+  and pass sign-off's `[[rebuilt]]` comparison against the build that made them (S8, S9); a clean
+  build's views do not match them (S10).
 - Review rows F2 and F3 (region-way protection) and G1 fixed in the RTL, with two design reviews of
   the change (rows F3, H1 to H7, K1 to K7), the directed runs `case7` to `case9` and a protection
   monitor bound into the design (`make bench-protect`, seen to fail on three faulty copies of the RTL
