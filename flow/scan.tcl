@@ -257,8 +257,17 @@ proc mtt_stitch_scan {report_dir} {
   }
 
   # ties left driving nothing
-  foreach net [lsort -unique $ties] {
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+  # they are taken in name order: the handles' text holds memory addresses, and the order of destruction
+  # decides which ids the resizer's later nets and cells reuse, so an address order made runs differ
+  set tie_nets [dict create]
+  foreach net $ties {
+    if {$net ne "NULL"} {
+      dict set tie_nets [$net getName] $net
+    }
+  }
+  foreach name [lsort [dict keys $tie_nets]] {
+    set net [dict get $tie_nets $name]
+    if {[llength [$net getBTerms]] > 0} {
       continue
     }
     set drivers {}
