@@ -8,8 +8,8 @@ SDC_FILE ?= constraints/mtt_func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 REGFILE_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 CORE_WIDTH ?= 227
-CORE_HEIGHT_BASE ?= 175
-CORE_HEIGHT_FINAL ?= 157.5
+CORE_HEIGHT_BASE ?= 178.74
+CORE_HEIGHT_FINAL ?= 160.38
 SYNTH_VT ?= RVT LVT SLVT
 PENDING_DEPTH ?=
 

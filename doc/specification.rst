@@ -599,6 +599,13 @@ core area. With 11,896 um2 of macros and about 7,700 um2 of cells after layout, 
 x 175 um for the base and 227 x 157.5 um for the final outline, at 49.3% and 54.8% utilization. Both
 outlines are fixed from the measured area at RTL freeze.
 
+The measured area settled the heights. The final outline's routed layout E14 held 20,450 um2 of cells,
+taps and macros, and the protection records add about 90 um2 of cells, so 55% would need about 37,300
+um2 of core. With the 2.16 um margin on every side, the largest final core inside the die limit of
+38,200 um2 is 227 x 160.8 um. The final core is therefore 594 rows high (160.38 um) and the base core
+662 rows (178.74 um), for dies of 38,098 and 42,345 um2, the final 10.0% shorter than the base.
+Utilization in the final outline then comes to about 56%.
+
 Data flows from west to east, with misses and fills to the south and commands to the north. The zones
 below are given in the final outline and hold in the base too, since no macro lies in the north strip.
 
@@ -624,7 +631,7 @@ below are given in the final outline and hold in the base too, since no macro li
      - y 134 um to the top
      - Invalidation engine, command and fence registers under the north pins
    * - North strip
-     - Top 10% of the base height, y 157.5 to 175 um
+     - Top 10% of the base height, y 160.38 to 178.74 um
      - Standard cells only, never a macro
 
 The page cluster is four column pairs, each two macros high (2 x 42 = 84 um). Each pair is a data
@@ -643,7 +650,7 @@ In the middle of the band, where the pending table sits, they left the table's h
 M6 over their 28 um height, and global routing overflowed there by about 5,000 (run R1).
 
 The three heights add up in the final outline as 47 um of south band, 3 um of clearance, 84 um of
-cluster and 23.5 um of north band, which is 157.5 um. If placement shows the gather or the south band
+cluster and 26.4 um of north band, which is 160.38 um. If placement shows the gather or the south band
 congested, the alternative is three pairs three macros high, about 117 x 126 um, with the pending
 table, L6, L7 and the response queue in a column of about 60 um east of the cluster.
 
@@ -651,7 +658,7 @@ Macros stay in orientations R0 and MY, with their pins (on M4, on one vertical s
 never the core edge. The pins per edge are 130 west, 130 east, 347 south and 324 north, so even the
 south edge has about 0.65 um of edge per pin. West, east and south pins keep their exact places in
 both outlines, so west and east pins lie in the lower 90% of the base height. North pins keep their
-order and x positions and move down 17.5 um with the edge. The north strip carries only cells, which
+order and x positions and move down 18.36 um with the edge. The north strip carries only cells, which
 are placed again for the final outline from the same netlist.
 
 .. list-table::
