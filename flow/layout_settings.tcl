@@ -92,8 +92,9 @@ set tree_repair_tns 100
 set tree_repair_iterations 600
 set tree_hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-# macro clock pins lead their launching registers by 80 ps at SS, which is about 45 ps at FF
-set macro_clock_lead 80
+# macro clock pins lead their launching registers by 125 ps at SS. Routed base layouts kept only a
+# third of the slow corner's lead at FF where a macro's clock wire was long (99 ps at SS, 31.5 at FF)
+set macro_clock_lead 125
 set macro_tap_allowance 35
 set macro_tap_buffer BUFx12_ASAP7_75t_R
 set macro_taps_per_net 3
