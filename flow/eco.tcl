@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
 # and extracted result, repairs what this one misjudged.
 set eco_hold_margin 8
 set eco_setup_margin 10
+# a hold cell's new nets are timed without wires, and three hold cells on one path came out 30 ps slower
+# once routed (final outline, third round), so hold repair keeps a wider setup margin
+set eco_hold_setup_margin 30
 set eco_slew_margin 10
 remove_fillers
 global_route -start_incremental
@@ -271,7 +274,7 @@ utl::info FLW 84 "$slew_buffered nets buffered for signal slew"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap -verbose
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin -verbose
 set_dont_use $hold_cells
 mtt_lap "repair"
 
