@@ -49,6 +49,7 @@ endef
 .PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault clean FORCE ci bench-case7
 .PHONY: bench-case8 bench-case9 bench-protect bench-protect-fault
 .PHONY: cts route eco eco2 eco3 final gds views signoff picture power-sources compare-pins compare-pins-fault correlate
+.PHONY: report-paths
 
 all:
 	$(MAKE) place OUTLINE=base
@@ -405,6 +406,14 @@ picture: $(STAGE_DIR)/6_final.odb
 	IMAGE_STAGE=6_final openroad -no_init -no_splash -exit flow/image.tcl \
 		> $(STAGE_DIR)/final_image.log 2>&1 || { tail -20 $(STAGE_DIR)/final_image.log; exit 1; }
 	convert $(STAGE_DIR)/6_final.png -colors 64 doc/images/mtt_final_$(OUTLINE).png
+
+# setup of the protection records and the L0 plan registers on the final database, for the review table
+report-paths: $(STAGE_DIR)/6_final.odb
+	@mkdir -p build/checks/$(OUTLINE)
+	PATHS_CORNER=ss PATHS_ODB=$(STAGE_DIR)/6_final.odb PATHS_SPEF=$(STAGE_DIR)/6_final.spef \
+		PATHS_REPORT=build/checks/$(OUTLINE)/paths.rpt openroad -no_init -no_splash -exit scripts/report_paths.tcl \
+		> build/checks/$(OUTLINE)/paths.log 2>&1 || { tail -20 build/checks/$(OUTLINE)/paths.log; exit 1; }
+	@cat build/checks/$(OUTLINE)/paths.rpt
 
 # estimate against extraction on the routed layout before the repair rounds, for the run records
 # the first round saves that layout with its parasitics, with no net named like a cell
