@@ -70,9 +70,9 @@ proc mtt_next_clock_size {master} {
 }
 # a buffer that is already the largest gets a copy beside the far half of its loads, split along the
 # wider side of their spread; both nets are routed again
-proc mtt_split_clock_load {name} {
+proc mtt_split_clock_load {driver} {
   set block [ord::get_db_block]
-  set driver [$block findInst $name]
+  set name [$driver getName]
   set net [[$driver findITerm Y] getNet]
   set loads {}
   set xs {}
@@ -137,7 +137,7 @@ for {set round 0} {$round < 3} {incr round} {
       incr resized_now
     } elseif {$worst > $clock_slew_limit && [string match BUF* $master] && ![string match *_split [get_full_name $inst]]
               && [llength $loads] > 1} {
-      lappend clock_split_nets {*}[mtt_split_clock_load [get_full_name $inst]]
+      lappend clock_split_nets {*}[mtt_split_clock_load [sta::sta_to_db_inst $inst]]
       incr resized_now
     }
   }

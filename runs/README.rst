@@ -902,6 +902,39 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 39,725
      - 48,570
      - fifth_pass
+   * - P22
+     - Base placement on the RTL with protection records, 662-row core
+     - placement
+     - +7.0
+     - 0
+     - -
+     - 0
+     - -
+     - 40,574
+     - 42,019
+     - sixth_pass
+   * - C13
+     - Clock tree of P22
+     - clock tree
+     - -19.1 (estimate), -98.6 (global routes)
+     - -21
+     - -154.8 (FF)
+     - -
+     - -
+     - 40,574
+     - 49,613
+     - sixth_pass
+   * - R11
+     - Routing of C13, repair on global routes, extracted
+     - routing
+     - -68.0
+     - -775
+     - -20.1 (FF)
+     - 21
+     - 0 router
+     - 40,574
+     - -
+     - sixth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
