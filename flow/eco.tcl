@@ -94,9 +94,16 @@ proc mtt_split_clock_load {driver} {
   if {abs([lindex $near 0 $axis] - [lindex [list $driver_x $driver_y] $axis]) > abs([lindex $far end $axis] - [lindex [list $driver_x $driver_y] $axis])} {
     lassign [list $far $near] near far
   }
-  set copy [odb::dbInst_create $block [$driver getMaster] "${name}_split"]
+  # an earlier round may have split the same buffer, so the copy's name takes the next free number
+  set suffix _split
+  set count 1
+  while {[$block findInst "${name}$suffix"] ne "NULL" || [$block findNet "[$net getName]$suffix"] ne "NULL"} {
+    incr count
+    set suffix _split$count
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "${name}$suffix"]
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  set split_net [odb::dbNet_create $block "[$net getName]_split"]
+  set split_net [odb::dbNet_create $block "[$net getName]$suffix"]
   $split_net setSigType CLOCK
   [$copy findITerm Y] connect $split_net
   set sum_x 0
@@ -135,7 +142,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {$worst > $clock_slew_limit && $next ne ""} {
       replace_cell $inst $next
       incr resized_now
-    } elseif {$worst > $clock_slew_limit && [string match BUF* $master] && ![string match *_split [get_full_name $inst]]
+    } elseif {$worst > $clock_slew_limit && [string match BUF* $master] && ![string match *_split* [get_full_name $inst]]
               && [llength $loads] > 1} {
       lappend clock_split_nets {*}[mtt_split_clock_load [sta::sta_to_db_inst $inst]]
       incr resized_now
