@@ -474,10 +474,11 @@ runs, and no take of a record when none was free.
        and the broadcast-set compare from the sequencer, and a gate enable settles earlier than a
        data input.
      - minor
-     - Open until measured: all inputs are registers and none is a result of the table's loop. If the
-       next placement shows these enables near the limit, the tail registers move behind the table's
-       unit gate like the loop's state.
-     - setup of the records' gate enables in the next placed run (row K6)
+     - Measured, no change: all inputs are registers and none is a result of the table's loop. On the
+       routed base outline (E20, extracted, SS) the 12 clock gates in front of the records meet setup
+       by 61.4 ps at least and the records' registers by 118.4 ps. The final outline is not yet
+       measured.
+     - ``make report-paths`` on E20 (row K6)
    * - K1
      - A page fill whose entry was marked stale after the fill port's check still writes and takes a
        record, so its way can become protected between a region fill's start and its choice. In
@@ -524,9 +525,10 @@ runs, and no take of a record when none was free.
        decides ``lookup_ready`` and the reservations, and the records' tail gates carry the stale
        decision (row H7). Neither path has been timed.
      - minor
-     - Open until the next placement of both outlines, whose timing reports these paths.
-     - setup of ``lookup_ready``, the plan registers and the records' gate enables in the next
-       placed run
+     - Measured, no change: on the routed base outline (E20, extracted, SS) ``lookup_ready`` and the
+       L0 plan registers meet setup by 222.1 ps at least, and the records' gates by 61.4 ps. The final
+       outline is not yet measured.
+     - ``make report-paths`` on E20
    * - K7
      - Nothing ran the protection monitor automatically.
      - minor

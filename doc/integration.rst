@@ -8,12 +8,12 @@ registers and the same scan chains, in a die that is 10% shorter. The ports, wor
 and ordering rules are specified in the document mtt interface, and the design in the document mtt
 specification.
 
-Figures below that come from a layout name their run in the table of runs. Runs E10 (base) and E14
-(final) are the current routed databases and the source of the committed views. The clock insertion
-rows of the final outline and the driving-cell figure of the models were measured on E1 of the second
-pass and have not been measured again on E14. Neither layout contains the protection records of
-design review rows F2 and F3, which the RTL has had since; the views are rebuilt with the next layout
-of both outlines, and these figures with them.
+Figures below that come from a layout name their run in the table of runs. Run E20 is the base
+outline's routed database, on the present RTL, and the source of the committed base views. Run E14 is
+the final outline's, on the RTL before the protection records of design review rows F2 and F3, and the
+source of the committed final views; the final outline is built again from E20's netlist next. The
+clock insertion rows of the final outline and the driving-cell figure of the models were measured on
+E1 of the second pass and have not been measured again on E14.
 
 Clocks
 ------
@@ -55,18 +55,18 @@ clock tree path of each clock pin, so a top-level tree is balanced against it.
      - ``clk`` latest
      - ``apb_clk`` earliest
      - ``apb_clk`` latest
-   * - Base (E10)
+   * - Base (E20)
      - SS
-     - 249 ps
-     - 487 ps
-     - 125 ps
-     - 149 ps
-   * - Base (E10)
+     - 292 ps
+     - 538 ps
+     - 164 ps
+     - 185 ps
+   * - Base (E20)
      - FF
-     - 163 ps
-     - 298 ps
-     - 68 ps
-     - 79 ps
+     - 193 ps
+     - 334 ps
+     - 86 ps
+     - 95 ps
    * - Final (E1)
      - SS
      - 424 ps
@@ -241,17 +241,18 @@ in their height and in the y of the north pins.
      - North pin centres
      - Run
    * - Base
-     - 231.336 x 179.280 um
-     - y 179.180
-     - E10
+     - 231.336 x 183.060 um
+     - y 182.960
+     - E20
    * - Final
      - 231.336 x 161.730 um
      - y 161.630
      - E14
 
 West, east and south pins keep their exact places, and west and east pins lie below the final outline's
-north edge. North pins keep their order and x positions and move down 17.55 um with the edge, which is
-the 10% strip rounded to whole rows. The north-pin record lists every north pin with its name, layer,
+north edge. North pins keep their order and x positions and move down with the edge by the 10% strip
+rounded to whole rows: 17.55 um between E10 and E14, and 18.36 um between the present outlines (662 and
+594 rows). The north-pin record lists every north pin with its name, layer,
 x, its y in both outlines and the move, from west to east. It is generated from the two routed layouts
 after the pin comparison has passed. The pin placement of each outline is handed over as a table of
 every pin's edge, layer, centre and size.
@@ -289,15 +290,15 @@ The block takes the whole static drop limit of the specification, 3% of 0.63 V o
 the slow corner, measured from these bump sites with the macro power figures of the specification.
 The drop of the chip's grid and package above the bump sites adds to it, so the chip's budget must set
 this share aside for ``mtt`` and give the levels above it their own. With the current grid, sign-off's
-drop check read 2.09% on ``VDD`` and 1.95% on ``VSS`` in the base outline (sign-off run S8 on E10),
+drop check read 2.04% on ``VDD`` and 1.88% on ``VSS`` in the base outline (sign-off run S11 on E20),
 and 2.20% and 1.87% in the final outline (sign-off run S9 on E14).
 
 Scan and test mode
 ------------------
 
-Every flop except the four reset synchronizer flops is a scan flop, 10,360 in all, in 16 chains. Chains
-0 to 14 hold the ``clk`` flops, 686 or 687 each, and chain 15 holds the 59 flops of the ``apb_clk``
-domain (run E10). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan flop has only an
+Every flop except the four reset synchronizer flops is a scan flop, 10,432 in all, in 16 chains. Chains
+0 to 14 hold the ``clk`` flops, 691 or 692 each, and chain 15 holds the 59 flops of the ``apb_clk``
+domain (run E20; E14 keeps E10's 10,360 in chains of 686 or 687). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan flop has only an
 inverted output, so a chain inverts once per flop, and the chain list of the hand-off views gives
 each chain's flops in shift order. The final outline keeps the base outline's chains and order, so that patterns made for one
 outline hold for the other.
@@ -404,38 +405,38 @@ fresh session the
 abstract and the three models of a mode were loaded, the block was placed in a die of its own with a
 register on every pin, and each corner was timed. The GDS was read with KLayout and its top cell held
 to the abstract's outline. The block's own flat timing, of the netlist with its parasitics, is that
-of sign-off run S8 on E10: +12.0 ps of setup at SS and +8.0 ps of hold at FF.
+of sign-off run S11 on E20: +10.4 ps of setup at SS and +8.0 ps of hold at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Base outline (E10), ``func``, worst slack
+   * - Base outline (E20), ``func``, worst slack
      - SS
      - TT
      - FF
    * - Setup into the block, balanced clocks
-     - 603.5 ps
-     - 663.2 ps
-     - 680.9 ps
+     - 495.7 ps
+     - 581.9 ps
+     - 619.0 ps
    * - Setup out of the block, balanced clocks
-     - 615.0 ps
-     - 821.4 ps
-     - 929.5 ps
+     - 611.4 ps
+     - 825.5 ps
+     - 932.6 ps
    * - Hold into the block, balanced clocks
-     - 244.8 ps
-     - 289.3 ps
-     - 169.1 ps
+     - 241.0 ps
+     - 264.1 ps
+     - 149.5 ps
    * - Hold out of the block, balanced clocks
-     - 274.3 ps
-     - 118.5 ps
-     - -30.9 ps (2 paths)
+     - 236.0 ps
+     - 111.8 ps
+     - 5.4 ps
 
 With balanced clocks the models leave out the block's insertion delay, as a top tree balanced to it
-does. Hold out of the block then misses by 30.9 ps at FF on two outputs, which the top must cover with
-its own hold margin at those pins. With the wrapper's registers at the clock root instead, hold into
-the block misses by 242.3 ps at SS on 446 paths, which is the insertion delay of the table in section
-Clocks. The ``shift`` models meet setup by more than 3 ns. The final outline's models (E14) read back
+does. Hold out of the block then meets by only 5.4 ps at FF, so the top's hold margin at those outputs
+must come from its own tree. With the wrapper's registers at the clock root instead, hold into the block misses by 254.5 ps
+at SS on 446 paths, which is the insertion delay of the table in section Clocks. The ``shift``
+models meet setup by more than 3 ns. The final outline's models (E14) read back
 in the same way meet hold out of the block with balanced clocks by 0.8 ps at FF, and miss hold into it
 by 250.8 ps at SS with the wrapper's registers at the root.
 
@@ -457,16 +458,17 @@ Known weaknesses
      - The bank ignores requests for 48 ``clk`` cycles after a core reset, so that an access which the
        APB side has already failed is not carried out later. This holds only with an ``apb_clk`` of at
        least 60 MHz.
-   * - Final outline not signed off
-     - The base outline is signed off (run S8 on E10). The final outline, built from E10's netlist
-       (E14), leaves setup at -29.8 ps on 2 endpoints, hold at -4.6 ps at FF on 14 endpoints and one
-       port register 52.0 ps from the mean in its sign-off S9, and holds 57.2% of its core against
-       55%. The README lists each miss.
-   * - Layouts older than the RTL
-     - Both layouts and their views are of the RTL before the protection records (design review rows
-       F2 and F3). In that RTL two keys of one region set can take turns in one way without either
-       completing, and the records fix it. The next layout of both outlines is built from the
-       present RTL.
+   * - Neither outline signed off
+     - The base outline on the present RTL (E20) fails sign-off S11 on port register skew (55.7 ps at
+       SS on 4 of 870 registers, limit 50), and its idle power (15.6% of full load) and one macro's
+       clock lead (39.4 ps at FF) miss their targets. The final outline's last layout (E14) is of the
+       RTL before the protection records and leaves setup at -29.8 ps on 2 endpoints, hold at -4.6
+       ps at FF on 14 endpoints and one port register 52.0 ps from the mean in its sign-off S9. The
+       README lists each miss.
+   * - Final views older than the RTL
+     - The final outline's layout and views are of the RTL before the protection records (design
+       review rows F2 and F3). In that RTL two keys of one region set can take turns in one way
+       without either completing, and the records fix it. The base views are of the present RTL.
    * - Fill waits for a protection record
      - A page fill that writes its line waits at the fill port (``fill_ready`` low) while the
        protection records are taken, and a record frees only when the lookups replayed after its

@@ -338,9 +338,9 @@ the compare of the lookup's slot with the record's. A gate enable closes earlier
 the gate's setup and its lead on its registers. The slot request of a page fill passes through the free
 count of the five records, ``region_held`` and ``fill_write`` before it reaches the L0 slot plan, which
 decides ``lookup_ready``, so the record count lengthens that path from the pending table in the south
-band to L0. Neither path has been measured, and both are checked in the next placement (design review,
-row K6). If the gate enables are close, ``guard_tail`` is left out of leaf gating like the loop
-flops.
+band to L0. On the routed base outline (run E20) the gates in front of the records meet setup at SS
+by 61.4 ps and the L0 plan registers by 222.1 ps (design review, row K6), so ``guard_tail`` stays
+behind its leaf gate.
 
 A region fill takes an invalid way first and then an unprotected one, using the victim counter only
 when both are free of protection. While both ways of its set are protected, the fill waits in the

@@ -935,6 +935,50 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 40,574
      - -
      - sixth_pass
+   * - E18
+     - First repair round of R11, base
+     - repair round
+     - +0.6
+     - 0
+     - +5.1 (FF)
+     - -
+     - 0 router
+     - 40,574
+     - -
+     - sixth_pass
+   * - E19
+     - Second repair round, base (after the fix of the clock buffer split)
+     - repair round
+     - +10.4
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 router
+     - 40,574
+     - -
+     - sixth_pass
+   * - E20
+     - Third repair round, base
+     - repair round
+     - +10.4
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 router
+     - 40,574
+     - -
+     - sixth_pass
+   * - S11
+     - signoff run of E20, base: 28 checks pass, clocks fails (port register skew 55.7 ps)
+     - sign-off
+     - +10.4 (signoff, SS)
+     - 0
+     - +8.0 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 50,515
+     - sixth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -1043,3 +1087,8 @@ scripts changed after E10 was made). Each round's figures are the next round's r
 extracted layout, and E14's those of the final report. P21, C12, R10 and E15 to E17 ran by make on a
 clean clone of commit 80fcc47, moved to commit 10df4ec before its repair rounds (the stages before
 them have the same inputs in both), and S10 is its ``make signoff OUTLINES=base``.
+
+P22, C13, R11, E18 to E20 and S11 belong to the sixth pass, described in the record "Sixth pass". They ran
+by make on the RTL of commit 35d5044 with the flow of commit 36a3c86 up to E18, and E19 and E20 with
+that of commit 2b767db on E18 taken as built (``make -o build/mtt/base/eco.odb``), since the repair
+rounds' script changed after E18 only in code that a first round does not reach.

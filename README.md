@@ -9,66 +9,67 @@ flat ASAP7 block with 20 SRAM macros: a region cache of 2 ways by 256 sets, a pa
 described in the [mtt specification](doc/specification.rst), its ports and registers in the
 [mtt interface](doc/interface.rst) document.
 
-![Routed base outline, 227 x 175 um core](doc/images/mtt_final_base.png)
+![Routed base outline, 227 x 178.74 um core](doc/images/mtt_final_base.png)
 
-The picture is the routed base outline (run E10, commit b67879e) with placement density under the
-wiring: the region macros on the west, the page cluster of four column pairs in the centre, the two
-payload register files in the south-west corner, and the pending table in the south band. The north
-strip holds no macro.
+The picture is the routed base outline (run E20, flow of commit 2b767db) with placement density under
+the wiring: the region macros on the west, the page cluster of four column pairs in the centre, the
+two payload register files in the south-west corner, and the pending table in the south band. The
+north strip holds no macro.
 
-**Status: base outline signed off, final outline not; the RTL has changed since both layouts.** The
-base outline reaches `SIGNOFF PASS` on `signoff/mtt.toml` (run S8 on layout E10, flow of commit
-b67879e), and every own check passes on the same layout. `make signoff OUTLINES=base` on a clean
-clone built another layout (E17, +10.0 ps of setup, +8.0 ps of hold), whose sign-off S10 passes 28
-checks and fails `rebuilt`, because the layout does not repeat E10 and its views differ from the
-committed ones; on E17 the macros of way 4 also lead by only 31.5 ps against 40. The base is
-therefore not yet signed off from a clean checkout. The final outline, built from E10's netlist
-through three repair rounds (E14), passes 23 sign-off checks in S9 and leaves setup at -29.8 ps on 2 endpoints, hold at -4.6 ps at FF on 14 endpoints and one port register 52.0 ps
-from the mean; its utilization is 57.2% against 55% (record "Fifth pass"). Since these layouts, the
-RTL has protection records that fix review rows F2 and F3, in which two keys of one region set could
-take turns in one way and never complete; no layout contains them yet, and both outlines are to be
-built again from the present RTL. Release 1.0 is not declared. The routed final outline is pictured
-in [doc/images/mtt_final_final.png](doc/images/mtt_final_final.png).
+**Status: not signed off; release 1.0 is not declared.** The base outline was built again from the
+present RTL, which has the protection records of design review rows F2 and F3, in a core of 662 rows
+(E20, flow of commit 2b767db). Its sign-off S11 passes 28 checks, among them setup (+10.4 ps at SS)
+and hold (+8.0 ps at FF) in both modes, electrical, IR drop, DRC, LVS, equivalence and the 24
+gate-level runs, and fails `clocks`: 4 of 870 port registers lie up to 55.7 ps from the mean clock
+arrival at SS, against 50. Of the own checks on E20, SLVT share, clock branches, scan shift and
+four-state reset pass, and two fail: idle power is 15.6% of full load against 15%, and one macro
+leads its launching register by 39.4 ps at FF against 40. The earlier sign-off of the base (S8 on
+E10) is of the RTL before the protection records and no longer stands for the design. The final
+outline has not been built from the present RTL; its last layout (E14, the older RTL) is described
+in the record "Fifth pass", and a trial of the final outline's clock-tree stage on the present RTL
+read -260.7 ps on global routes (record "Sixth pass"). Builds now repeat exactly at a fixed thread
+count up to the clock-tree stage, across checkouts; a clean-checkout `make signoff OUTLINES=base`
+was started on commit 2b767db and had not ended when these figures were written.
 
 ## Targets and results
 
-Base-outline figures come from layout E10 and its sign-off S8 (flow of commit b67879e, record
-"Fourth pass"), those of the final outline from E14 and its sign-off S9 (flow of commit 1d5693f on
-E10's netlist, record "Fifth pass"). Both layouts carry the RTL of commit 387d034, before the
-protection records.
+Base-outline figures come from layout E20 and its sign-off S11 (flow of commit 2b767db, record
+"Sixth pass"), on the present RTL. Final-outline figures come from E14 and its sign-off S9 (flow of
+commit 1d5693f, record "Fifth pass"), on the RTL of commit 387d034, before the protection records.
 
-| Target | Limit | Base outline (E10, S8) | Final outline (E14, S9) |
+| Target | Limit | Base outline (E20, S11) | Final outline (E14, S9, older RTL) |
 |---|---|---|---|
 | Hit latency | at most 9 cycles | 9 | 9 |
 | Hit throughput | 100% | 100 | 100 |
 | Background scan | at most 1,024 cycles | 1,024 | 1,024 |
 | Lookups during a scan | at least 75% | 75 | 75 |
 | Bench runs | all pass | 16 of 16 items, with the case6 run | 16 of 16 items |
-| Directed runs case7 to case9 with the protection monitor (rows F2, F3) | pass | case7 fails on the layouts' RTL; all pass on the present RTL (`make bench-protect`) | as the base |
+| Directed runs case7 to case9 with the protection monitor (rows F2, F3) | pass | pass (`make bench-protect`, RTL) | case7 fails on that RTL |
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches |
 | Mutants | 85% general, 70% control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
-| Setup at placement, SS, ideal clocks | within 50 ps of zero | +10.5 ps (P18) | +14.8 ps (P20) |
-| Setup, extracted, SS, both modes | no negative slack | +12.0 ps | -29.8 ps, 2 endpoints |
-| Hold, extracted, every corner, both modes | no negative slack | +10.5 ps at SS, +13.7 at TT, +8.0 at FF | -4.6 ps at FF on 14 endpoints; SS and TT pass |
-| Port register skew | within 50 ps of the mean | 27.2 ps | 52.0 ps on 1 of 869 registers |
-| Clock slew at TT | at most 60 ps | 44.9 ps | 46.7 ps |
-| Signal slew | at most 320 ps | worst 308 ps at SS | pass |
-| Clock insertion at SS | about 400 ps | 439 ps | 449 ps |
+| Setup at placement, SS, ideal clocks | within 50 ps of zero | +7.0 ps (P22) | +14.8 ps (P20) |
+| Setup, extracted, SS, both modes | no negative slack | +10.4 ps | -29.8 ps, 2 endpoints |
+| Hold, extracted, every corner, both modes | no negative slack | +10.6 ps at SS, +13.7 at TT, +8.0 at FF | -4.6 ps at FF on 14 endpoints; SS and TT pass |
+| Port register skew | within 50 ps of the mean | 55.7 ps on 4 of 870 registers at SS | 52.0 ps on 1 of 869 registers |
+| Clock slew at TT | at most 60 ps | 46.5 ps | 46.7 ps |
+| Signal slew | at most 320 ps | worst 309 ps at SS | pass |
+| Clock insertion at SS | about 400 ps | 440 ps | 449 ps |
 | Equivalence, gate-level runs | pass | pass (24 gate-level runs) | pass (24 gate-level runs) |
 | LVS, routing, grid, placement, macros | pass | pass | pass |
 | DRC | no class beyond a stock block's | pass | pass |
-| Static IR drop | at most 3% per rail | 2.09% (VDD), 1.95% (VSS) | 2.20% (VDD), 1.87% (VSS) |
+| Static IR drop | at most 3% per rail | 2.04% (VDD), 1.88% (VSS) | 2.20% (VDD), 1.87% (VSS) |
 | Scan | 16 chains, one on apb_clk, shift through every chain | pass | pass |
 | Four-state reset | no control output unknown | pass | pass |
 | SLVT share | at most 25% of cells | 6.5% | 7.6% |
-| Utilization | 55% in the final outline | 51.6% (reported only) | 57.2%, over the check's 53 to 57% |
-| Die area | at most 42,450 um2 base, 38,200 um2 final | 41,474 um2 | 37,414 um2 |
-| Standard-cell idle power | at most 15% of full load | 14.6% (2.21 of 15.13 mW) | 14.7% (2.24 of 15.25 mW) |
-| Macro clock lead at FF | at least 40 ps | least 50.1 ps | way 4's two macros 34.4 ps |
-| Clock branches | within 50 ps of the mean | within 12.0 ps at every corner | within 37.4 ps at every corner |
-| Logic and pin order held against the base (`[frozen]`) | pass | - | pass |
-| Pin comparison of the outlines | kept edges unchanged, north pins in order | pass (E10 with E14) | pass |
-| Cells | about 50,000 | 48,778 (38,013 synthesized, 10,364 flops) | 48,723 |
+| Utilization | 55% in the final outline | 51.1% (reported only) | 57.2%, over the check's 53 to 57% |
+| Die area | at most 42,450 um2 base, 38,200 um2 final | 42,348 um2 | 37,414 um2 (core of 157.5 um, before the present heights) |
+| Standard-cell idle power | at most 15% of full load | 15.6% (2.519 of 16.178 mW) | 14.7% (2.24 of 15.25 mW) |
+| Macro clock lead at FF | at least 40 ps | way 2's data macro 39.4 ps | way 4's two macros 34.4 ps |
+| Clock branches | within 50 ps of the mean | within 44.4 ps at every corner | within 37.4 ps at every corner |
+| Protection records' paths, extracted, SS | no negative slack | gates +61.4 ps, registers +118.4 ps, L0 plan +222.1 ps (`make report-paths`) | not in that RTL |
+| Logic and pin order held against the base (`[frozen]`) | pass | - | pass (against E10) |
+| Pin comparison of the outlines | kept edges unchanged, north pins in order | - | pass (E10 with E14) |
+| Cells | about 50,000 | 50,515 (38,659 synthesized, 10,436 flops) | 48,723 |
 
 Run names refer to the [table of runs](runs/README.rst), which holds the records of the runs that
 decided something. The sign-off figures of each run are in `runs/signoff.csv`.
@@ -83,66 +84,71 @@ and a region fill no longer evicts a way whose page walks or replays are still i
 has its reason in its commit message, in `doc/design_review.rst` and in the run record that follows.
 Commit 35d5044 adds protection records for review rows F2 and F3 (+1.3% synthesized area): the
 lookups replayed after a page or region fill keep its region way protected until the last of them
-has passed L6 unmarked, and a writing fill waits for a free record. No layout contains it yet.
+has passed L6 unmarked, and a writing fill waits for a free record. The base outline's E20 contains
+it; no final-outline layout does yet.
 
 ## Outline
 
-The outlines are 227 x 175 um (base) and 227 x 157.5 um (final) of core, inside the locked die-area
-goals. The final outline holds 57.2% of its core in cells, taps and macros (E14), over the own
-check's range of 53 to 57%. At 55% its core would need 37,170 um2, which with its margins exceeds the
-locked die goal, so the 55% is not reachable with these cells inside that goal; a core about 2.7 um
-taller in both outlines would give about 56% (record "Fifth pass"). The final outline is built from
-the base outline's final netlist (`[frozen]` logic and pin order), with the base's scan order and its west, south and east pins in place.
+The cores are 227 x 178.74 um (base, 662 rows) and 227 x 160.38 um (final, 594 rows), for dies of
+42,348 and 38,101 um2 (the final by its outline settings) inside the locked die-area goals, the final die 10.0% shorter. The final
+outline held 57.2% of its 157.5 um core on E14; 55% would need a die over the locked goal, so the
+final core is as tall as that goal allows on whole rows, for about 56% (records "Fifth pass" and
+"Sixth pass"). The final outline is built from the base outline's final netlist (`[frozen]` logic
+and pin order), with the base's scan order and its west, south and east pins in place.
 
 ## Closed
 
-- Base outline: `SIGNOFF PASS` in run S8 on layout E10 (29 checks, among them slack, electrical,
-  clocks, IR drop, DRC, LVS, equivalence and the gate-level runs), and every own check on the same
-  layout (idle power, SLVT share, macro clock lead, clock branches, scan shift, four-state reset).
-- Final outline (E14, S9): frozen logic and pin order against the base netlist, electrical, IR drop,
-  DRC, LVS, equivalence, gate-level runs, idle power, SLVT share, clock branches, scan shift,
-  four-state reset and the pin comparison pass. The hand-off views of both outlines come from make
-  and pass sign-off's `[[rebuilt]]` comparison against the build that made them (S8, S9); a clean
-  build's views do not match them (S10).
+- Base outline on the present RTL (E20, S11): setup and hold in both modes at every corner,
+  electrical, IR drop, DRC, LVS, routing, grid, macros, equivalence, the 24 gate-level runs, bench,
+  coverage and mutants pass, and the own checks of SLVT share, clock branches, scan shift and
+  four-state reset. Its hand-off views come from `make views` and are committed under `views/base`
+  (S11's `[[rebuilt]]` compared them with the build that made them).
+- Final outline (E14, S9, older RTL): frozen logic and pin order against E10's netlist, electrical,
+  IR drop, DRC, LVS, equivalence, gate-level runs, idle power, SLVT share, clock branches, scan
+  shift, four-state reset and the pin comparison pass.
+- Builds repeat: scan stitching had removed its tie cells in an order that followed memory
+  addresses, which changed the ids that later stages reuse. Global placement, placement and the tree
+  stage now write byte-identical databases at 8 threads, run twice side by side and in a clean clone
+  (record "Sixth pass").
 - Review rows F2 and F3 (region-way protection) and G1 fixed in the RTL, with two design reviews of
   the change (rows F3, H1 to H7, K1 to K7), the directed runs `case7` to `case9` and a protection
   monitor bound into the design (`make bench-protect`, seen to fail on three faulty copies of the RTL
-  by `make bench-protect-fault`).
+  by `make bench-protect-fault`). Rows H7 and K6 measured on E20 (`make report-paths`).
 - Specification, interface, design review table (rows R1 to R12, m1 to m3, S1 to S6, F1 to F3, C1 to
   C11, D1, G1 to G3, H1 to H7, K1 to K7) and integration notes in `doc/`.
-- Full-size RTL with all 20 macros behind wrappers; reference model, protocol models (now with the
+- Full-size RTL with all 20 macros behind wrappers; reference model, protocol models (with the
   region-way protection and a progress assertion) and the self-checking bench, including the
   five-key region case (case6).
 - Flow from synthesis to GDS driven by make: scan stitching by place, a clock trunk placed by query
   with unit-gate copies at its taps, chains reordered by clock leaf net, timing on global routes at
   placement and after the tree, three repair rounds on the routed database, each on the previous
-  round's extracted layout (cell sizes first, hold last at SS, TT and FF, a router stopped on a pin
-  without an access point routed again in a new session), extraction, GDS and hand-off views
-  (`make views`, committed under `views/`).
+  round's extracted layout (cell sizes first, hold last at SS, TT and FF with 30 ps of setup kept, a
+  router stopped on a pin without an access point routed again in a new session), extraction, GDS
+  and hand-off views (`make views`, committed under `views/`).
 - Estimate calibrated against extraction (record "Estimate against extraction").
-- Power grid: static drop 2.09% and no DRC marker on the base outline (record "Power grid").
+- Power grid: static drop 2.04% and no DRC marker on the base outline (records "Power grid" and
+  "Sixth pass").
 
 ## Open
 
-- Both outlines are to be built again from the present RTL, which has the protection records; the
-  timing of their new paths (rows H7 and K6) and the area they add are unmeasured in a layout. Review
-  rows H1 and K1 stay open: a region fill that starts with a way free can still take a way that
-  becomes protected before its choice (lost walks, no wrong result).
-- Final outline (S9 on E14): setup -29.8 ps at SS on `u_pipe.select_bytes_valid[23]`, behind three
-  hold cells that the repair rounds added and judged before they were routed, and -0.8 ps on
-  `u_pending.u_table.staged_overflow`; hold -4.6 ps at FF on 14 endpoints; one port register 52.0 ps
-  from the mean against 50; utilization 57.2%; the macros of way 4 lead their launching register by
-  34.4 ps at FF against 40. All are in `signoff/pending`.
-- In the final outline the tree stage's estimate reads about 150 ps better than the routed layout
-  (70 ps in the base), from nets that cross the page cluster east to west and detour over M6 or
-  round the columns (record "Fifth pass"); the floorplan is not changed yet.
-- Runs at one thread count repeat their logs but not always their databases: a clean clone's
-  placement at 8 threads ordered the pins of two nets differently from the kept build's, and from its
-  clock tree on the figures parted (+10.9 ps against +9.6 ps on the estimate).
-- `make signoff` from a clean checkout: the base half (S10 on E17) fails `rebuilt` and the macro
-  clock lead, since a clean build does not repeat the committed layout (record "Fifth pass"); the
-  source of the difference, first seen in the placement's repair, is not found. The final half was
-  not run.
+- Base outline (S11 on E20): 4 of 870 port registers in the pending table's match keys lie up to
+  55.7 ps from the mean clock arrival at SS (limit 50); idle standard-cell power is 15.6% of full load
+  (limit 15%, 14.6% on E10 with the older RTL), of which the clock group takes 1.78 mW, and the repair
+  rounds split 58 clock buffers for slew where E10's split 31; the page data macro of way 2 leads its
+  launching register by 39.4 ps at FF (limit 40). All three are in `signoff/pending`. The base is
+  therefore not signed off on the present RTL.
+- The final outline has not been built from the present RTL. A trial of its clock-tree stage read
+  -260.7 ps on global routes, from the page cluster's compare registers through the way select to
+  `u_pipe.translate_data`, where the base reads -98.6 ps: the page cluster's floorplan must change
+  for the final outline before it is routed (record "Sixth pass").
+- Final outline (S9 on E14, older RTL): setup -29.8 ps at SS on 2 endpoints, hold -4.6 ps at FF on 14
+  endpoints, one port register 52.0 ps from the mean, utilization 57.2% and the macros of way 4 34.4 ps
+  ahead at FF, all in `signoff/pending`. Its committed views (`views/final`) are of that layout.
+- Routing and the repair rounds have not yet been seen to repeat exactly; the clean-checkout `make
+  signoff OUTLINES=base` that will show it had not ended when these figures were written. The final
+  half of `make signoff` was not run.
+- Review rows H1 and K1 stay open: a region fill that starts with a way free can still take a way
+  that becomes protected before its choice (lost walks, no wrong result).
 - Release 1.0 is not declared.
 - Two entries that miss on one unchanged page set take the same victim way, so the later fill evicts
   the earlier line and that page misses again. Translations are correct.
@@ -171,12 +177,13 @@ outside CI.
     make views OUTLINE=base     # hand-off views: Liberty by mode at SS, TT and FF, LEF, netlist, SDC, SPEF, GDS, pins
     make read-back OUTLINE=base # time the block from its LEF and Liberty in a wrapper, read the GDS
     make correlate OUTLINE=base # estimate against extraction on the routed layout before the repair rounds
+    make report-paths OUTLINE=base # setup of the protection records' paths on the final database
     make bench-protect          # sign-off runs and case7 to case9 with the protection monitor bound into the design
     make bench-protect-fault    # the monitor on three faulty copies of the RTL
     make signoff                # both outlines from a clean checkout, signoff run and the own checks
     make signoff OUTLINES=base  # one outline's steps only (no pin comparison)
     make model                  # protocol models
 
-`THREADS` (default 8) sets the thread count of every tool. Runs at one count repeat their logs, but a
-clean build has not repeated a kept layout exactly (see Open). Each stage
+`THREADS` (default 8) sets the thread count of every tool. At one count, global placement,
+placement and the tree stage repeat their databases exactly; routing has not yet been seen to. Each stage
 saves its database in `build/mtt/OUTLINE/` and reruns only when the contents of its inputs change.
