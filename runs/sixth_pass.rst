@@ -21,7 +21,8 @@ destruction followed the heap. The database reuses freed ids for new objects, wh
 in which the placement's repair meets nets and pins. The nets are now visited in name order
 (commit 42aaa85). Two global placements from one floorplan database, then placement and the
 clock-tree stage of each, run side by side at 8 threads, wrote byte-identical ``global_place.odb``,
-``place.odb`` and ``cts.odb`` files. Routing and the repair rounds have not been run twice.
+``place.odb`` and ``cts.odb`` files, and so did a clean clone (below), whose routing then wrote the
+same DEF as R11. The repair rounds have not yet been compared.
 
 Outline heights
 ---------------
@@ -122,7 +123,13 @@ committed from the same build; only a clean build shows whether they repeat. The
 are match-key flops of the pending table (``u_pending.u_table.entry_match_key``), which sign-off
 counts as port registers; E10's worst port register lay 27.2 ps from the mean, and the clock branches now spread further at SS
 (below). Nothing in the repair rounds moves a register's clock for skew, so this class has no fix in
-the flow yet.
+the flow yet. Read on E20 with its parasitics at SS, the late registers' clock comes from the trunk
+through the delay buffer ``clock_delay_178``, which the trunk script put in front of the branch to
+balance it on the estimate and which takes 85.9 ps with its input wire, then a copy of the pending
+unit's gate (``u_icg_copy24``), the leaf gate ``_64278__copy2`` and two buffers, and reaches the
+register at 534 ps. The branch's balance delays were chosen on the estimate, before routing; how
+much of the lateness the routed wire in front of ``clock_delay_178`` adds was not split out. A fix
+would judge those delays on the routed layout, in a repair round.
 
 The own checks on E20 (``make own-checks``, ``make scan-sim`` and ``make four-state-sim``):
 
@@ -170,6 +177,11 @@ balanced clocks every path meets, hold out of the block by 5.4 ps at FF, and wit
 registers at the clock root hold into the block misses by 254.5 ps at SS on 446 paths, the block's
 insertion delay. The GDS was read with KLayout and lies within the abstract.
 
-A clean clone of commit 2b767db, started for ``make signoff OUTLINES=base`` after its own global
-placement, placement and tree stage had matched the kept build byte for byte, was routing when this
-record was written. Its result is not part of this pass.
+A clean clone of the repository runs ``make signoff OUTLINES=base``. It was cloned at commit 4f8c188,
+built its synthesis, floorplan, global placement, placement and tree stage there (all byte-identical
+to the kept build's databases), and was moved to commit 2b767db before its routing and to 8523ab0
+(views, records and pending rows only) before its sign-off step. Its routing stage counted the same
+router violations in every iteration as R11, wrote a byte-identical ``route.def`` and the same stage
+summary; its ``route.odb`` differs from R11's in some bytes, whose cause was not traced. Its repair
+rounds and sign-off were still running when this record was written, and their result is not part
+of this pass.
