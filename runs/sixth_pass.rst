@@ -21,8 +21,8 @@ destruction followed the heap. The database reuses freed ids for new objects, wh
 in which the placement's repair meets nets and pins. The nets are now visited in name order
 (commit 42aaa85). Two global placements from one floorplan database, then placement and the
 clock-tree stage of each, run side by side at 8 threads, wrote byte-identical ``global_place.odb``,
-``place.odb`` and ``cts.odb`` files, and so did a clean clone (below), whose routing then wrote the
-same DEF as R11. The repair rounds have not yet been compared.
+``place.odb`` and ``cts.odb`` files, and so did a clean clone (below), whose routing and first repair
+round then wrote the same DEFs as R11 and E18. The later rounds have not yet been compared.
 
 Outline heights
 ---------------
@@ -182,6 +182,9 @@ built its synthesis, floorplan, global placement, placement and tree stage there
 to the kept build's databases), and was moved to commit 2b767db before its routing and to 8523ab0
 (views, records and pending rows only) before its sign-off step. Its routing stage counted the same
 router violations in every iteration as R11, wrote a byte-identical ``route.def`` and the same stage
-summary; its ``route.odb`` differs from R11's in some bytes, whose cause was not traced. Its repair
-rounds and sign-off were still running when this record was written, and their result is not part
-of this pass.
+summary; its ``route.odb`` differs from R11's in some bytes, whose cause was not traced, and its
+extracted SPEF differs only in the date line. Its first repair round, run with the flow of commit
+2b767db, wrote a DEF byte-identical to E18's, which the kept build had made with the flow before the
+two fixes of the clock buffer split, and the same round summary; this bears out taking E18 as built.
+Its second and third rounds and its sign-off were still running when this record was written, and
+their result is not part of this pass.

@@ -28,8 +28,8 @@ E10) is of the RTL before the protection records and no longer stands for the de
 outline has not been built from the present RTL; its last layout (E14, the older RTL) is described
 in the record "Fifth pass", and a trial of the final outline's clock-tree stage on the present RTL
 read -260.7 ps on global routes (record "Sixth pass"). Builds now repeat at a fixed thread count
-across checkouts, the databases through the tree stage byte for byte and the routed DEF; a
-clean-checkout `make signoff OUTLINES=base` had not ended when these figures were written.
+across checkouts, the databases through the tree stage byte for byte and the DEFs of routing and
+the first repair round; a clean-checkout `make signoff OUTLINES=base` had not ended when these figures were written.
 
 ## Targets and results
 
@@ -109,7 +109,7 @@ and pin order), with the base's scan order and its west, south and east pins in 
 - Builds repeat: scan stitching had removed its tie cells in an order that followed memory
   addresses, which changed the ids that later stages reuse. Global placement, placement and the tree
   stage now write byte-identical databases at 8 threads, run twice side by side and in a clean clone,
-  and the clean clone's routing wrote the same DEF (record "Sixth pass").
+  and the clean clone's routing and first repair round wrote the same DEFs (record "Sixth pass").
 - Review rows F2 and F3 (region-way protection) and G1 fixed in the RTL, with two design reviews of
   the change (rows F3, H1 to H7, K1 to K7), the directed runs `case7` to `case9` and a protection
   monitor bound into the design (`make bench-protect`, seen to fail on three faulty copies of the RTL
@@ -144,10 +144,10 @@ and pin order), with the base's scan order and its west, south and east pins in 
 - Final outline (S9 on E14, older RTL): setup -29.8 ps at SS on 2 endpoints, hold -4.6 ps at FF on 14
   endpoints, one port register 52.0 ps from the mean, utilization 57.2% and the macros of way 4 34.4 ps
   ahead at FF, all in `signoff/pending`. Its committed views (`views/final`) are of that layout.
-- The repair rounds have not yet been seen to repeat exactly. A clean-checkout `make signoff
-  OUTLINES=base` repeated the kept build's databases through the tree stage and its routed DEF byte
-  for byte, and had not ended when these figures were written. The final half of `make signoff` was
-  not run.
+- A clean-checkout `make signoff OUTLINES=base` repeated the kept build's databases through the
+  tree stage and the DEFs of its routing and first repair round byte for byte, and had not ended when
+  these figures were written, so the base is not yet signed off from a clean checkout. The final half
+  of `make signoff` was not run.
 - Review rows H1 and K1 stay open: a region fill that starts with a way free can still take a way
   that becomes protected before its choice (lost walks, no wrong result).
 - Release 1.0 is not declared.
@@ -186,6 +186,6 @@ outside CI.
     make model                  # protocol models
 
 `THREADS` (default 8) sets the thread count of every tool. At one count, global placement,
-placement and the tree stage repeat their databases exactly and routing its DEF; the repair rounds
-have not yet been compared. Each stage
+placement and the tree stage repeat their databases exactly, and routing and the first repair round
+their DEFs; the later rounds have not yet been compared. Each stage
 saves its database in `build/mtt/OUTLINE/` and reruns only when the contents of its inputs change.
