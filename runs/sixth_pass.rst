@@ -186,5 +186,6 @@ summary; its ``route.odb`` differs from R11's in some bytes, whose cause was not
 extracted SPEF differs only in the date line. Its first repair round, run with the flow of commit
 2b767db, wrote a DEF byte-identical to E18's, which the kept build had made with the flow before the
 two fixes of the clock buffer split, and the same round summary; this bears out taking E18 as built.
-Its second and third rounds and its sign-off were still running when this record was written, and
-their result is not part of this pass.
+The run was stopped at the start of its second round, so that this pass could land within its
+time; make removed the unfinished round's database, and its second and third rounds and sign-off
+have not run.

@@ -29,7 +29,8 @@ outline has not been built from the present RTL; its last layout (E14, the older
 in the record "Fifth pass", and a trial of the final outline's clock-tree stage on the present RTL
 read -260.7 ps on global routes (record "Sixth pass"). Builds now repeat at a fixed thread count
 across checkouts, the databases through the tree stage byte for byte and the DEFs of routing and
-the first repair round; a clean-checkout `make signoff OUTLINES=base` had not ended when these figures were written.
+the first repair round; a clean-checkout `make signoff OUTLINES=base` was stopped at its second
+repair round and has not reached sign-off.
 
 ## Targets and results
 
@@ -145,8 +146,8 @@ and pin order), with the base's scan order and its west, south and east pins in 
   endpoints, one port register 52.0 ps from the mean, utilization 57.2% and the macros of way 4 34.4 ps
   ahead at FF, all in `signoff/pending`. Its committed views (`views/final`) are of that layout.
 - A clean-checkout `make signoff OUTLINES=base` repeated the kept build's databases through the
-  tree stage and the DEFs of its routing and first repair round byte for byte, and had not ended when
-  these figures were written, so the base is not yet signed off from a clean checkout. The final half
+  tree stage and the DEFs of its routing and first repair round byte for byte, and was stopped at
+  its second round, so the base is not yet signed off from a clean checkout. The final half
   of `make signoff` was not run.
 - Review rows H1 and K1 stay open: a region fill that starts with a way free can still take a way
   that becomes protected before its choice (lost walks, no wrong result).
