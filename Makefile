@@ -236,7 +236,7 @@ $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha256
 # routed again in new sessions, twice at most
 define eco_stage
 $(STAGE_DIR)/$(1).sha256: FORCE $(STAGE_DIR)/$(2).odb
-	$$(call stamp,$(STAGE_DIR)/$(2).odb $(LATER_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl,$(OUTLINE_VARS))
+	$$(call stamp,$(STAGE_DIR)/$(2).odb $(LATER_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/clock_trunk.tcl flow/macro_clocks.tcl,$(OUTLINE_VARS))
 
 $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(1).sha256
 	ECO_STAGE=$(1) ECO_INPUT=$(2) $(TIMED) $(STAGE_DIR)/$(1)_extract.time openroad -no_init -no_splash -exit flow/eco_extract.tcl \

@@ -508,8 +508,10 @@ every crossing is one of those listed above.
 
 The core tree is built from ``clk`` at the centre of the south edge, and the APB tree from ``apb_clk``
 at the south-west corner. Port registers are clocked within 30 ps of the mean clock arrival. The macro
-clock pins are clocked early on purpose, at least 40 ps ahead of their launching registers at the fast
-corner, which is about 75 ps at the slow corner, because the SRAM inputs need 50 ps of hold.
+clock pins are clocked early because the SRAM inputs need 50 ps of hold, but that lead is only a means
+and is not held to a figure. Instead every macro input meets hold at the fast corner in both modes and
+setup at the slow corner in ``func``, every path launched from a macro output meets setup at the slow
+corner in ``func``, and hold cells are added where they are needed.
 
 Resets
 ------

@@ -457,8 +457,10 @@ proc mtt_delay_chain {net levels cell location} {
 }
 
 # the branches of the taps differ by whole buffer levels of their own trees, so a branch whose
-# registers are early on the mean gets delay buffers in front of it, up to the given percentile of
-# the branch means
+# registers are early on the mean gets delay buffers, up to the given percentile of the branch means.
+# The buffers go behind the branch's first cell, its unit gate copy, and not in front of it, so that
+# they stop with the gate. In front of the gates they ran in idle, where they took 0.37 of the 2.52 mW
+# that E20 drew.
 proc mtt_balance_taps {taps percentile cell step report_file} {
   set branches {}
   foreach tap $taps {
@@ -485,14 +487,21 @@ proc mtt_balance_taps {taps percentile cell step report_file} {
       continue
     }
     set inst [$iterm getInst]
-    set net [mtt_delay_chain [$iterm getNet] $levels $cell [$inst getLocation]]
+    if {[[$inst getMaster] isSequential] && ![mtt_is_clock_gate $inst]} {
+      utl::error FLW 96 "register [$inst getName] on a tap net, where a gate or a stand-in buffer belongs"
+    }
+    set net [[$inst getFirstOutput] getNet]
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set delayed [mtt_delay_chain $net $levels $cell [$inst getLocation]]
+    foreach load $loads {
+      $load disconnect
+      $load connect $delayed
+    }
     incr added $levels
-    $iterm disconnect
-    $iterm connect $net
     lappend lines [format "%-48s %4d registers %7.1f ps %2d buffers" [$inst getName] $count $mean $levels]
   }
   mtt_write_file $report_file "[join $lines \n]\n"
-  utl::info FLW 92 "$added delay buffers in front of tap branches, up to [format %.1f $target] ps"
+  utl::info FLW 92 "$added delay buffers behind the first cells of tap branches, up to [format %.1f $target] ps"
 }
 
 # the tree builder leaves a net with a single register bare, and its register then comes about two

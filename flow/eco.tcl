@@ -2,6 +2,8 @@ source flow/settings.tcl
 source flow/layout_settings.tcl
 source flow/lib.tcl
 source flow/checks.tcl
+source flow/macro_clocks.tcl
+source flow/clock_trunk.tcl
 set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
 set eco_stage $::env(ECO_STAGE)
@@ -44,6 +46,63 @@ set eco_hold_setup_margin 30
 set eco_slew_margin 10
 remove_fillers
 global_route -start_incremental
+
+# balance delays on the routed layout
+# the clock-tree stage put delay buffers on the early branches by the placement estimate. On the
+# extracted wires some of those branches come out late instead, and one with port registers then left
+# sign-off's window of 50 ps around the mean (S11: 99 registers behind clock_delay_178 at +54 ps). The
+# last buffer of a chain is taken out where its branch's mean lies later than the register mean by
+# more than three quarters of that buffer's own delay, so that the branch ends at most a quarter of a
+# level early. The buffers are chosen before any is taken out, so one level goes per round, and only
+# the first two rounds trim, so that a later round with its own hold repair judges every trim on
+# extracted wires.
+set trim_rounds {eco eco2}
+set register_pins {}
+foreach iterm [[[$block findBTerm $core_clock] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_pins {*}[mtt_branch_registers $iterm]
+  }
+}
+set register_mean [mtt_mean_arrival $register_pins]
+set trim_lines [list [format "register mean %.1f ps over %d registers, slowest corner" $register_mean \
+  [llength $register_pins]]]
+set trimmed {}
+foreach inst [$block getInsts] {
+  if {$eco_stage ni $trim_rounds || ![string match clock_delay_* [$inst getName]]} {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[lsearch -glob [lmap load $loads {[$load getInst] getName}] clock_delay_*] >= 0} {
+    continue
+  }
+  set registers [mtt_branch_registers [$inst findITerm A]]
+  set branch_mean [mtt_mean_arrival $registers]
+  if {$branch_mean eq ""} {
+    continue
+  }
+  set level [expr {[mtt_late_arrival [mtt_sta_pin $inst Y]] - [mtt_late_arrival [mtt_sta_pin $inst A]]}]
+  if {$branch_mean - $register_mean > 0.75 * $level} {
+    lappend trimmed $inst
+    lappend trim_lines [format "%-20s %4d registers %+6.1f ps, level %5.1f ps" [$inst getName] \
+      [llength $registers] [expr {$branch_mean - $register_mean}] $level]
+  }
+}
+set trimmed_nets {}
+foreach inst $trimmed {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach load [$output_net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  lappend trimmed_nets [$input_net getName]
+}
+mtt_write_file $stage_dir/${eco_stage}_trimmed_delays.rpt "[join $trim_lines \n]\n"
+utl::info FLW 87 "[llength $trimmed_nets] balance delay buffers taken out of late branches"
 
 # clock slew
 # the tree builder sized its buffers on the estimate, and on the extracted wires a few of them leave
@@ -315,7 +374,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name $clock_split_nets {
+foreach name [concat $clock_split_nets $trimmed_nets] {
   dict set changed $name [$block findNet $name]
 }
 dict for {name net} $changed {
@@ -329,6 +388,6 @@ global_route -end_incremental
 mtt_lap "legalization"
 
 # routing, with the figures of the repair for the stage report
-set eco_counts [list [dict size $changed] $clock_resized $slew_resized $slew_buffered]
+set eco_counts [list [dict size $changed] $clock_resized $slew_resized $slew_buffered [llength $trimmed_nets]]
 mtt_write_file $stage_dir/${eco_stage}_counts.tcl "set eco_counts {$eco_counts}\n"
 source flow/eco_route.tcl

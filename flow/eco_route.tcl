@@ -73,9 +73,10 @@ mtt_lap "routing"
 
 set violations [detailed_route_num_drvs]
 estimate_parasitics -global_routing
-lassign $eco_counts nets_routed clock_resized slew_resized slew_buffered
+lassign $eco_counts nets_routed clock_resized slew_resized slew_buffered delays_trimmed
 mtt_report_stage $eco_stage [list [format "%-32s %d" "router violations" $violations] \
   [format "%-32s %d" "nets routed again" $nets_routed] \
   [format "%-32s %d" "clock drivers resized" $clock_resized] \
   [format "%-32s %d" "drivers resized for slew" $slew_resized] \
-  [format "%-32s %d" "nets buffered for slew" $slew_buffered]]
+  [format "%-32s %d" "nets buffered for slew" $slew_buffered] \
+  [format "%-32s %d" "balance delays taken out" $delays_trimmed]]

@@ -12,8 +12,13 @@ from pathlib import Path
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 MACRO_COUNT = 20
-MACRO_EARLY_PS = 40.0
-MACRO_EARLY_CORNER = "ff"
+MACRO_FIGURES = ("hold_in", "setup_in", "setup_out")
+MACRO_RULES = (
+    ("ff", "func", "hold_in", "hold at the macro inputs"),
+    ("ff", "shift", "hold_in", "hold at the macro inputs"),
+    ("ss", "func", "setup_in", "setup at the macro inputs"),
+    ("ss", "func", "setup_out", "setup on paths from the macro outputs"),
+)
 BRANCH_OFFSET_PS = 50.0
 REFERENCE_GROUP = "all clk registers"
 
@@ -52,7 +57,7 @@ def read_reports(paths):
             if kind == "info" and fields[1] == "corner":
                 corner = fields[2]
             elif kind == "info" and fields[1] == "mode":
-                session = sessions.setdefault((corner, fields[2]), {"info": {}, "groups": {}, "macros": {},
+                session = sessions.setdefault((corner, fields[2]), {"info": {}, "groups": {}, "macros": {}, "slacks": {},
                                                                     "unreached": [], "no_arrival": [], "clock_as_data": []})
                 session["path"] = path
             elif session is None:
@@ -67,6 +72,10 @@ def read_reports(paths):
             elif kind == "macro" and len(fields) == 8:
                 launch = None if fields[4] == "0" else (int(fields[4]), float(fields[5]), float(fields[6]), fields[7])
                 session["macros"][fields[1]] = (fields[2], float(fields[3]), launch)
+            elif (kind == "macro_slack" and len(fields) == 6 and fields[2] in MACRO_FIGURES
+                  and re.fullmatch(r"-|-?\d+(\.\d+)?", fields[3])):
+                figure = None if fields[3] == "-" else (float(fields[3]), fields[4], fields[5])
+                session["slacks"].setdefault(fields[1], {})[fields[2]] = figure
             elif kind in ("unreached", "no_arrival", "clock_as_data"):
                 session[kind].append(" ".join(fields[1:]))
             else:
@@ -86,15 +95,18 @@ def table(corner, mode, session):
     for name, (count, low, mean, high) in sorted(session["groups"].items(), key=lambda item: item[1][2]):
         lines.append(f"{name:<52} {count:>6} {low:>8.1f} {mean:>8.1f} {high:>8.1f} {high - low:>8.1f}")
     lines.append("")
-    lines.append(f"{'macro':<48} {'clock pin':>10} {'arrival':>8} {'launch':>7} {'earliest':>9} {'early by':>9}  "
-                 "earliest launching register")
+    lines.append(f"{'macro':<48} {'clock pin':>10} {'arrival':>8} {'launch':>7} {'earliest':>9} {'early by':>9} "
+                 f"{'hold in':>8} {'setup in':>9} {'setup out':>10}  earliest launching register")
     for name, (pins, arrival, launch) in sorted(session["macros"].items()):
+        figures = session["slacks"].get(name, {})
+        slacks = [f"{figures[figure][0]:.1f}" if figures.get(figure) else "-" for figure in MACRO_FIGURES]
         if launch is None:
-            lines.append(f"{name:<48} {pins:>10} {arrival:>8.1f} {0:>7} {'-':>9} {'-':>9}")
+            lines.append(f"{name:<48} {pins:>10} {arrival:>8.1f} {0:>7} {'-':>9} {'-':>9} "
+                         f"{slacks[0]:>8} {slacks[1]:>9} {slacks[2]:>10}")
         else:
             count, earliest, mean, register = launch
             lines.append(f"{name:<48} {pins:>10} {arrival:>8.1f} {count:>7} {earliest:>9.1f} "
-                         f"{earliest - arrival:>9.1f}  {register}")
+                         f"{earliest - arrival:>9.1f} {slacks[0]:>8} {slacks[1]:>9} {slacks[2]:>10}  {register}")
     if session["clock_as_data"]:
         lines.append(f"note: the clock reaches {len(session['clock_as_data'])} data pins of sequential cells "
                      f"({', '.join(session['clock_as_data'][:3])})")
@@ -117,23 +129,29 @@ def check(sessions, expected):
         macros = session["macros"]
         if len(macros) != MACRO_COUNT:
             failures.append(f"{where}: {len(macros)} macros on the core tree, {MACRO_COUNT} expected")
-        offsets = [launch[1] - arrival for _, arrival, launch in macros.values() if launch]
-        if corner != MACRO_EARLY_CORNER and offsets:
-            notes.append(f"{where}: macro clocks ahead of their launching registers by {min(offsets):.1f} ps "
-                         f"at least, judged at {MACRO_EARLY_CORNER} only")
-        if corner == MACRO_EARLY_CORNER:
-            late = []
-            for name, (pins, arrival, launch) in sorted(macros.items()):
-                if launch is None:
-                    failures.append(f"{where}: macro {name} has no launching register")
-                elif launch[1] - arrival < MACRO_EARLY_PS:
-                    late.append(f"{name} early by {launch[1] - arrival:.1f} ps (against {launch[3]})")
-            if late:
-                failures.append(f"{where}: macro clock less than {MACRO_EARLY_PS:.0f} ps ahead of its launching "
-                                f"registers: {'; '.join(late[:4])}" + (f" and {len(late) - 4} more" if len(late) > 4 else ""))
-            elif offsets:
-                passes.append(f"{where}: every macro clock at least {MACRO_EARLY_PS:.0f} ps ahead of its launching "
-                              f"registers (least {min(offsets):.1f} ps)")
+        leads = sorted((launch[1] - arrival, name) for name, (_, arrival, launch) in macros.items() if launch)
+        if leads:
+            notes.append(f"{where}: macro clocks lead their launching registers by {leads[0][0]:.1f} ps at least "
+                         f"({leads[0][1]}), for information")
+        for rule_corner, rule_mode, figure, text in MACRO_RULES:
+            if (rule_corner, rule_mode) != (corner, mode):
+                continue
+            names = sorted(set(macros) | set(session["slacks"]))
+            found = sorted((session["slacks"][name][figure], name) for name in names
+                           if session["slacks"].get(name, {}).get(figure))
+            missing = [name for name in names if not session["slacks"].get(name, {}).get(figure)]
+            negative = [(slack, name, pin) for (slack, pin, _), name in found if slack < 0]
+            if missing:
+                failures.append(f"{where}: no figure of {text} for {len(missing)} macro{'s' if len(missing) > 1 else ''} "
+                                f"({', '.join(missing[:3])})")
+            if negative:
+                failures.append(f"{where}: {text} fails on {len(negative)} macro{'s' if len(negative) > 1 else ''}: "
+                                + "; ".join(f"{name} {slack:.1f} ps at {pin}" for slack, name, pin in negative[:4])
+                                + (f" and {len(negative) - 4} more" if len(negative) > 4 else ""))
+            elif found and not missing:
+                (slack, pin, start), name = found[0]
+                place = f"{start} to {pin}" if figure == "setup_out" else pin
+                passes.append(f"{where}: {text} met on {len(found)} macros, least {slack:.1f} ps ({place})")
         groups = session["groups"]
         reference = groups.get(REFERENCE_GROUP)
         branches = {name: value for name, value in groups.items()

@@ -243,6 +243,7 @@ foreach group [lsort [dict keys $groups]] {
 }
 
 # launching registers of each macro
+set macro_clock_pins [dict create]
 foreach sink $sinks {
   lassign $sink clock kind pin_name chain
   if {$kind ne "macro" || ![dict exists $arrival_of $pin_name]} {
@@ -262,6 +263,7 @@ foreach sink $sinks {
       set latest [expr {max($latest, [dict get $arrival_of [lindex $other 2]])}]
     }
   }
+  dict set macro_clock_pins $inst_name $clock_pins
   set inputs {}
   foreach iterm [[dict get $macro_insts $inst_name] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -291,6 +293,59 @@ foreach sink $sinks {
   lappend lines [join [list macro $inst_name [join [lsort $clock_pins] ,] [format %.1f $latest] \
     [llength $launch_values] [format %.1f [tcl::mathfunc::min {*}$launch_values]] \
     [format %.1f [expr {$total / [llength $launch_values]}]] $earliest_name] \t]
+}
+
+# slack on both sides of each macro
+# get_property gives the slack in ps, the unit of the SDC
+proc worst_path {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      continue
+    }
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path endpoint]] \
+        [get_full_name [get_property $path startpoint]]]
+    }
+  }
+  return $worst
+}
+
+foreach inst_name [lsort [dict keys $macro_clock_pins]] {
+  set clock_pins {}
+  foreach pin_name [dict get $macro_clock_pins $inst_name] {
+    lappend clock_pins [sta::find_pin "$inst_name/$pin_name"]
+  }
+  set data_pins {}
+  foreach iterm [[dict get $macro_insts $inst_name] getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && [lsearch -exact [dict get $macro_clock_pins $inst_name] $pin_name] < 0} {
+      lappend data_pins [sta::find_pin "$inst_name/$pin_name"]
+    }
+  }
+
+  # an empty -to or -from would select every path of the design
+  set figures [dict create hold_in {} setup_in {} setup_out {}]
+  if {[llength $data_pins] > 0} {
+    dict set figures hold_in [worst_path -to $data_pins -path_delay min]
+    dict set figures setup_in [worst_path -to $data_pins -path_delay max]
+  }
+  if {[llength $clock_pins] > 0} {
+    dict set figures setup_out [worst_path -from $clock_pins -path_delay max]
+  }
+
+  # slacks are rounded down, so that one just under zero still reads negative
+  dict for {figure worst} $figures {
+    if {$worst eq ""} {
+      lappend lines [join [list macro_slack $inst_name $figure - - -] \t]
+    } else {
+      lassign $worst slack endpoint startpoint
+      set slack [format %.1f [expr {floor($slack * 10.0) / 10.0}]]
+      lappend lines [join [list macro_slack $inst_name $figure $slack $endpoint $startpoint] \t]
+    }
+  }
 }
 
 # sinks outside the walk

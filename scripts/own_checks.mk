@@ -37,10 +37,10 @@ own-checks-faults:
 		echo "own-checks-faults: check_utilization.py passed a faulty input"; exit 1; fi
 	@grep -q "^FAIL  utilization 33.3% of the final core" build/checks/faults/utilization.log \
 		|| { cat build/checks/faults/utilization.log; echo "own-checks-faults: check_utilization.py gave another failure"; exit 1; }
-	@if $(PYTHON) scripts/check_clock_tree.py --reports tests/faults/clock_late_macro.tsv \
+	@if $(PYTHON) scripts/check_clock_tree.py --reports tests/faults/clock_macro_hold.tsv \
 		> build/checks/faults/clock_tree.log 2>&1; then \
 		echo "own-checks-faults: check_clock_tree.py passed a faulty input"; exit 1; fi
-	@grep -q "^FAIL  ff func: macro clock less than 40 ps ahead of its launching registers: u_pipe.u_region.g_way\[1\].u_ram.u_macro early by" \
+	@grep -q "^FAIL  ff func: hold at the macro inputs fails on 1 macro: u_pipe.u_region.g_way\[1\].u_ram.u_macro -3.0 ps at" \
 		build/checks/faults/clock_tree.log && [ $$(grep -c "^FAIL" build/checks/faults/clock_tree.log) -eq 1 ] \
 		|| { cat build/checks/faults/clock_tree.log; echo "own-checks-faults: check_clock_tree.py gave another failure"; exit 1; }
 	@if $(PYTHON) scripts/idle_power.py --figures tests/faults/power_idle_over.txt > build/checks/faults/idle_power.log 2>&1; then \
