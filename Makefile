@@ -204,7 +204,21 @@ check-floorplan-fault:
 	@grep -q "^FAIL  macros out of the north strip: u_pipe.u_page.g_way\[7\].u_tag.u_macro" $(BUILD_DIR)/check_floorplan_fault.log \
 		&& grep -q "^FAIL  west and east pins below the north strip: lookup_data\[127\]" $(BUILD_DIR)/check_floorplan_fault.log \
 		|| { cat $(BUILD_DIR)/check_floorplan_fault.log; echo "check-floorplan-fault: expected failures missing"; exit 1; }
-	@echo "check-floorplan-fault: the check rejects the faulty floorplan as expected"
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/faults/strip_gap_macro.def --outline base \
+		--settings flow/layout_settings.tcl > $(BUILD_DIR)/check_floorplan_fault_strip_gap.log 2>&1; then \
+		echo "check-floorplan-fault: the check passed a macro in the lowest 2.16 um of the north strip"; exit 1; fi
+	@grep -qxF "FAIL  macros out of the north strip: u_pipe.u_page.g_way[7].u_tag.u_macro top at y = 162.960 um, strip from y = 162.540 um" \
+		$(BUILD_DIR)/check_floorplan_fault_strip_gap.log \
+		&& grep -qxF "FAIL  west and east pins below the north strip: lookup_data[127] top at y = 163.512 um, strip from y = 162.540 um" \
+		$(BUILD_DIR)/check_floorplan_fault_strip_gap.log \
+		|| { cat $(BUILD_DIR)/check_floorplan_fault_strip_gap.log; echo "check-floorplan-fault: expected failures missing"; exit 1; }
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/faults/north_band_macro.def --outline final \
+		--settings flow/layout_settings.tcl > $(BUILD_DIR)/check_floorplan_fault_north_band.log 2>&1; then \
+		echo "check-floorplan-fault: the check passed a macro in the north band"; exit 1; fi
+	@grep -qxE "FAIL  north band above the macros: u_pipe\.u_page\.g_way\[7\]\.u_tag\.u_macro leaves 7\.220 um, minimum [0-9.]+ um" \
+		$(BUILD_DIR)/check_floorplan_fault_north_band.log \
+		|| { cat $(BUILD_DIR)/check_floorplan_fault_north_band.log; echo "check-floorplan-fault: expected failure missing"; exit 1; }
+	@echo "check-floorplan-fault: the check rejects the faulty floorplans as expected"
 
 # clock tree, routing and the final database
 # each stage reads the previous stage's database and reruns when that or its own scripts change

@@ -24,7 +24,9 @@ K7. That review found no cycle in which a slot that the rule protects was left u
 runs, and no take of a record when none was free. Row C12 comes from the clock-tree check on the
 routed layouts. The move of the clock-tree stage's balance delays behind the unit gates and their
 trim in the repair rounds were reviewed in the same way, which gave rows C13 to C15. That review found
-no fault in the gates' enable timing, the macro clocks or the netlist edits.
+no fault in the gates' enable timing, the macro clocks or the netlist edits. The final outline's
+raised macros were reviewed in the same way, which gave rows N1 to N3, and that review found no fault in
+the layout itself.
 
 .. list-table::
    :header-rows: 1
@@ -573,5 +575,28 @@ no fault in the gates' enable timing, the macro clocks or the netlist edits.
        ``clock_delay_178`` to a scan input), which only that round's own hold repair would mend, on
        clock pins timed without wires.
      - minor
-     - Fixed: only the first two rounds trim, and the third repairs the routed and extracted result.
-     - third round's summary (no buffer taken out), hold at FF in the sign-off of the base layout
+     - Fixed: only the first round trims, and the second and third repair the routed and extracted
+       result.
+     - summaries of the second and third rounds (no buffer taken out), hold at FF in sign-off S12
+   * - N1
+     - The floorplan check could not fail on the final outline's north band. Its north strip item
+       compared macro tops with the top of the final die, and nothing limited the rise of the macros:
+       with the 18 region and page macros raised another 12.54 um to the core's top edge, every item
+       still passed.
+     - minor
+     - Fixed: the layout settings give a north band minimum for each outline (11.5 um from the
+       highest macro halo to the core top), and the check fails a macro that comes closer.
+     - check-floorplan in CI, check-floorplan-fault with a final-outline macro raised into the band
+   * - N2
+     - The check's north strip started 2.16 um too high, at the top of the final die instead of the
+       top of the final core, for macros and for west and east pins alike. A base macro whose top lay
+       at 164.04 um, inside the strip, passed.
+     - minor
+     - Fixed: the strip starts at the core offset plus the final core height (162.54 um).
+     - check-floorplan-fault with a base-outline macro and pin in the gap
+   * - N3
+     - The trial that decided the raised macros had no run record, and the unraised trial's databases
+       were overwritten by it.
+     - minor
+     - Fixed: runs P23 and C15 in the record "Seventh pass", with the figures of both trials.
+     - table of runs

@@ -609,7 +609,8 @@ um2 of core. With the 2.16 um margin on every side, the largest final core insid
 Utilization in the final outline then comes to about 56%.
 
 Data flows from west to east, with misses and fills to the south and commands to the north. The zones
-below are given in the final outline and hold in the base too, since no macro lies in the north strip.
+below are given for the base outline. In the final outline the region and page macros stand 12.96 um
+higher, so that the south band gains the rows that the north band loses (see below).
 
 .. list-table::
    :header-rows: 1
@@ -651,10 +652,20 @@ region macros and next to L0, which writes a lookup into its row and reads the r
 In the middle of the band, where the pending table sits, they left the table's horizontal wires only
 M6 over their 28 um height, and global routing overflowed there by about 5,000 (run R1).
 
-The three heights add up in the final outline as 47 um of south band, 3 um of clearance, 84 um of
-cluster and 26.4 um of north band, which is 160.38 um. If placement shows the gather or the south band
-congested, the alternative is three pairs three macros high, about 117 x 126 um, with the pending
-table, L6, L7 and the response queue in a column of about 60 um east of the cluster.
+The heights add up in the base outline as 49.7 um of south band with its clearance, 85.2 um of cluster
+(two rows of macros 1.2 um apart) and 43.9 um of north band, which is 178.74 um. In the base
+the placement puts the response queue in the north band above the east half of the cluster, close to
+the response pins. With the cluster at the same height in the final outline, the north band keeps
+25.5 um, and a trial placement (record "Sixth pass") put the queue in the east column and the last pair's channel instead,
+where it crowded the way select: the clock-tree stage then read -260.7 ps on global routes from the
+page data registers through the way select to L6. The final outline therefore raises the region and
+page macros by 12.96 um (six rows of macro grid) to y 62.6 to 147.8 um. Its south band is then 62.6 um
+high and holds the queue beside L6 and L7, under the response pins, and the north band keeps 12.5 um
+for the command and fence registers and the invalidation engine, which mostly places in the
+cluster's channels. The trial of the raised macros (runs P23 and C15, record "Seventh pass") read -13.2 ps on global routes at placement and -134.4 ps after
+the tree, against -35.6 and -260.7 ps with the macros unraised. If placement shows the gather or the
+south band congested, the alternative is three pairs three macros high, about 117 x 126 um, with the
+pending table, L6, L7 and the response queue in a column of about 60 um east of the cluster.
 
 Macros stay in orientations R0 and MY, with their pins (on M4, on one vertical side) facing logic and
 never the core edge. The pins per edge are 130 west, 130 east, 347 south and 324 north, so even the

@@ -53,10 +53,9 @@ global_route -start_incremental
 # sign-off's window of 50 ps around the mean (S11: 99 registers behind clock_delay_178 at +54 ps). The
 # last buffer of a chain is taken out where its branch's mean lies later than the register mean by
 # more than three quarters of that buffer's own delay, so that the branch ends at most a quarter of a
-# level early. The buffers are chosen before any is taken out, so one level goes per round, and only
-# the first two rounds trim, so that a later round with its own hold repair judges every trim on
-# extracted wires.
-set trim_rounds {eco eco2}
+# level early. The buffers are chosen before any is taken out, and only the first round trims, so
+# that two later rounds repair the result on extracted wires.
+set trim_rounds {eco}
 set register_pins {}
 foreach iterm [[[$block findBTerm $core_clock] getNet] getITerms] {
   if {[$iterm isInputSignal]} {

@@ -15,6 +15,12 @@ set region_origin {3.0 49.68}
 set region_channel 12.0
 set page_origin {50.0 49.68}
 set page_channel 12.0
+# the final outline gives up the north strip, and the response queue then left the band above the
+# cluster for the east column and the last pair's channel, where it crowded the way select. The region
+# and page macros therefore rise in the final outline, so that the south band gains the rows that the
+# north band loses.
+set macro_rise(base) 0.0
+set macro_rise(final) 12.96
 set page_pair_gaps {2.0 8.0 2.0}
 # the payload regfiles sit at the west end of the south band, next to L0, which writes and reads
 # them: in the middle of the band the pending table's horizontal wires had only M6 over them
@@ -124,6 +130,9 @@ set scan_chain_count 16
 set scan_chains_by_clock {clk 15 apb_clk 1}
 
 # floorplan check
+# rows kept free above the highest macro halo for the command and fence registers
 set macro_pin_clearance 5.0
+set north_band_min(base) 11.5
+set north_band_min(final) 11.5
 set utilization_range(base) {0.40 0.60}
 set utilization_range(final) {0.50 0.60}

@@ -29,7 +29,7 @@ proc mtt_macro_height {inst} {
 # region cache
 set region_ways [mtt_macros fakeram_256x128]
 set x [expr {$core_x + [lindex $region_origin 0]}]
-set y [expr {$core_y + [lindex $region_origin 1]}]
+set y [expr {$core_y + [lindex $region_origin 1] + $macro_rise($outline)}]
 lassign [mtt_place_macro [lindex $region_ways 0] $x $y MY] x y
 set x [expr {$x + [mtt_macro_width [lindex $region_ways 0]] + $region_channel}]
 mtt_place_macro [lindex $region_ways 1] $x $y R0
@@ -38,7 +38,7 @@ mtt_place_macro [lindex $region_ways 1] $x $y R0
 set page_tags [mtt_macros fakeram7_256x34]
 set page_data [mtt_macros fakeram_256x64]
 set x [expr {$core_x + [lindex $page_origin 0]}]
-set y_bottom [expr {$core_y + [lindex $page_origin 1]}]
+set y_bottom [expr {$core_y + [lindex $page_origin 1] + $macro_rise($outline)}]
 for {set pair 0} {$pair < 4} {incr pair} {
   if {$pair > 0} {
     set x [expr {$tag_x + [mtt_macro_width $tag] + [lindex $page_pair_gaps [expr {$pair - 1}]]}]

@@ -979,6 +979,105 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 40,577
      - 50,515
      - sixth_pass
+   * - C14
+     - Clock tree of P22 with the balance delays behind the gates
+     - clock tree
+     - +2.1 (estimate), -77.7 (global routes)
+     - -1,812
+     - -154.8 (FF)
+     - -
+     - -
+     - 40,574
+     - 49,697
+     - seventh_pass
+   * - R12
+     - Routing of C14, repair on global routes, extracted
+     - routing
+     - -35.1
+     - -569
+     - -18.1 (FF)
+     - -
+     - 0 router
+     - 40,574
+     - -
+     - seventh_pass
+   * - E21
+     - First repair round of R12, base: 24 balance delays taken out
+     - repair round
+     - +0.5
+     - 0
+     - +5.5 (FF)
+     - -
+     - 0 router
+     - 40,574
+     - -
+     - seventh_pass
+   * - E22
+     - Second repair round of E21 with three more delays taken out; stopped in its third round, not used
+     - repair round
+     - -35.0
+     - -69
+     - +7.2 (FF)
+     - -
+     - 0 router
+     - 40,574
+     - -
+     - seventh_pass
+   * - E23
+     - Second repair round of E21, no delay taken out
+     - repair round
+     - -42.9
+     - -94
+     - +7.2 (FF)
+     - -
+     - 0 router
+     - 40,574
+     - -
+     - seventh_pass
+   * - E24
+     - Third repair round, base
+     - repair round
+     - +11.6
+     - 0
+     - +8.0 (FF)
+     - -
+     - 0 router
+     - 40,574
+     - -
+     - seventh_pass
+   * - S12
+     - signoff run of E24, base: 28 checks pass, clocks open (port register skew 50.02 ps, early side)
+     - sign-off
+     - +11.6 (signoff, SS)
+     - 0
+     - +8.0 (FF)
+     - -
+     - 0 (drc)
+     - 40,574
+     - 50,440
+     - seventh_pass
+   * - P23
+     - Final outline trial, macros raised by 12.96 um (E18 standing in for the base), scratch clone
+     - placement
+     - +11.5 (ideal), -13.2 (global routes)
+     - -97
+     - -
+     - 0
+     - -
+     - 36,406
+     - 41,450
+     - seventh_pass
+   * - C15
+     - Clock tree of P23
+     - clock tree
+     - +10.9 (estimate), -134.4 (global routes)
+     - -7,475
+     - -146.8 (FF)
+     - -
+     - -
+     - 36,406
+     - 49,204
+     - seventh_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -1092,3 +1191,10 @@ P22, C13, R11, E18 to E20 and S11 belong to the sixth pass, described in the rec
 by make on the RTL of commit 35d5044 with the flow of commit 36a3c86 up to E18, and E19 and E20 with
 that of commit 2b767db on E18 taken as built (``make -o build/mtt/base/eco.odb``), since the repair
 rounds' script changed after E18 only in code that a first round does not reach.
+
+C14, R12, E21 to E24 and S12 belong to the seventh pass, described in the record "Seventh pass". They
+ran by make on the RTL of commit 35d5044 from P22's placement, with the flow of commit a463351. E22
+ran with the same flow and was stopped in its third round. E23 and E24 ran on E21 taken as built
+(``make -o build/mtt/base/eco.odb``) with the repair rounds' script changed only in the rounds that
+take out delays (``trim_rounds``, the first round alone), which the first round does not see. P23 and
+C15 ran by make in a scratch clone with the raised macros of the final outline.

@@ -326,7 +326,8 @@ def main():
         return 1
 
     die_width, die_height, core_x, core_y, core_width, core_height = settings.outline(args.outline)
-    strip_bottom = settings.outline("final")[1]
+    # the north strip is the part of the base core above the final core's height
+    strip_bottom = core_y + settings.outline("final")[5]
     macros = {name: entry for name, entry in layout.components.items() if lef.kind.get(entry[0]) == "BLOCK"}
 
     def box(name):
@@ -395,12 +396,27 @@ def main():
                 continue
             x1, y1, x2, y2 = pin[1]
             if (x1 <= 1e-3 or x2 >= die_width - 1e-3) and y2 > strip_bottom:
-                problems.append(name)
+                problems.append(f"{name} top at y = {y2:.3f} um, strip from y = {strip_bottom:.3f} um")
         return problems, f"every west and east pin below y = {strip_bottom:.3f} um"
 
     def north_strip():
-        problems = [name for name in sorted(macros) if box(name)[3] > strip_bottom + 1e-3]
+        problems = [f"{name} top at y = {box(name)[3]:.3f} um, strip from y = {strip_bottom:.3f} um"
+                    for name in sorted(macros) if box(name)[3] > strip_bottom + 1e-3]
         return problems, f"no macro above y = {strip_bottom:.3f} um"
+
+    def north_band():
+        minimum = settings.number(f"north_band_min({args.outline})")
+        halo = settings.number("macro_halo")
+        if minimum <= 0:
+            return [f"north_band_min({args.outline}) is {minimum:g}, which is not positive"], ""
+        if not macros:
+            return ["no macros in the layout"], ""
+        core_top = core_y + core_height
+        bands = {name: core_top - box(name)[3] - halo for name in macros}
+        problems = [f"{name} leaves {band:.3f} um, minimum {minimum:.3f} um"
+                    for name, band in sorted(bands.items()) if band < minimum - 1e-3]
+        detail = f"{min(bands.values()):.3f} um from the highest macro halo to the core top, minimum {minimum:.3f} um"
+        return problems, detail
 
     def orientations():
         clearance = settings.number("macro_pin_clearance")
@@ -464,6 +480,7 @@ def main():
     check.item("pin sides", pin_sides)
     check.item("west and east pins below the north strip", side_pins_below_strip)
     check.item("macros out of the north strip", north_strip)
+    check.item("north band above the macros", north_band)
     check.item("macro orientations", orientations)
     check.item("routing layers", routing_layers)
     check.item("scan chains", scan_chains)

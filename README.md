@@ -11,34 +11,30 @@ described in the [mtt specification](doc/specification.rst), its ports and regis
 
 ![Routed base outline, 227 x 178.74 um core](doc/images/mtt_final_base.png)
 
-The picture is the routed base outline (run E20, flow of commit 2b767db) with placement density under
+The picture is the routed base outline (run E24, record "Seventh pass") with placement density under
 the wiring: the region macros on the west, the page cluster of four column pairs in the centre, the
 two payload register files in the south-west corner, and the pending table in the south band. The
 north strip holds no macro.
 
-**Status: not signed off; release 1.0 is not declared.** The base outline was built again from the
-present RTL, which has the protection records of design review rows F2 and F3, in a core of 662 rows
-(E20, flow of commit 2b767db). Its sign-off S11 passes 28 checks, among them setup (+10.4 ps at SS)
-and hold (+8.0 ps at FF) in both modes, electrical, IR drop, DRC, LVS, equivalence and the 24
-gate-level runs, and fails `clocks`: 4 of 870 port registers lie up to 55.7 ps from the mean clock
-arrival at SS, against 50. Of the own checks on E20, SLVT share, clock branches, scan shift and
-four-state reset pass, and two fail: idle power is 15.6% of full load against 15%, and one macro
-leads its launching register by 39.4 ps at FF against 40. The earlier sign-off of the base (S8 on
-E10) is of the RTL before the protection records and no longer stands for the design. The final
-outline has not been built from the present RTL; its last layout (E14, the older RTL) is described
-in the record "Fifth pass", and a trial of the final outline's clock-tree stage on the present RTL
-read -260.7 ps on global routes (record "Sixth pass"). Builds now repeat at a fixed thread count
-across checkouts, the databases through the tree stage byte for byte and the DEFs of routing and
-the first repair round; a clean-checkout `make signoff OUTLINES=base` was stopped at its second
-repair round and has not reached sign-off.
+**Status: not signed off; release 1.0 is not declared.** The base outline was built again from its
+placement with the clock-tree stage's balance delays behind the unit gates and a trim of late
+branches in the first repair round (E24, record "Seventh pass"). Its sign-off S12 passes 28 checks,
+among them setup (+11.6 ps at SS) and hold (+8.0 ps at FF) in both modes, electrical, IR drop, DRC,
+LVS, equivalence and the 24 gate-level runs, and leaves `clocks` open: 2 of 870 port registers lie
+50.02 ps early of the mean clock arrival at SS, against 50. Every own check passes on E24: idle power
+14.3% of full load, SLVT share, clock branches, the macros' hold and setup on both sides (the rule
+that replaced the 40 ps macro lead), scan shift and four-state reset. The final outline has not been
+built from the present RTL; its macros now rise by 12.96 um, which a trial judged at the tree stage
+(-134.4 ps on global routes, against -260.7 unraised), and its last layout (E14, older RTL) is
+described in the record "Fifth pass". A clean-checkout `make signoff` has not been run on this flow.
 
 ## Targets and results
 
-Base-outline figures come from layout E20 and its sign-off S11 (flow of commit 2b767db, record
-"Sixth pass"), on the present RTL. Final-outline figures come from E14 and its sign-off S9 (flow of
+Base-outline figures come from layout E24 and its sign-off S12 (record "Seventh pass"), on the
+present RTL. Final-outline figures come from E14 and its sign-off S9 (flow of
 commit 1d5693f, record "Fifth pass"), on the RTL of commit 387d034, before the protection records.
 
-| Target | Limit | Base outline (E20, S11) | Final outline (E14, S9, older RTL) |
+| Target | Limit | Base outline (E24, S12) | Final outline (E14, S9, older RTL) |
 |---|---|---|---|
 | Hit latency | at most 9 cycles | 9 | 9 |
 | Hit throughput | 100% | 100 | 100 |
@@ -49,28 +45,28 @@ commit 1d5693f, record "Fifth pass"), on the RTL of commit 387d034, before the p
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches |
 | Mutants | 85% general, 70% control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
 | Setup at placement, SS, ideal clocks | within 50 ps of zero | +7.0 ps (P22) | +14.8 ps (P20) |
-| Setup, extracted, SS, both modes | no negative slack | +10.4 ps | -29.8 ps, 2 endpoints |
-| Hold, extracted, every corner, both modes | no negative slack | +10.6 ps at SS, +13.7 at TT, +8.0 at FF | -4.6 ps at FF on 14 endpoints; SS and TT pass |
-| Port register skew | within 50 ps of the mean | 55.7 ps on 4 of 870 registers at SS | 52.0 ps on 1 of 869 registers |
-| Clock slew at TT | at most 60 ps | 46.5 ps | 46.7 ps |
-| Signal slew | at most 320 ps | worst 309 ps at SS | pass |
-| Clock insertion at SS | about 400 ps | 440 ps | 449 ps |
+| Setup, extracted, SS, both modes | no negative slack | +11.6 ps | -29.8 ps, 2 endpoints |
+| Hold, extracted, every corner, both modes | no negative slack | +10.9 ps at SS, +13.4 at TT, +8.0 at FF | -4.6 ps at FF on 14 endpoints; SS and TT pass |
+| Port register skew | within 50 ps of the mean | 50.02 ps on 2 of 870 registers at SS (early) | 52.0 ps on 1 of 869 registers |
+| Clock slew at TT | at most 60 ps | 45.8 ps | 46.7 ps |
+| Signal slew | at most 320 ps | pass | pass |
+| Clock insertion at SS | about 400 ps | 426 ps | 449 ps |
 | Equivalence, gate-level runs | pass | pass (24 gate-level runs) | pass (24 gate-level runs) |
 | LVS, routing, grid, placement, macros | pass | pass | pass |
 | DRC | no class beyond a stock block's | pass | pass |
 | Static IR drop | at most 3% per rail | 2.04% (VDD), 1.88% (VSS) | 2.20% (VDD), 1.87% (VSS) |
 | Scan | 16 chains, one on apb_clk, shift through every chain | pass | pass |
 | Four-state reset | no control output unknown | pass | pass |
-| SLVT share | at most 25% of cells | 6.5% | 7.6% |
+| SLVT share | at most 25% of cells | 6.4% | 7.6% |
 | Utilization | 55% in the final outline | 51.1% (reported only) | 57.2%, over the check's 53 to 57% |
 | Die area | at most 42,450 um2 base, 38,200 um2 final | 42,348 um2 | 37,414 um2 (core of 157.5 um, before the present heights) |
-| Standard-cell idle power | at most 15% of full load | 15.6% (2.519 of 16.178 mW) | 14.7% (2.24 of 15.25 mW) |
-| Macro clock lead at FF | at least 40 ps | way 2's data macro 39.4 ps | way 4's two macros 34.4 ps |
-| Clock branches | within 50 ps of the mean | within 44.4 ps at every corner | within 37.4 ps at every corner |
-| Protection records' paths, extracted, SS | no negative slack | gates +61.4 ps, registers +118.4 ps, L0 plan +222.1 ps (`make report-paths`) | not in that RTL |
+| Standard-cell idle power | at most 15% of full load | 14.3% (2.282 of 15.986 mW) | 14.7% (2.24 of 15.25 mW) |
+| Macros settled: input hold at FF, input and output setup at SS | no negative slack | 43.6, 13.1 and 549.2 ps | not judged (by the earlier 40 ps lead: 34.4 ps) |
+| Clock branches | within 50 ps of the mean | within 38.9 ps at every corner | within 37.4 ps at every corner |
+| Protection records' paths, extracted, SS | no negative slack | on E20: gates +61.4 ps, registers +118.4 ps, L0 plan +222.1 ps (`make report-paths`); not measured on E24 | not in that RTL |
 | Logic and pin order held against the base (`[frozen]`) | pass | - | pass (against E10) |
 | Pin comparison of the outlines | kept edges unchanged, north pins in order | - | pass (E10 with E14) |
-| Cells | about 50,000 | 50,515 (38,659 synthesized, 10,436 flops) | 48,723 |
+| Cells | about 50,000 | 50,440 (38,659 synthesized, 10,436 flops) | 48,723 |
 
 Run names refer to the [table of runs](runs/README.rst), which holds the records of the runs that
 decided something. The sign-off figures of each run are in `runs/signoff.csv`.
@@ -99,11 +95,18 @@ and pin order), with the base's scan order and its west, south and east pins in 
 
 ## Closed
 
-- Base outline on the present RTL (E20, S11): setup and hold in both modes at every corner,
+- Base outline on the present RTL (E24, S12): setup and hold in both modes at every corner,
   electrical, IR drop, DRC, LVS, routing, grid, macros, equivalence, the 24 gate-level runs, bench,
-  coverage and mutants pass, and the own checks of SLVT share, clock branches, scan shift and
-  four-state reset. Its hand-off views come from `make views` and are committed under `views/base`
-  (S11's `[[rebuilt]]` compared them with the build that made them).
+  coverage and mutants pass, and every own check: idle power (14.3%), SLVT share, clock branches,
+  macro settlement, scan shift and four-state reset. Its hand-off views come from `make views` and
+  are committed under `views/base` (S12's `[[rebuilt]]` compared them with the build that made them).
+- Idle power: the clock-tree stage's balance delays ran in idle in front of the unit gates (0.37 of
+  E20's 2.52 mW) and now stand behind them (0.14 mW on E24). Late port registers: the first repair
+  round takes the last delay out of a branch that comes out late on the extracted wires (review rows
+  C13 to C15, record "Seventh pass").
+- Macro clocking: the 40 ps lead at FF, missed after three attempts, gave way to the rule it served,
+  hold at FF and setup at SS on both sides of every macro (review row C12), held by the clock-tree
+  check.
 - Final outline (E14, S9, older RTL): frozen logic and pin order against E10's netlist, electrical,
   IR drop, DRC, LVS, equivalence, gate-level runs, idle power, SLVT share, clock branches, scan
   shift, four-state reset and the pin comparison pass.
@@ -116,7 +119,7 @@ and pin order), with the base's scan order and its west, south and east pins in 
   monitor bound into the design (`make bench-protect`, seen to fail on three faulty copies of the RTL
   by `make bench-protect-fault`). Rows H7 and K6 measured on E20 (`make report-paths`).
 - Specification, interface, design review table (rows R1 to R12, m1 to m3, S1 to S6, F1 to F3, C1 to
-  C11, D1, G1 to G3, H1 to H7, K1 to K7) and integration notes in `doc/`.
+  C15, D1, G1 to G3, H1 to H7, K1 to K7, N1 to N3) and integration notes in `doc/`.
 - Full-size RTL with all 20 macros behind wrappers; reference model, protocol models (with the
   region-way protection and a progress assertion) and the self-checking bench, including the
   five-key region case (case6).
@@ -132,23 +135,22 @@ and pin order), with the base's scan order and its west, south and east pins in 
 
 ## Open
 
-- Base outline (S11 on E20): 4 of 870 port registers in the pending table's match keys lie up to
-  55.7 ps from the mean clock arrival at SS (limit 50); idle standard-cell power is 15.6% of full load
-  (limit 15%, 14.6% on E10 with the older RTL), of which the clock group takes 1.78 mW, and the repair
-  rounds split 58 clock buffers for slew where E10's split 31; the page data macro of way 2 leads its
-  launching register by 39.4 ps at FF (limit 40). All three are in `signoff/pending`. The base is
-  therefore not signed off on the present RTL.
-- The final outline has not been built from the present RTL. A trial of its clock-tree stage read
-  -260.7 ps on global routes, from the page cluster's compare registers through the way select to
-  `u_pipe.translate_data`, where the base reads -98.6 ps: the page cluster's floorplan must change
-  for the final outline before it is routed (record "Sixth pass").
+- Base outline (S12 on E24): 2 of 870 port registers (`payload_write_data`, behind a copy of their
+  leaf gate) lie 50.02 ps early of the mean clock arrival at SS, against 50. The repair rounds take
+  delay out of late branches but add none to early ones. The base is therefore not signed off
+  (`signoff/pending`).
+- The final outline has not been built from the present RTL. Its region and page macros now rise by
+  12.96 um, so that the response queue finds room in the south band; a trial read -13.2 ps on global
+  routes at placement and -134.4 ps after the tree stage, against -35.6 and -260.7 ps unraised
+  (runs P23 and C15, record "Seventh pass"). It has not been routed.
 - Final outline (S9 on E14, older RTL): setup -29.8 ps at SS on 2 endpoints, hold -4.6 ps at FF on 14
-  endpoints, one port register 52.0 ps from the mean, utilization 57.2% and the macros of way 4 34.4 ps
-  ahead at FF, all in `signoff/pending`. Its committed views (`views/final`) are of that layout.
-- A clean-checkout `make signoff OUTLINES=base` repeated the kept build's databases through the
-  tree stage and the DEFs of its routing and first repair round byte for byte, and was stopped at
-  its second round, so the base is not yet signed off from a clean checkout. The final half
-  of `make signoff` was not run.
+  endpoints, one port register 52.0 ps from the mean and utilization 57.2%, all in `signoff/pending`.
+  Its committed views (`views/final`) are of that layout, and its macros were judged by the earlier
+  40 ps lead only.
+- A repair round can make timing worse: on E23 a slew buffer beside one far load and a hold cell
+  66 um from its load took -42.9 ps once routed, and only the third round's threshold-voltage swaps
+  took it back. Nothing in the rounds bounds how far a new cell lands from its net.
+- A clean-checkout `make signoff` has not been run on this flow, for either outline.
 - Review rows H1 and K1 stay open: a region fill that starts with a way free can still take a way
   that becomes protected before its choice (lost walks, no wrong result).
 - Release 1.0 is not declared.
