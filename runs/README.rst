@@ -1056,6 +1056,17 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 40,574
      - 50,440
      - seventh_pass
+   * - E25
+     - First repair round of R12 with a delay buffer added behind 15 early leaf gates; router at 12 to 14 violations from its 26th iteration, stopped
+     - repair round
+     - -
+     - -
+     - -
+     - -
+     - 12 router (36th iteration)
+     - 40,574
+     - -
+     - seventh_pass
    * - P23
      - Final outline trial, macros raised by 12.96 um (E18 standing in for the base), scratch clone
      - placement
@@ -1196,5 +1207,7 @@ C14, R12, E21 to E24 and S12 belong to the seventh pass, described in the record
 ran by make on the RTL of commit 35d5044 from P22's placement, with the flow of commit a463351. E22
 ran with the same flow and was stopped in its third round. E23 and E24 ran on E21 taken as built
 (``make -o build/mtt/base/eco.odb``) with the repair rounds' script changed only in the rounds that
-take out delays (``trim_rounds``, the first round alone), which the first round does not see. P23 and
+take out delays (``trim_rounds``, the first round alone), which the first round does not see. E25 ran
+from R12 (``make -o build/mtt/base/route.odb``, the routing's inputs having changed only in settings
+of the final outline) with a step that the flow does not keep. P23 and
 C15 ran by make in a scratch clone with the raised macros of the final outline.

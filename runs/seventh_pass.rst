@@ -271,11 +271,33 @@ or trunk buffer lands in a macro or in the north band. It found that the floorpl
 fail on the final outline's north band (N1) and set the north strip 2.16 um too high (N2). The final
 outline has not been routed in this pass.
 
+Early port registers, a first try
+---------------------------------
+
+To close the early side as well, the first repair round was given a step that puts one delay buffer
+behind a leaf gate or stand-in buffer with a register more than 40 ps ahead of the register mean. Run
+in memory on E24 it chose 8 gates, ``_64326__copy4`` among them (the gate in front of
+``payload_write_data``). Run by make from R12 (E25, with E21's 24 trims), it added 15 buffers, but its
+detailed routing then stayed at 14 violations from the 26th iteration and still held 12 at the 36th:
+
+.. code-block:: text
+
+   [INFO FLW-0087] 24 balance delay buffers taken out of late branches, 15 added behind early leaf gates
+   [INFO DRT-0195] Start 28th stubborn tiles iteration.
+       Completing 100% with 14 violations.
+   [INFO DRT-0195] Start 35th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 12.
+
+The run was stopped there, so that this pass could land, and the step is not in the flow. The new
+buffers are created at their gates' locations and legalized by the round. Where the violations lay
+was not read, and E25's database was not saved, so the cause is not known.
+
 What stays open
 ---------------
 
 - The base outline is not signed off: S12 leaves two port registers 0.02 ps early of the window. The
-  repair rounds take delay out of late branches but add none to early ones.
+  repair rounds take delay out of late branches but add none to early ones; the one try at adding
+  them (E25) did not route clean and was stopped.
 - The final outline has not been routed on the present RTL. Its raised macros were judged at the tree
   stage only, where it still reads -134.4 ps on global routes.
 - The clean-checkout ``make signoff`` of either outline has not run on this flow.

@@ -137,7 +137,8 @@ and pin order), with the base's scan order and its west, south and east pins in 
 
 - Base outline (S12 on E24): 2 of 870 port registers (`payload_write_data`, behind a copy of their
   leaf gate) lie 50.02 ps early of the mean clock arrival at SS, against 50. The repair rounds take
-  delay out of late branches but add none to early ones. The base is therefore not signed off
+  delay out of late branches but add none to early ones, and a first try at adding a buffer behind
+  early leaf gates (E25) did not route clean and was stopped. The base is therefore not signed off
   (`signoff/pending`).
 - The final outline has not been built from the present RTL. Its region and page macros now rise by
   12.96 um, so that the response queue finds room in the south band; a trial read -13.2 ps on global
