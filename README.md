@@ -31,7 +31,8 @@ described in the record "Fifth pass". A clean-checkout `make signoff` has not be
 ## Targets and results
 
 Base-outline figures come from layout E24 and its sign-off S12 (record "Seventh pass"), on the
-present RTL. Final-outline figures come from E14 and its sign-off S9 (flow of
+present RTL, built with the flow of commit 1b19614 (its repair rounds as there; the tree stage and
+the rounds' first step as in commit a463351). Final-outline figures come from E14 and its sign-off S9 (flow of
 commit 1d5693f, record "Fifth pass"), on the RTL of commit 387d034, before the protection records.
 
 | Target | Limit | Base outline (E24, S12) | Final outline (E14, S9, older RTL) |
