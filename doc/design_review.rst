@@ -617,8 +617,9 @@ base outline's E28 then ran with the hold.
      - Reported: the own clock-tree check lists every clock gate with an SLVT cell, which the flow
        never chooses, with its register count and its registers' mean offset, at every corner and
        mode. A swap moves a branch by 5 to 18 ps and every path is timed with it, so the gates stay
-       free. The comment on the hold is corrected with the flow's next change, since the file that
-       holds it is an input of every stage. Size changes of a gate are not reported.
+       free. The comment on the hold now names that check (changed before the clean two-outline
+       build, since the file that holds it is an input of every stage). Size changes of a gate are not
+       reported.
      - clock-tree check on the tree stage of the trial (``_64336_``, 31 registers, -14.1 ps at SS) and
        on E28 (the same gate, -25.2 ps at SS); sign-off port skew (S14: 45.5 ps). From C16's bare tree
        to E28 no clock buffer changed its threshold voltage: 37 were upsized in RVT, as the repair

@@ -120,7 +120,8 @@ proc mtt_dbu {um} {
 # tree moved the trunk's root chain and one tap's branch to SLVT, which put that branch's port registers
 # 50 ps early of the mean (C14 to E24). The tree's buffers and inverters, balance delays included, are
 # therefore held while repair_timing runs, and keep the cells that the tree was balanced with. Clock gates
-# stay free, since their enables are timed paths; a gate that the repair changes shows in the branch report.
+# stay free, since their enables are timed paths; a gate that the repair swaps to SLVT is listed by the own
+# clock-tree check (its slvt_gate row), not prevented.
 proc mtt_hold_clock_buffers {} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -154,9 +154,7 @@ and pin order), with the base's scan order and its west, south and east pins in 
   bounds where a new cell lands.
 - A clock gate that the repair swaps to SLVT moves its branch early; the clock-tree check lists each
   (row C16) but nothing prevents it. On E28 it lists `_64336_`, whose 31 registers lie 25.2 ps early
-  of the register mean at SS. The comment on the buffer hold in `flow/lib.tcl` still says that such a
-  gate shows in the branch report; it is corrected with the next change to that file, which every
-  stage reads.
+  of the register mean at SS. The comment on the buffer hold in `flow/lib.tcl` now says so.
 - `make signoff` for both outlines from a clean checkout has not been run; the base's ran at commit
   b19ad10 and was repeated at b398d58 on the same build (no stage rebuilt), not from an empty build.
 - The final outline's `func` models (E31), read back with the top's tree balanced to the block's
