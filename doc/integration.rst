@@ -400,46 +400,71 @@ own pin and the gates' test enable left free. Written with ``test_mode`` held, i
 10 inputs instead of 468.
 
 The models and the abstract were read back as the top level reads them (``make read-back``). In a
-fresh session the
-abstract and the three models of a mode were loaded, the block was placed in a die of its own with a
-register on every pin, and each corner was timed. The GDS was read with KLayout and its top cell held
-to the abstract's outline. The block's own flat timing, of the netlist with its parasitics, is that
-of sign-off run S14 on E28: +7.9 ps of setup at SS and +8.1 ps of hold at FF.
+fresh session the abstract and the three models of a mode were loaded, the block was placed in a die
+of its own with a register on every pin, each output was loaded with the specification's 5 fF (the
+register's pin included), and each corner was timed. The GDS was read with KLayout and its top cell
+held to the abstract's outline. The block's own flat timing, of the netlist with its parasitics, is
+that of sign-off runs S14 (base, E28) and S16 (final, E31).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 10 10 10 10 10 10
 
-   * - Base outline (E28), ``func``, worst slack
-     - SS
-     - TT
-     - FF
+   * - ``func`` models, worst slack (ps)
+     - Base SS
+     - Base TT
+     - Base FF
+     - Final SS
+     - Final TT
+     - Final FF
    * - Setup into the block, balanced clocks
-     - 506.6 ps
-     - 583.6 ps
-     - 613.9 ps
+     - 506.6
+     - 583.6
+     - 613.9
+     - 511.5
+     - 597.3
+     - 638.6
    * - Setup out of the block, balanced clocks
-     - 612.6 ps
-     - 843.6 ps
-     - 950.7 ps
+     - 605.0
+     - 839.5
+     - 948.2
+     - 584.5
+     - 798.5
+     - 915.2
    * - Hold into the block, balanced clocks
-     - 224.4 ps
-     - 262.1 ps
-     - 147.4 ps
+     - 224.4
+     - 262.1
+     - 147.4
+     - 267.6
+     - 290.9
+     - 164.3
    * - Hold out of the block, balanced clocks
-     - 282.6 ps
-     - 133.7 ps
-     - 4.3 ps
+     - 297.6
+     - 145.1
+     - 27.5
+     - 286.4
+     - 139.4
+     - -3.8
+   * - Hold into the block, registers at the clock root
+     - -254.7
+     - -200.2
+     - -170.8
+     - -254.6
+     - -203.8
+     - -187.0
 
 With balanced clocks the models leave out the block's insertion delay, as a top tree balanced to it
-does. Hold out of the block then meets by only 4.3 ps at FF, so the top's hold margin at those outputs
-must come from its own tree. With the wrapper's registers at the clock root instead, hold into the block misses by 254.7 ps
-at SS on 446 paths, about the block's insertion delay (section Clocks). The ``shift``
-models meet setup by more than 3 ns. The final outline's ``func`` models (E31), read back in the same
-way, miss hold out of the block with balanced clocks by 20.8 ps at FF on 2 of 297 output paths (which
-outputs was not read), so the top must give those outputs at least that much hold margin from its own
-tree; they miss hold into it by 254.6 ps at SS with the wrapper's registers at the root. Its ``shift``
-models were not read back.
+does. With the wrapper's registers at the clock root instead, hold into the block misses by about the
+block's insertion delay (section Clocks), which a top tree must supply. The ``shift`` models give the
+same hold figures and meet setup by more than 3 ns in both outlines.
+
+In the final outline one output misses hold by 3.8 ps at FF with balanced clocks, ``apb_rdata[26]``
+against the 300 ps hold uncertainty of ``apb_clk``. The block's own sign-off meets it (S16), because
+its budgets count from the mean clock arrival at the registers (76.6 ps at FF on ``apb_clk``), while
+the model's clock reference in a balanced read-back is its earliest clock-tree path (66.9 ps). A top
+that balances ``apb_clk`` to the earliest insertion must add that margin at the APB read-data outputs.
+An earlier read-back of the same models loaded the outputs with the wrapper register's pin alone
+(about 0.6 fF) and read this miss as 20.8 ps on two outputs.
 
 Known weaknesses
 ----------------
@@ -460,9 +485,10 @@ Known weaknesses
        APB side has already failed is not carried out later. This holds only with an ``apb_clk`` of at
        least 60 MHz.
    * - Final outline's output hold with balanced clocks
-     - Read back from the final outline's models (E31), hold out of the block misses by 20.8 ps at FF
-       on 2 of 297 output paths when the top's tree is balanced to the block's insertion delay. The
-       block's own sign-off meets hold at every corner; the top must add the margin.
+     - Read back from the final outline's models (E31) with 5 fF on each output, hold out of the block
+       misses by 3.8 ps at FF at ``apb_rdata[26]`` when the top's ``apb_clk`` tree is balanced to the
+       block's earliest insertion. The block's own sign-off meets hold at every corner; the top must
+       add the margin.
    * - Fill waits for a protection record
      - A page fill that writes its line waits at the fill port (``fill_ready`` low) while the
        protection records are taken, and a record frees only when the lookups replayed after its

@@ -89,6 +89,14 @@ mtt_write_file $wrapper "module ${design_name}_wrapper ([join $ports {, }]);\n[j
 read_verilog $wrapper
 link_design ${design_name}_wrapper
 
+# outputs carry the specification's 5 fF, the wrapper register's pin included
+# without it the register's pin alone (about 0.6 fF) loads them, and hold out of the block reads up to 23 ps short.
+set register_pin_cap [tcl::mathfunc::max {*}[lmap pin [get_lib_pins -of_objects [get_lib_cells */DFFHQNx1_ASAP7_75t_R] \
+  -filter "direction == input"] {get_property $pin capacitance}]]
+foreach pin [get_pins u_block/* -filter "direction == output"] {
+  set_load [expr {5.0 - $register_pin_cap}] [get_nets -of_objects $pin]
+}
+
 # placement of the block in a die with room for the wrapper
 set margin 20.0
 initialize_floorplan -site $site_name -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
@@ -139,6 +147,11 @@ foreach clocking {ideal propagated} {
         set failing [llength [lmap value $values {expr {$value < 0 ? $value : [continue]}}]]
         lappend lines [format "%-44s %8.1f ps worst, %4d paths, %4d negative" "$clocking $corner $label $way the block" \
           $worst [llength $values] $failing]
+        if {$failing > 0 && $failing <= 10} {
+          foreach {whole endpoint slack} [regexp -all -inline -line {^(\S+)[ \t][^\n]*[ \t](-[0-9.]+) \(VIOLATED\)$} $log] {
+            lappend lines [format "    %-40s %8.1f ps" $endpoint $slack]
+          }
+        }
       }
     }
   }

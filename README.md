@@ -157,10 +157,10 @@ and pin order), with the base's scan order and its west, south and east pins in 
   of the register mean at SS. The comment on the buffer hold in `flow/lib.tcl` now says so.
 - `make signoff` for both outlines from a clean checkout has not been run; the base's ran at commit
   b19ad10 and was repeated at b398d58 on the same build (no stage rebuilt), not from an empty build.
-- The final outline's `func` models (E31), read back with the top's tree balanced to the block's
-  insertion, miss hold out of the block by 20.8 ps at FF on 2 of 297 output paths; the block's own
-  sign-off meets hold, and the integration notes ask the top for that margin. Its `shift` models were
-  not read back.
+- The final outline's models (E31, both modes), read back with 5 fF on each output and the top's
+  `apb_clk` balanced to the block's earliest insertion, miss hold out of the block by 3.8 ps at FF at
+  `apb_rdata[26]`; the block's own sign-off, which counts from the mean clock arrival, meets it, and
+  the integration notes ask the top for that margin. The base's models meet it by 27.5 ps.
 - Review rows H1 and K1 stay open: a region fill that starts with a way free can still take a way
   that becomes protected before its choice (lost walks, no wrong result).
 - Release 1.0 is not declared.
