@@ -70,7 +70,7 @@ that script is their input.
 | Standard-cell idle power | at most 15% of full load | 14.1% (2.276 of 16.088 mW) | 14.3% (2.135 of 14.976 mW) |
 | Macros settled: input hold at FF, input and output setup at SS | no negative slack | 49.9, 23.7 and 543.5 ps | 41.9, 18.1 and 569.4 ps |
 | Clock branches | within 50 ps of the mean | within 18.9 ps at every corner | within 24.3 ps at every corner |
-| Protection records' paths, extracted, SS | no negative slack | on E20: gates +61.4 ps, registers +118.4 ps, L0 plan +222.1 ps (`make report-paths`); not measured on E28 | not measured |
+| Protection records' paths, extracted, SS (`make report-paths`) | no negative slack | gates +40.0 ps, registers +102.3 ps, L0 plan +212.1 ps | gates +58.3 ps, registers +39.6 ps, L0 plan +225.1 ps |
 | Logic and pin order held against the base (`[frozen]`) | pass | - | pass (against E28, no change) |
 | Pin comparison of the outlines | kept edges unchanged, north pins in order | - | pass (E28 with E31) |
 | Cells | about 50,000 | 50,541 (38,659 synthesized, 10,436 flops) | 49,792 |
