@@ -9,9 +9,9 @@ and ordering rules are specified in the document mtt interface, and the design i
 specification.
 
 Figures below that come from a layout name their run in the table of runs. Run E28 is the base
-outline's routed database, on the present RTL, built by ``make signoff`` from a clean checkout, and the
-source of the committed base views. Run E31 is the final outline's, laid out from E28's netlist, and
-the source of the committed final views. The driving-cell figure of the models was measured on E1 of
+outline's routed database, on the present RTL, and the source of the committed base views; a
+``make signoff`` from a clean checkout rebuilt it as E34 with identical DEFs and views. Run E31 is
+the final outline's, laid out from E28's netlist, and the source of the committed final views. The driving-cell figure of the models was measured on E1 of
 the second pass and has not been measured again.
 
 Clocks

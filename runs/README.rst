@@ -1298,6 +1298,39 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 36,409
      - 49,792
      - eighth_pass
+   * - E34
+     - Base outline rebuilt by ``make signoff`` from a clean checkout of commit 0b0c013: every stage's DEF and the final netlist identical to E28
+     - final
+     - +7.9
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 router
+     - 40,577
+     - 50,541
+     - ninth_pass
+   * - S17
+     - signoff run of E34 inside ``make signoff`` (no lock in the clone): SIGNOFF PASS, 29 checks
+     - sign-off
+     - +7.9 (signoff, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 50,541
+     - ninth_pass
+   * - S18
+     - ``signoff run --release`` of E34 in the working checkout, lock compared: SIGNOFF PASS, 30 checks
+     - sign-off
+     - +7.9 (signoff, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 50,541
+     - ninth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -1431,3 +1464,8 @@ the same clean clone after S14, E29 with ``-o build/mtt/base/6_final.odb`` after
 changed the repair rounds' script in code that the base's rounds had not reached. S15 and S16 ran
 on that clone with E31's views copied into its working tree and the final outline's pending rows
 taken out, as then committed.
+
+E34, S17 and S18 belong to the ninth pass, described in the record "Ninth pass". E34 was built by
+``make signoff THREADS=8`` on a clean clone of commit 0b0c013 with an empty build folder, which also
+ran S17. S18 ran ``signoff run --release`` in the working checkout on that build. The stages before
+E34 wrote the same DEFs as those of the eighth pass and have no rows of their own.

@@ -19,29 +19,25 @@ two payload register files in the south-west corner, and the pending table in th
 north strip holds no macro. The second picture is the final outline (run E31), 18.36 um shorter, with
 the region and page macros raised by 12.96 um and the response queue in the south-east.
 
-**Status: both outlines pass sign-off (SIGNOFF PASS); release 1.0 is not declared.** `make signoff
-OUTLINES=base` on a clean checkout of commit b19ad10, with an empty build folder, built the base outline
-(E28); with E28's views committed and a stale pending row removed (commit b398d58), the same command on
-that checkout rebuilt no stage and ended in SIGNOFF PASS (S14, 29 checks), with every own check
-passing. The final outline was then built from E28's netlist on the same checkout (`make views
-OUTLINE=final`, E31, after the repair rounds' fix of commit 258bb2e) and its sign-off run, with its
-views and pending rows as now committed, passed every check but the comparison with the figures that
-E14 had recorded (S15), and the run that recorded E31's figures ended in SIGNOFF PASS (S16, 29 checks). The pin comparison and every own
-check pass on E31, utilization 56.6% among them. The early port registers of the seventh pass came
-from the tree stage's setup repair, which had swapped clock buffers to SLVT; the buffers are now held
-through every timing repair (record "Eighth pass", review row C16). Release 1.0 needs a `make signoff`
-of both outlines from one clean checkout and `signoff run --release` on both, which have not run.
+**Status: both outlines pass sign-off (SIGNOFF PASS); release 1.0 is not declared.** The release
+build, one `make signoff` on a clean checkout of commit 0b0c013 with an empty build folder, rebuilt
+the base outline as E34, with every stage's DEF and the final netlist identical to E28 and the
+committed base views equal to the rebuilt ones. Its signoff run S17 ended in SIGNOFF PASS, every own
+check passed, and `signoff run --release` on that build, with the lock compared, ended in SIGNOFF
+PASS (S18). The same command then started the final outline from E34. Its placement differs from
+P26 in the orientation of two flops, so its later stages will not repeat E31 exactly, and it was
+in its first repair round when this README was written (record "Ninth pass"). Release 1.0 waits
+for that part of the command, for `signoff run --release` on the final outline and for the pin
+comparison of the two rebuilt layouts.
 
 ## Targets and results
 
-Base-outline figures come from layout E28 and its sign-off S14 (record "Eighth pass"), on the present
-RTL, built by `make signoff OUTLINES=base` from a clean checkout of commit b19ad10; S14 ran at commit
-b398d58, which changed no input of a layout stage. Final-outline figures come from E31 and its sign-off S15 and S16 (record "Eighth pass"),
-built from E28 on the same checkout at commit 258bb2e. Commit 258bb2e changed the repair rounds' handling of a router stop on a pin without an access
-point, which E26 to E28 did not reach; make at a later commit reruns the base's repair rounds, since
-that script is their input.
+Base-outline figures come from E34, the release build's rebuild of E28 with identical DEFs and
+netlist, and its sign-off S17 and S18 (record "Ninth pass"), at commit 0b0c013. Final-outline figures
+come from E31 and its sign-off S15 and S16 (record "Eighth pass"), built from E28 in the eighth
+pass's clean clone at commit 258bb2e.
 
-| Target | Limit | Base outline (E28, S14) | Final outline (E31, S15/S16) |
+| Target | Limit | Base outline (E34 = E28, S17/S18) | Final outline (E31, S15/S16) |
 |---|---|---|---|
 | Hit latency | at most 9 cycles | 9 | 9 |
 | Hit throughput | 100% | 100 | 100 |
@@ -88,8 +84,8 @@ and a region fill no longer evicts a way whose page walks or replays are still i
 has its reason in its commit message, in `doc/design_review.rst` and in the run record that follows.
 Commit 35d5044 adds protection records for review rows F2 and F3 (+1.3% synthesized area): the
 lookups replayed after a page or region fill keep its region way protected until the last of them
-has passed L6 unmarked, and a writing fill waits for a free record. The base outline's E20 contains
-it; no final-outline layout does yet.
+has passed L6 unmarked, and a writing fill waits for a free record. Every layout from E20 on contains
+it.
 
 ## Outline
 
@@ -102,11 +98,12 @@ and pin order), with the base's scan order and its west, south and east pins in 
 
 ## Closed
 
-- Base outline on the present RTL (E28, S14): SIGNOFF PASS on `signoff/mtt.toml` from
-  `make signoff OUTLINES=base` on a clean checkout, with every own check passing: idle power (14.1%),
-  SLVT share, clock branches, macro settlement, scan shift and four-state reset. Its hand-off views
-  come from `make views`, are committed under `views/base` and were read back by the commands of
-  `make read-back` (S14's `[[rebuilt]]` compared them with the build that made them).
+- Base outline, release build: `make signoff` from a clean checkout of commit 0b0c013 with an empty
+  build folder rebuilt it (E34, identical DEFs at every stage to E28) with SIGNOFF PASS on
+  `signoff/mtt.toml` (S17), every own check passing (idle power 14.1%, SLVT share, clock branches,
+  macro settlement, scan shift, four-state reset), and `signoff run --release` passing with the lock
+  compared (S18). Its hand-off views come from `make views`, are committed under `views/base`, and
+  equal the rebuilt ones.
 - Early port registers: the tree stage's setup repair had swapped the trunk's root chain and one
   tap's branch to SLVT; the clock tree's buffers are now held through every timing repair (commit
   b19ad10, review row C16, record "Eighth pass").
@@ -126,7 +123,9 @@ and pin order), with the base's scan order and its west, south and east pins in 
   addresses, which changed the ids that later stages reuse. Global placement, placement and the tree
   stage now write byte-identical databases at 8 threads, run twice side by side and in a clean clone,
   and the clean clone's routing and first repair round wrote the same DEFs (record "Sixth pass").
-  The eighth pass's clean build placed the base to a DEF byte-identical to the seventh pass's P22.
+  The eighth pass's clean build placed the base to a DEF byte-identical to the seventh pass's P22,
+  and the ninth pass's clean build rebuilt E28 with identical DEFs at every stage (record
+  "Ninth pass").
 - Review rows F2 and F3 (region-way protection) and G1 fixed in the RTL, with two design reviews of
   the change (rows F3, H1 to H7, K1 to K7), the directed runs `case7` to `case9` and a protection
   monitor bound into the design (`make bench-protect`, seen to fail on three faulty copies of the RTL
@@ -155,15 +154,17 @@ and pin order), with the base's scan order and its west, south and east pins in 
 - A clock gate that the repair swaps to SLVT moves its branch early; the clock-tree check lists each
   (row C16) but nothing prevents it. On E28 it lists `_64336_`, whose 31 registers lie 25.2 ps early
   of the register mean at SS. The comment on the buffer hold in `flow/lib.tcl` now says so.
-- `make signoff` for both outlines from a clean checkout has not been run; the base's ran at commit
-  b19ad10 and was repeated at b398d58 on the same build (no stage rebuilt), not from an empty build.
 - The final outline's models (E31, both modes), read back with 5 fF on each output and the top's
   `apb_clk` balanced to the block's earliest insertion, miss hold out of the block by 3.8 ps at FF at
   `apb_rdata[26]`; the block's own sign-off, which counts from the mean clock arrival, meets it, and
   the integration notes ask the top for that margin. The base's models meet it by 27.5 ps.
+- Release 1.0 is not declared: the release build's final outline, `signoff run --release` on it and
+  the pin comparison of the rebuilt layouts have not finished.
+- The detailed placer's mirroring step did not repeat on the final outline (two flops flipped
+  differently from an identical global placement), so the final outline's layout is not exactly
+  repeatable; its rebuilt views will be compared with the committed ones by `[[rebuilt]]`.
 - Review rows H1 and K1 stay open: a region fill that starts with a way free can still take a way
   that becomes protected before its choice (lost walks, no wrong result).
-- Release 1.0 is not declared.
 - Two entries that miss on one unchanged page set take the same victim way, so the later fill evicts
   the earlier line and that page misses again. Translations are correct.
 - The register bank ignores requests for 48 core cycles after a core reset, which assumes an
@@ -198,7 +199,9 @@ outside CI.
     make signoff OUTLINES=base  # one outline's steps only (no pin comparison)
     make model                  # protocol models
 
-`THREADS` (default 8) sets the thread count of every tool. At one count, global placement,
-placement and the tree stage repeat their databases exactly, and routing and the first repair round
-their DEFs; the later rounds have not yet been compared. Each stage
+`THREADS` (default 8) sets the thread count of every tool. At one count, the base outline's global
+placement, placement and tree stage repeat their databases exactly, and its routing, every repair
+round and final database their DEFs (record "Ninth pass"). The final outline's placement, from an
+identical global placement, once flipped two flops differently in the detailed placer's mirroring
+step, for which OpenROAD's change history holds a determinism fix. Each stage
 saves its database in `build/mtt/OUTLINE/` and reruns only when the contents of its inputs change.
