@@ -73,8 +73,14 @@ placement, from the same script, repeated exactly in this pass and in the eighth
 The tree stage and the routing stage still wrote the same summaries as C18 and R15 to the last
 digit (setup -35.2 ps at SS and hold -36.2 ps at FF in the routing stage's summary, no router
 violation). The routed DEF differs from R15's in 36 wire segments, and the tree stage's
-DEF only in the two flops' orientations. The build was stopped in the first repair round, so the final
-outline's repair rounds, its final database and views, its signoff run inside
+DEF only in the two flops' orientations. In the first repair round the router stopped on a pin without an access point, as in
+E29, and the round took the path of commit 258bb2e:
+
+.. code-block:: text
+
+   [WARNING FLW-0081] routing stopped at u_pending.u_table.entry_match_key\[704\]_reg, 427 nets around it cleared
+
+The build was stopped while that round routed again, so the final outline's repair rounds, its final database and views, its signoff run inside
 ``make signoff``, its own checks, the pin comparison and ``signoff run --release`` on
 ``signoff/mtt_final.toml`` have not run on this build.
 
