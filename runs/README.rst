@@ -1331,6 +1331,39 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 40,577
      - 50,541
      - ninth_pass
+   * - E35
+     - Base outline rebuilt on a new machine by ``make views`` and ``make signoff OUTLINES=base`` from a clean checkout of commit a468cca: summaries, views and signoff figures equal to E28's
+     - final
+     - +7.9
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 router
+     - 40,577
+     - 50,541
+     - tenth_pass
+   * - S19
+     - signoff run of E35 inside ``make signoff OUTLINES=base`` (no lock in the clone): SIGNOFF PASS, 29 checks
+     - sign-off
+     - +7.9 (signoff, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 50,541
+     - tenth_pass
+   * - S20
+     - ``signoff run --release`` of E35 in the working checkout, lock compared: SIGNOFF PASS, 30 checks
+     - sign-off
+     - +7.9 (signoff, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 50,541
+     - tenth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -1469,3 +1502,9 @@ E34, S17 and S18 belong to the ninth pass, described in the record "Ninth pass".
 ``make signoff THREADS=8`` on a clean clone of commit 0b0c013 with an empty build folder, which also
 ran S17. S18 ran ``signoff run --release`` in the working checkout on that build. The stages before
 E34 wrote the same DEFs as those of the eighth pass and have no rows of their own.
+
+E35, S19 and S20 belong to the tenth pass, described in the record "Tenth pass". E35 was built on a
+new machine by ``make views OUTLINE=base THREADS=8`` on a clean clone of commit a468cca with an empty
+build folder, and S19 ran in ``make signoff OUTLINES=base`` after it. S20 ran ``signoff run --release``
+in the working checkout on that build. The stages before E35 wrote the same summaries as those of the
+eighth pass and have no rows of their own.

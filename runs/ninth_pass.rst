@@ -128,8 +128,8 @@ E31's views (equal to the rebuilt ones):
 
 The miss that is left is on ``apb_clk``, whose hold uncertainty is 300 ps. With balanced clocks the
 model's reference is its earliest clock-tree path, 66.9 ps at FF, where sign-off counts the budgets
-from the mean arrival at the registers, 76.6 ps at the reference register. S16 and S20 meet hold at
-that output. The ``shift`` models give the same hold figures as the ``func`` models and meet setup
+from the mean arrival at the registers, 76.6 ps at the reference register. S16 meets hold at that
+output. The ``shift`` models give the same hold figures as the ``func`` models and meet setup
 by more than 3 ns. The GDS part of ``make read-back`` was not run again.
 
 Protection records' paths

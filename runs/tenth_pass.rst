@@ -1,0 +1,88 @@
+Tenth pass: the release build on a new machine
+==============================================
+
+The ninth pass's build folder did not survive a change of machine, so its clean build of the base
+outline (E34) and its routed final outline were lost before the final's repair rounds had run. This
+pass repeats the release build from a clean clone of commit a468cca, on a machine of the same size
+(15 cores, 47 GB), and runs ``signoff run --release`` on both configurations. Commit a468cca differs
+from 0b0c013, the ninth pass's start, only in documents and in the read-back script, none of which
+is an input of a stage.
+
+The clean build
+---------------
+
+The clone got an empty build folder, and the build ran at 8 threads in three steps:
+
+.. code-block:: text
+
+   make views OUTLINE=base THREADS=8
+   make signoff OUTLINES=final THREADS=8   and, beside it,   make signoff OUTLINES=base THREADS=6
+   make compare-pins; make compare-pins-fault
+
+The two ``make signoff`` commands together run every step of one ``make signoff``: the final outline
+needs only the base's final database and pins, and the two write to separate stage folders. The
+base's command started only once the final's had passed the base stages' checksum stamps, since two
+makes that check one stamp at the same moment can rewrite it. The base's views were built once, by
+the first step, and the base's ``make signoff`` found them up to date. Running the base's sign-off steps
+beside the final's layout saves the 30 minutes they take.
+
+Base outline
+------------
+
+The base outline (E35) repeated E28 and E34. Every stage wrote the same summary as the eighth pass's
+stages to the last digit (tree stage +13.1 ps setup at SS on the estimate, routing -23.2 ps on
+global routes after repair and no router violation, the first round 982 nets routed again), the ten
+base views equal the committed ones byte for byte, and the signoff run's figures equal those
+recorded from E28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the base outline
+     - Time
+     - Peak memory
+   * - synthesis to the tree stage
+     - 25 min
+     - 3.4 GB
+   * - routing
+     - 65 min
+     - 30.9 GB
+   * - three repair rounds
+     - 85 min
+     - 32.0 GB
+   * - final database, GDS and views
+     - 8 min
+     - 3.6 GB
+   * - signoff run (S19), own checks and both simulations
+     - 27 min
+     -
+
+.. code-block:: text
+
+   S19  SIGNOFF PASS mtt: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+S19 is the signoff run inside ``make signoff OUTLINES=base``, in the clone, which has no lock to
+compare. Its figures: setup +7.9 ps at SS, hold +9.6, +14.9 and +8.1 ps at SS, TT and FF, port
+register skew 45.5 ps, clock slew 49.9 ps at TT, IR drop 2.04%, no DRC violation, 50,541 cells. The
+own checks gave SLVT 6.4%, idle power 14.1% (2.2756 of 16.0878 mW), clock branches within 18.9 ps
+at SS, macro input hold 49.9 ps at FF, macro input and output setup 23.7 and 543.5 ps at SS, and
+passed the scan shift through all 16 chains and the four-state reset simulation. The checks on
+their fault inputs failed as they must.
+
+S20 is ``signoff run --release -j 4`` in the working checkout on the same build, with the lock
+compared. It compares the figures with those recorded from E28 (S14), which E35 repeats, and took 35
+minutes beside the final outline's routing (peak 9.2 GB):
+
+.. code-block:: text
+
+   S20  SIGNOFF PASS mtt: 30 passed; not applicable: frozen, antenna, levels, faults   (--release)
+
+Final outline
+-------------
+
+The final outline's ``make signoff`` started from E35's final database at 12:02. Its placement (P27)
+repeats the ninth pass's placement, not P26: the detailed placer's mirroring step again flipped
+``sequencer_write_row[73]`` and ``[74]`` (FS and FN, where P26 has S and N), with the same 13,388
+instances mirrored and 459,245.7 um of wire after it. Two builds on two machines now agree, and P26
+is the one that differs. The tree stage (C19) wrote the same summary as C18 (setup +11.2 ps at SS and
+hold +7.0 ps at FF on the estimate).

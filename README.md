@@ -20,24 +20,24 @@ north strip holds no macro. The second picture is the final outline (run E31), 1
 the region and page macros raised by 12.96 um and the response queue in the south-east.
 
 **Status: both outlines pass sign-off (SIGNOFF PASS); release 1.0 is not declared.** The release
-build, one `make signoff` on a clean checkout of commit 0b0c013 with an empty build folder, rebuilt
-the base outline as E34, with every stage's DEF and the final netlist identical to E28 and the
-committed base views equal to the rebuilt ones. Its signoff run S17 ended in SIGNOFF PASS, every own
-check passed, and `signoff run --release` on that build, with the lock compared, ended in SIGNOFF
-PASS (S18). The same command then started the final outline from E34. Its placement differs from
-P26 in the orientation of two flops, so its later stages will not repeat E31 exactly, and it was
-in its first repair round when this README was written (record "Ninth pass"). Release 1.0 waits
-for that part of the command, for `signoff run --release` on the final outline and for the pin
-comparison of the two rebuilt layouts.
+build, run again on a new machine from a clean checkout of commit a468cca with an empty build folder
+(record "Tenth pass"), rebuilt the base outline as E35, with every stage's summary and the signoff
+figures equal to E28's and the committed base views equal to the rebuilt ones. Its signoff run S19
+ended in SIGNOFF PASS, every own check passed, and `signoff run --release` on that build, with the
+lock compared, ended in SIGNOFF PASS (S20). The final outline was then built from E35 in the same
+clone. Its placement repeats the ninth pass's and differs from P26 in the orientation of two flops,
+so its later stages do not repeat E31 exactly. Release 1.0 waits for that outline's repair rounds,
+views and signoff run, for `signoff run --release` on it and for the pin comparison of the two
+rebuilt layouts.
 
 ## Targets and results
 
-Base-outline figures come from E34, the release build's rebuild of E28 with identical DEFs and
-netlist, and its sign-off S17 and S18 (record "Ninth pass"), at commit 0b0c013. Final-outline figures
+Base-outline figures come from E35, the release build's rebuild of E28 with the same summaries,
+views and figures, and its sign-off S19 and S20 (record "Tenth pass"), at commit a468cca. Final-outline figures
 come from E31 and its sign-off S15 and S16 (record "Eighth pass"), built from E28 in the eighth
 pass's clean clone at commit 258bb2e.
 
-| Target | Limit | Base outline (E34 = E28, S17/S18) | Final outline (E31, S15/S16) |
+| Target | Limit | Base outline (E35 = E28, S19/S20) | Final outline (E31, S15/S16) |
 |---|---|---|---|
 | Hit latency | at most 9 cycles | 9 | 9 |
 | Hit throughput | 100% | 100 | 100 |
@@ -98,12 +98,13 @@ and pin order), with the base's scan order and its west, south and east pins in 
 
 ## Closed
 
-- Base outline, release build: `make signoff` from a clean checkout of commit 0b0c013 with an empty
-  build folder rebuilt it (E34, identical DEFs at every stage to E28) with SIGNOFF PASS on
-  `signoff/mtt.toml` (S17), every own check passing (idle power 14.1%, SLVT share, clock branches,
-  macro settlement, scan shift, four-state reset), and `signoff run --release` passing with the lock
-  compared (S18). Its hand-off views come from `make views`, are committed under `views/base`, and
-  equal the rebuilt ones.
+- Base outline, release build: the make steps of `make signoff` from a clean checkout of commit
+  a468cca with an empty build folder, on a new machine, rebuilt it (E35, the same summaries, views
+  and figures as E28 and as the ninth pass's E34) with SIGNOFF PASS on `signoff/mtt.toml` (S19),
+  every own check passing (idle power 14.1%, SLVT share, clock branches, macro settlement, scan
+  shift, four-state reset), and `signoff run --release` passing with the lock compared (S20). Its
+  hand-off views come from `make views`, are committed under `views/base`, and equal the rebuilt
+  ones.
 - Early port registers: the tree stage's setup repair had swapped the trunk's root chain and one
   tap's branch to SLVT; the clock tree's buffers are now held through every timing repair (commit
   b19ad10, review row C16, record "Eighth pass").
