@@ -86,3 +86,54 @@ repeats the ninth pass's placement, not P26: the detailed placer's mirroring ste
 instances mirrored and 459,245.7 um of wire after it. Two builds on two machines now agree, and P26
 is the one that differs. The tree stage (C19) wrote the same summary as C18 (setup +11.2 ps at SS and
 hold +7.0 ps at FF on the estimate).
+
+The routing stage (R16) did not repeat R15, which the ninth pass had repeated to the last digit from
+the same placement. Its first global route ended with no overflow, where R15's kept eight gcells of
+overflow for detailed routing to clear, and its timing on global routes differs from there on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routing stage, SS setup and FF hold
+     - R15 (eighth and ninth pass)
+     - R16 (this pass)
+   * - global routes, before repair
+     - -127.0 ps
+     - -78.7 ps, 87 endpoints
+   * - global routes, after repair and the incremental route
+     - -35.2 ps, 19 endpoints; hold -36.2 ps
+     - -187.6 ps, 72 endpoints; hold -47.3 ps
+   * - extracted, at the start of the first round
+     - -86.2 ps, 71 endpoints; hold -40.6 ps
+     - -170.2 ps, 111 endpoints; hold -43.8 ps
+
+The worst paths of R16 end at the page tag macros' write data (``wd_in[22]`` of ways 7, 3 and 2),
+through a NOR2x1 that drives 17.2 fF with a 300 ps slew after the incremental route:
+
+.. code-block:: text
+
+     3   17.2  300.1  397.9 1188.0 v _45817_/Y (NOR2x1_ASAP7_75t_R)
+     2    7.4   47.5  104.2 1292.2 v place9226/Y (BUFx2_ASAP7_75t_L)
+                            -187.6   slack (VIOLATED)
+
+The cause of the difference was not isolated. The routing stage's global route, run alone on this
+pass's tree database four times (3 threads, twice with address-space randomization and twice
+without it), wrote byte-identical guides with 733,333 um of wire and -78.7 ps of setup every time, so
+the router repeats on one input and the difference lies in the tree database or before it. The tree
+stage's summary on the placement estimate equals C18's, but its timing on global routes does not
+(-148.8 ps on 229 endpoints, against C18's -133.3 ps on 154), and its database could not be compared
+with the ninth pass's, which was lost with the machine.
+
+The first repair round (E36) took out 8 balance delays, resized or split 27 clock drivers, resized 93
+drivers and buffered 52 nets for slew, and its router stopped on a pin without an access point, as
+in E29 and in the ninth pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_pending.u_table.entry_match_key\[554\]_reg/D does not have access point
+   [WARNING FLW-0081] routing stopped at u_pending.u_table.entry_match_key\[554\]_reg, 374 nets around it cleared
+
+It routed again in a new session (31 min, 27.5 GB) with no violation left. Its extracted result, read
+by the second round, is -29.0 ps of setup on 5 endpoints (``u_control.u_scan.background_position[5]``)
+and +14.5, +1.0 and -13.2 ps of hold at SS, TT and FF, against E29's -9.0 ps and -16.0, +12.4 and
+-4.3 ps.
