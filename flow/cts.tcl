@@ -94,7 +94,11 @@ mtt_free_clock_buffers $held_clock_buffers
 set_dont_use $hold_cells
 mtt_lap "hold repair"
 detailed_placement
-optimize_mirroring
+# the mirroring step flipped cells differently from one input in repeated runs of the final outline's
+# placement and tree stage, so that outline leaves it out. The base's has repeated in every build.
+if {$::env(OUTLINE) ne "final"} {
+  optimize_mirroring
+}
 check_placement -verbose -report_file_name $stage_dir/cts_check_placement.rpt
 mtt_check_taps $stage_dir/cts_taps.rpt $tap_limit
 global_connect

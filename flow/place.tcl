@@ -21,7 +21,11 @@ mtt_lap "setup repair"
 
 # legalization
 detailed_placement
-optimize_mirroring
+# the mirroring step flipped cells differently from one input in repeated runs of the final outline's
+# placement and tree stage, so that outline leaves it out. The base's has repeated in every build.
+if {$::env(OUTLINE) ne "final"} {
+  optimize_mirroring
+}
 check_placement -verbose -report_file_name $stage_dir/place_check_placement.rpt
 mtt_check_macros $stage_dir/place_macros.rpt
 mtt_check_taps $stage_dir/place_taps.rpt $tap_limit

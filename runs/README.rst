@@ -1364,6 +1364,83 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 40,577
      - 50,541
      - tenth_pass
+   * - P27
+     - Placement of the final outline from E35 in the release build: the ninth pass's mirroring, not P26's
+     - placement
+     - +2.8
+     - 0
+     - -
+     - 0
+     - -
+     - 36,409
+     - -
+     - tenth_pass
+   * - C19
+     - Tree stage of P27: the summary of C18, but not its timing on global routes (mirroring step)
+     - clock tree
+     - +11.2 (estimate), -148.8 (global routes)
+     - -8,467
+     - +7.0 (FF, estimate)
+     - -
+     - -
+     - 36,409
+     - -
+     - tenth_pass
+   * - R16
+     - Routing of C19
+     - routing
+     - -187.6 (global routes, repaired), -170.2 (extracted)
+     - -3,549
+     - -43.8 (FF), -61.8 (SS), extracted
+     - 0
+     - 0 router
+     - 36,409
+     - -
+     - tenth_pass
+   * - E36
+     - First repair round of R16, stopped on DRT-1231 and routed again in a new session
+     - repair round
+     - -29.0
+     - -89
+     - -13.2 (FF), +14.5 (SS)
+     - -
+     - 0 router
+     - 36,409
+     - -
+     - tenth_pass
+   * - E37
+     - Second repair round of the final outline
+     - repair round
+     - +8.4
+     - 0
+     - +4.4 (FF), +14.5 (SS)
+     - -
+     - 0 router
+     - 36,409
+     - -
+     - tenth_pass
+   * - E38
+     - Third repair round and final database of the final outline, with the mirroring step
+     - final
+     - +10.2
+     - 0
+     - +3.7 (FF)
+     - -
+     - 0 router
+     - 36,409
+     - 49,900
+     - tenth_pass
+   * - S21
+     - signoff run of E38 inside ``make signoff OUTLINES=final``: SIGNOFF FAIL on port register skew (57.5 ps at SS) and on the committed views
+     - sign-off
+     - +10.2 (signoff, SS)
+     - 0
+     - +3.7 (FF)
+     - -
+     - 0 (drc)
+     - 36,409
+     - 49,900
+     - tenth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -1503,8 +1580,10 @@ E34, S17 and S18 belong to the ninth pass, described in the record "Ninth pass".
 ran S17. S18 ran ``signoff run --release`` in the working checkout on that build. The stages before
 E34 wrote the same DEFs as those of the eighth pass and have no rows of their own.
 
-E35, S19 and S20 belong to the tenth pass, described in the record "Tenth pass". E35 was built on a
-new machine by ``make views OUTLINE=base THREADS=8`` on a clean clone of commit a468cca with an empty
-build folder, and S19 ran in ``make signoff OUTLINES=base`` after it. S20 ran ``signoff run --release``
-in the working checkout on that build. The stages before E35 wrote the same summaries as those of the
-eighth pass and have no rows of their own.
+E35 to E38, P27, C19, R16 and S19 to S21 belong to the tenth pass, described in the record "Tenth
+pass". E35 was built on a new machine by ``make views OUTLINE=base THREADS=8`` on a clean clone of
+commit a468cca with an empty build folder, and S19 ran in ``make signoff OUTLINES=base`` after it. S20
+ran ``signoff run --release`` in the working checkout on that build. P27, C19, R16, E36 to E38 and S21
+ran by ``make signoff OUTLINES=final THREADS=8`` in the same clone, beside the base's sign-off steps.
+The base stages before E35 wrote the same summaries as those of the eighth pass and have no rows of
+their own.

@@ -137,3 +137,94 @@ It routed again in a new session (31 min, 27.5 GB) with no violation left. Its e
 by the second round, is -29.0 ps of setup on 5 endpoints (``u_control.u_scan.background_position[5]``)
 and +14.5, +1.0 and -13.2 ps of hold at SS, TT and FF, against E29's -9.0 ps and -16.0, +12.4 and
 -4.3 ps.
+
+The second round (E37) routed 287 nets again and left, extracted, +8.4 ps of setup at SS and +14.5,
++16.4 and +4.4 ps of hold at SS, TT and FF, with no endpoint failing. The third (E38) routed 13 nets
+again. The final database, GDS and views followed, and the pin comparison and the north-pin record
+of E35 against E38 passed (324 north pins moved by -18.360 um in order; west, east and south
+unchanged). The pin placement, LEF and north-pin record equal the committed ones. The Liberty
+models and the ``func`` SDC do not: the models differ in about 2,750 entries a file (for example the
+input capacitance of ``apb_clk`` at SS, 4.2786 fF committed against 4.0297 fF, and arcs by up to 87
+ps), and the SDC names another register as the clock reference of the port budgets.
+
+Why the final outline does not repeat
+-------------------------------------
+
+The tree stage was run again by its script, in a scratch folder, on this pass's placement database
+at 8 threads. Its bare tree database came out byte-identical, but its final database did not, and
+the only line of the two logs that differs, times aside, is the detailed placer's mirroring step at
+the end of the stage:
+
+.. code-block:: text
+
+   [INFO DPL-0022] HPWL after           506068.4 u     (build)
+   [INFO DPL-0022] HPWL after           506068.5 u     (second run)
+
+That run's timing on global routes is C18's to the digit (-133.3 ps on 154 endpoints), where the
+build's tree stage read -148.8 ps on 229. The mirroring step is therefore what changes the final
+outline from run to run, in the placement stage (the two flops of the ninth pass) and in the tree
+stage, and every later stage follows it. The base outline's mirroring has repeated in three builds on
+two machines.
+
+The placement and tree stages of the final outline were then run twice side by side at 4 threads,
+from this pass's global placement, with the mirroring step left out. Both runs wrote byte-identical
+placement and tree databases. Their figures differ from P27's and C19's by the thread count too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final outline
+     - with mirroring (P27, C19, 8 threads)
+     - without mirroring (both runs, 4 threads)
+   * - placement wire length after legalization
+     - 459,245.7 um
+     - 463,519.6 um
+   * - setup at placement, SS, ideal clocks
+     - +2.8 ps
+     - +0.1 ps
+   * - tree stage, setup at SS, estimate
+     - +11.2 ps
+     - +10.4 ps
+   * - tree stage, setup at SS, global routes
+     - -148.8 ps, 229 endpoints
+     - -115.5 ps, 134 endpoints
+   * - tree stage, hold at FF, estimate
+     - +7.0 ps
+     - +9.2 ps
+
+The flow now leaves the mirroring step out of the final outline's placement and tree stages (the
+base outline keeps it, and its stages are unchanged). The final outline must be built again with
+it, routed and closed; that build has not run.
+
+Sign-off of E38
+---------------
+
+S21, the signoff run inside ``make signoff OUTLINES=final``, failed on two checks, and passed the
+other 28 (frozen logic and pin order against E35 among them):
+
+.. code-block:: text
+
+   FAIL  rebuilt      4 of 11 items passed
+   FAIL  clocks       13 of 16 items passed
+     port_skew/func/SS/clk  0.057496 ns (at most 0.05), region_fill_fields[85]_reg/CLK at 0.5336, mean 0.4761
+   SIGNOFF FAIL mtt_final (not signed off): 28 passed; failed: clocks, rebuilt
+
+The same register is over at TT (53.7 ps) and FF (51.5 ps). Setup is +10.2 ps at SS, hold +14.5,
++16.5 and +3.7 ps at SS, TT and FF, IR drop 2.25% and 2.14%, clock slew 50.4 ps at TT, and the
+layout holds 49,900 cells.
+The own checks passed: SLVT 6.8%, utilization 56.6%, idle power 14.2% (2.1144 of 14.9299 mW), clock
+branches within 31.2 ps at SS, macro input hold 42.1 ps at FF and macro input and output setup 18.6
+and 383.5 ps at SS. The port register was not looked at further, since the final outline is to be
+laid out again without the mirroring step, and no ``signoff run --release`` was run on E38.
+
+What stays open
+---------------
+
+- The final outline has to be built again with the mirroring step left out, routed and closed. Its
+  routing and repair rounds have not yet been run twice from one placement, so their repeatability
+  is not shown.
+- The port register skew on E38 (``region_fill_fields[85]``, 57.5 ps at SS) was not diagnosed.
+- The committed final views and the README's final-outline figures are E31's, from the flow before
+  the change; release 1.0 is not declared.
+- The base outline's mirroring step has repeated in three builds, but nothing prevents it from
+  differing on another machine.

@@ -19,16 +19,20 @@ two payload register files in the south-west corner, and the pending table in th
 north strip holds no macro. The second picture is the final outline (run E31), 18.36 um shorter, with
 the region and page macros raised by 12.96 um and the response queue in the south-east.
 
-**Status: both outlines pass sign-off (SIGNOFF PASS); release 1.0 is not declared.** The release
-build, run again on a new machine from a clean checkout of commit a468cca with an empty build folder
-(record "Tenth pass"), rebuilt the base outline as E35, with every stage's summary and the signoff
-figures equal to E28's and the committed base views equal to the rebuilt ones. Its signoff run S19
-ended in SIGNOFF PASS, every own check passed, and `signoff run --release` on that build, with the
-lock compared, ended in SIGNOFF PASS (S20). The final outline was then built from E35 in the same
-clone. Its placement repeats the ninth pass's and differs from P26 in the orientation of two flops,
-so its later stages do not repeat E31 exactly. Release 1.0 waits for that outline's repair rounds,
-views and signoff run, for `signoff run --release` on it and for the pin comparison of the two
-rebuilt layouts.
+**Status: the base outline passes sign-off (SIGNOFF PASS) and `signoff run --release`; the final
+outline must be built again and closed; release 1.0 is not declared.** The release build, run on a
+new machine from a clean checkout of commit a468cca with an empty build folder (record "Tenth
+pass"), rebuilt the base outline as E35, with every stage's summary, the committed base views and
+the signoff figures equal to E28's. Its signoff run S19 ended in SIGNOFF PASS, every own check
+passed, and `signoff run --release` on that build, with the lock compared, ended in SIGNOFF PASS
+(S20). The same build laid out the final outline again (E38): it meets setup and hold at every
+corner, but its signoff run S21 fails on two checks. One port register (`region_fill_fields[85]`)
+is clocked 57.5 ps late of the mean at SS, against 50 ps, and `[[rebuilt]]` finds its Liberty models
+and `func` SDC different from the committed E31 views. The final outline does not repeat from run
+to run, because the detailed placer's mirroring step flips cells differently from one input, in the
+placement and in the tree stage, and every later stage follows it. The flow now leaves that step
+out of the final outline (two runs then wrote identical databases), so the final outline's figures
+below, from E31, come from the flow before that change.
 
 ## Targets and results
 
@@ -159,11 +163,13 @@ and pin order), with the base's scan order and its west, south and east pins in 
   `apb_clk` balanced to the block's earliest insertion, miss hold out of the block by 3.8 ps at FF at
   `apb_rdata[26]`; the block's own sign-off, which counts from the mean clock arrival, meets it, and
   the integration notes ask the top for that margin. The base's models meet it by 27.5 ps.
-- Release 1.0 is not declared: the release build's final outline, `signoff run --release` on it and
-  the pin comparison of the rebuilt layouts have not finished.
-- The detailed placer's mirroring step did not repeat on the final outline (two flops flipped
-  differently from an identical global placement), so the final outline's layout is not exactly
-  repeatable; its rebuilt views will be compared with the committed ones by `[[rebuilt]]`.
+- Release 1.0 is not declared. The final outline has to be built again with the mirroring step
+  left out, routed, closed and signed off, its views committed, its figures recorded, and both
+  configurations run with `signoff run --release`, followed by one `make signoff` from a clean
+  checkout.
+- The final outline's layout does not repeat with the detailed placer's mirroring step (record
+  "Tenth pass"); without it, its placement and tree stage repeated in two runs, but its routing and
+  repair rounds have not yet been run twice.
 - Review rows H1 and K1 stay open: a region fill that starts with a way free can still take a way
   that becomes protected before its choice (lost walks, no wrong result).
 - Two entries that miss on one unchanged page set take the same victim way, so the later fill evicts
@@ -202,7 +208,6 @@ outside CI.
 
 `THREADS` (default 8) sets the thread count of every tool. At one count, the base outline's global
 placement, placement and tree stage repeat their databases exactly, and its routing, every repair
-round and final database their DEFs (record "Ninth pass"). The final outline's placement, from an
-identical global placement, once flipped two flops differently in the detailed placer's mirroring
-step, for which OpenROAD's change history holds a determinism fix. Each stage
+round and final database their DEFs (record "Ninth pass"). The final outline leaves out the
+detailed placer's mirroring step, which did not repeat there (record "Tenth pass"). Each stage
 saves its database in `build/mtt/OUTLINE/` and reruns only when the contents of its inputs change.
