@@ -217,6 +217,10 @@ branches within 31.2 ps at SS, macro input hold 42.1 ps at FF and macro input an
 and 383.5 ps at SS. The port register was not looked at further, since the final outline is to be
 laid out again without the mirroring step, and no ``signoff run --release`` was run on E38.
 
+The scan shift simulation through all 16 chains and the four-state reset simulation of E38's netlist
+passed. After both outlines, ``make compare-pins`` passed on E35 against E38 and
+``make compare-pins-fault`` rejected its moved east pin, as it must.
+
 What stays open
 ---------------
 
