@@ -193,8 +193,11 @@ placement and tree databases. Their figures differ from P27's and C19's by the t
      - +9.2 ps
 
 The flow now leaves the mirroring step out of the final outline's placement and tree stages (the
-base outline keeps it, and its stages are unchanged). The final outline must be built again with
-it, routed and closed; that build has not run.
+base outline keeps it). With that change, make ran the base's placement and tree stages again in
+the clone, and both wrote byte-identical databases, so no later base stage ran again. The final
+outline's placement without the mirroring step, at 8 threads, reads +0.1 ps of setup at SS. Its tree
+stage was running when this record was written; the final outline has not yet been routed and
+closed with the change.
 
 Sign-off of E38
 ---------------
