@@ -48,7 +48,7 @@ endef
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault clean FORCE ci bench-case7
 .PHONY: bench-case8 bench-case9 bench-protect bench-protect-fault
-.PHONY: cts route eco eco2 eco3 final gds views signoff picture power-sources compare-pins compare-pins-fault correlate
+.PHONY: cts route eco leaves eco2 eco3 final gds views signoff picture power-sources compare-pins compare-pins-fault correlate
 .PHONY: report-paths
 
 all:
@@ -241,16 +241,17 @@ $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha256
 
 # three repair rounds on the routed database, each starting from a database and parasitics saved in a
 # session of its own; a round whose routing stopped on a pin without an access point (exit status 3) is
-# routed again in new sessions, twice at most
+# routed again in new sessions, twice at most. In the final outline a stage between the first two
+# rounds moves late port registers to earlier clock leaves (flow/eco_leaves.tcl).
 define eco_stage
 $(STAGE_DIR)/$(1).sha256: FORCE $(STAGE_DIR)/$(2).odb
-	$$(call stamp,$(STAGE_DIR)/$(2).odb $(LATER_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/clock_trunk.tcl flow/macro_clocks.tcl,$(OUTLINE_VARS))
+	$$(call stamp,$(STAGE_DIR)/$(2).odb $(LATER_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/clock_trunk.tcl flow/macro_clocks.tcl $(3),$(OUTLINE_VARS))
 
 $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(1).sha256
 	ECO_STAGE=$(1) ECO_INPUT=$(2) $(TIMED) $(STAGE_DIR)/$(1)_extract.time openroad -no_init -no_splash -exit flow/eco_extract.tcl \
 		> $(STAGE_DIR)/$(1)_extract.log 2>&1 || { tail -20 $(STAGE_DIR)/$(1)_extract.log; exit 1; }
 	@rm -f $(STAGE_DIR)/$(1)_retry*.log
-	ECO_STAGE=$(1) $(TIMED) $(STAGE_DIR)/$(1).time openroad -no_init -no_splash -exit flow/eco.tcl \
+	ECO_STAGE=$(1) $(TIMED) $(STAGE_DIR)/$(1).time openroad -no_init -no_splash -exit $(or $(firstword $(3)),flow/eco.tcl) \
 		> $(STAGE_DIR)/$(1).log 2>&1; status=$$$$?; log=$(STAGE_DIR)/$(1).log; \
 	for attempt in 2 3; do \
 		[ $$$$status -eq 3 ] || break; \
@@ -262,12 +263,18 @@ $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(1).sha256
 	@cat $(STAGE_DIR)/$(1)_summary.rpt
 endef
 $(eval $(call eco_stage,eco,route))
+ifeq ($(OUTLINE),final)
+$(eval $(call eco_stage,leaves,eco,flow/eco_leaves.tcl flow/clock_gates.tcl))
+$(eval $(call eco_stage,eco2,leaves))
+else
 $(eval $(call eco_stage,eco2,eco))
+endif
 $(eval $(call eco_stage,eco3,eco2))
 
 cts: $(STAGE_DIR)/cts.odb
 route: $(STAGE_DIR)/route.odb
 eco: $(STAGE_DIR)/eco.odb
+leaves: $(STAGE_DIR)/leaves.odb
 eco2: $(STAGE_DIR)/eco2.odb
 eco3: $(STAGE_DIR)/eco3.odb
 final: $(STAGE_DIR)/6_final.odb
