@@ -10,8 +10,9 @@ specification.
 
 Figures below that come from a layout name their run in the table of runs. Run E28 is the base
 outline's routed database, on the present RTL, and the source of the committed base views; a
-``make signoff`` from a clean checkout rebuilt it as E34 with identical DEFs and views. Run E31 is
-the final outline's, laid out from E28's netlist, and the source of the committed final views. The driving-cell figure of the models was measured on E1 of
+``make signoff`` from a clean checkout rebuilt it as E34 with identical DEFs and views. Run E42 is
+the final outline's, laid out from E35's final database (E28's netlist), and the source of the committed
+final views. The driving-cell figure of the models was measured on E1 of
 the second pass and has not been measured again.
 
 Clocks
@@ -66,18 +67,18 @@ clock tree path of each clock pin, so a top-level tree is balanced against it.
      - 293 ps
      - 68 ps
      - 80 ps
-   * - Final (E31)
+   * - Final (E42)
      - SS
-     - 252 ps
-     - 522 ps
+     - 280 ps
+     - 532 ps
      - 123 ps
-     - 150 ps
-   * - Final (E31)
+     - 149 ps
+   * - Final (E42)
      - FF
-     - 164 ps
-     - 329 ps
+     - 190 ps
+     - 341 ps
      - 67 ps
-     - 80 ps
+     - 79 ps
 
 The earliest arrivals are the macro clock pins, which are clocked ahead of the registers that launch
 into them. Both figures are rising edges, taken from the ``func`` models.
@@ -246,7 +247,7 @@ in their height and in the y of the north pins.
    * - Final
      - 231.336 x 164.700 um
      - y 164.600
-     - E31
+     - E42
 
 West, east and south pins keep their exact places, and west and east pins lie below the final outline's
 north edge. North pins keep their order and x positions and move down with the edge by the 10% strip
@@ -290,14 +291,14 @@ the slow corner, measured from these bump sites with the macro power figures of 
 The drop of the chip's grid and package above the bump sites adds to it, so the chip's budget must set
 this share aside for ``mtt`` and give the levels above it their own. With the current grid, sign-off's
 drop check read 2.04% on ``VDD`` and 1.88% on ``VSS`` in the base outline (sign-off run S14 on E28),
-and 2.25% and 2.20% in the final outline (sign-off run S15 on E31).
+and 2.24% and 2.18% in the final outline (sign-off run S22 on E42).
 
 Scan and test mode
 ------------------
 
 Every flop except the four reset synchronizer flops is a scan flop, 10,432 in all, in 16 chains. Chains
 0 to 14 hold the ``clk`` flops, 691 or 692 each, and chain 15 holds the 59 flops of the ``apb_clk``
-domain (runs E28 and E31, which keeps the base's chains and order). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan flop has only an
+domain (runs E28 and E42, which keeps the base's chains and order). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan flop has only an
 inverted output, so a chain inverts once per flop, and the chain list of the hand-off views gives
 each chain's flops in shift order. The final outline keeps the base outline's chains and order, so that patterns made for one
 outline hold for the other.
@@ -404,7 +405,7 @@ fresh session the abstract and the three models of a mode were loaded, the block
 of its own with a register on every pin, each output was loaded with the specification's 5 fF (the
 register's pin included), and each corner was timed. The GDS was read with KLayout and its top cell
 held to the abstract's outline. The block's own flat timing, of the netlist with its parasitics, is
-that of sign-off runs S14 (base, E28) and S16 (final, E31).
+that of sign-off runs S14 (base, E28) and S22 (final, E42).
 
 .. list-table::
    :header-rows: 1
@@ -421,50 +422,51 @@ that of sign-off runs S14 (base, E28) and S16 (final, E31).
      - 506.6
      - 583.6
      - 613.9
-     - 511.5
-     - 597.3
-     - 638.6
+     - 516.1
+     - 598.7
+     - 638.0
    * - Setup out of the block, balanced clocks
      - 605.0
      - 839.5
      - 948.2
-     - 584.5
-     - 798.5
-     - 915.2
+     - 626.7
+     - 837.7
+     - 949.2
    * - Hold into the block, balanced clocks
      - 224.4
      - 262.1
      - 147.4
-     - 267.6
-     - 290.9
-     - 164.3
+     - 250.7
+     - 289.9
+     - 163.2
    * - Hold out of the block, balanced clocks
      - 297.6
      - 145.1
      - 27.5
-     - 286.4
-     - 139.4
-     - -3.8
+     - 294.3
+     - 144.8
+     - -4.1
    * - Hold into the block, registers at the clock root
      - -254.7
      - -200.2
      - -170.8
-     - -254.6
-     - -203.8
-     - -187.0
+     - -280.9
+     - -228.8
+     - -201.7
 
 With balanced clocks the models leave out the block's insertion delay, as a top tree balanced to it
 does. With the wrapper's registers at the clock root instead, hold into the block misses by about the
 block's insertion delay (section Clocks), which a top tree must supply. The ``shift`` models give the
 same hold figures and meet setup by more than 3 ns in both outlines.
 
-In the final outline one output misses hold by 3.8 ps at FF with balanced clocks, ``apb_rdata[26]``
-against the 300 ps hold uncertainty of ``apb_clk``. The block's own sign-off meets it (S16), because
-its budgets count from the mean clock arrival at the registers (76.6 ps at FF on ``apb_clk``), while
-the model's clock reference in a balanced read-back is its earliest clock-tree path (66.9 ps). A top
-that balances ``apb_clk`` to the earliest insertion must add that margin at the APB read-data outputs.
-An earlier read-back of the same models loaded the outputs with the wrapper register's pin alone
-(about 0.6 fF) and read this miss as 20.8 ps on two outputs.
+In the final outline one output misses hold by 4.1 ps at FF with balanced clocks, ``apb_rdata[26]``
+against the 300 ps hold uncertainty of ``apb_clk``. The block's own sign-off meets it (S22), because
+its budgets count from the clock arrival at the reference register ``apb_rdata[0]_reg`` (73.5 ps
+early and 85.0 ps late at FF on ``apb_clk``, with the 5% derates), while the model's clock reference in
+a balanced read-back is its earliest clock-tree path (66.6 ps). A top that balances ``apb_clk`` to the
+earliest insertion must add that margin at the APB read-data outputs. The final outline's earlier
+E31 models read this miss as 3.8 ps with 5 fF on each output, and as 20.8 ps on two outputs with the
+wrapper register's pin alone (about 0.6 fF) as the load.
 
 Known weaknesses
 ----------------
@@ -485,8 +487,8 @@ Known weaknesses
        APB side has already failed is not carried out later. This holds only with an ``apb_clk`` of at
        least 60 MHz.
    * - Final outline's output hold with balanced clocks
-     - Read back from the final outline's models (E31) with 5 fF on each output, hold out of the block
-       misses by 3.8 ps at FF at ``apb_rdata[26]`` when the top's ``apb_clk`` tree is balanced to the
+     - Read back from the final outline's models (E42) with 5 fF on each output, hold out of the block
+       misses by 4.1 ps at FF at ``apb_rdata[26]`` when the top's ``apb_clk`` tree is balanced to the
        block's earliest insertion. The block's own sign-off meets hold at every corner; the top must
        add the margin.
    * - Fill waits for a protection record

@@ -1441,6 +1441,116 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 36,409
      - 49,900
      - tenth_pass
+   * - P28
+     - Placement of the final outline from E35 without the mirroring step
+     - placement
+     - +0.1
+     - 0
+     - -
+     - 0
+     - -
+     - 36,409
+     - -
+     - tenth_pass
+   * - C20
+     - Tree stage of P28 without the mirroring step, byte-identical to two runs at 4 threads
+     - clock tree
+     - +10.4 (estimate), -115.5 (global routes)
+     - -4,720
+     - +9.2 (FF, estimate)
+     - -
+     - -
+     - 36,409
+     - -
+     - tenth_pass
+   * - R17
+     - Routing of C20
+     - routing
+     - -22.5 (global routes, repaired), -36.4 (extracted)
+     - -989
+     - -9.4 (FF), +1.4 (SS), extracted
+     - 0
+     - 0 router
+     - 36,409
+     - -
+     - tenth_pass
+   * - E39
+     - First repair round of R17; 30 port registers of the fill port 50 to 67 ps after the register mean
+     - repair round
+     - -4.6
+     - -5
+     - -9.6 (FF), +10.4 (SS)
+     - -
+     - 0 router
+     - 36,409
+     - -
+     - tenth_pass
+   * - E40
+     - Clock-leaf stage on E39 (``flow/eco_leaves.tcl``): 30 port registers moved, 3 buffers taken out
+     - repair round
+     - -4.6
+     - -5
+     - -9.6 (FF), +10.4 (SS)
+     - -
+     - 0 router
+     - 36,409
+     - -
+     - tenth_pass
+   * - E41
+     - Second repair round of the final outline, after the clock-leaf stage
+     - repair round
+     - +9.8
+     - 0
+     - +8.1 (FF), +10.4 (SS)
+     - -
+     - 0 router
+     - 36,409
+     - -
+     - tenth_pass
+   * - E42
+     - Third repair round and final database of the final outline, without the mirroring step
+     - final
+     - +10.3
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 router
+     - 36,409
+     - 50,028
+     - tenth_pass
+   * - S22
+     - signoff run of E42 inside ``make signoff OUTLINES=final``, views compared with those committed from it: SIGNOFF PASS, 30 checks
+     - sign-off
+     - +10.3 (signoff, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 (drc)
+     - 36,409
+     - 50,028
+     - tenth_pass
+   * - S23
+     - signoff run of E35 inside ``make signoff OUTLINES=base THREADS=4`` at commit e53c377, beside S22: SIGNOFF PASS, 29 checks
+     - sign-off
+     - +7.9 (signoff, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 50,541
+     - tenth_pass
+   * - S24
+     - ``signoff run --record`` of E42 in the working checkout, lock compared: SIGNOFF PASS, 30 checks, figures recorded
+     - sign-off
+     - +10.3 (signoff, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 (drc)
+     - 36,409
+     - 50,028
+     - tenth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -1587,3 +1697,8 @@ ran ``signoff run --release`` in the working checkout on that build. P27, C19, R
 ran by ``make signoff OUTLINES=final THREADS=8`` in the same clone, beside the base's sign-off steps.
 The base stages before E35 wrote the same summaries as those of the eighth pass and have no rows of
 their own.
+
+P28, C20, R17 and E39 to E42 ran by ``make views OUTLINE=final THREADS=8`` in that clone with the flow
+of commits a9d9297 and 75802cf, and S22 by ``make signoff OUTLINES=final THREADS=6`` at commit e53c377,
+which holds E42's views, with S23 beside it. S24 ran ``signoff run --record`` in the working checkout on
+that build.

@@ -195,9 +195,8 @@ placement and tree databases. Their figures differ from P27's and C19's by the t
 The flow now leaves the mirroring step out of the final outline's placement and tree stages (the
 base outline keeps it). With that change, make ran the base's placement and tree stages again in
 the clone, and both wrote byte-identical databases, so no later base stage ran again. The final
-outline's placement without the mirroring step, at 8 threads, reads +0.1 ps of setup at SS. Its tree
-stage was running when this record was written; the final outline has not yet been routed and
-closed with the change.
+outline's placement (P28) and tree stage (C20) without the mirroring step then ran in the clone at 8
+threads, and wrote placement and tree databases byte-identical to those of the two runs at 4 threads.
 
 Sign-off of E38
 ---------------
@@ -223,6 +222,132 @@ laid out again without the mirroring step, and no ``signoff run --release`` was 
 The scan shift simulation through all 16 chains and the four-state reset simulation of E38's netlist
 passed. After both outlines, ``make compare-pins`` passed on E35 against E38 and
 ``make compare-pins-fault`` rejected its moved east pin, as it must.
+
+The final outline without the mirroring step
+--------------------------------------------
+
+The stop at the end of the previous session cut the final outline's tree stage. make resumed it in
+the same clone, from P28, on commit a9d9297 and later commits that change only records, and ran the
+tree stage (C20), the routing stage (R17) and the first repair round (E39) at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final outline, SS setup and FF hold
+     - R16 and E36 (with mirroring)
+     - R17 and E39 (without)
+   * - global routes, after repair and the incremental route
+     - -187.6 ps, 72 endpoints; hold -47.3 ps
+     - -22.5 ps, 14 endpoints; hold -12.3 ps
+   * - extracted, at the start of the first round
+     - -170.2 ps, 111 endpoints; hold -43.8 ps
+     - -36.4 ps, 62 endpoints; hold -9.4 ps
+   * - extracted, after the first round
+     - -29.0 ps, 5 endpoints; hold -13.2 ps
+     - -4.6 ps, 1 endpoint; hold -9.6 ps
+   * - router violations, first round
+     - stopped on DRT-1231, none after the retry
+     - none, no retry
+
+The routing stage took 57 minutes (28.8 GB) and the first round 36 minutes (30.1 GB), which took out
+6 balance delays, resized or split 32 clock drivers, resized 65 drivers and buffered 41 nets for slew,
+and routed 922 nets again.
+
+Late port registers
+-------------------
+
+The clock-tree check's own report on E39's extracted layout (``scripts/clock_report.tcl``, SS,
+``func``) put the port registers up to 66.5 ps after the mean of all core-clock registers, which sign-off
+allows 50 ps. The 30 registers over 40 ps all belong to the fill port (``fill_tag_row``,
+``fill_slot_entry``, ``fill_data_row``, ``region_fill_fields``) and all hang on one leaf gate,
+``_64073_``, which the tree stage had split into five copies by location. A group is split by spread
+only while it holds at least twice the minimum of eight registers, so copy 3 kept 19 registers spread
+from y 20 to y 102 um, and copy 2 kept 16 under two leaf buffers 32 um apart:
+
+.. code-block:: text
+
+   GATE _64073__copy3 at (136.35 61.29) ICGx1_ASAP7_75t_R out 463.1
+      buf clkbuf_0__35918__copy3                 BUFx12 (136.35 61.02) in 463.2 out 510.0 loads 3
+        buf clkbuf_1_0__f__35918__copy3_split    BUFx24 (123.17 21.06) in 521.8 out 573.3 loads 4
+          reg region_fill_fields\[85\]_reg       (169.40 24.30) 585.5
+   GATE _64073__copy1 at (154.33 9.18) ICGx1_ASAP7_75t_R out 462.5
+      buf clkbuf_2_3__f__35918__copy1           BUFx12 (162.76 8.37) in 504.2 out 542.5 loads 8
+
+The first round's split of the leaf buffer for clock slew had left ``region_fill_fields[85]``
+46 um from its driver. The register that S21 found 57.5 ps late on E38 is a register of the same gate.
+
+A change to the tree stage's splitting would move the base outline too, which is signed off, so
+the fix is a scripted stage of the final outline on the routed database, between the first two
+rounds (``flow/eco_leaves.tcl``, E40). Each port register more than 40 ps after the register mean
+moves to the nearest clock leaf of another copy of its own gate (same enable and test enable, traced
+through buffers), within 45 um, whose driver is at least 15 ps earlier and drives fewer than 16
+loads. Buffers left without loads are taken out, and the changed clock nets are routed again. The
+logic does not change, since the copies of a gate compute one clock. The stage moved all 30
+registers, took out 3 buffers and routed 9 nets in 24 minutes (29.5 GB), with no router violation:
+
+.. code-block:: text
+
+   fill_tag_row[18]_reg        +58.1 ps, from clknet_1_0__leaf__35918__copy3_split to clknet_2_1__leaf__35918_ (driver +34.1 ps, 3.8 um, 13 loads)
+   region_fill_fields[85]_reg  +66.5 ps, from clknet_1_0__leaf__35918__copy3_split to clknet_2_3__leaf__35918__copy1 (driver +23.5 ps, 22.0 um, 14 loads)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers against the register mean, own report, extracted
+     - E39
+     - E40
+   * - latest, SS
+     - +66.5 ps
+     - +44.7 ps
+   * - latest, TT
+     - -
+     - +37.3 ps
+   * - latest, FF
+     - -
+     - +33.1 ps
+   * - earliest, SS
+     - -30.3 ps
+     - -30.3 ps
+
+The stage left setup and hold as E39 had them (-4.6 ps at SS, -9.6 ps of hold at FF, extracted). A
+second round had started on E39 before the stage was written and was stopped.
+
+Rounds, final database and sign-off of E42
+------------------------------------------
+
+The second round (E41) routed 112 nets again and left, extracted, +9.8 ps of setup at SS and +10.4,
++15.8 and +8.1 ps of hold at SS, TT and FF. The third (E42) routed 4 nets again. The final database
+reads +10.3 ps of setup at SS and +8.1 ps of hold at FF, and holds 50,028 cells. The flow from the
+clock-leaf stage to the views took 89 minutes. The small views of E42 were committed (commit e53c377): the
+LEF, the pin table, the ``shift`` SDC and the north-pin record equal E31's, and the Liberty models
+and the ``func`` SDC are new.
+
+S22 is the signoff run inside ``make signoff OUTLINES=final THREADS=6`` at that commit:
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed
+   PASS  rebuilt      11 of 11 items passed
+   PASS  clocks       16 of 16 items passed
+     port_skew/func/SS/clk  0.042718 ns (at most 0.05), fill_tag_row[27]_reg/CLK at 0.5251, mean 0.4824; 0 of 870 port registers over
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS mtt_final: 30 passed; not applicable: lock, antenna, levels, faults
+
+Its figures: setup +10.3 ps at SS, hold +10.4, +15.7 and +8.1 ps at SS, TT and FF, port registers
+42.7, 35.5 and 31.5 ps late of the mean at SS, TT and FF, clock slew 44.8 ps at TT, IR drop 2.24% on
+``VDD`` and 2.18% on ``VSS``, no DRC marker, frozen logic and pin order against E35 with no change.
+The record check compared the figures with those recorded from E31, within its tolerances. The
+equivalence check notes that 2 of its 33,589 compare points (``u_pending.u_fill.data_parity`` and
+``u_pipe.translate_data[62]``) rest on 20,000 random cycles rather than a proof, as it does on the
+base outline. The own checks passed: SLVT 6.8%, utilization 56.7%, idle power 14.3% (2.1568 of
+15.0937 mW), clock branches within 27.4 ps at SS, macro input hold 44.1 ps at FF and macro input and
+output setup 13.8 and 462.6 ps at SS.
+
+``make report-paths`` on E42 (run by its commands, beside the sign-off runs) read the protection
+records' registers at +25.6 ps, their clock gates at +13.4 ps and the L0 plan registers at +215.4
+ps. ``make read-back`` on E42's views (likewise) read the models of both modes and the GDS; the
+models meet every balanced-clock check but hold out of the block at FF, which misses by 4.1 ps at
+``apb_rdata[26]``, as E31's did by 3.8 ps.
 
 What stays open
 ---------------

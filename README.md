@@ -16,32 +16,28 @@ described in the [mtt specification](doc/specification.rst), its ports and regis
 The picture is the routed base outline (run E28, record "Eighth pass") with placement density under
 the wiring: the region macros on the west, the page cluster of four column pairs in the centre, the
 two payload register files in the south-west corner, and the pending table in the south band. The
-north strip holds no macro. The second picture is the final outline (run E31), 18.36 um shorter, with
+north strip holds no macro. The second picture is the final outline (run E42), 18.36 um shorter, with
 the region and page macros raised by 12.96 um and the response queue in the south-east.
 
-**Status: the base outline passes sign-off (SIGNOFF PASS) and `signoff run --release`; the final
-outline must be built again and closed; release 1.0 is not declared.** The release build, run on a
-new machine from a clean checkout of commit a468cca with an empty build folder (record "Tenth
-pass"), rebuilt the base outline as E35, with every stage's summary, the committed base views and
-the signoff figures equal to E28's. Its signoff run S19 ended in SIGNOFF PASS, every own check
-passed, and `signoff run --release` on that build, with the lock compared, ended in SIGNOFF PASS
-(S20). The same build laid out the final outline again (E38): it meets setup and hold at every
-corner, but its signoff run S21 fails on two checks. One port register (`region_fill_fields[85]`)
-is clocked 57.5 ps late of the mean at SS, against 50 ps, and `[[rebuilt]]` finds its Liberty models
-and `func` SDC different from the committed E31 views. The final outline does not repeat from run
-to run, because the detailed placer's mirroring step flips cells differently from one input, in the
-placement and in the tree stage, and every later stage follows it. The flow now leaves that step
-out of the final outline (two runs then wrote identical databases), so the final outline's figures
-below, from E31, come from the flow before that change.
+**Status: both outlines pass sign-off (SIGNOFF PASS); release 1.0 is not declared.** The release
+build ran from a clean clone of commit a468cca with an empty build folder (record "Tenth pass"). It
+rebuilt the base outline as E35, with every stage's summary, the committed base views and the
+signoff figures equal to E28's, and its signoff runs S19 and S23 and `signoff run --release` (S20)
+ended in SIGNOFF PASS. The final outline was then laid out again with the flow of commit 75802cf,
+which leaves the detailed placer's mirroring step out of that outline and moves late port registers
+to earlier clock leaves after its first repair round. Its layout E42 passed sign-off in S22 (30
+checks, views compared with the committed ones) and in S24 (lock compared, figures recorded), every
+own check, and the pin comparison with E35. `signoff run --release` has not yet been run on the
+final outline at this commit, and the release also wants one `make signoff` from a clean checkout.
 
 ## Targets and results
 
 Base-outline figures come from E35, the release build's rebuild of E28 with the same summaries,
 views and figures, and its sign-off S19 and S20 (record "Tenth pass"), at commit a468cca. Final-outline figures
-come from E31 and its sign-off S15 and S16 (record "Eighth pass"), built from E28 in the eighth
-pass's clean clone at commit 258bb2e.
+come from E42 and its sign-off S22 (record "Tenth pass"), built from E35 in the same clone with the
+flow of commit 75802cf and signed off at commit e53c377.
 
-| Target | Limit | Base outline (E35 = E28, S19/S20) | Final outline (E31, S15/S16) |
+| Target | Limit | Base outline (E35 = E28, S19/S20) | Final outline (E42, S22) |
 |---|---|---|---|
 | Hit latency | at most 9 cycles | 9 | 9 |
 | Hit throughput | 100% | 100 | 100 |
@@ -51,29 +47,29 @@ pass's clean clone at commit 258bb2e.
 | Directed runs case7 to case9 with the protection monitor (rows F2, F3) | pass | pass (`make bench-protect`, RTL) | pass (same RTL) |
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches |
 | Mutants | 85% general, 70% control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
-| Setup at placement, SS, ideal clocks | within 50 ps of zero | +7.0 ps (P24) | +2.8 ps (P26) |
-| Setup, extracted, SS, both modes | no negative slack | +7.9 ps | +10.6 ps |
-| Hold, extracted, every corner, both modes | no negative slack | +9.6 ps at SS, +14.9 at TT, +8.1 at FF | +14.6 ps at SS, +15.3 at TT, +6.1 at FF |
-| Port register skew | within 50 ps of the mean | 45.5 ps at SS (late side), 37.5 at TT, 32.8 at FF | 44.1 ps at SS (late side), 36.8 at TT, 34.1 at FF |
-| Clock slew at TT | at most 60 ps | 49.9 ps | 50.0 ps |
+| Setup at placement, SS, ideal clocks | within 50 ps of zero | +7.0 ps (P24) | +0.1 ps (P28) |
+| Setup, extracted, SS, both modes | no negative slack | +7.9 ps | +10.3 ps |
+| Hold, extracted, every corner, both modes | no negative slack | +9.6 ps at SS, +14.9 at TT, +8.1 at FF | +10.4 ps at SS, +15.7 at TT, +8.1 at FF |
+| Port register skew | within 50 ps of the mean | 45.5 ps at SS (late side), 37.5 at TT, 32.8 at FF | 42.7 ps at SS (late side), 35.5 at TT, 31.5 at FF |
+| Clock slew at TT | at most 60 ps | 49.9 ps | 44.8 ps |
 | Signal slew | at most 320 ps | pass | pass |
-| Clock insertion at SS | about 400 ps | 438 ps (mean over registers) | 447 ps (mean over registers) |
+| Clock insertion at SS | about 400 ps | 438 ps (mean over registers) | 482 ps (mean over registers) |
 | Equivalence, gate-level runs | pass | pass (24 gate-level runs) | pass (24 gate-level runs) |
 | LVS, routing, grid, placement, macros | pass | pass | pass |
 | DRC | no class beyond a stock block's | pass | pass |
-| Static IR drop | at most 3% per rail | 2.04% (VDD), 1.88% (VSS) | 2.25% (VDD), 2.20% (VSS) |
+| Static IR drop | at most 3% per rail | 2.04% (VDD), 1.88% (VSS) | 2.24% (VDD), 2.18% (VSS) |
 | Scan | 16 chains, one on apb_clk, shift through every chain | pass | pass |
 | Four-state reset | no control output unknown | pass | pass |
-| SLVT share | at most 25% of cells | 6.4% | 6.9% |
-| Utilization | 55% in the final outline | 51.1% (reported only) | 56.6%, inside the check's 53 to 57% |
+| SLVT share | at most 25% of cells | 6.4% | 6.8% |
+| Utilization | 55% in the final outline | 51.1% (reported only) | 56.7%, inside the check's 53 to 57% |
 | Die area | at most 42,450 um2 base, 38,200 um2 final | 42,348 um2 | 38,101 um2 |
-| Standard-cell idle power | at most 15% of full load | 14.1% (2.276 of 16.088 mW) | 14.3% (2.135 of 14.976 mW) |
-| Macros settled: input hold at FF, input and output setup at SS | no negative slack | 49.9, 23.7 and 543.5 ps | 41.9, 18.1 and 569.4 ps |
-| Clock branches | within 50 ps of the mean | within 18.9 ps at every corner | within 24.3 ps at every corner |
-| Protection records' paths, extracted, SS (`make report-paths`) | no negative slack | gates +40.0 ps, registers +102.3 ps, L0 plan +212.1 ps | gates +58.3 ps, registers +39.6 ps, L0 plan +225.1 ps |
-| Logic and pin order held against the base (`[frozen]`) | pass | - | pass (against E28, no change) |
-| Pin comparison of the outlines | kept edges unchanged, north pins in order | - | pass (E28 with E31) |
-| Cells | about 50,000 | 50,541 (38,659 synthesized, 10,436 flops) | 49,792 |
+| Standard-cell idle power | at most 15% of full load | 14.1% (2.276 of 16.088 mW) | 14.3% (2.157 of 15.094 mW) |
+| Macros settled: input hold at FF, input and output setup at SS | no negative slack | 49.9, 23.7 and 543.5 ps | 44.1, 13.8 and 462.6 ps |
+| Clock branches | within 50 ps of the mean | within 18.9 ps at every corner | within 27.4 ps at every corner |
+| Protection records' paths, extracted, SS (`make report-paths`) | no negative slack | gates +40.0 ps, registers +102.3 ps, L0 plan +212.1 ps | gates +13.4 ps, registers +25.6 ps, L0 plan +215.4 ps |
+| Logic and pin order held against the base (`[frozen]`) | pass | - | pass (against E35, no change) |
+| Pin comparison of the outlines | kept edges unchanged, north pins in order | - | pass (E35 with E42) |
+| Cells | about 50,000 | 50,541 (38,659 synthesized, 10,436 flops) | 50,028 |
 
 Run names refer to the [table of runs](runs/README.rst), which holds the records of the runs that
 decided something. The sign-off figures of each run are in `runs/signoff.csv`.
@@ -119,18 +115,25 @@ and pin order), with the base's scan order and its west, south and east pins in 
 - Macro clocking: the 40 ps lead at FF, missed after three attempts, gave way to the rule it served,
   hold at FF and setup at SS on both sides of every macro (review row C12), held by the clock-tree
   check.
-- Final outline from E28's netlist (E31): sign-off S15 passes every check but the comparison with
-  E14's recorded figures, which S16 then recorded anew; frozen logic and pin order against E28 with no
-  change, the pin comparison (west, east and south unchanged, north moved in order), and every own
-  check (utilization 56.6%, idle power 14.3%, SLVT 6.9%, clock branches, macros, scan shift,
-  four-state reset). Its views are committed under `views/final`, with the north-pin record.
+- Final outline, release build (E42): built from E35's final database without the detailed
+  placer's mirroring step and with the clock-leaf stage, it passes sign-off (S22, 30 checks, S24 with
+  the lock compared and its figures recorded): frozen logic and pin order against E35 with no change,
+  the committed views equal to those rebuilt, and every own check (utilization 56.7%, idle power
+  14.3%, SLVT 6.8%, clock branches, macros, scan shift, four-state reset). Its views are committed
+  under `views/final`, with the north-pin record.
+- Late port registers in the final outline: the tree stage split the fill port's leaf gate into copies
+  whose groups spread up to 80 um, which put 30 fill port registers 50 to 67 ps after the register
+  mean on E39 (S21 had failed on one of them on E38). A scripted stage after the first repair round
+  (`flow/eco_leaves.tcl`) moves each port register over 40 ps late to the nearest earlier leaf of
+  another copy of its own gate; E42 reads 42.7 ps at SS (record "Tenth pass").
 - Builds repeat: scan stitching had removed its tie cells in an order that followed memory
   addresses, which changed the ids that later stages reuse. Global placement, placement and the tree
   stage now write byte-identical databases at 8 threads, run twice side by side and in a clean clone,
   and the clean clone's routing and first repair round wrote the same DEFs (record "Sixth pass").
   The eighth pass's clean build placed the base to a DEF byte-identical to the seventh pass's P22,
   and the ninth pass's clean build rebuilt E28 with identical DEFs at every stage (record
-  "Ninth pass").
+  "Ninth pass"). Without the mirroring step the final outline's placement and tree stage wrote
+  identical databases in three runs, at 4 and 8 threads (record "Tenth pass").
 - Review rows F2 and F3 (region-way protection) and G1 fixed in the RTL, with two design reviews of
   the change (rows F3, H1 to H7, K1 to K7), the directed runs `case7` to `case9` and a protection
   monitor bound into the design (`make bench-protect`, seen to fail on three faulty copies of the RTL
@@ -159,23 +162,30 @@ and pin order), with the base's scan order and its west, south and east pins in 
 - A clock gate that the repair swaps to SLVT moves its branch early; the clock-tree check lists each
   (row C16) but nothing prevents it. On E28 it lists `_64336_`, whose 31 registers lie 25.2 ps early
   of the register mean at SS. The comment on the buffer hold in `flow/lib.tcl` now says so.
-- The final outline's models (E31, both modes), read back with 5 fF on each output and the top's
-  `apb_clk` balanced to the block's earliest insertion, miss hold out of the block by 3.8 ps at FF at
-  `apb_rdata[26]`; the block's own sign-off, which counts from the mean clock arrival, meets it, and
-  the integration notes ask the top for that margin. The base's models meet it by 27.5 ps.
-- Release 1.0 is not declared. The final outline has to be built again with the mirroring step
-  left out, routed, closed and signed off, its views committed, its figures recorded, and both
-  configurations run with `signoff run --release`, followed by one `make signoff` from a clean
-  checkout.
-- The final outline's layout does not repeat with the detailed placer's mirroring step (record
-  "Tenth pass"); without it, its placement and tree stage repeated in two runs, but its routing and
-  repair rounds have not yet been run twice.
+- The final outline's models (E42, both modes), read back with 5 fF on each output and the top's
+  `apb_clk` balanced to the block's earliest insertion, miss hold out of the block by 4.1 ps at FF at
+  `apb_rdata[26]` (E31's did by 3.8 ps); the block's own sign-off, which counts from the reference
+  register's clock arrival, meets it, and the integration notes ask the top for that margin. The
+  base's models meet it by 27.5 ps.
+- Release 1.0 is not declared: `signoff run --release` on both configurations at the release commit,
+  and one `make signoff` from a clean checkout on it, are still to run.
+- The final outline's routing and repair rounds have not been run twice from one tree database, so
+  their repeatability without the mirroring step is not shown. Its placement and tree stage repeated.
+- The tree stage splits a leaf gate by spread only into groups of at least eight registers, so a
+  gate with few, scattered registers keeps a wide tree. The final outline corrects its port registers
+  after the first round (above); the base outline, whose port registers read 45.5 ps at SS, keeps the
+  tree stage's groups.
+- Sign-off's equivalence check, on both outlines, notes that 2 of its 33,589 compare points
+  (`u_pending.u_fill.data_parity`, `u_pipe.translate_data[62]`) rest on 20,000 random cycles rather
+  than a proof.
 - Review rows H1 and K1 stay open: a region fill that starts with a way free can still take a way
   that becomes protected before its choice (lost walks, no wrong result).
 - Two entries that miss on one unchanged page set take the same victim way, so the later fill evicts
   the earlier line and that page misses again. Translations are correct.
 - The register bank ignores requests for 48 core cycles after a core reset, which assumes an
   `apb_clk` of at least 60 MHz (the integration notes give the access time).
+- The clock-leaf stage repeats the repair round's loading steps and the clock-tree report's choice of
+  port registers, because changing `flow/eco.tcl` would rerun the signed-off base outline's rounds.
 - Scan chain tracing is repeated in `flow/scan_kept.tcl` and `flow/scan_order.tcl`, and the bench and
   the scripts keep two copies of the regfile model, because Icarus cannot compile the bench's package
   counter.
@@ -195,7 +205,7 @@ outside CI.
 
     make ci                     # the test command, as .ci/run calls it
     make place OUTLINE=base     # synthesis, floorplan, global placement with scan stitching, placement
-    make gds OUTLINE=final      # on through the clock tree, routing, the repair rounds, the final database and GDS
+    make gds OUTLINE=final      # on through the clock tree, routing, the repair rounds (with the clock-leaf stage in the final outline), the final database and GDS
     make views OUTLINE=base     # hand-off views: Liberty by mode at SS, TT and FF, LEF, netlist, SDC, SPEF, GDS, pins
     make read-back OUTLINE=base # time the block from its LEF and Liberty in a wrapper, read the GDS
     make correlate OUTLINE=base # estimate against extraction on the routed layout before the repair rounds
@@ -209,5 +219,6 @@ outside CI.
 `THREADS` (default 8) sets the thread count of every tool. At one count, the base outline's global
 placement, placement and tree stage repeat their databases exactly, and its routing, every repair
 round and final database their DEFs (record "Ninth pass"). The final outline leaves out the
-detailed placer's mirroring step, which did not repeat there (record "Tenth pass"). Each stage
+detailed placer's mirroring step, which did not repeat there; its placement and tree stage then
+repeat their databases (record "Tenth pass"). Each stage
 saves its database in `build/mtt/OUTLINE/` and reruns only when the contents of its inputs change.
