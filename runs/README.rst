@@ -1551,6 +1551,28 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 36,409
      - 50,028
      - tenth_pass
+   * - S25
+     - ``signoff run --release`` of E42 in the working checkout at commit e7c8c71, lock compared: SIGNOFF PASS, 31 checks
+     - sign-off
+     - +10.3 (signoff, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 (drc)
+     - 36,409
+     - 50,028
+     - tenth_pass
+   * - S26
+     - ``signoff run --release`` of E35 in the working checkout at commit e7c8c71, lock compared: SIGNOFF PASS, 30 checks
+     - sign-off
+     - +7.9 (signoff, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 50,541
+     - tenth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -1701,4 +1723,4 @@ their own.
 P28, C20, R17 and E39 to E42 ran by ``make views OUTLINE=final THREADS=8`` in that clone with the flow
 of commits a9d9297 and 75802cf, and S22 by ``make signoff OUTLINES=final THREADS=6`` at commit e53c377,
 which holds E42's views, with S23 beside it. S24 ran ``signoff run --record`` in the working checkout on
-that build.
+that build, and S25 and S26 ran ``signoff run --release`` there side by side, at 7 threads each.

@@ -349,14 +349,33 @@ ps. ``make read-back`` on E42's views (likewise) read the models of both modes a
 models meet every balanced-clock check but hold out of the block at FF, which misses by 4.1 ps at
 ``apb_rdata[26]``, as E31's did by 3.8 ps.
 
+Release runs
+------------
+
+At commit e7c8c71, which holds the figures that S24 recorded, ``signoff run --release`` ran on both
+configurations in the working checkout on this build, side by side at 7 threads each (about 15
+minutes):
+
+.. code-block:: text
+
+   S25  SIGNOFF PASS mtt_final: 31 passed; not applicable: antenna, levels, faults   (--release)
+   S26  SIGNOFF PASS mtt: 30 passed; not applicable: frozen, antenna, levels, faults   (--release)
+
+``signoff/pending`` is empty.
+
 What stays open
 ---------------
 
-- The final outline has to be built again with the mirroring step left out, routed and closed. Its
-  routing and repair rounds have not yet been run twice from one placement, so their repeatability
-  is not shown.
-- The port register skew on E38 (``region_fill_fields[85]``, 57.5 ps at SS) was not diagnosed.
-- The committed final views and the README's final-outline figures are E31's, from the flow before
-  the change; release 1.0 is not declared.
+- The final outline's routing and repair rounds ran once from C20, so their repeatability without
+  the mirroring step is not shown; its placement and tree stage repeated in three runs.
+- The build ran in several make commands across commits a468cca to e53c377, and the final outline's
+  tree stage was resumed after a stop. Every stage's inputs at e53c377 equal those it ran with (the
+  two ``make signoff`` commands at that commit found every stage and view up to date), but
+  no single ``make signoff`` from a clean checkout of the final commit has run yet, so release 1.0 is
+  not declared.
+- The tree stage still splits a leaf gate by spread only into groups of at least eight registers.
+  The final outline's clock-leaf stage corrects the port registers after the first round; other
+  registers of such groups keep their wide trees; the own clock-tree check judges branch means, which
+  stay within 27.4 ps of the register mean at SS on E42.
 - The base outline's mirroring step has repeated in three builds, but nothing prevents it from
   differing on another machine.

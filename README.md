@@ -27,8 +27,10 @@ ended in SIGNOFF PASS. The final outline was then laid out again with the flow o
 which leaves the detailed placer's mirroring step out of that outline and moves late port registers
 to earlier clock leaves after its first repair round. Its layout E42 passed sign-off in S22 (30
 checks, views compared with the committed ones) and in S24 (lock compared, figures recorded), every
-own check, and the pin comparison with E35. `signoff run --release` has not yet been run on the
-final outline at this commit, and the release also wants one `make signoff` from a clean checkout.
+own check, and the pin comparison with E35, and `signoff run --release` passed on both
+configurations at commit e7c8c71 (S25 and S26, lock compared). Release 1.0 waits for one
+`make signoff` from a clean checkout of the final commit, which had not finished when this was
+written.
 
 ## Targets and results
 
@@ -167,8 +169,9 @@ and pin order), with the base's scan order and its west, south and east pins in 
   `apb_rdata[26]` (E31's did by 3.8 ps); the block's own sign-off, which counts from the reference
   register's clock arrival, meets it, and the integration notes ask the top for that margin. The
   base's models meet it by 27.5 ps.
-- Release 1.0 is not declared: `signoff run --release` on both configurations at the release commit,
-  and one `make signoff` from a clean checkout on it, are still to run.
+- Release 1.0 is not declared: the build of E35 and E42 ran in several make commands across commits
+  a468cca to e53c377, so one `make signoff` from a clean checkout of the final commit is still to
+  run, and the README's figures are then to be checked against it.
 - The final outline's routing and repair rounds have not been run twice from one tree database, so
   their repeatability without the mirroring step is not shown. Its placement and tree stage repeated.
 - The tree stage splits a leaf gate by spread only into groups of at least eight registers, so a
