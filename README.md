@@ -93,7 +93,7 @@ it.
 
 The cores are 227 x 178.74 um (base, 662 rows) and 227 x 160.38 um (final, 594 rows), for dies of
 42,348 and 38,101 um2 (the final by its outline settings) inside the locked die-area goals, the final die 10.0% shorter. The final
-outline holds 56.6% of its core on E31; 55% would need a die over the locked goal, so the final
+outline holds 56.7% of its core on E42; 55% would need a die over the locked goal, so the final
 core is as tall as that goal allows on whole rows (records "Fifth pass", "Sixth pass" and "Eighth
 pass"). The final outline is built from the base outline's final netlist (`[frozen]` logic
 and pin order), with the base's scan order and its west, south and east pins in place.
