@@ -363,6 +363,15 @@ minutes):
 
 ``signoff/pending`` is empty.
 
+Clean-checkout build of the final commit
+----------------------------------------
+
+One ``make signoff THREADS=8`` was started at 21:17 on a fresh clone of commit 7067634 with an empty
+build folder, to serve the release. By 21:42 it had written a synthesized netlist and floorplan,
+global placement, placement, bare tree and tree databases of the base outline byte-identical to E35's.
+A run from synthesis to both outlines' sign-off takes about six and a half hours here, so it was
+still routing the base outline when this record was written, and its result is not part of it.
+
 What stays open
 ---------------
 
