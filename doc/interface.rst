@@ -257,22 +257,23 @@ commands to one region set the block puts no bound on it. ``fill_ready`` never w
 fence word has transferred, while the dead list is full, and during a blocking scan. Like
 ``lookup_ready``, it is high only in the five cycles that follow a cycle with ``cmd_valid`` high
 and in the first 63 cycles after the clear sweep, so a command that follows a quiet spell is
-accepted one cycle after ``cmd_valid`` rises. ``fence_valid``
+accepted one cycle after ``cmd_valid`` rises. With none of these reasons it is high. ``fence_valid``
 presents exactly one fence word for each command, in command order.
 
 The register bank follows APB3. A setup phase (``apb_sel`` high, ``apb_enable`` low) is followed by an
 access phase (both high) that is held until ``apb_ready`` is high. ``apb_ready``, ``apb_slverr`` and
 ``apb_rdata`` are registered. An access takes several ``apb_clk`` cycles because it is carried to the
 core domain, and ``apb_ready`` is high no later than the eighth ``apb_clk`` cycle after the setup
-phase, unless the bank is in reset.
+phase, unless ``apb_rst_n`` is asserted during the access.
 
 Latency and rates
 -----------------
 
-A hit that is not replayed, with ``resp_ready`` held high, transfers its response at most 9 ``clk``
-cycles after its request (accepted at edge n, transferred at edge n+9). With hits offered every cycle
-and no fills, commands or scans, one lookup is accepted and one response transferred in every cycle.
-While the background scan runs, lookups are accepted in three cycles of every four.
+A hit that is not replayed, with ``resp_ready`` held high since the response queue was last empty,
+transfers its response at most 9 ``clk`` cycles after its request (accepted at edge n, transferred at
+edge n+9). With hits offered every cycle and no fills, commands or scans, one lookup is accepted and one
+response transferred in every cycle. While the background scan runs, lookups are accepted in three
+cycles of every four.
 
 Word layouts
 ------------
@@ -646,13 +647,14 @@ stream of commands to one set nothing in the block bounds it.
 
 Every generation wraps from 255 to 0. The fence word of a command is presented once its write slot
 has passed, any blocking scan that its write started has ended, and every response produced before
-the write has transferred. The fence does not wait for the background scan.
+the write has transferred. A command with another opcode takes no write slot, and its fence word does
+not wait for responses. The fence does not wait for the background scan.
 
-The dead list holds up to four (region slot, old generation) pairs, and STATUS shows how many. A
-command that changes a generation records its pair, and ``cmd_ready`` is low while the list is full. A
-region fill that replaces a valid row records its pair only while an entry is free beyond one kept for
-an accepted command, and otherwise its pair is skipped. A pair retires after one full background pass
-from the set at which it joined.
+The dead list holds up to four (region slot, old generation) pairs, and STATUS shows how many. A command
+that changes a generation records its pair, and ``cmd_ready`` is low while the list is full. A region
+fill that replaces a valid row records its pair only while two entries are free, or one while the
+command in progress records no further pair, and otherwise its pair is skipped. A pair retires after one
+full background pass from the set at which it joined.
 
 The background scan runs while the dead list is not empty and ``CONTROL.scan_enable`` is 1. It takes
 one page slot in four and visits the 256 sets in order, and a pass takes 1,024 cycles from its first
@@ -736,6 +738,8 @@ let its fence word be first presented (``fence_valid`` rising) at edge Tf. Every
 registration of K from before C transfers before Tf. A lookup accepted at or after Tf uses C's
 registration or a later one, and after an invalidate it finds no registration of K from before C. A
 lookup accepted between Ta and Tf may see the old or the new registration, and that order is free.
+From the host's update of the walker until Tf, a lookup of K can combine the region row from before C
+with page data walked after the update.
 
 The table gives the outcome wherever two requests meet on one key, page, set, pending entry, payload
 row or macro slot.

@@ -208,11 +208,13 @@ the loop flops, and it leaves reset one cycle after the rest of the block, which
 minimum reset covers.
 
 The depth is the sizing parameter, with a legal range of 32 to 64, and it is fixed from the area of
-trial synthesis. Each entry costs about 350 cells, so 16 entries move the total by about 5,600 cells,
-or about 850 um2 of cells and 1,550 um2 of core at 55% utilization. That is about 4% of the final
-outline. The depth is also the largest number of walks in flight, so the miss rate that the block can
-sustain is the depth divided by the walker's round trip. The payload rows and the response queue do
-not change with the depth.
+trial synthesis. Each entry costs about 350 cells, so 16 entries move the total by about 5,600 cells, or
+about 850 um2 of cells and 1,550 um2 of core at 55% utilization. That is about 4% of the final outline.
+The depth is also the largest number of walks in flight, so the miss rate that the block can sustain is
+at most the depth divided by the walker's round trip, and at most the fill port's rate of about one page
+fill in eight cycles, because ``fill_ready`` is low while a fill waits for and passes its macro slot.
+For round trips below about eight times the depth the fill port sets the rate. The payload rows and the
+response queue do not change with the depth.
 
 Region fills
 ------------
@@ -507,7 +509,7 @@ asynchronous to each other in both modes. In ``shift`` no chain crosses between 
 every crossing is one of those listed above.
 
 The core tree is built from ``clk`` at the centre of the south edge, and the APB tree from ``apb_clk``
-at the south-west corner. Port registers are clocked within 30 ps of the mean clock arrival. The macro
+at the south-west corner. Port registers are clocked within 50 ps of the mean clock arrival. The macro
 clock pins are clocked early because the SRAM inputs need 50 ps of hold, but that lead is only a means
 and is not held to a figure. Instead every macro input meets hold at the fast corner in both modes and
 setup at the slow corner in ``func``, every path launched from a macro output meets setup at the slow
