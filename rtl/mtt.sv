@@ -146,6 +146,7 @@ module mtt
   logic stale_query_result;
   logic [1:0] protected_ways;
   logic region_fill_held;
+  logic region_fill_blocked;
   logic record_room;
 
   // fence accounting
@@ -301,6 +302,7 @@ module mtt
     .stale_query_result(stale_query_result),
     .protected_ways(protected_ways),
     .region_fill_held(region_fill_held),
+    .region_fill_blocked(region_fill_blocked),
     .record_room(record_room),
     .count_stale_fill(count_stale_fill),
     .entries_in_use(entries_in_use)
@@ -353,6 +355,7 @@ module mtt
     .protected_ways(protected_ways),
     .record_room(record_room),
     .region_fill_held(region_fill_held),
+    .region_fill_blocked(region_fill_blocked),
     .broadcast_valid(broadcast_valid),
     .broadcast_set(broadcast_set),
     .broadcast_way(broadcast_way),

@@ -52,6 +52,7 @@ module mtt_control
   input  logic [1:0] protected_ways,
   input  logic record_room,
   output logic region_fill_held,
+  output logic region_fill_blocked,
 
   output logic broadcast_valid,
   output logic [7:0] broadcast_set,
@@ -286,7 +287,6 @@ module mtt_control
     .stale_query_result(stale_query_result),
     .protected_ways(protected_ways),
     .record_room(record_room),
-    .fill_behind(region_fill_valid),
     .dead_fill_room(dead_fill_room),
     .blocking_busy(blocking_busy),
     .sequencer_read_request(sequencer_read_request),
@@ -317,6 +317,7 @@ module mtt_control
     .dead_add_generation(dead_add_generation),
     .wrap_detected(wrap_detected),
     .blocking_start(blocking_start),
+    .fill_blocked(region_fill_blocked),
     .busy(sequencer_busy)
   );
 

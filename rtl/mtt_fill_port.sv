@@ -35,6 +35,7 @@ module mtt_fill_port
 
   output logic region_fill_valid,
   input  logic region_fill_ready,
+  input  logic region_fill_blocked,
   output logic [ENTRY_BITS-1:0] region_fill_entry,
   output logic [31:0] region_fill_key,
   output logic region_fill_not_present,
@@ -121,9 +122,12 @@ module mtt_fill_port
         if (write_stage_kind == SLOT_PFILL)
           state_next = FILL_IDLE;
       end
+      // a region fill behind one that waits on protection is dropped, and its lookups walk again
       FILL_REGION: begin
         if (region_fill_ready)
           state_next = FILL_IDLE;
+        else if (region_fill_blocked)
+          state_next = FILL_SLOT;
       end
       default: begin
         state_next = FILL_IDLE;

@@ -67,6 +67,7 @@ module mtt_pending
 
   output logic [1:0] protected_ways,
   input  logic region_fill_held,
+  input  logic region_fill_blocked,
   output logic record_room,
   output logic count_stale_fill,
   output logic [6:0] entries_in_use
@@ -237,6 +238,7 @@ module mtt_pending
     .slot_granted(slot_granted),
     .region_fill_valid(region_fill_valid),
     .region_fill_ready(region_fill_ready),
+    .region_fill_blocked(region_fill_blocked),
     .region_fill_entry(region_fill_entry),
     .region_fill_key(region_fill_key),
     .region_fill_not_present(region_fill_not_present),

@@ -16,7 +16,6 @@ module mtt_region_sequencer
   input  logic stale_query_result,
   input  logic [1:0] protected_ways,
   input  logic record_room,
-  input  logic fill_behind,
   input  logic dead_fill_room,
   input  logic blocking_busy,
 
@@ -50,6 +49,7 @@ module mtt_region_sequencer
   output logic [7:0] dead_add_generation,
   output logic wrap_detected,
   output logic blocking_start,
+  output logic fill_blocked,
   output logic busy
 );
 
@@ -74,6 +74,9 @@ module mtt_region_sequencer
   logic prefer_fill;
   logic stale_seen;
   logic victim_way;
+  logic target_way;
+  logic [1:0] released;
+  logic [1:0] eligible;
 
   logic decided_write;
   logic decided_broadcast;
@@ -124,7 +127,8 @@ module mtt_region_sequencer
   assign operation_fields = operation_is_fill ? fill_fields : command_fields;
   assign operation_present = operation_is_fill ? ~fill_not_present : 1'b1;
 
-  assign fill_may_start = fill_waiting & (query_age == 2'd2) & (~&protected_ways | must_place) & record_room;
+  assign eligible = released | ~protected_ways;
+  assign fill_may_start = fill_waiting & (query_age == 2'd2) & ((|eligible) | must_place) & record_room;
   assign start = (state == SEQUENCER_IDLE) & ~blocking_busy & (command_waiting | fill_may_start);
   assign start_fill = fill_may_start & (prefer_fill | ~command_waiting);
   assign command_taken = start & ~start_fill;
@@ -141,14 +145,14 @@ module mtt_region_sequencer
   assign any_hit = |way_hit;
   assign hit_way = ~way_hit[0];
 
-  // a fill takes an invalid way first and then an unprotected one
+  // a fill takes an invalid way first and then the way chosen at its start
   always_comb begin
     if (!row_0.valid)
       free_way = 1'b0;
     else if (!row_1.valid)
       free_way = 1'b1;
-    else if (operation_is_fill && protected_ways[victim_way])
-      free_way = ~victim_way;
+    else if (operation_is_fill)
+      free_way = target_way;
     else
       free_way = victim_way;
   end
@@ -255,10 +259,34 @@ module mtt_region_sequencer
   end
 
   // protected ways of the held fill's set
-  // the fill starts only when a way of its set is unprotected, and gives up waiting when another region
-  // fill waits behind it or after 1,023 cycles, so that the page fills which end the protection are
-  // never held up for long. It also waits for a free protection record, which replays alone release.
-  assign must_place = fill_behind | (&wait_cycles);
+  // the fill starts once a way of its set has been free of protection in some cycle of its wait, and takes
+  // that way even if a later walk protects it again, so that a key with lookups in flight all the time
+  // cannot keep its way. It gives up waiting after 1,023 cycles. It also waits for a free protection
+  // record, which replays alone release. While it waits on protection the fill port drops region fills
+  // behind it, so that the page fills which end the protection are never held up.
+  assign must_place = &wait_cycles;
+
+  always_ff @(posedge clk) begin
+    if (reset || !fill_waiting || start_fill)
+      released <= '0;
+    else if (query_age == 2'd2)
+      released <= eligible;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      fill_blocked <= 1'b0;
+    else
+      fill_blocked <= fill_waiting & (state == SEQUENCER_IDLE) & ~start & (query_age == 2'd2) & ~(|eligible) & ~must_place;
+  end
+
+  // way taken at the start: one that has been free of protection, the victim counter when both have
+  always_ff @(posedge clk) begin
+    if (reset)
+      target_way <= 1'b0;
+    else if (start_fill)
+      target_way <= (&eligible | ~(|eligible)) ? victim_way : eligible[1];
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
