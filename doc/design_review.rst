@@ -433,10 +433,11 @@ base outline's E28 then ran with the hold.
        choice, and the fill then takes the way opposite the victim counter, evicting a protected way
        without giving up. Random_mix seeds 1 to 5 gave 4, 0, 4, 1 and 1 such choices.
      - minor
-     - Open. The window is short, the evicted entries are marked stale and walk again, and no result
-       is wrong. The specification and the interface's collision table state it. The message model
-       leaves the cycles between start and choice out.
-     - the protection monitor counts such choices as allowed by the specification
+     - Fixed with row P1: the fill registers its way at the start, from the ways that it saw free of
+       protection during its wait, and only an invalid way found at the read changes it. A page entry
+       that the way's key allocates after the way was seen free is marked stale by the write, which
+       the rule now allows. The message model leaves the cycles between start and choice out.
+     - the protection monitor, which judges each choice against the ways seen free
    * - H2
      - A replayed lookup that misses its page again while all 48 entries are in use joins the overflow
        list, and if it is its record's tail the record ends at that pass, leaving the slot unprotected
@@ -624,3 +625,18 @@ base outline's E28 then ran with the hold.
        on E28 (the same gate, -25.2 ps at SS); sign-off port skew (S14: 45.5 ps). From C16's bare tree
        to E28 no clock buffer changed its threshold voltage: 37 were upsized in RVT, as the repair
        rounds' clock slew step does, and one other gate went from ICGx1 to ICGx2
+   * - P1
+     - Five keys of one region set, a walker answering every miss in 600 cycles, each key with one
+       lookup in flight at all times: in 120,000 cycles two keys answered nothing. A held region fill
+       gave up whenever another region fill waited behind it, which with three keys walking their
+       region is nearly always, and replaced a way whose key had a page walk out. A fill that started
+       in the one cycle in which a key's record had been released, just before that key's next page
+       miss, found both ways protected at its read and replaced the way opposite the victim counter.
+       The same keys were cut short in every round.
+     - serious
+     - Fixed: the fill waits until a way has been free of protection in some cycle of its wait, and
+       takes that way even if a later walk of its key protects it again. It no longer gives up on a
+       fill behind it. While it waits on protection, the fill port drops a region fill taken behind it
+       (not counted, its lookups walk again), so the fill port never waits for the engine while the
+       engine waits for a page fill. The give-up after 1,023 cycles stays.
+     - bench run ``collide_sustained``; the message model with the new rule

@@ -247,7 +247,9 @@ queue holds a response.
 ``miss_valid`` is high while a pending entry has a miss to send. Misses are sent in any order, and no
 two outstanding misses share a pending index. ``fill_ready`` is low during reset and the clear sweep,
 while an earlier fill waits for its macro slots, and while an earlier region fill waits for the
-invalidation engine, which holds one region fill at a time. It is also low while an earlier page fill
+invalidation engine, which holds one region fill at a time. A region fill that arrives while the held
+one waits for a way of its set is dropped instead, as described under Commands and scans, so this wait
+never depends on the walker. It is also low while an earlier page fill
 that writes its line waits for a protection record, as described under Commands and scans. That wait
 cannot end while ``resp_ready`` is low and the response queue is full, and under a sustained stream of
 commands to one region set the block puts no bound on it. ``fill_ready`` never waits for
@@ -618,13 +620,14 @@ of its slot waits for its fill in a pending entry, and while the lookups that a 
 or a page fill under its slot replayed have not all passed L6 without being marked stale. A lookup that
 waits on the overflow list protects nothing. That list is replayed only when an entry frees, which
 needs a fill, and a page fill can be waiting for a protection record, described below, so a record kept
-for such a lookup could wait for a fill that waits for it. The fill takes an unprotected way, and the
-way given by a free-running counter only when both ways are free of protection. While both ways are
-protected the fill waits, and its lookups with it, while commands go ahead. It stops waiting once
-another region fill has been accepted behind it, or after 1,023 cycles. The fill judges the protection
-in the cycle before its start, but it chooses its way some cycles later, when its read of the set
-returns. When both ways are protected at the choice, whether or not it has stopped waiting, it replaces
-the way other than the counter's. The outcome is given in section Ordering and collisions.
+for such a lookup could wait for a fill that waits for it. While both ways are protected the fill
+waits, and its lookups with it, while commands go ahead. It starts once a way has been free of
+protection in any cycle of its wait, and it takes that way, or the way given by a free-running counter
+when both were free. It keeps that choice even if a page miss of the way's key protects the way again
+before the fill's read of the set returns. After 1,023 cycles of waiting it starts regardless and takes
+the counter's way. While the fill waits on protection, a region fill that the fill port takes behind it
+is dropped without being counted, and its lookups are replayed, miss the region and walk again. The
+outcome is given in section Ordering and collisions.
 
 The replayed lookups are followed by five protection records, each of which holds one region slot. A
 region fill or a page fill that writes takes a record, and a record is released when the last lookup
@@ -793,16 +796,14 @@ row or macro slot.
    * - Region fill and page misses, one region set
      - A way is protected while its key has a page miss waiting in a pending entry, or lookups being
        replayed after a region fill of the way or a page fill under its slot that have not yet passed
-       L6 unmarked. The fill does not start while both ways are protected, and waits as described
-       under Commands and scans, so keys that collide in one set take turns. With more keys than ways
-       colliding, a lookup can wait for several walks of the other keys. A fill that gives up after
-       1,023 cycles, or because another region fill waits behind it, may replace a protected way. A
-       fill that started with a way free chooses its way some cycles later and replaces a protected
-       way when both are protected at the choice, which happens when a way becomes protected in
-       between, by a page miss of its key or by a page fill whose entry was marked stale after the
-       fill port checked it. In either case the page misses of the replaced key are marked stale, its
-       lookups miss the region and walk again, and no translation is wrong. The window between the
-       start and the choice is open (design review, rows H1 and K1).
+       L6 unmarked. The fill does not start while both ways have been protected in every cycle of its
+       wait, and then takes the way that it saw free, as described under Commands and scans, so keys
+       that collide in one set take turns. A key's page misses that start after its way was seen free
+       are marked stale by the fill's write. A region fill that arrives while another waits on
+       protection is dropped and its key walks again. With more keys than ways colliding, a lookup can
+       wait for several walks of the other keys. A fill that gives up after 1,023 cycles takes the
+       counter's way, protected or not. In every case the page misses of the replaced key are marked
+       stale, its lookups miss the region and walk again, and no translation is wrong.
    * - Command and command
      - Executed one at a time in arrival order. Fence words leave in command order.
    * - Command and region fill, one set or slot

@@ -285,8 +285,8 @@ replayed lookup has read the region row again. A region fill's record is valid f
 broadcast, and the protected ways that a later region fill starts on are read at least two cycles after
 that. A record is released only by its own tail at L6, so the protection holds while ``resp_ready``
 holds the replays back and while other lists are replayed. It does not hold a waiting region fill back
-for ever, because the fill gives up after 1,023 cycles or when another region fill waits behind it, as
-described below, and then replaces a protected way if both are still protected at its choice.
+for ever, because the fill gives up after 1,023 cycles, as described below, and then replaces a way
+whether it is protected or not.
 
 A page fill that writes asks for its fill slot only while a record is free, or two while a region fill
 is held in the invalidation engine, from its hand-over to the engine until its write slot. The
@@ -342,39 +342,50 @@ band to L0. On the routed base outline (run E20) the gates in front of the recor
 by 61.4 ps and the L0 plan registers by 222.1 ps (design review, row K6), so ``guard_tail`` stays
 behind its leaf gate.
 
-A region fill takes an invalid way first and then an unprotected one, using the victim counter only
-when both are free of protection. While both ways of its set are protected, the fill waits in the
-invalidation engine's holding register and is not started, and commands go ahead of it. It stops
-waiting when another region fill is waiting behind it at the fill port, or after 1,023 cycles, and
-starts whatever protects the ways. It waits for a free record as well, and never gives that wait up.
+A region fill takes an invalid way first and otherwise the way that it chose at its start. While both
+ways of its set are protected, the fill waits in the invalidation engine's holding register and is not
+started, and commands go ahead of it. The engine remembers each way that it sees free of protection in
+any cycle of the wait, and the fill starts on such a way and chooses it, or chooses the victim counter's
+way when both were free. It takes the chosen way even if a page miss of that way's key protects it again
+before the fill's read of the set returns. The replaced key's page entries are marked stale by the
+write's broadcast, and its lookups miss the region and walk again. A key whose lookups keep a walk in
+flight therefore holds its way against a waiting fill only until the first cycle in which its
+protection lapses, which is when its last walk's replays have passed L6. After 1,023 cycles of waiting
+the fill starts regardless and takes the victim counter's way. It waits for a free record as well, and
+never gives that wait up.
+
 The fill port is free while the engine holds the region fill, but the held fill keeps one record for
 itself, so a page fill that writes, including one that would end the protection, waits at the fill port
 while fewer than two records are free. That wait ends at the next release of a record, which needs only
-replays. Each wait for protection therefore ends within one page walk of the protecting entries, the
-wait of their fills for a record and the replay of their lookups, or earlier. In each round of region
-fills to a set, the last fill of the round waits rather than cut short another key's page walk, so at
-least one key completes in every round, and a lookup completes within a number of walker round trips
-that grows with the number of keys that collide in its set.
+replays. A region fill that the fill port takes while the held fill waits on protection is dropped, not
+counted, and its entry is freed through a fill slot that writes nothing, so its lookups are replayed,
+miss the region and walk again. The fill port therefore never waits for the engine while the engine
+waits for a page fill. A region fill that arrives while the held fill waits only for a record, a
+command or its write waits at the fill port, with ``fill_ready`` low, because none of those waits
+depends on the walker. A region fill behind a waiting one cannot end the wait, because only page fills
+and replays end a protection, so dropping it costs that key one region walk and cuts no walk short.
+
+Keys that collide in one set therefore take turns. Each installed key keeps its way until its protection
+first lapses, and each waiting fill takes the first way whose protection lapses, so a key that gets a
+way completes the lookups that its region fill replays before it can lose it, unless a fill gives up
+after 1,023 cycles. No bound on the number of walks is proved in the block. In the bench run
+``collide_sustained`` (five keys of one set, each with one lookup in flight at all times, a walker
+answering in 600 cycles) every key keeps completing lookups and the longest wait stays within the run's
+bound of 12 walker round trips.
 
 A record can protect a slot for longer than the rule requires in two cases. A stale lookup of the slot
 that the fill did not replay, such as a new lookup of the same key, can become its tail, and a page
 fill whose entry is marked stale after the fill port has checked it still writes and takes a record.
 Both end once the record's tail has passed L6 unmarked. Neither can hold a region fill back beyond its
-bound, since the fill gives up after 1,023 cycles or when another region fill waits behind it,
-whatever protects the ways.
+bound, since the fill gives up after 1,023 cycles, whatever protects the ways.
 
-A region fill starts on the protected ways registered in the cycle before its start, but it chooses its
-way when the rows that it read reach L2, some cycles later. When both ways are protected at the choice
-it replaces the way opposite the victim counter, whether or not it has given up waiting. A way can
-become protected between the start and the choice, by a page entry that a lookup of its key allocates,
-or by the record of a page fill whose entry was marked stale after the fill port's check, which is the
-second case above. The fill then replaces a protected way without having given up, and that can be the
-way that the rule protected at the start. The page entries of the replaced key are marked stale, so
-their walks are lost and their fills dropped, and its lookups miss the region and walk again. No lookup
-returns a wrong translation, because the write increments the slot's generation and broadcasts the slot
-like every region write. Such a replacement cuts short a walk that the round argument above assumes a
-waiting fill leaves alone, so it can add rounds for the replaced key. The window is open (design
-review, rows H1 and K1).
+A region fill starts on the protected ways registered in the cycle before its start and on the ways
+that it remembers free, and it registers its way at the start. Its rows reach L2 some cycles later, and
+only an invalid way found there changes the choice. A walk that the chosen way's key starts after the
+way was seen free is cut short by the fill's write, which marks its page entry stale. No lookup returns
+a wrong translation, because the write increments the slot's generation and broadcasts the slot like
+every region write. The fill never replaces the way whose protection held throughout its wait, unless
+it has given up after 1,023 cycles (design review, rows H1, K1 and P1).
 
 A protection by the page entries alone leaves a window open (design review, row F2). A page entry is
 freed when the slot of its fill passes L6, before the lookups that the fill replays read the region
@@ -653,19 +664,20 @@ In the middle of the band, where the pending table sits, they left the table's h
 M6 over their 28 um height, and global routing overflowed there by about 5,000 (run R1).
 
 The heights add up in the base outline as 49.7 um of south band with its clearance, 85.2 um of cluster
-(two rows of macros 1.2 um apart) and 43.9 um of north band, which is 178.74 um. In the base
-the placement puts the response queue in the north band above the east half of the cluster, close to
-the response pins. With the cluster at the same height in the final outline, the north band keeps
-25.5 um, and a trial placement (record "Sixth pass") put the queue in the east column and the last pair's channel instead,
-where it crowded the way select: the clock-tree stage then read -260.7 ps on global routes from the
-page data registers through the way select to L6. The final outline therefore raises the region and
+(two rows of macros 1.2 um apart) and 43.9 um of north band, which is 178.74 um. In the base the
+placement puts the response queue in the north band above the east half of the cluster, close to the
+response pins. With the cluster at the same height in the final outline, the north band keeps 25.5 um,
+and a trial placement (record "Sixth pass") put the queue in the east column and the last pair's channel
+instead, where it crowded the way select: the clock-tree stage then read -260.7 ps on global routes from
+the page data registers through the way select to L6. The final outline therefore raises the region and
 page macros by 12.96 um (six rows of macro grid) to y 62.6 to 147.8 um. Its south band is then 62.6 um
-high and holds the queue beside L6 and L7, under the response pins, and the north band keeps 12.5 um
-for the command and fence registers and the invalidation engine, which mostly places in the
-cluster's channels. The trial of the raised macros (runs P23 and C15, record "Seventh pass") read -13.2 ps on global routes at placement and -134.4 ps after
-the tree, against -35.6 and -260.7 ps with the macros unraised. If placement shows the gather or the
-south band congested, the alternative is three pairs three macros high, about 117 x 126 um, with the
-pending table, L6, L7 and the response queue in a column of about 60 um east of the cluster.
+high and holds the queue beside L6 and L7, under the response pins, and the north band keeps 12.5 um for
+the command and fence registers and the invalidation engine, which mostly places in the cluster's
+channels. The trial of the raised macros (runs P23 and C15, record "Seventh pass") read -13.2 ps on
+global routes at placement and -134.4 ps after the tree, against -35.6 and -260.7 ps with the macros
+unraised. If placement shows the gather or the south band congested, the alternative is three pairs
+three macros high, about 117 x 126 um, with the pending table, L6, L7 and the response queue in a column
+of about 60 um east of the cluster.
 
 Macros stay in orientations R0 and MY, with their pins (on M4, on one vertical side) facing logic and
 never the core edge. The pins per edge are 130 west, 130 east, 347 south and 324 north, so even the
