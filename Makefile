@@ -175,6 +175,25 @@ check-chains-fault:
 		|| { cat $(SIM_DIR)/check_chains_fault.log; echo "check-chains-fault: expected failures missing"; exit 1; }
 	@echo "check-chains-fault: the check rejects the faulty chain list as expected"
 
+# the register bank's counters in the synthesized netlist, each flop behind a clock gate whose enable
+# comes from registers, and the check on a netlist with one counter flop on clk and one gate enable on a pin
+.PHONY: check-counter-gates check-counter-gates-fault
+
+check-counter-gates: $(SYNTH_DIR)/$(DESIGN).v
+	$(PYTHON) scripts/check_counter_gates.py --netlist $(SYNTH_DIR)/$(DESIGN).v
+
+check-counter-gates-fault: $(SYNTH_DIR)/$(DESIGN).v
+	@mkdir -p $(BUILD_DIR)/checks
+	@$(PYTHON) tests/faults/counter_gate_bypass.py --netlist $(SYNTH_DIR)/$(DESIGN).v --out $(BUILD_DIR)/checks/counter_gate_bypass.v
+	@if $(PYTHON) scripts/check_counter_gates.py --netlist $(BUILD_DIR)/checks/counter_gate_bypass.v \
+		> $(BUILD_DIR)/checks/counter_gates_fault.log 2>&1; then \
+		echo "check-counter-gates-fault: the check passed a counter flop on clk"; exit 1; fi
+	@grep -q "^FAIL  u_registers.stale_fills: 1 of 32 flops are clocked on clk directly" $(BUILD_DIR)/checks/counter_gates_fault.log \
+		&& grep -q "^FAIL  u_registers.bounds_faults: the enable of clock gate .* reaches the input pin lookup_valid" \
+		$(BUILD_DIR)/checks/counter_gates_fault.log \
+		|| { cat $(BUILD_DIR)/checks/counter_gates_fault.log; echo "check-counter-gates-fault: expected failures missing"; exit 1; }
+	@echo "check-counter-gates-fault: the check rejects the flop on clk and the pin in a gate enable as expected"
+
 # pins of the two outlines, and the record of the north pins' moves
 compare-pins:
 	@mkdir -p $(BUILD_DIR)/final/views

@@ -624,3 +624,19 @@ base outline's E28 then ran with the hold.
        on E28 (the same gate, -25.2 ps at SS); sign-off port skew (S14: 45.5 ps). From C16's bare tree
        to E28 no clock buffer changed its threshold voltage: 37 were upsized in RVT, as the repair
        rounds' clock slew step does, and one other gate went from ICGx1 to ICGx2
+   * - C17
+     - A lone hit after a quiet spell took 10 cycles from the request port to the response port.
+       ``lookup_ready`` rose only in the five cycles after a cycle with ``lookup_valid`` high (row
+       C8), so a lookup that followed five or more cycles without one was accepted one edge after it
+       was first valid. The requirements count the hit latency from the request port, not from
+       acceptance.
+     - serious
+     - ``lookup_ready`` follows the planned lookup slot whether or not a lookup is offered, and the
+       wake count of the lookup port is removed. The slot register still loads on ``lookup_ready``, so
+       its gate enable comes from registers (row C4), and it is clocked in idle again, about 114 uW at
+       SS (row C8). With the gating of the STALE_FILLS counter, which saves about 21 uW, this takes
+       about 93 of the 107 uW that E42 left under the final outline's idle limit (2.157 of
+       2.264 mW). The command port keeps the rule of row C8.
+     - lone_hits (a directed bench run, hits offered after quiet spells, each counted from the first
+       edge at which it is valid); workload (``hit_latency_cycles`` 9, ``hit_throughput_pct`` 100);
+       idle-power check in the next pass

@@ -237,12 +237,12 @@ register loads whenever ``cmd_ready`` is high, and is read only while the comman
 
 ``lookup_ready`` is low during reset and the clear sweep, during a generation-wrap hold, when no
 response-queue entry or payload row can be reserved, and in any cycle given to a replay start, a
-sequencer read or write, a page fill read or write, or a scan slot. It is also high only while the
-port is awake, which is in the five cycles that follow a cycle with ``lookup_valid`` high, and in
-the first 63 cycles after the clear sweep. With none of these reasons it is high. A lookup offered
-after a longer quiet spell is therefore accepted one cycle after ``lookup_valid`` rises, and a
-sender that keeps ``lookup_valid`` high loses no cycle. ``resp_valid`` is high while the response
-queue holds a response.
+sequencer read or write, a page fill read or write, or a scan slot. With none of these reasons it is
+high, whether or not ``lookup_valid`` is high, so a lookup is accepted at the first edge at which it
+is valid. While a lookup is offered in every cycle, one cycle of ``resp_ready`` low leaves
+``lookup_ready`` high, and each further cycle low holds it low for one cycle until a cycle without a
+lookup lets the response queue drain. ``resp_valid`` is high while the response queue holds a
+response.
 
 ``miss_valid`` is high while a pending entry has a miss to send. Misses are sent in any order, and no
 two outstanding misses share a pending index. ``fill_ready`` is low during reset and the clear sweep,
@@ -254,10 +254,10 @@ commands to one region set the block puts no bound on it. ``fill_ready`` never w
 ``miss_ready``, so a walker that takes one miss at a time cannot deadlock the block.
 
 ``cmd_ready`` is low during reset and the clear sweep, from the acceptance of a command until its
-fence word has transferred, while the dead list is full, and during a blocking scan. Like
-``lookup_ready``, it is high only in the five cycles that follow a cycle with ``cmd_valid`` high
-and in the first 63 cycles after the clear sweep, so a command that follows a quiet spell is
-accepted one cycle after ``cmd_valid`` rises. ``fence_valid``
+fence word has transferred, while the dead list is full, and during a blocking scan. It is also
+high only in the five cycles that follow a cycle with ``cmd_valid`` high and in the first 63 cycles
+after the clear sweep, so a command that follows a quiet spell is accepted one cycle after
+``cmd_valid`` rises. ``fence_valid``
 presents exactly one fence word for each command, in command order.
 
 The register bank follows APB3. A setup phase (``apb_sel`` high, ``apb_enable`` low) is followed by an
@@ -874,7 +874,8 @@ After ``rst_n`` is released, the clear sweep writes every region and page row to
 ``lookup_ready``, ``cmd_ready`` and ``fill_ready`` rise together when it ends, no later than 264
 ``clk`` cycles after ``rst_n`` rises, and STATUS.ready reads 1 from then on. The first lookup, fill or
 command offered in that cycle is accepted and served normally. ``lookup_ready`` and ``cmd_ready`` then
-follow the rules of section Handshakes, and without a valid they fall 63 cycles after the sweep. A fill or response of a request from
+follow the rules of section Handshakes, and without a command ``cmd_ready`` falls 63 cycles after the
+sweep. A fill or response of a request from
 before the reset never arrives, because the walker is reset with ``rst_n``.
 
 An access to the register bank while ``rst_n`` is asserted completes with ``apb_slverr`` = 1 and

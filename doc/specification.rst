@@ -79,8 +79,11 @@ A slot enters L0 at edge n. The table gives the work of each stage and the edge 
      - Write of the response-queue head, which is the response port register
      - Response port register at n+8
 
-The response transfers at edge n+9 when ``resp_ready`` is high, so the hit latency is nine cycles,
-which is the limit. No cycle can be added anywhere between the request port and the response port. The
+``lookup_ready`` is high whenever L0 can take a lookup at the next edge, whether or not one is
+offered, so a lookup that meets no bubble enters L0 at the first edge at which it is valid at the
+port. The response transfers at edge n+9 when ``resp_ready`` is high, so the hit latency from the
+request port to the response port is nine cycles, which is the limit. No cycle can be added anywhere
+between the request port and the response port. The
 port register is therefore the head of the response queue, and L7 writes it directly when the queue is
 empty. The pipeline never stalls after acceptance, and an accepted lookup never waits in L0. Bubbles
 for fills, commands, scans and replay starts are scheduled one cycle ahead by holding ``lookup_ready``
@@ -89,8 +92,14 @@ into the next stage's logic (the region rows into L2), never by adding a tenth c
 
 L0 admits a lookup only when a response-queue entry and a payload row are reserved for it. A
 reservation lives from acceptance to the response transfer, nine cycles, and ``lookup_ready`` is
-decided a cycle ahead, so full rate needs ten queue entries. The queue has 12, which absorbs two
-cycles of ``resp_ready`` low without stopping acceptance. A lookup that misses gives back its queue
+decided a cycle ahead, so full rate needs ten queue entries. A returned reservation reaches the count
+through a register, and the decision subtracts the returns held in that register, so an entry can be
+reserved again in the cycle after its transfer. One more entry covers the response that may not
+transfer in the cycle being decided, and the twelfth is spare. The queue therefore absorbs one cycle
+of ``resp_ready`` low without stopping acceptance, and while lookups arrive in every cycle each
+further cycle low holds ``lookup_ready`` low for one cycle. The responses of lookups accepted after
+such a dip leave ten cycles after acceptance until a cycle without a lookup lets the queue drain,
+because the port transfers at most one response per cycle. A lookup that misses gives back its queue
 entry at L6 and keeps its payload row. A replay reads its payload row on the edge before it enters L0,
 and it is given priority over new lookups.
 
@@ -550,14 +559,15 @@ the invalidation engine, open on registered enables one cycle ahead of use. Leaf
 cover each register group that has a load enable, the port data registers and L0 included. The port
 data registers load only on a transfer, so they are idle with their interface. The L0 slot register
 and the command register are the exceptions. They load whenever their port's ready is high, so that
-their gate enables come from registers and not from the ``lookup_valid`` and ``cmd_valid`` pins. To
-keep them idle as well, ``lookup_ready`` and ``cmd_ready`` are raised only while their port is awake,
-which is in the five cycles that follow a cycle with valid high and in the first 63 cycles after the
-clear sweep. A small free-running counter for each port keeps the count. It has no load enable, so
-that no gate enable is taken from a pin. A lookup or command that follows a quiet spell is accepted
-one cycle later. The hit latency is counted from acceptance and full-rate traffic keeps its port
-awake, so neither the latency nor the throughput changes. Every gate is an
-integrated clock gate behind a wrapper, with ``scan_en | test_mode`` on its test enable.
+their gate enables come from registers and not from the ``lookup_valid`` and ``cmd_valid`` pins.
+``lookup_ready`` does not wait for a lookup, because the hit latency is counted from the first edge at
+which the lookup is valid at the port and the nine cycles leave none for the port to wake. The slot
+register is therefore clocked in idle. ``cmd_ready`` is raised only while the command port is awake,
+which is in the five cycles that follow a cycle with ``cmd_valid`` high and in the first 63 cycles
+after the clear sweep, and the command register stops in idle. A small free-running counter keeps the
+count. It has no load enable, so that no gate enable is taken from a pin. A command that follows a
+quiet spell is accepted one cycle later. Every gate is an integrated clock gate behind a wrapper, with
+``scan_en | test_mode`` on its test enable.
 
 The core clock is distributed by a trunk placed by the flow: an H-tree of LVT buffers from a root
 beside the ``clk`` pin, which halves the core four times across its longer side and ends in 16 taps.
@@ -573,12 +583,14 @@ launching registers, which gives it its lead.
 
 The idle limit is 15% of full-load standard-cell power. Full load is estimated at 6 to 8 mW, so the
 limit lies between 0.9 and 1.2 mW, and the design is planned against 0.9 mW. In idle only the trunk to
-the unit gates, about 50 free-running valid, ready and credit flops, the APB domain and leakage
-remain. At about 0.65 uW each the free-running flops take about 33 uW, and the leakage of 10,500 RVT
-flops at about 3.7 nW each is about 39 uW at the slow corner. Most of the budget is therefore left for
-the trunk and for combinational leakage, which is why SLVT cells are kept few. Leaf gating alone would
-leave about 960 port and L0 flops clocked, about 0.62 mW, so the unit gates are needed. Idle power is
-measured in the idle window of the workload run and compared with its full-load window.
+the unit gates, about 50 free-running valid, ready and credit flops, the L0 slot register, the APB
+domain and leakage remain. The slot register with its gate and leaf buffers takes about 114 uW at the
+slow corner (design review, row C8). At about 0.65 uW each the free-running flops take about 33 uW,
+and the leakage of 10,500 RVT flops at about 3.7 nW each is about 39 uW at the slow corner. Most of the
+budget is therefore left for the trunk and for combinational leakage, which is why SLVT cells are kept
+few. Leaf gating alone would leave about 960 port and L0 flops clocked, about 0.62 mW, so the unit gates
+are needed. Idle power is measured in the idle window of the workload run and compared with its
+full-load window.
 
 Design for test
 ---------------

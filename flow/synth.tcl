@@ -69,12 +69,14 @@ foreach name $loop_state {
 select -set loop_flops {*}$loop_patterns
 dffunmap -ce-only @loop_flops
 
-# clockgate leaves registers with a synchronous reset ungated, which kept the fault counters and the fence
-# word clocked in idle, so their reset goes into the data path and opens the gate with the enable.
+# clockgate leaves registers with a synchronous reset ungated, which kept the register bank's counters and
+# the fence word clocked in idle, so their reset goes into the data path and opens the gate with the enable.
 # dffunmap -srst-only would drop the enable as well. Only these registers are mapped, since the reset and
 # enable of others, such as the row free list, come from the port handshakes, which must reach no gate
-# enable but the response port register's.
-select -set idle_wide c:u_registers.*_faults* c:fence_data*
+# enable but the response port register's. The counters are found by their module, since their flops take
+# the names of the bank's count wires.
+select -set bank_counters c:u_registers.* a:src=*mtt_fault_counter.sv* %i
+select -set idle_wide @bank_counters c:fence_data*
 techmap -map flow/sync_reset_map.v @idle_wide
 techmap
 opt_merge

@@ -51,15 +51,12 @@ module mtt_accept
       reset_seen <= 1'b1;
   end
 
-  localparam int WAKE_CYCLES = 4;
-  localparam int SWEEP_WAKE_CYCLES = 63;
-  localparam int WAKE_BITS = $clog2(SWEEP_WAKE_CYCLES + 1);
-
   logic sweeping;
   logic [7:0] sweep_set;
   logic plan_sweep;
   logic last_sweep;
   logic [3:0] reserved;
+  logic [3:0] reservations_kept;
   logic reservation_room;
   logic reservation_take;
   logic reservation_unused;
@@ -80,7 +77,7 @@ module mtt_accept
 
   // slot plan for the edge after next
   assign last_sweep = plan_sweep && sweep_set == 8'd255;
-  assign reservation_room = reserved < 4'(RESPONSE_DEPTH);
+  assign reservation_room = reservations_kept < 4'(RESPONSE_DEPTH);
   assign lookups_open = !hold_lookups && reservation_room;
 
   always_comb begin
@@ -129,31 +126,8 @@ module mtt_accept
 
   assign plan_vector = {plan_sweep, scan_grant, sequencer_write_grant, sequencer_read_grant, fill_slot_grant, replay_grant, lookup_offer};
 
-  // lookup_ready follows an offered slot only while the port is awake: in the cycle after one with
-  // lookup_valid high and WAKE_CYCLES cycles beyond it, and for SWEEP_WAKE_CYCLES cycles after the
-  // clear sweep. The slot register loads on lookup_ready, so it stops with the port, and a lookup
-  // after a longer gap waits one cycle. The count has no hold branch, so that synthesis gives it no
-  // clock gate with the lookup_valid pin in its enable.
-  logic [WAKE_BITS-1:0] wake_count;
-  logic awake;
-
-  assign awake = wake_count != '0;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      wake_count <= WAKE_BITS'(SWEEP_WAKE_CYCLES);
-    else if (lookup_valid)
-      wake_count <= WAKE_BITS'(WAKE_CYCLES);
-    else
-      wake_count <= wake_count - WAKE_BITS'(awake && !sweeping);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      lookup_ready <= 1'b0;
-    else
-      lookup_ready <= lookup_offer_next & (lookup_valid | awake);
-  end
+  // lookup_ready is the offer register itself, so it never waits for lookup_valid
+  assign lookup_ready = lookup_offer;
 
   // clear sweep after reset
   always_ff @(posedge clk) begin
@@ -239,8 +213,9 @@ module mtt_accept
 
   // response reservations, taken at the plan and returned by misses, stale lookups and transfers
   // returns are registered first, which keeps the resp_ready and lookup_valid pins and the stage-6
-  // decision out of the counter; a reservation is then held one cycle longer, and 11 of the 12 still
-  // cover a hit from its plan to its transfer
+  // decision out of the counter. The room decision subtracts the registered returns, so at full rate
+  // 10 of the 12 cover hits from plan to transfer, one a response that may not transfer in the cycle
+  // being decided, and one is spare.
   logic unused_returned;
   logic release_returned;
   logic transfer_returned;
@@ -261,11 +236,13 @@ module mtt_accept
     end
   end
 
+  assign reservations_kept = reserved - 4'(unused_returned) - 4'(release_returned) - 4'(transfer_returned);
+
   always_ff @(posedge clk) begin
     if (reset)
       reserved <= '0;
     else if ((reservation_take ^ unused_returned) || release_returned || transfer_returned)
-      reserved <= reserved + 4'(reservation_take) - 4'(unused_returned) - 4'(release_returned) - 4'(transfer_returned);
+      reserved <= reservations_kept + 4'(reservation_take);
   end
 
   mtt_row_free_list u_rows (

@@ -10,6 +10,8 @@ step "function sign-off (lock, design, bench, mutants, coverage)" \
 step "directed runs and the region-way protection monitor" make bench-protect
 step "protection monitor on a faulty RTL" make bench-protect-fault
 step "flow through placement" make ci-flow THREADS="$threads"
+step "register bank counters behind clock gates" make check-counter-gates
+step "counter gate check on a faulty netlist" make check-counter-gates-fault
 step "early sign-off on the placed database" \
   signoff run signoff/mtt.toml --early build/mtt/base/place.odb -j "$threads" --out build/signoff/ci_early
 step "floorplan and scan targets" make check-floorplan OUTLINE=base
