@@ -197,9 +197,9 @@ module mtt_control
     end
   end
 
-  // cmd_ready rises only while the port is awake, by the same rule and count as lookup_ready, so that
-  // the command register, which loads on cmd_ready, stops in idle. The dead-list reservation of a
-  // fill follows command_room, as if the port were always awake.
+  // cmd_ready rises only while the port is awake, in the five cycles after one with cmd_valid high and
+  // for 63 cycles after the clear sweep, so that the command register, which loads on cmd_ready, stops
+  // in idle. The dead-list reservation of a fill follows command_room, as if the port were always awake.
   assign command_awake = command_wake_count != '0;
 
   always_ff @(posedge clk) begin
