@@ -377,8 +377,8 @@ FORCE:
 -include model/Makefile.model
 include scripts/own_checks.mk
 
-# the sign-off bench holds twelve runs at most and may not reach inside the design, so the directed runs
-# of review rows F2 and F3 and the region-way protection monitor run here, on every sign-off run too
+# the sign-off bench holds twelve runs at most and may not reach inside the design, so the other directed
+# runs and the region-way protection monitor run here, on every sign-off run too
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(chr(34) + r + chr(34) for r in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
 bench-case7:
 	bash scripts/bench_case.sh case7
@@ -390,7 +390,8 @@ bench-case9:
 	bash scripts/bench_case.sh case9
 
 bench-protect:
-	bash scripts/bench_case.sh $(BENCH_RUNS) $(foreach seed,2 3 4 5,"test=random_mix seed=$(seed)") case7 case8 case9
+	bash scripts/bench_case.sh $(BENCH_RUNS) $(foreach seed,2 3 4 5,"test=random_mix seed=$(seed)") case7 case8 case9 \
+		collide_sustained stale_counts resp_dip lone_hits
 
 # each fault is a copy of the RTL under build/bench_fault/NAME, and the run named with it must fail on the
 # monitor's own check: a record that loses its stale tail, a region record released by the first unmarked

@@ -2996,6 +2996,704 @@ module mtt_tb;
     test_ended = 1'b1;
   endtask
 
+  // five keys of one region set, each with one lookup of a new page outstanding at all times and walks of
+  // 600 cycles, so that their region fills keep meeting a set whose two ways are protected
+
+  localparam int COLLIDE_WALK = 600;
+  localparam int COLLIDE_SPACING = 240;
+  localparam int COLLIDE_KEYS = 5;
+  localparam int COLLIDE_CYCLES = 120000;
+  localparam int COLLIDE_COMMAND = 1500;
+  localparam int COLLIDE_ANSWERS = 20;
+  localparam int LOOKUP_BOUND = 12 * COLLIDE_WALK;
+
+  task automatic run_collide_sustained();
+    logic [31:0] keys[COLLIDE_KEYS];
+    logic [31:0] command_key;
+    registration_t registration;
+    int next_page[COLLIDE_KEYS];
+    int accepted_at[COLLIDE_KEYS];
+    int answered[COLLIDE_KEYS];
+    int drained[COLLIDE_KEYS];
+    int longest[COLLIDE_KEYS];
+    logic late[COLLIDE_KEYS];
+    int start;
+    int window_end;
+    int deadline;
+    int waiting;
+    int commands_before;
+    int command_at;
+    int fence_at;
+    string waiting_text;
+    cycle_limit = COLLIDE_CYCLES + LOOKUP_BOUND + 4000;
+    start_clean();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < COLLIDE_KEYS; i++) begin
+      keys[i] = (32'h6500_0000 + (32'(i) << 20)) | 32'h5C;
+      define(keys[i], make_registration(1'b1, 52'h20_0000 * 52'(i + 1), 35'd1024, 3'd0, 4'h1));
+    end
+    command_key = 32'h6560_005D;
+    define(command_key, make_registration(1'b1, 52'h80_0000, 35'd64, 3'd0, 4'h1));
+    walker.set_latency(COLLIDE_WALK, COLLIDE_WALK);
+
+    // first lookups one spacing apart, and the reregister of a key of another set
+    start = cycle + 8;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < COLLIDE_KEYS; i++) begin
+      lookups.push(keys[i], page_of(keys[i], 1) + 64'h40, 24'd8, start + i * COLLIDE_SPACING);
+      next_page[i] = 2;
+      accepted_at[i] = -1;
+      answered[i] = 0;
+      drained[i] = 0;
+      longest[i] = 0;
+      late[i] = 1'b0;
+    end
+    registration = scoreboard.current_registration(command_key);
+    registration.base = registration.base + 52'h100;
+    commands_before = scoreboard.commands;
+    void'(host.send(OPCODE_REREGISTER, command_key, registration, start + COLLIDE_COMMAND));
+
+    // each answer offers the key's next page at once, until the window ends and the last lookups drain
+    window_end = start + COLLIDE_CYCLES;
+    deadline = window_end + LOOKUP_BOUND + 1000;
+    command_at = -1;
+    fence_at = -1;
+    while (cycle < deadline) begin
+      @(negedge clk);
+      waiting = 0;
+      for (int i = 0; i < COLLIDE_KEYS; i++) begin
+        if (accepted_at[i] < 0 && scoreboard.key_outstanding(keys[i]) != 0) begin
+          accepted_at[i] = cycle - 1;
+        end else if (accepted_at[i] >= 0 && scoreboard.key_outstanding(keys[i]) == 0) begin
+          if (cycle - 1 < window_end) begin
+            answered[i]++;
+          end else begin
+            drained[i]++;
+          end
+          if (cycle - 1 - accepted_at[i] > longest[i]) begin
+            longest[i] = cycle - 1 - accepted_at[i];
+          end
+          accepted_at[i] = -1;
+          late[i] = 1'b0;
+          if (cycle < window_end) begin
+            lookups.push(keys[i], page_of(keys[i], next_page[i]) + 64'h40, 24'd8);
+            next_page[i]++;
+          end
+        end
+        if (accepted_at[i] >= 0 && cycle - 1 - accepted_at[i] > LOOKUP_BOUND && !late[i]) begin
+          late[i] = 1'b1;
+          report($sformatf("collide_sustained: lookup of key %h accepted at cycle %0d has no response after %0d cycles, the bound of %0d walker latencies (%0d lookups of the key answered, %0d region and %0d page misses so far)",
+                           keys[i], accepted_at[i], cycle - 1 - accepted_at[i], LOOKUP_BOUND / COLLIDE_WALK,
+                           answered[i], walker.region_misses_of(keys[i]), walker.page_misses_of(keys[i])));
+        end
+        if (accepted_at[i] >= 0) begin
+          waiting++;
+        end
+      end
+      if (command_at < 0 && scoreboard.commands != commands_before) begin
+        command_at = scoreboard.command_accept;
+      end
+      if (fence_at < 0 && command_at >= 0 && scoreboard.fence_seen) begin
+        fence_at = scoreboard.fence_first;
+      end
+      if (cycle >= window_end && waiting == 0 && lookups.idle() != 0) begin
+        break;
+      end
+    end
+
+    /*verilator unroll_disable*/
+    for (int i = 0; i < COLLIDE_KEYS; i++) begin
+      if (accepted_at[i] >= 0 && cycle - 1 - accepted_at[i] > longest[i]) begin
+        longest[i] = cycle - 1 - accepted_at[i];
+      end
+      waiting_text = "";
+      if (accepted_at[i] >= 0) begin
+        waiting_text = " (still waiting)";
+      end
+      $display("collide_sustained: key %h answered %0d lookups in the window and %0d after it, longest wait %0d cycles%s, %0d region and %0d page misses",
+               keys[i], answered[i], drained[i], longest[i], waiting_text, walker.region_misses_of(keys[i]),
+               walker.page_misses_of(keys[i]));
+      if (answered[i] < COLLIDE_ANSWERS) begin
+        report($sformatf("collide_sustained: key %h answered %0d lookups in the %0d cycles of the window, fewer than %0d",
+                         keys[i], answered[i], COLLIDE_CYCLES, COLLIDE_ANSWERS));
+      end
+    end
+    if (command_at < 0) begin
+      report($sformatf("collide_sustained: the reregister of key %h was not accepted", command_key));
+    end else if (fence_at < 0) begin
+      report($sformatf("collide_sustained: the fence of the reregister of key %h accepted at cycle %0d was never presented",
+                       command_key, command_at));
+    end else begin
+      $display("collide_sustained: reregister of key %h accepted %0d cycles after the start, fence presented %0d cycles later",
+               command_key, command_at - start, fence_at - command_at);
+    end
+
+    // a lookup that still waits at the deadline ends the run outstanding, and the counters are read only
+    // once every lookup has been answered
+    if (scoreboard.outstanding == 0) begin
+      walker.set_latency(2, 6);
+      check_counters("collide_sustained");
+    end
+    test_ended = 1'b1;
+  endtask
+
+  // fills that a command makes stale after the fill port has taken them, each counted once in STALE_FILLS
+
+  localparam int STALE_PAGE_FIRST = 7;
+  localparam int STALE_PAGE_LAST = 13;
+
+  task automatic read_stale_fills(output int count);
+    logic [31:0] data;
+    logic error;
+    register_read(ADDRESS_STALE_FILLS, data, error);
+    if (error) begin
+      report("STALE_FILLS read completed with slverr");
+    end
+    count = int'(data);
+  endtask
+
+  // the edge at which the fill port takes the fill of an entry
+  task automatic wait_fill_taken(int index, logic page, int limit, output int taken);
+    int start;
+    start = cycle;
+    taken = -1;
+    while (taken < 0 && cycle - start < limit) begin
+      @(negedge clk);
+      if (fill_valid && fill_ready && fill_data[0] == page && int'(fill_data[6:1]) == index) begin
+        taken = cycle;
+      end
+    end
+  endtask
+
+  task automatic wait_walks(logic [31:0] key, int kind, int count);
+    int start;
+    string kind_text;
+    kind_text = "region";
+    if (kind != 0) begin
+      kind_text = "page";
+    end
+    start = cycle;
+    while (walker.entries_for(key, kind) < count && cycle - start < 400) begin
+      @(negedge clk);
+    end
+    if (walker.entries_for(key, kind) < count) begin
+      report($sformatf("stale_counts: %0d of %0d %s misses of key %h reached the walker", walker.entries_for(key, kind),
+                       count, kind_text, key));
+    end
+  endtask
+
+  // two keys resident in a set, each with a page walk held, so that the region fill of a third key is taken
+  // and held, and a command then names the third key
+  task automatic stale_held_region(int trial, logic [3:0] opcode);
+    logic [31:0] first_key;
+    logic [31:0] second_key;
+    logic [31:0] held_key;
+    logic [127:0] response;
+    logic [8:0] first_slot;
+    logic [8:0] second_slot;
+    logic [7:0] set;
+    registration_t registration;
+    int entry;
+    int taken;
+    int fences_before;
+    int region_misses_before;
+    int stale_before;
+    int stale_after;
+    logic waiting_at_fence;
+    string command_text;
+    command_text = "a reregister";
+    if (opcode == OPCODE_INVALIDATE) begin
+      command_text = "an invalidate";
+    end
+    set = 8'hC0 + 8'(trial);
+    first_key = 32'h9100_0000 | 32'(set);
+    second_key = 32'h9200_0000 | 32'(set);
+    held_key = 32'h9300_0000 | 32'(set);
+    define(first_key, make_registration(1'b1, 52'h61_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(second_key, make_registration(1'b1, 52'h62_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(held_key, make_registration(1'b1, 52'h63_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    walker.set_latency(2, 6);
+    lookup_serial(first_key, page_of(first_key, 1) + 64'h40, 24'd8, response);
+    lookup_serial(second_key, page_of(second_key, 1) + 64'h40, 24'd8, response);
+    first_slot = walker.last_miss.exists(first_key) ? walker.last_miss[first_key][15:7] : 9'h1FF;
+    second_slot = walker.last_miss.exists(second_key) ? walker.last_miss[second_key][15:7] : 9'h1FF;
+    if (first_slot[8:1] != set || second_slot[8:1] != set || first_slot == second_slot) begin
+      report($sformatf("stale_counts: keys %h and %h took slots %0d and %0d, not both ways of set %02h", first_key,
+                       second_key, first_slot, second_slot, set));
+    end
+
+    // page walks of both resident keys held, then the third key's region walk
+    walker.hold_key(first_key);
+    walker.hold_key(second_key);
+    walker.hold_key(held_key);
+    lookups.push(first_key, page_of(first_key, 5) + 64'h40, 24'd8);
+    lookups.push(second_key, page_of(second_key, 5) + 64'h40, 24'd8);
+    lookups.push(held_key, page_of(held_key, 2) + 64'h40, 24'd8);
+    wait_walks(first_key, 1, 1);
+    wait_walks(second_key, 1, 1);
+    wait_walks(held_key, 0, 1);
+    entry = walker.find_entry(held_key, 0, 24'd0);
+    read_stale_fills(stale_before);
+    region_misses_before = walker.region_misses_of(held_key);
+
+    walker.release_key(held_key);
+    wait_fill_taken(entry, 1'b0, 200, taken);
+    if (taken < 0) begin
+      report($sformatf("stale_counts: the region fill of key %h was not taken", held_key));
+    end
+    wait_cycles(24);
+    if (scoreboard.key_outstanding(held_key) == 0) begin
+      report($sformatf("stale_counts: key %h was answered from a region fill taken while both ways of set %02h were protected",
+                       held_key, set));
+    end
+
+    // the command is taken while the fill is held, and the page walks end after it
+    registration = scoreboard.current_registration(held_key);
+    registration.base = registration.base + 52'h200;
+    fences_before = scoreboard.fences;
+    void'(host.send(opcode, held_key, registration));
+    wait_fence(fences_before, 4000);
+    waiting_at_fence = scoreboard.key_outstanding(held_key) != 0;
+    walker.release_key(first_key);
+    walker.release_key(second_key);
+    drain("stale_counts held region fill");
+    read_stale_fills(stale_after);
+
+    if (!waiting_at_fence) begin
+      report($sformatf("stale_counts: key %h was answered before the fence of %s of it, from the registration walked",
+                       held_key, command_text));
+    end
+    if (walker.region_misses_of(held_key) - region_misses_before != 1) begin
+      report($sformatf("stale_counts: key %h walked its region %0d more times after its held region fill met %s, expected once",
+                       held_key, walker.region_misses_of(held_key) - region_misses_before, command_text));
+    end
+    if (stale_after - stale_before != 1) begin
+      report($sformatf("stale_counts: STALE_FILLS went from %0d to %0d around a held region fill dropped by %s, expected one more",
+                       stale_before, stale_after, command_text));
+    end
+    $display("stale_counts: set %02h, region fill held with both ways protected, then %s of its key: STALE_FILLS %0d to %0d, %0d more region walks",
+             set, command_text, stale_before, stale_after, walker.region_misses_of(held_key) - region_misses_before);
+  endtask
+
+  // a region fill of a key that is not resident, taken one cycle before a reregister of the key, and a
+  // region fill taken after the fence of a reregister
+  task automatic stale_racing_region();
+    logic [31:0] racing_key;
+    logic [31:0] late_key;
+    registration_t registration;
+    int entry;
+    int start;
+    int taken;
+    int commands_before;
+    int fences_before;
+    int region_misses_before;
+    int stale_before;
+    int stale_after;
+    racing_key = 32'h9400_00C4;
+    late_key = 32'h9500_00C5;
+    define(racing_key, make_registration(1'b1, 52'h64_0000, 35'd64, 3'd0, 4'h1));
+    define(late_key, make_registration(1'b1, 52'h65_0000, 35'd64, 3'd0, 4'h1));
+    walker.set_latency(2, 6);
+
+    // a command that follows a quiet spell is taken one cycle after cmd_valid rises, and a fill at once
+    walker.hold_key(racing_key);
+    lookups.push(racing_key, page_of(racing_key, 2) + 64'h40, 24'd8);
+    wait_walks(racing_key, 0, 1);
+    entry = walker.find_entry(racing_key, 0, 24'd0);
+    read_stale_fills(stale_before);
+    region_misses_before = walker.region_misses_of(racing_key);
+    registration = scoreboard.current_registration(racing_key);
+    registration.base = registration.base + 52'h300;
+    commands_before = scoreboard.commands;
+    start = cycle + 4;
+    walker.schedule(entry, start);
+    walker.release_key(racing_key);
+    void'(host.send(OPCODE_REREGISTER, racing_key, registration, start));
+    wait_fill_taken(entry, 1'b0, 100, taken);
+    while (scoreboard.commands == commands_before && cycle - start < 100) begin
+      @(negedge clk);
+    end
+    if (taken < 0 || scoreboard.commands == commands_before || scoreboard.command_accept - taken != 1) begin
+      report($sformatf("stale_counts: the region fill of key %h was taken at cycle %0d and its reregister at cycle %0d, not one cycle apart",
+                       racing_key, taken, scoreboard.command_accept));
+    end
+    drain("stale_counts racing region fill");
+    read_stale_fills(stale_after);
+    if (walker.region_misses_of(racing_key) - region_misses_before != 1) begin
+      report($sformatf("stale_counts: key %h walked its region %0d more times after its region fill was taken one cycle before a reregister, expected once",
+                       racing_key, walker.region_misses_of(racing_key) - region_misses_before));
+    end
+    if (stale_after - stale_before != 1) begin
+      report($sformatf("stale_counts: STALE_FILLS went from %0d to %0d around a region fill taken one cycle before a reregister of its key, expected one more",
+                       stale_before, stale_after));
+    end
+    $display("stale_counts: region fill taken one cycle before a reregister of its key: STALE_FILLS %0d to %0d, %0d more region walks",
+             stale_before, stale_after, walker.region_misses_of(racing_key) - region_misses_before);
+
+    // the walk is held past the fence
+    walker.hold_key(late_key);
+    lookups.push(late_key, page_of(late_key, 2) + 64'h40, 24'd8);
+    wait_walks(late_key, 0, 1);
+    entry = walker.find_entry(late_key, 0, 24'd0);
+    read_stale_fills(stale_before);
+    region_misses_before = walker.region_misses_of(late_key);
+    registration = scoreboard.current_registration(late_key);
+    registration.base = registration.base + 52'h300;
+    fences_before = scoreboard.fences;
+    void'(host.send(OPCODE_REREGISTER, late_key, registration));
+    wait_fence(fences_before, 4000);
+    walker.release_key(late_key);
+    wait_fill_taken(entry, 1'b0, 200, taken);
+    if (taken < 0 || taken <= scoreboard.fence_first) begin
+      report($sformatf("stale_counts: the region fill of key %h was taken at cycle %0d, not after the fence at cycle %0d",
+                       late_key, taken, scoreboard.fence_first));
+    end
+    drain("stale_counts late region fill");
+    read_stale_fills(stale_after);
+    if (walker.region_misses_of(late_key) - region_misses_before != 1) begin
+      report($sformatf("stale_counts: key %h walked its region %0d more times after its region fill came behind the fence, expected once",
+                       late_key, walker.region_misses_of(late_key) - region_misses_before));
+    end
+    if (stale_after - stale_before != 1) begin
+      report($sformatf("stale_counts: STALE_FILLS went from %0d to %0d around a region fill taken after the fence of a reregister of its key, expected one more",
+                       stale_before, stale_after));
+    end
+    $display("stale_counts: region fill taken after the fence of a reregister of its key: STALE_FILLS %0d to %0d",
+             stale_before, stale_after);
+  endtask
+
+  // a page fill taken a chosen number of cycles after an invalidate of its key, into a page set that holds
+  // eight valid lines of another key
+  task automatic stale_page_fill(int trial, int offset, logic [31:0] line_key);
+    logic [31:0] key;
+    logic [127:0] response;
+    int page_set;
+    int entry;
+    int offered;
+    int accepted;
+    int taken;
+    int fence_at;
+    int commands_before;
+    int fences_before;
+    int misses_before;
+    int settle;
+    int stale_before;
+    int stale_after;
+    page_set = 16 + 8 * trial;
+    key = 32'h9600_0000 | (32'(trial) << 8) | (32'hD0 + 32'(trial));
+    define(key, make_registration(1'b1, 52'h70_0000 + 52'(trial * 256), 35'd256, 3'd0, 4'h1));
+    walker.set_latency(2, 6);
+    wait_dead_list_empty();
+
+    // eight lines of the other key, one fill at a time, then the key resident and its page walk held
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      lookup_serial(line_key, page_of(line_key, page_set + 256 * k) + 64'h10, 24'd8, response);
+    end
+    lookup_serial(key, page_of(key, 0) + 64'h10, 24'd8, response);
+    walker.hold_key(key);
+    lookups.push(key, page_of(key, page_set) + 64'h10, 24'd8);
+    wait_walks(key, 1, 1);
+    entry = walker.find_entry(key, 1, 24'(page_set));
+    read_stale_fills(stale_before);
+
+    // the walker's wait after a command on the key would keep the fill out of the window
+    settle = walker.command_settle;
+    walker.command_settle = 0;
+    commands_before = scoreboard.commands;
+    fences_before = scoreboard.fences;
+    offered = cycle;
+    void'(host.send(OPCODE_INVALIDATE, key, scoreboard.current_registration(key), offered));
+    while (scoreboard.commands == commands_before && cycle - offered < 100) begin
+      @(negedge clk);
+    end
+    accepted = scoreboard.command_accept;
+    walker.schedule(entry, accepted + offset - 1);
+    walker.release_key(key);
+    wait_fill_taken(entry, 1'b1, 100, taken);
+    walker.command_settle = settle;
+    wait_fence(fences_before, 4000);
+    fence_at = scoreboard.fence_first;
+    if (taken - accepted != offset) begin
+      report($sformatf("stale_counts: the page fill of key %h was taken %0d cycles after its invalidate, not %0d",
+                       key, taken - accepted, offset));
+    end
+    drain("stale_counts page fill");
+    read_stale_fills(stale_after);
+
+    misses_before = walker.page_misses_of(line_key);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      lookups.push(line_key, page_of(line_key, page_set + 256 * k) + 64'h20, 24'd8);
+    end
+    drain("stale_counts page set lookups");
+    if (stale_after - stale_before != 1) begin
+      report($sformatf("stale_counts: STALE_FILLS went from %0d to %0d around a page fill taken %0d cycles after an invalidate of its key (%0d before its fence word), expected one more",
+                       stale_before, stale_after, taken - accepted, fence_at - taken));
+    end
+    if (walker.page_misses_of(line_key) != misses_before) begin
+      report($sformatf("stale_counts: %0d of 8 lines of key %h in page set %0d missed after a page fill taken %0d cycles after an invalidate (%0d before its fence word)",
+                       walker.page_misses_of(line_key) - misses_before, line_key, page_set, taken - accepted,
+                       fence_at - taken));
+    end
+    $display("stale_counts: invalidate offered at cycle 0, taken at %0d, fence word at %0d, page fill taken at %0d: STALE_FILLS %0d to %0d, %0d of 8 lines of the other key missed",
+             accepted - offered, fence_at - offered, taken - offered, stale_before, stale_after,
+             walker.page_misses_of(line_key) - misses_before);
+  endtask
+
+  task automatic run_stale_counts();
+    logic [31:0] line_key;
+    cycle_limit = 60000;
+    start_clean();
+    stale_held_region(0, OPCODE_INVALIDATE);
+    stale_held_region(1, OPCODE_REREGISTER);
+    stale_racing_region();
+    line_key = 32'h9700_00CF;
+    define(line_key, make_registration(1'b1, 52'h7F_0000, 35'd2048, 3'd0, 4'h1));
+    /*verilator unroll_disable*/
+    for (int offset = STALE_PAGE_FIRST; offset <= STALE_PAGE_LAST; offset++) begin
+      stale_page_fill(offset - STALE_PAGE_FIRST, offset, line_key);
+    end
+    check_counters("stale_counts");
+    test_ended = 1'b1;
+  endtask
+
+  // resp_ready low for one or two cycles under hits offered every cycle. A dip that costs no acceptance
+  // leaves one more response queued for as long as lookups keep coming every cycle, and the queue has one
+  // spare entry, so each dip starts from a queue drained by a short pause in the lookups.
+
+  localparam int DIP_COUNT = 20;
+  localparam int DIP_OFFSET = 16;
+  localparam int DIP_JUDGED = 24;
+  localparam int DIP_PAUSE = 4;
+
+  task automatic run_resp_dip();
+    logic [31:0] keys[8];
+    int misses_before;
+    int dip_start;
+    int stalls;
+    int low_edges;
+    int idle_edges;
+    int costly;
+    int worst;
+    int offset;
+    int start;
+    string stall_text;
+    string first_stall_text;
+    string length_text;
+    cycle_limit = 20000;
+    start_clean();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      keys[i] = 32'h5B00_0000 | (32'(i) << 8) | (32'h48 + 32'(i));
+      define(keys[i], make_registration(1'b1, 52'h10_0000 * 52'(i + 1), 35'd256, 3'd0, 4'h1));
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 16; j++) begin
+        lookups.push(keys[i], page_of(keys[i], i * 16 + j) + 64'h40, 24'd64);
+      end
+    end
+    drain("resp_dip warm-up");
+    lookups.clear_windows();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      lookups.add_window(keys[i], page_of(keys[i], i * 16), 64'(16 * 4096 - 64), 24'd64);
+    end
+    lookups.gap_percent = 0;
+    misses_before = walker.misses;
+
+    // the offset moves the dip through the phases of the queue's pointers, and each step judges the edge to
+    // come, whose inputs and ready outputs are already settled
+    for (int length = 1; length <= 2; length++) begin
+      costly = 0;
+      worst = 0;
+      first_stall_text = "";
+      length_text = "one cycle";
+      if (length == 2) begin
+        length_text = "two cycles";
+      end
+      /*verilator unroll_disable*/
+      for (int dip = 0; dip < DIP_COUNT; dip++) begin
+        lookups.generate_lookups = 1;
+        start = cycle;
+        while (!lookup_valid && cycle - start < 100) begin
+          @(negedge clk);
+        end
+        offset = DIP_OFFSET + dip;
+        wait_cycles(offset);
+        stalls = 0;
+        low_edges = 0;
+        idle_edges = 0;
+        dip_start = -1;
+        stall_text = "";
+        /*verilator unroll_disable*/
+        for (int step = 0; step < DIP_JUDGED; step++) begin
+          @(negedge clk);
+          if (step == 0) begin
+            responses.set_mode(READY_LOW);
+          end
+          if (step == length) begin
+            responses.set_mode(READY_ALWAYS);
+          end
+          if (!resp_ready) begin
+            low_edges++;
+            if (dip_start < 0) begin
+              dip_start = cycle;
+            end
+          end
+          if (!lookup_valid) begin
+            idle_edges++;
+          end else if (!lookup_ready) begin
+            stalls++;
+            stall_text = {stall_text, $sformatf(" +%0d", cycle - dip_start)};
+          end
+        end
+        lookups.generate_lookups = 0;
+        start = cycle;
+        while (lookup_valid && cycle - start < 100) begin
+          @(negedge clk);
+        end
+        wait_cycles(DIP_PAUSE - 1);
+
+        if (low_edges != length || idle_edges != 0) begin
+          report($sformatf("resp_dip: dip %0d held resp_ready low for %0d edges, meant %0d, with lookup_valid low for %0d",
+                           dip, low_edges, length, idle_edges));
+        end
+        if (stalls > length - 1) begin
+          costly++;
+          if (first_stall_text == "") begin
+            first_stall_text = stall_text;
+          end
+        end
+        if (stalls > worst) begin
+          worst = stalls;
+        end
+        if (stalls != 0) begin
+          $display("resp_dip: resp_ready low for %s from cycle %0d, %0d cycles into the stream, lookup_ready low at%s",
+                   length_text, dip_start, offset, stall_text);
+        end
+      end
+      if (costly != 0) begin
+        report($sformatf("resp_dip: %0d of %0d dips of resp_ready lasting %s cost more than %0d acceptance cycles (up to %0d, lookup_ready low at%s from the first low edge of the first)",
+                         costly, DIP_COUNT, length_text, length - 1, worst, first_stall_text));
+      end
+      $display("resp_dip: %0d dips lasting %s, %0d to %0d cycles into a stream of hits, at most %0d acceptance cycles lost in one",
+               DIP_COUNT, length_text, DIP_OFFSET, DIP_OFFSET + DIP_COUNT - 1, worst);
+    end
+    drain("resp_dip hits");
+    if (walker.misses != misses_before) begin
+      report($sformatf("resp_dip: %0d misses among hits of a resident working set", walker.misses - misses_before));
+    end
+    check_counters("resp_dip");
+    test_ended = 1'b1;
+  endtask
+
+  // single hits after idle gaps, timed from the first edge at which each is valid at the port
+
+  localparam int LONE_SWEEP_WAIT = 100;
+  localparam int LONE_LONG_GAP = 200;
+  localparam int LONE_HITS = 22;
+
+  task automatic run_lone_hits();
+    logic [31:0] key;
+    int gaps[LONE_HITS];
+    int sweep_end;
+    int previous;
+    int accepted_before;
+    int misses_before;
+    int latency;
+    int late;
+    string late_text;
+    cycle_limit = 20000;
+    start_clean();
+    wait_cycles(1);
+    sweep_end = scoreboard.release_cycle + scoreboard.first_lookup_ready;
+    key = 32'h5C00_005C;
+    define(key, make_registration(1'b1, 52'h9_0000, 35'd64, 3'd0, 4'h1));
+
+    // the caches are empty after the sweep, so the first lookup misses, and only its acceptance at the first
+    // edge at which it is valid is left to judge
+    scoreboard.latency_offered.delete();
+    scoreboard.latency_accepted.delete();
+    scoreboard.latency_transferred.delete();
+    scoreboard.record_latency = 1;
+    lookups.push(key, page_of(key, 0) + 64'h40, 24'd8, sweep_end + LONE_SWEEP_WAIT - 1);
+    drain("lone_hits first lookup");
+    if (scoreboard.latency_offered.size() != 1 || scoreboard.latency_offered[0] != sweep_end + LONE_SWEEP_WAIT) begin
+      report($sformatf("lone_hits: the first lookup was not valid at the port %0d cycles after the clear sweep ended",
+                       LONE_SWEEP_WAIT));
+    end else if (scoreboard.latency_accepted[0] != scoreboard.latency_offered[0]) begin
+      report($sformatf("lone_hits: the first lookup, valid at the port %0d cycles after the clear sweep ended, was accepted at +%0d from its first valid edge",
+                       LONE_SWEEP_WAIT, scoreboard.latency_accepted[0] - scoreboard.latency_offered[0]));
+    end else begin
+      $display("lone_hits: first lookup %0d cycles after the clear sweep accepted at the first edge at which it was valid",
+               LONE_SWEEP_WAIT);
+    end
+    /*verilator unroll_disable*/
+    for (int j = 1; j < 8; j++) begin
+      lookups.push(key, page_of(key, j) + 64'h40, 24'd8);
+    end
+    drain("lone_hits warm-up");
+    previous = scoreboard.latency_accepted[$];
+
+    // a long gap, then gaps of 0 to 20 cycles, each counted from the acceptance of the hit before
+    gaps[0] = LONE_LONG_GAP;
+    /*verilator unroll_disable*/
+    for (int k = 1; k < LONE_HITS; k++) begin
+      gaps[k] = k - 1;
+    end
+    scoreboard.latency_offered.delete();
+    scoreboard.latency_accepted.delete();
+    scoreboard.latency_transferred.delete();
+    misses_before = walker.misses;
+    accepted_before = scoreboard.lookups;
+    lookups.push(key, page_of(key, 0) + 64'h80, 24'd8, previous + gaps[0]);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < LONE_HITS; k++) begin
+      if (k + 1 < LONE_HITS && gaps[k + 1] == 0) begin
+        lookups.push(key, page_of(key, (k + 1) % 8) + 64'h80, 24'd8);
+      end
+      while (scoreboard.lookups == accepted_before + k && cycle - previous < 1000) begin
+        @(negedge clk);
+      end
+      if (k + 1 < LONE_HITS && gaps[k + 1] != 0) begin
+        lookups.push(key, page_of(key, (k + 1) % 8) + 64'h80, 24'd8, cycle - 1 + gaps[k + 1]);
+      end
+    end
+    drain("lone_hits gaps");
+    scoreboard.record_latency = 0;
+    if (walker.misses != misses_before) begin
+      report($sformatf("lone_hits: %0d misses among hits of cached pages", walker.misses - misses_before));
+    end
+    if (scoreboard.latency_offered.size() != LONE_HITS) begin
+      report($sformatf("lone_hits: %0d of %0d hits answered", scoreboard.latency_offered.size(), LONE_HITS));
+    end else begin
+      late = 0;
+      late_text = "";
+      /*verilator unroll_disable*/
+      for (int k = 0; k < LONE_HITS; k++) begin
+        if (scoreboard.latency_offered[k] - previous - 1 != gaps[k]) begin
+          report($sformatf("lone_hits: hit %0d came %0d idle cycles after the one before, meant %0d", k,
+                           scoreboard.latency_offered[k] - previous - 1, gaps[k]));
+        end
+        latency = scoreboard.latency_transferred[k] - scoreboard.latency_offered[k];
+        $display("lone_hits: idle gap %0d, first valid at cycle %0d, accepted at +%0d, response at +%0d",
+                 gaps[k], scoreboard.latency_offered[k], scoreboard.latency_accepted[k] - scoreboard.latency_offered[k],
+                 latency);
+        if (latency > HIT_LATENCY_LIMIT) begin
+          late++;
+          late_text = {late_text, $sformatf(" %0d (%0d)", gaps[k], latency)};
+        end
+        previous = scoreboard.latency_accepted[k];
+      end
+      if (late != 0) begin
+        report($sformatf("lone_hits: %0d of %0d hits took more than %0d cycles from the first edge at which they were valid to their response, after idle gaps of (cycles):%s",
+                         late, LONE_HITS, HIT_LATENCY_LIMIT, late_text));
+      end
+    end
+    check_counters("lone_hits");
+    test_ended = 1'b1;
+  endtask
+
   // register bank
 
   task automatic run_registers();
@@ -3534,6 +4232,17 @@ module mtt_tb;
   end
 
   initial begin
+    wait (test_started);
+    case (test_name)
+      "collide_sustained": run_collide_sustained();
+      "stale_counts": run_stale_counts();
+      "resp_dip": run_resp_dip();
+      "lone_hits": run_lone_hits();
+      default: ;
+    endcase
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = mix64(64'(seed) ^ 64'h7E57) | 64'd1;
@@ -3544,7 +4253,8 @@ module mtt_tb;
     check_translate_vectors();
     if (!(test_name inside {"workload", "random_mix", "miss_storm", "fence_offsets", "reclaim_fill", "wrap",
                             "stale_fill", "backpressure", "registers", "reset_core", "reset_apb", "reset_both",
-                            "case6", "case7", "case8", "case9"})) begin
+                            "case6", "case7", "case8", "case9", "collide_sustained", "stale_counts", "resp_dip",
+                            "lone_hits"})) begin
       report($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -40,6 +40,7 @@ module mtt_tb_scoreboard
   logic         lookup_live[256];
   logic [127:0] lookup_request[256];
   int           lookup_accept[256];
+  int           lookup_offered[256];
   int           key_count[logic [31:0]];
   int           outstanding = 0;
 
@@ -96,6 +97,16 @@ module mtt_tb_scoreboard
   int stall_cycles[$];
   int accept_cycles[$];
 
+  // first edge at which the lookup on offer was valid at the port
+  logic offer_open = 1'b0;
+  int   offer_first = 0;
+
+  // responses with the edges of their offer, acceptance and transfer
+  int record_latency = 0;
+  int latency_offered[$];
+  int latency_accepted[$];
+  int latency_transferred[$];
+
   logic armed = 1'b0;
   logic apb_armed = 1'b0;
   logic in_reset = 1'b0;
@@ -121,6 +132,7 @@ module mtt_tb_scoreboard
       lookup_live[i] = 1'b0;
       lookup_request[i] = '0;
       lookup_accept[i] = 0;
+      lookup_offered[i] = 0;
     end
     enable_time.push_back(0);
     enable_state.push_back(ENABLE_ON);
@@ -303,7 +315,7 @@ module mtt_tb_scoreboard
     reset_count++;
   endfunction
 
-  function automatic void on_lookup(logic [127:0] request);
+  function automatic void on_lookup(logic [127:0] request, int offered);
     logic [7:0] tag;
     logic [31:0] key;
     tag = request[127:120];
@@ -315,6 +327,7 @@ module mtt_tb_scoreboard
     lookup_live[tag] = 1'b1;
     lookup_request[tag] = request;
     lookup_accept[tag] = cycle;
+    lookup_offered[tag] = offered;
     key_count[key] = key_outstanding(key) + 1;
     outstanding++;
     lookups++;
@@ -330,6 +343,7 @@ module mtt_tb_scoreboard
     logic legal;
     int accept;
     int latency;
+    int port_latency;
     int live;
 
     tag = response[7:0];
@@ -373,11 +387,17 @@ module mtt_tb_scoreboard
     endcase
 
     latency = cycle - accept;
+    port_latency = cycle - lookup_offered[tag];
     if (measure_latency != 0) begin
       window_responses++;
-      if (latency > window_latency_max) begin
-        window_latency_max = latency;
+      if (port_latency > window_latency_max) begin
+        window_latency_max = port_latency;
       end
+    end
+    if (record_latency != 0) begin
+      latency_offered.push_back(lookup_offered[tag]);
+      latency_accepted.push_back(accept);
+      latency_transferred.push_back(cycle);
     end
     if (last_dirty < accept - CLEAN_HISTORY) begin
       clean_checked++;
@@ -482,6 +502,7 @@ module mtt_tb_scoreboard
         end
         last_dirty = cycle;
         previous_live = 1'b0;
+        offer_open = 1'b0;
       end else begin
         if (in_reset) begin
           in_reset = 1'b0;
@@ -523,8 +544,13 @@ module mtt_tb_scoreboard
           end
         end
 
+        if (lookup_valid && !offer_open) begin
+          offer_open = 1'b1;
+          offer_first = cycle;
+        end
         if (lookup_valid && lookup_ready) begin
-          on_lookup(lookup_data);
+          on_lookup(lookup_data, offer_first);
+          offer_open = 1'b0;
         end
         if (resp_valid && resp_ready) begin
           on_response(resp_data);

@@ -60,6 +60,7 @@ module mtt_tb_walker
   int hold_all = 0;
   int garbage = 0;
   int check_lines = 1;
+  int command_settle = COMMAND_SETTLE;
   logic hold_keys[logic [31:0]];
   logic [127:0] inject_words[$];
 
@@ -306,7 +307,7 @@ module mtt_tb_walker
     // a fill chosen between a command and its region write could mix two registrations, so fills for
     // that key wait out the write and no longer, since the fence may itself wait for them
     if (mtt_tb.scoreboard.window_open && mtt_tb.scoreboard.window_key == key
-        && cycle - mtt_tb.scoreboard.command_accept < COMMAND_SETTLE) begin
+        && cycle - mtt_tb.scoreboard.command_accept < command_settle) begin
       return 1'b0;
     end
     return 1'b1;
