@@ -87,6 +87,7 @@ module mtt_tb_scoreboard
   int lookups = 0;
   logic [127:0] last_response = '0;
   int last_dirty = -1000;
+  logic held_since_empty = 1'b0;
   int last_clean_accept = -1000;
   int clean_checked = 0;
   int clean_latency_max = 0;
@@ -399,7 +400,9 @@ module mtt_tb_scoreboard
       latency_accepted.push_back(accept);
       latency_transferred.push_back(cycle);
     end
-    if (last_dirty < accept - CLEAN_HISTORY) begin
+    // the latency bound covers a hit only if no response was held at the port since the queue was last
+    // empty, because a held response can stay queued for as long as lookups keep coming
+    if (last_dirty < accept - CLEAN_HISTORY && !held_since_empty) begin
       clean_checked++;
       if (latency > clean_latency_max) begin
         clean_latency_max = latency;
@@ -501,6 +504,7 @@ module mtt_tb_scoreboard
           in_reset = 1'b1;
         end
         last_dirty = cycle;
+        held_since_empty = 1'b0;
         previous_live = 1'b0;
         offer_open = 1'b0;
       end else begin
@@ -571,8 +575,13 @@ module mtt_tb_scoreboard
           end
         end
 
-        if (!resp_ready || miss_valid || fill_valid || cmd_valid || command_pending || mtt_tb.walker.outstanding != 0) begin
+        if (miss_valid || fill_valid || cmd_valid || command_pending || mtt_tb.walker.outstanding != 0) begin
           last_dirty = cycle;
+        end
+        if (!resp_valid) begin
+          held_since_empty = 1'b0;
+        end else if (!resp_ready) begin
+          held_since_empty = 1'b1;
         end
         if (record_stalls != 0 && lookup_valid) begin
           if (lookup_ready) begin
