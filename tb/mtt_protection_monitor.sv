@@ -42,6 +42,9 @@ module mtt_protection_monitor
   input logic sequencer_write_entry_valid,
   input logic [ENTRY_BITS-1:0] sequencer_write_entry,
   input logic fill_start,
+  input logic fill_held,
+  input logic [7:0] held_set,
+  input logic fill_dropped,
   input logic [7:0] presented_set,
   input logic [1:0] protected_ways,
   input logic [RECORDS-1:0] record_valid,
@@ -75,7 +78,6 @@ module mtt_protection_monitor
   int region_fill_accept[PROTECT_ENTRIES];
   logic miss_open[PROTECT_ENTRIES];
   logic [95:0] miss_word[PROTECT_ENTRIES];
-  int waiting_fill_accept[$];
   int protect_fills = 0;
   logic miss_staged = 1'b0;
   int miss_staged_row = 0;
@@ -86,10 +88,16 @@ module mtt_protection_monitor
   logic presented_valid = 1'b0;
   logic [7:0] presented_before = '0;
 
+  logic held_before = 1'b0;
+  logic hold_waiting = 1'b0;
+  int hold_since = 0;
+  logic [1:0] wait_free = '0;
+
   logic start_valid = 1'b0;
   int start_cycle = 0;
   logic [1:0] start_rule = '0;
   logic [1:0] start_reported = '0;
+  logic [1:0] start_free = '0;
 
   logic choice_valid = 1'b0;
   int choice_cycle = 0;
@@ -99,6 +107,7 @@ module mtt_protection_monitor
   logic [1:0] choice_protected = '0;
   logic [1:0] choice_reported = '0;
   logic [1:0] choice_start_rule = '0;
+  logic [1:0] choice_free = '0;
   string choice_reason[2];
 
   int judged = 0;
@@ -106,9 +115,10 @@ module mtt_protection_monitor
   int decisive = 0;
   int presented_checked = 0;
   int held_checked = 0;
-  int over_protected = 0;
-  int start_races = 0;
-  int gave_up = 0;
+  int retaken = 0;
+  int at_limit = 0;
+  int dropped = 0;
+  int dropped_free = 0;
   int requeue_set[$];
   int requeue_fill[$];
 
@@ -145,7 +155,8 @@ module mtt_protection_monitor
     miss_staged = 1'b0;
     start_valid = 1'b0;
     choice_valid = 1'b0;
-    waiting_fill_accept.delete();
+    held_before = 1'b0;
+    hold_waiting = 1'b0;
     requeue_set.delete();
     requeue_fill.delete();
   endfunction
@@ -247,30 +258,20 @@ module mtt_protection_monitor
     end
   endfunction
 
-  function automatic logic region_fill_behind(int accepted, int last);
-    foreach (waiting_fill_accept[i]) begin
-      if (waiting_fill_accept[i] > accepted && waiting_fill_accept[i] <= last) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   function automatic void note(string text);
-    if (over_protected + start_races <= NOTE_LIMIT) begin
+    if (retaken + dropped_free <= NOTE_LIMIT) begin
       $display("note %s at %0t ns (cycle %0d): region-way protection: %s", test_name, $time, cycle, text);
     end
   endfunction
 
-  // the start reads the protected ways that cover the rule of the cycle before it, and the choice those
-  // that cover the rule of the cycle before the read rows reach L2. A way that is protected only from
-  // after the start, or only by a record held past the rule, is a case that the specification admits,
-  // so it is counted and not failed.
+  // a held fill starts once the rule has left a way of its set free in some cycle of its wait, which the
+  // start reads one cycle late, or at the wait limit. The way is fixed then, an invalid one if the read finds
+  // one and otherwise one that was free, so a way that the rule protects again before the read is still
+  // taken. That case is counted and not failed.
   function automatic void judge_region_fill(int slot);
     int way;
     int other;
     int accepted;
-    logic behind;
     logic waited;
     logic both_valid;
     string where;
@@ -283,38 +284,27 @@ module mtt_protection_monitor
       return;
     end
     accepted = region_fill_accept[choice_entry];
-    behind = region_fill_behind(accepted, choice_start);
     waited = accepted >= 0 && choice_start - accepted >= REGION_FILL_BOUND;
     both_valid = region_way_valid[slot] && region_way_valid[other];
-    where = $sformatf("region fill of entry %0d (accepted at cycle %0d, %0s) wrote slot %0d (set %02h way %0d), started at cycle %0d on protected_ways %b with rule %b, chosen at cycle %0d with protected_ways %b and rule %b",
-                      choice_entry, accepted, behind ? "a region fill waiting behind it" : "none waiting behind it",
-                      slot, slot / 2, way, choice_start, start_reported, choice_start_rule, choice_cycle,
-                      choice_reported, choice_protected);
-    if (both_valid && choice_start_rule == 2'b11 && (behind || waited)) begin
-      gave_up++;
+    where = $sformatf("region fill of entry %0d (accepted at cycle %0d) wrote slot %0d (set %02h way %0d), started at cycle %0d on protected_ways %b with rule %b and ways %b free in its wait, chosen at cycle %0d with protected_ways %b and rule %b",
+                      choice_entry, accepted, slot, slot / 2, way, choice_start, start_reported, choice_start_rule,
+                      choice_free, choice_cycle, choice_reported, choice_protected);
+    if (both_valid && choice_free == 2'b00 && waited) begin
+      at_limit++;
     end
 
     if (region_way_valid[slot] && !region_way_valid[other]) begin
       report($sformatf("%s, a valid way, while way %0d was invalid", where, 1 - way));
-    end else if (both_valid && choice_start_rule == 2'b11 && !behind && !waited) begin
-      report($sformatf("%s, started while the rule protected both ways and the fill had neither a region fill waiting behind it nor waited %0d cycles. Way %0d:%s way %0d:%s",
+    end else if (both_valid && choice_free == 2'b00 && !waited) begin
+      report($sformatf("%s, started although the rule left neither way free in any cycle of its wait, before %0d cycles. Way %0d:%s way %0d:%s",
                        where, REGION_FILL_BOUND, way, choice_reason[way], 1 - way, choice_reason[1 - way]));
-    end else if (both_valid && choice_protected[way] && !choice_protected[1 - way] && !choice_reported[1 - way]) begin
-      report($sformatf("%s, a protected way, while way %0d was free and reported free. Way %0d:%s",
+    end else if (both_valid && !choice_free[way] && !waited) begin
+      report($sformatf("%s, a way that the rule protected in every cycle of its wait, while way %0d was free in some cycle. Way %0d:%s",
                        where, 1 - way, way, choice_reason[way]));
-    end else if (both_valid && choice_protected[way] && !choice_protected[1 - way]) begin
-      over_protected++;
-      note($sformatf("%s, a protected way, while a record held way %0d beyond the rule. Way %0d:%s",
-                     where, 1 - way, way, choice_reason[way]));
-    end else if (both_valid && choice_protected[way] && !behind && !waited) begin
-      start_races++;
-      note($sformatf("%s, after the rule came to protect both ways between the start and the choice. Way %0d:%s way %0d:%s",
-                     where, way, choice_reason[way], 1 - way, choice_reason[1 - way]));
-    end
-    for (int i = waiting_fill_accept.size() - 1; i >= 0; i--) begin
-      if (waiting_fill_accept[i] <= accepted) begin
-        waiting_fill_accept.delete(i);
-      end
+    end else if (both_valid && choice_protected[way] && !waited) begin
+      retaken++;
+      note($sformatf("%s, a way that was free in its wait and that the rule protected again by the choice. Way %0d:%s",
+                     where, way, choice_reason[way]));
     end
     choice_valid = 1'b0;
   endfunction
@@ -350,17 +340,11 @@ module mtt_protection_monitor
       end
 
       // region fills at the fill port
-      // a region fill that meets the acceptance rule for an entry that is not stale waits at the fill port
-      // until the engine takes it, which gives a held region fill its reason to stop waiting
       if (fill_valid && !fill_data[0]) begin
         if (fill_ready) begin
           entry = int'(fill_data[6:1]);
           region_fill_accept[entry] = cycle;
           set = int'(miss_word[entry][31:24]);
-          if (miss_open[entry] && miss_word[entry][0] == 1'b0 && fill_data[23:7] == miss_word[entry][23:7]
-              && !entry_stale[entry]) begin
-            waiting_fill_accept.push_back(cycle);
-          end
           if (miss_open[entry] && miss_word[entry][0] == 1'b0 && fill_data[23:7] == miss_word[entry][23:7]
               && requeue_open(set)) begin
             decisive++;
@@ -490,11 +474,42 @@ module mtt_protection_monitor
         end
       end
 
+      // ways that the rule left free in the held fill's wait, from its first cycle to its start
+      if (!fill_held) begin
+        hold_waiting = 1'b0;
+      end else if (!held_before) begin
+        hold_waiting = 1'b1;
+        hold_since = cycle;
+        wait_free = '0;
+      end else if (hold_waiting) begin
+        wait_free = wait_free | ~{protected_before[{held_set, 1'b1}], protected_before[{held_set, 1'b0}]};
+      end
+      held_before = fill_held;
+
+      // a region fill is dropped at the fill port only behind a held fill that waits on protection. A record
+      // held beyond the rule, or a free cycle that the engine does not read, can keep that wait going after
+      // the rule has left a way free, which is counted.
+      if (fill_dropped) begin
+        dropped++;
+        if (!hold_waiting) begin
+          report("a region fill was dropped at the fill port while no held region fill was waiting to start");
+        end else if (cycle - hold_since > REGION_FILL_BOUND + 2) begin
+          report($sformatf("a region fill was dropped at the fill port behind a fill held since cycle %0d, beyond the wait limit",
+                           hold_since));
+        end else if (wait_free != 2'b00) begin
+          dropped_free++;
+          note($sformatf("a region fill was dropped at the fill port behind a fill of set %02h held since cycle %0d, after the rule had left ways %b free",
+                         held_set, hold_since, wait_free));
+        end
+      end
+
       // a held region fill starts on the protected ways of its set
       if (fill_start) begin
         start_valid = 1'b1;
         start_cycle = cycle;
         start_reported = protected_ways;
+        start_free = wait_free;
+        hold_waiting = 1'b0;
         start_rule = '0;
         if (presented_valid && presented_before == presented_set) begin
           start_rule = {protected_before[{presented_set, 1'b1}], protected_before[{presented_set, 1'b0}]};
@@ -510,6 +525,7 @@ module mtt_protection_monitor
         choice_reported = protected_ways;
         choice_start = start_valid ? start_cycle : cycle;
         choice_start_rule = start_valid ? start_rule : 2'b00;
+        choice_free = start_valid ? start_free : 2'b11;
         start_valid = 1'b0;
         for (int w = 0; w < 2; w++) begin
           slot = int'({sequencer_set, 1'(w)});
@@ -531,8 +547,8 @@ module mtt_protection_monitor
     end
     $display("summary protection %s: %0d region fills judged, %0d lookups went round a list stale, %0d region fills arrived while such a lookup owed their set, %0d failures",
              test_name, judged, requeued, decisive, failures);
-    $display("summary protection %s: %0d cycles of the presented set checked, %0d protected slot-cycles checked for a record or entry, %0d fills gave up, notes: %0d chosen beside a way held beyond the rule, %0d chosen after both ways became protected between start and choice",
-             test_name, presented_checked, held_checked, gave_up, over_protected, start_races);
+    $display("summary protection %s: %0d cycles of the presented set checked, %0d protected slot-cycles checked for a record or entry, %0d fills started at the wait limit, %0d region fills dropped behind a waiting fill, notes: %0d dropped after the rule had left a way free, %0d took a way that the rule protected again before the choice",
+             test_name, presented_checked, held_checked, at_limit, dropped, dropped_free, retaken);
     if (failures != 0) begin
       $display("BENCH FAIL %s with %0d region-way protection failures", test_name, failures);
     end
@@ -575,6 +591,9 @@ bind mtt mtt_protection_monitor #(
   .sequencer_write_entry_valid(sequencer_write_entry_valid),
   .sequencer_write_entry(sequencer_write_entry),
   .fill_start(u_control.u_sequencer.start && u_control.u_sequencer.start_fill),
+  .fill_held(region_fill_held),
+  .held_set(u_control.fill_key[7:0]),
+  .fill_dropped(u_pending.u_fill.state == u_pending.u_fill.FILL_REGION && u_pending.u_fill.state_next == u_pending.u_fill.FILL_SLOT),
   .presented_set(broadcast_set),
   .protected_ways(protected_ways),
   .record_valid(u_pending.guard_valid),

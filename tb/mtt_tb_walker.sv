@@ -26,6 +26,8 @@ module mtt_tb_walker
   localparam int EVENT_MARGIN = 16;
   localparam int COMMAND_SETTLE = 32;
   localparam int STILL_OPEN = 32'h7FFF_FFFF;
+  localparam int REGION_WAIT_LIMIT = 1023;
+  localparam int MISS_QUIET = 4;
 
   typedef struct packed {
     logic        page;
@@ -36,10 +38,28 @@ module mtt_tb_walker
   } fill_record_t;
 
   typedef struct packed {
-    int entry_time;
-    int miss_time;
-    int fill_time;
+    logic droppable;
+    logic commanded;
+    int   entry_time;
+    int   miss_time;
+    int   fill_time;
   } line_record_t;
+
+  typedef struct packed {
+    logic [31:0] key;
+    int          entry_time;
+    int          miss_time;
+    int          fill_time;
+    int          next_fill;
+  } region_hold_t;
+
+  typedef struct packed {
+    logic [31:0] key;
+    int          fill_time;
+    logic [31:0] held_key;
+    int          held_fill;
+    int          deadline;
+  } drop_watch_t;
 
   logic        pending_valid[ENTRIES];
   logic [95:0] pending_word[ENTRIES];
@@ -69,6 +89,14 @@ module mtt_tb_walker
   int good_fills = 0;
   int bogus_fills = 0;
   int errors = 0;
+  int region_fills = 0;
+  int droppable_fills = 0;
+  int commanded_fills = 0;
+  int commanded_droppable = 0;
+  int excused_region_misses = 0;
+  logic print_counts = 1'b0;
+  int quiet_cycles = 0;
+  int quiet_start = -1000;
   int last_reset = -1000;
   int last_fill_time = -1000;
   int bogus_since_clear = 0;
@@ -92,8 +120,13 @@ module mtt_tb_walker
   logic [95:0] last_miss[logic [31:0]];
   int key_region_misses[logic [31:0]];
   int key_page_misses[logic [31:0]];
+  region_hold_t region_holds[$];
+  drop_watch_t drop_watches[$];
+  int key_command_end[logic [31:0]];
+  logic [31:0] open_command_key = '0;
 
   initial begin
+    print_counts = $test$plusargs("walker_counts");
     miss_ready = 1'b0;
     fill_valid = 1'b0;
     fill_data = '0;
@@ -200,6 +233,8 @@ module mtt_tb_walker
     command_ends[key[7:0]].push_back(STILL_OPEN);
     region_set_last_command[key[7:0]] = cycle;
     open_command_set = int'(key[7:0]);
+    open_command_key = key;
+    key_command_end[key] = STILL_OPEN;
   endfunction
 
   function automatic void note_fence();
@@ -212,7 +247,12 @@ module mtt_tb_walker
       command_ends[open_command_set][last] = cycle;
     end
     region_set_last_command[open_command_set] = cycle;
+    key_command_end[open_command_key] = cycle;
     open_command_set = -1;
+  endfunction
+
+  function automatic logic key_command_since(logic [31:0] key, int first);
+    return key_command_end.exists(key) && key_command_end[key] >= first;
   endfunction
 
   function automatic logic command_since(logic [7:0] region_set, int first);
@@ -357,6 +397,132 @@ module mtt_tb_walker
     return word;
   endfunction
 
+  // a region fill taken while an earlier one may still wait on protection in the engine can be dropped,
+  // and its key then misses the region again. The earlier fill stops counting once every lookup of its key
+  // from up to its miss is answered, since one of them waits in its entry, or once the wait limit has
+  // passed from the next fill taken, by which time the engine held it.
+  function automatic logic hold_settled(region_hold_t hold);
+    return (hold.next_fill != STILL_OPEN && cycle > hold.next_fill + REGION_WAIT_LIMIT + EVENT_MARGIN)
+           || mtt_tb.scoreboard.key_first_accept(hold.key) > hold.miss_time;
+  endfunction
+
+  function automatic void drop_hold(int index);
+    for (int i = drop_watches.size() - 1; i >= 0; i--) begin
+      if (drop_watches[i].held_key == region_holds[index].key
+          && drop_watches[i].held_fill == region_holds[index].fill_time) begin
+        drop_watches.delete(i);
+      end
+    end
+    region_holds.delete(index);
+  endfunction
+
+  // only outstanding lookups of the held fill's set protect its ways, and those of the held key that came
+  // after its miss wait in its entry and protect nothing, as does one from before
+  function automatic logic protector_outstanding(region_hold_t hold);
+    int early;
+    early = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      if (mtt_tb.scoreboard.lookup_live[tag] && mtt_tb.scoreboard.lookup_request[tag][7:0] == hold.key[7:0]) begin
+        if (mtt_tb.scoreboard.lookup_request[tag][31:0] != hold.key) begin
+          return 1'b1;
+        end
+        if (mtt_tb.scoreboard.lookup_accept[tag] <= hold.miss_time) begin
+          early++;
+        end
+      end
+    end
+    return early >= 2;
+  endfunction
+
+  // droppable at once, or once such a lookup is accepted before the next fill is taken
+  function automatic logic judge_region_fill(logic [31:0] key);
+    logic droppable;
+    drop_watch_t watch;
+    droppable = 1'b0;
+    for (int i = region_holds.size() - 1; i >= 0; i--) begin
+      if (hold_settled(region_holds[i])) begin
+        drop_hold(i);
+      end
+    end
+    foreach (region_holds[i]) begin
+      if (protector_outstanding(region_holds[i])) begin
+        droppable = 1'b1;
+      end
+    end
+    if (!droppable) begin
+      foreach (region_holds[i]) begin
+        watch.key = key;
+        watch.fill_time = cycle;
+        watch.held_key = region_holds[i].key;
+        watch.held_fill = region_holds[i].fill_time;
+        watch.deadline = region_holds[i].next_fill + REGION_WAIT_LIMIT + EVENT_MARGIN;
+        drop_watches.push_back(watch);
+      end
+    end
+    return droppable;
+  endfunction
+
+  function automatic void note_lookup(logic [31:0] key);
+    line_record_t line;
+    for (int i = drop_watches.size() - 1; i >= 0; i--) begin
+      if (cycle > drop_watches[i].deadline) begin
+        drop_watches.delete(i);
+      end else if (drop_watches[i].held_key[7:0] == key[7:0] && drop_watches[i].held_key != key) begin
+        if (region_key_fills.exists(drop_watches[i].key)) begin
+          line = region_key_fills[drop_watches[i].key];
+          if (line.fill_time == drop_watches[i].fill_time && !line.droppable) begin
+            line.droppable = 1'b1;
+            region_key_fills[drop_watches[i].key] = line;
+            droppable_fills++;
+            commanded_droppable += line.commanded ? 1 : 0;
+          end
+        end
+        drop_watches.delete(i);
+      end
+    end
+  endfunction
+
+  // a page miss made after the key's region miss finds the row that only the fill can have written, and a
+  // command on the key would have let it make another entry
+  function automatic void note_key_miss(logic [95:0] miss);
+    logic [31:0] key;
+    key = miss[55:24];
+    for (int i = region_holds.size() - 1; i >= 0; i--) begin
+      if (region_holds[i].key == key && !key_command_since(key, region_holds[i].entry_time)
+          && (!miss[0] || quiet_start > region_holds[i].miss_time)) begin
+        drop_hold(i);
+      end
+    end
+  endfunction
+
+  // a lookup accepted after the held key's miss reads the region before that key's row is written, so
+  // any answer to it other than DISABLED comes from the written row
+  function automatic void note_response(logic [7:0] tag, logic [2:0] status);
+    logic [31:0] key;
+    key = mtt_tb.scoreboard.lookup_request[tag][31:0];
+    for (int i = region_holds.size() - 1; i >= 0; i--) begin
+      if (region_holds[i].key == key && status != STATUS_DISABLED
+          && mtt_tb.scoreboard.lookup_accept[tag] > region_holds[i].miss_time
+          && !key_command_since(key, region_holds[i].entry_time)) begin
+        drop_hold(i);
+      end
+    end
+  endfunction
+
+  // a fill is dropped before the fill port takes the next one
+  function automatic void note_fill_taken();
+    foreach (region_holds[i]) begin
+      if (region_holds[i].next_fill == STILL_OPEN) begin
+        region_holds[i].next_fill = cycle;
+      end
+    end
+    foreach (drop_watches[i]) begin
+      if (drop_watches[i].deadline > cycle + EVENT_MARGIN) begin
+        drop_watches[i].deadline = cycle + EVENT_MARGIN;
+      end
+    end
+  endfunction
+
   function automatic void check_miss(logic [95:0] miss);
     logic [31:0] key;
     int index;
@@ -409,8 +575,12 @@ module mtt_tb_walker
       line = region_key_fills[key];
       if (line.miss_time > last_reset && region_set_last_fill[key[7:0]] == line.fill_time
           && !command_since(key[7:0], line.entry_time)) begin
-        report($sformatf("region miss %h for a key filled at cycle %0d with no region write to its set since",
-                         miss, line.fill_time));
+        if (line.droppable) begin
+          excused_region_misses++;
+        end else begin
+          report($sformatf("region miss %h for a key filled at cycle %0d with no region write to its set since, and no earlier region fill could still be held",
+                           miss, line.fill_time));
+        end
       end
     end
   endfunction
@@ -419,6 +589,7 @@ module mtt_tb_walker
     logic [95:0] miss;
     fill_record_t record;
     line_record_t line;
+    region_hold_t hold;
     miss = pending_word[index];
     record.page = miss[0];
     record.region_set = miss[31:24];
@@ -426,6 +597,8 @@ module mtt_tb_walker
     record.miss_time = pending_time[index];
     record.fill_time = cycle;
     fill_records.push_back(record);
+    line.droppable = 1'b0;
+    line.commanded = 1'b0;
     line.entry_time = pending_entry_time[index];
     line.miss_time = pending_time[index];
     line.fill_time = cycle;
@@ -433,11 +606,32 @@ module mtt_tb_walker
       line_fills[{miss[15:7], miss[23:16], miss[79:56]}] = line;
       page_set_last_fill[miss[63:56]] = cycle;
     end else begin
+      line.droppable = judge_region_fill(miss[55:24]);
+      line.commanded = command_since(miss[31:24], line.entry_time);
+      region_fills++;
+      droppable_fills += line.droppable ? 1 : 0;
+      commanded_fills += line.commanded ? 1 : 0;
+      commanded_droppable += (line.commanded && line.droppable) ? 1 : 0;
       region_key_fills[miss[55:24]] = line;
       region_set_last_fill[miss[31:24]] = cycle;
       region_fill_events[miss[31:24]].push_back(cycle);
+      hold.key = miss[55:24];
+      hold.entry_time = pending_entry_time[index];
+      hold.miss_time = pending_time[index];
+      hold.fill_time = cycle;
+      hold.next_fill = STILL_OPEN;
+      region_holds.push_back(hold);
     end
   endfunction
+
+  // the run's verdict is the last line that the sign-off bench reads, so these counts follow it only on request
+  final begin
+    if (print_counts) begin
+      $display("summary walker: %0d region fills, %0d droppable behind an earlier fill that may still be held, %0d held to the rule (%0d of them with no command on their set since their entry), %0d region misses excused as after a droppable fill",
+               region_fills, droppable_fills, region_fills - droppable_fills,
+               region_fills - droppable_fills - (commanded_fills - commanded_droppable), excused_region_misses);
+    end
+  end
 
   always @(posedge clk) begin
     logic miss_transfer;
@@ -451,6 +645,20 @@ module mtt_tb_walker
     miss_transfer = miss_valid && miss_ready;
     fill_transfer = fill_valid && fill_ready;
     made = 1'b0;
+
+    if (rst_n && garbage == 0 && mtt_tb.lookup_valid && mtt_tb.lookup_ready) begin
+      note_lookup(mtt_tb.lookup_data[31:0]);
+    end
+    if (rst_n && garbage == 0 && mtt_tb.resp_valid && mtt_tb.resp_ready) begin
+      note_response(mtt_tb.resp_data[7:0], mtt_tb.resp_data[10:8]);
+    end
+
+    // miss_valid can fall for a cycle or two between misses, so four low cycles show that every entry made
+    // before them has sent its miss
+    quiet_cycles = miss_valid ? 0 : quiet_cycles + 1;
+    if (quiet_cycles >= MISS_QUIET) begin
+      quiet_start = cycle - MISS_QUIET + 1;
+    end
 
     if (garbage != 0) begin
       random_state = random_step(random_state);
@@ -467,15 +675,21 @@ module mtt_tb_walker
       last_good_index = -1;
       inject_words.delete();
       last_reset = cycle;
+      if (open_command_set >= 0) begin
+        key_command_end[open_command_key] = cycle;
+      end
       open_command_set = -1;
       line_fills.delete();
       region_key_fills.delete();
+      region_holds.delete();
+      drop_watches.delete();
       clear_stale_records();
       fill_valid <= 1'b0;
       miss_ready <= 1'b0;
     end else begin
       if (fill_transfer) begin
         last_fill_time = cycle;
+        note_fill_taken();
         if (presenting_bogus) begin
           bogus_fills++;
           bogus_since_clear++;
@@ -504,6 +718,7 @@ module mtt_tb_walker
           outstanding += pending_valid[i] ? 1 : 0;
         end
         misses++;
+        note_key_miss(miss_data);
         if (!miss_data[0]) begin
           region_misses++;
           key_region_misses[miss_data[55:24]] = region_misses_of(miss_data[55:24]) + 1;
