@@ -619,16 +619,16 @@ A region fill that is taken writes its row with the generation incremented, unle
 valid in the set. It takes an invalid way of the set first. A valid way is protected while a page miss
 of its slot waits for its fill in a pending entry, and while the lookups that a region fill of that way
 or a page fill under its slot replayed have not all passed L6 without being marked stale. A lookup that
-waits on the overflow list protects nothing. That list is replayed only when an entry frees, which
-needs a fill, and a page fill can be waiting for a protection record, described below, so a record kept
-for such a lookup could wait for a fill that waits for it. While both ways are protected the fill
-waits, and its lookups with it, while commands go ahead. It starts once a way has been free of
-protection in any cycle of its wait, and it takes that way, or the way given by a free-running counter
-when both were free. It keeps that choice even if a page miss of the way's key protects the way again
-before the fill's read of the set returns. After 1,023 cycles of waiting it starts regardless and takes
-the counter's way. While the fill waits on protection, a region fill that the fill port takes behind it
-is dropped without being counted, and its lookups are replayed, miss the region and walk again. The
-outcome is given in section Ordering and collisions.
+waits on the overflow list protects nothing. That list is replayed only when an entry frees, which needs
+a fill, and a page fill can be waiting for a protection record, described below, so a record kept for
+such a lookup could wait for a fill that waits for it. While both ways are protected the fill waits, and
+its lookups with it, while commands go ahead. It starts once a way has been free of protection in a
+cycle of its wait in which no command holds the sequencer, and it takes that way, or the way given by a
+free-running counter when both were free. It keeps that choice even if a page miss of the way's key
+protects the way again before the fill's read of the set returns. After 1,023 cycles of waiting it
+starts regardless and takes the counter's way. While the fill waits on protection, a region fill that
+the fill port takes behind it is dropped without being counted, and its lookups are replayed, miss the
+region and walk again. The outcome is given in section Ordering and collisions.
 
 The replayed lookups are followed by five protection records, each of which holds one region slot. A
 region fill or a page fill that writes takes a record, and a record is released when the last lookup

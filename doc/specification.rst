@@ -355,15 +355,15 @@ behind its leaf gate.
 
 A region fill takes an invalid way first and otherwise the way that it chose at its start. While both
 ways of its set are protected, the fill waits in the invalidation engine's holding register and is not
-started, and commands go ahead of it. The engine remembers each way that it sees free of protection in
-any cycle of the wait, and the fill starts on such a way and chooses it, or chooses the victim counter's
-way when both were free. It takes the chosen way even if a page miss of that way's key protects it again
-before the fill's read of the set returns. The replaced key's page entries are marked stale by the
-write's broadcast, and its lookups miss the region and walk again. A key whose lookups keep a walk in
-flight therefore holds its way against a waiting fill only until the first cycle in which its
-protection lapses, which is when its last walk's replays have passed L6. After 1,023 cycles of waiting
-the fill starts regardless and takes the victim counter's way. It waits for a free record as well, and
-never gives that wait up.
+started, and commands go ahead of it. The engine remembers each way that it sees free of protection in a
+cycle of the wait in which no command holds the sequencer, and the fill starts on such a way and chooses
+it, or chooses the victim counter's way when both were free. It takes the chosen way even if a page miss
+of that way's key protects it again before the fill's read of the set returns. The replaced key's page
+entries are marked stale by the write's broadcast, and its lookups miss the region and walk again. A key
+whose lookups keep a walk in flight therefore holds its way against a waiting fill only until the first
+cycle in which its protection lapses, which is when its last walk's replays have passed L6. After 1,023
+cycles of waiting the fill starts regardless and takes the victim counter's way. It waits for a free
+record as well, and never gives that wait up.
 
 The fill port is free while the engine holds the region fill, but the held fill keeps one record for
 itself, so a page fill that writes, including one that would end the protection, waits at the fill port
