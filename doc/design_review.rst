@@ -30,7 +30,9 @@ the layout itself. The hold on the clock tree's buffers through timing repair wa
 way, which gave row C16. That review found that the resizer honours the hold for resizing, threshold
 voltage swaps, buffer removal and buffering, that no held flag reaches a saved database, and that the
 repair adds no cell on a clock net; it did not run the routing stage or the repair rounds, which the
-base outline's E28 then ran with the hold.
+base outline's E28 then ran with the hold. Rows W1 to W3 are faults found at the ports in the rule for
+stale fills and in their count, and the change made for W3 also fixes row K1. That change has not yet
+been reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -495,10 +497,12 @@ base outline's E28 then ran with the hold.
        started at 35,342 on the protected ways of the cycle before, and at its choice at 35,348 both
        ways were protected, so it evicted way 0 and marked three page entries stale.
      - minor
-     - Open, with row H1: no result is wrong, and the cost is walks again for one set. The fix
-       proposed is to drop the write of a page fill whose slot was broadcast between its check and
-       its L3 cycle, or to choose on the ways protected at the start.
-     - the monitor's count of choices with both ways protected and no give-up
+     - Fixed with row W3, which drops the write of a page fill whose slot is broadcast between its
+       check and its L3 cycle. A page fill now writes and takes a record only while its entry is open,
+       so its record continues the entry's protection and never starts one. A broadcast in the fill's
+       L4 or L5 cycle still leaves a record beyond the rule, and that record too starts no protection.
+     - ``make bench-protect``: in random_mix seeds 1 to 5 the monitor's count of choices beside a way
+       held beyond the rule went from 1 (seed 3) to 0; stale_counts (sub-case C)
    * - K2
      - The protection monitor judged only the outcome of each way choice, counted a way protected
        only after 16 cycles, and started a region fill's protection at its L6 pass. A copy of the RTL
@@ -624,3 +628,38 @@ base outline's E28 then ran with the hold.
        on E28 (the same gate, -25.2 ps at SS); sign-off port skew (S14: 45.5 ps). From C16's bare tree
        to E28 no clock buffer changed its threshold voltage: 37 were upsized in RVT, as the repair
        rounds' clock slew step does, and one other gate went from ICGx1 to ICGx2
+   * - W1
+     - Keys A and B are resident in one region set and each has a page walk outstanding, so both ways
+       are protected. The region fill of key C of the set is taken and held in the invalidation
+       engine, an invalidate of C is taken, and the walks of A and B end afterwards. The engine drops
+       the held fill once it runs, as the interface requires, but STALE_FILLS does not change,
+       because its only event was the fill port's check, which the fill had passed before the
+       broadcast.
+     - minor
+     - Fixed: the sequencer registers a pulse at the write grant of a fill that a broadcast matched
+       after the check, and STALE_FILLS adds it to the fill port's count. The counter takes both
+       events of a cycle and adds two when both drop a fill.
+     - stale_counts (sub-case A)
+   * - W2
+     - Key K is not resident and a way of its set is invalid. K's region fill is taken one cycle before
+       a reregister of K is taken. The command's broadcast marks the entry after the fill port's check,
+       and the engine drops the fill without a count, as in row W1.
+     - minor
+     - Fixed with row W1.
+     - stale_counts (sub-case B)
+   * - W3
+     - Key A is resident and its page P lies in a page set that holds eight valid lines of another key.
+       P's page miss is sent and the walker holds the fill. An invalidate of A is taken, and the page
+       fill is taken four or five edges before the command's fence word. The fill port decided the
+       write at its check, one cycle after the transfer, and nothing revisited it, so the fill was
+       written after the broadcast, evicted one of the eight lines, took a protection record and was
+       not counted. Translations stayed right, because the line carried the retired generation.
+     - serious
+     - Fixed: the fill port clears ``fill_write`` and counts the fill when a region write of the fill's
+       slot is in L0 in any cycle from the check to the cycle before the fill slot's L3 cycle, which
+       covers every broadcast before the page macros latch the fill. The decision reads registers
+       only, the L0 slot kind and the sequencer's set, way and write enable, and the macro write
+       enable, the record take and the record claims still read the ``fill_write`` flop. A dropped
+       page fill writes no line, takes no record and frees its entry at L6, which replays its lookups.
+     - stale_counts (sub-case C, the fill taken in each cycle from 7 to 13 after the command's
+       acceptance)

@@ -574,10 +574,11 @@ counted. DISABLED is not counted.
 
 A fill is accepted when its pending entry is valid, has sent its miss and has no fill yet, and its
 kind, slot and generation equal the miss's. Any other fill is dropped and counted in STALE_FILLS. A
-fill for a stale entry is dropped and counted as well, its waiting lookups are replayed and the entry
-is freed. A region fill whose key is already valid in its set is discarded without being counted, and
-its lookups are replayed. The fill echo carries no page number, so a second fill for one miss could be
-taken by a later miss of the same slot and generation. The walker must send exactly one fill per miss.
+fill for a stale entry, or one that a broadcast matches after it was taken and before it is written,
+is dropped and counted as well, its waiting lookups are replayed and the entry is freed. A region fill
+whose key is already valid in its set is discarded without being counted, and its lookups are
+replayed. The fill echo carries no page number, so a second fill for one miss could be taken by a
+later miss of the same slot and generation. The walker must send exactly one fill per miss.
 
 Commands and scans
 ------------------
@@ -717,8 +718,8 @@ Registers are 32-bit words at 12-bit byte addresses. Unlisted bits read as 0 and
      - STALE_FILLS
      - rw
      - 0
-     - Count of dropped fills (stale entry, free entry, echo mismatch, fill already taken), cleared by a
-       write
+     - Count of dropped fills (stale entry or a broadcast before the write, free entry, echo mismatch,
+       fill already taken), cleared by a write. Two fills dropped in one cycle count two.
 
 The counters saturate at 2^32 - 1. A write to STATUS or CONFIG is ignored and completes without error.
 An access to any other address, or to an address with bits 1:0 not 0, completes with ``apb_slverr`` =
@@ -777,9 +778,15 @@ row or macro slot.
      - A stale entry takes no merge. The miss allocates another entry or joins the overflow list.
    * - Fill and command
      - A fill for an entry that is stale-marked in the same cycle is stale. A fill that has been taken
-       but not yet written is dropped at the write when a broadcast matches it. A region fill in flight
-       for a key that a command names is dropped, whether or not the key is resident. Each such fill is
-       counted in STALE_FILLS and its lookups are replayed.
+       but not yet written is dropped at the write when a broadcast matches it. A page fill is written
+       on the seventh edge after its transfer at the earliest, and later while other slots or a wait for
+       a protection record hold it back. A command's broadcast comes at least two cycles before its
+       fence word is first presented. A page fill for a miss that names the region slot which a command
+       writes, with the generation from before that write, is therefore dropped when it is taken on the
+       eighth edge before the command's fence word or later. For one taken earlier either outcome can
+       occur, and a line written before the broadcast can no longer hit. A region fill in flight for a
+       key that a command names is dropped, whether or not the key is resident. Each such fill is
+       counted once in STALE_FILLS and its lookups are replayed.
    * - Fill and fill, one entry
      - The first fill that meets the acceptance rule is taken. Every later fill for the entry is
        dropped and counted.
@@ -798,11 +805,10 @@ row or macro slot.
        colliding, a lookup can wait for several walks of the other keys. A fill that gives up after
        1,023 cycles, or because another region fill waits behind it, may replace a protected way. A
        fill that started with a way free chooses its way some cycles later and replaces a protected
-       way when both are protected at the choice, which happens when a way becomes protected in
-       between, by a page miss of its key or by a page fill whose entry was marked stale after the
-       fill port checked it. In either case the page misses of the replaced key are marked stale, its
+       way when both are protected at the choice, which happens when a page miss of its key makes a
+       way protected in between. The page misses of the replaced key are then marked stale, its
        lookups miss the region and walk again, and no translation is wrong. The window between the
-       start and the choice is open (design review, rows H1 and K1).
+       start and the choice is open (design review, row H1).
    * - Command and command
      - Executed one at a time in arrival order. Fence words leave in command order.
    * - Command and region fill, one set or slot
@@ -834,7 +840,7 @@ row or macro slot.
      - One access per macro per cycle. The order, highest first, is the clear sweep, the blocking scan,
        the background scan slot, the sequencer, page fills, replays and new lookups.
    * - Counter write and increment, same core cycle
-     - The counter is left at the count of that cycle, 0 or 1.
+     - The counter is left at the count of that cycle, 0 or 1, and 0 to 2 for STALE_FILLS.
    * - Counter read and increment
      - The read returns the value before or after, and that order is free.
    * - CONTROL write and lookups

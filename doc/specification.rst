@@ -182,6 +182,26 @@ to the macros, is dropped, and its waiting lookups are replayed. The stale decis
 the macro write for this reason. The outcome of every collision is stated in the document mtt
 interface, section Ordering and collisions.
 
+The fill port checks a fill against its entry in the cycle after the transfer, and a broadcast of that
+cycle counts as a stale mark. A region fill that passes the check is judged again by the sequencer,
+which reads the entry's stale bit from its start to its write grant. A page fill that passes is written
+at the L4 edge of its fill slot, which is the seventh edge after the transfer at the earliest. A
+broadcast comes in the cycle after its region write is in L0 and marks the entry stale one edge later,
+so the fill port drops the page fill when a region write of the fill's slot is in L0 in any cycle from
+the check to the cycle before the fill slot's L3 cycle. That covers every broadcast up to the one in
+the L3 cycle itself. The decision is kept in the ``fill_write`` register, which feeds the macro write
+enable, the record take and the record claims, and it is computed from registers alone: the L0 slot
+kind and the sequencer's ``sequencer_set``, ``sequencer_write_way`` and ``sequencer_write_enable``. The
+broadcast compare therefore stays off the write enable and out of the table's loop. A dropped page fill
+still takes its fill slot, which frees the entry at L6 and replays its lookups, but it writes no line
+and takes no record. A broadcast in the fill slot's L4 cycle or later finds the line written, and the
+line cannot hit, because the region write behind that broadcast has retired its generation.
+
+Each dropped fill is counted once in STALE_FILLS. The fill port counts a fill that it drops at the
+check and a page fill that it drops after the check, and the sequencer counts a region fill that it
+drops at its write grant because a broadcast matched it after the check. The sequencer's count is a
+register of its own, and the counter adds both counts of one cycle.
+
 The match result drives only a few flops in its own cycle: the allocate and overflow flags of a
 staging register that copies the miss, and a one-hot record of the entry that the miss merged into.
 Everything else takes the miss on the next edge from the staging register. An allocated entry then
@@ -357,24 +377,24 @@ least one key completes in every round, and a lookup completes within a number o
 that grows with the number of keys that collide in its set.
 
 A record can protect a slot for longer than the rule requires in two cases. A stale lookup of the slot
-that the fill did not replay, such as a new lookup of the same key, can become its tail, and a page
-fill whose entry is marked stale after the fill port has checked it still writes and takes a record.
-Both end once the record's tail has passed L6 unmarked. Neither can hold a region fill back beyond its
-bound, since the fill gives up after 1,023 cycles or when another region fill waits behind it,
-whatever protects the ways.
+that the fill did not replay, such as a new lookup of the same key, can become its tail. A page fill
+that a broadcast matches while its slot is in L4 or L5 has already written its line and keeps its
+record, although the stale mark of its entry ends the rule's protection. Both end once the record's
+tail has passed L6 unmarked. Neither can hold a region fill back beyond its bound, since the fill gives
+up after 1,023 cycles or when another region fill waits behind it, whatever protects the ways.
 
 A region fill starts on the protected ways registered in the cycle before its start, but it chooses its
 way when the rows that it read reach L2, some cycles later. When both ways are protected at the choice
 it replaces the way opposite the victim counter, whether or not it has given up waiting. A way can
-become protected between the start and the choice, by a page entry that a lookup of its key allocates,
-or by the record of a page fill whose entry was marked stale after the fill port's check, which is the
-second case above. The fill then replaces a protected way without having given up, and that can be the
-way that the rule protected at the start. The page entries of the replaced key are marked stale, so
+become protected between the start and the choice by a page entry that a lookup of its key allocates.
+The fill then replaces a protected way without having given up, and that can be the way that the rule
+protected at the start. The page entries of the replaced key are marked stale, so
 their walks are lost and their fills dropped, and its lookups miss the region and walk again. No lookup
 returns a wrong translation, because the write increments the slot's generation and broadcasts the slot
 like every region write. Such a replacement cuts short a walk that the round argument above assumes a
 waiting fill leaves alone, so it can add rounds for the replaced key. The window is open (design
-review, rows H1 and K1).
+review, row H1). A page fill's record never makes a way protected anew in this window, because the
+fill writes only while its entry is open, and the entry protects the way until the record is taken.
 
 A protection by the page entries alone leaves a window open (design review, row F2). A page entry is
 freed when the slot of its fill passes L6, before the lookups that the fill replays read the region

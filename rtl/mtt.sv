@@ -164,6 +164,7 @@ module mtt
   logic count_not_present;
   logic count_parity;
   logic count_stale_fill;
+  logic count_stale_held_fill;
 
   // port outputs before the reset gate
   logic lookup_ready_q;
@@ -276,6 +277,9 @@ module mtt
     .broadcast_way(broadcast_way),
     .broadcast_slot_valid(broadcast_slot_valid),
     .broadcast_key(broadcast_key),
+    .sequencer_set(sequencer_set),
+    .sequencer_write_way(sequencer_write_way),
+    .sequencer_write_enable(sequencer_write_enable),
     .fill_slot_request(fill_slot_request),
     .fill_slot_grant(fill_slot_grant),
     .fill_slot_entry(fill_slot_entry),
@@ -353,6 +357,7 @@ module mtt
     .protected_ways(protected_ways),
     .record_room(record_room),
     .region_fill_held(region_fill_held),
+    .count_stale_held_fill(count_stale_held_fill),
     .broadcast_valid(broadcast_valid),
     .broadcast_set(broadcast_set),
     .broadcast_way(broadcast_way),
@@ -393,6 +398,7 @@ module mtt
     .count_not_present(count_not_present),
     .count_parity(count_parity),
     .count_stale_fill(count_stale_fill),
+    .count_stale_held_fill(count_stale_held_fill),
     .lookup_enable(lookup_enable),
     .scan_enable(scan_enable),
     .parity_enable(parity_enable)

@@ -52,6 +52,7 @@ module mtt_control
   input  logic [1:0] protected_ways,
   input  logic record_room,
   output logic region_fill_held,
+  output logic count_stale_held_fill,
 
   output logic broadcast_valid,
   output logic [7:0] broadcast_set,
@@ -312,6 +313,7 @@ module mtt_control
     .command_broadcast(command_broadcast),
     .command_taken(command_taken),
     .fill_done(fill_done),
+    .stale_fill_dropped(count_stale_held_fill),
     .dead_add(dead_add),
     .dead_add_slot(dead_add_slot),
     .dead_add_generation(dead_add_generation),

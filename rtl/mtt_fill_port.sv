@@ -22,6 +22,8 @@ module mtt_fill_port
 
   input  logic [2:0] write_stage_kind,
   input  logic [ENTRY_BITS-1:0] write_stage_entry,
+  input  logic region_write,
+  input  logic [8:0] region_write_slot,
 
   output logic fill_slot_request,
   input  logic fill_slot_grant,
@@ -131,6 +133,16 @@ module mtt_fill_port
     endcase
   end
 
+  // stale decision up to the write
+  // a page fill is dropped when a region write of its slot is in L0 from its check to the cycle before its
+  // L3 cycle, because the broadcast of that write comes before the page macros latch the fill. The region
+  // write signals are registers, so the compare stays off the macro write enable.
+  logic slot_rewritten;
+  logic in_transit;
+
+  assign slot_rewritten = region_write && region_write_slot == echo_slot && echo_kind == MISS_PAGE;
+  assign in_transit = state == FILL_SLOT || (state == FILL_FLIGHT && write_stage_kind != SLOT_PFILL);
+
   // check is its own flop, the state decode being too slow for the entry read behind it
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -143,9 +155,11 @@ module mtt_fill_port
       state <= state_next;
       check <= state_next == FILL_CHECK;
       fill_ready <= block_ready && state_next == FILL_IDLE;
-      count_stale_fill <= check & (~accept | read_stale);
+      count_stale_fill <= check ? (~accept | read_stale | slot_rewritten) : (in_transit & fill_write & slot_rewritten);
       if (check)
-        fill_write <= ~read_stale & (echo_kind == MISS_PAGE);
+        fill_write <= ~read_stale & ~slot_rewritten & (echo_kind == MISS_PAGE);
+      else if (in_transit & slot_rewritten)
+        fill_write <= 1'b0;
     end
   end
 

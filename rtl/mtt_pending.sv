@@ -37,6 +37,10 @@ module mtt_pending
   input  logic broadcast_slot_valid,
   input  logic [31:0] broadcast_key,
 
+  input  logic [7:0] sequencer_set,
+  input  logic sequencer_write_way,
+  input  logic sequencer_write_enable,
+
   output logic fill_slot_request,
   input  logic fill_slot_grant,
   output logic [ENTRY_BITS-1:0] fill_slot_entry,
@@ -226,6 +230,8 @@ module mtt_pending
     .take_fill(take_fill),
     .write_stage_kind(stage_kind[3]),
     .write_stage_entry(stage_aux[3][ENTRY_BITS-1:0]),
+    .region_write(stage_kind[0] == SLOT_RWRITE && sequencer_write_enable),
+    .region_write_slot({sequencer_set, sequencer_write_way}),
     .fill_slot_request(fill_port_slot_request),
     .fill_slot_grant(fill_slot_grant),
     .fill_slot_entry(fill_slot_entry),

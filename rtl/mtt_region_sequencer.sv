@@ -45,6 +45,7 @@ module mtt_region_sequencer
 
   output logic command_taken,
   output logic fill_done,
+  output logic stale_fill_dropped,
   output logic dead_add,
   output logic [8:0] dead_add_slot,
   output logic [7:0] dead_add_generation,
@@ -353,6 +354,15 @@ module mtt_region_sequencer
   assign dead_add_slot = {sequencer_set, sequencer_write_way};
   assign dead_add_generation = decided_dead_generation;
   assign busy = (state != SEQUENCER_IDLE) | broadcast_valid;
+
+  // stale fill count
+  // a broadcast that matched the fill after the fill port's check has dropped it by its write grant
+  always_ff @(posedge clk) begin
+    if (reset)
+      stale_fill_dropped <= 1'b0;
+    else
+      stale_fill_dropped <= write_granted & operation_is_fill & stale_now;
+  end
 
   // invariants
   assert property (@(posedge clk) disable iff (reset || !reset_seen) !(sequencer_read_request & sequencer_write_request));

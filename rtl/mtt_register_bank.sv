@@ -20,6 +20,7 @@ module mtt_register_bank #(
   input  logic count_not_present,
   input  logic count_parity,
   input  logic count_stale_fill,
+  input  logic count_stale_held_fill,
 
   output logic lookup_enable,
   output logic scan_enable,
@@ -169,10 +170,13 @@ module mtt_register_bank #(
     .count(parity_faults)
   );
 
-  mtt_fault_counter u_stale_fills (
+  // the fill port and the invalidation engine can each drop a fill in one cycle
+  mtt_fault_counter #(
+    .EVENTS(2)
+  ) u_stale_fills (
     .clk(clk),
     .reset(reset),
-    .event_pulse(count_stale_fill),
+    .event_pulse({count_stale_held_fill, count_stale_fill}),
     .clear(counter_clear[4]),
     .count(stale_fills)
   );
