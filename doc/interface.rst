@@ -577,10 +577,11 @@ counted. DISABLED is not counted.
 
 A fill is accepted when its pending entry is valid, has sent its miss and has no fill yet, and its
 kind, slot and generation equal the miss's. Any other fill is dropped and counted in STALE_FILLS. A
-fill for a stale entry is dropped and counted as well, its waiting lookups are replayed and the entry
-is freed. A region fill whose key is already valid in its set is discarded without being counted, and
-its lookups are replayed. The fill echo carries no page number, so a second fill for one miss could be
-taken by a later miss of the same slot and generation. The walker must send exactly one fill per miss.
+fill for a stale entry, or one that a broadcast matches after it was taken and before it is written,
+is dropped and counted as well, its waiting lookups are replayed and the entry is freed. A region fill
+whose key is already valid in its set is discarded without being counted, and its lookups are
+replayed. The fill echo carries no page number, so a second fill for one miss could be taken by a
+later miss of the same slot and generation. The walker must send exactly one fill per miss.
 
 Commands and scans
 ------------------
@@ -722,8 +723,8 @@ Registers are 32-bit words at 12-bit byte addresses. Unlisted bits read as 0 and
      - STALE_FILLS
      - rw
      - 0
-     - Count of dropped fills (stale entry, free entry, echo mismatch, fill already taken), cleared by a
-       write
+     - Count of dropped fills (stale entry or a broadcast before the write, free entry, echo mismatch,
+       fill already taken), cleared by a write. Two fills dropped in one cycle count two.
 
 The counters saturate at 2^32 - 1. A write to STATUS or CONFIG is ignored and completes without error.
 An access to any other address, or to an address with bits 1:0 not 0, completes with ``apb_slverr`` =
@@ -784,9 +785,15 @@ row or macro slot.
      - A stale entry takes no merge. The miss allocates another entry or joins the overflow list.
    * - Fill and command
      - A fill for an entry that is stale-marked in the same cycle is stale. A fill that has been taken
-       but not yet written is dropped at the write when a broadcast matches it. A region fill in flight
-       for a key that a command names is dropped, whether or not the key is resident. Each such fill is
-       counted in STALE_FILLS and its lookups are replayed.
+       but not yet written is dropped at the write when a broadcast matches it. A page fill is written
+       on the seventh edge after its transfer at the earliest, and later while other slots or a wait for
+       a protection record hold it back. A command's broadcast comes at least two cycles before its
+       fence word is first presented. A page fill for a miss that names the region slot which a command
+       writes, with the generation from before that write, is therefore dropped when it is taken on the
+       eighth edge before the command's fence word or later. For one taken earlier either outcome can
+       occur, and a line written before the broadcast can no longer hit. A region fill in flight for a
+       key that a command names is dropped, whether or not the key is resident. Each such fill is
+       counted once in STALE_FILLS and its lookups are replayed.
    * - Fill and fill, one entry
      - The first fill that meets the acceptance rule is taken. Every later fill for the entry is
        dropped and counted.
@@ -839,7 +846,7 @@ row or macro slot.
      - One access per macro per cycle. The order, highest first, is the clear sweep, the blocking scan,
        the background scan slot, the sequencer, page fills, replays and new lookups.
    * - Counter write and increment, same core cycle
-     - The counter is left at the count of that cycle, 0 or 1.
+     - The counter is left at the count of that cycle, 0 or 1, and 0 to 2 for STALE_FILLS.
    * - Counter read and increment
      - The read returns the value before or after, and that order is free.
    * - CONTROL write and lookups

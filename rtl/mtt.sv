@@ -165,6 +165,7 @@ module mtt
   logic count_not_present;
   logic count_parity;
   logic count_stale_fill;
+  logic count_stale_held_fill;
 
   // port outputs before the reset gate
   logic lookup_ready_q;
@@ -277,6 +278,9 @@ module mtt
     .broadcast_way(broadcast_way),
     .broadcast_slot_valid(broadcast_slot_valid),
     .broadcast_key(broadcast_key),
+    .sequencer_set(sequencer_set),
+    .sequencer_write_way(sequencer_write_way),
+    .sequencer_write_enable(sequencer_write_enable),
     .fill_slot_request(fill_slot_request),
     .fill_slot_grant(fill_slot_grant),
     .fill_slot_entry(fill_slot_entry),
@@ -356,6 +360,7 @@ module mtt
     .record_room(record_room),
     .region_fill_held(region_fill_held),
     .region_fill_blocked(region_fill_blocked),
+    .count_stale_held_fill(count_stale_held_fill),
     .broadcast_valid(broadcast_valid),
     .broadcast_set(broadcast_set),
     .broadcast_way(broadcast_way),
@@ -396,6 +401,7 @@ module mtt
     .count_not_present(count_not_present),
     .count_parity(count_parity),
     .count_stale_fill(count_stale_fill),
+    .count_stale_held_fill(count_stale_held_fill),
     .lookup_enable(lookup_enable),
     .scan_enable(scan_enable),
     .parity_enable(parity_enable)
