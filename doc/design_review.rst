@@ -186,8 +186,8 @@ been reviewed in the same way.
      - serious
      - A valid way is protected while a page entry of its slot waits or the lookups replayed after its
        own region fill have not passed L6. A region fill takes an invalid way, then an unprotected one,
-       and waits while both are protected, until another region fill waits behind it or 1,023 cycles
-       have passed.
+       and waits while both are protected, until 1,023 cycles have passed. The give-up on a region fill
+       waiting behind it, which this fix first had, was replaced by row P1.
      - case6 directed test
    * - F1
      - Found by the message model. A refill records the dead pair of slot 0 at generation 1, and three
