@@ -14,6 +14,7 @@ module mtt_fill_port
   input  logic read_valid,
   input  logic read_kind,
   input  logic read_stale,
+  input  logic checked_stale,
   input  logic read_sent,
   input  logic read_taken,
   input  logic [40:0] read_match_key,
@@ -143,9 +144,13 @@ module mtt_fill_port
   // write signals are registers, so the compare stays off the macro write enable.
   logic slot_rewritten;
   logic in_transit;
+  logic region_dropped;
 
   assign slot_rewritten = region_write && region_write_slot == echo_slot && echo_kind == MISS_PAGE;
   assign in_transit = state == FILL_SLOT || (state == FILL_FLIGHT && write_stage_kind != SLOT_PFILL);
+
+  // a region fill dropped behind a waiting one is counted when a command has marked its entry since the check
+  assign region_dropped = state == FILL_REGION && !region_fill_ready && region_fill_blocked;
 
   // check is its own flop, the state decode being too slow for the entry read behind it
   always_ff @(posedge clk) begin
@@ -159,7 +164,7 @@ module mtt_fill_port
       state <= state_next;
       check <= state_next == FILL_CHECK;
       fill_ready <= block_ready && state_next == FILL_IDLE;
-      count_stale_fill <= check ? (~accept | read_stale | slot_rewritten) : (in_transit & fill_write & slot_rewritten);
+      count_stale_fill <= check ? (~accept | read_stale | slot_rewritten) : ((in_transit & fill_write & slot_rewritten) | (region_dropped & checked_stale));
       if (check)
         fill_write <= ~read_stale & ~slot_rewritten & (echo_kind == MISS_PAGE);
       else if (in_transit & slot_rewritten)

@@ -125,6 +125,7 @@ module mtt_pending
   logic read_valid;
   logic read_kind;
   logic read_stale;
+  logic checked_stale;
   logic read_sent;
   logic read_taken;
   logic [40:0] read_match_key;
@@ -173,6 +174,7 @@ module mtt_pending
     .read_valid(read_valid),
     .read_kind(read_kind),
     .read_stale(read_stale),
+    .checked_stale(checked_stale),
     .read_sent(read_sent),
     .read_taken(read_taken),
     .read_match_key(read_match_key),
@@ -224,6 +226,7 @@ module mtt_pending
     .read_valid(read_valid),
     .read_kind(read_kind),
     .read_stale(read_stale),
+    .checked_stale(checked_stale),
     .read_sent(read_sent),
     .read_taken(read_taken),
     .read_match_key(read_match_key),

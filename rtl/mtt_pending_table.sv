@@ -30,6 +30,7 @@ module mtt_pending_table
   output logic read_valid,
   output logic read_kind,
   output logic read_stale,
+  output logic checked_stale,
   output logic read_sent,
   output logic read_taken,
   output logic [40:0] read_match_key,
@@ -295,6 +296,7 @@ module mtt_pending_table
   assign read_valid = |(read_onehot & entry_valid);
   assign read_kind = read_staged ? staged_kind : |(read_onehot & entry_kind);
   assign read_stale = |(read_onehot & (entry_stale | broadcast_hit));
+  assign checked_stale = |(entry_decode(check_entry) & (entry_stale | broadcast_hit));
   assign read_sent = |(read_onehot & entry_sent);
   assign read_taken = |(read_onehot & entry_taken);
 
