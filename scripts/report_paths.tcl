@@ -24,8 +24,8 @@ set groups {
   {"protection record registers" {u_pending.guard_*} data}
   {"clock gates of the protection records" {u_pending.guard_*} gate}
   {"L0 plan registers and lookup_ready" {fill_slot_grant_reg replay_grant_reg scan_grant_reg
-    sequencer_read_grant_reg sequencer_write_grant_reg u_pipe.u_accept.lookup_offer_reg
-    u_pipe.u_accept.plan_sweep_reg lookup_ready_q_reg} data}
+    sequencer_read_grant_reg sequencer_write_grant_reg u_pipe.u_accept.plan_sweep_reg
+    lookup_ready_q_reg} data}
 }
 
 proc mtt_gate_of {clock_pin} {
@@ -54,6 +54,11 @@ proc mtt_gate_of {clock_pin} {
 set lines [list [format "%-42s %6s %10s  %s" group pins "worst ps" "worst endpoint"]]
 foreach group $groups {
   lassign $group label patterns kind
+  foreach pattern $patterns {
+    if {[llength [get_cells -quiet $pattern]] == 0} {
+      utl::error FLW 121 "$label: nothing matches $pattern"
+    }
+  }
   set cells [get_cells -quiet $patterns]
   set cells [lmap cell $cells {expr {[llength [get_pins -quiet [get_full_name $cell]/CLK]] > 0 ? $cell : [continue]}}]
   if {[llength $cells] == 0} {
