@@ -3141,6 +3141,8 @@ module mtt_tb;
 
   localparam int STALE_PAGE_FIRST = 7;
   localparam int STALE_PAGE_LAST = 13;
+  localparam int STALE_COMMAND_FIRST = -1;
+  localparam int STALE_COMMAND_LAST = 15;
 
   task automatic read_stale_fills(output int count);
     logic [31:0] data;
@@ -3362,6 +3364,171 @@ module mtt_tb;
              stale_before, stale_after);
   endtask
 
+  // page walks of two resident keys protect both ways of the set, so the region fill of a third key waits in
+  // the engine, and the region fill of a fourth key that the port takes behind it is dropped
+  task automatic stale_dropped_region(int trial, int gap, logic with_command, logic [3:0] opcode,
+                                      int command_offset, output int command_after, output int port_busy);
+    logic [31:0] first_key;
+    logic [31:0] second_key;
+    logic [31:0] held_key;
+    logic [31:0] behind_key;
+    logic [127:0] response;
+    logic [8:0] first_slot;
+    logic [8:0] second_slot;
+    logic [7:0] set;
+    registration_t registration;
+    int held_entry;
+    int behind_entry;
+    int held_taken;
+    int behind_taken;
+    int port_free;
+    int start;
+    int settle;
+    int commands_before;
+    int fences_before;
+    int accepted;
+    int region_misses_before;
+    int walks;
+    int stale_before;
+    int stale_after;
+    int added;
+    logic held_waiting;
+    logic behind_waiting;
+    string command_text;
+    set = 8'hE0 + 8'(trial);
+    first_key = 32'h9A00_0000 | 32'(set);
+    second_key = 32'h9B00_0000 | 32'(set);
+    held_key = 32'h9C00_0000 | 32'(set);
+    behind_key = 32'h9D00_0000 | 32'(set);
+    define(first_key, make_registration(1'b1, 52'h68_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(second_key, make_registration(1'b1, 52'h69_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(held_key, make_registration(1'b1, 52'h6A_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    define(behind_key, make_registration(1'b1, 52'h6B_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    walker.set_latency(2, 6);
+    wait_dead_list_empty();
+    lookup_serial(first_key, page_of(first_key, 1) + 64'h40, 24'd8, response);
+    lookup_serial(second_key, page_of(second_key, 1) + 64'h40, 24'd8, response);
+    first_slot = walker.last_miss.exists(first_key) ? walker.last_miss[first_key][15:7] : 9'h1FF;
+    second_slot = walker.last_miss.exists(second_key) ? walker.last_miss[second_key][15:7] : 9'h1FF;
+    if (first_slot[8:1] != set || second_slot[8:1] != set || first_slot == second_slot) begin
+      report($sformatf("stale_counts: keys %h and %h took slots %0d and %0d, not both ways of set %02h", first_key,
+                       second_key, first_slot, second_slot, set));
+    end
+
+    // page walks of both resident keys held, and the region walks of the other two
+    walker.hold_key(first_key);
+    walker.hold_key(second_key);
+    walker.hold_key(held_key);
+    walker.hold_key(behind_key);
+    lookups.push(first_key, page_of(first_key, 5) + 64'h40, 24'd8);
+    lookups.push(second_key, page_of(second_key, 5) + 64'h40, 24'd8);
+    lookups.push(held_key, page_of(held_key, 2) + 64'h40, 24'd8);
+    lookups.push(behind_key, page_of(behind_key, 2) + 64'h40, 24'd8);
+    wait_walks(first_key, 1, 1);
+    wait_walks(second_key, 1, 1);
+    wait_walks(held_key, 0, 1);
+    wait_walks(behind_key, 0, 1);
+    held_entry = walker.find_entry(held_key, 0, 24'd0);
+    behind_entry = walker.find_entry(behind_key, 0, 24'd0);
+    read_stale_fills(stale_before);
+    region_misses_before = walker.region_misses_of(behind_key);
+
+    // both region fills released, and the command placed around the second
+    settle = walker.command_settle;
+    walker.command_settle = 0;
+    commands_before = scoreboard.commands;
+    fences_before = scoreboard.fences;
+    start = cycle + 8;
+    walker.schedule(held_entry, start);
+    walker.schedule(behind_entry, start + gap);
+    if (with_command) begin
+      registration = scoreboard.current_registration(behind_key);
+      registration.base = registration.base + 52'h400;
+      void'(host.send(opcode, behind_key, registration, start + gap + command_offset));
+    end
+    walker.release_key(held_key);
+    walker.release_key(behind_key);
+    wait_fill_taken(held_entry, 1'b0, 200, held_taken);
+    wait_fill_taken(behind_entry, 1'b0, 200, behind_taken);
+
+    // the fourth key's next region walk is held until the first fill has been written, since it would be
+    // dropped as well
+    walker.hold_key(behind_key);
+    @(negedge clk);
+    port_free = -1;
+    while (port_free < 0 && cycle - behind_taken < 100) begin
+      if (fill_ready) begin
+        port_free = cycle;
+      end else begin
+        @(negedge clk);
+      end
+    end
+    accepted = -1;
+    if (with_command) begin
+      while (scoreboard.commands == commands_before && cycle - start < 200) begin
+        @(negedge clk);
+      end
+      if (scoreboard.commands != commands_before) begin
+        accepted = scoreboard.command_accept;
+      end
+      wait_fence(fences_before, 4000);
+    end
+    walker.command_settle = settle;
+    while (walker.region_misses_of(behind_key) == region_misses_before && cycle - behind_taken < 400) begin
+      @(negedge clk);
+    end
+    held_waiting = scoreboard.key_outstanding(held_key) != 0;
+    behind_waiting = scoreboard.key_outstanding(behind_key) != 0;
+
+    // the page walks end, the first fill is written, and only then is the fourth key walked again
+    walker.release_key(first_key);
+    walker.release_key(second_key);
+    wait_key_done(held_key);
+    walker.release_key(behind_key);
+    drain("stale_counts region fill behind a held one");
+    read_stale_fills(stale_after);
+    walks = walker.region_misses_of(behind_key) - region_misses_before;
+
+    command_text = "no command";
+    if (with_command) begin
+      command_text = "a reregister";
+      if (opcode == OPCODE_INVALIDATE) begin
+        command_text = "an invalidate";
+      end
+      command_text = $sformatf("%s of its key taken %0d cycles after it", command_text, accepted - behind_taken);
+    end
+    if (held_taken < 0 || behind_taken < 0 || port_free < 0 || (with_command && accepted < 0)) begin
+      report($sformatf("stale_counts: set %02h, region fills taken at cycles %0d and %0d, port ready again at %0d, command taken at %0d",
+                       set, held_taken, behind_taken, port_free, accepted));
+    end
+    if (!held_waiting || !behind_waiting) begin
+      report($sformatf("stale_counts: set %02h, keys %h and %h had %0d and %0d lookups waiting when the second walked its region again, expected both waiting",
+                       set, held_key, behind_key, scoreboard.key_outstanding(held_key),
+                       scoreboard.key_outstanding(behind_key)));
+    end
+    command_after = accepted - behind_taken;
+    port_busy = port_free - behind_taken;
+    added = stale_after - stale_before;
+    if (!with_command && (added != 0 || walks != 1)) begin
+      report($sformatf("stale_counts: STALE_FILLS went from %0d to %0d and key %h walked its region %0d more times around a region fill dropped behind a held one with no command on its key, expected no change and one walk",
+                       stale_before, stale_after, behind_key, walks));
+    end
+
+    // a command taken after the transfer can find the fill already dropped behind the held one, which the
+    // ports do not show, so the count may then stay unchanged. The command can also mark the entry of the
+    // key's next walk, whose fill is then counted and walked once more, but it never counts both.
+    if (with_command && command_after <= 0 && (added != 1 || walks != 1)) begin
+      report($sformatf("stale_counts: STALE_FILLS went from %0d to %0d and key %h walked its region %0d more times around a region fill taken behind a held one with %s, expected one more and one walk",
+                       stale_before, stale_after, behind_key, walks, command_text));
+    end
+    if (with_command && command_after > 0 && (added < walks - 1 || added > 1 || walks < 1 || walks > 2)) begin
+      report($sformatf("stale_counts: STALE_FILLS went from %0d to %0d and key %h walked its region %0d more times around a region fill taken behind a held one with %s, expected at most one more, and one more for a second walk",
+                       stale_before, stale_after, behind_key, walks, command_text));
+    end
+    $display("stale_counts: set %02h, region fill taken %0d cycles behind one held with both ways protected, port ready again %0d cycles later, %s: STALE_FILLS %0d to %0d, %0d more region walks",
+             set, behind_taken - held_taken, port_free - behind_taken, command_text, stale_before, stale_after, walks);
+  endtask
+
   // a page fill taken a chosen number of cycles after an invalidate of its key, into a page set that holds
   // eight valid lines of another key
   task automatic stale_page_fill(int trial, int offset, logic [31:0] line_key);
@@ -3443,11 +3610,30 @@ module mtt_tb;
 
   task automatic run_stale_counts();
     logic [31:0] line_key;
+    int command_after;
+    int port_busy;
+    int ahead;
+    int during;
+    ahead = 0;
+    during = 0;
     cycle_limit = 60000;
     start_clean();
     stale_held_region(0, OPCODE_INVALIDATE);
     stale_held_region(1, OPCODE_REREGISTER);
     stale_racing_region();
+    stale_dropped_region(0, 0, 1'b0, OPCODE_INVALIDATE, 0, command_after, port_busy);
+    stale_dropped_region(1, 24, 1'b0, OPCODE_INVALIDATE, 0, command_after, port_busy);
+    /*verilator unroll_disable*/
+    for (int offset = STALE_COMMAND_FIRST; offset <= STALE_COMMAND_LAST; offset++) begin
+      stale_dropped_region(2 + offset - STALE_COMMAND_FIRST, 0, 1'b1,
+                           (offset % 2 == 0) ? OPCODE_INVALIDATE : OPCODE_REREGISTER, offset, command_after, port_busy);
+      ahead += (command_after <= 0) ? 1 : 0;
+      during += (command_after > 0 && command_after < port_busy) ? 1 : 0;
+    end
+    if (ahead < 3 || during < 3) begin
+      report($sformatf("stale_counts: %0d commands were taken up to the transfer of the region fill behind a held one and %0d while the port held it, expected 3 or more of each",
+                       ahead, during));
+    end
     line_key = 32'h9700_00CF;
     define(line_key, make_registration(1'b1, 52'h7F_0000, 35'd2048, 3'd0, 4'h1));
     /*verilator unroll_disable*/
