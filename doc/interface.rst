@@ -793,7 +793,10 @@ row or macro slot.
        eighth edge before the command's fence word or later. For one taken earlier either outcome can
        occur, and a line written before the broadcast can no longer hit. A region fill in flight for a
        key that a command names is dropped, whether or not the key is resident. Each such fill is
-       counted once in STALE_FILLS and its lookups are replayed.
+       counted once in STALE_FILLS and its lookups are replayed. A region fill that was already dropped
+       behind a waiting one, as under Commands and scans, before the command's broadcast matched its
+       entry is not counted. That drop comes within a few cycles of the fill's transfer, so a command
+       taken after the transfer may find the fill counted or not.
    * - Fill and fill, one entry
      - The first fill that meets the acceptance rule is taken. Every later fill for the entry is
        dropped and counted.
