@@ -147,6 +147,8 @@ module mtt
   logic [1:0] protected_ways;
   logic region_fill_held;
   logic region_fill_blocked;
+  logic region_fill_parked;
+  logic [7:0] region_fill_parked_set;
   logic record_room;
 
   // fence accounting
@@ -307,6 +309,8 @@ module mtt
     .protected_ways(protected_ways),
     .region_fill_held(region_fill_held),
     .region_fill_blocked(region_fill_blocked),
+    .region_fill_parked(region_fill_parked),
+    .region_fill_parked_set(region_fill_parked_set),
     .record_room(record_room),
     .count_stale_fill(count_stale_fill),
     .entries_in_use(entries_in_use)
@@ -360,6 +364,8 @@ module mtt
     .record_room(record_room),
     .region_fill_held(region_fill_held),
     .region_fill_blocked(region_fill_blocked),
+    .region_fill_parked(region_fill_parked),
+    .region_fill_parked_set(region_fill_parked_set),
     .count_stale_held_fill(count_stale_held_fill),
     .broadcast_valid(broadcast_valid),
     .broadcast_set(broadcast_set),

@@ -53,6 +53,8 @@ module mtt_control
   input  logic record_room,
   output logic region_fill_held,
   output logic region_fill_blocked,
+  output logic region_fill_parked,
+  output logic [7:0] region_fill_parked_set,
   output logic count_stale_held_fill,
 
   output logic broadcast_valid,
@@ -112,6 +114,15 @@ module mtt_control
   logic fill_transfer;
   logic fill_held_next;
 
+  logic park_held;
+  logic [ENTRY_BITS-1:0] park_entry;
+  logic [31:0] park_key;
+  logic park_not_present;
+  region_fields_t park_fields;
+  logic park_held_next;
+  logic park;
+  logic operation_from_park;
+
   logic command_taken;
   logic command_broadcast;
   logic fill_done;
@@ -136,7 +147,7 @@ module mtt_control
   logic [DEAD_DEPTH-1:0][7:0] pair_generation;
 
   // engine clock gate
-  assign engine_busy = cmd_valid | command_held | region_fill_valid | fill_held | sequencer_busy | scan_busy | fence_waiting | (|pair_valid);
+  assign engine_busy = cmd_valid | command_held | region_fill_valid | fill_held | park_held | sequencer_busy | scan_busy | fence_waiting | (|pair_valid);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -239,7 +250,7 @@ module mtt_control
 
   // region fill register
   assign fill_transfer = region_fill_valid & region_fill_ready;
-  assign fill_held_next = fill_transfer | (fill_held & ~fill_done);
+  assign fill_held_next = fill_transfer | (fill_held & ~(fill_done & ~operation_from_park) & ~park);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -267,8 +278,35 @@ module mtt_control
     end
   end
 
-  assign stale_query_entry = fill_entry;
-  assign region_fill_held = fill_held;
+  // parked fill, which waits on protection while region fills of other sets go ahead
+  assign park_held_next = park | (park_held & ~(fill_done & operation_from_park));
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      park_entry <= '0;
+    else if (park)
+      park_entry <= fill_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (park) begin
+      park_key <= fill_key;
+      park_not_present <= fill_not_present;
+      park_fields <= fill_fields;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      park_held <= 1'b0;
+    else
+      park_held <= park_held_next;
+  end
+
+  assign stale_query_entry = operation_from_park ? park_entry : fill_entry;
+  assign region_fill_held = fill_held | park_held;
+  assign region_fill_parked = park_held;
+  assign region_fill_parked_set = park_key[7:0];
 
   // a fill keeps one dead-list entry free for the command that is held or may be accepted now
   assign dead_fill_room = ({1'b0, dead_entries} + {3'd0, command_held & command_known & ~command_written} + {3'd0, command_room}) < 4'd4;
@@ -285,6 +323,11 @@ module mtt_control
     .fill_key(fill_key),
     .fill_not_present(fill_not_present),
     .fill_fields(fill_fields),
+    .park_waiting(park_held),
+    .park_entry(park_entry),
+    .park_key(park_key),
+    .park_not_present(park_not_present),
+    .park_fields(park_fields),
     .stale_query_result(stale_query_result),
     .protected_ways(protected_ways),
     .record_room(record_room),
@@ -319,7 +362,9 @@ module mtt_control
     .dead_add_generation(dead_add_generation),
     .wrap_detected(wrap_detected),
     .blocking_start(blocking_start),
-    .fill_blocked(region_fill_blocked),
+    .park(park),
+    .operation_from_park(operation_from_park),
+    .held_blocked(region_fill_blocked),
     .busy(sequencer_busy)
   );
 

@@ -39,6 +39,8 @@ module mtt_fill_port
   output logic region_fill_valid,
   input  logic region_fill_ready,
   input  logic region_fill_blocked,
+  input  logic region_fill_parked,
+  input  logic [7:0] region_fill_parked_set,
   output logic [ENTRY_BITS-1:0] region_fill_entry,
   output logic [31:0] region_fill_key,
   output logic region_fill_not_present,
@@ -102,6 +104,13 @@ module mtt_fill_port
   assign take_fill = check & accept;
   assign to_slot = read_stale | (echo_kind == MISS_PAGE);
 
+  // a region fill of a parked fill's set, or any region fill while the held one waits on protection too, is
+  // dropped and its lookups walk again. It is counted when a command has marked its entry since the check.
+  logic region_dropped;
+  logic [31:0] entry_key;
+
+  assign region_dropped = state == FILL_REGION && ((region_fill_parked && entry_key[7:0] == region_fill_parked_set) || region_fill_blocked);
+
   always_comb begin
     state_next = state;
     case (state)
@@ -125,12 +134,11 @@ module mtt_fill_port
         if (write_stage_kind == SLOT_PFILL)
           state_next = FILL_IDLE;
       end
-      // a region fill behind one that waits on protection is dropped, and its lookups walk again
       FILL_REGION: begin
-        if (region_fill_ready)
-          state_next = FILL_IDLE;
-        else if (region_fill_blocked)
+        if (region_dropped)
           state_next = FILL_SLOT;
+        else if (region_fill_ready)
+          state_next = FILL_IDLE;
       end
       default: begin
         state_next = FILL_IDLE;
@@ -144,13 +152,9 @@ module mtt_fill_port
   // write signals are registers, so the compare stays off the macro write enable.
   logic slot_rewritten;
   logic in_transit;
-  logic region_dropped;
 
   assign slot_rewritten = region_write && region_write_slot == echo_slot && echo_kind == MISS_PAGE;
   assign in_transit = state == FILL_SLOT || (state == FILL_FLIGHT && write_stage_kind != SLOT_PFILL);
-
-  // a region fill dropped behind a waiting one is counted when a command has marked its entry since the check
-  assign region_dropped = state == FILL_REGION && !region_fill_ready && region_fill_blocked;
 
   // check is its own flop, the state decode being too slow for the entry read behind it
   always_ff @(posedge clk) begin
@@ -174,7 +178,6 @@ module mtt_fill_port
 
   // entry fields for the slot and the sequencer
   // they load at every check, not only on acceptance, so that their enable comes straight from a flop
-  logic [31:0] entry_key;
   logic [2:0] entry_victim;
   logic data_parity;
 
@@ -196,7 +199,7 @@ module mtt_fill_port
   assign slot_granted = (state == FILL_SLOT && fill_slot_grant) || state == FILL_FLIGHT;
 
   // region fill to the sequencer
-  assign region_fill_valid = state == FILL_REGION;
+  assign region_fill_valid = state == FILL_REGION && !region_dropped;
   assign region_fill_entry = echo_index;
   assign region_fill_key = entry_key;
   assign region_fill_not_present = fill_not_present;

@@ -72,6 +72,8 @@ module mtt_pending
   output logic [1:0] protected_ways,
   input  logic region_fill_held,
   input  logic region_fill_blocked,
+  input  logic region_fill_parked,
+  input  logic [7:0] region_fill_parked_set,
   output logic record_room,
   output logic count_stale_fill,
   output logic [6:0] entries_in_use
@@ -248,6 +250,8 @@ module mtt_pending
     .region_fill_valid(region_fill_valid),
     .region_fill_ready(region_fill_ready),
     .region_fill_blocked(region_fill_blocked),
+    .region_fill_parked(region_fill_parked),
+    .region_fill_parked_set(region_fill_parked_set),
     .region_fill_entry(region_fill_entry),
     .region_fill_key(region_fill_key),
     .region_fill_not_present(region_fill_not_present),

@@ -13,6 +13,11 @@ module mtt_region_sequencer
   input  logic [31:0] fill_key,
   input  logic fill_not_present,
   input  region_fields_t fill_fields,
+  input  logic park_waiting,
+  input  logic [ENTRY_BITS-1:0] park_entry,
+  input  logic [31:0] park_key,
+  input  logic park_not_present,
+  input  region_fields_t park_fields,
   input  logic stale_query_result,
   input  logic [1:0] protected_ways,
   input  logic record_room,
@@ -50,7 +55,9 @@ module mtt_region_sequencer
   output logic [7:0] dead_add_generation,
   output logic wrap_detected,
   output logic blocking_start,
-  output logic fill_blocked,
+  output logic park,
+  output logic operation_from_park,
+  output logic held_blocked,
   output logic busy
 );
 
@@ -76,8 +83,17 @@ module mtt_region_sequencer
   logic stale_seen;
   logic victim_way;
   logic target_way;
-  logic [1:0] released;
   logic [1:0] eligible;
+  logic query_park;
+  logic queried_waiting;
+  logic [7:0] queried_set;
+  logic [1:0] queried_released;
+  logic queried_limit;
+  logic [1:0] released_held;
+  logic [1:0] released_parked;
+  logic [9:0] wait_held;
+  logic [9:0] wait_parked;
+  logic blocked_now;
 
   logic decided_write;
   logic decided_broadcast;
@@ -89,8 +105,6 @@ module mtt_region_sequencer
   logic start_fill;
   logic fill_may_start;
   logic [1:0] query_age;
-  logic [9:0] wait_cycles;
-  logic must_place;
   logic read_data_valid;
   logic write_granted;
   logic write_slot_now;
@@ -120,16 +134,29 @@ module mtt_region_sequencer
   // way compare and the command's span check out of the row build
   always_ff @(posedge clk) begin
     if (start) begin
-      operation_key <= start_fill ? fill_key : command_key;
+      operation_key <= !start_fill ? command_key : query_park ? park_key : fill_key;
       operation_installs <= start_fill | command_reregister;
     end
   end
 
-  assign operation_fields = operation_is_fill ? fill_fields : command_fields;
-  assign operation_present = operation_is_fill ? ~fill_not_present : 1'b1;
+  always_comb begin
+    if (!operation_is_fill)
+      operation_fields = command_fields;
+    else if (operation_from_park)
+      operation_fields = park_fields;
+    else
+      operation_fields = fill_fields;
+  end
 
-  assign eligible = released | ~protected_ways;
-  assign fill_may_start = fill_waiting & (query_age == 2'd2) & ((|eligible) | must_place) & record_room;
+  assign operation_present = !operation_is_fill | (operation_from_park ? ~park_not_present : ~fill_not_present);
+
+  // the fill whose set is presented to the pending table: the held one, the parked one, or each in turn
+  assign queried_waiting = query_park ? park_waiting : fill_waiting & ~park;
+  assign queried_set = query_park ? park_key[7:0] : fill_key[7:0];
+  assign queried_released = query_park ? released_parked : released_held;
+  assign queried_limit = query_park ? &wait_parked : &wait_held;
+  assign eligible = queried_released | ~protected_ways;
+  assign fill_may_start = queried_waiting & (query_age == 2'd2) & ((|eligible) | queried_limit) & record_room;
   assign start = (state == SEQUENCER_IDLE) & ~blocking_busy & (command_waiting | fill_may_start);
   assign start_fill = fill_may_start & (prefer_fill | ~command_waiting);
   assign command_taken = start & ~start_fill;
@@ -194,6 +221,7 @@ module mtt_region_sequencer
     if (reset) begin
       state <= SEQUENCER_IDLE;
       operation_is_fill <= 1'b0;
+      operation_from_park <= 1'b0;
       prefer_fill <= 1'b0;
       stale_seen <= 1'b0;
       sequencer_read_request <= 1'b0;
@@ -209,6 +237,7 @@ module mtt_region_sequencer
         SEQUENCER_IDLE: begin
           if (start) begin
             operation_is_fill <= start_fill;
+            operation_from_park <= start_fill & query_park;
             prefer_fill <= ~start_fill;
             stale_seen <= 1'b0;
             sequencer_read_request <= 1'b1;
@@ -259,26 +288,52 @@ module mtt_region_sequencer
     end
   end
 
-  // protected ways of the held fill's set
-  // the fill starts once a way of its set has been free of protection in some cycle of its wait, and takes
-  // that way even if a later walk protects it again, so that a key with lookups in flight all the time
-  // cannot keep its way. It gives up waiting after 1,023 cycles. It also waits for a free protection
-  // record, which replays alone release. While it waits on protection the fill port drops region fills
-  // behind it, so that the page fills which end the protection are never held up.
-  assign must_place = &wait_cycles;
-
-  always_ff @(posedge clk) begin
-    if (reset || !fill_waiting || start_fill)
-      released <= '0;
-    else if (query_age == 2'd2)
-      released <= eligible;
-  end
+  // protected ways of a waiting fill's set
+  // a fill starts once a way of its set has been free of protection in a cycle of its wait, and takes that
+  // way even if a later walk protects it again, so that a key with lookups in flight all the time cannot
+  // keep its way. It gives up waiting after 1,023 cycles. It also waits for a free protection record,
+  // which replays alone release. A held fill that finds both ways protected moves to the parked register,
+  // so that region fills of other sets go ahead of it, and the fill port drops region fills of a parked
+  // fill's set, and every region fill while the held one waits on protection too, so that the page fills
+  // which end the protection are never held up.
+  assign blocked_now = queried_waiting & (state == SEQUENCER_IDLE) & ~start & (query_age == 2'd2) & ~(|eligible) & ~queried_limit;
 
   always_ff @(posedge clk) begin
     if (reset)
-      fill_blocked <= 1'b0;
+      park <= 1'b0;
     else
-      fill_blocked <= fill_waiting & (state == SEQUENCER_IDLE) & ~start & (query_age == 2'd2) & ~(|eligible) & ~must_place;
+      park <= blocked_now & ~query_park & ~park_waiting;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !fill_waiting || !park_waiting || (start_fill && !query_park))
+      held_blocked <= 1'b0;
+    else if (query_age == 2'd2 && !query_park && state == SEQUENCER_IDLE && !start)
+      held_blocked <= ~(|eligible) & ~queried_limit;
+  end
+
+  // the held and the parked fill each in turn while both wait
+  always_ff @(posedge clk) begin
+    if (reset || !park_waiting)
+      query_park <= 1'b0;
+    else if (!fill_waiting)
+      query_park <= 1'b1;
+    else if (query_age == 2'd2 && state == SEQUENCER_IDLE && !start)
+      query_park <= ~query_park;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !fill_waiting || park || (start_fill && !query_park))
+      released_held <= '0;
+    else if (query_age == 2'd2 && !query_park)
+      released_held <= eligible;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !park_waiting || (start_fill && query_park))
+      released_parked <= '0;
+    else if (query_age == 2'd2 && query_park)
+      released_parked <= eligible;
   end
 
   // way taken at the start: one that has been free of protection, the victim counter when both have
@@ -293,25 +348,35 @@ module mtt_region_sequencer
     if (reset)
       broadcast_set <= '0;
     else if (start)
-      broadcast_set <= start_fill ? fill_key[7:0] : command_key[7:0];
-    else if (state == SEQUENCER_IDLE && fill_waiting)
-      broadcast_set <= fill_key[7:0];
+      broadcast_set <= start_fill ? queried_set : command_key[7:0];
+    else if (state == SEQUENCER_IDLE && queried_waiting)
+      broadcast_set <= queried_set;
   end
 
   always_ff @(posedge clk) begin
-    if (reset || start || state != SEQUENCER_IDLE || !fill_waiting || broadcast_set != fill_key[7:0])
+    if (reset || start || state != SEQUENCER_IDLE || !queried_waiting || broadcast_set != queried_set)
       query_age <= '0;
     else if (query_age != 2'd2)
       query_age <= query_age + 2'd1;
   end
 
+  // wait limits, the parked fill keeping the count of its time as the held fill
   always_ff @(posedge clk) begin
-    if (reset)
-      wait_cycles <= '0;
-    else if (!fill_waiting || start_fill)
-      wait_cycles <= '0;
-    else if (!(&wait_cycles))
-      wait_cycles <= wait_cycles + 10'd1;
+    if (reset || !fill_waiting || park || (start_fill && !query_park))
+      wait_held <= '0;
+    else if (!(&wait_held))
+      wait_held <= wait_held + 10'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || (start_fill && query_park))
+      wait_parked <= '0;
+    else if (park)
+      wait_parked <= wait_held;
+    else if (!park_waiting)
+      wait_parked <= '0;
+    else if (!(&wait_parked))
+      wait_parked <= wait_parked + 10'd1;
   end
 
   // operation set and fill entry, held to the end of the write slot
@@ -322,9 +387,9 @@ module mtt_region_sequencer
       sequencer_write_entry <= '0;
     end
     else if (start) begin
-      sequencer_set <= start_fill ? fill_key[7:0] : command_key[7:0];
+      sequencer_set <= start_fill ? queried_set : command_key[7:0];
       sequencer_write_entry_valid <= start_fill;
-      sequencer_write_entry <= fill_entry;
+      sequencer_write_entry <= query_park ? park_entry : fill_entry;
     end
   end
 
