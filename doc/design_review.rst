@@ -30,9 +30,11 @@ the layout itself. The hold on the clock tree's buffers through timing repair wa
 way, which gave row C16. That review found that the resizer honours the hold for resizing, threshold
 voltage swaps, buffer removal and buffering, that no held flag reaches a saved database, and that the
 repair adds no cell on a clock net; it did not run the routing stage or the repair rounds, which the
-base outline's E28 then ran with the hold. Rows W1 to W3 are faults found at the ports in the rule for
-stale fills and in their count, and the change made for W3 also fixes row K1. That change has not yet
-been reviewed in the same way.
+base outline's E28 then ran with the hold. Rows P1, W1 to W3 and C17 are faults found at the ports,
+in the region-fill rule, in the rule for stale fills and in their count, and in the lookup port's wake
+rule, and the change made for W3 also fixes row K1. Those changes were reviewed in the same way, which
+gave rows P2 to P4. That review found no deadlock between the fill port, the engine, the records and
+the walker, no double count and no over-reservation of the response queue, and it timed no path.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +660,8 @@ been reviewed in the same way.
        takes that way even if a later walk of its key protects it again. It no longer gives up on a
        fill behind it. While it waits on protection, the fill port drops a region fill taken behind it
        (not counted, its lookups walk again), so the fill port never waits for the engine while the
-       engine waits for a page fill. The give-up after 1,023 cycles stays.
+       engine waits for a page fill. The give-up after 1,023 cycles stays. Row P2 narrowed the drop to
+       fills of the waiting fill's set.
      - bench run ``collide_sustained``; the message model with the new rule
    * - W1
      - Keys A and B are resident in one region set and each has a page walk outstanding, so both ways
@@ -695,3 +698,33 @@ been reviewed in the same way.
        page fill writes no line, takes no record and frees its entry at L6, which replays its lookups.
      - stale_counts (sub-case C, the fill taken in each cycle from 7 to 13 after the command's
        acceptance)
+   * - P2
+     - Found by the review of row P1. Four keys of one region set each keep three lookups of new pages
+       in flight with a 600-cycle walker, so their two ways stay protected, and 24 keys of 24 other sets
+       are each looked up once, 3,000 cycles apart. The held fill of the busy set waited on protection
+       in 66,045 of 84,000 cycles, and the fill port dropped the region fills of every other set behind
+       it: an uncontended key took up to 20 region walks and 13,122 cycles.
+     - serious
+     - Fixed: a held fill that finds both ways of its set protected moves to a parked register, and
+       the sequencer presents the held and the parked fill's sets in turn and starts whichever may
+       start. The fill port drops only a region fill of the parked fill's set, or any region fill while
+       the held one waits on protection as well. Each of the 24 keys then walks its region once, the
+       longest lookup taking 2,266 cycles.
+     - bench run ``cross_set``
+   * - P3
+     - Found by the review of row P1. The drop decision is a register, so a region fill behind a
+       waiting one was dropped in the cycle in which the waiting fill started or a command took the
+       sequencer (three drops in random_mix seed 7), although the documents said such a fill waits.
+     - minor
+     - Documented: a drop can follow its condition by one cycle. It costs that key one region walk. A
+       drop decided on the same cycle's start would put the pending table's protection and the
+       sequencer's start into the fill port's next state.
+     - the protection monitor, which notes such drops
+   * - P4
+     - Found by the review of row P1. A region fill taken one cycle before an invalidate of its key,
+       behind a waiting fill, was dropped before the command's broadcast and not counted in
+       STALE_FILLS.
+     - minor
+     - Documented: a region fill dropped behind a waiting one is counted only when a broadcast has
+       marked its entry by the drop, which comes within a few cycles of the fill's transfer.
+     - ``stale_counts`` (sub-cases D1 and D2)

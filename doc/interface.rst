@@ -247,9 +247,9 @@ response.
 ``miss_valid`` is high while a pending entry has a miss to send. Misses are sent in any order, and no
 two outstanding misses share a pending index. ``fill_ready`` is low during reset and the clear sweep,
 while an earlier fill waits for its macro slots, and while an earlier region fill waits for the
-invalidation engine, which holds one region fill at a time. A region fill that arrives while the held
-one waits for a way of its set is dropped instead, as described under Commands and scans, so this wait
-never depends on the walker. It is also low while an earlier page fill
+invalidation engine, which holds one region fill and parks one more that waits for a way of its set. A
+region fill that would wait behind a fill that waits for a way is dropped instead, as described under
+Commands and scans, so this wait never depends on the walker. It is also low while an earlier page fill
 that writes its line waits for a protection record, as described under Commands and scans. That wait
 cannot end while ``resp_ready`` is low and the response queue is full, and under a sustained stream of
 commands to one region set the block puts no bound on it. ``fill_ready`` never waits for
@@ -627,9 +627,13 @@ its lookups with it, while commands go ahead. It starts once a way has been free
 cycle of its wait in which no command holds the sequencer, and it takes that way, or the way given by a
 free-running counter when both were free. It keeps that choice even if a page miss of the way's key
 protects the way again before the fill's read of the set returns. After 1,023 cycles of waiting it
-starts regardless and takes the counter's way. While the fill waits on protection, a region fill that
-the fill port takes behind it is dropped without being counted, and its lookups are replayed, miss the
-region and walk again. The outcome is given in section Ordering and collisions.
+starts regardless and takes the counter's way. A fill that waits on protection moves from the engine's
+holding register to a parked register, so that region fills of other sets are taken and written while
+it waits, and the engine starts whichever of the two may start. A region fill of the parked fill's set,
+and any region fill that arrives while the held fill waits on protection as well, is dropped, and its
+lookups are replayed, miss the region and walk again. Such a drop is counted in STALE_FILLS only when a
+command's broadcast has marked the fill's entry before it, and it can come one cycle after its
+condition has ended. The outcome is given in section Ordering and collisions.
 
 The replayed lookups are followed by five protection records, each of which holds one region slot. A
 region fill or a page fill that writes takes a record, and a record is released when the last lookup
@@ -813,7 +817,7 @@ row or macro slot.
        L6 unmarked. The fill does not start while both ways have been protected in every cycle of its
        wait, and then takes the way that it saw free, as described under Commands and scans, so keys
        that collide in one set take turns. A key's page misses that start after its way was seen free
-       are marked stale by the fill's write. A region fill that arrives while another waits on
+       are marked stale by the fill's write. A region fill of a set in which another fill waits on
        protection is dropped and its key walks again. With more keys than ways colliding, a lookup can
        wait for several walks of the other keys. A fill that gives up after 1,023 cycles takes the
        counter's way, protected or not. In every case the page misses of the replaced key are marked

@@ -374,27 +374,34 @@ by 61.4 ps and the L0 plan registers by 222.1 ps (design review, row K6), so ``g
 behind its leaf gate.
 
 A region fill takes an invalid way first and otherwise the way that it chose at its start. While both
-ways of its set are protected, the fill waits in the invalidation engine's holding register and is not
-started, and commands go ahead of it. The engine remembers each way that it sees free of protection in a
-cycle of the wait in which no command holds the sequencer, and the fill starts on such a way and chooses
-it, or chooses the victim counter's way when both were free. It takes the chosen way even if a page miss
-of that way's key protects it again before the fill's read of the set returns. The replaced key's page
-entries are marked stale by the write's broadcast, and its lookups miss the region and walk again. A key
-whose lookups keep a walk in flight therefore holds its way against a waiting fill only until the first
-cycle in which its protection lapses, which is when its last walk's replays have passed L6. After 1,023
-cycles of waiting the fill starts regardless and takes the victim counter's way. It waits for a free
-record as well, and never gives that wait up.
+ways of its set are protected, the fill waits and is not started, and commands go ahead of it. The
+invalidation engine has two registers for region fills. A fill enters the holding register, and if it
+finds both ways of its set protected it moves to the parked register, so that fills of other sets go
+ahead of it. While both registers are occupied, the sequencer presents their two sets to the pending
+table in turn and starts whichever fill may start. The engine remembers each way that it sees free of
+protection in a cycle of the wait in which no command holds the sequencer, and the fill starts on such a
+way and chooses it, or chooses the victim counter's way when both were free. It takes the chosen way
+even if a page miss of that way's key protects it again before the fill's read of the set returns. The
+replaced key's page entries are marked stale by the write's broadcast, and its lookups miss the region
+and walk again. A key whose lookups keep a walk in flight therefore holds its way against a waiting fill
+only until the first cycle in which its protection lapses, which is when its last walk's replays have
+passed L6. After 1,023 cycles of waiting the fill starts regardless and takes the victim counter's way.
+It waits for a free record as well, and never gives that wait up.
 
 The fill port is free while the engine holds the region fill, but the held fill keeps one record for
 itself, so a page fill that writes, including one that would end the protection, waits at the fill port
 while fewer than two records are free. That wait ends at the next release of a record, which needs only
-replays. A region fill that the fill port takes while the held fill waits on protection is dropped, not
-counted, and its entry is freed through a fill slot that writes nothing, so its lookups are replayed,
-miss the region and walk again. The fill port therefore never waits for the engine while the engine
-waits for a page fill. A region fill that arrives while the held fill waits only for a record, a
-command or its write waits at the fill port, with ``fill_ready`` low, because none of those waits
-depends on the walker. A region fill behind a waiting one cannot end the wait, because only page fills
-and replays end a protection, so dropping it costs that key one region walk and cuts no walk short.
+replays. A region fill that the fill port takes for the parked fill's set, or while the held fill waits
+on protection as well, is dropped and its entry is freed through a fill slot that writes nothing, so
+its lookups are replayed, miss the region and walk again. It is counted in STALE_FILLS only if a
+command's broadcast has marked its entry by then. The fill port therefore never waits for the engine
+while the engine waits for a page fill. A region fill that arrives while the held fill waits only for
+a record, a command or its write waits at the fill port, with ``fill_ready`` low, because none of those
+waits depends on the walker. A region fill of a waiting fill's set cannot end the wait, because only
+page fills and replays end a protection, so dropping it costs that key one region walk and cuts no walk
+short. The drop decision is registered and can follow its condition by one cycle, so a fill can be
+dropped in the cycle in which the fill that it waited behind starts. Fills of other sets are dropped
+only while two sets wait on protection at once.
 
 Keys that collide in one set therefore take turns. Each installed key keeps its way until its protection
 first lapses, and each waiting fill takes the first way whose protection lapses, so a key that gets a
