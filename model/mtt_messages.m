@@ -11,10 +11,12 @@ const
   -- region fills allowed between two completed lookups
   FILL_LIMIT: 6;
 
-  -- switched off in the copies that make model generates
+  -- switched in the copies that make model generates
   PROTECTION: true;
   RELEASE_PROTECTION: true;
   HOST_COMMANDS: true;
+  GIVE_UP_BEHIND: false;
+  ONE_LOOKUP_PER_KEY: false;
 
 type
   key_t: scalarset(KEY_COUNT);
@@ -51,7 +53,8 @@ type
     live: boolean;
   end;
 
-  entry_state_t: enum { FREE, SENT, FILLED };
+  -- a filled entry is at the fill port, a held one in the engine's holding register
+  entry_state_t: enum { FREE, SENT, FILLED, HELD };
   miss_kind_t: enum { REGION_MISS, PAGE_MISS };
 
   entry_rec_t: record
@@ -126,6 +129,7 @@ var
   host_waiting: boolean;
   sequencer: sequencer_rec_t;
   hold: boolean;
+  released: array [way_t] of boolean;
   dead: array [dead_t] of dead_pair_t;
   scan: scan_rec_t;
   blocking: scan_rec_t;
@@ -369,34 +373,83 @@ begin
   end;
 end;
 
-function fill_behind(e: entry_t): boolean;
+-- fill port and holding register
+
+function port_busy(): boolean;
 begin
-  return exists f: entry_t do f != e & entries[f].state = FILLED & entries[f].kind = REGION_MISS end;
+  return exists e: entry_t do entries[e].state = FILLED end;
 end;
 
--- the wait looks at protection alone, as the sequencer's start does. its
--- bound of 1,023 cycles is longer than a walk, a page fill write and a
--- replay, so the fill gives up only once the walks sent before it began
--- to wait are answered and no page fill or replayed lookup is pending
-
-function fill_waits(e: entry_t): boolean;
+function fill_held(): boolean;
 begin
-  return PROTECTION & (forall w: way_t do way_protected(w) end) & !fill_behind(e)
-    & ((exists f: entry_t do
+  return exists e: entry_t do entries[e].state = HELD end;
+end;
+
+function fill_behind(): boolean;
+begin
+  return exists e: entry_t do entries[e].state = FILLED & entries[e].kind = REGION_MISS end;
+end;
+
+-- the engine reads the held fill's protected ways every cycle and keeps a
+-- way that it has seen free. every rule that can end a protection calls this
+
+procedure observe();
+begin
+  if PROTECTION & !GIVE_UP_BEHIND & fill_held() then
+    for w: way_t do
+      if !way_protected(w) then
+        released[w] := true;
+      endif;
+    end;
+  endif;
+end;
+
+function waits_on_protection(): boolean;
+begin
+  return PROTECTION & !GIVE_UP_BEHIND & fill_held() & forall w: way_t do !released[w] end;
+end;
+
+-- the bound of 1,023 cycles is longer than a walk, a page fill write and a
+-- replay, so it can pass only once the walks sent before the wait began are
+-- answered and no page fill or replayed lookup is pending
+
+function bound_may_pass(): boolean;
+begin
+  return !(exists f: entry_t do
          (entries[f].state = SENT & entries[f].before_wait)
          | (entries[f].state = FILLED & entries[f].kind = PAGE_MISS)
        end)
-       | (exists l: lookup_t do !isundefined(lookups[l].guard) end));
+    & !(exists l: lookup_t do !isundefined(lookups[l].guard) end);
 end;
 
--- an invalid way first, then an unprotected one
+function fill_may_start(): boolean;
+begin
+  if !PROTECTION then
+    return true;
+  elsif GIVE_UP_BEHIND then
+    return (exists w: way_t do !way_protected(w) end) | fill_behind() | bound_may_pass();
+  else
+    return (exists w: way_t do released[w] end) | bound_may_pass();
+  endif;
+end;
+
+-- an invalid way first, then the way seen free, and the victim counter's
+-- way when both or neither were
 
 function way_allowed(w: way_t): boolean;
 begin
   if exists v: way_t do !region[v].valid end then
     return !region[w].valid;
-  elsif PROTECTION & (exists v: way_t do !way_protected(v) end) then
-    return !way_protected(w);
+  elsif !PROTECTION then
+    return true;
+  elsif GIVE_UP_BEHIND then
+    if exists v: way_t do !way_protected(v) end then
+      return !way_protected(w);
+    else
+      return true;
+    endif;
+  elsif exists v: way_t do released[v] end then
+    return released[w];
   else
     return true;
   endif;
@@ -409,6 +462,33 @@ begin
       entries[e].before_wait := waiting;
     endif;
   end;
+end;
+
+-- states that make model requires the copies with three lookups and with
+-- four keys to reach, as cover properties
+
+function start_on_protected_way(): boolean;
+begin
+  return sequencer.state = READY & fill_held() & !bound_may_pass()
+    & (forall w: way_t do region[w].valid & way_protected(w) end)
+    & (exists w: way_t do released[w] end);
+end;
+
+function drop_enabled(): boolean;
+begin
+  return fill_behind() & waits_on_protection();
+end;
+
+procedure hold_fill(e: entry_t);
+begin
+  entries[e].state := HELD;
+  start_wait(true);
+  if PROTECTION & !GIVE_UP_BEHIND then
+    for w: way_t do
+      released[w] := false;
+    end;
+  endif;
+  observe();
 end;
 
 -- dead list
@@ -574,6 +654,7 @@ begin
   undefine sequencer.fill;
   undefine sequencer.way;
   hold := false;
+  undefine released;
   fills_without_response := 0;
   for d: dead_t do
     drop_dead(d);
@@ -590,6 +671,7 @@ end;
 ruleset l: lookup_t; k: key_t; p: page_t do
   rule "accept"
     lookups[l].state = UNUSED & !hold & !exists m: lookup_t do lookups[m].state = REPLAY end
+    & !(ONE_LOOKUP_PER_KEY & exists m: lookup_t do lookups[m].state != UNUSED & lookups[m].key = k end)
   ==>
   begin
     lookups[l].key := k;
@@ -656,6 +738,7 @@ ruleset l: lookup_t do
         endif;
       endif;
     endif;
+    observe();
   end;
 end;
 
@@ -692,11 +775,13 @@ begin
   endif;
 end;
 
--- walker answers misses in any order
+-- walker answers misses in any order, and the fill port takes one fill at a
+-- time. a region fill goes to the holding register if it is empty and
+-- otherwise waits at the port
 
 ruleset e: entry_t do
   rule "fill"
-    walker[e]
+    walker[e] & !port_busy()
   ==>
   begin
     switch entries[e].state
@@ -705,15 +790,22 @@ ruleset e: entry_t do
       undefine entries[e].before_wait;
       if entries[e].stale then
         free_entry(e);
+      elsif entries[e].kind = REGION_MISS & !fill_held() then
+        hold_fill(e);
       else
         entries[e].state := FILLED;
-        if entries[e].kind = REGION_MISS & !fill_behind(e) then
-          start_wait(true);
-        endif;
       endif;
     else
       error "fill for an entry that is not waiting for one";
     end;
+    observe();
+  end;
+
+  rule "drop behind a waiting fill"
+    entries[e].state = FILLED & entries[e].kind = REGION_MISS & waits_on_protection()
+  ==>
+  begin
+    free_entry(e);
   end;
 
   rule "page fill write"
@@ -754,6 +846,7 @@ ruleset e: entry_t do
       endif;
       free_entry(e);
     endif;
+    observe();
   end;
 end;
 
@@ -772,11 +865,11 @@ end;
 
 ruleset e: entry_t; w: way_t do
   rule "refill"
-    sequencer.state = READY & entries[e].state = FILLED & entries[e].kind = REGION_MISS
-    & !fill_waits(e) & way_allowed(w)
+    sequencer.state = READY & entries[e].state = HELD & fill_may_start() & way_allowed(w)
   ==>
   var
     wraps: boolean;
+    next: entry_t;
   begin
     wraps := false;
     if !entries[e].stale then
@@ -792,7 +885,19 @@ ruleset e: entry_t; w: way_t do
       endif;
     endif;
     free_entry(e);
-    start_wait(exists f: entry_t do entries[f].state = FILLED & entries[f].kind = REGION_MISS end);
+    undefine released;
+
+    -- the port hands its region fill over once the holding register is free
+    if fill_behind() then
+      for f: entry_t do
+        if entries[f].state = FILLED & entries[f].kind = REGION_MISS then
+          next := f;
+        endif;
+      end;
+      hold_fill(next);
+    else
+      start_wait(false);
+    endif;
     if wraps then
       start_blocking(w, true);
     endif;
@@ -831,6 +936,7 @@ begin
   else
     error "region write for a command that is not queued";
   end;
+  observe();
   if wraps then
     start_blocking(target, false);
   endif;

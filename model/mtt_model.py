@@ -392,9 +392,9 @@ class Mtt:
         """Way that a region fill takes, or None while it has to wait.
 
         An invalid way comes first. A valid way is protected while a page entry of its slot waits or
-        lookups replayed after a page or region fill of the slot have not passed L6. A fill never takes a protected
-        way while it can wait, and it waits while both ways are protected, unless must_place is set
-        (another region fill waits behind it, or it has waited 1,023 cycles).
+        lookups replayed after a page or region fill of the slot have not passed L6. protected_ways names the
+        ways that have not been free of protection in any cycle of the fill's wait. The fill waits while both
+        are, unless must_place is set after 1,023 cycles, and otherwise takes a way that has been free.
         """
         rows = self.region_rows[set_index]
         ways = [way for way in range(REGION_WAYS) if not decode_region_row(rows[way])["valid"]]
