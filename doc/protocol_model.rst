@@ -530,7 +530,9 @@ What the models leave out
 Both models leave out reset and the clear sweep, the register bank, address, bounds, rights and
 parity checks (faults travel like hits), the response and fill contents, miss-port back-pressure
 (a late miss is the same as a late fill), the payload rows and the response-queue credits. They also
-leave out the way choice within a page set and more than one page way.
+leave out the way choice within a page set and more than one page way. Both have one region set, so
+they leave out the engine's parked register, which lets region fills of other sets go ahead of a fill
+that waits on protection, and the drop of such fills while two sets wait at once.
 
 .. list-table::
    :header-rows: 1
@@ -595,10 +597,10 @@ Bench tests from counterexamples
      - random_mix
    * - Held fill gives up when a region fill waits behind it and evicts a key whose replays have not
        read the row, while one key of the set keeps the other way protected by its own lookup
-     - none
+     - collide_sustained
    * - Region fill at the fill port behind a held fill that waits on protection, with the page fills
        that end the protection behind it (deadlock without the drop)
-     - none
+     - stale_counts (sub-case D1)
    * - Replayed lookup that finds every pending entry in use protects nothing, and a held fill takes
        its way
      - none
