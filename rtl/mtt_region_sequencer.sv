@@ -105,6 +105,7 @@ module mtt_region_sequencer
   logic start_fill;
   logic fill_may_start;
   logic [1:0] query_age;
+  logic query_ready;
   logic read_data_valid;
   logic write_granted;
   logic write_slot_now;
@@ -151,12 +152,15 @@ module mtt_region_sequencer
   assign operation_present = !operation_is_fill | (operation_from_park ? ~park_not_present : ~fill_not_present);
 
   // the fill whose set is presented to the pending table: the held one, the parked one, or each in turn
+  // the protection read is valid two cycles after the set was presented, and never in the cycle in which
+  // the turn has just passed to the other fill
   assign queried_waiting = query_park ? park_waiting : fill_waiting & ~park;
   assign queried_set = query_park ? park_key[7:0] : fill_key[7:0];
   assign queried_released = query_park ? released_parked : released_held;
   assign queried_limit = query_park ? &wait_parked : &wait_held;
+  assign query_ready = (query_age == 2'd2) & (broadcast_set == queried_set);
   assign eligible = queried_released | ~protected_ways;
-  assign fill_may_start = queried_waiting & (query_age == 2'd2) & ((|eligible) | queried_limit) & record_room;
+  assign fill_may_start = queried_waiting & query_ready & ((|eligible) | queried_limit) & record_room;
   assign start = (state == SEQUENCER_IDLE) & ~blocking_busy & (command_waiting | fill_may_start);
   assign start_fill = fill_may_start & (prefer_fill | ~command_waiting);
   assign command_taken = start & ~start_fill;
@@ -296,7 +300,7 @@ module mtt_region_sequencer
   // so that region fills of other sets go ahead of it, and the fill port drops region fills of a parked
   // fill's set, and every region fill while the held one waits on protection too, so that the page fills
   // which end the protection are never held up.
-  assign blocked_now = queried_waiting & (state == SEQUENCER_IDLE) & ~start & (query_age == 2'd2) & ~(|eligible) & ~queried_limit;
+  assign blocked_now = queried_waiting & (state == SEQUENCER_IDLE) & ~start & query_ready & ~(|eligible) & ~queried_limit;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -308,7 +312,7 @@ module mtt_region_sequencer
   always_ff @(posedge clk) begin
     if (reset || !fill_waiting || !park_waiting || (start_fill && !query_park))
       held_blocked <= 1'b0;
-    else if (query_age == 2'd2 && !query_park && state == SEQUENCER_IDLE && !start)
+    else if (query_ready && !query_park && state == SEQUENCER_IDLE && !start)
       held_blocked <= ~(|eligible) & ~queried_limit;
   end
 
@@ -318,21 +322,21 @@ module mtt_region_sequencer
       query_park <= 1'b0;
     else if (!fill_waiting)
       query_park <= 1'b1;
-    else if (query_age == 2'd2 && state == SEQUENCER_IDLE && !start)
+    else if (query_ready && state == SEQUENCER_IDLE && !start)
       query_park <= ~query_park;
   end
 
   always_ff @(posedge clk) begin
     if (reset || !fill_waiting || park || (start_fill && !query_park))
       released_held <= '0;
-    else if (query_age == 2'd2 && !query_park)
+    else if (query_ready && !query_park)
       released_held <= eligible;
   end
 
   always_ff @(posedge clk) begin
     if (reset || !park_waiting || (start_fill && query_park))
       released_parked <= '0;
-    else if (query_age == 2'd2 && query_park)
+    else if (query_ready && query_park)
       released_parked <= eligible;
   end
 
