@@ -410,7 +410,7 @@ bench-case9:
 
 bench-protect:
 	bash scripts/bench_case.sh $(BENCH_RUNS) $(foreach seed,2 3 4 5,"test=random_mix seed=$(seed)") case7 case8 case9 \
-		collide_sustained stale_counts resp_dip lone_hits
+		collide_sustained cross_set stale_counts resp_dip lone_hits
 
 # each fault is a copy of the RTL under build/bench_fault/NAME, and the run named with it must fail on the
 # monitor's own check: a record that loses its stale tail, a region record released by the first unmarked

@@ -41,9 +41,13 @@ module mtt_protection_monitor
   input logic sequencer_write_enable,
   input logic sequencer_write_entry_valid,
   input logic [ENTRY_BITS-1:0] sequencer_write_entry,
+  input logic engine_take,
+  input logic [ENTRY_BITS-1:0] engine_take_entry,
   input logic fill_start,
+  input logic fill_done,
+  input logic park,
   input logic fill_held,
-  input logic [7:0] held_set,
+  input logic fill_parked,
   input logic fill_dropped,
   input logic [7:0] presented_set,
   input logic [1:0] protected_ways,
@@ -57,6 +61,9 @@ module mtt_protection_monitor
   localparam int NO_SLOT = -1;
   localparam int NO_ENTRY = -1;
   localparam int REGION_FILL_BOUND = 1023;
+  // the held fill is read again only on its turn with the sequencer idle, and an operation takes up to 9
+  // cycles, so a drop behind it is allowed for 64 cycles past the wait limit
+  localparam int DROP_SLACK = 64;
   localparam int MESSAGE_LIMIT = 20;
   localparam int NOTE_LIMIT = 10;
 
@@ -88,16 +95,33 @@ module mtt_protection_monitor
   logic presented_valid = 1'b0;
   logic [7:0] presented_before = '0;
 
-  logic held_before = 1'b0;
-  logic hold_waiting = 1'b0;
-  int hold_since = 0;
-  logic [1:0] wait_free = '0;
+  typedef struct packed {
+    logic       valid;
+    logic       started;
+    int         entry;
+    int         set;
+    int         since;
+    logic [1:0] free;
+  } region_wait_t;
+
+  region_wait_t held = '0;
+  region_wait_t parked = '0;
+  region_wait_t held_last = '0;
+  region_wait_t parked_last = '0;
+  logic running_parked = 1'b0;
+  int port_entry = 0;
+  logic [1:0] ways_last = '0;
+  logic [7:0] ways_last_set = '0;
+  logic ways_last_valid = 1'b0;
 
   logic start_valid = 1'b0;
+  logic start_resolve = 1'b0;
   int start_cycle = 0;
   logic [1:0] start_rule = '0;
   logic [1:0] start_reported = '0;
   logic [1:0] start_free = '0;
+  region_wait_t start_held = '0;
+  region_wait_t start_parked = '0;
 
   logic choice_valid = 1'b0;
   int choice_cycle = 0;
@@ -117,8 +141,16 @@ module mtt_protection_monitor
   int held_checked = 0;
   int retaken = 0;
   int at_limit = 0;
+  int parks = 0;
+  int parked_starts = 0;
   int dropped = 0;
+  int dropped_parked_set = 0;
+  int dropped_blocked = 0;
+  int dropped_late = 0;
   int dropped_free = 0;
+  int parked_free = 0;
+  int notes = 0;
+  int longest_blocked_drop = 0;
   int requeue_set[$];
   int requeue_fill[$];
 
@@ -154,9 +186,14 @@ module mtt_protection_monitor
     presented_valid = 1'b0;
     miss_staged = 1'b0;
     start_valid = 1'b0;
+    start_resolve = 1'b0;
     choice_valid = 1'b0;
-    held_before = 1'b0;
-    hold_waiting = 1'b0;
+    held = '0;
+    parked = '0;
+    held_last = '0;
+    parked_last = '0;
+    running_parked = 1'b0;
+    ways_last_valid = 1'b0;
     requeue_set.delete();
     requeue_fill.delete();
   endfunction
@@ -197,6 +234,14 @@ module mtt_protection_monitor
       end
     end
     return -1;
+  endfunction
+
+  function automatic string describe_wait(region_wait_t fill);
+    if (!fill.valid) begin
+      return "empty";
+    end
+    return $sformatf("entry %0d of set %02h since cycle %0d, %s, ways %b free", fill.entry, fill.set, fill.since,
+                     fill.started ? "started" : "waiting", fill.free);
   endfunction
 
   // a lookup released while a stale-marked lookup of the same list still owes the slot opens a requeue
@@ -259,15 +304,16 @@ module mtt_protection_monitor
   endfunction
 
   function automatic void note(string text);
-    if (retaken + dropped_free <= NOTE_LIMIT) begin
+    notes++;
+    if (notes <= NOTE_LIMIT) begin
       $display("note %s at %0t ns (cycle %0d): region-way protection: %s", test_name, $time, cycle, text);
     end
   endfunction
 
-  // a held fill starts once the rule has left a way of its set free in some cycle of its wait, which the
-  // start reads one cycle late, or at the wait limit. The way is fixed then, an invalid one if the read finds
-  // one and otherwise one that was free, so a way that the rule protects again before the read is still
-  // taken. That case is counted and not failed.
+  // a held or parked fill starts once the rule has left a way of its set free in some cycle of its wait,
+  // which the start reads one cycle late, or at the wait limit. The way is fixed then, an invalid one if the
+  // read finds one and otherwise one that was free, so a way that the rule protects again before the read
+  // is still taken. That case is counted and not failed.
   function automatic void judge_region_fill(int slot);
     int way;
     int other;
@@ -344,6 +390,7 @@ module mtt_protection_monitor
         if (fill_ready) begin
           entry = int'(fill_data[6:1]);
           region_fill_accept[entry] = cycle;
+          port_entry = entry;
           set = int'(miss_word[entry][31:24]);
           if (miss_open[entry] && miss_word[entry][0] == 1'b0 && fill_data[23:7] == miss_word[entry][23:7]
               && requeue_open(set)) begin
@@ -452,64 +499,168 @@ module mtt_protection_monitor
       // every slot that the rule protects is held by a record or by an open page entry
       for (int s = 0; s < PROTECT_SLOTS; s++) begin
         if (protected_now[s]) begin
-          logic held;
-          held = 1'b0;
+          logic covered;
+          covered = 1'b0;
           held_checked++;
           for (int g = 0; g < RECORDS; g++) begin
             if (record_valid[g] && int'(record_slot[g]) == s) begin
-              held = 1'b1;
+              covered = 1'b1;
             end
           end
           for (int e = 0; e < PENDING_DEPTH; e++) begin
             if (page_entry_open(e) && page_entry_slot(e) == s) begin
-              held = 1'b1;
+              covered = 1'b1;
             end
           end
           if (staged_allocate && !staged_born_stale && staged_kind && int'(staged_match_key[40:32]) == s) begin
-            held = 1'b1;
+            covered = 1'b1;
           end
-          if (!held) begin
+          if (!covered) begin
             report($sformatf("slot %0d is held by no record and no open page entry.%s", s, protection_reason(s)));
           end
         end
       end
 
-      // ways that the rule left free in the held fill's wait, from its first cycle to its start
-      if (!fill_held) begin
-        hold_waiting = 1'b0;
-      end else if (!held_before) begin
-        hold_waiting = 1'b1;
-        hold_since = cycle;
-        wait_free = '0;
-      end else if (hold_waiting) begin
-        wait_free = wait_free | ~{protected_before[{held_set, 1'b1}], protected_before[{held_set, 1'b0}]};
-      end
-      held_before = fill_held;
-
-      // a region fill is dropped at the fill port only behind a held fill that waits on protection. A record
-      // held beyond the rule, or a free cycle that the engine does not read, can keep that wait going after
-      // the rule has left a way free, which is counted.
-      if (fill_dropped) begin
-        dropped++;
-        if (!hold_waiting) begin
-          report("a region fill was dropped at the fill port while no held region fill was waiting to start");
-        end else if (cycle - hold_since > REGION_FILL_BOUND + 2) begin
-          report($sformatf("a region fill was dropped at the fill port behind a fill held since cycle %0d, beyond the wait limit",
-                           hold_since));
-        end else if (wait_free != 2'b00) begin
-          dropped_free++;
-          note($sformatf("a region fill was dropped at the fill port behind a fill of set %02h held since cycle %0d, after the rule had left ways %b free",
-                         held_set, hold_since, wait_free));
+      // the fill that started in the cycle before, found by the entry that the sequencer loaded
+      if (start_resolve) begin
+        start_resolve = 1'b0;
+        entry = int'(sequencer_write_entry);
+        if (held.valid && !held.started && held.entry == entry) begin
+          held.started = 1'b1;
+          running_parked = 1'b0;
+          start_free = start_held.free;
+          set = held.set;
+        end else if (parked.valid && !parked.started && parked.entry == entry) begin
+          parked.started = 1'b1;
+          running_parked = 1'b1;
+          parked_starts++;
+          start_free = start_parked.free;
+          set = parked.set;
+        end else begin
+          report($sformatf("a region fill of entry %0d started, which is neither the held fill (%s) nor the parked one (%s)",
+                           entry, describe_wait(start_held), describe_wait(start_parked)));
+          start_free = '0;
+          set = int'(sequencer_set);
+        end
+        if (int'(sequencer_set) != set) begin
+          report($sformatf("the region fill of entry %0d started on set %02h, not on the set %02h of its key",
+                           entry, sequencer_set, set));
         end
       end
 
-      // a held region fill starts on the protected ways of its set
+      // the block's holding and parked registers against the fills followed here
+      if (fill_held != (held.valid || parked.valid) || fill_parked != parked.valid) begin
+        report($sformatf("the block shows region_fill_held %b and region_fill_parked %b, while the held fill is %s and the parked one %s",
+                         fill_held, fill_parked, describe_wait(held), describe_wait(parked)));
+      end
+
+      // a region fill is dropped at the fill port when it is of the parked fill's set, or while the held
+      // fill waits and another is parked. The decision is a register, so a drop may come one cycle after
+      // its condition ended, which is counted. A record held beyond the rule, or a free cycle that the
+      // engine does not read, can keep the held fill waiting after the rule has left a way free, which is
+      // counted too.
+      if (fill_dropped) begin
+        logic of_parked;
+        logic behind_held;
+        logic of_parked_last;
+        logic behind_held_last;
+        dropped++;
+        set = int'(miss_word[port_entry][31:24]);
+        of_parked = parked.valid && parked.set == set;
+        behind_held = held.valid && !held.started && parked.valid;
+        of_parked_last = parked_last.valid && parked_last.set == set;
+        behind_held_last = held_last.valid && !held_last.started && parked_last.valid;
+        if (of_parked) begin
+          dropped_parked_set++;
+        end else if (behind_held) begin
+          dropped_blocked++;
+          if (cycle - held.since > longest_blocked_drop) begin
+            longest_blocked_drop = cycle - held.since;
+          end
+          if (cycle - held.since > REGION_FILL_BOUND + DROP_SLACK) begin
+            report($sformatf("a region fill of set %02h was dropped at the fill port behind the fill of set %02h held since cycle %0d, beyond the wait limit",
+                             set, held.set, held.since));
+          end else if (held.free != 2'b00) begin
+            dropped_free++;
+            note($sformatf("a region fill of set %02h was dropped at the fill port behind the fill of set %02h held since cycle %0d, after the rule had left ways %b free",
+                           set, held.set, held.since, held.free));
+          end
+        end else if (of_parked_last || behind_held_last) begin
+          dropped_late++;
+          note($sformatf("a region fill of set %02h was dropped at the fill port one cycle after the held fill was %s and the parked one %s",
+                         set, describe_wait(held_last), describe_wait(parked_last)));
+        end else begin
+          report($sformatf("a region fill of set %02h was dropped at the fill port while the held fill is %s and the parked one %s",
+                           set, describe_wait(held), describe_wait(parked)));
+        end
+      end
+      held_last = held;
+      parked_last = parked;
+
+      // ways that the rule left free in the wait of each fill, from its first cycle to its start. A
+      // parked fill keeps the ways and the start of its wait as the held fill.
+      if (held.valid && !held.started && cycle > held.since) begin
+        held.free = held.free | ~{protected_before[{8'(held.set), 1'b1}], protected_before[{8'(held.set), 1'b0}]};
+      end
+      if (parked.valid && !parked.started && cycle > parked.since) begin
+        parked.free = parked.free | ~{protected_before[{8'(parked.set), 1'b1}], protected_before[{8'(parked.set), 1'b0}]};
+      end
+
+      // the end of a fill's write frees its register
+      if (fill_done) begin
+        if (running_parked) begin
+          parked = '0;
+        end else begin
+          held = '0;
+        end
+        running_parked = 1'b0;
+      end
+
+      // a held fill moves to the parked register when both ways of its set are protected and it has no
+      // way seen free, before the wait limit
+      if (park) begin
+        parks++;
+        if (!held.valid || held.started) begin
+          report($sformatf("a region fill was parked while the held fill is %s", describe_wait(held)));
+        end else if (parked.valid) begin
+          report($sformatf("the held fill (%s) was parked over the parked one (%s)", describe_wait(held),
+                           describe_wait(parked)));
+        end else if (cycle - held.since > REGION_FILL_BOUND) begin
+          report($sformatf("the held fill (%s) was parked after the wait limit", describe_wait(held)));
+        end else if (!ways_last_valid || ways_last_set != 8'(held.set) || ways_last != 2'b11) begin
+          report($sformatf("the held fill (%s) was parked while protected_ways reported %b for set %02h in the cycle before",
+                           describe_wait(held), ways_last, ways_last_set));
+        end else if (held.free != 2'b00) begin
+          parked_free++;
+          note($sformatf("the held fill (%s) was parked after the rule had left ways %b free", describe_wait(held),
+                         held.free));
+        end
+        parked = held;
+        held = '0;
+      end
+
+      // a region fill that the engine takes is held from the next cycle
+      if (engine_take) begin
+        if (held.valid) begin
+          report($sformatf("the engine took the region fill of entry %0d while holding another (%s)",
+                           engine_take_entry, describe_wait(held)));
+        end
+        held.valid = 1'b1;
+        held.started = 1'b0;
+        held.entry = int'(engine_take_entry);
+        held.set = int'(miss_word[int'(engine_take_entry)][31:24]);
+        held.since = cycle + 1;
+        held.free = '0;
+      end
+
+      // a region fill starts on the protected ways of its set, which is resolved in the next cycle
       if (fill_start) begin
         start_valid = 1'b1;
+        start_resolve = 1'b1;
         start_cycle = cycle;
         start_reported = protected_ways;
-        start_free = wait_free;
-        hold_waiting = 1'b0;
+        start_held = held;
+        start_parked = parked;
         start_rule = '0;
         if (presented_valid && presented_before == presented_set) begin
           start_rule = {protected_before[{presented_set, 1'b1}], protected_before[{presented_set, 1'b0}]};
@@ -534,6 +685,9 @@ module mtt_protection_monitor
         end
       end
 
+      ways_last = protected_ways;
+      ways_last_set = presented_before;
+      ways_last_valid = presented_valid;
       presented_valid = 1'b1;
       presented_before = presented_set;
     end
@@ -547,8 +701,12 @@ module mtt_protection_monitor
     end
     $display("summary protection %s: %0d region fills judged, %0d lookups went round a list stale, %0d region fills arrived while such a lookup owed their set, %0d failures",
              test_name, judged, requeued, decisive, failures);
-    $display("summary protection %s: %0d cycles of the presented set checked, %0d protected slot-cycles checked for a record or entry, %0d fills started at the wait limit, %0d region fills dropped behind a waiting fill, notes: %0d dropped after the rule had left a way free, %0d took a way that the rule protected again before the choice",
-             test_name, presented_checked, held_checked, at_limit, dropped, dropped_free, retaken);
+    $display("summary protection %s: %0d cycles of the presented set checked, %0d protected slot-cycles checked for a record or entry, %0d fills started at the wait limit",
+             test_name, presented_checked, held_checked, at_limit);
+    $display("summary protection %s: %0d fills parked, %0d parked fills started, %0d region fills dropped at the fill port (%0d of the parked set, %0d behind a waiting held fill, the latest %0d cycles into its wait)",
+             test_name, parks, parked_starts, dropped, dropped_parked_set, dropped_blocked, longest_blocked_drop);
+    $display("summary protection %s: notes: %0d dropped behind a held fill after the rule had left a way free, %0d dropped one cycle after the condition ended, %0d parked after the rule had left a way free, %0d took a way that the rule protected again before the choice",
+             test_name, dropped_free, dropped_late, parked_free, retaken);
     if (failures != 0) begin
       $display("BENCH FAIL %s with %0d region-way protection failures", test_name, failures);
     end
@@ -590,9 +748,13 @@ bind mtt mtt_protection_monitor #(
   .sequencer_write_enable(sequencer_write_enable),
   .sequencer_write_entry_valid(sequencer_write_entry_valid),
   .sequencer_write_entry(sequencer_write_entry),
+  .engine_take(region_fill_valid && region_fill_ready),
+  .engine_take_entry(region_fill_entry),
   .fill_start(u_control.u_sequencer.start && u_control.u_sequencer.start_fill),
+  .fill_done(u_control.fill_done),
+  .park(u_control.park),
   .fill_held(region_fill_held),
-  .held_set(u_control.fill_key[7:0]),
+  .fill_parked(region_fill_parked),
   .fill_dropped(u_pending.u_fill.state == u_pending.u_fill.FILL_REGION && u_pending.u_fill.state_next == u_pending.u_fill.FILL_SLOT),
   .presented_set(broadcast_set),
   .protected_ways(protected_ways),

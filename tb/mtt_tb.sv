@@ -3137,6 +3137,172 @@ module mtt_tb;
     test_ended = 1'b1;
   endtask
 
+  // four keys of one region set, each with three lookups of new pages in flight and walks of 600 cycles,
+  // so that their region fills keep finding both ways protected, and single lookups of 24 keys of other
+  // sets, one spacing apart, whose region fills must not be dropped behind them
+
+  localparam int CROSS_WALK = 600;
+  localparam int CROSS_KEYS = 4;
+  localparam int CROSS_DEPTH = 3;
+  localparam int CROSS_SINGLES = 24;
+  localparam int CROSS_SPACING = 3000;
+  localparam int CROSS_FIRST_SINGLE = 8000;
+  localparam int CROSS_CYCLES = CROSS_FIRST_SINGLE + CROSS_SINGLES * CROSS_SPACING + 4000;
+  localparam int CROSS_BOUND = 4 * CROSS_WALK;
+  localparam int CROSS_CONTENDED_BOUND = 12 * CROSS_WALK;
+  localparam int CROSS_ANSWERS = 50;
+
+  task automatic run_cross_set();
+    logic [31:0] keys[CROSS_KEYS];
+    logic [31:0] singles[CROSS_SINGLES];
+    logic live_before[256];
+    logic [31:0] key_before[256];
+    int accept_before[256];
+    int pushed[CROSS_KEYS];
+    int answered[CROSS_KEYS];
+    int longest[CROSS_KEYS];
+    logic late[CROSS_KEYS];
+    int single_accept[CROSS_SINGLES];
+    int single_wait[CROSS_SINGLES];
+    logic single_late[CROSS_SINGLES];
+    logic [31:0] key;
+    int start;
+    int window_end;
+    int age;
+    int worst;
+    cycle_limit = CROSS_CYCLES + 30000;
+    start_clean();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < CROSS_KEYS; i++) begin
+      keys[i] = (32'h6500_0000 + (32'(i) << 20)) | 32'h5C;
+      define(keys[i], make_registration(1'b1, 52'h20_0000 * 52'(i + 1), 35'd1024, 3'd0, 4'h1));
+      pushed[i] = 0;
+      answered[i] = 0;
+      longest[i] = 0;
+      late[i] = 1'b0;
+    end
+    /*verilator unroll_disable*/
+    for (int j = 0; j < CROSS_SINGLES; j++) begin
+      singles[j] = (32'h7100_0000 + (32'(j) << 20)) | (32'h10 + 32'(j));
+      define(singles[j], make_registration(1'b1, 52'h90_0000 + 52'h1000 * 52'(j), 35'd64, 3'd0, 4'h1));
+      single_accept[j] = -1;
+      single_wait[j] = -1;
+      single_late[j] = 1'b0;
+    end
+    for (int tag = 0; tag < 256; tag++) begin
+      live_before[tag] = 1'b0;
+      key_before[tag] = '0;
+      accept_before[tag] = 0;
+    end
+    walker.set_latency(CROSS_WALK, CROSS_WALK);
+
+    // each contended key offers its next page whenever fewer than three of its lookups are in flight, and
+    // the single lookups come one spacing apart
+    start = cycle + 8;
+    window_end = start + CROSS_CYCLES;
+    while (cycle < window_end) begin
+      @(negedge clk);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < CROSS_KEYS; i++) begin
+        if (cycle >= start + i * COLLIDE_SPACING && pushed[i] - answered[i] < CROSS_DEPTH) begin
+          pushed[i]++;
+          lookups.push(keys[i], page_of(keys[i], 1 + pushed[i] % 1000) + 64'h40, 24'd8);
+        end
+      end
+      if (cycle >= start + CROSS_FIRST_SINGLE && (cycle - start - CROSS_FIRST_SINGLE) % CROSS_SPACING == 0
+          && (cycle - start - CROSS_FIRST_SINGLE) / CROSS_SPACING < CROSS_SINGLES) begin
+        lookups.push(singles[(cycle - start - CROSS_FIRST_SINGLE) / CROSS_SPACING],
+                     page_of(singles[(cycle - start - CROSS_FIRST_SINGLE) / CROSS_SPACING], 1) + 64'h40, 24'd8);
+      end
+
+      // answers and waits, from the scoreboard's outstanding lookups
+      /*verilator unroll_disable*/
+      for (int tag = 0; tag < 256; tag++) begin
+        if (live_before[tag] && (!scoreboard.lookup_live[tag] || scoreboard.lookup_accept[tag] != accept_before[tag])) begin
+          age = cycle - 1 - accept_before[tag];
+          for (int i = 0; i < CROSS_KEYS; i++) begin
+            if (key_before[tag] == keys[i]) begin
+              answered[i]++;
+              longest[i] = (age > longest[i]) ? age : longest[i];
+            end
+          end
+          for (int j = 0; j < CROSS_SINGLES; j++) begin
+            if (key_before[tag] == singles[j]) begin
+              single_wait[j] = age;
+            end
+          end
+        end
+        live_before[tag] = scoreboard.lookup_live[tag];
+        key_before[tag] = scoreboard.lookup_request[tag][31:0];
+        accept_before[tag] = scoreboard.lookup_accept[tag];
+        if (scoreboard.lookup_live[tag]) begin
+          key = key_before[tag];
+          age = cycle - 1 - accept_before[tag];
+          for (int i = 0; i < CROSS_KEYS; i++) begin
+            if (key == keys[i] && age > CROSS_CONTENDED_BOUND && !late[i]) begin
+              late[i] = 1'b1;
+              report($sformatf("cross_set: lookup of contended key %h accepted at cycle %0d has no response after %0d cycles, the bound of %0d walker latencies (%0d lookups of the key answered, %0d region and %0d page misses so far)",
+                               key, accept_before[tag], age, CROSS_CONTENDED_BOUND / CROSS_WALK, answered[i],
+                               walker.region_misses_of(key), walker.page_misses_of(key)));
+            end
+          end
+          for (int j = 0; j < CROSS_SINGLES; j++) begin
+            if (key == singles[j]) begin
+              single_accept[j] = accept_before[tag];
+              if (age > CROSS_BOUND && !single_late[j]) begin
+                single_late[j] = 1'b1;
+                report($sformatf("cross_set: lookup of key %h (set %02h) accepted at cycle %0d has no response after %0d cycles, the bound of %0d walker latencies (%0d region misses so far)",
+                                 key, key[7:0], accept_before[tag], age, CROSS_BOUND / CROSS_WALK,
+                                 walker.region_misses_of(key)));
+              end
+            end
+          end
+        end
+      end
+    end
+
+    // each single key walks its region once and is answered within the bound
+    worst = 0;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < CROSS_SINGLES; j++) begin
+      $display("cross_set: key %h (set %02h) accepted %0d cycles after the start, answered after %0d cycles, %0d region misses",
+               singles[j], singles[j][7:0], single_accept[j] - start, single_wait[j],
+               walker.region_misses_of(singles[j]));
+      if (single_wait[j] < 0) begin
+        report($sformatf("cross_set: the lookup of key %h (set %02h) was not answered in the window", singles[j],
+                         singles[j][7:0]));
+      end else if (single_wait[j] > CROSS_BOUND && !single_late[j]) begin
+        report($sformatf("cross_set: the lookup of key %h (set %02h) was answered after %0d cycles, more than %0d walker latencies",
+                         singles[j], singles[j][7:0], single_wait[j], CROSS_BOUND / CROSS_WALK));
+      end
+      if (walker.region_misses_of(singles[j]) != 1) begin
+        report($sformatf("cross_set: key %h (set %02h) walked its region %0d times, not once", singles[j],
+                         singles[j][7:0], walker.region_misses_of(singles[j])));
+      end
+      if (single_wait[j] > worst) begin
+        worst = single_wait[j];
+      end
+    end
+    $display("cross_set: the longest wait of a single lookup was %0d cycles", worst);
+
+    // the contended keys keep answering
+    /*verilator unroll_disable*/
+    for (int i = 0; i < CROSS_KEYS; i++) begin
+      $display("cross_set: contended key %h answered %0d lookups, longest wait %0d cycles, %0d region and %0d page misses",
+               keys[i], answered[i], longest[i], walker.region_misses_of(keys[i]), walker.page_misses_of(keys[i]));
+      if (answered[i] < CROSS_ANSWERS) begin
+        report($sformatf("cross_set: contended key %h answered %0d lookups in the %0d cycles of the window, fewer than %0d",
+                         keys[i], answered[i], CROSS_CYCLES, CROSS_ANSWERS));
+      end
+    end
+
+    lookups.clear_requests();
+    walker.set_latency(2, 6);
+    drain("cross_set", 20000);
+    check_counters("cross_set");
+    test_ended = 1'b1;
+  endtask
+
   // fills that a command makes stale after the fill port has taken them, each counted once in STALE_FILLS
 
   localparam int STALE_PAGE_FIRST = 7;
@@ -4421,6 +4587,7 @@ module mtt_tb;
     wait (test_started);
     case (test_name)
       "collide_sustained": run_collide_sustained();
+      "cross_set": run_cross_set();
       "stale_counts": run_stale_counts();
       "resp_dip": run_resp_dip();
       "lone_hits": run_lone_hits();
@@ -4439,8 +4606,8 @@ module mtt_tb;
     check_translate_vectors();
     if (!(test_name inside {"workload", "random_mix", "miss_storm", "fence_offsets", "reclaim_fill", "wrap",
                             "stale_fill", "backpressure", "registers", "reset_core", "reset_apb", "reset_both",
-                            "case6", "case7", "case8", "case9", "collide_sustained", "stale_counts", "resp_dip",
-                            "lone_hits"})) begin
+                            "case6", "case7", "case8", "case9", "collide_sustained", "cross_set", "stale_counts",
+                            "resp_dip", "lone_hits"})) begin
       report($sformatf("unknown test %s", test_name));
       finish_run();
     end
