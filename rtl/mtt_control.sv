@@ -303,7 +303,6 @@ module mtt_control
       park_held <= park_held_next;
   end
 
-  assign stale_query_entry = operation_from_park ? park_entry : fill_entry;
   assign region_fill_held = fill_held | park_held;
   assign region_fill_parked = park_held;
   assign region_fill_parked_set = park_key[7:0];
@@ -328,6 +327,7 @@ module mtt_control
     .park_key(park_key),
     .park_not_present(park_not_present),
     .park_fields(park_fields),
+    .stale_query_entry(stale_query_entry),
     .stale_query_result(stale_query_result),
     .protected_ways(protected_ways),
     .record_room(record_room),

@@ -18,6 +18,7 @@ module mtt_region_sequencer
   input  logic [31:0] park_key,
   input  logic park_not_present,
   input  region_fields_t park_fields,
+  output logic [ENTRY_BITS-1:0] stale_query_entry,
   input  logic stale_query_result,
   input  logic [1:0] protected_ways,
   input  logic record_room,
@@ -94,6 +95,9 @@ module mtt_region_sequencer
   logic [9:0] wait_held;
   logic [9:0] wait_parked;
   logic blocked_now;
+  logic queried_stale;
+  logic queried_stale_park;
+  logic stale_ready;
 
   logic decided_write;
   logic decided_broadcast;
@@ -160,7 +164,7 @@ module mtt_region_sequencer
   assign queried_limit = query_park ? &wait_parked : &wait_held;
   assign query_ready = (query_age == 2'd2) & (broadcast_set == queried_set);
   assign eligible = queried_released | ~protected_ways;
-  assign fill_may_start = queried_waiting & query_ready & ((|eligible) | queried_limit) & record_room;
+  assign fill_may_start = queried_waiting & query_ready & ((((|eligible) | queried_limit) & record_room) | stale_ready);
   assign start = (state == SEQUENCER_IDLE) & ~blocking_busy & (command_waiting | fill_may_start);
   assign start_fill = fill_may_start & (prefer_fill | ~command_waiting);
   assign command_taken = start & ~start_fill;
@@ -300,7 +304,24 @@ module mtt_region_sequencer
   // so that region fills of other sets go ahead of it, and the fill port drops region fills of a parked
   // fill's set, and every region fill while the held one waits on protection too, so that the page fills
   // which end the protection are never held up.
-  assign blocked_now = queried_waiting & (state == SEQUENCER_IDLE) & ~start & query_ready & ~(|eligible) & ~queried_limit;
+  assign blocked_now = queried_waiting & (state == SEQUENCER_IDLE) & ~start & query_ready & ~(|eligible) & ~queried_limit & ~stale_ready;
+
+  // stale mark of the waiting fills
+  // while idle the stale query reads the queried fill's entry, and a fill found stale starts at once, needing
+  // neither a free way nor a record, because it writes nothing. The mark is registered with the fill it
+  // belongs to, which keeps the pending table's read out of the start.
+  assign stale_query_entry = ((state == SEQUENCER_IDLE) ? query_park : operation_from_park) ? park_entry : fill_entry;
+  assign stale_ready = queried_stale & (queried_stale_park == query_park);
+
+  always_ff @(posedge clk) begin
+    if (reset || state != SEQUENCER_IDLE || start) begin
+      queried_stale <= 1'b0;
+      queried_stale_park <= 1'b0;
+    end else begin
+      queried_stale <= stale_query_result & queried_waiting;
+      queried_stale_park <= query_park;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -310,10 +331,10 @@ module mtt_region_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !fill_waiting || !park_waiting || (start_fill && !query_park))
+    if (reset || !fill_waiting || !park_waiting || start_fill)
       held_blocked <= 1'b0;
     else if (query_ready && !query_park && state == SEQUENCER_IDLE && !start)
-      held_blocked <= ~(|eligible) & ~queried_limit;
+      held_blocked <= ~(|eligible) & ~queried_limit & ~stale_ready;
   end
 
   // the held and the parked fill each in turn while both wait
