@@ -281,6 +281,13 @@ module mtt_tb;
     return page_address(scoreboard.current_registration(key), page);
   endfunction
 
+  function automatic registration_t moved_registration(logic [31:0] key, logic [51:0] step);
+    registration_t registration;
+    registration = scoreboard.current_registration(key);
+    registration.base = registration.base + step;
+    return registration;
+  endfunction
+
   // waiting
 
   task automatic wait_cycles(int count);
@@ -3007,10 +3014,17 @@ module mtt_tb;
   localparam int COLLIDE_ANSWERS = 20;
   localparam int LOOKUP_BOUND = 12 * COLLIDE_WALK;
 
+  // the contended keys of collide_sustained and cross_set, all in region set 5C
+  function automatic logic [31:0] define_contended_key(int index);
+    logic [31:0] key;
+    key = (32'h6500_0000 + (32'(index) << 20)) | 32'h5C;
+    define(key, make_registration(1'b1, 52'h20_0000 * 52'(index + 1), 35'd1024, 3'd0, 4'h1));
+    return key;
+  endfunction
+
   task automatic run_collide_sustained();
     logic [31:0] keys[COLLIDE_KEYS];
     logic [31:0] command_key;
-    registration_t registration;
     int next_page[COLLIDE_KEYS];
     int accepted_at[COLLIDE_KEYS];
     int answered[COLLIDE_KEYS];
@@ -3029,8 +3043,7 @@ module mtt_tb;
     start_clean();
     /*verilator unroll_disable*/
     for (int i = 0; i < COLLIDE_KEYS; i++) begin
-      keys[i] = (32'h6500_0000 + (32'(i) << 20)) | 32'h5C;
-      define(keys[i], make_registration(1'b1, 52'h20_0000 * 52'(i + 1), 35'd1024, 3'd0, 4'h1));
+      keys[i] = define_contended_key(i);
     end
     command_key = 32'h6560_005D;
     define(command_key, make_registration(1'b1, 52'h80_0000, 35'd64, 3'd0, 4'h1));
@@ -3048,10 +3061,8 @@ module mtt_tb;
       longest[i] = 0;
       late[i] = 1'b0;
     end
-    registration = scoreboard.current_registration(command_key);
-    registration.base = registration.base + 52'h100;
     commands_before = scoreboard.commands;
-    void'(host.send(OPCODE_REREGISTER, command_key, registration, start + COLLIDE_COMMAND));
+    void'(host.send(OPCODE_REREGISTER, command_key, moved_registration(command_key, 52'h100), start + COLLIDE_COMMAND));
 
     // each answer offers the key's next page at once, until the window ends and the last lookups drain
     window_end = start + COLLIDE_CYCLES;
@@ -3174,8 +3185,7 @@ module mtt_tb;
     start_clean();
     /*verilator unroll_disable*/
     for (int i = 0; i < CROSS_KEYS; i++) begin
-      keys[i] = (32'h6500_0000 + (32'(i) << 20)) | 32'h5C;
-      define(keys[i], make_registration(1'b1, 52'h20_0000 * 52'(i + 1), 35'd1024, 3'd0, 4'h1));
+      keys[i] = define_contended_key(i);
       pushed[i] = 0;
       answered[i] = 0;
       longest[i] = 0;
@@ -3350,59 +3360,96 @@ module mtt_tb;
     end
   endtask
 
+  // a key of the given region set, over 64 pages of 4 KB
+  function automatic logic [31:0] define_in_set(logic [7:0] prefix, logic [7:0] set, logic [51:0] base);
+    logic [31:0] key;
+    key = {prefix, 16'd0, set};
+    define(key, make_registration(1'b1, base, 35'd64, 3'd0, 4'h1));
+    return key;
+  endfunction
+
+  // the first two keys resident in both ways of the set, then the page walks of both and the region walks of
+  // the other keys held at the walker
+  task automatic protect_set(logic [7:0] set, logic [31:0] keys[$]);
+    logic [127:0] response;
+    logic [8:0] first_slot;
+    logic [8:0] second_slot;
+    lookup_serial(keys[0], page_of(keys[0], 1) + 64'h40, 24'd8, response);
+    lookup_serial(keys[1], page_of(keys[1], 1) + 64'h40, 24'd8, response);
+    first_slot = walker.last_miss.exists(keys[0]) ? walker.last_miss[keys[0]][15:7] : 9'h1FF;
+    second_slot = walker.last_miss.exists(keys[1]) ? walker.last_miss[keys[1]][15:7] : 9'h1FF;
+    if (first_slot[8:1] != set || second_slot[8:1] != set || first_slot == second_slot) begin
+      report($sformatf("stale_counts: keys %h and %h took slots %0d and %0d, not both ways of set %02h", keys[0],
+                       keys[1], first_slot, second_slot, set));
+    end
+
+    // all walks held before the first lookup
+    foreach (keys[i]) begin
+      walker.hold_key(keys[i]);
+    end
+    foreach (keys[i]) begin
+      lookups.push(keys[i], page_of(keys[i], (i < 2) ? 5 : 2) + 64'h40, 24'd8);
+    end
+    foreach (keys[i]) begin
+      wait_walks(keys[i], (i < 2) ? 1 : 0, 1);
+    end
+  endtask
+
+  // the region walk of a key that is not resident, held at the walker
+  task automatic hold_region_walk(logic [31:0] key);
+    walker.hold_key(key);
+    lookups.push(key, page_of(key, 2) + 64'h40, 24'd8);
+    wait_walks(key, 0, 1);
+  endtask
+
+  // the entry of the key's held region walk, and the counts that its fill is judged against
+  task automatic read_before_fill(logic [31:0] key, output int entry, output int stale_before,
+                                  output int region_misses_before);
+    entry = walker.find_entry(key, 0, 24'd0);
+    read_stale_fills(stale_before);
+    region_misses_before = walker.region_misses_of(key);
+  endtask
+
+  // once drained, exactly one more region walk of the key and one more stale fill
+  task automatic expect_one_stale(string where, logic [31:0] key, int region_misses_before, int stale_before,
+                                  string walk_text, string fill_text, output int stale_after);
+    drain(where);
+    read_stale_fills(stale_after);
+    if (walker.region_misses_of(key) - region_misses_before != 1) begin
+      report($sformatf("stale_counts: key %h walked its region %0d more times %s, expected once", key,
+                       walker.region_misses_of(key) - region_misses_before, walk_text));
+    end
+    if (stale_after - stale_before != 1) begin
+      report($sformatf("stale_counts: STALE_FILLS went from %0d to %0d around %s, expected one more", stale_before,
+                       stale_after, fill_text));
+    end
+  endtask
+
   // two keys resident in a set, each with a page walk held, so that the region fill of a third key is taken
   // and held, and a command then names the third key
   task automatic stale_held_region(int trial, logic [3:0] opcode);
     logic [31:0] first_key;
     logic [31:0] second_key;
     logic [31:0] held_key;
-    logic [127:0] response;
-    logic [8:0] first_slot;
-    logic [8:0] second_slot;
     logic [7:0] set;
-    registration_t registration;
     int entry;
     int taken;
     int fences_before;
     int region_misses_before;
     int stale_before;
     int stale_after;
-    logic waiting_at_fence;
     string command_text;
     command_text = "a reregister";
     if (opcode == OPCODE_INVALIDATE) begin
       command_text = "an invalidate";
     end
     set = 8'hC0 + 8'(trial);
-    first_key = 32'h9100_0000 | 32'(set);
-    second_key = 32'h9200_0000 | 32'(set);
-    held_key = 32'h9300_0000 | 32'(set);
-    define(first_key, make_registration(1'b1, 52'h61_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
-    define(second_key, make_registration(1'b1, 52'h62_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
-    define(held_key, make_registration(1'b1, 52'h63_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    first_key = define_in_set(8'h91, set, 52'h61_0000 + 52'(trial * 256));
+    second_key = define_in_set(8'h92, set, 52'h62_0000 + 52'(trial * 256));
+    held_key = define_in_set(8'h93, set, 52'h63_0000 + 52'(trial * 256));
     walker.set_latency(2, 6);
-    lookup_serial(first_key, page_of(first_key, 1) + 64'h40, 24'd8, response);
-    lookup_serial(second_key, page_of(second_key, 1) + 64'h40, 24'd8, response);
-    first_slot = walker.last_miss.exists(first_key) ? walker.last_miss[first_key][15:7] : 9'h1FF;
-    second_slot = walker.last_miss.exists(second_key) ? walker.last_miss[second_key][15:7] : 9'h1FF;
-    if (first_slot[8:1] != set || second_slot[8:1] != set || first_slot == second_slot) begin
-      report($sformatf("stale_counts: keys %h and %h took slots %0d and %0d, not both ways of set %02h", first_key,
-                       second_key, first_slot, second_slot, set));
-    end
-
-    // page walks of both resident keys held, then the third key's region walk
-    walker.hold_key(first_key);
-    walker.hold_key(second_key);
-    walker.hold_key(held_key);
-    lookups.push(first_key, page_of(first_key, 5) + 64'h40, 24'd8);
-    lookups.push(second_key, page_of(second_key, 5) + 64'h40, 24'd8);
-    lookups.push(held_key, page_of(held_key, 2) + 64'h40, 24'd8);
-    wait_walks(first_key, 1, 1);
-    wait_walks(second_key, 1, 1);
-    wait_walks(held_key, 0, 1);
-    entry = walker.find_entry(held_key, 0, 24'd0);
-    read_stale_fills(stale_before);
-    region_misses_before = walker.region_misses_of(held_key);
+    protect_set(set, '{first_key, second_key, held_key});
+    read_before_fill(held_key, entry, stale_before, region_misses_before);
 
     walker.release_key(held_key);
     wait_fill_taken(entry, 1'b0, 200, taken);
@@ -3416,29 +3463,18 @@ module mtt_tb;
     end
 
     // the command is taken while the fill is held, and the page walks end after it
-    registration = scoreboard.current_registration(held_key);
-    registration.base = registration.base + 52'h200;
     fences_before = scoreboard.fences;
-    void'(host.send(opcode, held_key, registration));
+    void'(host.send(opcode, held_key, moved_registration(held_key, 52'h200)));
     wait_fence(fences_before, 4000);
-    waiting_at_fence = scoreboard.key_outstanding(held_key) != 0;
-    walker.release_key(first_key);
-    walker.release_key(second_key);
-    drain("stale_counts held region fill");
-    read_stale_fills(stale_after);
-
-    if (!waiting_at_fence) begin
+    if (scoreboard.key_outstanding(held_key) == 0) begin
       report($sformatf("stale_counts: key %h was answered before the fence of %s of it, from the registration walked",
                        held_key, command_text));
     end
-    if (walker.region_misses_of(held_key) - region_misses_before != 1) begin
-      report($sformatf("stale_counts: key %h walked its region %0d more times after its held region fill met %s, expected once",
-                       held_key, walker.region_misses_of(held_key) - region_misses_before, command_text));
-    end
-    if (stale_after - stale_before != 1) begin
-      report($sformatf("stale_counts: STALE_FILLS went from %0d to %0d around a held region fill dropped by %s, expected one more",
-                       stale_before, stale_after, command_text));
-    end
+    walker.release_key(first_key);
+    walker.release_key(second_key);
+    expect_one_stale("stale_counts held region fill", held_key, region_misses_before, stale_before,
+                     $sformatf("after its held region fill met %s", command_text),
+                     $sformatf("a held region fill dropped by %s", command_text), stale_after);
     $display("stale_counts: set %02h, region fill held with both ways protected, then %s of its key: STALE_FILLS %0d to %0d, %0d more region walks",
              set, command_text, stale_before, stale_after, walker.region_misses_of(held_key) - region_misses_before);
   endtask
@@ -3448,7 +3484,6 @@ module mtt_tb;
   task automatic stale_racing_region();
     logic [31:0] racing_key;
     logic [31:0] late_key;
-    registration_t registration;
     int entry;
     int start;
     int taken;
@@ -3457,26 +3492,18 @@ module mtt_tb;
     int region_misses_before;
     int stale_before;
     int stale_after;
-    racing_key = 32'h9400_00C4;
-    late_key = 32'h9500_00C5;
-    define(racing_key, make_registration(1'b1, 52'h64_0000, 35'd64, 3'd0, 4'h1));
-    define(late_key, make_registration(1'b1, 52'h65_0000, 35'd64, 3'd0, 4'h1));
+    racing_key = define_in_set(8'h94, 8'hC4, 52'h64_0000);
+    late_key = define_in_set(8'h95, 8'hC5, 52'h65_0000);
     walker.set_latency(2, 6);
 
     // a command that follows a quiet spell is taken one cycle after cmd_valid rises, and a fill at once
-    walker.hold_key(racing_key);
-    lookups.push(racing_key, page_of(racing_key, 2) + 64'h40, 24'd8);
-    wait_walks(racing_key, 0, 1);
-    entry = walker.find_entry(racing_key, 0, 24'd0);
-    read_stale_fills(stale_before);
-    region_misses_before = walker.region_misses_of(racing_key);
-    registration = scoreboard.current_registration(racing_key);
-    registration.base = registration.base + 52'h300;
+    hold_region_walk(racing_key);
+    read_before_fill(racing_key, entry, stale_before, region_misses_before);
     commands_before = scoreboard.commands;
     start = cycle + 4;
     walker.schedule(entry, start);
     walker.release_key(racing_key);
-    void'(host.send(OPCODE_REREGISTER, racing_key, registration, start));
+    void'(host.send(OPCODE_REREGISTER, racing_key, moved_registration(racing_key, 52'h300), start));
     wait_fill_taken(entry, 1'b0, 100, taken);
     while (scoreboard.commands == commands_before && cycle - start < 100) begin
       @(negedge clk);
@@ -3485,30 +3512,17 @@ module mtt_tb;
       report($sformatf("stale_counts: the region fill of key %h was taken at cycle %0d and its reregister at cycle %0d, not one cycle apart",
                        racing_key, taken, scoreboard.command_accept));
     end
-    drain("stale_counts racing region fill");
-    read_stale_fills(stale_after);
-    if (walker.region_misses_of(racing_key) - region_misses_before != 1) begin
-      report($sformatf("stale_counts: key %h walked its region %0d more times after its region fill was taken one cycle before a reregister, expected once",
-                       racing_key, walker.region_misses_of(racing_key) - region_misses_before));
-    end
-    if (stale_after - stale_before != 1) begin
-      report($sformatf("stale_counts: STALE_FILLS went from %0d to %0d around a region fill taken one cycle before a reregister of its key, expected one more",
-                       stale_before, stale_after));
-    end
+    expect_one_stale("stale_counts racing region fill", racing_key, region_misses_before, stale_before,
+                     "after its region fill was taken one cycle before a reregister",
+                     "a region fill taken one cycle before a reregister of its key", stale_after);
     $display("stale_counts: region fill taken one cycle before a reregister of its key: STALE_FILLS %0d to %0d, %0d more region walks",
              stale_before, stale_after, walker.region_misses_of(racing_key) - region_misses_before);
 
     // the walk is held past the fence
-    walker.hold_key(late_key);
-    lookups.push(late_key, page_of(late_key, 2) + 64'h40, 24'd8);
-    wait_walks(late_key, 0, 1);
-    entry = walker.find_entry(late_key, 0, 24'd0);
-    read_stale_fills(stale_before);
-    region_misses_before = walker.region_misses_of(late_key);
-    registration = scoreboard.current_registration(late_key);
-    registration.base = registration.base + 52'h300;
+    hold_region_walk(late_key);
+    read_before_fill(late_key, entry, stale_before, region_misses_before);
     fences_before = scoreboard.fences;
-    void'(host.send(OPCODE_REREGISTER, late_key, registration));
+    void'(host.send(OPCODE_REREGISTER, late_key, moved_registration(late_key, 52'h300)));
     wait_fence(fences_before, 4000);
     walker.release_key(late_key);
     wait_fill_taken(entry, 1'b0, 200, taken);
@@ -3516,16 +3530,9 @@ module mtt_tb;
       report($sformatf("stale_counts: the region fill of key %h was taken at cycle %0d, not after the fence at cycle %0d",
                        late_key, taken, scoreboard.fence_first));
     end
-    drain("stale_counts late region fill");
-    read_stale_fills(stale_after);
-    if (walker.region_misses_of(late_key) - region_misses_before != 1) begin
-      report($sformatf("stale_counts: key %h walked its region %0d more times after its region fill came behind the fence, expected once",
-                       late_key, walker.region_misses_of(late_key) - region_misses_before));
-    end
-    if (stale_after - stale_before != 1) begin
-      report($sformatf("stale_counts: STALE_FILLS went from %0d to %0d around a region fill taken after the fence of a reregister of its key, expected one more",
-                       stale_before, stale_after));
-    end
+    expect_one_stale("stale_counts late region fill", late_key, region_misses_before, stale_before,
+                     "after its region fill came behind the fence",
+                     "a region fill taken after the fence of a reregister of its key", stale_after);
     $display("stale_counts: region fill taken after the fence of a reregister of its key: STALE_FILLS %0d to %0d",
              stale_before, stale_after);
   endtask
@@ -3538,11 +3545,7 @@ module mtt_tb;
     logic [31:0] second_key;
     logic [31:0] held_key;
     logic [31:0] behind_key;
-    logic [127:0] response;
-    logic [8:0] first_slot;
-    logic [8:0] second_slot;
     logic [7:0] set;
-    registration_t registration;
     int held_entry;
     int behind_entry;
     int held_taken;
@@ -3562,42 +3565,15 @@ module mtt_tb;
     logic behind_waiting;
     string command_text;
     set = 8'hE0 + 8'(trial);
-    first_key = 32'h9A00_0000 | 32'(set);
-    second_key = 32'h9B00_0000 | 32'(set);
-    held_key = 32'h9C00_0000 | 32'(set);
-    behind_key = 32'h9D00_0000 | 32'(set);
-    define(first_key, make_registration(1'b1, 52'h68_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
-    define(second_key, make_registration(1'b1, 52'h69_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
-    define(held_key, make_registration(1'b1, 52'h6A_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
-    define(behind_key, make_registration(1'b1, 52'h6B_0000 + 52'(trial * 256), 35'd64, 3'd0, 4'h1));
+    first_key = define_in_set(8'h9A, set, 52'h68_0000 + 52'(trial * 256));
+    second_key = define_in_set(8'h9B, set, 52'h69_0000 + 52'(trial * 256));
+    held_key = define_in_set(8'h9C, set, 52'h6A_0000 + 52'(trial * 256));
+    behind_key = define_in_set(8'h9D, set, 52'h6B_0000 + 52'(trial * 256));
     walker.set_latency(2, 6);
     wait_dead_list_empty();
-    lookup_serial(first_key, page_of(first_key, 1) + 64'h40, 24'd8, response);
-    lookup_serial(second_key, page_of(second_key, 1) + 64'h40, 24'd8, response);
-    first_slot = walker.last_miss.exists(first_key) ? walker.last_miss[first_key][15:7] : 9'h1FF;
-    second_slot = walker.last_miss.exists(second_key) ? walker.last_miss[second_key][15:7] : 9'h1FF;
-    if (first_slot[8:1] != set || second_slot[8:1] != set || first_slot == second_slot) begin
-      report($sformatf("stale_counts: keys %h and %h took slots %0d and %0d, not both ways of set %02h", first_key,
-                       second_key, first_slot, second_slot, set));
-    end
-
-    // page walks of both resident keys held, and the region walks of the other two
-    walker.hold_key(first_key);
-    walker.hold_key(second_key);
-    walker.hold_key(held_key);
-    walker.hold_key(behind_key);
-    lookups.push(first_key, page_of(first_key, 5) + 64'h40, 24'd8);
-    lookups.push(second_key, page_of(second_key, 5) + 64'h40, 24'd8);
-    lookups.push(held_key, page_of(held_key, 2) + 64'h40, 24'd8);
-    lookups.push(behind_key, page_of(behind_key, 2) + 64'h40, 24'd8);
-    wait_walks(first_key, 1, 1);
-    wait_walks(second_key, 1, 1);
-    wait_walks(held_key, 0, 1);
-    wait_walks(behind_key, 0, 1);
+    protect_set(set, '{first_key, second_key, held_key, behind_key});
     held_entry = walker.find_entry(held_key, 0, 24'd0);
-    behind_entry = walker.find_entry(behind_key, 0, 24'd0);
-    read_stale_fills(stale_before);
-    region_misses_before = walker.region_misses_of(behind_key);
+    read_before_fill(behind_key, behind_entry, stale_before, region_misses_before);
 
     // both region fills released, and the command placed around the second
     settle = walker.command_settle;
@@ -3608,9 +3584,7 @@ module mtt_tb;
     walker.schedule(held_entry, start);
     walker.schedule(behind_entry, start + gap);
     if (with_command) begin
-      registration = scoreboard.current_registration(behind_key);
-      registration.base = registration.base + 52'h400;
-      void'(host.send(opcode, behind_key, registration, start + gap + command_offset));
+      void'(host.send(opcode, behind_key, moved_registration(behind_key, 52'h400), start + gap + command_offset));
     end
     walker.release_key(held_key);
     walker.release_key(behind_key);
@@ -3945,6 +3919,12 @@ module mtt_tb;
   localparam int LONE_LONG_GAP = 200;
   localparam int LONE_HITS = 22;
 
+  function automatic void clear_latency_records();
+    scoreboard.latency_offered.delete();
+    scoreboard.latency_accepted.delete();
+    scoreboard.latency_transferred.delete();
+  endfunction
+
   task automatic run_lone_hits();
     logic [31:0] key;
     int gaps[LONE_HITS];
@@ -3964,9 +3944,7 @@ module mtt_tb;
 
     // the caches are empty after the sweep, so the first lookup misses, and only its acceptance at the first
     // edge at which it is valid is left to judge
-    scoreboard.latency_offered.delete();
-    scoreboard.latency_accepted.delete();
-    scoreboard.latency_transferred.delete();
+    clear_latency_records();
     scoreboard.record_latency = 1;
     lookups.push(key, page_of(key, 0) + 64'h40, 24'd8, sweep_end + LONE_SWEEP_WAIT - 1);
     drain("lone_hits first lookup");
@@ -3993,9 +3971,7 @@ module mtt_tb;
     for (int k = 1; k < LONE_HITS; k++) begin
       gaps[k] = k - 1;
     end
-    scoreboard.latency_offered.delete();
-    scoreboard.latency_accepted.delete();
-    scoreboard.latency_transferred.delete();
+    clear_latency_records();
     misses_before = walker.misses;
     accepted_before = scoreboard.lookups;
     lookups.push(key, page_of(key, 0) + 64'h80, 24'd8, previous + gaps[0]);
