@@ -34,7 +34,9 @@ base outline's E28 then ran with the hold. Rows P1, W1 to W3 and C17 are faults 
 in the region-fill rule, in the rule for stale fills and in their count, and in the lookup port's wake
 rule, and the change made for W3 also fixes row K1. Those changes were reviewed in the same way, which
 gave rows P2 to P4. That review found no deadlock between the fill port, the engine, the records and
-the walker, no double count and no over-reservation of the response queue, and it timed no path.
+the walker, no double count and no over-reservation of the response queue, and it timed no path. The
+parked register of row P2 was reviewed in the same way, which gave rows P5 and P6 and found no lost,
+doubled or misplaced fill, no wrong register cleared at a fill's end, and no fill that waits for ever.
 
 .. list-table::
    :header-rows: 1
@@ -718,7 +720,9 @@ the walker, no double count and no over-reservation of the response queue, and i
      - minor
      - Documented: a drop can follow its condition by one cycle. It costs that key one region walk. A
        drop decided on the same cycle's start would put the pending table's protection and the
-       sequencer's start into the fill port's next state.
+       sequencer's start into the fill port's next state. The review of row P2 found the drop of
+       every set's fills lasting up to five cycles into the parked fill's run; it now ends at the start
+       of either fill.
      - the protection monitor, which notes such drops
    * - P4
      - Found by the review of row P1. A region fill taken one cycle before an invalidate of its key,
@@ -728,3 +732,23 @@ the walker, no double count and no over-reservation of the response queue, and i
      - Documented: a region fill dropped behind a waiting one is counted only when a broadcast has
        marked its entry by the drop, which comes within a few cycles of the fill's transfer.
      - ``stale_counts`` (sub-cases D1 and D2)
+   * - P5
+     - Found by the review of row P2. Two region sets contended at once, each by four keys with three
+       lookups in flight and a 600-cycle walker, and 24 keys of other sets looked up once each: 16 of
+       the 24 walked their region 2 to 7 times and the worst took 5,025 cycles. While the held fill
+       waits on protection beside a parked fill of the other contended set, the fill port drops region
+       fills of every set, for up to 1,023 cycles.
+     - serious
+     - Open. More parked registers would narrow it to one more contended set each. A held fill that
+       drops itself in that case, tried in a scratch copy, kept the other sets' keys to one walk but
+       let lookups of the contended keys pass the 12-walk bound. The specification and the interface
+       state the drop.
+     - a scratch run of the review (two contended sets); no project run
+   * - P6
+     - Found by the review of row P2. A parked fill whose key a command named kept waiting on
+       protection until its 1,023-cycle limit, 943 cycles after the command's fence, and the fill port
+       dropped the region fills of its set 35 times meanwhile.
+     - minor
+     - Fixed: while the sequencer is idle the stale query reads the queried fill's entry, and a fill
+       found stale starts at once, needing neither a free way nor a record, since it writes nothing.
+     - the protection monitor; stale_counts

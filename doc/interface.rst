@@ -624,16 +624,18 @@ waits on the overflow list protects nothing. That list is replayed only when an 
 a fill, and a page fill can be waiting for a protection record, described below, so a record kept for
 such a lookup could wait for a fill that waits for it. While both ways are protected the fill waits, and
 its lookups with it, while commands go ahead. It starts once a way has been free of protection in a
-cycle of its wait in which no command holds the sequencer, and it takes that way, or the way given by a
-free-running counter when both were free. It keeps that choice even if a page miss of the way's key
-protects the way again before the fill's read of the set returns. After 1,023 cycles of waiting it
-starts regardless and takes the counter's way. A fill that waits on protection moves from the engine's
-holding register to a parked register, so that region fills of other sets are taken and written while
-it waits, and the engine starts whichever of the two may start. A region fill of the parked fill's set,
-and any region fill that arrives while the held fill waits on protection as well, is dropped, and its
-lookups are replayed, miss the region and walk again. Such a drop is counted in STALE_FILLS only when a
-command's broadcast has marked the fill's entry before it, and it can come one cycle after its
-condition has ended. The outcome is given in section Ordering and collisions.
+cycle of its wait in which no command holds the sequencer and the engine reads its set, and it takes
+that way, or the way given by a free-running counter when both were free. It keeps that choice even if a
+page miss of the way's key protects the way again before the fill's read of the set returns. After 1,023
+cycles of waiting it starts regardless and takes the counter's way. A waiting fill whose entry a command
+has marked stale starts as soon as the engine reads the mark, and writes nothing. A fill that waits on
+protection moves from the engine's holding register to a parked register, so that region fills of other
+sets are taken and written while it waits, and the engine starts whichever of the two may start. A
+region fill of the parked fill's set, and any region fill that arrives while the held fill waits on
+protection as well, is dropped, and its lookups are replayed, miss the region and walk again. Such a
+drop is counted in STALE_FILLS only when a command's broadcast has marked the fill's entry before it,
+and it can come one cycle after its condition has ended. The outcome is given in section Ordering and
+collisions.
 
 The replayed lookups are followed by five protection records, each of which holds one region slot. A
 region fill or a page fill that writes takes a record, and a record is released when the last lookup
@@ -817,8 +819,8 @@ row or macro slot.
        L6 unmarked. The fill does not start while both ways have been protected in every cycle of its
        wait, and then takes the way that it saw free, as described under Commands and scans, so keys
        that collide in one set take turns. A key's page misses that start after its way was seen free
-       are marked stale by the fill's write. A region fill of a set in which another fill waits on
-       protection is dropped and its key walks again. With more keys than ways colliding, a lookup can
+       are marked stale by the fill's write. A region fill of the parked fill's set is dropped and
+       its key walks again. With more keys than ways colliding, a lookup can
        wait for several walks of the other keys. A fill that gives up after 1,023 cycles takes the
        counter's way, protected or not. In every case the page misses of the replaced key are marked
        stale, its lookups miss the region and walk again, and no translation is wrong.

@@ -379,14 +379,18 @@ invalidation engine has two registers for region fills. A fill enters the holdin
 finds both ways of its set protected it moves to the parked register, so that fills of other sets go
 ahead of it. While both registers are occupied, the sequencer presents their two sets to the pending
 table in turn and starts whichever fill may start. The engine remembers each way that it sees free of
-protection in a cycle of the wait in which no command holds the sequencer, and the fill starts on such a
+protection in a cycle in which it reads the fill's set. It reads it in every cycle of the wait in which
+no command holds the sequencer, and in about one cycle of eight while both registers wait, so a shorter
+lapse can then be missed. The fill starts on such a
 way and chooses it, or chooses the victim counter's way when both were free. It takes the chosen way
 even if a page miss of that way's key protects it again before the fill's read of the set returns. The
 replaced key's page entries are marked stale by the write's broadcast, and its lookups miss the region
 and walk again. A key whose lookups keep a walk in flight therefore holds its way against a waiting fill
 only until the first cycle in which its protection lapses, which is when its last walk's replays have
 passed L6. After 1,023 cycles of waiting the fill starts regardless and takes the victim counter's way.
-It waits for a free record as well, and never gives that wait up.
+It waits for a free record as well, and never gives that wait up. A waiting fill whose entry a
+command's broadcast has marked stale starts as soon as the engine reads that mark, needing neither a
+free way nor a record, because it writes nothing.
 
 The fill port is free while the engine holds the region fill, but the held fill keeps one record for
 itself, so a page fill that writes, including one that would end the protection, waits at the fill port
@@ -401,7 +405,8 @@ waits depends on the walker. A region fill of a waiting fill's set cannot end th
 page fills and replays end a protection, so dropping it costs that key one region walk and cuts no walk
 short. The drop decision is registered and can follow its condition by one cycle, so a fill can be
 dropped in the cycle in which the fill that it waited behind starts. Fills of other sets are dropped
-only while two sets wait on protection at once.
+only while the held fill waits on protection beside a parked one, until either starts, so with two sets
+contended at once a key of a third set can walk its region several times (design review, row P5).
 
 Keys that collide in one set therefore take turns. Each installed key keeps its way until its protection
 first lapses, and each waiting fill takes the first way whose protection lapses, so a key that gets a
