@@ -491,6 +491,12 @@ Known weaknesses
        misses by 4.1 ps at FF at ``apb_rdata[26]`` when the top's ``apb_clk`` tree is balanced to the
        block's earliest insertion. The block's own sign-off meets hold at every corner; the top must
        add the margin.
+   * - Region miss sent again after its fill
+     - A region fill that arrives while another region fill of its set waits for a way, or while two
+       sets wait at once, is dropped, and the block sends the region miss of that key again. The walker
+       must answer it as a new miss. Under sustained lookups of more keys than ways in one set, this
+       adds region walks for those keys: in the bench's collide_sustained run, five keys of one set
+       need one to about two region walks per lookup.
    * - Fill waits for a protection record
      - A page fill that writes its line waits at the fill port (``fill_ready`` low) while the
        protection records are taken, and a record frees only when the lookups replayed after its
