@@ -40,19 +40,33 @@ mtt_lap "legalization and checks"
 foreach {layers adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+# the global router's overflow iterations can stop on an edge usage that wraps below zero (GRT-0228 with
+# usage 65535 at an edge of capacity 1). The placed database is already saved, so such a stop is written
+# to the summary as an estimate not made, and the timing on global routes is left out, rather than
+# failing the stage; the routing stage's global route has no such fallback.
 utl::teeStringBegin
-global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
-  -congestion_report_file $stage_dir/place_congestion.rpt
+set route_failed [catch {
+  global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
+    -congestion_report_file $stage_dir/place_congestion.rpt
+} route_error]
 set route_log [utl::teeStringEnd]
+if {$route_failed} {
+  append route_log "\nglobal routing estimate stopped: $route_error\n"
+  set route_line [format "%-32s %s" "global routing usage" "not measured, the estimate stopped: $route_error"]
+} else {
+  regexp -line {^Total\s+\d+\s+\d+\s+(\S+)\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_log -> route_usage max_h max_v overflow
+  set route_line [format "%-32s %s, overflow %s" "global routing usage" $route_usage $overflow]
+}
 mtt_write_file $stage_dir/place_global_route.rpt $route_log
-regexp -line {^Total\s+\d+\s+\d+\s+(\S+)\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_log -> route_usage max_h max_v overflow
 mtt_lap "global routing estimate"
 
 # timing at the slow corner on the global routes too, since detours around crowded logic are what
 # the placement estimate misses most
-estimate_parasitics -global_routing
-mtt_report_stage place_global_route [list [format "%-32s %s, overflow %s" "global routing usage" $route_usage $overflow]]
+if {!$route_failed} {
+  estimate_parasitics -global_routing
+  mtt_report_stage place_global_route [list $route_line]
+}
 
 # timing at the slow corner, cells and summary
 estimate_parasitics -placement
-mtt_report_stage place [list [format "%-32s %s, overflow %s" "global routing usage" $route_usage $overflow]]
+mtt_report_stage place [list $route_line]
