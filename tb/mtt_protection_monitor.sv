@@ -15,6 +15,7 @@ module mtt_protection_monitor
   input logic fill_valid,
   input logic fill_ready,
   input logic [127:0] fill_data,
+  input logic fill_take,
 
   input logic [7:0][2:0] stage_kind,
   input logic [7:0][7:0] stage_aux,
@@ -61,8 +62,8 @@ module mtt_protection_monitor
   localparam int NO_SLOT = -1;
   localparam int NO_ENTRY = -1;
   localparam int REGION_FILL_BOUND = 1023;
-  // the held fill is read again only on its turn with the sequencer idle, and an operation takes up to 9
-  // cycles, so a drop behind it is allowed for 64 cycles past the wait limit
+  // a waiting fill is read again only on its turn with the sequencer idle, and an operation takes up to 9
+  // cycles, so a drop behind it is allowed for 64 cycles past its wait limit or the stale mark of its entry
   localparam int DROP_SLACK = 64;
   localparam int MESSAGE_LIMIT = 20;
   localparam int NOTE_LIMIT = 10;
@@ -85,6 +86,9 @@ module mtt_protection_monitor
   int region_fill_accept[PROTECT_ENTRIES];
   logic miss_open[PROTECT_ENTRIES];
   logic [95:0] miss_word[PROTECT_ENTRIES];
+  logic [127:0] port_word = '0;
+  int port_cycle = 0;
+  logic port_requeue = 1'b0;
   int protect_fills = 0;
   logic miss_staged = 1'b0;
   int miss_staged_row = 0;
@@ -102,6 +106,8 @@ module mtt_protection_monitor
     int         set;
     int         since;
     logic [1:0] free;
+    logic       stale;
+    int         stale_since;
   } region_wait_t;
 
   region_wait_t held = '0;
@@ -110,6 +116,7 @@ module mtt_protection_monitor
   region_wait_t parked_last = '0;
   logic running_parked = 1'b0;
   int port_entry = 0;
+  logic [PENDING_DEPTH-1:0] stale_before = '0;
   logic [1:0] ways_last = '0;
   logic [7:0] ways_last_set = '0;
   logic ways_last_valid = 1'b0;
@@ -120,6 +127,7 @@ module mtt_protection_monitor
   logic [1:0] start_rule = '0;
   logic [1:0] start_reported = '0;
   logic [1:0] start_free = '0;
+  logic start_waited = 1'b0;
   region_wait_t start_held = '0;
   region_wait_t start_parked = '0;
 
@@ -132,6 +140,7 @@ module mtt_protection_monitor
   logic [1:0] choice_reported = '0;
   logic [1:0] choice_start_rule = '0;
   logic [1:0] choice_free = '0;
+  logic choice_waited = 1'b0;
   string choice_reason[2];
 
   int judged = 0;
@@ -141,6 +150,8 @@ module mtt_protection_monitor
   int held_checked = 0;
   int retaken = 0;
   int at_limit = 0;
+  int stale_starts = 0;
+  int stale_early = 0;
   int parks = 0;
   int parked_starts = 0;
   int dropped = 0;
@@ -148,9 +159,11 @@ module mtt_protection_monitor
   int dropped_blocked = 0;
   int dropped_late = 0;
   int dropped_free = 0;
+  int dropped_stale = 0;
   int parked_free = 0;
   int notes = 0;
   int longest_blocked_drop = 0;
+  int longest_stale_drop = 0;
   int requeue_set[$];
   int requeue_fill[$];
 
@@ -194,6 +207,7 @@ module mtt_protection_monitor
     parked_last = '0;
     running_parked = 1'b0;
     ways_last_valid = 1'b0;
+    stale_before = '0;
     requeue_set.delete();
     requeue_fill.delete();
   endfunction
@@ -236,12 +250,17 @@ module mtt_protection_monitor
     return -1;
   endfunction
 
+  function automatic int waiting_stale_age(region_wait_t fill);
+    return (fill.valid && !fill.started && fill.stale) ? cycle - fill.stale_since : -1;
+  endfunction
+
   function automatic string describe_wait(region_wait_t fill);
     if (!fill.valid) begin
       return "empty";
     end
-    return $sformatf("entry %0d of set %02h since cycle %0d, %s, ways %b free", fill.entry, fill.set, fill.since,
-                     fill.started ? "started" : "waiting", fill.free);
+    return $sformatf("entry %0d of set %02h since cycle %0d, %s, ways %b free%s", fill.entry, fill.set, fill.since,
+                     fill.started ? "started" : "waiting", fill.free,
+                     fill.stale ? $sformatf(", stale since cycle %0d", fill.stale_since) : "");
   endfunction
 
   // a lookup released while a stale-marked lookup of the same list still owes the slot opens a requeue
@@ -311,13 +330,39 @@ module mtt_protection_monitor
   endfunction
 
   // a held or parked fill starts once the rule has left a way of its set free in some cycle of its wait,
-  // which the start reads one cycle late, or at the wait limit. The way is fixed then, an invalid one if the
-  // read finds one and otherwise one that was free, so a way that the rule protects again before the read
-  // is still taken. That case is counted and not failed.
+  // which the start reads one cycle late, or at the wait limit, counted from its first held cycle. A fill
+  // whose entry was stale in the cycle before its start writes nothing, so it may start at any time.
+  function automatic void judge_region_start(region_wait_t fill);
+    int slot;
+    string reason[2];
+    slot = fill.set * 2;
+    start_waited = start_cycle - fill.since >= REGION_FILL_BOUND;
+    if (fill.stale) begin
+      stale_starts++;
+    end
+    if (!region_way_valid[slot] || !region_way_valid[slot + 1] || fill.free != 2'b00) begin
+      return;
+    end
+
+    if (start_waited) begin
+      at_limit++;
+    end else if (fill.stale) begin
+      stale_early++;
+    end else begin
+      for (int w = 0; w < 2; w++) begin
+        reason[w] = protected_before[slot + w] ? protection_reason(slot + w) : " not protected;";
+      end
+      report($sformatf("region fill of entry %0d (accepted at cycle %0d, held from cycle %0d) started at cycle %0d on protected_ways %b with rule %b, although the rule left neither way of set %02h free in any cycle of its wait, before %0d cycles, and its entry was not stale. Way 0:%s way 1:%s",
+                       fill.entry, region_fill_accept[fill.entry], fill.since, start_cycle, start_reported,
+                       start_rule, fill.set, REGION_FILL_BOUND, reason[0], reason[1]));
+    end
+  endfunction
+
+  // the way is fixed at the start, an invalid one if the read finds one and otherwise one that was free, so
+  // a way that the rule protects again before the read is still taken. That case is counted and not failed.
   function automatic void judge_region_fill(int slot);
     int way;
     int other;
-    int accepted;
     logic waited;
     logic both_valid;
     string where;
@@ -329,25 +374,19 @@ module mtt_protection_monitor
                        sequencer_write_entry, slot));
       return;
     end
-    accepted = region_fill_accept[choice_entry];
-    waited = accepted >= 0 && choice_start - accepted >= REGION_FILL_BOUND;
+    waited = choice_waited;
     both_valid = region_way_valid[slot] && region_way_valid[other];
     where = $sformatf("region fill of entry %0d (accepted at cycle %0d) wrote slot %0d (set %02h way %0d), started at cycle %0d on protected_ways %b with rule %b and ways %b free in its wait, chosen at cycle %0d with protected_ways %b and rule %b",
-                      choice_entry, accepted, slot, slot / 2, way, choice_start, start_reported, choice_start_rule,
-                      choice_free, choice_cycle, choice_reported, choice_protected);
-    if (both_valid && choice_free == 2'b00 && waited) begin
-      at_limit++;
-    end
+                      choice_entry, region_fill_accept[choice_entry], slot, slot / 2, way, choice_start, start_reported,
+                      choice_start_rule, choice_free, choice_cycle, choice_reported, choice_protected);
 
+    // a start with neither way free is judged at the start
     if (region_way_valid[slot] && !region_way_valid[other]) begin
       report($sformatf("%s, a valid way, while way %0d was invalid", where, 1 - way));
-    end else if (both_valid && choice_free == 2'b00 && !waited) begin
-      report($sformatf("%s, started although the rule left neither way free in any cycle of its wait, before %0d cycles. Way %0d:%s way %0d:%s",
-                       where, REGION_FILL_BOUND, way, choice_reason[way], 1 - way, choice_reason[1 - way]));
-    end else if (both_valid && !choice_free[way] && !waited) begin
+    end else if (both_valid && choice_free != 2'b00 && !choice_free[way] && !waited) begin
       report($sformatf("%s, a way that the rule protected in every cycle of its wait, while way %0d was free in some cycle. Way %0d:%s",
                        where, 1 - way, way, choice_reason[way]));
-    end else if (both_valid && choice_protected[way] && !waited) begin
+    end else if (both_valid && choice_free[way] && choice_protected[way] && !waited) begin
       retaken++;
       note($sformatf("%s, a way that was free in its wait and that the rule protected again by the choice. Way %0d:%s",
                      where, way, choice_reason[way]));
@@ -385,28 +424,29 @@ module mtt_protection_monitor
         miss_word[entry] = miss_data;
       end
 
-      // region fills at the fill port
-      if (fill_valid && !fill_data[0]) begin
-        if (fill_ready) begin
-          entry = int'(fill_data[6:1]);
-          region_fill_accept[entry] = cycle;
+      // fills that the fill port takes at its check, one cycle after their transfer. A fill that the
+      // check rejects, such as a repeated one for an entry already taken, changes nothing here.
+      if (fill_take) begin
+        entry = int'(port_word[6:1]);
+        if (!port_word[0]) begin
+          region_fill_accept[entry] = port_cycle;
           port_entry = entry;
-          set = int'(miss_word[entry][31:24]);
-          if (miss_open[entry] && miss_word[entry][0] == 1'b0 && fill_data[23:7] == miss_word[entry][23:7]
-              && requeue_open(set)) begin
+          if (port_requeue) begin
             decisive++;
             if (test_name == "case8") begin
               $display("case8: region fill of entry %0d at cycle %0d arrived while a stale-marked lookup still owed a slot of set %02h",
-                       entry, cycle, set);
+                       entry, port_cycle, miss_word[entry][31:24]);
             end
           end
         end
+        miss_open[entry] = 1'b0;
       end
       if (fill_valid && fill_ready) begin
         entry = int'(fill_data[6:1]);
-        if (miss_open[entry] && fill_data[0] == miss_word[entry][0] && fill_data[23:7] == miss_word[entry][23:7]) begin
-          miss_open[entry] = 1'b0;
-        end
+        port_word = fill_data;
+        port_cycle = cycle;
+        port_requeue = !fill_data[0] && miss_open[entry] && !miss_word[entry][0]
+                       && requeue_open(int'(miss_word[entry][31:24]));
       end
 
       // the entry that the last miss at L6 joined, if it did not overflow
@@ -530,16 +570,19 @@ module mtt_protection_monitor
           running_parked = 1'b0;
           start_free = start_held.free;
           set = held.set;
+          judge_region_start(start_held);
         end else if (parked.valid && !parked.started && parked.entry == entry) begin
           parked.started = 1'b1;
           running_parked = 1'b1;
           parked_starts++;
           start_free = start_parked.free;
           set = parked.set;
+          judge_region_start(start_parked);
         end else begin
           report($sformatf("a region fill of entry %0d started, which is neither the held fill (%s) nor the parked one (%s)",
                            entry, describe_wait(start_held), describe_wait(start_parked)));
           start_free = '0;
+          start_waited = 1'b0;
           set = int'(sequencer_set);
         end
         if (int'(sequencer_set) != set) begin
@@ -555,22 +598,39 @@ module mtt_protection_monitor
       end
 
       // a region fill is dropped at the fill port when it is of the parked fill's set, or while the held
-      // fill waits and another is parked. The decision is a register, so a drop may come one cycle after
-      // its condition ended, which is counted. A record held beyond the rule, or a free cycle that the
-      // engine does not read, can keep the held fill waiting after the rule has left a way free, which is
-      // counted too.
+      // fill waits beside a parked one that has not started. The decision is a register, so a drop may come
+      // one cycle after its condition ended, which is counted. A record held beyond the rule, or a free
+      // cycle that the engine does not read, can keep the held fill waiting after the rule has left a way
+      // free, which is counted too. A fill whose entry is stale no longer waits on protection, so a drop
+      // that only it explains is allowed for as long as a drop past the wait limit.
       if (fill_dropped) begin
         logic of_parked;
         logic behind_held;
         logic of_parked_last;
         logic behind_held_last;
+        int stale_age;
         dropped++;
         set = int'(miss_word[port_entry][31:24]);
         of_parked = parked.valid && parked.set == set;
-        behind_held = held.valid && !held.started && parked.valid;
+        behind_held = held.valid && !held.started && parked.valid && !parked.started;
         of_parked_last = parked_last.valid && parked_last.set == set;
-        behind_held_last = held_last.valid && !held_last.started && parked_last.valid;
+        behind_held_last = held_last.valid && !held_last.started && parked_last.valid && !parked_last.started;
+        stale_age = -1;
         if (of_parked) begin
+          stale_age = waiting_stale_age(parked);
+        end else if (behind_held) begin
+          stale_age = waiting_stale_age(held) > waiting_stale_age(parked) ? waiting_stale_age(held) : waiting_stale_age(parked);
+        end
+        if (stale_age >= 0) begin
+          dropped_stale++;
+          if (stale_age > longest_stale_drop) begin
+            longest_stale_drop = stale_age;
+          end
+        end
+        if (stale_age > DROP_SLACK) begin
+          report($sformatf("a region fill of set %02h was dropped at the fill port %0d cycles after the entry of a waiting fill was marked stale, while the held fill is %s and the parked one %s",
+                           set, stale_age, describe_wait(held), describe_wait(parked)));
+        end else if (of_parked) begin
           dropped_parked_set++;
         end else if (behind_held) begin
           dropped_blocked++;
@@ -597,13 +657,22 @@ module mtt_protection_monitor
       held_last = held;
       parked_last = parked;
 
-      // ways that the rule left free in the wait of each fill, from its first cycle to its start. A
-      // parked fill keeps the ways and the start of its wait as the held fill.
+      // ways that the rule left free in the wait of each fill, from its first cycle to its start, and the
+      // stale mark of its entry over the same cycles. A parked fill keeps these and the start of its wait
+      // as the held fill.
       if (held.valid && !held.started && cycle > held.since) begin
         held.free = held.free | ~{protected_before[{8'(held.set), 1'b1}], protected_before[{8'(held.set), 1'b0}]};
+        if (!held.stale && stale_before[held.entry]) begin
+          held.stale = 1'b1;
+          held.stale_since = cycle - 1;
+        end
       end
       if (parked.valid && !parked.started && cycle > parked.since) begin
         parked.free = parked.free | ~{protected_before[{8'(parked.set), 1'b1}], protected_before[{8'(parked.set), 1'b0}]};
+        if (!parked.stale && stale_before[parked.entry]) begin
+          parked.stale = 1'b1;
+          parked.stale_since = cycle - 1;
+        end
       end
 
       // the end of a fill's write frees its register
@@ -651,6 +720,8 @@ module mtt_protection_monitor
         held.set = int'(miss_word[int'(engine_take_entry)][31:24]);
         held.since = cycle + 1;
         held.free = '0;
+        held.stale = 1'b0;
+        held.stale_since = 0;
       end
 
       // a region fill starts on the protected ways of its set, which is resolved in the next cycle
@@ -677,6 +748,7 @@ module mtt_protection_monitor
         choice_start = start_valid ? start_cycle : cycle;
         choice_start_rule = start_valid ? start_rule : 2'b00;
         choice_free = start_valid ? start_free : 2'b11;
+        choice_waited = start_valid ? start_waited : 1'b0;
         start_valid = 1'b0;
         for (int w = 0; w < 2; w++) begin
           slot = int'({sequencer_set, 1'(w)});
@@ -685,6 +757,7 @@ module mtt_protection_monitor
         end
       end
 
+      stale_before = entry_stale;
       ways_last = protected_ways;
       ways_last_set = presented_before;
       ways_last_valid = presented_valid;
@@ -705,6 +778,8 @@ module mtt_protection_monitor
              test_name, presented_checked, held_checked, at_limit);
     $display("summary protection %s: %0d fills parked, %0d parked fills started, %0d region fills dropped at the fill port (%0d of the parked set, %0d behind a waiting held fill, the latest %0d cycles into its wait)",
              test_name, parks, parked_starts, dropped, dropped_parked_set, dropped_blocked, longest_blocked_drop);
+    $display("summary protection %s: %0d waiting fills started with their entry stale, %0d of them with neither way free before the wait limit, %0d region fills dropped behind a waiting fill whose entry was stale, the latest %0d cycles after the mark",
+             test_name, stale_starts, stale_early, dropped_stale, longest_stale_drop);
     $display("summary protection %s: notes: %0d dropped behind a held fill after the rule had left a way free, %0d dropped one cycle after the condition ended, %0d parked after the rule had left a way free, %0d took a way that the rule protected again before the choice",
              test_name, dropped_free, dropped_late, parked_free, retaken);
     if (failures != 0) begin
@@ -725,6 +800,7 @@ bind mtt mtt_protection_monitor #(
   .fill_valid(fill_valid),
   .fill_ready(fill_ready),
   .fill_data(fill_data),
+  .fill_take(u_pending.take_fill),
   .stage_kind(stage_kind),
   .stage_aux(stage_aux),
   .stage_aux_valid(stage_aux_valid),
