@@ -285,7 +285,8 @@ doubled or misplaced fill, no wrong register cleared at a fill's end, and no fil
        that follow a cycle with valid high and in the first 63 cycles after the clear sweep, so the
        slot and command registers stop in idle. A lookup or command after a longer gap is accepted one
        cycle later. The hit latency from acceptance and the full-rate throughput are unchanged. A
-       fill's dead-list reservation follows the command port's room and not ``cmd_ready``.
+       fill's dead-list reservation follows the command port's room and not ``cmd_ready``. Row C17
+       later took the rule off ``lookup_ready``, because the hit latency counts from the port.
      - workload (``hit_latency_cycles`` 9, ``hit_throughput_pct`` 100, ``scan_lookup_pct`` 75, as
        before the change), reset runs (the readies rise together after the sweep), idle window of the
        workload on the synthesized netlist (no gated clock toggles, and 424 flops clocked against 722
