@@ -19,21 +19,22 @@ two payload register files in the south-west corner, and the pending table in th
 north strip holds no macro. The second picture is the final outline (run E42), 18.36 um shorter, with
 the region and page macros raised by 12.96 um and the response queue in the south-east.
 
-**Status: both outlines pass sign-off (SIGNOFF PASS); release 1.0 is not declared.** The release
-build ran from a clean clone of commit a468cca with an empty build folder (record "Tenth pass"). It
-rebuilt the base outline as E35, with every stage's summary, the committed base views and the
-signoff figures equal to E28's, and its signoff runs S19 and S23 and `signoff run --release` (S20)
-ended in SIGNOFF PASS. The final outline was then laid out again with the flow of commit 75802cf,
-which leaves the detailed placer's mirroring step out of that outline and moves late port registers
-to earlier clock leaves after its first repair round. Its layout E42 passed sign-off in S22 (30
-checks, views compared with the committed ones) and in S24 (lock compared, figures recorded), every
-own check, and the pin comparison with E35, and `signoff run --release` passed on both
-configurations at commit e7c8c71 (S25 and S26, lock compared). Release 1.0 waits for one
-`make signoff` from a clean checkout of the final commit, which had not finished when this was
-written.
+**Status: the RTL was repaired after both outlines had been signed off, neither outline is signed
+off with the repaired RTL yet, and release 1.0 is not declared.** Five faults found at the ports
+(colliding keys of one set starving, stale fills written or not counted, the response queue's spare
+entry taken at full rate, a lone hit taking 10 cycles from the request port, one counter outside the
+clock gates) were repaired in the RTL (record "Eleventh pass", design review rows P1 to P6, W1 to W3
+and C17), and the function sign-off of the repaired RTL passes in CI. Both outlines are being laid
+out again from a clean clone of commit 71db12d, whose RTL and flow equal those of the current commit.
+The figures below are those of the layouts signed off with the RTL of commit 7067634 (E35 and E42,
+record "Tenth pass") until the new layouts are signed off, and the committed views under `views/`
+are of those layouts.
 
 ## Targets and results
 
+The layout figures in this table are of the RTL of commit 7067634; the function figures (hit
+latency, throughput, scan, bench, coverage, mutants) hold for the repaired RTL too, as CI measures
+them on every landing, the hit latency now counted from the first edge at which the request is valid.
 Base-outline figures come from E35, the release build's rebuild of E28 with the same summaries,
 views and figures, and its sign-off S19 and S20 (record "Tenth pass"), at commit a468cca. Final-outline figures
 come from E42 and its sign-off S22 (record "Tenth pass"), built from E35 in the same clone with the
@@ -87,7 +88,13 @@ has its reason in its commit message, in `doc/design_review.rst` and in the run 
 Commit 35d5044 adds protection records for review rows F2 and F3 (+1.3% synthesized area): the
 lookups replayed after a page or region fill keep its region way protected until the last of them
 has passed L6 unmarked, and a writing fill waits for a free record. Every layout from E20 on contains
-it.
+it. The
+repairs of the eleventh pass change the region-fill rule (rows P1, P2 and P6: a held fill waits for a
+way seen free of protection and parks, so that fills of other sets go ahead, commits e62cd32, 82d2966,
+2823267 and dd64b25), the stale fills (rows W1 to W3: a page fill whose slot is rewritten before its
+write is dropped, and every stale drop is counted, commits a7f3a7f and 8014317), the accept stage
+(row C17 and the reservation room: commit a15cf2d) and the counters' clock-gate map (commit a15cf2d).
+The repaired RTL synthesizes to 10,585 flops and 39,581 cells, against 10,436 and 38,659.
 
 ## Outline
 
@@ -141,7 +148,14 @@ and pin order), with the base's scan order and its west, south and east pins in 
   monitor bound into the design (`make bench-protect`, seen to fail on three faulty copies of the RTL
   by `make bench-protect-fault`). Rows H7 and K6 measured on E20 (`make report-paths`).
 - Specification, interface, design review table (rows R1 to R12, m1 to m3, S1 to S6, F1 to F3, C1 to
-  C16, D1, G1 to G3, H1 to H7, K1 to K7, N1 to N3) and integration notes in `doc/`.
+  C17, D1, G1 to G3, H1 to H7, K1 to K7, N1 to N3, P1 to P6, W1 to W3) and integration notes in `doc/`.
+- Faults found at the ports and repaired (record "Eleventh pass"): colliding keys of one set starving
+  (row P1, run `collide_sustained`), region fills of other sets dropped behind a waiting fill (P2,
+  `cross_set`), a stale waiting fill held to its limit (P6), stale region fills not counted and stale
+  page fills written (W1 to W3 and K1, `stale_counts`), one cycle of `resp_ready` low costing an
+  acceptance cycle (`resp_dip`), a lone hit taking 10 cycles from the port (C17, `lone_hits`), and the
+  STALE_FILLS counter outside the clock gates (`make check-counter-gates`). Each run fails on the RTL
+  of commit 7067634 and passes on the repaired RTL; rows H1 and K1 are closed with them.
 - Full-size RTL with all 20 macros behind wrappers; reference model, protocol models (with the
   region-way protection and a progress assertion) and the self-checking bench, including the
   five-key region case (case6).
@@ -181,14 +195,33 @@ and pin order), with the base's scan order and its west, south and east pins in 
 - Sign-off's equivalence check, on both outlines, notes that 2 of its 33,589 compare points
   (`u_pending.u_fill.data_parity`, `u_pipe.translate_data[62]`) rest on 20,000 random cycles rather
   than a proof.
-- Review rows H1 and K1 stay open: a region fill that starts with a way free can still take a way
-  that becomes protected before its choice (lost walks, no wrong result).
+- Review row P5 stays open: with two region sets contended at once, the fill port drops the region
+  fills of every other set while the held fill waits on protection beside the parked one, for up to
+  1,023 cycles (a scratch run of the review: 16 of 24 uncontended keys walked their region 2 to 7
+  times, the worst lookup 5,025 cycles). No project run covers it.
+- No bound on the walks of keys that collide in one set is proved. `collide_sustained` measures every
+  key completing, the longest lookup 3,217 cycles with a 600-cycle walker, and the message model
+  checks progress at four keys of one set with one lookup each. A replayed lookup that finds all 48
+  pending entries in use protects nothing, so a held fill can take its way (found by the message
+  model, no bench run).
+- The bench's walker judges a region miss after a taken region fill from the ports alone: while an
+  earlier region fill may still be held it cannot tell a legal drop from a lost fill, which leaves
+  86 to 91% of the region fills of `random_mix` unchecked by that rule. The protection monitor inside
+  the design judges every drop.
+- After one absorbed cycle of `resp_ready` low under full-rate input, responses stay one cycle behind
+  until the input pauses, so those hits take 10 cycles; the interface states the 9-cycle bound for
+  `resp_ready` held high since the response queue was last empty. Slots given to scans, fills,
+  commands and replay starts hold `lookup_ready` low, so a hit that meets one waits at the port.
 - Two entries that miss on one unchanged page set take the same victim way, so the later fill evicts
   the earlier line and that page misses again. Translations are correct.
 - The register bank ignores requests for 48 core cycles after a core reset, which assumes an
   `apb_clk` of at least 60 MHz (the integration notes give the access time).
 - The clock-leaf stage repeats the repair round's loading steps and the clock-tree report's choice of
-  port registers, because changing `flow/eco.tcl` would rerun the signed-off base outline's rounds.
+  port registers.
+- The placement stage's congestion estimate stops with the global router's GRT-0228 (an edge usage
+  that wraps below zero at an edge of capacity 1) on the base placement of this pass at 8 threads; the
+  stage writes that the estimate was not made and leaves out its timing on global routes. The tree
+  and routing stages' global routes ran through.
 - Scan chain tracing is repeated in `flow/scan_kept.tcl` and `flow/scan_order.tcl`, and the bench and
   the scripts keep two copies of the regfile model, because Icarus cannot compile the bench's package
   counter.
@@ -213,8 +246,9 @@ outside CI.
     make read-back OUTLINE=base # time the block from its LEF and Liberty in a wrapper, read the GDS
     make correlate OUTLINE=base # estimate against extraction on the routed layout before the repair rounds
     make report-paths OUTLINE=base # setup of the protection records' paths on the final database
-    make bench-protect          # sign-off runs and case7 to case9 with the protection monitor bound into the design
+    make bench-protect          # sign-off runs and the directed runs (case7 to case9, collide_sustained, cross_set, stale_counts, resp_dip, lone_hits) with the protection monitor bound into the design
     make bench-protect-fault    # the monitor on three faulty copies of the RTL
+    make check-counter-gates    # every flop of the register bank's counters behind a clock gate (and -fault)
     make signoff                # both outlines from a clean checkout, signoff run and the own checks
     make signoff OUTLINES=base  # one outline's steps only (no pin comparison)
     make model                  # protocol models
