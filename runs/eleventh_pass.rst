@@ -73,3 +73,12 @@ of 16 items, coverage 5 of 5, mutants 2 of 2, the 24 directed runs of ``make ben
 protection monitor, the monitor's fault copies, and the flow through placement. Synthesis of commit
 dd64b25 gives 39,581 cells, 10,585 flops and 282 clock gates (38,659, 10,436 and 275 on the RTL of
 7067634); the parked register and its control are most of the difference.
+
+The mutant draw of the repaired RTL (CI on commit 2b8991e) caught 26 of 30 general mutants (bar 85%)
+and 20 of 20 in control logic. Its four survivors change nothing that the ports can show within a
+run: the response queue's clock enable stuck at 1 (only power changes), a valid bit of a tag row
+forced in the blocking scan's match (an invalid way and a reclaimed way are equally free for a fill),
+a compare of the sequencer's state inside its write-slot branch, whose default branch returns the
+state to idle in the same cycle, and bit 23 of the BOUNDS_FAULTS incrementer stuck at 0, which only a
+count above 8,388,607 would show. Branch coverage is 99.6% (691 of 694), the three branches left being
+default and else arms that the state encodings never reach.

@@ -32,9 +32,10 @@ are of those layouts.
 
 ## Targets and results
 
-The layout figures in this table are of the RTL of commit 7067634; the function figures (hit
-latency, throughput, scan, bench, coverage, mutants) hold for the repaired RTL too, as CI measures
-them on every landing, the hit latency now counted from the first edge at which the request is valid.
+The layout figures in this table are of the RTL of commit 7067634. On the repaired RTL, CI (commit
+2b8991e) measures the same hit latency, throughput and scan figures, the hit latency now counted from
+the first edge at which the request is valid, 16 of 16 bench items, 100% of lines and 99.6% of
+branches covered, and 26 of 30 general and 20 of 20 control mutants caught (record "Eleventh pass").
 Base-outline figures come from E35, the release build's rebuild of E28 with the same summaries,
 views and figures, and its sign-off S19 and S20 (record "Tenth pass"), at commit a468cca. Final-outline figures
 come from E42 and its sign-off S22 (record "Tenth pass"), built from E35 in the same clone with the
