@@ -80,5 +80,8 @@ run: the response queue's clock enable stuck at 1 (only power changes), a valid 
 forced in the blocking scan's match (an invalid way and a reclaimed way are equally free for a fill),
 a compare of the sequencer's state inside its write-slot branch, whose default branch returns the
 state to idle in the same cycle, and bit 23 of the BOUNDS_FAULTS incrementer stuck at 0, which only a
-count above 8,388,607 would show. Branch coverage is 99.6% (691 of 694), the three branches left being
-default and else arms that the state encodings never reach.
+count above 8,388,607 would show. Branch coverage is 99.6% (691 of 694). The branches not taken are the
+register bank bridge's wait for a late acknowledge (uncovered before as well), the sequencer staying
+in its write-slot state, which an assertion rules out since the write slot always follows its grant,
+and the held fill's wait count saturating, which needs a held fill to wait 1,023 cycles beside a
+parked one (the case of row P5, which no run drives).
