@@ -1573,6 +1573,50 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 40,577
      - 50,541
      - tenth_pass
+   * - P29
+     - Base placement of the repaired RTL (commit 71db12d) from a clean clone; the congestion estimate stopped with GRT-0228
+     - placement
+     - +6.8
+     - 0
+     - -
+     - not measured
+     - -
+     - 40,577
+     - -
+     - eleventh_pass
+   * - C21
+     - Tree stage of P29
+     - clock tree
+     - +11.4 (estimate), -107.7 (global routes)
+     - -13,912
+     - +7.3 (FF, estimate)
+     - -
+     - -
+     - 40,577
+     - -
+     - eleventh_pass
+   * - R18
+     - Routing of C21
+     - routing
+     - -19.9 (global routes, repaired), -70.0 (extracted)
+     - -195
+     - +0.3 (FF), +5.8 (SS), extracted
+     - 0
+     - 0 router
+     - 40,577
+     - -
+     - eleventh_pass
+   * - E43
+     - First repair round of R18
+     - repair round
+     - +4.3 (extracted at the next round's start)
+     - 0
+     - +6.1 (FF)
+     - -
+     - 0 router
+     - 40,577
+     - -
+     - eleventh_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
