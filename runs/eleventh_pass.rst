@@ -85,3 +85,25 @@ register bank bridge's wait for a late acknowledge (uncovered before as well), t
 in its write-slot state, which an assertion rules out since the write slot always follows its grant,
 and the held fill's wait count saturating, which needs a held fill to wait 1,023 cycles beside a
 parked one (the case of row P5, which no run drives).
+
+Base outline of the repaired RTL
+--------------------------------
+
+The clean clone of commit 71db12d built the base outline with ``make views OUTLINE=base THREADS=8``
+(P29 to E45) and ran ``make signoff OUTLINES=base THREADS=6`` beside the final outline's layout.
+E45 meets setup by 10.4 ps and hold by 8.3, 11.5 and 8.1 ps at SS, TT and FF on its extracted
+wires, with no router violation and 50,553 standard cells. The protection records' paths (``make
+report-paths`` read from E45 directly) meet setup by 50.8 ps at the records, 22.7 ps at their gates
+and 281.8 ps at the L0 plan; the group check was seen to fail on the old name of the L0 offer
+register.
+
+.. code-block:: text
+
+   S27  SIGNOFF FAIL mtt (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, levels, faults
+   PASS  SLVT share 7.3% of 50553 standard cells, limit 25%
+   FAIL  idle standard-cell power 2.3807 mW is 15.6% of full load 15.2580 mW, limit 15%
+
+``record`` fails because the figures differ from those recorded for E35. Idle power misses by
+0.6 points: the L0 slot register, clocked in idle again for the 9-cycle hit latency (row C17), was
+estimated at 114 uW; E35 had 2.276 mW. It stands in ``signoff/pending``. The final outline was still
+being laid out when this record was written.
