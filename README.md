@@ -30,6 +30,13 @@ The figures below are those of the layouts signed off with the RTL of commit 706
 record "Tenth pass") until the new layouts are signed off, and the committed views under `views/`
 are of those layouts.
 
+The base outline of the repaired RTL (E45, clean clone of commit 71db12d: setup +10.4 ps, hold
++8.3/+11.5/+8.1 ps at SS/TT/FF extracted, no router violation) ends in SIGNOFF FAIL in S27 only on
+`record`, since its figures differ from those recorded for E35, and its idle standard-cell power is
+15.6% of full load (2.381 of 15.258 mW) against 15%, a miss listed in `signoff/pending`, caused by the
+L0 slot register clocked in idle again for the 9-cycle hit latency (row C17). The final outline's
+layout was still running when this was written (record "Eleventh pass").
+
 ## Targets and results
 
 The layout figures in this table are of the RTL of commit 7067634. On the repaired RTL, CI (commit
