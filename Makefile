@@ -48,7 +48,7 @@ endef
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault clean FORCE ci bench-case7
 .PHONY: bench-case8 bench-case9 bench-protect bench-protect-fault
-.PHONY: cts route eco leaves eco2 eco3 final gds views signoff picture power-sources compare-pins compare-pins-fault correlate
+.PHONY: cts route eco leaves eco2 eco3 leakage final gds views signoff picture power-sources compare-pins compare-pins-fault correlate
 .PHONY: report-paths
 
 all:
@@ -84,19 +84,21 @@ $(BASE_PINS): FORCE
 	$(MAKE) floorplan OUTLINE=base
 endif
 
-# final outline from the base outline's final netlist
-# the final outline keeps the base's logic and scan chains, so its floorplan starts from the base's final
-# database with the fillers, taps, buffers, dummy clock loads and clock gate copies taken out. floorplan.tcl
-# reads its netlist from SYNTH_DIR, which names the start folder for the final outline's floorplan alone.
+# final outline from the base outline's repaired netlist
+# the final outline keeps the base's logic and scan chains, so its floorplan starts from the base's repaired
+# database with the fillers, taps, buffers, dummy clock loads and clock gate copies taken out. That is the
+# database ahead of the base's leakage recovery, because each outline recovers leakage on its own timing.
+# floorplan.tcl reads its netlist from SYNTH_DIR, which names the start folder for the final outline's
+# floorplan alone.
 ifeq ($(OUTLINE),final)
 FINAL_START_DIR := $(STAGE_DIR)/start
-FINAL_START_ODB := $(BUILD_DIR)/base/6_final.odb
+FINAL_START_ODB := $(BUILD_DIR)/base/leakage_start.odb
 FINAL_START_INPUTS = $(FINAL_START_ODB) $(FLOW_LIB) flow/final_start.tcl flow/scan_kept.tcl flow/scan.tcl \
 	flow/scan_order.tcl
 GLOBAL_PLACE_INPUTS += flow/scan_kept.tcl flow/scan_order.tcl $(FINAL_START_DIR)/scan_chains.json
 
 $(FINAL_START_ODB): FORCE
-	$(MAKE) final OUTLINE=base
+	$(MAKE) leakage OUTLINE=base
 
 $(FINAL_START_DIR)/inputs.sha256: FORCE $(FINAL_START_ODB)
 	$(call stamp,$(FINAL_START_INPUTS),$(OUTLINE_VARS))
@@ -246,7 +248,7 @@ $(STAGE_DIR)/$(3): $(STAGE_DIR)/$(1).sha256
 	@cat $(STAGE_DIR)/$(1)_summary.rpt
 endef
 $(eval $(call later_stage,cts,place,cts.odb,flow/clock_gates.tcl flow/clock_trunk.tcl flow/scan.tcl flow/scan_order.tcl flow/scan_kept.tcl flow/macro_clocks.tcl constraints/mtt_common.tcl))
-$(eval $(call later_stage,final,eco3,6_final.odb))
+$(eval $(call later_stage,final,leakage,6_final.odb))
 
 # routing; the final outline runs it through flow/route_final.tcl
 ROUTE_SCRIPT := $(if $(filter final,$(OUTLINE)),flow/route_final.tcl)
@@ -261,7 +263,8 @@ $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha256
 # three repair rounds on the routed database, each starting from a database and parasitics saved in a
 # session of its own; a round whose routing stopped on a pin without an access point (exit status 3) is
 # routed again in new sessions, twice at most. In the final outline a stage between the first two
-# rounds moves late port registers to earlier clock leaves (flow/eco_leaves.tcl).
+# rounds moves late port registers to earlier clock leaves (flow/eco_leaves.tcl). A last stage relieves
+# drivers over their capacitance limit and recovers leakage by threshold voltage (flow/eco_leakage.tcl).
 define eco_stage
 $(STAGE_DIR)/$(1).sha256: FORCE $(STAGE_DIR)/$(2).odb
 	$$(call stamp,$(STAGE_DIR)/$(2).odb $(LATER_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/clock_trunk.tcl flow/macro_clocks.tcl $(3),$(OUTLINE_VARS))
@@ -289,6 +292,7 @@ else
 $(eval $(call eco_stage,eco2,eco))
 endif
 $(eval $(call eco_stage,eco3,eco2))
+$(eval $(call eco_stage,leakage,eco3,flow/eco_leakage.tcl))
 
 cts: $(STAGE_DIR)/cts.odb
 route: $(STAGE_DIR)/route.odb
@@ -296,6 +300,7 @@ eco: $(STAGE_DIR)/eco.odb
 leaves: $(STAGE_DIR)/leaves.odb
 eco2: $(STAGE_DIR)/eco2.odb
 eco3: $(STAGE_DIR)/eco3.odb
+leakage: $(STAGE_DIR)/leakage.odb
 final: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 
