@@ -54,6 +54,11 @@ set cap_count [sta::max_capacitance_violation_count]
 if {$cap_count > 0 && [llength $cap_pins] == 0} {
   utl::error FLW 111 "$cap_count capacitance violations but no pin read from the report"
 }
+# the incremental global route follows only nets changed after its start
+if {[llength $cap_pins] > 0} {
+  remove_fillers
+  global_route -start_incremental
+}
 set cap_buffer_cell BUFx2_ASAP7_75t_R
 set cap_buffered 0
 set cap_lines {}
@@ -244,8 +249,6 @@ if {$cap_buffered == 0} {
 }
 
 # legalization of the new buffers
-remove_fillers
-global_route -start_incremental
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
