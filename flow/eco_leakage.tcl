@@ -41,83 +41,13 @@ proc mtt_cell_leakage_mw {} {
 }
 set leakage_before [mtt_cell_leakage_mw]
 
-# load capacitance over the limit
-# the repair rounds mend slew by driver size and by buffers but never read the capacitance limit, which a
-# driver of the largest size can still exceed on a long routed net (final outline, AOI21x1 at 24.3 fF of
-# 23.04). The loads other than the one with the least setup slack move behind a buffer at their centre,
-# and both nets are routed again.
-utl::redirectStringBegin
-report_check_types -max_capacitance -violators -verbose
-set cap_report [utl::redirectStringEnd]
-set cap_pins [lsort -unique [regexp -all -inline -line {^Pin \S+} $cap_report]]
-set cap_count [sta::max_capacitance_violation_count]
-if {$cap_count > 0 && [llength $cap_pins] == 0} {
-  utl::error FLW 111 "$cap_count capacitance violations but no pin read from the report"
-}
-# the incremental global route follows only nets changed after its start
-if {[llength $cap_pins] > 0} {
-  remove_fillers
-  global_route -start_incremental
-}
-set cap_buffer_cell BUFx2_ASAP7_75t_R
-set cap_buffered 0
-set cap_lines {}
-foreach entry $cap_pins {
-  set pin [sta::find_pin [lindex $entry 1]]
-  if {$pin eq "NULL"} {
-    utl::error FLW 115 "no pin [lindex $entry 1] of the capacitance report"
-  }
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set kept ""
-  set kept_slack ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set load_pin [sta::find_pin [$iterm getName]]
-    set slack [get_property $load_pin slack_max]
-    lappend loads [list $iterm $load_pin]
-    if {$kept eq "" || $slack < $kept_slack} {
-      set kept $load_pin
-      set kept_slack $slack
-    }
-  }
-  set moved {}
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign $load iterm load_pin
-    if {$load_pin ne $kept || [llength $loads] == 1} {
-      lassign [$iterm getAvgXY] found x y
-      lappend moved $load_pin
-      incr sum_x $x
-      incr sum_y $y
-    }
-  }
-  set x [expr {$sum_x / [llength $moved]}]
-  set y [expr {$sum_y / [llength $moved]}]
-  if {[llength $loads] == 1} {
-    lassign [[$driver getFirstOutput] getAvgXY] found driver_x driver_y
-    set x [expr {($x + $driver_x) / 2}]
-    set y [expr {($y + $driver_y) / 2}]
-  }
-  set net_option [expr {[llength $moved] > 1 ? [list -net [get_nets -of_objects $pin]] : {}}]
-  insert_buffer -buffer_cell $cap_buffer_cell {*}$net_option -load_pins $moved \
-    -location [list [mtt_um $x] [mtt_um $y]] -buffer_name cap_buffer_$cap_buffered -net_name cap_net_$cap_buffered
-  lappend cap_lines [format "%-40s %d of %d loads behind cap_buffer_%d" [get_full_name $pin] [llength $moved] \
-    [llength $loads] $cap_buffered]
-  incr cap_buffered
-}
-utl::info FLW 112 "$cap_buffered drivers over their capacitance limit relieved by a buffer"
-
 # leakage recovery by threshold voltage
 # SLVT cells leak about 40 times as much as RVT cells, and timing repair chose them by the slack of the
 # moment, so many lie on paths that have since gained slack. Each SLVT cell off the clock tree takes RVT,
 # or LVT where RVT costs too much, when every path through it and through the drivers of its inputs keeps
 # the recovery margin, hold keeps its margin or its slack before, and no load's slew passes the limit.
-# The cells keep their footprints and pins, so the routed wires stand as they are.
+# Flops take RVT only, which the plan asks of every flop. The cells keep their footprints and pins, so
+# the routed wires stand as they are.
 set recovery_setup_margin 20.0
 set recovery_hold_margin 8.0
 set slew_limit [expr {[sta::time_sta_ui [rsz::default_max_slew]] - 10.0}]
@@ -204,7 +134,11 @@ foreach candidate $candidates {
   }
   set slew_before [mtt_worst_slew $loads]
   set done 0
-  foreach target [list ${function}_ASAP7_75t_R ${function}_ASAP7_75t_L] {
+  set targets [list ${function}_ASAP7_75t_R]
+  if {![[[$block findInst $name] getMaster] isSequential]} {
+    lappend targets ${function}_ASAP7_75t_L
+  }
+  foreach target $targets {
     if {[mtt_banned $target] || [llength [get_lib_cells -quiet */$target]] == 0} {
       continue
     }
@@ -228,6 +162,76 @@ foreach candidate $candidates {
     incr kept
   }
 }
+# load capacitance over the limit
+# the repair rounds mend slew by driver size and by buffers but never read the capacitance limit, which a
+# driver of the largest size can still exceed on a long routed net (final outline, AOI21x1 at 24.3 fF of
+# 23.04). The load with the least setup slack stays on the driver with the loads nearer to it than to the
+# driver, and the others move behind a buffer beside the driver, which then drives a short net. This runs
+# after the recovery, which timed every cell on extracted wires.
+utl::redirectStringBegin
+report_check_types -max_capacitance -violators -verbose
+set cap_report [utl::redirectStringEnd]
+set cap_pins [lsort -unique [regexp -all -inline -line {^Pin \S+} $cap_report]]
+set cap_count [sta::max_capacitance_violation_count]
+if {$cap_count > 0 && [llength $cap_pins] == 0} {
+  utl::error FLW 111 "$cap_count capacitance violations but no pin read from the report"
+}
+
+# the incremental global route follows only nets changed after its start
+if {[llength $cap_pins] > 0} {
+  remove_fillers
+  global_route -start_incremental
+}
+set cap_buffer_cell BUFx4f_ASAP7_75t_R
+set cap_lines {}
+foreach entry $cap_pins {
+  set pin [sta::find_pin [lindex $entry 1]]
+  if {$pin eq "NULL"} {
+    utl::error FLW 115 "no pin [lindex $entry 1] of the capacitance report"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver_iterm [sta::sta_to_db_pin $pin]
+  lassign [$driver_iterm getAvgXY] found driver_x driver_y
+  set kept ""
+  set kept_slack ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load_pin [sta::find_pin [$iterm getName]]
+    set slack [get_property $load_pin slack_max]
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $load_pin $x $y]
+    if {$kept eq "" || $slack < $kept_slack} {
+      set kept $load_pin
+      set kept_slack $slack
+      set kept_x $x
+      set kept_y $y
+    }
+  }
+  set moved {}
+  foreach load $loads {
+    lassign $load load_pin x y
+    set to_kept [expr {abs($x - $kept_x) + abs($y - $kept_y)}]
+    set to_driver [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$load_pin ne $kept && $to_kept >= $to_driver} {
+      lappend moved $load_pin
+    }
+  }
+  if {[llength $moved] == 0} {
+    utl::error FLW 116 "[get_full_name $pin] is over its capacitance limit with every load near its most critical one"
+  }
+  set net_option [expr {[llength $moved] > 1 ? [list -net [get_nets -of_objects $pin]] : {}}]
+  insert_buffer -buffer_cell $cap_buffer_cell {*}$net_option -load_pins $moved \
+    -location [list [mtt_um $driver_x] [mtt_um $driver_y]] -buffer_name cap_buffer -net_name cap_net
+  set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $moved 0]] \
+    -filter "direction == output"]]]
+  lappend cap_lines [format "%-40s %d of %d loads behind %s" [get_full_name $pin] [llength $moved] [llength $loads] \
+    $buffer]
+}
+utl::info FLW 112 "[llength $cap_lines] drivers over their capacitance limit relieved by a buffer"
+
 set leakage_after [mtt_cell_leakage_mw]
 set recovery_lines [list \
   [format "%-40s %d" "SLVT cells tried" [llength $candidates]] \
@@ -241,10 +245,11 @@ utl::info FLW 113 "$to_rvt SLVT cells to RVT and $to_lvt to LVT, cell leakage [f
 mtt_lap "recovery"
 
 # without a new buffer every wire stands, and the extracted parasitics still hold
-if {$cap_buffered == 0} {
+if {[llength $cap_lines] == 0} {
   mtt_save_stage $eco_stage
   mtt_report_stage $eco_stage [list [format "%-32s %d" "nets routed again" 0] \
-    [format "%-32s %d" "SLVT cells to RVT" $to_rvt] [format "%-32s %d" "SLVT cells to LVT" $to_lvt]]
+    [format "%-32s %d" "capacitance buffers" 0] [format "%-32s %d" "SLVT cells to RVT" $to_rvt] \
+    [format "%-32s %d" "SLVT cells to LVT" $to_lvt]]
   exit 0
 }
 
@@ -288,3 +293,10 @@ mtt_lap "legalization"
 set eco_counts [list [dict size $changed] 0 0 0 0]
 mtt_write_file $stage_dir/${eco_stage}_counts.tcl "set eco_counts {$eco_counts}\n"
 source flow/eco_route.tcl
+
+# the stage's own figures under the routing round's
+set handle [open $stage_dir/${eco_stage}_summary.rpt a]
+puts $handle [format "%-32s %d" "capacitance buffers" [llength $cap_lines]]
+puts $handle [format "%-32s %d" "SLVT cells to RVT" $to_rvt]
+puts $handle [format "%-32s %d" "SLVT cells to LVT" $to_lvt]
+close $handle
