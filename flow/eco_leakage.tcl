@@ -192,8 +192,8 @@ foreach entry $cap_pins {
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   set driver_iterm [sta::sta_to_db_pin $pin]
   lassign [$driver_iterm getAvgXY] found driver_x driver_y
-  set kept ""
-  set kept_slack ""
+  set kept_load ""
+  set kept_load_slack ""
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -203,9 +203,9 @@ foreach entry $cap_pins {
     set slack [get_property $load_pin slack_max]
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $load_pin $x $y]
-    if {$kept eq "" || $slack < $kept_slack} {
-      set kept $load_pin
-      set kept_slack $slack
+    if {$kept_load eq "" || $slack < $kept_load_slack} {
+      set kept_load $load_pin
+      set kept_load_slack $slack
       set kept_x $x
       set kept_y $y
     }
@@ -215,7 +215,7 @@ foreach entry $cap_pins {
     lassign $load load_pin x y
     set to_kept [expr {abs($x - $kept_x) + abs($y - $kept_y)}]
     set to_driver [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$load_pin ne $kept && $to_kept >= $to_driver} {
+    if {$load_pin ne $kept_load && $to_kept >= $to_driver} {
       lappend moved $load_pin
     }
   }
