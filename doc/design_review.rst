@@ -36,7 +36,12 @@ rule, and the change made for W3 also fixes row K1. Those changes were reviewed 
 gave rows P2 to P4. That review found no deadlock between the fill port, the engine, the records and
 the walker, no double count and no over-reservation of the response queue, and it timed no path. The
 parked register of row P2 was reviewed in the same way, which gave rows P5 and P6 and found no lost,
-doubled or misplaced fill, no wrong register cleared at a fill's end, and no fill that waits for ever.
+doubled or misplaced fill, no wrong register cleared at a fill's end, and no fill that waits for ever. Rows
+C18 and C19 come from the layouts of the repaired RTL. The stage that mends them was reviewed in the
+same way. That review timed the base outline before and after the stage in both modes at SS, TT and
+FF and found no new violation of setup, hold, slew, capacitance or fanout and no swapped cell on a
+clock path. It found the first form of the capacitance buffer of row C19 and flops moved to LVT, both
+changed, and it did not run DRC, LVS or the idle-power check.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +654,27 @@ doubled or misplaced fill, no wrong register cleared at a fill's end, and no fil
        2.264 mW). The command port keeps the rule of row C8.
      - lone_hits (a directed bench run, hits offered after quiet spells, each counted from the first
        edge at which it is valid); workload (``hit_latency_cycles`` 9, ``hit_throughput_pct`` 100);
-       idle-power check in the next pass
+       idle-power check (row C18)
+   * - C18
+     - The layouts of the repaired RTL missed the idle limit: 15.6% of full load on the base outline
+       (2.381 of 15.258 mW) and 15.3% on the final (2.272 of 14.808 mW). Of the base's 2.381 mW, 0.598
+       mW was leakage, most of it from 3,686 SLVT cells that timing repair had chosen before routing.
+     - serious
+     - A last stage on the routed database gives each SLVT cell off the clock tree RVT, or LVT where RVT
+       costs too much, when every path through the cell and through the drivers of its inputs keeps 20
+       ps of setup slack and hold keeps its margin, flops RVT only. The cells keep their footprints,
+       so their wires stay as routed. The slot register stays clocked in idle.
+     - idle-power check on both outlines' final databases; sign-off slack and slew
+   * - C19
+     - The final outline's sign-off failed on one driver over its capacitance limit, an AOI21x1 at
+       24.3 fF against 23.04 fF on the worst setup path. The repair rounds mend slew by size and by
+       buffers but never read the capacitance limit, and the largest AOI21 cannot be sized up.
+     - minor
+     - The leakage stage keeps the load with the least setup slack on the driver, with the loads
+       nearer to it than to the driver, moves the others behind a BUFx4f beside the driver, and routes
+       those nets again. Its first form put a BUFx2 at the centre of the moved loads, which left the
+       long wire on the driver and read -12.4 ps at SS on the moved loads with no wire on the new net.
+     - sign-off ``electrical`` on the final outline
    * - P1
      - Five keys of one region set, a walker answering every miss in 600 cycles, each key with one
        lookup in flight at all times: in 120,000 cycles two keys answered nothing. A held region fill

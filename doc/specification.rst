@@ -871,7 +871,13 @@ Threshold-voltage mix
 The base is RVT, and every flop is RVT. LVT and SLVT cells are used in the pending-table compare, OR
 and allocate logic and wherever placed timing needs them. SLVT is held near 10% of cells against the
 limit of 25%, because at the slow corner one SLVT flop leaks about 160 nW, as much as 40 RVT flops,
-and leakage is the largest idle term that the flow controls.
+and leakage is the largest idle term that the flow controls. Timing repair chooses SLVT by the slack
+of its moment, and many of those cells lie on paths that have slack once routed. A last stage on the
+routed database therefore gives each SLVT cell off the clock tree RVT, or LVT where RVT costs too
+much, when every path through the cell and through the drivers of its inputs keeps 20 ps of setup
+slack at SS and hold keeps its margin. Flops take RVT only. The cells keep their footprints and pins,
+so their wires stay as routed. The same stage relieves a driver over its capacitance limit with a
+buffer beside it, and only those nets are routed again.
 
 Protocol model findings
 -----------------------

@@ -1617,6 +1617,127 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 40,577
      - -
      - eleventh_pass
+   * - E44
+     - Second repair round of R18
+     - repair round
+     - +10.4 (extracted at the next round's start)
+     - 0
+     - +8.0 (FF)
+     - -
+     - 0 router
+     - 40,577
+     - -
+     - eleventh_pass
+   * - E45
+     - Third repair round and final database of R18
+     - final
+     - +10.4
+     - 0
+     - +8.1 (FF), +8.3 (SS)
+     - -
+     - 0 router
+     - 40,577
+     - 50,553
+     - eleventh_pass
+   * - S27
+     - signoff run of E45 inside ``make signoff OUTLINES=base THREADS=6``: SIGNOFF FAIL on ``record`` alone, 28 checks passed; idle power 15.6% in the own checks
+     - sign-off
+     - +10.4 (signoff, SS)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 50,553
+     - eleventh_pass
+   * - P30
+     - Final-outline placement of the repaired RTL, from E45's database
+     - placement
+     - +16.0
+     - 0
+     - -
+     - 0
+     - -
+     - 36,409
+     - -
+     - twelfth_pass
+   * - C22
+     - Tree stage of P30
+     - clock tree
+     - +10.0 (estimate), -135.4 (global routes)
+     - -3,330
+     - +9.2 (FF, estimate)
+     - -
+     - -
+     - 36,409
+     - -
+     - twelfth_pass
+   * - R19
+     - Routing of C22
+     - routing
+     - +29.1 (global routes, repaired), -28.1 (extracted)
+     - -141
+     - -4.8 (FF, extracted)
+     - 0
+     - 0 router
+     - 36,409
+     - -
+     - twelfth_pass
+   * - E46
+     - First repair round of R19
+     - repair round
+     - -1.4 (extracted at the next stage's start)
+     - -3
+     - +3.0 (FF)
+     - -
+     - 0 router
+     - 36,409
+     - -
+     - twelfth_pass
+   * - E47
+     - Clock-leaf stage of the final outline on E46 (no register over 40 ps late, none moved)
+     - repair round
+     - -1.4 (extracted at the next round's start)
+     - -3
+     - +3.0 (FF)
+     - -
+     - 0 router
+     - 36,409
+     - -
+     - twelfth_pass
+   * - E48
+     - Second repair round of the final outline
+     - repair round
+     - +10.2 (extracted at the next round's start)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 router
+     - 36,409
+     - -
+     - twelfth_pass
+   * - E49
+     - Third repair round and final database of the final outline
+     - final
+     - +10.2
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 router
+     - 36,409
+     - 50,013
+     - twelfth_pass
+   * - S28
+     - signoff run of E49 inside ``make signoff OUTLINES=final THREADS=6``: SIGNOFF FAIL on ``electrical`` (one driver at 24.3 of 23.04 fF), ``rebuilt`` (views of E42 committed) and ``record``, 27 checks passed; idle power 15.3% in the own checks
+     - sign-off
+     - +10.2 (signoff, SS)
+     - 0
+     - +8.0 (FF)
+     - -
+     - 0 (drc)
+     - 36,409
+     - 50,013
+     - twelfth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis

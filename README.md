@@ -34,8 +34,11 @@ The base outline of the repaired RTL (E45, clean clone of commit 71db12d: setup 
 +8.3/+11.5/+8.1 ps at SS/TT/FF extracted, no router violation) ends in SIGNOFF FAIL in S27 only on
 `record`, since its figures differ from those recorded for E35, and its idle standard-cell power is
 15.6% of full load (2.381 of 15.258 mW) against 15%, a miss listed in `signoff/pending`, caused by the
-L0 slot register clocked in idle again for the 9-cycle hit latency (row C17). The final outline's
-layout was still running when this was written (record "Eleventh pass").
+L0 slot register clocked in idle again for the 9-cycle hit latency (row C17). With the leakage stage
+of review row C18 the base outline (E50, from E45) is signed off: SIGNOFF PASS in S30 (`signoff run
+--record` with the lock compared), idle power 14.4% (2.148 of 14.932 mW) and every own check passing
+in S29, its views committed under `views/base` (record "Twelfth pass"). The final outline is being
+laid out through the same stage.
 
 ## Targets and results
 
