@@ -1738,6 +1738,61 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 36,409
      - 50,013
      - twelfth_pass
+   * - E50
+     - Leakage stage on E45 (commit 5f7d8f9): 2,064 SLVT cells to RVT, 422 to LVT, no wire changed, and the final database
+     - final
+     - +10.4
+     - 0
+     - +8.0 (FF), +8.3 (SS)
+     - -
+     - 0 router
+     - 40,577
+     - 50,553
+     - twelfth_pass
+   * - S29
+     - signoff run of E50 inside ``make signoff OUTLINES=base THREADS=6``: SIGNOFF FAIL on ``record`` alone, 28 checks passed; every own check passed, idle power 14.4%
+     - sign-off
+     - +10.4 (signoff, SS)
+     - 0
+     - +8.0 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 50,553
+     - twelfth_pass
+   * - S30
+     - ``signoff run --record`` of E50 in the working checkout, lock compared: SIGNOFF PASS, 29 checks, figures recorded
+     - sign-off
+     - +10.4 (signoff, SS)
+     - 0
+     - +8.0 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 50,553
+     - twelfth_pass
+   * - E51
+     - Leakage stage on E49 (commit 3e50c49): 2,345 SLVT cells to RVT, 397 to LVT, one capacitance buffer and its two nets routed, and the final database
+     - final
+     - +10.2
+     - 0
+     - +8.1 (FF), +8.1 (SS)
+     - -
+     - 0 router
+     - 36,409
+     - 50,014
+     - twelfth_pass
+   * - S31
+     - ``signoff run --record`` of E51 in the working checkout, lock compared: SIGNOFF PASS, 30 checks, figures recorded; every own check, both simulations and the pin comparison passed beside it, idle power 14.0%
+     - sign-off
+     - +10.2 (signoff, SS)
+     - 0
+     - +8.0 (FF)
+     - -
+     - 0 (drc)
+     - 36,409
+     - 50,014
+     - twelfth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -1889,3 +1944,16 @@ P28, C20, R17 and E39 to E42 ran by ``make views OUTLINE=final THREADS=8`` in th
 of commits a9d9297 and 75802cf, and S22 by ``make signoff OUTLINES=final THREADS=6`` at commit e53c377,
 which holds E42's views, with S23 beside it. S24 ran ``signoff run --record`` in the working checkout on
 that build, and S25 and S26 ran ``signoff run --release`` there side by side, at 7 threads each.
+
+P29, C21, R18, E43 to E45 and S27 belong to the eleventh pass, described in the record "Eleventh
+pass". They ran by ``make views OUTLINE=base THREADS=8`` on a clean clone of commit 71db12d with an
+empty build folder, and S27 by ``make signoff OUTLINES=base THREADS=6`` there at commit 37ae95b.
+
+P30 to E49 and S28 belong to the twelfth pass, described in the record "Twelfth pass". P30 to E49 ran
+by ``make views OUTLINE=final THREADS=8`` in the clean clone of the eleventh pass, after E45, and S28
+by ``make signoff OUTLINES=final THREADS=6`` there at commit 37ae95b. E50 ran by ``make views
+OUTLINE=base THREADS=6`` in that clone at commit 5f7d8f9 and S29 by ``make signoff OUTLINES=base
+THREADS=6`` after it. E51 ran by ``make views OUTLINE=final THREADS=8 -o
+build/mtt/base/leakage_start.odb`` at commit 3e50c49, whose change to the leakage stage reaches only
+the capacitance step, which the base does not enter. S30 and S31 ran ``signoff run --record`` in the
+working checkout on that clone's build, with the new views in the working tree.

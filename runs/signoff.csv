@@ -28,16 +28,16 @@ mtt_final,bench_idle_end_ns,16082
 mtt_final,bench_idle_start_ns,14082
 mtt_final,bench_scan_cycles,1024
 mtt_final,bench_scan_lookup_pct,75
-mtt_final,cell_area_um2,8528.94
+mtt_final,cell_area_um2,8550.73
 mtt_final,core_area_um2,36408.8
 mtt_final,die_area_um2,38101
-mtt_final,excepted_endpoints,976
+mtt_final,excepted_endpoints,984
 mtt_final,exceptions,12
-mtt_final,hold_slack_ns,0.008082
+mtt_final,hold_slack_ns,0.008048
 mtt_final,max_delays_ns,1
 mtt_final,period_ns,1
-mtt_final,power_mw,99.5639
-mtt_final,setup_slack_ns,0.010283
-mtt_final,synth_cells,38659
-mtt_final,timed_endpoints,46646
-mtt_final,wire_length_um,631700
+mtt_final,power_mw,99.0046
+mtt_final,setup_slack_ns,0.010229
+mtt_final,synth_cells,39561
+mtt_final,timed_endpoints,47188
+mtt_final,wire_length_um,615523

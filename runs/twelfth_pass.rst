@@ -110,3 +110,65 @@ S30 ran ``signoff run --record`` in the working checkout on the same build with 
 ``SIGNOFF PASS mtt: 29 passed``. The base outline's views were copied from that build into
 ``views/base``. The leakage stage changed once more after E50, at commit 3e50c49, in the capacitance
 step alone, which the base does not enter.
+
+Final outline
+-------------
+
+The stage ran on E49 by ``make views OUTLINE=final THREADS=8`` at commit 3e50c49 (E51). The base's
+start database was taken as built (``-o``). Its first run at commit b75a630, outside make, put a
+BUFx2 at the centre of the moved loads before the incremental global route had started: the router
+got no guides for the new net and the report stopped on EST-0005. A check of that database timed the
+moved loads at -12.4 ps at SS with no wire on the new net. At commit 5f7d8f9 the stage stopped at its
+recovery report, because the capacitance step reused the name of a count. Both were changed before
+E51.
+
+.. code-block:: text
+
+   SLVT cells tried                         3424
+   to RVT                                   2345
+   to LVT                                   397
+   kept SLVT                                682
+   cell leakage before (ss)                 0.4298 mW
+   cell leakage after (ss)                  0.2474 mW
+   _39938_/Y                                1 of 3 loads behind cap_buffer15524
+
+The one load moved is the far one, 45 um west of the driver. The router finished both nets with no
+violation in 26 minutes, most of it spent passing over the whole layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E49 (S28)
+     - E51 (S31)
+   * - Setup, extracted, SS
+     - +10.2 ps
+     - +10.2 ps
+   * - Hold, extracted, sign-off
+     - +8.0 ps (worst of every corner)
+     - +8.0 ps at SS, +13.6 at TT, +8.1 at FF
+   * - Capacitance over the limit
+     - ``_39938_/Y`` at 24.33 of 23.04 fF
+     - none
+   * - SLVT share
+     - 7.5%
+     - 2.0%
+   * - Idle standard-cell power
+     - 2.272 of 14.808 mW, 15.3%
+     - 2.015 of 14.432 mW, 14.0%
+   * - Protection records, their gates, L0 plan (``make report-paths``)
+     - not run
+     - +72.3, +20.8, +248.9 ps
+
+S31 ran ``signoff run --record`` in the working checkout with E51's views in the working tree and
+the lock compared: ``SIGNOFF PASS mtt_final: 30 passed``, with frozen logic and pin order against E50
+(0 changes). Beside it, ``make own-checks``, ``scan-sim``, ``four-state-sim``, ``compare-pins`` and
+``compare-pins-fault`` passed on the same build (utilization 56.7%, scan shift through 16 chains and
+10,581 flops, the pin comparison with west, east and south unchanged and north pins moved in order).
+
+Not run
+-------
+
+``make read-back`` on the new views, one ``make signoff`` from a clean checkout of the last commit,
+and ``signoff run --release``. The leakage stage's capacitance buffer is timed by the final stage's
+extraction and by sign-off, not within the stage.

@@ -13,77 +13,69 @@ described in the [mtt specification](doc/specification.rst), its ports and regis
 
 ![Routed final outline, 227 x 160.38 um core](doc/images/mtt_final_final.png)
 
-The picture is the routed base outline (run E28, record "Eighth pass") with placement density under
-the wiring: the region macros on the west, the page cluster of four column pairs in the centre, the
-two payload register files in the south-west corner, and the pending table in the south band. The
-north strip holds no macro. The second picture is the final outline (run E42), 18.36 um shorter, with
-the region and page macros raised by 12.96 um and the response queue in the south-east.
+The pictures are the routed base outline (run E50, record "Twelfth pass") and the final outline
+(run E51), drawn with placement density under the wiring: the region macros on the west, the page
+cluster of four column pairs in the centre, the two payload register files in the south-west corner,
+and the pending table in the south band. The north strip of the base holds no macro. The final
+outline is 18.36 um shorter, with the region and page macros raised by 12.96 um and the response
+queue in the south-east.
 
-**Status: the RTL was repaired after both outlines had been signed off, neither outline is signed
-off with the repaired RTL yet, and release 1.0 is not declared.** Five faults found at the ports
-(colliding keys of one set starving, stale fills written or not counted, the response queue's spare
-entry taken at full rate, a lone hit taking 10 cycles from the request port, one counter outside the
-clock gates) were repaired in the RTL (record "Eleventh pass", design review rows P1 to P6, W1 to W3
-and C17), and the function sign-off of the repaired RTL passes in CI. Both outlines are being laid
-out again from a clean clone of commit 71db12d, whose RTL and flow equal those of the current commit.
-The figures below are those of the layouts signed off with the RTL of commit 7067634 (E35 and E42,
-record "Tenth pass") until the new layouts are signed off, and the committed views under `views/`
-are of those layouts.
-
-The base outline of the repaired RTL (E45, clean clone of commit 71db12d: setup +10.4 ps, hold
-+8.3/+11.5/+8.1 ps at SS/TT/FF extracted, no router violation) ends in SIGNOFF FAIL in S27 only on
-`record`, since its figures differ from those recorded for E35, and its idle standard-cell power is
-15.6% of full load (2.381 of 15.258 mW) against 15%, a miss listed in `signoff/pending`, caused by the
-L0 slot register clocked in idle again for the 9-cycle hit latency (row C17). With the leakage stage
-of review row C18 the base outline (E50, from E45) is signed off: SIGNOFF PASS in S30 (`signoff run
---record` with the lock compared), idle power 14.4% (2.148 of 14.932 mW) and every own check passing
-in S29, its views committed under `views/base` (record "Twelfth pass"). The final outline is being
-laid out through the same stage.
+**Status: both outlines of the repaired RTL are signed off (SIGNOFF PASS with the lock compared, S30
+and S31), every own check passes on both, and release 1.0 is not declared.** Five faults found at the
+ports (colliding keys of one set starving, stale fills written or not counted, the response queue's
+spare entry taken at full rate, a lone hit taking 10 cycles from the request port, one counter
+outside the clock gates) were repaired in the RTL (record "Eleventh pass", design review rows P1 to
+P6, W1 to W3 and C17). Both outlines were laid out again from a clean clone of commit 71db12d. The
+9-cycle hit latency clocks the L0 slot register in idle again, which put idle power over the limit
+(15.6% on the base, 15.3% on the final), and the final outline failed sign-off on one driver over its
+capacitance limit. A last stage on the routed database (`flow/eco_leakage.tcl`, review rows C18 and
+C19) recovers leakage by threshold voltage and relieves that driver with a buffer. The base outline
+E50 ran that stage with the flow of commit 5f7d8f9 and the final outline E51 with that of commit
+3e50c49, which changed only the capacitance step, which the base does not enter (record "Twelfth
+pass"). The views under `views/` are of E50 and E51.
 
 ## Targets and results
 
-The layout figures in this table are of the RTL of commit 7067634. On the repaired RTL, CI (commit
-2b8991e) measures the same hit latency, throughput and scan figures, the hit latency now counted from
-the first edge at which the request is valid, 16 of 16 bench items, 100% of lines and 99.6% of
-branches covered, and 26 of 30 general and 20 of 20 control mutants caught (record "Eleventh pass").
-Base-outline figures come from E35, the release build's rebuild of E28 with the same summaries,
-views and figures, and its sign-off S19 and S20 (record "Tenth pass"), at commit a468cca. Final-outline figures
-come from E42 and its sign-off S22 (record "Tenth pass"), built from E35 in the same clone with the
-flow of commit 75802cf and signed off at commit e53c377.
+Figures come from the sign-off runs S30 (base outline, E50, at commit 5f7d8f9) and S31 (final
+outline, E51, at commit 9b42739), both `signoff run --record` in the working checkout on the build of
+the clean clone with the new views in the working tree and the lock compared, and from the own checks of S29 (`make signoff OUTLINES=base`) and of the
+final outline's `make own-checks`, `scan-sim`, `four-state-sim` and `compare-pins` on the same build
+(record "Twelfth pass"). Placement figures are those of P29 and P30 (record "Eleventh pass" and
+"Twelfth pass").
 
-| Target | Limit | Base outline (E35 = E28, S19/S20) | Final outline (E42, S22) |
+| Target | Limit | Base outline (E50, S29/S30) | Final outline (E51, S31) |
 |---|---|---|---|
 | Hit latency | at most 9 cycles | 9 | 9 |
 | Hit throughput | 100% | 100 | 100 |
 | Background scan | at most 1,024 cycles | 1,024 | 1,024 |
 | Lookups during a scan | at least 75% | 75 | 75 |
-| Bench runs | all pass | 16 of 16 items, with the case6 run | 16 of 16 items |
-| Directed runs case7 to case9 with the protection monitor (rows F2, F3) | pass | pass (`make bench-protect`, RTL) | pass (same RTL) |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches |
-| Mutants | 85% general, 70% control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
-| Setup at placement, SS, ideal clocks | within 50 ps of zero | +7.0 ps (P24) | +0.1 ps (P28) |
-| Setup, extracted, SS, both modes | no negative slack | +7.9 ps | +10.3 ps |
-| Hold, extracted, every corner, both modes | no negative slack | +9.6 ps at SS, +14.9 at TT, +8.1 at FF | +10.4 ps at SS, +15.7 at TT, +8.1 at FF |
-| Port register skew | within 50 ps of the mean | 45.5 ps at SS (late side), 37.5 at TT, 32.8 at FF | 42.7 ps at SS (late side), 35.5 at TT, 31.5 at FF |
-| Clock slew at TT | at most 60 ps | 49.9 ps | 44.8 ps |
-| Signal slew | at most 320 ps | pass | pass |
-| Clock insertion at SS | about 400 ps | 438 ps (mean over registers) | 482 ps (mean over registers) |
+| Bench runs | all pass | 16 of 16 items | 16 of 16 items |
+| Directed runs with the protection monitor (`make bench-protect`) | pass | pass (RTL, in CI) | pass (same RTL) |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.6% branches |
+| Mutants | 85% general, 70% control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
+| Setup at placement, SS, ideal clocks | within 50 ps of zero | +6.8 ps (P29) | +16.0 ps (P30) |
+| Setup, extracted, SS, both modes | no negative slack | +10.4 ps | +10.2 ps |
+| Hold, extracted, every corner, both modes | no negative slack | +8.4 ps at SS, +11.2 at TT, +8.0 at FF | +8.0 ps at SS, +13.6 at TT, +8.1 at FF |
+| Port register skew | within 50 ps of the mean | 42.4 ps at SS (early side), 31.4 at TT, 24.9 at FF | 25.9 ps at SS (late side), 20.7 at TT, 18.0 at FF |
+| Clock slew at TT | at most 60 ps | 51.2 ps | 45.3 ps |
+| Signal slew, capacitance | at most 320 ps, Liberty limits | pass | pass |
+| Clock insertion at SS | about 400 ps | 452 ps (mean over registers) | 454 ps (mean over registers) |
 | Equivalence, gate-level runs | pass | pass (24 gate-level runs) | pass (24 gate-level runs) |
 | LVS, routing, grid, placement, macros | pass | pass | pass |
 | DRC | no class beyond a stock block's | pass | pass |
-| Static IR drop | at most 3% per rail | 2.04% (VDD), 1.88% (VSS) | 2.24% (VDD), 2.18% (VSS) |
+| Static IR drop | at most 3% per rail | 2.33% (VDD), 1.88% (VSS) | 2.11% (VDD), 1.99% (VSS) |
 | Scan | 16 chains, one on apb_clk, shift through every chain | pass | pass |
 | Four-state reset | no control output unknown | pass | pass |
-| SLVT share | at most 25% of cells | 6.4% | 6.8% |
-| Utilization | 55% in the final outline | 51.1% (reported only) | 56.7%, inside the check's 53 to 57% |
+| SLVT share | at most 25% of cells | 2.4% | 2.0% |
+| Utilization | 55% in the final outline | 51.2% (reported only) | 56.7%, inside the check's 53 to 57% |
 | Die area | at most 42,450 um2 base, 38,200 um2 final | 42,348 um2 | 38,101 um2 |
-| Standard-cell idle power | at most 15% of full load | 14.1% (2.276 of 16.088 mW) | 14.3% (2.157 of 15.094 mW) |
-| Macros settled: input hold at FF, input and output setup at SS | no negative slack | 49.9, 23.7 and 543.5 ps | 44.1, 13.8 and 462.6 ps |
-| Clock branches | within 50 ps of the mean | within 18.9 ps at every corner | within 27.4 ps at every corner |
-| Protection records' paths, extracted, SS (`make report-paths`) | no negative slack | gates +40.0 ps, registers +102.3 ps, L0 plan +212.1 ps | gates +13.4 ps, registers +25.6 ps, L0 plan +215.4 ps |
-| Logic and pin order held against the base (`[frozen]`) | pass | - | pass (against E35, no change) |
-| Pin comparison of the outlines | kept edges unchanged, north pins in order | - | pass (E35 with E42) |
-| Cells | about 50,000 | 50,541 (38,659 synthesized, 10,436 flops) | 50,028 |
+| Standard-cell idle power | at most 15% of full load | 14.4% (2.148 of 14.932 mW) | 14.0% (2.015 of 14.432 mW) |
+| Macros settled: input hold at FF, input and output setup at SS | no negative slack | 46.7, 20.2 and 558.7 ps | 39.6, 20.9 and 569.2 ps |
+| Clock branches | within 50 ps of the mean | within 19.3 ps at every corner | within 24.6 ps at every corner |
+| Protection records' paths, extracted, SS (`make report-paths`) | no negative slack | gates +22.7 ps, registers +22.9 ps, L0 plan +206.2 ps | gates +20.8 ps, registers +72.3 ps, L0 plan +248.9 ps |
+| Logic and pin order held against the base (`[frozen]`) | pass | - | pass (against E50, no change) |
+| Pin comparison of the outlines | kept edges unchanged, north pins in order | - | pass (E50 with E51) |
+| Cells | about 50,000 | 50,553 (39,561 synthesized, 10,585 flops) | 50,014 |
 
 Run names refer to the [table of runs](runs/README.rst), which holds the records of the runs that
 decided something. The sign-off figures of each run are in `runs/signoff.csv`.
@@ -111,20 +103,24 @@ The repaired RTL synthesizes to 10,585 flops and 39,581 cells, against 10,436 an
 
 The cores are 227 x 178.74 um (base, 662 rows) and 227 x 160.38 um (final, 594 rows), for dies of
 42,348 and 38,101 um2 (the final by its outline settings) inside the locked die-area goals, the final die 10.0% shorter. The final
-outline holds 56.7% of its core on E42; 55% would need a die over the locked goal, so the final
+outline holds 56.7% of its core on E51; 55% would need a die over the locked goal, so the final
 core is as tall as that goal allows on whole rows (records "Fifth pass", "Sixth pass" and "Eighth
 pass"). The final outline is built from the base outline's final netlist (`[frozen]` logic
 and pin order), with the base's scan order and its west, south and east pins in place.
 
 ## Closed
 
-- Base outline, release build: the make steps of `make signoff` from a clean checkout of commit
-  a468cca with an empty build folder, on a new machine, rebuilt it (E35, the same summaries, views
-  and figures as E28 and as the ninth pass's E34) with SIGNOFF PASS on `signoff/mtt.toml` (S19),
-  every own check passing (idle power 14.1%, SLVT share, clock branches, macro settlement, scan
-  shift, four-state reset), and `signoff run --release` passing with the lock compared (S20). Its
-  hand-off views come from `make views`, are committed under `views/base`, and equal the rebuilt
-  ones.
+- Both outlines of the repaired RTL, built in a clean clone of commit 71db12d with the leakage stage
+  added: the base E50 passes sign-off (S30, 29 checks, lock compared, figures recorded) and every own
+  check (S29), the final E51 passes sign-off (S31, 30 checks, frozen logic and pin order against
+  E50 with no change, lock compared, figures recorded), every own check, the scan shift and
+  four-state simulations and the pin comparison. Their views come from `make views`, are committed
+  under `views/base` and `views/final` (with the north-pin record, unchanged), and equal the rebuilt
+  ones (record "Twelfth pass").
+- Idle power of the repaired RTL (review row C18): 15.6% and 15.3% before the leakage stage, 14.4%
+  and 14.0% after it, with setup and hold unchanged at SS and FF. The stage's first form placed its
+  capacitance buffer badly and moved flops to LVT (found by a review of the stage, row C19); both
+  were changed before E50 and E51.
 - Early port registers: the tree stage's setup repair had swapped the trunk's root chain and one
   tap's branch to SLVT; the clock tree's buffers are now held through every timing repair (commit
   b19ad10, review row C16, record "Eighth pass").
@@ -135,17 +131,12 @@ and pin order), with the base's scan order and its west, south and east pins in 
 - Macro clocking: the 40 ps lead at FF, missed after three attempts, gave way to the rule it served,
   hold at FF and setup at SS on both sides of every macro (review row C12), held by the clock-tree
   check.
-- Final outline, release build (E42): built from E35's final database without the detailed
-  placer's mirroring step and with the clock-leaf stage, it passes sign-off (S22, 30 checks, S24 with
-  the lock compared and its figures recorded): frozen logic and pin order against E35 with no change,
-  the committed views equal to those rebuilt, and every own check (utilization 56.7%, idle power
-  14.3%, SLVT 6.8%, clock branches, macros, scan shift, four-state reset). Its views are committed
-  under `views/final`, with the north-pin record.
 - Late port registers in the final outline: the tree stage split the fill port's leaf gate into copies
   whose groups spread up to 80 um, which put 30 fill port registers 50 to 67 ps after the register
   mean on E39 (S21 had failed on one of them on E38). A scripted stage after the first repair round
   (`flow/eco_leaves.tcl`) moves each port register over 40 ps late to the nearest earlier leaf of
-  another copy of its own gate; E42 reads 42.7 ps at SS (record "Tenth pass").
+  another copy of its own gate; E42 read 42.7 ps at SS (record "Tenth pass"). In the final outline
+  of the repaired RTL (E47) no port register was over 40 ps late, so the stage moved none.
 - Builds repeat: scan stitching had removed its tie cells in an order that followed memory
   addresses, which changed the ids that later stages reuse. Global placement, placement and the tree
   stage now write byte-identical databases at 8 threads, run twice side by side and in a clean clone,
@@ -159,7 +150,7 @@ and pin order), with the base's scan order and its west, south and east pins in 
   monitor bound into the design (`make bench-protect`, seen to fail on three faulty copies of the RTL
   by `make bench-protect-fault`). Rows H7 and K6 measured on E20 (`make report-paths`).
 - Specification, interface, design review table (rows R1 to R12, m1 to m3, S1 to S6, F1 to F3, C1 to
-  C17, D1, G1 to G3, H1 to H7, K1 to K7, N1 to N3, P1 to P6, W1 to W3) and integration notes in `doc/`.
+  C19, D1, G1 to G3, H1 to H7, K1 to K7, N1 to N3, P1 to P6, W1 to W3) and integration notes in `doc/`.
 - Faults found at the ports and repaired (record "Eleventh pass"): colliding keys of one set starving
   (row P1, run `collide_sustained`), region fills of other sets dropped behind a waiting fill (P2,
   `cross_set`), a stale waiting fill held to its limit (P6), stale region fills not counted and stale
@@ -174,8 +165,9 @@ and pin order), with the base's scan order and its west, south and east pins in 
   with unit-gate copies at its taps, chains reordered by clock leaf net, timing on global routes at
   placement and after the tree, three repair rounds on the routed database, each on the previous
   round's extracted layout (cell sizes first, hold last at SS, TT and FF with 30 ps of setup kept, a
-  router stopped on a pin without an access point routed again in a new session), extraction, GDS
-  and hand-off views (`make views`, committed under `views/`).
+  router stopped on a pin without an access point routed again in a new session), a leakage stage
+  (threshold-voltage recovery and capacitance buffers), extraction, GDS and hand-off views (`make
+  views`, committed under `views/`).
 - Estimate calibrated against extraction (record "Estimate against extraction").
 - Power grid: static drop 2.04% and no DRC marker on the base outline (records "Power grid" and
   "Sixth pass").
@@ -187,25 +179,29 @@ and pin order), with the base's scan order and its west, south and east pins in 
   147 ps in front of all its loads (-26.8 ps); the next rounds took both back. Nothing in the rounds
   bounds where a new cell lands.
 - A clock gate that the repair swaps to SLVT moves its branch early; the clock-tree check lists each
-  (row C16) but nothing prevents it. On E28 it lists `_64336_`, whose 31 registers lie 25.2 ps early
-  of the register mean at SS. The comment on the buffer hold in `flow/lib.tcl` now says so.
-- The final outline's models (E42, both modes), read back with 5 fF on each output and the top's
-  `apb_clk` balanced to the block's earliest insertion, miss hold out of the block by 4.1 ps at FF at
-  `apb_rdata[26]` (E31's did by 3.8 ps); the block's own sign-off, which counts from the reference
+  (row C16) but nothing prevents it. On E28 it listed `_64336_`, whose 31 registers lay 25.2 ps early
+  of the register mean at SS; on E50 and E51 it lists none. The comment on the buffer hold in
+  `flow/lib.tcl` says so.
+- The final outline's models of E42 (both modes), read back with 5 fF on each output and the top's
+  `apb_clk` balanced to the block's earliest insertion, missed hold out of the block by 4.1 ps at FF
+  at `apb_rdata[26]` (E31's did by 3.8 ps); the block's own sign-off, which counts from the reference
   register's clock arrival, meets it, and the integration notes ask the top for that margin. The
-  base's models meet it by 27.5 ps.
-- Release 1.0 is not declared: the build of E35 and E42 ran in several make commands across commits
-  a468cca to e53c377, so one `make signoff` from a clean checkout of the final commit is still to
-  run, and the README's figures are then to be checked against it.
+  base's models met it by 27.5 ps. `make read-back` was not run on the views of E50 and E51.
+- Release 1.0 is not declared: E50 and E51 were built in one clean clone by several make commands
+  across commits 71db12d to 3e50c49 (the final outline's leakage stage with `-o` on the base's start
+  database, whose stage had run at commit 5f7d8f9), so one `make signoff` from a clean checkout of
+  the final commit is still to run, followed by `signoff run --release`, and the README's figures
+  are then to be checked against it.
 - The final outline's routing and repair rounds have not been run twice from one tree database, so
   their repeatability without the mirroring step is not shown. Its placement and tree stage repeated.
 - The tree stage splits a leaf gate by spread only into groups of at least eight registers, so a
   gate with few, scattered registers keeps a wide tree. The final outline corrects its port registers
-  after the first round (above); the base outline, whose port registers read 45.5 ps at SS, keeps the
-  tree stage's groups.
-- Sign-off's equivalence check, on both outlines, notes that 2 of its 33,589 compare points
-  (`u_pending.u_fill.data_parity`, `u_pipe.translate_data[62]`) rest on 20,000 random cycles rather
-  than a proof.
+  after the first round (above); the base outline, whose port registers read 42.4 ps at SS on E50,
+  keeps the tree stage's groups.
+- Sign-off's equivalence check on E35 and E42 noted that 2 of its 33,589 compare points
+  (`u_pending.u_fill.data_parity`, `u_pipe.translate_data[62]`) rested on 20,000 random cycles rather
+  than a proof; on E50 and E51 it proves every output, register, clock, reset and macro input and
+  compares only with `scan_en` and `test_mode` at 0.
 - Review row P5 stays open: with two region sets contended at once, the fill port drops the region
   fills of every other set while the held fill waits on protection beside the parked one, for up to
   1,023 cycles (a scratch run of the review: 16 of 24 uncontended keys walked their region 2 to 7
@@ -239,6 +235,10 @@ and pin order), with the base's scan order and its west, south and east pins in 
 - The directed runs `case8` and `case9` repeat much of their trial set-up in `tb/mtt_tb.sv`, and the
   protection monitor repeats the pending unit's parameters.
 - Mutant survivors with no effect at the ports are listed in the record "Mutants".
+- The leakage stage keeps 20 ps of setup slack on every path through a swapped cell, so paths that
+  had more lose it: the protection records' registers went from +50.8 to +22.9 ps on the base. Its
+  capacitance buffer is timed only by the final stage's extraction and by sign-off, not inside the
+  stage, and the stage repeats the repair round's loading steps.
 
 ## Tools
 
@@ -252,7 +252,7 @@ outside CI.
 
     make ci                     # the test command, as .ci/run calls it
     make place OUTLINE=base     # synthesis, floorplan, global placement with scan stitching, placement
-    make gds OUTLINE=final      # on through the clock tree, routing, the repair rounds (with the clock-leaf stage in the final outline), the final database and GDS
+    make gds OUTLINE=final      # on through the clock tree, routing, the repair rounds (with the clock-leaf stage in the final outline), the leakage stage, the final database and GDS
     make views OUTLINE=base     # hand-off views: Liberty by mode at SS, TT and FF, LEF, netlist, SDC, SPEF, GDS, pins
     make read-back OUTLINE=base # time the block from its LEF and Liberty in a wrapper, read the GDS
     make correlate OUTLINE=base # estimate against extraction on the routed layout before the repair rounds
