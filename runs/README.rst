@@ -1793,6 +1793,28 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 36,409
      - 50,014
      - twelfth_pass
+   * - S32
+     - ``signoff run --release`` of E50 in the working checkout at commit 56e944c, lock compared: SIGNOFF PASS, 30 checks
+     - sign-off
+     - +10.4 (signoff, SS)
+     - 0
+     - +8.0 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 50,553
+     - twelfth_pass
+   * - S33
+     - ``signoff run --release`` of E51 in the working checkout at commit 56e944c, lock compared: SIGNOFF PASS, 31 checks
+     - sign-off
+     - +10.2 (signoff, SS)
+     - 0
+     - +8.0 (FF)
+     - -
+     - 0 (drc)
+     - 36,409
+     - 50,014
+     - twelfth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -1956,4 +1978,5 @@ OUTLINE=base THREADS=6`` in that clone at commit 5f7d8f9 and S29 by ``make signo
 THREADS=6`` after it. E51 ran by ``make views OUTLINE=final THREADS=8 -o
 build/mtt/base/leakage_start.odb`` at commit 3e50c49, whose change to the leakage stage reaches only
 the capacitance step, which the base does not enter. S30 and S31 ran ``signoff run --record`` in the
-working checkout on that clone's build, with the new views in the working tree.
+working checkout on that clone's build, with the new views in the working tree, and S32 and S33
+ran ``signoff run --release`` there side by side at 5 threads each.

@@ -166,9 +166,12 @@ the lock compared: ``SIGNOFF PASS mtt_final: 30 passed``, with frozen logic and 
 ``compare-pins-fault`` passed on the same build (utilization 56.7%, scan shift through 16 chains and
 10,581 flops, the pin comparison with west, east and south unchanged and north pins moved in order).
 
+S32 and S33 ran ``signoff run --release`` on both outlines at commit 56e944c, with the lock
+compared: ``SIGNOFF PASS mtt: 30 passed`` and ``SIGNOFF PASS mtt_final: 31 passed``.
+
 Not run
 -------
 
-``make read-back`` on the new views, one ``make signoff`` from a clean checkout of the last commit,
-and ``signoff run --release``. The leakage stage's capacitance buffer is timed by the final stage's
+``make read-back`` on the new views, and one ``make signoff`` from a clean checkout of the last
+commit. The leakage stage's capacitance buffer is timed by the final stage's
 extraction and by sign-off, not within the stage.

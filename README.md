@@ -190,8 +190,8 @@ and pin order), with the base's scan order and its west, south and east pins in 
 - Release 1.0 is not declared: E50 and E51 were built in one clean clone by several make commands
   across commits 71db12d to 3e50c49 (the final outline's leakage stage with `-o` on the base's start
   database, whose stage had run at commit 5f7d8f9), so one `make signoff` from a clean checkout of
-  the final commit is still to run, followed by `signoff run --release`, and the README's figures
-  are then to be checked against it.
+  the final commit is still to run, and the README's figures are then to be checked against it.
+  `signoff run --release` passes on both outlines on the present build (S32, S33).
 - The final outline's routing and repair rounds have not been run twice from one tree database, so
   their repeatability without the mirroring step is not shown. Its placement and tree stage repeated.
 - The tree stage splits a leaf gate by spread only into groups of at least eight registers, so a
