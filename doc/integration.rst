@@ -8,12 +8,11 @@ registers and the same scan chains, in a die that is 10% shorter. The ports, wor
 and ordering rules are specified in the document mtt interface, and the design in the document mtt
 specification.
 
-Figures below that come from a layout name their run in the table of runs. Run E28 is the base
-outline's routed database, on the present RTL, and the source of the committed base views; a
-``make signoff`` from a clean checkout rebuilt it as E34 with identical DEFs and views. Run E42 is
-the final outline's, laid out from E35's final database (E28's netlist), and the source of the committed
-final views. The driving-cell figure of the models was measured on E1 of
-the second pass and has not been measured again.
+Figures below that come from a layout name their run in the table of runs. Run E50 is the base
+outline's final database, on the present RTL, and the source of the committed base views. Run E51 is
+the final outline's, laid out from the base outline's database ahead of its leakage stage (the same
+netlist, registers and scan chains), and the source of the committed final views. The driving-cell
+figure of the models was measured on E1 of the second pass and has not been measured again.
 
 Clocks
 ------
@@ -55,30 +54,30 @@ clock tree path of each clock pin, so a top-level tree is balanced against it.
      - ``clk`` latest
      - ``apb_clk`` earliest
      - ``apb_clk`` latest
-   * - Base (E28)
+   * - Base (E50)
      - SS
-     - 247 ps
-     - 479 ps
-     - 126 ps
-     - 150 ps
-   * - Base (E28)
+     - 260 ps
+     - 480 ps
+     - 124 ps
+     - 153 ps
+   * - Base (E50)
      - FF
-     - 161 ps
-     - 293 ps
+     - 172 ps
+     - 301 ps
+     - 68 ps
+     - 81 ps
+   * - Final (E51)
+     - SS
+     - 260 ps
+     - 495 ps
+     - 125 ps
+     - 150 ps
+   * - Final (E51)
+     - FF
+     - 171 ps
+     - 305 ps
      - 68 ps
      - 80 ps
-   * - Final (E42)
-     - SS
-     - 280 ps
-     - 532 ps
-     - 123 ps
-     - 149 ps
-   * - Final (E42)
-     - FF
-     - 190 ps
-     - 341 ps
-     - 67 ps
-     - 79 ps
 
 The earliest arrivals are the macro clock pins, which are clocked ahead of the registers that launch
 into them. Both figures are rising edges, taken from the ``func`` models.
@@ -243,11 +242,11 @@ in their height and in the y of the north pins.
    * - Base
      - 231.336 x 183.060 um
      - y 182.960
-     - E28
+     - E50
    * - Final
      - 231.336 x 164.700 um
      - y 164.600
-     - E42
+     - E51
 
 West, east and south pins keep their exact places, and west and east pins lie below the final outline's
 north edge. North pins keep their order and x positions and move down with the edge by the 10% strip
@@ -290,15 +289,15 @@ The block takes the whole static drop limit of the specification, 3% of 0.63 V o
 the slow corner, measured from these bump sites with the macro power figures of the specification.
 The drop of the chip's grid and package above the bump sites adds to it, so the chip's budget must set
 this share aside for ``mtt`` and give the levels above it their own. With the current grid, sign-off's
-drop check read 2.04% on ``VDD`` and 1.88% on ``VSS`` in the base outline (sign-off run S14 on E28),
-and 2.24% and 2.18% in the final outline (sign-off run S22 on E42).
+drop check read 2.33% on ``VDD`` and 1.88% on ``VSS`` in the base outline (sign-off run S30 on E50),
+and 2.11% and 1.99% in the final outline (sign-off run S31 on E51).
 
 Scan and test mode
 ------------------
 
-Every flop except the four reset synchronizer flops is a scan flop, 10,432 in all, in 16 chains. Chains
-0 to 14 hold the ``clk`` flops, 691 or 692 each, and chain 15 holds the 59 flops of the ``apb_clk``
-domain (runs E28 and E42, which keeps the base's chains and order). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan flop has only an
+Every flop except the four reset synchronizer flops is a scan flop, 10,581 in all, in 16 chains. Chains
+0 to 14 hold the ``clk`` flops, 701 or 702 each, and chain 15 holds the 59 flops of the ``apb_clk``
+domain (runs E50 and E51). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan flop has only an
 inverted output, so a chain inverts once per flop, and the chain list of the hand-off views gives
 each chain's flops in shift order. The final outline keeps the base outline's chains and order, so that patterns made for one
 outline hold for the other.
@@ -405,7 +404,7 @@ fresh session the abstract and the three models of a mode were loaded, the block
 of its own with a register on every pin, each output was loaded with the specification's 5 fF (the
 register's pin included), and each corner was timed. The GDS was read with KLayout and its top cell
 held to the abstract's outline. The block's own flat timing, of the netlist with its parasitics, is
-that of sign-off runs S14 (base, E28) and S22 (final, E42).
+that of sign-off runs S30 (base, E50) and S31 (final, E51).
 
 .. list-table::
    :header-rows: 1
@@ -419,54 +418,53 @@ that of sign-off runs S14 (base, E28) and S22 (final, E42).
      - Final TT
      - Final FF
    * - Setup into the block, balanced clocks
-     - 506.6
-     - 583.6
-     - 613.9
-     - 516.1
-     - 598.7
-     - 638.0
+     - 592.9
+     - 649.4
+     - 665.8
+     - 542.0
+     - 612.1
+     - 644.5
    * - Setup out of the block, balanced clocks
-     - 605.0
-     - 839.5
-     - 948.2
-     - 626.7
-     - 837.7
-     - 949.2
+     - 569.7
+     - 798.3
+     - 918.2
+     - 576.6
+     - 802.0
+     - 928.3
    * - Hold into the block, balanced clocks
-     - 224.4
-     - 262.1
-     - 147.4
-     - 250.7
-     - 289.9
-     - 163.2
+     - 229.0
+     - 273.6
+     - 166.1
+     - 234.8
+     - 283.6
+     - 167.2
    * - Hold out of the block, balanced clocks
-     - 297.6
-     - 145.1
-     - 27.5
-     - 294.3
-     - 144.8
-     - -4.1
+     - 287.0
+     - 139.6
+     - 2.1
+     - 289.4
+     - 142.8
+     - 21.0
    * - Hold into the block, registers at the clock root
-     - -254.7
-     - -200.2
-     - -170.8
-     - -280.9
-     - -228.8
-     - -201.7
+     - -251.1
+     - -206.6
+     - -185.1
+     - -260.6
+     - -211.8
+     - -187.2
 
 With balanced clocks the models leave out the block's insertion delay, as a top tree balanced to it
 does. With the wrapper's registers at the clock root instead, hold into the block misses by about the
 block's insertion delay (section Clocks), which a top tree must supply. The ``shift`` models give the
 same hold figures and meet setup by more than 3 ns in both outlines.
 
-In the final outline one output misses hold by 4.1 ps at FF with balanced clocks, ``apb_rdata[26]``
-against the 300 ps hold uncertainty of ``apb_clk``. The block's own sign-off meets it (S22), because
-its budgets count from the clock arrival at the reference register ``apb_rdata[0]_reg`` (73.5 ps
-early and 85.0 ps late at FF on ``apb_clk``, with the 5% derates), while the model's clock reference in
-a balanced read-back is its earliest clock-tree path (66.6 ps). A top that balances ``apb_clk`` to the
-earliest insertion must add that margin at the APB read-data outputs. The final outline's earlier
-E31 models read this miss as 3.8 ps with 5 fF on each output, and as 20.8 ps on two outputs with the
-wrapper register's pin alone (about 0.6 fF) as the load.
+The thinnest margin is hold out of the block at FF with balanced clocks, at the APB read data
+(``apb_rdata[21]`` in both outlines) against the 300 ps hold uncertainty of ``apb_clk``. It is 2.1 ps
+in the base outline and 21.0 ps in the final. The block's own sign-off counts its budgets from the
+clock arrival at the reference register ``apb_rdata[0]_reg``, while the model's clock reference in a
+balanced read-back is its earliest clock-tree path, so the two margins differ. A top whose
+``apb_clk`` tree reaches the block's pin later than the capturing registers, or whose flat timing
+reads the block's hold a few picoseconds worse, must add delay at these outputs.
 
 Known weaknesses
 ----------------
@@ -486,11 +484,10 @@ Known weaknesses
      - The bank ignores requests for 48 ``clk`` cycles after a core reset, so that an access which the
        APB side has already failed is not carried out later. This holds only with an ``apb_clk`` of at
        least 60 MHz.
-   * - Final outline's output hold with balanced clocks
-     - Read back from the final outline's models (E42) with 5 fF on each output, hold out of the block
-       misses by 4.1 ps at FF at ``apb_rdata[26]`` when the top's ``apb_clk`` tree is balanced to the
-       block's earliest insertion. The block's own sign-off meets hold at every corner; the top must
-       add the margin.
+   * - APB read-data hold with balanced clocks
+     - Read back from the models of E50 and E51 with 5 fF on each output, hold out of the block at FF
+       is met by only 2.1 ps (base) and 21.0 ps (final) at ``apb_rdata[21]`` when the top's
+       ``apb_clk`` tree is balanced to the block's earliest insertion.
    * - Region miss sent again after its fill
      - A region fill that arrives while another region fill of its set waits for a way, or while two
        sets wait at once, is dropped, and the block sends the region miss of that key again. The walker

@@ -169,9 +169,46 @@ the lock compared: ``SIGNOFF PASS mtt_final: 30 passed``, with frozen logic and 
 S32 and S33 ran ``signoff run --release`` on both outlines at commit 56e944c, with the lock
 compared: ``SIGNOFF PASS mtt: 30 passed`` and ``SIGNOFF PASS mtt_final: 31 passed``.
 
+Read-back of the views
+----------------------
+
+The views of E50 and E51 were read back by the commands of ``make read-back`` on the build of the clean
+clone, both modes of both outlines, with 5 fF on each output. The GDS of each outline lies within its
+abstract. Every figure with balanced clocks is positive, and the thinnest is hold out of the block at
+FF, at ``apb_rdata[21]`` in both outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - ``func`` models, hold out of the block, balanced clocks (ps)
+     - SS
+     - TT
+     - FF
+   * - Base, E28
+     - 297.6
+     - 145.1
+     - 27.5
+   * - Base, E50
+     - 287.0
+     - 139.6
+     - 2.1
+   * - Final, E42
+     - 294.3
+     - 144.8
+     - -4.1
+   * - Final, E51
+     - 289.4
+     - 142.8
+     - 21.0
+
+.. code-block:: text
+
+   ideal ff hold out the block                       2.1 ps worst,  297 paths,    0 negative
+   ideal ff hold out the block                      21.0 ps worst,  297 paths,    0 negative
+
 Not run
 -------
 
-``make read-back`` on the new views, and one ``make signoff`` from a clean checkout of the last
-commit. The leakage stage's capacitance buffer is timed by the final stage's
-extraction and by sign-off, not within the stage.
+One ``make signoff`` from a clean checkout of the last commit. The leakage stage's capacitance buffer
+is timed by the final stage's extraction and by sign-off, not within the stage.

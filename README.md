@@ -84,7 +84,8 @@ decided something. The sign-off figures of each run are in `runs/signoff.csv`.
 
 The RTL was frozen at commit 374073c. Since then it was changed for design review rows C4 (commit
 ce4d274), C7 and C8 (commit fe22c2f), D1 and S6 (commit 387d034): the response queue writes every
-response at its write pointer, `lookup_ready` and `cmd_ready` rise only near a valid, the pending
+response at its write pointer, `cmd_ready` rises only near a valid (as `lookup_ready` did until
+row C17), the pending
 table's loop state is plain flops behind its unit gate with the match result staged for one edge,
 and a region fill no longer evicts a way whose page walks or replays are still in flight. Each change
 has its reason in its commit message, in `doc/design_review.rst` and in the run record that follows.
@@ -169,8 +170,8 @@ and pin order), with the base's scan order and its west, south and east pins in 
   (threshold-voltage recovery and capacitance buffers), extraction, GDS and hand-off views (`make
   views`, committed under `views/`).
 - Estimate calibrated against extraction (record "Estimate against extraction").
-- Power grid: static drop 2.04% and no DRC marker on the base outline (records "Power grid" and
-  "Sixth pass").
+- Power grid: static drop at most 2.33% per rail on both outlines (S30, S31), and no DRC marker
+  beyond the classes that a stock block breaks too (records "Power grid" and "Sixth pass").
 
 ## Open
 
@@ -182,11 +183,11 @@ and pin order), with the base's scan order and its west, south and east pins in 
   (row C16) but nothing prevents it. On E28 it listed `_64336_`, whose 31 registers lay 25.2 ps early
   of the register mean at SS; on E50 and E51 it lists none. The comment on the buffer hold in
   `flow/lib.tcl` says so.
-- The final outline's models of E42 (both modes), read back with 5 fF on each output and the top's
-  `apb_clk` balanced to the block's earliest insertion, missed hold out of the block by 4.1 ps at FF
-  at `apb_rdata[26]` (E31's did by 3.8 ps); the block's own sign-off, which counts from the reference
-  register's clock arrival, meets it, and the integration notes ask the top for that margin. The
-  base's models met it by 27.5 ps. `make read-back` was not run on the views of E50 and E51.
+- The models of E50 and E51 (both modes), read back by the commands of `make read-back` with 5 fF on
+  each output and the top's `apb_clk` balanced to the block's earliest insertion, meet hold out of
+  the block at FF by only 2.1 ps (base) and 21.0 ps (final) at `apb_rdata[21]`. The integration
+  notes ask a top with a later `apb_clk` or a worse flat reading to add delay there. The GDS of both
+  outlines lies within its abstract.
 - Release 1.0 is not declared: E50 and E51 were built in one clean clone by several make commands
   across commits 71db12d to 3e50c49 (the final outline's leakage stage with `-o` on the base's start
   database, whose stage had run at commit 5f7d8f9), so one `make signoff` from a clean checkout of
@@ -198,10 +199,12 @@ and pin order), with the base's scan order and its west, south and east pins in 
   gate with few, scattered registers keeps a wide tree. The final outline corrects its port registers
   after the first round (above); the base outline, whose port registers read 42.4 ps at SS on E50,
   keeps the tree stage's groups.
-- Sign-off's equivalence check on E35 and E42 noted that 2 of its 33,589 compare points
-  (`u_pending.u_fill.data_parity`, `u_pipe.translate_data[62]`) rested on 20,000 random cycles rather
-  than a proof; on E50 and E51 it proves every output, register, clock, reset and macro input and
-  compares only with `scan_en` and `test_mode` at 0.
+- Sign-off's comparison of the synthesized netlist with the RTL leaves 5 of its 34,036 compare
+  points undecided on E50 and E51 (`count_parity`, `u_pending.u_fill.data_parity`,
+  `u_pipe.respond_address[0]`, `u_pipe.respond_address[10]`, `u_pipe.translate_data[62]`), which rest
+  on 64 random runs of 20,000 cycles without a difference rather than on a proof (2 of 33,589 on E35
+  and E42). Its comparison of the final netlists with the synthesized one proves every output,
+  register, clock, reset and macro input. Both compare only with `scan_en` and `test_mode` at 0.
 - Review row P5 stays open: with two region sets contended at once, the fill port drops the region
   fills of every other set while the held fill waits on protection beside the parked one, for up to
   1,023 cycles (a scratch run of the review: 16 of 24 uncontended keys walked their region 2 to 7
