@@ -48,7 +48,7 @@ endef
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault clean FORCE ci bench-case7
 .PHONY: bench-case8 bench-case9 bench-protect bench-protect-fault
-.PHONY: cts route eco leaves eco2 eco3 leakage final gds views signoff picture power-sources compare-pins compare-pins-fault correlate
+.PHONY: cts route eco leaves eco2 eco3 leakage final gds views signoff picture readme-picture power-sources compare-pins compare-pins-fault correlate
 .PHONY: report-paths
 
 all:
@@ -446,6 +446,11 @@ picture: $(STAGE_DIR)/6_final.odb
 	IMAGE_STAGE=6_final openroad -no_init -no_splash -exit flow/image.tcl \
 		> $(STAGE_DIR)/final_image.log 2>&1 || { tail -20 $(STAGE_DIR)/final_image.log; exit 1; }
 	convert $(STAGE_DIR)/6_final.png -colors 64 doc/images/mtt_final_$(OUTLINE).png
+
+# both outlines side by side at half size, aligned on the south edge, for the README
+readme-picture: doc/images/mtt_final_base.png doc/images/mtt_final_final.png
+	convert doc/images/mtt_final_base.png -resize 50% \( -size 12x1 xc:black \) \( doc/images/mtt_final_final.png -resize 50% \) \
+		-background black -gravity south +append -colors 64 PNG8:doc/images/mtt_outlines.png
 
 # setup of the protection records and the L0 plan registers on the final database, for the review table
 report-paths: $(STAGE_DIR)/6_final.odb

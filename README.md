@@ -9,16 +9,14 @@ flat ASAP7 block with 20 SRAM macros: a region cache of 2 ways by 256 sets, a pa
 described in the [mtt specification](doc/specification.rst), its ports and registers in the
 [mtt interface](doc/interface.rst) document.
 
-![Routed base outline, 227 x 178.74 um core](doc/images/mtt_final_base.png)
+![Routed base and final outlines, 227 x 178.74 and 227 x 160.38 um cores](doc/images/mtt_outlines.png)
 
-![Routed final outline, 227 x 160.38 um core](doc/images/mtt_final_final.png)
-
-The pictures are the routed base outline (run E50, record "Twelfth pass") and the final outline
-(run E51), drawn with placement density under the wiring: the region macros on the west, the page
-cluster of four column pairs in the centre, the two payload register files in the south-west corner,
-and the pending table in the south band. The north strip of the base holds no macro. The final
-outline is 18.36 um shorter, with the region and page macros raised by 12.96 um and the response
-queue in the south-east.
+The picture shows the routed base outline (run E50, record "Twelfth pass", left) and the final
+outline (run E51, right), drawn by `make picture` with placement density under the wiring and joined
+by `make readme-picture`. The region macros lie on the west, the page cluster of four column pairs
+in the centre, the two payload register files in the south-west corner and the pending table in the
+south band. The north strip of the base holds no macro. The final outline is 18.36 um shorter, with
+the region and page macros raised by 12.96 um and the response queue in the south-east.
 
 **Status: both outlines of the repaired RTL are signed off (SIGNOFF PASS with the lock compared, S30
 and S31), every own check passes on both, and release 1.0 is not declared.** Five faults found at the
@@ -258,6 +256,8 @@ outside CI.
     make gds OUTLINE=final      # on through the clock tree, routing, the repair rounds (with the clock-leaf stage in the final outline), the leakage stage, the final database and GDS
     make views OUTLINE=base     # hand-off views: Liberty by mode at SS, TT and FF, LEF, netlist, SDC, SPEF, GDS, pins
     make read-back OUTLINE=base # time the block from its LEF and Liberty in a wrapper, read the GDS
+    make picture OUTLINE=base   # layout picture of the routed outline
+    make readme-picture         # both outlines' pictures side by side, as shown above
     make correlate OUTLINE=base # estimate against extraction on the routed layout before the repair rounds
     make report-paths OUTLINE=base # setup of the protection records' paths on the final database
     make bench-protect          # sign-off runs and the directed runs (case7 to case9, collide_sustained, cross_set, stale_counts, resp_dip, lone_hits) with the protection monitor bound into the design
