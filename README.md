@@ -110,64 +110,30 @@ and pin order), with the base's scan order and its west, south and east pins in 
 ## Closed
 
 - Both outlines of the repaired RTL, built in a clean clone of commit 71db12d with the leakage stage
-  added: the base E50 passes sign-off (S30, 29 checks, lock compared, figures recorded) and every own
-  check (S29), the final E51 passes sign-off (S31, 30 checks, frozen logic and pin order against
-  E50 with no change, lock compared, figures recorded), every own check, the scan shift and
-  four-state simulations and the pin comparison. Their views come from `make views`, are committed
-  under `views/base` and `views/final` (with the north-pin record, unchanged), and equal the rebuilt
-  ones (record "Twelfth pass").
-- Idle power of the repaired RTL (review row C18): 15.6% and 15.3% before the leakage stage, 14.4%
-  and 14.0% after it, with setup and hold unchanged at SS and FF. The stage's first form placed its
-  capacitance buffer badly and moved flops to LVT (found by a review of the stage, row C19); both
-  were changed before E50 and E51.
-- Early port registers: the tree stage's setup repair had swapped the trunk's root chain and one
-  tap's branch to SLVT; the clock tree's buffers are now held through every timing repair (commit
-  b19ad10, review row C16, record "Eighth pass").
-- Idle power: the clock-tree stage's balance delays ran in idle in front of the unit gates (0.37 of
-  E20's 2.52 mW) and now stand behind them (0.14 mW on E24, record "Seventh pass"). Late port registers: the first repair
-  round takes the last delay out of a branch that comes out late on the extracted wires (review rows
-  C13 to C15, record "Seventh pass").
-- Macro clocking: the 40 ps lead at FF, missed after three attempts, gave way to the rule it served,
-  hold at FF and setup at SS on both sides of every macro (review row C12), held by the clock-tree
-  check.
-- Late port registers in the final outline: the tree stage split the fill port's leaf gate into copies
-  whose groups spread up to 80 um, which put 30 fill port registers 50 to 67 ps after the register
-  mean on E39 (S21 had failed on one of them on E38). A scripted stage after the first repair round
-  (`flow/eco_leaves.tcl`) moves each port register over 40 ps late to the nearest earlier leaf of
-  another copy of its own gate; E42 read 42.7 ps at SS (record "Tenth pass"). In the final outline
-  of the repaired RTL (E47) no port register was over 40 ps late, so the stage moved none.
-- Builds repeat: scan stitching had removed its tie cells in an order that followed memory
-  addresses, which changed the ids that later stages reuse. Global placement, placement and the tree
-  stage now write byte-identical databases at 8 threads, run twice side by side and in a clean clone,
-  and the clean clone's routing and first repair round wrote the same DEFs (record "Sixth pass").
-  The eighth pass's clean build placed the base to a DEF byte-identical to the seventh pass's P22,
-  and the ninth pass's clean build rebuilt E28 with identical DEFs at every stage (record
-  "Ninth pass"). Without the mirroring step the final outline's placement and tree stage wrote
-  identical databases in three runs, at 4 and 8 threads (record "Tenth pass").
-- Review rows F2 and F3 (region-way protection) and G1 fixed in the RTL, with two design reviews of
-  the change (rows F3, H1 to H7, K1 to K7), the directed runs `case7` to `case9` and a protection
-  monitor bound into the design (`make bench-protect`, seen to fail on three faulty copies of the RTL
-  by `make bench-protect-fault`). Rows H7 and K6 measured on E20 (`make report-paths`).
-- Specification, interface, design review table (rows R1 to R12, m1 to m3, S1 to S6, F1 to F3, C1 to
-  C19, D1, G1 to G3, H1 to H7, K1 to K7, N1 to N3, P1 to P6, W1 to W3) and integration notes in `doc/`.
-- Faults found at the ports and repaired (record "Eleventh pass"): colliding keys of one set starving
-  (row P1, run `collide_sustained`), region fills of other sets dropped behind a waiting fill (P2,
-  `cross_set`), a stale waiting fill held to its limit (P6), stale region fills not counted and stale
-  page fills written (W1 to W3 and K1, `stale_counts`), one cycle of `resp_ready` low costing an
-  acceptance cycle (`resp_dip`), a lone hit taking 10 cycles from the port (C17, `lone_hits`), and the
-  STALE_FILLS counter outside the clock gates (`make check-counter-gates`). Each run fails on the RTL
-  of commit 7067634 and passes on the repaired RTL; rows H1 and K1 are closed with them.
-- Full-size RTL with all 20 macros behind wrappers; reference model, protocol models (with the
-  region-way protection and a progress assertion) and the self-checking bench, including the
-  five-key region case (case6).
-- Flow from synthesis to GDS driven by make: scan stitching by place, a clock trunk placed by query
-  with unit-gate copies at its taps, chains reordered by clock leaf net, timing on global routes at
-  placement and after the tree, three repair rounds on the routed database, each on the previous
-  round's extracted layout (cell sizes first, hold last at SS, TT and FF with 30 ps of setup kept, a
-  router stopped on a pin without an access point routed again in a new session), a leakage stage
-  (threshold-voltage recovery and capacitance buffers), extraction, GDS and hand-off views (`make
-  views`, committed under `views/`).
-- Estimate calibrated against extraction (record "Estimate against extraction").
+  added: E50 passes sign-off (S30, 29 checks) and E51 (S31, 30 checks, frozen logic and pin order
+  against E50 unchanged), both with the lock compared and figures recorded, and every own check, the
+  scan shift and four-state simulations and the pin comparison pass. Their views are committed under
+  `views/` and equal the rebuilt ones (record "Twelfth pass").
+- Idle power: 14.4% and 14.0% after the leakage stage (review rows C18 and C19), with the clock
+  tree's balance delays behind the unit gates (record "Seventh pass").
+- Port registers and clock tree: tree buffers are held through every timing repair (row C16), the
+  first repair round takes the last delay out of a late branch (rows C13 to C15), and the final
+  outline's clock-leaf stage moves late port registers to an earlier leaf of their own gate (record
+  "Tenth pass"). Macro clocking is held to hold at FF and setup at SS on both sides of every macro
+  (row C12).
+- Builds repeat at a fixed thread count: the base outline rebuilt E28 with identical DEFs at every
+  stage (record "Ninth pass"), and the final outline's placement and tree stage repeated in three
+  runs (record "Tenth pass").
+- Faults found at the ports and repaired, each with a directed run that fails on the RTL of commit
+  7067634 (record "Eleventh pass"): colliding keys of one set starving (row P1, `collide_sustained`),
+  fills of other sets dropped behind a waiting fill (P2, `cross_set`), a stale waiting fill (P6),
+  stale fills written or not counted (W1 to W3, K1, `stale_counts`), a cycle of `resp_ready` low
+  costing an acceptance cycle (`resp_dip`), a lone hit taking 10 cycles (C17, `lone_hits`), and a
+  counter outside the clock gates (`make check-counter-gates`). Region-way protection (rows F2, F3,
+  G1) is checked by a monitor bound into the design (`make bench-protect`, and its fault copies).
+- Specification, interface, design review table and integration notes in `doc/`; reference model,
+  protocol models and the self-checking bench; the flow from synthesis to GDS and hand-off views,
+  driven by make; the estimate calibrated against extraction (record "Estimate against extraction").
 - Power grid: static drop at most 2.33% per rail on both outlines (S30, S31), and no DRC marker
   beyond the classes that a stock block breaks too (records "Power grid" and "Sixth pass").
 
