@@ -663,8 +663,8 @@ The measured area settled the heights. The final outline's routed layout E14 hel
 taps and macros, and the protection records add about 90 um2 of cells, so 55% would need about 37,300
 um2 of core. With the 2.16 um margin on every side, the largest final core inside the die limit of
 38,200 um2 is 227 x 160.8 um. The final core is therefore 594 rows high (160.38 um) and the base core
-662 rows (178.74 um), for dies of 38,098 and 42,345 um2, the final 10.0% shorter than the base.
-Utilization in the final outline then comes to about 56%.
+662 rows (178.74 um), for dies of 38,101 and 42,348 um2 (231.336 um wide on the placement grid), the
+final 10.0% shorter than the base. Utilization in the final outline then comes to about 56%.
 
 Data flows from west to east, with misses and fills to the south and commands to the north. The zones
 below are given for the base outline. In the final outline the region and page macros stand 12.96 um
