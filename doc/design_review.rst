@@ -769,7 +769,8 @@ changed, and it did not run DRC, LVS or the idle-power check.
        drops itself in that case, tried in a scratch copy, kept the other sets' keys to one walk but
        let lookups of the contended keys pass the 12-walk bound. The specification and the interface
        state the drop.
-     - a scratch run of the review (two contended sets); no project run
+     - bench run ``two_sets``, which fails on the block as it stands because two of the 24 keys pass
+       the 12-walk bound, with 11 and 14 region walks
    * - P6
      - Found by the review of row P2. A parked fill whose key a command named kept waiting on
        protection until its 1,023-cycle limit, 943 cycles after the command's fence, and the fill port

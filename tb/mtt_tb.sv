@@ -3148,9 +3148,9 @@ module mtt_tb;
     test_ended = 1'b1;
   endtask
 
-  // four keys of one region set, each with three lookups of new pages in flight and walks of 600 cycles,
-  // so that their region fills keep finding both ways protected, and single lookups of 24 keys of other
-  // sets, one spacing apart, whose region fills must not be dropped behind them
+  // four keys of one region set, or of each of two sets, each key with three lookups of new pages in flight
+  // and walks of 600 cycles, so that their region fills keep finding both ways protected, and single
+  // lookups of 24 keys of other sets, one spacing apart
 
   localparam int CROSS_WALK = 600;
   localparam int CROSS_KEYS = 4;
@@ -3163,29 +3163,54 @@ module mtt_tb;
   localparam int CROSS_CONTENDED_BOUND = 12 * CROSS_WALK;
   localparam int CROSS_ANSWERS = 50;
 
-  task automatic run_cross_set();
-    logic [31:0] keys[CROSS_KEYS];
+  // the second set of two_sets starts half a spacing after the first, and its window ends one
+  // contended bound and a margin after the last single lookup
+  localparam int TWO_SETS_OFFSET = COLLIDE_SPACING / 2;
+  localparam int TWO_SETS_CYCLES = CROSS_FIRST_SINGLE + (CROSS_SINGLES - 1) * CROSS_SPACING + CROSS_CONTENDED_BOUND
+                                   + 1000;
+
+  // the contended keys of the second set of two_sets, in region set 48
+  function automatic logic [31:0] define_second_contended_key(int index);
+    logic [31:0] key;
+    key = (32'h6600_0000 + (32'(index) << 20)) | 32'h48;
+    define(key, make_registration(1'b1, 52'h20_0000 * 52'(index + 5), 35'd1024, 3'd0, 4'h1));
+    return key;
+  endfunction
+
+  task automatic run_contended_sets(string name, int sets, int cycles, int single_bound, logic single_walk_once,
+                                    int answers_minimum);
+    logic [31:0] keys[2 * CROSS_KEYS];
+    int first_lookup[2 * CROSS_KEYS];
     logic [31:0] singles[CROSS_SINGLES];
     logic live_before[256];
     logic [31:0] key_before[256];
     int accept_before[256];
-    int pushed[CROSS_KEYS];
-    int answered[CROSS_KEYS];
-    int longest[CROSS_KEYS];
-    logic late[CROSS_KEYS];
+    int pushed[2 * CROSS_KEYS];
+    int answered[2 * CROSS_KEYS];
+    int longest[2 * CROSS_KEYS];
+    logic late[2 * CROSS_KEYS];
     int single_accept[CROSS_SINGLES];
     int single_wait[CROSS_SINGLES];
     logic single_late[CROSS_SINGLES];
     logic [31:0] key;
+    int contended;
     int start;
     int window_end;
     int age;
     int worst;
-    cycle_limit = CROSS_CYCLES + 30000;
+    int walked_again;
+    cycle_limit = cycles + 30000;
     start_clean();
+    contended = sets * CROSS_KEYS;
     /*verilator unroll_disable*/
-    for (int i = 0; i < CROSS_KEYS; i++) begin
-      keys[i] = define_contended_key(i);
+    for (int i = 0; i < contended; i++) begin
+      if (i < CROSS_KEYS) begin
+        keys[i] = define_contended_key(i);
+        first_lookup[i] = i * COLLIDE_SPACING;
+      end else begin
+        keys[i] = define_second_contended_key(i - CROSS_KEYS);
+        first_lookup[i] = TWO_SETS_OFFSET + (i - CROSS_KEYS) * COLLIDE_SPACING;
+      end
       pushed[i] = 0;
       answered[i] = 0;
       longest[i] = 0;
@@ -3209,12 +3234,12 @@ module mtt_tb;
     // each contended key offers its next page whenever fewer than three of its lookups are in flight, and
     // the single lookups come one spacing apart
     start = cycle + 8;
-    window_end = start + CROSS_CYCLES;
+    window_end = start + cycles;
     while (cycle < window_end) begin
       @(negedge clk);
       /*verilator unroll_disable*/
-      for (int i = 0; i < CROSS_KEYS; i++) begin
-        if (cycle >= start + i * COLLIDE_SPACING && pushed[i] - answered[i] < CROSS_DEPTH) begin
+      for (int i = 0; i < contended; i++) begin
+        if (cycle >= start + first_lookup[i] && pushed[i] - answered[i] < CROSS_DEPTH) begin
           pushed[i]++;
           lookups.push(keys[i], page_of(keys[i], 1 + pushed[i] % 1000) + 64'h40, 24'd8);
         end
@@ -3230,7 +3255,7 @@ module mtt_tb;
       for (int tag = 0; tag < 256; tag++) begin
         if (live_before[tag] && (!scoreboard.lookup_live[tag] || scoreboard.lookup_accept[tag] != accept_before[tag])) begin
           age = cycle - 1 - accept_before[tag];
-          for (int i = 0; i < CROSS_KEYS; i++) begin
+          for (int i = 0; i < contended; i++) begin
             if (key_before[tag] == keys[i]) begin
               answered[i]++;
               longest[i] = (age > longest[i]) ? age : longest[i];
@@ -3248,21 +3273,21 @@ module mtt_tb;
         if (scoreboard.lookup_live[tag]) begin
           key = key_before[tag];
           age = cycle - 1 - accept_before[tag];
-          for (int i = 0; i < CROSS_KEYS; i++) begin
+          for (int i = 0; i < contended; i++) begin
             if (key == keys[i] && age > CROSS_CONTENDED_BOUND && !late[i]) begin
               late[i] = 1'b1;
-              report($sformatf("cross_set: lookup of contended key %h accepted at cycle %0d has no response after %0d cycles, the bound of %0d walker latencies (%0d lookups of the key answered, %0d region and %0d page misses so far)",
-                               key, accept_before[tag], age, CROSS_CONTENDED_BOUND / CROSS_WALK, answered[i],
+              report($sformatf("%s: lookup of contended key %h accepted at cycle %0d has no response after %0d cycles, the bound of %0d walker latencies (%0d lookups of the key answered, %0d region and %0d page misses so far)",
+                               name, key, accept_before[tag], age, CROSS_CONTENDED_BOUND / CROSS_WALK, answered[i],
                                walker.region_misses_of(key), walker.page_misses_of(key)));
             end
           end
           for (int j = 0; j < CROSS_SINGLES; j++) begin
             if (key == singles[j]) begin
               single_accept[j] = accept_before[tag];
-              if (age > CROSS_BOUND && !single_late[j]) begin
+              if (age > single_bound && !single_late[j]) begin
                 single_late[j] = 1'b1;
-                report($sformatf("cross_set: lookup of key %h (set %02h) accepted at cycle %0d has no response after %0d cycles, the bound of %0d walker latencies (%0d region misses so far)",
-                                 key, key[7:0], accept_before[tag], age, CROSS_BOUND / CROSS_WALK,
+                report($sformatf("%s: lookup of key %h (set %02h) accepted at cycle %0d has no response after %0d cycles, the bound of %0d walker latencies (%0d region misses so far)",
+                                 name, key, key[7:0], accept_before[tag], age, single_bound / CROSS_WALK,
                                  walker.region_misses_of(key)));
               end
             end
@@ -3271,46 +3296,65 @@ module mtt_tb;
       end
     end
 
-    // each single key walks its region once and is answered within the bound
+    // each single key is answered within its bound, and in cross_set walks its region once
     worst = 0;
+    walked_again = 0;
     /*verilator unroll_disable*/
     for (int j = 0; j < CROSS_SINGLES; j++) begin
-      $display("cross_set: key %h (set %02h) accepted %0d cycles after the start, answered after %0d cycles, %0d region misses",
-               singles[j], singles[j][7:0], single_accept[j] - start, single_wait[j],
+      $display("%s: key %h (set %02h) accepted %0d cycles after the start, answered after %0d cycles, %0d region misses",
+               name, singles[j], singles[j][7:0], single_accept[j] - start, single_wait[j],
                walker.region_misses_of(singles[j]));
       if (single_wait[j] < 0) begin
-        report($sformatf("cross_set: the lookup of key %h (set %02h) was not answered in the window", singles[j],
+        report($sformatf("%s: the lookup of key %h (set %02h) was not answered in the window", name, singles[j],
                          singles[j][7:0]));
-      end else if (single_wait[j] > CROSS_BOUND && !single_late[j]) begin
-        report($sformatf("cross_set: the lookup of key %h (set %02h) was answered after %0d cycles, more than %0d walker latencies",
-                         singles[j], singles[j][7:0], single_wait[j], CROSS_BOUND / CROSS_WALK));
+      end else if (single_wait[j] > single_bound && !single_late[j]) begin
+        report($sformatf("%s: the lookup of key %h (set %02h) was answered after %0d cycles, more than %0d walker latencies",
+                         name, singles[j], singles[j][7:0], single_wait[j], single_bound / CROSS_WALK));
       end
-      if (walker.region_misses_of(singles[j]) != 1) begin
-        report($sformatf("cross_set: key %h (set %02h) walked its region %0d times, not once", singles[j],
+      if (single_walk_once && walker.region_misses_of(singles[j]) != 1) begin
+        report($sformatf("%s: key %h (set %02h) walked its region %0d times, not once", name, singles[j],
                          singles[j][7:0], walker.region_misses_of(singles[j])));
+      end
+      if (walker.region_misses_of(singles[j]) > 1) begin
+        walked_again++;
       end
       if (single_wait[j] > worst) begin
         worst = single_wait[j];
       end
     end
-    $display("cross_set: the longest wait of a single lookup was %0d cycles", worst);
+    $display("%s: the longest wait of a single lookup was %0d cycles", name, worst);
+    if (!single_walk_once) begin
+      $display("%s: %0d of the %0d single keys walked their region more than once", name, walked_again,
+               CROSS_SINGLES);
+    end
 
     // the contended keys keep answering
     /*verilator unroll_disable*/
-    for (int i = 0; i < CROSS_KEYS; i++) begin
-      $display("cross_set: contended key %h answered %0d lookups, longest wait %0d cycles, %0d region and %0d page misses",
-               keys[i], answered[i], longest[i], walker.region_misses_of(keys[i]), walker.page_misses_of(keys[i]));
-      if (answered[i] < CROSS_ANSWERS) begin
-        report($sformatf("cross_set: contended key %h answered %0d lookups in the %0d cycles of the window, fewer than %0d",
-                         keys[i], answered[i], CROSS_CYCLES, CROSS_ANSWERS));
+    for (int i = 0; i < contended; i++) begin
+      $display("%s: contended key %h answered %0d lookups, longest wait %0d cycles, %0d region and %0d page misses",
+               name, keys[i], answered[i], longest[i], walker.region_misses_of(keys[i]),
+               walker.page_misses_of(keys[i]));
+      if (answered[i] < answers_minimum) begin
+        report($sformatf("%s: contended key %h answered %0d lookups in the %0d cycles of the window, fewer than %0d",
+                         name, keys[i], answered[i], cycles, answers_minimum));
       end
     end
 
     lookups.clear_requests();
     walker.set_latency(2, 6);
-    drain("cross_set", 20000);
-    check_counters("cross_set");
+    drain(name, 20000);
+    check_counters(name);
     test_ended = 1'b1;
+  endtask
+
+  task automatic run_cross_set();
+    run_contended_sets("cross_set", 1, CROSS_CYCLES, CROSS_BOUND, 1'b1, CROSS_ANSWERS);
+  endtask
+
+  // the region fills of the single keys can be dropped while the held fill of one contended set waits
+  // beside the parked fill of the other, so their walks are printed and only the contended bound applies
+  task automatic run_two_sets();
+    run_contended_sets("two_sets", 2, TWO_SETS_CYCLES, CROSS_CONTENDED_BOUND, 1'b0, 0);
   endtask
 
   // fills that a command makes stale after the fill port has taken them, each counted once in STALE_FILLS
@@ -4564,6 +4608,7 @@ module mtt_tb;
     case (test_name)
       "collide_sustained": run_collide_sustained();
       "cross_set": run_cross_set();
+      "two_sets": run_two_sets();
       "stale_counts": run_stale_counts();
       "resp_dip": run_resp_dip();
       "lone_hits": run_lone_hits();
@@ -4582,8 +4627,8 @@ module mtt_tb;
     check_translate_vectors();
     if (!(test_name inside {"workload", "random_mix", "miss_storm", "fence_offsets", "reclaim_fill", "wrap",
                             "stale_fill", "backpressure", "registers", "reset_core", "reset_apb", "reset_both",
-                            "case6", "case7", "case8", "case9", "collide_sustained", "cross_set", "stale_counts",
-                            "resp_dip", "lone_hits"})) begin
+                            "case6", "case7", "case8", "case9", "collide_sustained", "cross_set", "two_sets",
+                            "stale_counts", "resp_dip", "lone_hits"})) begin
       report($sformatf("unknown test %s", test_name));
       finish_run();
     end
