@@ -47,7 +47,7 @@ endef
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault clean FORCE ci bench-case7
-.PHONY: bench-case8 bench-case9 bench-protect bench-protect-fault
+.PHONY: bench-case8 bench-case9 bench-protect bench-protect-fault bench-pending bench-pending-fault
 .PHONY: cts route eco leaves eco2 eco3 leakage final gds views signoff picture readme-picture power-sources compare-pins compare-pins-fault correlate
 .PHONY: report-paths
 
@@ -416,6 +416,33 @@ bench-case9:
 bench-protect:
 	bash scripts/bench_case.sh $(BENCH_RUNS) $(foreach seed,2 3 4 5,"test=random_mix seed=$(seed)") case7 case8 case9 \
 		collide_sustained cross_set stale_counts resp_dip lone_hits
+
+# directed runs that fail on the block as it stands, each listed with its figure in signoff/pending. The
+# target fails when one of them passes, so that its row is removed, or ends without the bench's verdict.
+BENCH_PENDING = two_sets
+PENDING_FILE = signoff/pending
+
+bench-pending:
+	@mkdir -p build/bench_pending
+	@for run in $(BENCH_PENDING); do \
+		grep -q "^$$run " $(PENDING_FILE) || { echo "bench-pending: $$run has no row in $(PENDING_FILE)"; exit 1; }; \
+		if BENCH_OUT=build/bench_pending bash scripts/bench_case.sh $$run > build/bench_pending/$$run.out 2>&1; then \
+			echo "bench-pending: $$run passes, so its row in $(PENDING_FILE) must be removed"; exit 1; fi; \
+		grep -q "^BENCH FAIL $$run with [0-9]* errors" build/bench_pending/test=$$run.log \
+			|| { tail -20 build/bench_pending/$$run.out; echo "bench-pending: $$run ended without a verdict"; exit 1; }; \
+		grep "^BENCH FAIL $$run" build/bench_pending/test=$$run.log; \
+		echo "bench-pending: $$run fails as listed in $(PENDING_FILE)"; \
+	done
+
+# a passing run listed as pending must stop the target
+bench-pending-fault:
+	@mkdir -p build/bench_pending
+	@if $(MAKE) -s bench-pending BENCH_PENDING=lone_hits PENDING_FILE=tests/faults/pending_passing_run \
+		> build/bench_pending/fault.out 2>&1; then \
+		echo "bench-pending-fault: a passing run was accepted as pending"; exit 1; fi
+	@grep -q "lone_hits passes, so its row" build/bench_pending/fault.out \
+		|| { tail -20 build/bench_pending/fault.out; echo "bench-pending-fault: no such failure"; exit 1; }
+	@echo "bench-pending-fault: the passing run lone_hits is rejected as expected"
 
 # each fault is a copy of the RTL under build/bench_fault/NAME, and the run named with it must fail on the
 # monitor's own check: a record that loses its stale tail, a region record released by the first unmarked

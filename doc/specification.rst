@@ -406,7 +406,8 @@ page fills and replays end a protection, so dropping it costs that key one regio
 short. The drop decision is registered and can follow its condition by one cycle, so a fill can be
 dropped in the cycle in which the fill that it waited behind starts. Fills of other sets are dropped
 only while the held fill waits on protection beside a parked one, until either starts, so with two sets
-contended at once a key of a third set can walk its region several times (design review, row P5).
+contended at once a key of a third set can walk its region several times, up to 14 times and 9,376
+cycles in the bench run ``two_sets`` (design review, row P5).
 
 Keys that collide in one set therefore take turns. Each installed key keeps its way until its protection
 first lapses, and each waiting fill takes the first way whose protection lapses, so a key that gets a

@@ -207,6 +207,31 @@ FF, at ``apb_rdata[21]`` in both outlines.
    ideal ff hold out the block                       2.1 ps worst,  297 paths,    0 negative
    ideal ff hold out the block                      21.0 ps worst,  297 paths,    0 negative
 
+Two contended region sets
+-------------------------
+
+Design review row P5 had only a scratch run. The bench run ``two_sets`` now covers it: the workload of
+``cross_set`` with a second region set (0x48) contended in the same way, its first lookups 120 cycles
+behind those of set 0x5C, and every lookup held to the bench's liveness bound of 12 walker latencies
+(7,200 cycles). It fails on the RTL of this pass:
+
+.. code-block:: text
+
+   BENCH FAIL two_sets at 36535000 ns (cycle 36535): two_sets: lookup of key 71700017 (set 17) accepted at cycle 29333 has no response after 7201 cycles, the bound of 12 walker latencies (12 region misses so far)
+   BENCH FAIL two_sets at 39535000 ns (cycle 39535): two_sets: lookup of key 71800018 (set 18) accepted at cycle 32333 has no response after 7201 cycles, the bound of 12 walker latencies (11 region misses so far)
+
+13 of the 24 keys of other sets walked their region more than once, up to 14 times, and the two above
+waited 7,504 and 9,376 cycles. The protection monitor counted 184 region fills dropped at the fill
+port, 88 of them behind a held fill that waited on protection. With both sets started together the run
+reproduces the scratch run's figures (worst wait 5,025 cycles) and passes, and with the second set 60
+cycles behind two keys pass the bound, so the phase of the two sets decides the outcome. The offset of
+120 cycles was chosen before any result was seen. A copy of the RTL in which a dropped region fill frees
+no entry fails the run with 35 lookups unanswered.
+
+The run stands in ``signoff/pending`` and is run by ``make bench-pending`` in CI, which fails once the
+run passes. It was not added to ``make bench-protect``, whose runs all pass. The repair changes the fill
+port and needs both outlines laid out again, so it was not made in this pass.
+
 Not run
 -------
 

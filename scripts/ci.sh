@@ -9,6 +9,7 @@ step "function sign-off (lock, design, bench, mutants, coverage)" \
   signoff run signoff/mtt.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci_function
 step "directed runs and the region-way protection monitor" make bench-protect
 step "protection monitor on a faulty RTL" make bench-protect-fault
+step "directed runs listed in signoff/pending still fail as listed" make bench-pending
 step "flow through placement" make ci-flow THREADS="$threads"
 step "register bank counters behind clock gates" make check-counter-gates
 step "counter gate check on a faulty netlist" make check-counter-gates-fault

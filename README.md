@@ -19,7 +19,9 @@ south band. The north strip of the base holds no macro. The final outline is 18.
 the region and page macros raised by 12.96 um and the response queue in the south-east.
 
 **Status: both outlines of the repaired RTL are signed off (SIGNOFF PASS with the lock compared, S30
-and S31), every own check passes on both, and release 1.0 is not declared.** Five faults found at the
+and S31), every own check passes on both, and release 1.0 is not declared. The directed bench run
+`two_sets` (review row P5, two contended region sets) fails on the RTL and stands in
+`signoff/pending`.** Five faults found at the
 ports (colliding keys of one set starving, stale fills written or not counted, the response queue's
 spare entry taken at full rate, a lone hit taking 10 cycles from the request port, one counter
 outside the clock gates) were repaired in the RTL (record "Eleventh pass", design review rows P1 to
@@ -169,10 +171,13 @@ and pin order), with the base's scan order and its west, south and east pins in 
   on 64 random runs of 20,000 cycles without a difference rather than on a proof (2 of 33,589 on E35
   and E42). Its comparison of the final netlists with the synthesized one proves every output,
   register, clock, reset and macro input. Both compare only with `scan_en` and `test_mode` at 0.
-- Review row P5 stays open: with two region sets contended at once, the fill port drops the region
-  fills of every other set while the held fill waits on protection beside the parked one, for up to
-  1,023 cycles (a scratch run of the review: 16 of 24 uncontended keys walked their region 2 to 7
-  times, the worst lookup 5,025 cycles). No project run covers it.
+- Review row P5 stays open, and its bench run `two_sets` fails (row in `signoff/pending`, run by
+  `make bench-pending` in CI, which fails once it passes). With two region sets contended at once,
+  the fill port drops the region fills of every other set while the held fill waits on protection
+  beside the parked one. 13 of 24 keys of other sets walked their region more than once, up to 14
+  times, and two waited past the bench's bound of 12 walker latencies (9,376 and 7,504 against 7,200
+  cycles). The outcome depends on the phase of the two sets: started together, the worst wait is
+  5,025 cycles. A repair changes the fill port's RTL and needs both outlines laid out again.
 - No bound on the walks of keys that collide in one set is proved. `collide_sustained` measures every
   key completing, the longest lookup 3,217 cycles with a 600-cycle walker, and the message model
   checks progress at four keys of one set with one lookup each. A replayed lookup that finds all 48
@@ -228,6 +233,7 @@ outside CI.
     make report-paths OUTLINE=base # setup of the protection records' paths on the final database
     make bench-protect          # sign-off runs and the directed runs (case7 to case9, collide_sustained, cross_set, stale_counts, resp_dip, lone_hits) with the protection monitor bound into the design
     make bench-protect-fault    # the monitor on three faulty copies of the RTL
+    make bench-pending          # the directed runs listed as misses in signoff/pending (two_sets), which must still fail
     make check-counter-gates    # every flop of the register bank's counters behind a clock gate (and -fault)
     make signoff                # both outlines from a clean checkout, signoff run and the own checks
     make signoff OUTLINES=base  # one outline's steps only (no pin comparison)
