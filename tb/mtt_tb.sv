@@ -3014,11 +3014,14 @@ module mtt_tb;
   localparam int COLLIDE_ANSWERS = 20;
   localparam int LOOKUP_BOUND = 12 * COLLIDE_WALK;
 
-  // the contended keys of collide_sustained and cross_set, all in region set 5C
-  function automatic logic [31:0] define_contended_key(int index);
+  // the contended keys of collide_sustained and cross_set in region set 5C, and of the second set of
+  // two_sets in region set 48
+  function automatic logic [31:0] define_contended_key(int index, int set_index = 0);
     logic [31:0] key;
-    key = (32'h6500_0000 + (32'(index) << 20)) | 32'h5C;
-    define(key, make_registration(1'b1, 52'h20_0000 * 52'(index + 1), 35'd1024, 3'd0, 4'h1));
+    logic [31:0] set;
+    set = (set_index == 0) ? 32'h5C : 32'h48;
+    key = (32'h6500_0000 + (32'(set_index) << 24) + (32'(index) << 20)) | set;
+    define(key, make_registration(1'b1, 52'h20_0000 * 52'(index + 1 + 4 * set_index), 35'd1024, 3'd0, 4'h1));
     return key;
   endfunction
 
@@ -3169,14 +3172,6 @@ module mtt_tb;
   localparam int TWO_SETS_CYCLES = CROSS_FIRST_SINGLE + (CROSS_SINGLES - 1) * CROSS_SPACING + CROSS_CONTENDED_BOUND
                                    + 1000;
 
-  // the contended keys of the second set of two_sets, in region set 48
-  function automatic logic [31:0] define_second_contended_key(int index);
-    logic [31:0] key;
-    key = (32'h6600_0000 + (32'(index) << 20)) | 32'h48;
-    define(key, make_registration(1'b1, 52'h20_0000 * 52'(index + 5), 35'd1024, 3'd0, 4'h1));
-    return key;
-  endfunction
-
   task automatic run_contended_sets(string name, int sets, int cycles, int single_bound, logic single_walk_once,
                                     int answers_minimum);
     logic [31:0] keys[2 * CROSS_KEYS];
@@ -3208,7 +3203,7 @@ module mtt_tb;
         keys[i] = define_contended_key(i);
         first_lookup[i] = i * COLLIDE_SPACING;
       end else begin
-        keys[i] = define_second_contended_key(i - CROSS_KEYS);
+        keys[i] = define_contended_key(i - CROSS_KEYS, 1);
         first_lookup[i] = TWO_SETS_OFFSET + (i - CROSS_KEYS) * COLLIDE_SPACING;
       end
       pushed[i] = 0;
