@@ -415,15 +415,16 @@ bench-case9:
 
 bench-protect:
 	bash scripts/bench_case.sh $(BENCH_RUNS) $(foreach seed,2 3 4 5,"test=random_mix seed=$(seed)") case7 case8 case9 \
-		collide_sustained cross_set stale_counts resp_dip lone_hits
+		collide_sustained cross_set two_sets stale_counts resp_dip lone_hits
 
 # directed runs that fail on the block as it stands, each listed with its figure in signoff/pending. The
 # target fails when one of them passes, so that its row is removed, or ends without the bench's verdict.
-BENCH_PENDING = two_sets
+BENCH_PENDING =
 PENDING_FILE = signoff/pending
 
 bench-pending:
 	@mkdir -p build/bench_pending
+	@if [ -z "$(strip $(BENCH_PENDING))" ]; then echo "bench-pending: no run is pending"; fi
 	@for run in $(BENCH_PENDING); do \
 		grep -q "^$$run " $(PENDING_FILE) || { echo "bench-pending: $$run has no row in $(PENDING_FILE)"; exit 1; }; \
 		if BENCH_OUT=build/bench_pending bash scripts/bench_case.sh $$run > build/bench_pending/$$run.out 2>&1; then \
@@ -446,8 +447,10 @@ bench-pending-fault:
 
 # each fault is a copy of the RTL under build/bench_fault/NAME, and the run named with it must fail on the
 # monitor's own check: a record that loses its stale tail, a region record released by the first unmarked
-# lookup, and a region record left out of protected_ways until its tail loads
-BENCH_FAULTS = protect_no_stale_tail:case8 protect_early_region_release:case9 protect_hidden_region_record:case9
+# lookup, a region record left out of protected_ways until its tail loads, and a region fill at the fill
+# port refused although a way of its set was free
+BENCH_FAULTS = protect_no_stale_tail:case8 protect_early_region_release:case9 protect_hidden_region_record:case9 \
+	protect_refuse_free_set:two_sets
 
 define bench_fault
 	@mkdir -p build/bench_fault/$(1)

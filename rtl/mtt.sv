@@ -146,7 +146,8 @@ module mtt
   logic stale_query_result;
   logic [1:0] protected_ways;
   logic region_fill_held;
-  logic region_fill_blocked;
+  logic region_fill_refused;
+  logic region_fill_written;
   logic region_fill_parked;
   logic [7:0] region_fill_parked_set;
   logic record_room;
@@ -308,7 +309,8 @@ module mtt
     .stale_query_result(stale_query_result),
     .protected_ways(protected_ways),
     .region_fill_held(region_fill_held),
-    .region_fill_blocked(region_fill_blocked),
+    .region_fill_refused(region_fill_refused),
+    .region_fill_written(region_fill_written),
     .region_fill_parked(region_fill_parked),
     .region_fill_parked_set(region_fill_parked_set),
     .record_room(record_room),
@@ -363,7 +365,8 @@ module mtt
     .protected_ways(protected_ways),
     .record_room(record_room),
     .region_fill_held(region_fill_held),
-    .region_fill_blocked(region_fill_blocked),
+    .region_fill_refused(region_fill_refused),
+    .region_fill_written(region_fill_written),
     .region_fill_parked(region_fill_parked),
     .region_fill_parked_set(region_fill_parked_set),
     .count_stale_held_fill(count_stale_held_fill),

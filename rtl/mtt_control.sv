@@ -52,7 +52,8 @@ module mtt_control
   input  logic [1:0] protected_ways,
   input  logic record_room,
   output logic region_fill_held,
-  output logic region_fill_blocked,
+  output logic region_fill_refused,
+  output logic region_fill_written,
   output logic region_fill_parked,
   output logic [7:0] region_fill_parked_set,
   output logic count_stale_held_fill,
@@ -122,6 +123,7 @@ module mtt_control
   logic park_held_next;
   logic park;
   logic operation_from_park;
+  logic operation_from_port;
 
   logic command_taken;
   logic command_broadcast;
@@ -250,7 +252,7 @@ module mtt_control
 
   // region fill register
   assign fill_transfer = region_fill_valid & region_fill_ready;
-  assign fill_held_next = fill_transfer | (fill_held & ~(fill_done & ~operation_from_park) & ~park);
+  assign fill_held_next = fill_transfer | (fill_held & ~(fill_done & ~operation_from_park & ~operation_from_port) & ~park);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -307,6 +309,9 @@ module mtt_control
   assign region_fill_parked = park_held;
   assign region_fill_parked_set = park_key[7:0];
 
+  // a fill that the engine runs from the fill port's register leaves the port at its write
+  assign region_fill_written = fill_done & operation_from_port;
+
   // a fill keeps one dead-list entry free for the command that is held or may be accepted now
   assign dead_fill_room = ({1'b0, dead_entries} + {3'd0, command_held & command_known & ~command_written} + {3'd0, command_room}) < 4'd4;
 
@@ -327,6 +332,11 @@ module mtt_control
     .park_key(park_key),
     .park_not_present(park_not_present),
     .park_fields(park_fields),
+    .port_offered(region_fill_valid),
+    .port_entry(region_fill_entry),
+    .port_key(region_fill_key),
+    .port_not_present(region_fill_not_present),
+    .port_fields(region_fill_fields),
     .stale_query_entry(stale_query_entry),
     .stale_query_result(stale_query_result),
     .protected_ways(protected_ways),
@@ -364,7 +374,8 @@ module mtt_control
     .blocking_start(blocking_start),
     .park(park),
     .operation_from_park(operation_from_park),
-    .held_blocked(region_fill_blocked),
+    .operation_from_port(operation_from_port),
+    .port_refused(region_fill_refused),
     .busy(sequencer_busy)
   );
 

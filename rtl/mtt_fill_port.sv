@@ -38,7 +38,8 @@ module mtt_fill_port
 
   output logic region_fill_valid,
   input  logic region_fill_ready,
-  input  logic region_fill_blocked,
+  input  logic region_fill_refused,
+  input  logic region_fill_written,
   input  logic region_fill_parked,
   input  logic [7:0] region_fill_parked_set,
   output logic [ENTRY_BITS-1:0] region_fill_entry,
@@ -104,12 +105,12 @@ module mtt_fill_port
   assign take_fill = check & accept;
   assign to_slot = read_stale | (echo_kind == MISS_PAGE);
 
-  // a region fill of a parked fill's set, or any region fill while the held one waits on protection too, is
-  // dropped and its lookups walk again. It is counted when a command has marked its entry since the check.
+  // a region fill of a parked fill's set, or one that the engine refuses, is dropped and its lookups walk
+  // again. It is counted when a command has marked its entry since the check.
   logic region_dropped;
   logic [31:0] entry_key;
 
-  assign region_dropped = state == FILL_REGION && ((region_fill_parked && entry_key[7:0] == region_fill_parked_set) || region_fill_blocked);
+  assign region_dropped = state == FILL_REGION && ((region_fill_parked && entry_key[7:0] == region_fill_parked_set) || region_fill_refused);
 
   always_comb begin
     state_next = state;
@@ -137,7 +138,7 @@ module mtt_fill_port
       FILL_REGION: begin
         if (region_dropped)
           state_next = FILL_SLOT;
-        else if (region_fill_ready)
+        else if (region_fill_ready || region_fill_written)
           state_next = FILL_IDLE;
       end
       default: begin

@@ -18,6 +18,11 @@ module mtt_region_sequencer
   input  logic [31:0] park_key,
   input  logic park_not_present,
   input  region_fields_t park_fields,
+  input  logic port_offered,
+  input  logic [ENTRY_BITS-1:0] port_entry,
+  input  logic [31:0] port_key,
+  input  logic port_not_present,
+  input  region_fields_t port_fields,
   output logic [ENTRY_BITS-1:0] stale_query_entry,
   input  logic stale_query_result,
   input  logic [1:0] protected_ways,
@@ -58,7 +63,8 @@ module mtt_region_sequencer
   output logic blocking_start,
   output logic park,
   output logic operation_from_park,
-  output logic held_blocked,
+  output logic operation_from_port,
+  output logic port_refused,
   output logic busy
 );
 
@@ -78,20 +84,34 @@ module mtt_region_sequencer
     SEQUENCER_WRITE_SLOT
   } sequencer_state_t;
 
+  typedef enum logic [1:0] {
+    QUERY_HELD,
+    QUERY_PARKED,
+    QUERY_PORT
+  } query_source_t;
+
   sequencer_state_t state;
+  query_source_t query_source;
+  query_source_t query_next;
   logic operation_is_fill;
   logic prefer_fill;
   logic stale_seen;
   logic victim_way;
   logic target_way;
   logic [1:0] eligible;
+  logic query_held;
   logic query_park;
+  logic query_port;
+  logic port_waiting;
+  logic port_same_set;
+  logic held_blocked;
   logic queried_waiting;
   logic [7:0] queried_set;
   logic [1:0] queried_released;
   logic queried_limit;
   logic [1:0] released_held;
   logic [1:0] released_parked;
+  logic [1:0] released_port;
   logic [9:0] wait_held;
   logic [9:0] wait_parked;
   logic blocked_now;
@@ -139,7 +159,7 @@ module mtt_region_sequencer
   // way compare and the command's span check out of the row build
   always_ff @(posedge clk) begin
     if (start) begin
-      operation_key <= !start_fill ? command_key : query_park ? park_key : fill_key;
+      operation_key <= !start_fill ? command_key : query_park ? park_key : query_port ? port_key : fill_key;
       operation_installs <= start_fill | command_reregister;
     end
   end
@@ -149,19 +169,24 @@ module mtt_region_sequencer
       operation_fields = command_fields;
     else if (operation_from_park)
       operation_fields = park_fields;
+    else if (operation_from_port)
+      operation_fields = port_fields;
     else
       operation_fields = fill_fields;
   end
 
-  assign operation_present = !operation_is_fill | (operation_from_park ? ~park_not_present : ~fill_not_present);
+  assign operation_present = !operation_is_fill | (operation_from_park ? ~park_not_present : operation_from_port ? ~port_not_present : ~fill_not_present);
 
   // the fill whose set is presented to the pending table: the held one, the parked one, or each in turn
   // the protection read is valid two cycles after the set was presented, and never in the cycle in which
-  // the turn has just passed to the other fill
-  assign queried_waiting = query_park ? park_waiting : fill_waiting & ~park;
-  assign queried_set = query_park ? park_key[7:0] : fill_key[7:0];
-  assign queried_released = query_park ? released_parked : released_held;
-  assign queried_limit = query_park ? &wait_parked : &wait_held;
+  // the turn has just passed to another fill
+  assign query_held = query_source == QUERY_HELD;
+  assign query_park = query_source == QUERY_PARKED;
+  assign query_port = query_source == QUERY_PORT;
+  assign queried_waiting = query_park ? park_waiting : query_port ? port_waiting : fill_waiting & ~park;
+  assign queried_set = query_park ? park_key[7:0] : query_port ? port_key[7:0] : fill_key[7:0];
+  assign queried_released = query_park ? released_parked : query_port ? released_port : released_held;
+  assign queried_limit = query_park ? &wait_parked : ~query_port & (&wait_held);
   assign query_ready = (query_age == 2'd2) & (broadcast_set == queried_set);
   assign eligible = queried_released | ~protected_ways;
   assign fill_may_start = queried_waiting & query_ready & ((((|eligible) | queried_limit) & record_room) | stale_ready);
@@ -230,6 +255,7 @@ module mtt_region_sequencer
       state <= SEQUENCER_IDLE;
       operation_is_fill <= 1'b0;
       operation_from_park <= 1'b0;
+      operation_from_port <= 1'b0;
       prefer_fill <= 1'b0;
       stale_seen <= 1'b0;
       sequencer_read_request <= 1'b0;
@@ -246,6 +272,7 @@ module mtt_region_sequencer
           if (start) begin
             operation_is_fill <= start_fill;
             operation_from_park <= start_fill & query_park;
+            operation_from_port <= start_fill & query_port;
             prefer_fill <= ~start_fill;
             stale_seen <= 1'b0;
             sequencer_read_request <= 1'b1;
@@ -302,16 +329,25 @@ module mtt_region_sequencer
   // keep its way. It gives up waiting after 1,023 cycles. It also waits for a free protection record,
   // which replays alone release. A held fill that finds both ways protected moves to the parked register,
   // so that region fills of other sets go ahead of it, and the fill port drops region fills of a parked
-  // fill's set, and every region fill while the held one waits on protection too, so that the page fills
-  // which end the protection are never held up.
+  // fill's set, so that the page fills which end the protection are never held up.
   assign blocked_now = queried_waiting & (state == SEQUENCER_IDLE) & ~start & query_ready & ~(|eligible) & ~queried_limit & ~stale_ready;
 
   // stale mark of the waiting fills
   // while idle the stale query reads the queried fill's entry, and a fill found stale starts at once, needing
   // neither a free way nor a record, because it writes nothing. The mark is registered with the fill it
   // belongs to, which keeps the pending table's read out of the start.
-  assign stale_query_entry = ((state == SEQUENCER_IDLE) ? query_park : operation_from_park) ? park_entry : fill_entry;
-  assign stale_ready = queried_stale & (queried_stale_park == query_park);
+  always_comb begin
+    if (state == SEQUENCER_IDLE)
+      stale_query_entry = query_park ? park_entry : fill_entry;
+    else if (operation_from_park)
+      stale_query_entry = park_entry;
+    else if (operation_from_port)
+      stale_query_entry = port_entry;
+    else
+      stale_query_entry = fill_entry;
+  end
+
+  assign stale_ready = queried_stale & (queried_stale_park == query_park) & ~query_port;
 
   always_ff @(posedge clk) begin
     if (reset || state != SEQUENCER_IDLE || start) begin
@@ -327,30 +363,64 @@ module mtt_region_sequencer
     if (reset)
       park <= 1'b0;
     else
-      park <= blocked_now & ~query_park & ~park_waiting;
+      park <= blocked_now & query_held & ~park_waiting;
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !fill_waiting || !park_waiting || start_fill)
+    if (reset || !fill_waiting || !park_waiting || (start_fill && !query_port))
       held_blocked <= 1'b0;
-    else if (query_ready && !query_park && state == SEQUENCER_IDLE && !start)
+    else if (query_ready && query_held && state == SEQUENCER_IDLE && !start)
       held_blocked <= ~(|eligible) & ~queried_limit & ~stale_ready;
   end
 
-  // the held and the parked fill each in turn while both wait
+  // region fill at the fill port
+  // while the held fill waits on protection beside the parked one, the fill at the port takes a turn of its
+  // own. It starts from the port's register once a way of its set has been free, and it is refused, and
+  // dropped by the port, when its first read finds both ways protected. A fill of the held fill's set is
+  // refused at once and gets no turn, so that it can never start and be refused in one cycle. The port
+  // therefore waits for the engine only on reads, records, commands and the write, never on a walk.
+  assign port_waiting = port_offered & fill_waiting & park_waiting & held_blocked;
+  assign port_same_set = port_key[7:0] == fill_key[7:0];
+
   always_ff @(posedge clk) begin
-    if (reset || !park_waiting)
-      query_park <= 1'b0;
-    else if (!fill_waiting)
-      query_park <= 1'b1;
-    else if (query_ready && state == SEQUENCER_IDLE && !start)
-      query_park <= ~query_park;
+    if (reset)
+      port_refused <= 1'b0;
+    else
+      port_refused <= port_waiting & (port_same_set | (query_port & query_ready & (state == SEQUENCER_IDLE) & ~(|eligible)));
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !fill_waiting || park || (start_fill && !query_park))
+    if (reset || !port_waiting || (start_fill && query_port))
+      released_port <= '0;
+    else if (query_ready && query_port)
+      released_port <= eligible;
+  end
+
+  // the held, the parked and the port's fill each in turn while they wait
+  always_comb begin
+    if (query_held)
+      query_next = QUERY_PARKED;
+    else if (query_park && port_waiting && !port_same_set)
+      query_next = QUERY_PORT;
+    else
+      query_next = QUERY_HELD;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !park_waiting)
+      query_source <= QUERY_HELD;
+    else if (!fill_waiting)
+      query_source <= QUERY_PARKED;
+    else if (query_port && !port_waiting)
+      query_source <= QUERY_HELD;
+    else if (query_ready && state == SEQUENCER_IDLE && !start)
+      query_source <= query_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !fill_waiting || park || (start_fill && query_held))
       released_held <= '0;
-    else if (query_ready && !query_park)
+    else if (query_ready && query_held)
       released_held <= eligible;
   end
 
@@ -387,7 +457,7 @@ module mtt_region_sequencer
 
   // wait limits, the parked fill keeping the count of its time as the held fill
   always_ff @(posedge clk) begin
-    if (reset || !fill_waiting || park || (start_fill && !query_park))
+    if (reset || !fill_waiting || park || (start_fill && query_held))
       wait_held <= '0;
     else if (!(&wait_held))
       wait_held <= wait_held + 10'd1;
@@ -414,7 +484,7 @@ module mtt_region_sequencer
     else if (start) begin
       sequencer_set <= start_fill ? queried_set : command_key[7:0];
       sequencer_write_entry_valid <= start_fill;
-      sequencer_write_entry <= query_park ? park_entry : fill_entry;
+      sequencer_write_entry <= query_park ? park_entry : query_port ? port_entry : fill_entry;
     end
   end
 
@@ -491,5 +561,7 @@ module mtt_region_sequencer
   assert property (@(posedge clk) disable iff (reset || !reset_seen) !broadcast_valid | (state == SEQUENCER_IDLE) | (state == SEQUENCER_READ_REQUEST));
   assert property (@(posedge clk) disable iff (reset || !reset_seen) (stage0_kind != SLOT_RREAD) | (state == SEQUENCER_READ_WAIT));
   assert property (@(posedge clk) disable iff (reset || !reset_seen) (stage0_kind != SLOT_RWRITE) | (state == SEQUENCER_WRITE_SLOT));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(operation_from_port & (state != SEQUENCER_IDLE)) | port_offered);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) query_source != 2'b11);
 
 endmodule

@@ -50,6 +50,7 @@ module mtt_protection_monitor
   input logic fill_held,
   input logic fill_parked,
   input logic fill_dropped,
+  input logic fill_offered,
   input logic [7:0] presented_set,
   input logic [1:0] protected_ways,
   input logic [RECORDS-1:0] record_valid,
@@ -67,6 +68,9 @@ module mtt_protection_monitor
   localparam int DROP_SLACK = 64;
   localparam int MESSAGE_LIMIT = 20;
   localparam int NOTE_LIMIT = 10;
+  localparam int RUNNING_HELD = 0;
+  localparam int RUNNING_PARKED = 1;
+  localparam int RUNNING_OFFERED = 2;
 
   string test_name = "workload";
   int cycle = 0;
@@ -98,6 +102,7 @@ module mtt_protection_monitor
   logic [PROTECT_SLOTS-1:0] region_way_valid = '0;
   logic presented_valid = 1'b0;
   logic [7:0] presented_before = '0;
+  logic [7:0] presented_earlier = '0;
 
   typedef struct packed {
     logic       valid;
@@ -112,9 +117,11 @@ module mtt_protection_monitor
 
   region_wait_t held = '0;
   region_wait_t parked = '0;
+  region_wait_t offered = '0;
   region_wait_t held_last = '0;
   region_wait_t parked_last = '0;
-  logic running_parked = 1'b0;
+  int running = RUNNING_HELD;
+  logic offered_read_blocked = 1'b0;
   int port_entry = 0;
   logic [PENDING_DEPTH-1:0] stale_before = '0;
   logic [1:0] ways_last = '0;
@@ -130,6 +137,7 @@ module mtt_protection_monitor
   logic start_waited = 1'b0;
   region_wait_t start_held = '0;
   region_wait_t start_parked = '0;
+  region_wait_t start_offered = '0;
 
   logic choice_valid = 1'b0;
   int choice_cycle = 0;
@@ -154,9 +162,11 @@ module mtt_protection_monitor
   int stale_early = 0;
   int parks = 0;
   int parked_starts = 0;
+  int offered_starts = 0;
   int dropped = 0;
   int dropped_parked_set = 0;
   int dropped_blocked = 0;
+  int dropped_held_set = 0;
   int dropped_late = 0;
   int dropped_free = 0;
   int dropped_stale = 0;
@@ -203,9 +213,11 @@ module mtt_protection_monitor
     choice_valid = 1'b0;
     held = '0;
     parked = '0;
+    offered = '0;
     held_last = '0;
     parked_last = '0;
-    running_parked = 1'b0;
+    running = RUNNING_HELD;
+    offered_read_blocked = 1'b0;
     ways_last_valid = 1'b0;
     stale_before = '0;
     requeue_set.delete();
@@ -567,20 +579,28 @@ module mtt_protection_monitor
         entry = int'(sequencer_write_entry);
         if (held.valid && !held.started && held.entry == entry) begin
           held.started = 1'b1;
-          running_parked = 1'b0;
+          running = RUNNING_HELD;
           start_free = start_held.free;
           set = held.set;
           judge_region_start(start_held);
         end else if (parked.valid && !parked.started && parked.entry == entry) begin
           parked.started = 1'b1;
-          running_parked = 1'b1;
+          running = RUNNING_PARKED;
           parked_starts++;
           start_free = start_parked.free;
           set = parked.set;
           judge_region_start(start_parked);
+        end else if (offered.valid && !offered.started && offered.entry == entry && start_held.valid
+                     && !start_held.started && start_parked.valid && !start_parked.started) begin
+          offered.started = 1'b1;
+          running = RUNNING_OFFERED;
+          offered_starts++;
+          start_free = start_offered.free;
+          set = offered.set;
+          judge_region_start(start_offered);
         end else begin
-          report($sformatf("a region fill of entry %0d started, which is neither the held fill (%s) nor the parked one (%s)",
-                           entry, describe_wait(start_held), describe_wait(start_parked)));
+          report($sformatf("a region fill of entry %0d started, which is neither the held fill (%s), nor the parked one (%s), nor one at the fill port while both wait (%s)",
+                           entry, describe_wait(start_held), describe_wait(start_parked), describe_wait(start_offered)));
           start_free = '0;
           start_waited = 1'b0;
           set = int'(sequencer_set);
@@ -597,12 +617,19 @@ module mtt_protection_monitor
                          fill_held, fill_parked, describe_wait(held), describe_wait(parked)));
       end
 
+      // a read of the offered fill's set, presented for the two cycles before, that found both ways protected
+      if (offered.valid && !offered.started && presented_valid && presented_before == 8'(offered.set)
+          && presented_earlier == 8'(offered.set) && protected_ways == 2'b11) begin
+        offered_read_blocked = 1'b1;
+      end
+
       // a region fill is dropped at the fill port when it is of the parked fill's set, or while the held
-      // fill waits beside a parked one that has not started. The decision is a register, so a drop may come
-      // one cycle after its condition ended, which is counted. A record held beyond the rule, or a free
-      // cycle that the engine does not read, can keep the held fill waiting after the rule has left a way
-      // free, which is counted too. A fill whose entry is stale no longer waits on protection, so a drop
-      // that only it explains is allowed for as long as a drop past the wait limit.
+      // fill waits beside a parked one that has not started, if it is of the held fill's set or a read of
+      // its own set found both ways protected. The decision is a register, so a drop may come one cycle
+      // after its condition ended, which is counted. A record held beyond the rule can leave a way of its
+      // set protected after the rule has left it free, which is counted too. A fill whose entry is stale no
+      // longer waits on protection, so a drop that only it explains is allowed for as long as a drop past
+      // the wait limit.
       if (fill_dropped) begin
         logic of_parked;
         logic behind_held;
@@ -627,23 +654,33 @@ module mtt_protection_monitor
             longest_stale_drop = stale_age;
           end
         end
-        if (stale_age > DROP_SLACK) begin
+        if (offered.valid && offered.started && offered.entry == port_entry) begin
+          report($sformatf("the region fill of entry %0d of set %02h was dropped at the fill port after the engine had started it",
+                           offered.entry, set));
+        end else if (stale_age > DROP_SLACK) begin
           report($sformatf("a region fill of set %02h was dropped at the fill port %0d cycles after the entry of a waiting fill was marked stale, while the held fill is %s and the parked one %s",
                            set, stale_age, describe_wait(held), describe_wait(parked)));
         end else if (of_parked) begin
           dropped_parked_set++;
         end else if (behind_held) begin
-          dropped_blocked++;
           if (cycle - held.since > longest_blocked_drop) begin
             longest_blocked_drop = cycle - held.since;
           end
           if (cycle - held.since > REGION_FILL_BOUND + DROP_SLACK) begin
             report($sformatf("a region fill of set %02h was dropped at the fill port behind the fill of set %02h held since cycle %0d, beyond the wait limit",
                              set, held.set, held.since));
-          end else if (held.free != 2'b00) begin
-            dropped_free++;
-            note($sformatf("a region fill of set %02h was dropped at the fill port behind the fill of set %02h held since cycle %0d, after the rule had left ways %b free",
-                           set, held.set, held.since, held.free));
+          end else if (set == held.set) begin
+            dropped_held_set++;
+          end else if (!offered.valid || offered.entry != port_entry || !offered_read_blocked) begin
+            report($sformatf("a region fill of set %02h was dropped at the fill port behind the fill of set %02h held since cycle %0d, with no read of its own set that found both ways protected (the fill at the port is %s)",
+                             set, held.set, held.since, describe_wait(offered)));
+          end else begin
+            dropped_blocked++;
+            if (offered.free != 2'b00) begin
+              dropped_free++;
+              note($sformatf("a region fill of set %02h was dropped at the fill port behind the fill of set %02h held since cycle %0d, after the rule had left ways %b of its set free",
+                             set, held.set, held.since, offered.free));
+            end
           end
         end else if (of_parked_last || behind_held_last) begin
           dropped_late++;
@@ -674,15 +711,40 @@ module mtt_protection_monitor
           parked.stale_since = cycle - 1;
         end
       end
+      if (offered.valid && !offered.started && cycle > offered.since) begin
+        offered.free = offered.free | ~{protected_before[{8'(offered.set), 1'b1}], protected_before[{8'(offered.set), 1'b0}]};
+        if (!offered.stale && stale_before[offered.entry]) begin
+          offered.stale = 1'b1;
+          offered.stale_since = cycle - 1;
+        end
+      end
+
+      // the region fill at the fill port, from the cycle after the check takes it until it leaves the port
+      if (!fill_offered && offered.valid && !offered.started) begin
+        offered = '0;
+      end
+      if (fill_offered && (!offered.valid || offered.entry != port_entry)) begin
+        offered.valid = 1'b1;
+        offered.started = 1'b0;
+        offered.entry = port_entry;
+        offered.set = int'(miss_word[port_entry][31:24]);
+        offered.since = cycle;
+        offered.free = '0;
+        offered.stale = 1'b0;
+        offered.stale_since = 0;
+        offered_read_blocked = 1'b0;
+      end
 
       // the end of a fill's write frees its register
       if (fill_done) begin
-        if (running_parked) begin
+        if (running == RUNNING_PARKED) begin
           parked = '0;
+        end else if (running == RUNNING_OFFERED) begin
+          offered = '0;
         end else begin
           held = '0;
         end
-        running_parked = 1'b0;
+        running = RUNNING_HELD;
       end
 
       // a held fill moves to the parked register when both ways of its set are protected and it has no
@@ -732,6 +794,7 @@ module mtt_protection_monitor
         start_reported = protected_ways;
         start_held = held;
         start_parked = parked;
+        start_offered = offered;
         start_rule = '0;
         if (presented_valid && presented_before == presented_set) begin
           start_rule = {protected_before[{presented_set, 1'b1}], protected_before[{presented_set, 1'b0}]};
@@ -762,6 +825,7 @@ module mtt_protection_monitor
       ways_last_set = presented_before;
       ways_last_valid = presented_valid;
       presented_valid = 1'b1;
+      presented_earlier = presented_before;
       presented_before = presented_set;
     end
   end
@@ -776,8 +840,9 @@ module mtt_protection_monitor
              test_name, judged, requeued, decisive, failures);
     $display("summary protection %s: %0d cycles of the presented set checked, %0d protected slot-cycles checked for a record or entry, %0d fills started at the wait limit",
              test_name, presented_checked, held_checked, at_limit);
-    $display("summary protection %s: %0d fills parked, %0d parked fills started, %0d region fills dropped at the fill port (%0d of the parked set, %0d behind a waiting held fill, the latest %0d cycles into its wait)",
-             test_name, parks, parked_starts, dropped, dropped_parked_set, dropped_blocked, longest_blocked_drop);
+    $display("summary protection %s: %0d fills parked, %0d parked fills started, %0d fills started from the fill port, %0d region fills dropped at the fill port (%0d of the parked set, %0d of the held set and %0d after a read of both ways protected behind a waiting held fill, the latest %0d cycles into its wait)",
+             test_name, parks, parked_starts, offered_starts, dropped, dropped_parked_set, dropped_held_set, dropped_blocked,
+             longest_blocked_drop);
     $display("summary protection %s: %0d waiting fills started with their entry stale, %0d of them with neither way free before the wait limit, %0d region fills dropped behind a waiting fill whose entry was stale, the latest %0d cycles after the mark",
              test_name, stale_starts, stale_early, dropped_stale, longest_stale_drop);
     $display("summary protection %s: notes: %0d dropped behind a held fill after the rule had left a way free, %0d dropped one cycle after the condition ended, %0d parked after the rule had left a way free, %0d took a way that the rule protected again before the choice",
@@ -832,6 +897,7 @@ bind mtt mtt_protection_monitor #(
   .fill_held(region_fill_held),
   .fill_parked(region_fill_parked),
   .fill_dropped(u_pending.u_fill.state == u_pending.u_fill.FILL_REGION && u_pending.u_fill.state_next == u_pending.u_fill.FILL_SLOT),
+  .fill_offered(u_pending.u_fill.state == u_pending.u_fill.FILL_REGION),
   .presented_set(broadcast_set),
   .protected_ways(protected_ways),
   .record_valid(u_pending.guard_valid),

@@ -2363,6 +2363,121 @@ module mtt_tb;
              PROTECT_TRIALS);
   endtask
 
+  // two sets whose region fills wait on protection, one parked and one held, then the region fills of a
+  // third set with both ways protected and of a fourth set with both ways invalid. The third is dropped and
+  // its key walks again without evicting a protected key, and the fourth is written while the two still wait.
+  task automatic check_fill_beside_waiting();
+    logic [31:0] keys[3][3];
+    logic [31:0] free_key;
+    int entries[3];
+    int resident_misses[3][2];
+    int free_entry;
+    int taken[3];
+    int free_taken;
+    int dropped_misses;
+    int start;
+    int answered;
+    int walked;
+    logic [127:0] response;
+    walker.set_latency(2, 6);
+    wait_dead_list_empty();
+
+    // two keys resident in each of the first three sets, then their page walks and the region walks of the
+    // other keys held at the walker
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 3; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        keys[s][k] = define_in_set(8'hA0 + 8'(k), 8'hD0 + 8'(s), 52'h7A_0000 + 52'((s * 3 + k) * 256));
+      end
+      lookup_serial(keys[s][0], page_of(keys[s][0], 1) + 64'h40, 24'd8, response);
+      lookup_serial(keys[s][1], page_of(keys[s][1], 1) + 64'h40, 24'd8, response);
+    end
+    free_key = define_in_set(8'hA3, 8'hD3, 52'h7B_0000);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 3; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        walker.hold_key(keys[s][k]);
+        lookups.push(keys[s][k], page_of(keys[s][k], (k < 2) ? 5 : 2) + 64'h40, 24'd8);
+      end
+      for (int k = 0; k < 2; k++) begin
+        wait_walks(keys[s][k], 1, 1);
+        resident_misses[s][k] = walker.region_misses_of(keys[s][k]);
+      end
+      wait_walks(keys[s][2], 0, 1);
+      entries[s] = walker.find_entry(keys[s][2], 0, 24'd0);
+    end
+    hold_region_walk(free_key);
+    free_entry = walker.find_entry(free_key, 0, 24'd0);
+    dropped_misses = walker.region_misses_of(keys[2][2]);
+
+    // the first fill parks and the second waits in the holding register before the other two arrive
+    start = cycle + 8;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 3; s++) begin
+      walker.schedule(entries[s], start + 40 * s);
+      walker.release_key(keys[s][2]);
+    end
+    walker.schedule(free_entry, start + 120);
+    walker.release_key(free_key);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 3; s++) begin
+      wait_fill_taken(entries[s], 1'b0, 200, taken[s]);
+    end
+    walker.hold_key(keys[2][2]);
+    wait_fill_taken(free_entry, 1'b0, 200, free_taken);
+    answered = -1;
+    walked = -1;
+    while ((answered < 0 || walked < 0) && cycle - start < 600) begin
+      @(negedge clk);
+      if (answered < 0 && scoreboard.key_outstanding(free_key) == 0) begin
+        answered = cycle;
+      end
+      if (walked < 0 && walker.region_misses_of(keys[2][2]) != dropped_misses) begin
+        walked = cycle;
+      end
+    end
+    if (taken[0] < 0 || taken[1] < 0 || taken[2] < 0 || free_taken < 0) begin
+      report($sformatf("case6: region fills of sets d0 to d3 taken at cycles %0d, %0d, %0d and %0d", taken[0], taken[1],
+                       taken[2], free_taken));
+    end
+    if (answered < 0 || walked < 0 || scoreboard.key_outstanding(keys[0][2]) == 0
+        || scoreboard.key_outstanding(keys[1][2]) == 0) begin
+      report($sformatf("case6: while the region fills of sets d0 and d1 wait (%0d and %0d lookups), key %h of set d2 walked its region %0d more times and key %h of set d3 has %0d lookups waiting, expected one walk and none",
+                       scoreboard.key_outstanding(keys[0][2]), scoreboard.key_outstanding(keys[1][2]), keys[2][2],
+                       walker.region_misses_of(keys[2][2]) - dropped_misses, free_key,
+                       scoreboard.key_outstanding(free_key)));
+    end
+
+    // the page walks end, the waiting fills are written, and the dropped key's walk comes last
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 3; s++) begin
+      walker.release_key(keys[s][0]);
+      walker.release_key(keys[s][1]);
+    end
+    wait_key_done(keys[0][2]);
+    wait_key_done(keys[1][2]);
+    walker.release_key(keys[2][2]);
+    drain("case6 fill beside two waiting fills");
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 3; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (walker.region_misses_of(keys[s][k]) != resident_misses[s][k]) begin
+          report($sformatf("case6: resident key %h of set %02h, protected while the region fills of its set waited, walked its region again",
+                           keys[s][k], 8'hD0 + 8'(s)));
+        end
+      end
+    end
+    if (walker.region_misses_of(free_key) != 1 || walker.region_misses_of(keys[2][2]) != dropped_misses + 1) begin
+      report($sformatf("case6: key %h of set d3 walked its region %0d times and key %h of set d2 %0d more times, expected once each",
+                       free_key, walker.region_misses_of(free_key), keys[2][2],
+                       walker.region_misses_of(keys[2][2]) - dropped_misses));
+    end
+    if (answered >= 0 && walked >= 0) begin
+      $display("case6: beside two waiting region fills, key %h of set d3 was answered %0d cycles after its region fill and key %h of set d2 walked its region again %0d cycles after its own",
+               free_key, answered - free_taken, keys[2][2], walked - taken[2]);
+    end
+  endtask
+
   task automatic run_case6();
     logic [31:0] keys[CASE6_KEYS + 1];
     int accepted_at[CASE6_KEYS];
@@ -2475,6 +2590,7 @@ module mtt_tb;
       walker.set_latency(2, 6);
       lookup_serial(keys[CASE6_KEYS], page_of(keys[CASE6_KEYS], 1) + 64'h10, 24'd8, response);
       check_written_protection();
+      check_fill_beside_waiting();
       check_counters("case6");
     end
     test_ended = 1'b1;
@@ -3172,8 +3288,7 @@ module mtt_tb;
   localparam int TWO_SETS_CYCLES = CROSS_FIRST_SINGLE + (CROSS_SINGLES - 1) * CROSS_SPACING + CROSS_CONTENDED_BOUND
                                    + 1000;
 
-  task automatic run_contended_sets(string name, int sets, int cycles, int single_bound, logic single_walk_once,
-                                    int answers_minimum);
+  task automatic run_contended_sets(string name, int sets, int cycles);
     logic [31:0] keys[2 * CROSS_KEYS];
     int first_lookup[2 * CROSS_KEYS];
     logic [31:0] singles[CROSS_SINGLES];
@@ -3193,7 +3308,6 @@ module mtt_tb;
     int window_end;
     int age;
     int worst;
-    int walked_again;
     cycle_limit = cycles + 30000;
     start_clean();
     contended = sets * CROSS_KEYS;
@@ -3279,10 +3393,10 @@ module mtt_tb;
           for (int j = 0; j < CROSS_SINGLES; j++) begin
             if (key == singles[j]) begin
               single_accept[j] = accept_before[tag];
-              if (age > single_bound && !single_late[j]) begin
+              if (age > CROSS_BOUND && !single_late[j]) begin
                 single_late[j] = 1'b1;
                 report($sformatf("%s: lookup of key %h (set %02h) accepted at cycle %0d has no response after %0d cycles, the bound of %0d walker latencies (%0d region misses so far)",
-                                 name, key, key[7:0], accept_before[tag], age, single_bound / CROSS_WALK,
+                                 name, key, key[7:0], accept_before[tag], age, CROSS_BOUND / CROSS_WALK,
                                  walker.region_misses_of(key)));
               end
             end
@@ -3291,9 +3405,8 @@ module mtt_tb;
       end
     end
 
-    // each single key is answered within its bound, and in cross_set walks its region once
+    // each single key is answered within its bound and walks its region once
     worst = 0;
-    walked_again = 0;
     /*verilator unroll_disable*/
     for (int j = 0; j < CROSS_SINGLES; j++) begin
       $display("%s: key %h (set %02h) accepted %0d cycles after the start, answered after %0d cycles, %0d region misses",
@@ -3302,26 +3415,19 @@ module mtt_tb;
       if (single_wait[j] < 0) begin
         report($sformatf("%s: the lookup of key %h (set %02h) was not answered in the window", name, singles[j],
                          singles[j][7:0]));
-      end else if (single_wait[j] > single_bound && !single_late[j]) begin
+      end else if (single_wait[j] > CROSS_BOUND && !single_late[j]) begin
         report($sformatf("%s: the lookup of key %h (set %02h) was answered after %0d cycles, more than %0d walker latencies",
-                         name, singles[j], singles[j][7:0], single_wait[j], single_bound / CROSS_WALK));
+                         name, singles[j], singles[j][7:0], single_wait[j], CROSS_BOUND / CROSS_WALK));
       end
-      if (single_walk_once && walker.region_misses_of(singles[j]) != 1) begin
+      if (walker.region_misses_of(singles[j]) != 1) begin
         report($sformatf("%s: key %h (set %02h) walked its region %0d times, not once", name, singles[j],
                          singles[j][7:0], walker.region_misses_of(singles[j])));
-      end
-      if (walker.region_misses_of(singles[j]) > 1) begin
-        walked_again++;
       end
       if (single_wait[j] > worst) begin
         worst = single_wait[j];
       end
     end
     $display("%s: the longest wait of a single lookup was %0d cycles", name, worst);
-    if (!single_walk_once) begin
-      $display("%s: %0d of the %0d single keys walked their region more than once", name, walked_again,
-               CROSS_SINGLES);
-    end
 
     // the contended keys keep answering
     /*verilator unroll_disable*/
@@ -3329,9 +3435,9 @@ module mtt_tb;
       $display("%s: contended key %h answered %0d lookups, longest wait %0d cycles, %0d region and %0d page misses",
                name, keys[i], answered[i], longest[i], walker.region_misses_of(keys[i]),
                walker.page_misses_of(keys[i]));
-      if (answered[i] < answers_minimum) begin
+      if (answered[i] < CROSS_ANSWERS) begin
         report($sformatf("%s: contended key %h answered %0d lookups in the %0d cycles of the window, fewer than %0d",
-                         name, keys[i], answered[i], cycles, answers_minimum));
+                         name, keys[i], answered[i], cycles, CROSS_ANSWERS));
       end
     end
 
@@ -3343,13 +3449,13 @@ module mtt_tb;
   endtask
 
   task automatic run_cross_set();
-    run_contended_sets("cross_set", 1, CROSS_CYCLES, CROSS_BOUND, 1'b1, CROSS_ANSWERS);
+    run_contended_sets("cross_set", 1, CROSS_CYCLES);
   endtask
 
-  // the region fills of the single keys can be dropped while the held fill of one contended set waits
-  // beside the parked fill of the other, so their walks are printed and only the contended bound applies
+  // the single keys are held to the bounds of cross_set while the held fill of one contended set waits
+  // beside the parked fill of the other
   task automatic run_two_sets();
-    run_contended_sets("two_sets", 2, TWO_SETS_CYCLES, CROSS_CONTENDED_BOUND, 1'b0, 0);
+    run_contended_sets("two_sets", 2, TWO_SETS_CYCLES);
   endtask
 
   // fills that a command makes stale after the fill port has taken them, each counted once in STALE_FILLS
@@ -3394,7 +3500,7 @@ module mtt_tb;
       @(negedge clk);
     end
     if (walker.entries_for(key, kind) < count) begin
-      report($sformatf("stale_counts: %0d of %0d %s misses of key %h reached the walker", walker.entries_for(key, kind),
+      report($sformatf("%0d of %0d %s misses of key %h reached the walker", walker.entries_for(key, kind),
                        count, kind_text, key));
     end
   endtask

@@ -1,17 +1,17 @@
 #!/usr/bin/env python3
 """Deliberate faults for the protection monitor: a copy of the RTL with one fault in the protection records of
-mtt_pending.sv. Each edit must match exactly once."""
+mtt_pending.sv or in the refusal of a region fill by mtt_region_sequencer.sv. Each edit must match exactly once."""
 import argparse
 import pathlib
 import shutil
 
 FAULTS = {
     # a stale-marked lookup no longer becomes its record's tail
-    "protect_no_stale_tail": [
+    "protect_no_stale_tail": ("mtt_pending.sv", [
         ("      if (guard_stale[g])\n        guard_tail[g] <= l6_miss_row;\n      else if", "      if"),
-    ],
+    ]),
     # a record taken by a region fill is released by the first lookup that passes L6 unmarked
-    "protect_early_region_release": [
+    "protect_early_region_release": ("mtt_pending.sv", [
         ("  logic [GUARDS-1:0] guard_region_open;\n",
          "  logic [GUARDS-1:0] guard_region_open;\n  logic [GUARDS-1:0] guard_from_region;\n"),
         ("&& l6_miss_row == guard_tail[g];\n",
@@ -21,12 +21,17 @@ FAULTS = {
          "      if (page_allocate[g]) begin\n        guard_slot[g] <= page_slot;\n        guard_from_region[g] <= 1'b0;\n"
          "      end else if (region_allocate[g]) begin\n        guard_slot[g] <= region_slot;\n"
          "        guard_from_region[g] <= 1'b1;\n      end\n"),
-    ],
+    ]),
     # a region record is left out of protected_ways until its tail loads
-    "protect_hidden_region_record": [
+    "protect_hidden_region_record": ("mtt_pending.sv", [
         ("      if (guard_valid[g] && guard_slot[g][8:1] == broadcast_set)\n",
          "      if (guard_valid[g] && !guard_region_open[g] && guard_slot[g][8:1] == broadcast_set)\n"),
-    ],
+    ]),
+    # a region fill at the fill port is refused at its first read even when a way of its set is free
+    "protect_refuse_free_set": ("mtt_region_sequencer.sv", [
+        ("(query_port & query_ready & (state == SEQUENCER_IDLE) & ~(|eligible)));\n",
+         "(query_port & query_ready & (state == SEQUENCER_IDLE)));\n"),
+    ]),
 }
 
 parser = argparse.ArgumentParser()
@@ -39,11 +44,12 @@ target = pathlib.Path(args.out)
 if target.exists():
     shutil.rmtree(target)
 shutil.copytree(pathlib.Path(args.rtl), target)
-pending = target / "mtt_pending.sv"
-text = pending.read_text()
-for old, new in FAULTS[args.fault]:
+name, edits = FAULTS[args.fault]
+source = target / name
+text = source.read_text()
+for old, new in edits:
     if text.count(old) != 1:
-        raise SystemExit(f"{pending}: the line {old.strip()!r} was not found once")
+        raise SystemExit(f"{source}: the line {old.strip()!r} was not found once")
     text = text.replace(old, new)
-pending.write_text(text)
-print(f"{pending}: {args.fault}")
+source.write_text(text)
+print(f"{source}: {args.fault}")
