@@ -765,12 +765,18 @@ changed, and it did not run DRC, LVS or the idle-power check.
        waits on protection beside a parked fill of the other contended set, the fill port drops region
        fills of every set, for up to 1,023 cycles.
      - serious
-     - Open. More parked registers would narrow it to one more contended set each. A held fill that
-       drops itself in that case, tried in a scratch copy, kept the other sets' keys to one walk but
-       let lookups of the contended keys pass the 12-walk bound. The specification and the interface
-       state the drop.
-     - bench run ``two_sets``, which fails on the block as it stands because two of the 24 keys pass
-       the 12-walk bound, with 11 and 14 region walks
+     - Fixed: while the held fill waits on protection beside the parked one, the region fill at the
+       fill port takes a third turn of the engine's reads and is written from the fill port's own
+       register once a way of its set has been free, so no third holding register is needed. The
+       engine refuses it, and the port drops it, only when it is of the held fill's set or its first
+       read finds both ways protected, which needs a third set contended at once. A fill of the
+       parked fill's set is dropped as before. With the second set 0, 60, 120 or 200 cycles behind
+       the first, each of the 24 keys walks its region once and waits at most 1,292 cycles, and no
+       contended lookup waits more than 5,449.
+     - bench run ``two_sets`` (one walk each within 4 walker latencies), the last trial of
+       ``case6``, and the protection monitor, which fails a drop behind a waiting held fill without a
+       read of the fill's own set that found both ways protected (fault copy
+       ``protect_refuse_free_set``)
    * - P6
      - Found by the review of row P2. A parked fill whose key a command named kept waiting on
        protection until its 1,023-cycle limit, 943 cycles after the command's fence, and the fill port

@@ -490,11 +490,11 @@ Known weaknesses
        ``apb_clk`` tree is balanced to the block's earliest insertion.
    * - Region miss sent again after its fill
      - A region fill that arrives while another region fill of its set waits for a way, or while two
-       sets wait at once, is dropped, and the block sends the region miss of that key again. The walker
-       must answer it as a new miss. Under sustained lookups of more keys than ways in one set, this
-       adds region walks for those keys: in the bench's collide_sustained run, five keys of one set
-       need one to about two region walks per lookup. With two sets contended at once, a key of
-       a third set walked its region up to 14 times and waited 9,376 cycles in the two_sets run.
+       sets wait at once and both ways of its own set are protected, is dropped, and the block sends
+       the region miss of that key again. The walker must answer it as a new miss. Under sustained
+       lookups of more keys than ways in one set, this adds region walks for those keys: in the bench's
+       collide_sustained run, five keys of one set need one to about two region walks per lookup. With
+       two sets contended at once, each key of another set walked its region once in the two_sets run.
    * - Fill waits for a protection record
      - A page fill that writes its line waits at the fill port (``fill_ready`` low) while the
        protection records are taken, and a record frees only when the lookups replayed after its

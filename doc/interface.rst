@@ -248,11 +248,12 @@ response.
 two outstanding misses share a pending index. ``fill_ready`` is low during reset and the clear sweep,
 while an earlier fill waits for its macro slots, and while an earlier region fill waits for the
 invalidation engine, which holds one region fill and parks one more that waits for a way of its set. A
-region fill that would wait behind a fill that waits for a way is dropped instead, as described under
-Commands and scans, so this wait never depends on the walker. It is also low while an earlier page fill
-that writes its line waits for a protection record, as described under Commands and scans. That wait
-cannot end while ``resp_ready`` is low and the response queue is full, and under a sustained stream of
-commands to one region set the block puts no bound on it. ``fill_ready`` never waits for
+region fill that would wait behind two fills that wait for a way is dropped if it is of the held fill's
+set or if both ways of its set are protected, and otherwise written from the fill port, as described
+under Commands and scans, so this wait never depends on the walker. It is also low while an earlier page
+fill that writes its line waits for a protection record, as described under Commands and scans. That
+wait cannot end while ``resp_ready`` is low and the response queue is full, and under a sustained stream
+of commands to one region set the block puts no bound on it. ``fill_ready`` never waits for
 ``miss_ready``, so a walker that takes one miss at a time cannot deadlock the block.
 
 ``cmd_ready`` is low during reset and the clear sweep, from the acceptance of a command until its
@@ -631,11 +632,13 @@ cycles of waiting it starts regardless and takes the counter's way. A waiting fi
 has marked stale starts as soon as the engine reads the mark, and writes nothing. A fill that waits on
 protection moves from the engine's holding register to a parked register, so that region fills of other
 sets are taken and written while it waits, and the engine starts whichever of the two may start. A
-region fill of the parked fill's set, and any region fill that arrives while the held fill waits on
-protection as well, is dropped, and its lookups are replayed, miss the region and walk again. Such a
-drop is counted in STALE_FILLS only when a command's broadcast has marked the fill's entry before it,
-and it can come one cycle after its condition has ended. The outcome is given in section Ordering and
-collisions.
+region fill that arrives while the held fill waits on protection as well is read by the engine in turn
+with the two and written from the fill port once a way of its set has been free, with ``fill_ready``
+low until its write. A region fill of the parked fill's set is dropped, and so is one that arrives
+while both wait on protection if it is of the held fill's set or if its first read finds both ways of
+its set protected. The lookups of a dropped fill are replayed, miss the region and walk again. Such a
+drop is counted in STALE_FILLS only when a command's broadcast has marked the fill's entry before it.
+The outcome is given in section Ordering and collisions.
 
 The replayed lookups are followed by five protection records, each of which holds one region slot. A
 region fill or a page fill that writes takes a record, and a record is released when the last lookup
@@ -819,11 +822,18 @@ row or macro slot.
        L6 unmarked. The fill does not start while both ways have been protected in every cycle of its
        wait, and then takes the way that it saw free, as described under Commands and scans, so keys
        that collide in one set take turns. A key's page misses that start after its way was seen free
-       are marked stale by the fill's write. A region fill of the parked fill's set is dropped and
-       its key walks again. With more keys than ways colliding, a lookup can
-       wait for several walks of the other keys. A fill that gives up after 1,023 cycles takes the
-       counter's way, protected or not. In every case the page misses of the replaced key are marked
-       stale, its lookups miss the region and walk again, and no translation is wrong.
+       are marked stale by the fill's write. A region fill of the parked fill's set, or of the held
+       fill's set while it waits beside the parked one, is dropped and its key walks again. With more
+       keys than ways colliding, a lookup can wait for several walks of the other keys. A fill that
+       gives up after 1,023 cycles takes the counter's way, protected or not. In every case the page
+       misses of the replaced key are marked stale, its lookups miss the region and walk again, and no
+       translation is wrong.
+   * - Region fills of different sets
+     - Written one at a time in the order in which the engine starts them. A fill that waits on
+       protection does not hold back a fill of another set. While two fills of two sets wait on
+       protection, a third fill is written from the fill port if a way of its set is free at its
+       first read, and dropped if both are protected, so its key walks again only while three sets
+       are contended at once.
    * - Command and command
      - Executed one at a time in arrival order. Fence words leave in command order.
    * - Command and region fill, one set or slot

@@ -45,7 +45,10 @@ because it is longer than a walk, a page fill write and a replay. The bound may 
 sent before the wait began has been answered and no page fill or replayed lookup is still pending,
 and the fill may then start on either way. While the held fill waits on protection, with no way
 remembered, a region fill at the port may be dropped. Its entry is freed without a write and its
-lookups are replayed, so they miss the region and walk again.
+lookups are replayed, so they miss the region and walk again. The model has one region set and no parked
+register, so every fill at the port is of the held fill's set. The parked register, which lets fills of
+other sets go ahead, and the fill of another set that the block writes from the fill port while two
+fills wait are left out.
 
 Every message is received by a ``switch`` on the receiver's state, and a state that does not expect
 the message reaches an ``error``. This covers a fill for an entry that is not waiting for one, a miss

@@ -320,31 +320,31 @@ for ever, because the fill gives up after 1,023 cycles, as described below, and 
 whether it is protected or not.
 
 A page fill that writes asks for its fill slot only while a record is free, or two while a region fill
-is held in the invalidation engine, from its hand-over to the engine until its write slot. The
-sequencer starts a held region fill only while a record is free beyond one that a granted page fill has
-still to take. Both decisions read registers that lag by one cycle. A page fill that is granted in the
-cycle before the start asked for its slot two cycles before it, when the fill may not yet have been
-held, and it is kept out of the start's count by the ``page_granted`` term of ``record_room``, which
-holds back the record of a page fill from its grant until it takes the record in L3. A page fill that
-asks in the cycle before the start or later is granted at the start at the earliest, and it has seen
-the fill held, because a held fill waits at least two cycles before it can start, so it has asked only
-while two records were free. A record is therefore free for every take. At most one record is open for
-a page fill, because the fill port takes one fill at a time and a fill reaches L3 only after the one
-before it has left L7, and at most one for a region fill, because the sequencer runs one operation at a
-time and a region fill's broadcast comes more than six cycles after the one before. A page fill that
-finds no record waits at the fill port, and a region fill that finds none waits in the holding
-register. The release that either waits for depends only on replays and responses, never on a fill or
-on the sequencer, so neither wait can deadlock. A wait ends at the next release. A replay needs a
-response-queue reservation, so with ``resp_ready`` low the replays stop once the queue is full, and
-from then on no record is released until ``resp_ready`` is high again, since the queue cannot drain
-before. With ``resp_ready`` high the release comes once the replay list has reached a tail, which is
-within the replay of the 64 payload rows. A reregister or invalidate of a key of the set, or a region
-fill that writes a row of it, marks a tail that is in L2 to L6 stale and adds a further pass of the
-list, and a blocking scan holds every replay for up to 258 cycles. Under a sustained stream of commands
-to one set the wait therefore has no bound inside the block. While a page fill that writes waits for a
-record, ``fill_ready`` is low, so the fill port does not stay open for page fills while the records are
-full. The records are flops behind the pending table's unit clock gate, which stays open while a record
-is valid and while a region fill is held, because its entry is valid, so the protected ways and both
+is held in the invalidation engine, from its hand-over to the engine until its write slot. The sequencer
+starts a waiting region fill only while a record is free beyond one that a granted page fill has still
+to take. Both decisions read registers that lag by one cycle. A page fill that is granted in the cycle
+before the start asked for its slot two cycles before it, when the fill may not yet have been held, and
+it is kept out of the start's count by the ``page_granted`` term of ``record_room``, which holds back
+the record of a page fill from its grant until it takes the record in L3. A page fill that asks in the
+cycle before the start or later is granted at the start at the earliest, and it has seen the fill held,
+because a held fill waits at least two cycles before it can start, so it has asked only while two
+records were free. A record is therefore free for every take. At most one record is open for a page
+fill, because the fill port takes one fill at a time and a fill reaches L3 only after the one before it
+has left L7, and at most one for a region fill, because the sequencer runs one operation at a time and a
+region fill's broadcast comes more than six cycles after the one before. A page fill that finds no
+record waits at the fill port, and a region fill that finds none waits in the holding register. The
+release that either waits for depends only on replays and responses, never on a fill or on the
+sequencer, so neither wait can deadlock. A wait ends at the next release. A replay needs a
+response-queue reservation, so with ``resp_ready`` low the replays stop once the queue is full, and from
+then on no record is released until ``resp_ready`` is high again, since the queue cannot drain before.
+With ``resp_ready`` high the release comes once the replay list has reached a tail, which is within the
+replay of the 64 payload rows. A reregister or invalidate of a key of the set, or a region fill that
+writes a row of it, marks a tail that is in L2 to L6 stale and adds a further pass of the list, and a
+blocking scan holds every replay for up to 258 cycles. Under a sustained stream of commands to one set
+the wait therefore has no bound inside the block. While a page fill that writes waits for a record,
+``fill_ready`` is low, so the fill port does not stay open for page fills while the records are full.
+The records are flops behind the pending table's unit clock gate, which stays open while a record is
+valid and while a region fill is held, because its entry is valid, so the protected ways and both
 decisions follow the block's state. Once every replayed lookup has passed L6 no record is valid and the
 gate closes.
 
@@ -378,10 +378,12 @@ ways of its set are protected, the fill waits and is not started, and commands g
 invalidation engine has two registers for region fills. A fill enters the holding register, and if it
 finds both ways of its set protected it moves to the parked register, so that fills of other sets go
 ahead of it. While both registers are occupied, the sequencer presents their two sets to the pending
-table in turn and starts whichever fill may start. The engine remembers each way that it sees free of
-protection in a cycle in which it reads the fill's set. It reads it in every cycle of the wait in which
-no command holds the sequencer, and in about one cycle of eight while both registers wait, so a shorter
-lapse can then be missed. The fill starts on such a
+table in turn and starts whichever fill may start. While the held fill also waits on protection, a
+region fill at the fill port takes a third turn, as described below. The engine remembers each way
+that it sees free of protection in a cycle in which it reads the fill's set. It reads it in every cycle
+of the wait in which no command holds the sequencer, in about one cycle of eight while both registers
+wait and in one of twelve while a fill at the port takes its turn as well, so a shorter lapse can then
+be missed. The fill starts on such a
 way and chooses it, or chooses the victim counter's way when both were free. It takes the chosen way
 even if a page miss of that way's key protects it again before the fill's read of the set returns. The
 replaced key's page entries are marked stale by the write's broadcast, and its lookups miss the region
@@ -395,19 +397,32 @@ free way nor a record, because it writes nothing.
 The fill port is free while the engine holds the region fill, but the held fill keeps one record for
 itself, so a page fill that writes, including one that would end the protection, waits at the fill port
 while fewer than two records are free. That wait ends at the next release of a record, which needs only
-replays. A region fill that the fill port takes for the parked fill's set, or while the held fill waits
-on protection as well, is dropped and its entry is freed through a fill slot that writes nothing, so
-its lookups are replayed, miss the region and walk again. It is counted in STALE_FILLS only if a
-command's broadcast has marked its entry by then. The fill port therefore never waits for the engine
-while the engine waits for a page fill. A region fill that arrives while the held fill waits only for
-a record, a command or its write waits at the fill port, with ``fill_ready`` low, because none of those
-waits depends on the walker. A region fill of a waiting fill's set cannot end the wait, because only
-page fills and replays end a protection, so dropping it costs that key one region walk and cuts no walk
-short. The drop decision is registered and can follow its condition by one cycle, so a fill can be
-dropped in the cycle in which the fill that it waited behind starts. Fills of other sets are dropped
-only while the held fill waits on protection beside a parked one, until either starts, so with two sets
-contended at once a key of a third set can walk its region several times, up to 14 times and 9,376
-cycles in the bench run ``two_sets`` (design review, row P5).
+replays. A region fill that arrives while the held fill waits only for a record, a command or its write
+waits at the fill port, with ``fill_ready`` low, because none of those waits depends on the walker. A
+region fill that the fill port takes for the parked fill's set is dropped and its entry is freed through
+a fill slot that writes nothing, so its lookups are replayed, miss the region and walk again. It is
+counted in STALE_FILLS only if a command's broadcast has marked its entry by then.
+
+A region fill that arrives while the held fill waits on protection beside a parked one can enter neither
+register. The sequencer then presents its set in a turn of its own after the parked fill's, remembers
+the ways that it sees free as for the other two, and runs the fill from the fill port's register, which
+keeps the key, entry and fields until the end of the fill's write slot. The fill starts under the rules
+of a waiting fill, except that it has no wait limit and no early start on a stale mark, and
+``fill_ready`` stays low until its write. The engine refuses a fill of the held fill's set at once,
+without a turn, and any other fill when its first read finds both ways of its set protected, and the
+fill port then drops it as above. The port therefore waits for the engine only on reads, records,
+commands and a write, never on a walk. A region fill of a waiting fill's set cannot end the wait,
+because only page fills and replays end a protection, so dropping it costs that key one region walk and
+cuts no walk short.
+
+The refusal is a register, and the fill port drops the fill in the cycle after it. A fill of the parked
+fill's set is dropped until the end of the parked fill's write slot, so also while that fill runs. A
+region fill is therefore dropped only when it is of the parked fill's set, when it is of the held
+fill's set while that fill waits on protection beside the parked one, or when both ways of its own set
+are protected at its first read in that case. The last needs a third set contended at the same time,
+whose keys then walk their region again while the first two wait. A fill of any other set is written.
+In the bench run ``two_sets`` (two sets contended at once, design review row P5) each of the 24 keys of
+other sets walks its region once, and the longest of their lookups takes 1,277 cycles.
 
 Keys that collide in one set therefore take turns. Each installed key keeps its way until its protection
 first lapses, and each waiting fill takes the first way whose protection lapses, so a key that gets a

@@ -19,13 +19,14 @@ south band. The north strip of the base holds no macro. The final outline is 18.
 the region and page macros raised by 12.96 um and the response queue in the south-east.
 
 **Status: both outlines of the repaired RTL are signed off (SIGNOFF PASS with the lock compared, S30
-and S31), every own check passes on both, and release 1.0 is not declared. The directed bench run
-`two_sets` (review row P5, two contended region sets) fails on the RTL and stands in
-`signoff/pending`.** Five faults found at the
+and S31), every own check passes on both, and release 1.0 is not declared. The RTL has since been
+changed for review row P5 (region fills of other sets dropped while two contended sets wait, commit
+d71d6b7), and that change is not laid out: the layouts, views and figures below are of the RTL before
+it.** Five faults found at the
 ports (colliding keys of one set starving, stale fills written or not counted, the response queue's
 spare entry taken at full rate, a lone hit taking 10 cycles from the request port, one counter
 outside the clock gates) were repaired in the RTL (record "Eleventh pass", design review rows P1 to
-P6, W1 to W3 and C17). Both outlines were laid out again from a clean clone of commit 71db12d. The
+P4 and P6, W1 to W3 and C17). Both outlines were laid out again from a clean clone of commit 71db12d. The
 9-cycle hit latency clocks the L0 slot register in idle again, which put idle power over the limit
 (15.6% on the base, 15.3% on the final), and the final outline failed sign-off on one driver over its
 capacitance limit. A last stage on the routed database (`flow/eco_leakage.tcl`, review rows C18 and
@@ -171,13 +172,14 @@ and pin order), with the base's scan order and its west, south and east pins in 
   on 64 random runs of 20,000 cycles without a difference rather than on a proof (2 of 33,589 on E35
   and E42). Its comparison of the final netlists with the synthesized one proves every output,
   register, clock, reset and macro input. Both compare only with `scan_en` and `test_mode` at 0.
-- Review row P5 stays open, and its bench run `two_sets` fails (row in `signoff/pending`, run by
-  `make bench-pending` in CI, which fails once it passes). With two region sets contended at once,
-  the fill port drops the region fills of every other set while the held fill waits on protection
-  beside the parked one. 13 of 24 keys of other sets walked their region more than once, up to 14
-  times, and two waited past the bench's bound of 12 walker latencies (9,376 and 7,504 against 7,200
-  cycles). The outcome depends on the phase of the two sets: started together, the worst wait is
-  5,025 cycles. A repair changes the fill port's RTL and needs both outlines laid out again.
+- Review row P5 is repaired in the RTL (commit d71d6b7) and not laid out. While the held fill waits
+  on protection beside the parked one, the region fill at the fill port is written from the port's
+  registers once a way of its set has been free, and it is dropped only if it is of the held or the
+  parked fill's set or both ways of its set are protected at its first read, which needs a third set
+  contended at once. In `two_sets` (now in `make bench-protect`) each of the 24 keys of other sets walks
+  its region once. The change synthesizes to 39,647 cells and 10,591 flops (39,581 and 10,585 before),
+  and both outlines must be laid out again from it. Its new paths from the fill port's registers into
+  the sequencer's set and key registers are not timed.
 - No bound on the walks of keys that collide in one set is proved. `collide_sustained` measures every
   key completing, the longest lookup 3,217 cycles with a 600-cycle walker, and the message model
   checks progress at four keys of one set with one lookup each. A replayed lookup that finds all 48
@@ -185,7 +187,7 @@ and pin order), with the base's scan order and its west, south and east pins in 
   model, no bench run).
 - The bench's walker judges a region miss after a taken region fill from the ports alone: while an
   earlier region fill may still be held it cannot tell a legal drop from a lost fill, which leaves
-  86 to 91% of the region fills of `random_mix` unchecked by that rule. The protection monitor inside
+  86 to 90% of the region fills of `random_mix` unchecked by that rule. The protection monitor inside
   the design judges every drop.
 - After one absorbed cycle of `resp_ready` low under full-rate input, responses stay one cycle behind
   until the input pauses, so those hits take 10 cycles; the interface states the 9-cycle bound for
@@ -231,9 +233,9 @@ outside CI.
     make readme-picture         # both outlines' pictures side by side, as shown above
     make correlate OUTLINE=base # estimate against extraction on the routed layout before the repair rounds
     make report-paths OUTLINE=base # setup of the protection records' paths on the final database
-    make bench-protect          # sign-off runs and the directed runs (case7 to case9, collide_sustained, cross_set, stale_counts, resp_dip, lone_hits) with the protection monitor bound into the design
-    make bench-protect-fault    # the monitor on three faulty copies of the RTL
-    make bench-pending          # the directed runs listed as misses in signoff/pending (two_sets), which must still fail
+    make bench-protect          # sign-off runs and the directed runs (case7 to case9, collide_sustained, cross_set, two_sets, stale_counts, resp_dip, lone_hits) with the protection monitor bound into the design
+    make bench-protect-fault    # the monitor on four faulty copies of the RTL
+    make bench-pending          # the directed runs listed as misses in signoff/pending (none now), which must still fail
     make check-counter-gates    # every flop of the register bank's counters behind a clock gate (and -fault)
     make signoff                # both outlines from a clean checkout, signoff run and the own checks
     make signoff OUTLINES=base  # one outline's steps only (no pin comparison)
