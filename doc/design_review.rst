@@ -36,7 +36,8 @@ rule, and the change made for W3 also fixes row K1. Those changes were reviewed 
 gave rows P2 to P4. That review found no deadlock between the fill port, the engine, the records and
 the walker, no double count and no over-reservation of the response queue, and it timed no path. The
 parked register of row P2 was reviewed in the same way, which gave rows P5 and P6 and found no lost,
-doubled or misplaced fill, no wrong register cleared at a fill's end, and no fill that waits for ever. Rows
+doubled or misplaced fill, no wrong register cleared at a fill's end, and no fill that waits for ever.
+The change made for P5 was reviewed in the same way, which gave row P7, a case that no run tested. Rows
 C18 and C19 come from the layouts of the repaired RTL. The stage that mends them was reviewed in the
 same way. That review timed the base outline before and after the stage in both modes at SS, TT and
 FF and found no new violation of setup, hold, slew, capacitance or fanout and no swapped cell on a
@@ -785,3 +786,16 @@ changed, and it did not run DRC, LVS or the idle-power check.
      - Fixed: while the sequencer is idle the stale query reads the queried fill's entry, and a fill
        found stale starts at once, needing neither a free way nor a record, since it writes nothing.
      - the protection monitor; stale_counts
+   * - P7
+     - Found by the review of row P5. While two region fills wait on protection, the fill of a key of a
+       free set is written from the fill port, and a command on that key is taken up to six cycles
+       after the fill's transfer. A block whose sequencer reads the stale mark of the held fill's entry
+       in place of that of the fill at the port writes the fill that the command made stale, answers
+       the key from the old registration after the fence and does not count the fill in STALE_FILLS.
+       No run failed on it.
+     - minor
+     - Fixed in the bench: the ``stale_counts`` cases for a fill written from the fill port take the
+       command from 2 cycles before to 28 cycles after the transfer and hold the key's walks until the
+       fence, and the last ``case6`` trial takes a reregister one cycle after that fill. A page fill
+       held past the fence under the row that the fill wrote is counted as well.
+     - ``stale_counts`` and ``case6``, both of which fail on that block

@@ -2365,7 +2365,8 @@ module mtt_tb;
 
   // two sets whose region fills wait on protection, one parked and one held, then the region fills of a
   // third set with both ways protected and of a fourth set with both ways invalid. The third is dropped and
-  // its key walks again without evicting a protected key, and the fourth is written while the two still wait.
+  // its key walks again without evicting a protected key, and the fourth is taken from the fill port while
+  // the two still wait, with a reregister of its key one cycle behind it.
   task automatic check_fill_beside_waiting();
     logic [31:0] keys[3][3];
     logic [31:0] free_key;
@@ -2378,6 +2379,12 @@ module mtt_tb;
     int start;
     int answered;
     int walked;
+    int settle;
+    int fences_before;
+    int stale_before;
+    int stale_after;
+    int page_entry;
+    int free_walks;
     logic [127:0] response;
     walker.set_latency(2, 6);
     wait_dead_list_empty();
@@ -2410,7 +2417,12 @@ module mtt_tb;
     free_entry = walker.find_entry(free_key, 0, 24'd0);
     dropped_misses = walker.region_misses_of(keys[2][2]);
 
-    // the first fill parks and the second waits in the holding register before the other two arrive
+    // the first fill parks and the second waits in the holding register before the other two arrive, and a
+    // reregister of the fourth key is taken one cycle after its fill's transfer
+    read_stale_fills(stale_before);
+    settle = walker.command_settle;
+    walker.command_settle = 0;
+    fences_before = scoreboard.fences;
     start = cycle + 8;
     /*verilator unroll_disable*/
     for (int s = 0; s < 3; s++) begin
@@ -2419,12 +2431,22 @@ module mtt_tb;
     end
     walker.schedule(free_entry, start + 120);
     walker.release_key(free_key);
+    void'(host.send(OPCODE_REREGISTER, free_key, moved_registration(free_key, 52'h300), start + 120));
     /*verilator unroll_disable*/
     for (int s = 0; s < 3; s++) begin
       wait_fill_taken(entries[s], 1'b0, 200, taken[s]);
     end
     walker.hold_key(keys[2][2]);
     wait_fill_taken(free_entry, 1'b0, 200, free_taken);
+
+    // the fourth key's walks are held until the fence, so that a page fill under the row that the command
+    // retires is taken after it
+    walker.hold_key(free_key);
+    wait_fence(fences_before, 400);
+    walker.command_settle = settle;
+    wait_cycles(16);
+    page_entry = walker.find_entry(free_key, 1, 24'd2);
+    walker.release_key(free_key);
     answered = -1;
     walked = -1;
     while ((answered < 0 || walked < 0) && cycle - start < 600) begin
@@ -2467,14 +2489,27 @@ module mtt_tb;
         end
       end
     end
-    if (walker.region_misses_of(free_key) != 1 || walker.region_misses_of(keys[2][2]) != dropped_misses + 1) begin
-      report($sformatf("case6: key %h of set d3 walked its region %0d times and key %h of set d2 %0d more times, expected once each",
-                       free_key, walker.region_misses_of(free_key), keys[2][2],
+    if (walker.region_misses_of(keys[2][2]) != dropped_misses + 1) begin
+      report($sformatf("case6: key %h of set d2 walked its region %0d more times, expected once", keys[2][2],
                        walker.region_misses_of(keys[2][2]) - dropped_misses));
     end
+
+    // the fill of set d3 is counted and walked again when the reregister reached it before its write, and
+    // otherwise the page fill held past the fence under the row that it wrote is counted
+    read_stale_fills(stale_after);
+    free_walks = walker.region_misses_of(free_key);
+    if (free_taken < 0 || scoreboard.command_accept - free_taken != 1) begin
+      report($sformatf("case6: the reregister of key %h was taken at cycle %0d, not one cycle after its region fill at cycle %0d",
+                       free_key, scoreboard.command_accept, free_taken));
+    end
+    if (free_walks < 1 || free_walks > 2 || (free_walks == 2 && page_entry >= 0)
+        || stale_after - stale_before != free_walks - 1 + ((page_entry >= 0) ? 1 : 0)) begin
+      report($sformatf("case6: key %h of set d3 walked its region %0d times with a reregister one cycle after its region fill (page miss held past the fence %0d), and STALE_FILLS went from %0d to %0d",
+                       free_key, free_walks, page_entry >= 0, stale_before, stale_after));
+    end
     if (answered >= 0 && walked >= 0) begin
-      $display("case6: beside two waiting region fills, key %h of set d3 was answered %0d cycles after its region fill and key %h of set d2 walked its region again %0d cycles after its own",
-               free_key, answered - free_taken, keys[2][2], walked - taken[2]);
+      $display("case6: beside two waiting region fills, key %h of set d3 was answered %0d cycles after its region fill with %0d region walks and STALE_FILLS %0d to %0d, and key %h of set d2 walked its region again %0d cycles after its own",
+               free_key, answered - free_taken, free_walks, stale_before, stale_after, keys[2][2], walked - taken[2]);
     end
   endtask
 
@@ -3464,6 +3499,9 @@ module mtt_tb;
   localparam int STALE_PAGE_LAST = 13;
   localparam int STALE_COMMAND_FIRST = -1;
   localparam int STALE_COMMAND_LAST = 15;
+  localparam int STALE_PORT_FIRST = -3;
+  localparam int STALE_PORT_NEAR = 16;
+  localparam int STALE_PORT_TRIALS = 20;
 
   task automatic read_stale_fills(output int count);
     logic [31:0] data;
@@ -3814,6 +3852,183 @@ module mtt_tb;
              set, behind_taken - held_taken, port_free - behind_taken, command_text, stale_before, stale_after, walks);
   endtask
 
+  // two region fills wait on protection, one parked and one held, and the region fill of a key of a free set
+  // is then written from the fill port, with a command on that key taken at an offset from the fill's
+  // transfer. The key's page walks are held until the command's fence, so that a page fill made under the row
+  // that the command retires is taken after the fence.
+  task automatic stale_port_region(int trial, int offset, logic [3:0] opcode, output int command_after,
+                                   output int port_busy, output int outcome);
+    logic [31:0] keys[2][3];
+    logic [31:0] port_key;
+    int entries[2];
+    int port_entry;
+    int taken[2];
+    int port_taken;
+    int port_free;
+    int page_entry;
+    int start;
+    int settle;
+    int commands_before;
+    int fences_before;
+    int accepted;
+    int region_misses_before;
+    int walks;
+    int stale_before;
+    int stale_after;
+    int added;
+    int least;
+    int most;
+    int region_least;
+    int region_most;
+    int page_counted;
+    logic waiting_at_write;
+    logic reregister;
+    logic [127:0] response;
+    reregister = opcode == OPCODE_REREGISTER;
+    walker.set_latency(2, 6);
+    wait_dead_list_empty();
+
+    // two keys resident in each of two sets, their page walks and the region walk of a third key held
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 2; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        keys[s][k] = define_in_set(8'hB0 + 8'(k), 8'h20 + 8'(trial * 3 + s),
+                                   52'h5A_0000 + 52'((trial * 9 + s * 3 + k) * 256));
+      end
+      lookup_serial(keys[s][0], page_of(keys[s][0], 1) + 64'h40, 24'd8, response);
+      lookup_serial(keys[s][1], page_of(keys[s][1], 1) + 64'h40, 24'd8, response);
+    end
+    port_key = define_in_set(8'hB3, 8'h20 + 8'(trial * 3 + 2), 52'h5B_0000 + 52'(trial * 256));
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 2; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        walker.hold_key(keys[s][k]);
+        lookups.push(keys[s][k], page_of(keys[s][k], (k < 2) ? 5 : 2) + 64'h40, 24'd8);
+      end
+      for (int k = 0; k < 2; k++) begin
+        wait_walks(keys[s][k], 1, 1);
+      end
+      wait_walks(keys[s][2], 0, 1);
+      entries[s] = walker.find_entry(keys[s][2], 0, 24'd0);
+    end
+    hold_region_walk(port_key);
+    read_before_fill(port_key, port_entry, stale_before, region_misses_before);
+
+    // the first fill parks and the second is held before the third arrives
+    settle = walker.command_settle;
+    walker.command_settle = 0;
+    commands_before = scoreboard.commands;
+    fences_before = scoreboard.fences;
+    start = cycle + 8;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 2; s++) begin
+      walker.schedule(entries[s], start + 40 * s);
+      walker.release_key(keys[s][2]);
+    end
+    walker.schedule(port_entry, start + 120);
+    walker.release_key(port_key);
+    void'(host.send(opcode, port_key, moved_registration(port_key, 52'h300), start + 120 + offset));
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 2; s++) begin
+      wait_fill_taken(entries[s], 1'b0, 200, taken[s]);
+    end
+    wait_fill_taken(port_entry, 1'b0, 200, port_taken);
+    walker.hold_key(port_key);
+
+    // the port is ready again at the end of the fill's write slot
+    @(negedge clk);
+    port_free = -1;
+    while (port_free < 0 && cycle - port_taken < 200) begin
+      if (fill_ready) begin
+        port_free = cycle;
+      end else begin
+        @(negedge clk);
+      end
+    end
+    waiting_at_write = scoreboard.key_outstanding(keys[0][2]) != 0 && scoreboard.key_outstanding(keys[1][2]) != 0;
+    accepted = -1;
+    while (scoreboard.commands == commands_before && cycle - start < 400) begin
+      @(negedge clk);
+    end
+    if (scoreboard.commands != commands_before) begin
+      accepted = scoreboard.command_accept;
+    end
+    wait_fence(fences_before, 4000);
+    walker.command_settle = settle;
+
+    // a page miss of the key made before the command's write has had time to reach the walker
+    wait_cycles(16);
+    page_entry = walker.find_entry(port_key, 1, 24'd2);
+    walker.release_key(port_key);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 2; s++) begin
+      walker.release_key(keys[s][0]);
+      walker.release_key(keys[s][1]);
+    end
+    drain("stale_counts region fill from the fill port");
+    read_stale_fills(stale_after);
+    walks = walker.region_misses_of(port_key) - region_misses_before;
+    command_after = accepted - port_taken;
+    port_busy = port_free - port_taken;
+    added = stale_after - stale_before;
+    if (port_taken < 0 || port_free < 0 || accepted < 0 || taken[0] < 0 || taken[1] < 0) begin
+      report($sformatf("stale_counts: port set %02h, region fills taken at cycles %0d, %0d and %0d, port ready again at %0d, command taken at %0d",
+                       port_key[7:0], taken[0], taken[1], port_taken, port_free, accepted));
+    end
+    if (!waiting_at_write) begin
+      report($sformatf("stale_counts: port set %02h, the keys %h and %h of the waiting region fills were answered before the fill at the port was written",
+                       port_key[7:0], keys[0][2], keys[1][2]));
+    end
+
+    // a page fill held past the fence under the slot and generation that the command's write retired is
+    // dropped and counted. Both commands leave the lookup's offset outside the key's region, so every page
+    // miss of the key comes from the row that the fill wrote.
+    page_counted = (page_entry >= 0) ? 1 : 0;
+
+    // the region fill is counted when the command's broadcast reached it before its write. A command taken
+    // up to the transfer always does, and one taken after the write slot never does. In between the
+    // sequencer's order is free. A page miss under the fill's row shows the write, and after a reregister
+    // a second region walk shows the drop, but after an invalidate with no such miss either count is legal.
+    region_least = 0;
+    region_most = 1;
+    if (command_after <= 0) begin
+      region_least = 1;
+    end else if (accepted >= port_free || page_entry >= 0) begin
+      region_most = 0;
+    end
+    if (reregister) begin
+      if (walks == 1) begin
+        region_least = 1;
+      end else begin
+        region_most = 0;
+      end
+    end
+    least = region_least + page_counted;
+    most = region_most + page_counted;
+    if (added < least || added > most) begin
+      report($sformatf("stale_counts: STALE_FILLS went from %0d to %0d around a region fill written from the fill port with %s of its key taken %0d cycles after it (port ready again after %0d, %0d region walks, page miss held past the fence %0d), expected %0d to %0d more",
+                       stale_before, stale_after, reregister ? "a reregister" : "an invalidate", command_after,
+                       port_busy, walks, page_entry >= 0, least, most));
+    end
+
+    // after an invalidate the lookup walks its region once more and finds the key unregistered. After a
+    // reregister it walks again only if the fill was dropped, which a command taken up to the transfer
+    // forces and one taken after the write slot rules out.
+    if ((!reregister && walks != 1) || (reregister && (walks > 1 || (command_after <= 0 && walks != 1)
+                                                       || (accepted >= port_free && walks != 0)))) begin
+      report($sformatf("stale_counts: key %h walked its region %0d more times around a region fill written from the fill port with %s of it taken %0d cycles after the transfer",
+                       port_key, walks, reregister ? "a reregister" : "an invalidate", command_after));
+    end
+    if (command_after <= 0 && page_entry >= 0) begin
+      report($sformatf("stale_counts: key %h sent a page miss under a region fill that a command taken %0d cycles after its transfer should have dropped",
+                       port_key, command_after));
+    end
+    outcome = (command_after > 0 && region_least == 1) ? 1 : (page_counted == 1) ? 2 : 0;
+    $display("stale_counts: port set %02h, region fill written from the fill port beside two waiting fills, port ready again %0d cycles later, %s of its key taken %0d cycles after it: STALE_FILLS %0d to %0d, %0d more region walks, page miss held past the fence %0d",
+             port_key[7:0], port_busy, reregister ? "a reregister" : "an invalidate", command_after, stale_before,
+             stale_after, walks, page_entry >= 0);
+  endtask
+
   // a page fill taken a chosen number of cycles after an invalidate of its key, into a page set that holds
   // eight valid lines of another key
   task automatic stale_page_fill(int trial, int offset, logic [31:0] line_key);
@@ -3899,9 +4114,13 @@ module mtt_tb;
     int port_busy;
     int ahead;
     int during;
+    int dropped;
+    int counted;
+    int offset;
+    int outcome;
     ahead = 0;
     during = 0;
-    cycle_limit = 60000;
+    cycle_limit = 60000 + STALE_PORT_TRIALS * 2000;
     start_clean();
     stale_held_region(0, OPCODE_INVALIDATE);
     stale_held_region(1, OPCODE_REREGISTER);
@@ -3918,6 +4137,24 @@ module mtt_tb;
     if (ahead < 3 || during < 3) begin
       report($sformatf("stale_counts: %0d commands were taken up to the transfer of the region fill behind a held one and %0d while the port held it, expected 3 or more of each",
                        ahead, during));
+    end
+    ahead = 0;
+    during = 0;
+    dropped = 0;
+    counted = 0;
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < STALE_PORT_TRIALS; trial++) begin
+      offset = (trial < STALE_PORT_NEAR) ? STALE_PORT_FIRST + trial : STALE_PORT_FIRST + STALE_PORT_NEAR + 2 + 4 * (trial - STALE_PORT_NEAR);
+      stale_port_region(trial, offset, (trial % 2 == 0) ? OPCODE_INVALIDATE : OPCODE_REREGISTER, command_after,
+                        port_busy, outcome);
+      ahead += (command_after <= 0) ? 1 : 0;
+      during += (command_after > 0 && command_after < port_busy) ? 1 : 0;
+      dropped += (outcome == 1) ? 1 : 0;
+      counted += (outcome == 2) ? 1 : 0;
+    end
+    if (ahead < 2 || during < 4 || dropped < 2 || counted < 2) begin
+      report($sformatf("stale_counts: around region fills written from the fill port, %0d commands were taken up to the transfer and %0d before the write, %0d fills were dropped by a later command and %0d page fills counted, expected 2, 4, 2 and 2 or more",
+                       ahead, during, dropped, counted));
     end
     line_key = 32'h9700_00CF;
     define(line_key, make_registration(1'b1, 52'h7F_0000, 35'd2048, 3'd0, 4'h1));
