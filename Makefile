@@ -445,18 +445,18 @@ bench-pending-fault:
 		|| { tail -20 build/bench_pending/fault.out; echo "bench-pending-fault: no such failure"; exit 1; }
 	@echo "bench-pending-fault: the passing run lone_hits is rejected as expected"
 
-# each fault is a copy of the RTL under build/bench_fault/NAME, and the run named with it must fail on the
-# monitor's own check: a record that loses its stale tail, a region record released by the first unmarked
-# lookup, a region record left out of protected_ways until its tail loads, and a region fill at the fill
-# port refused although a way of its set was free
+# each fault is a copy of the RTL under build/bench_fault/NAME, and the run named with it (and its seed, if
+# any) must fail on the monitor's own check: a record that loses its stale tail, a region record released by
+# the first unmarked lookup, a region record left out of protected_ways until its tail loads, a region fill
+# at the fill port refused although a way of its set was free, and one refused at a later read
 BENCH_FAULTS = protect_no_stale_tail:case8 protect_early_region_release:case9 protect_hidden_region_record:case9 \
-	protect_refuse_free_set:two_sets
+	protect_refuse_free_set:two_sets protect_refuse_later_read:random_mix:4
 
 define bench_fault
 	@mkdir -p build/bench_fault/$(1)
 	@$(PYTHON) tests/faults/protect_rtl_fault.py --fault $(1) --rtl rtl --out build/bench_fault/$(1)/rtl
-	@if BENCH_OUT=build/bench_fault/$(1) BENCH_RTL=build/bench_fault/$(1)/rtl bash scripts/bench_case.sh $(2) \
-		> build/bench_fault/$(1)/$(2).out 2>&1; then \
+	@if BENCH_OUT=build/bench_fault/$(1) BENCH_RTL=build/bench_fault/$(1)/rtl \
+		bash scripts/bench_case.sh "test=$(2)$(if $(3), seed=$(3))" > build/bench_fault/$(1)/$(2).out 2>&1; then \
 		echo "bench-protect-fault: $(2) passed with the fault $(1)"; exit 1; fi
 	@grep -q "^BENCH FAIL $(2) .*region-way protection" build/bench_fault/$(1)/$(2).out \
 		|| { tail -20 build/bench_fault/$(1)/$(2).out; echo "bench-protect-fault: no monitor failure with $(1)"; exit 1; }
@@ -465,7 +465,7 @@ define bench_fault
 endef
 
 bench-protect-fault:
-	$(foreach fault,$(BENCH_FAULTS),$(call bench_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault)))))
+	$(foreach fault,$(BENCH_FAULTS),$(call bench_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault))),$(word 3,$(subst :, ,$(fault)))))
 
 # continuous integration, as .ci/run calls it
 ci:

@@ -775,9 +775,9 @@ changed, and it did not run DRC, LVS or the idle-power check.
        the first, each of the 24 keys walks its region once and waits at most 1,292 cycles, and no
        contended lookup waits more than 5,449.
      - bench run ``two_sets`` (one walk each within 4 walker latencies), the last trial of
-       ``case6``, and the protection monitor, which fails a drop behind a waiting held fill without a
-       read of the fill's own set that found both ways protected (fault copy
-       ``protect_refuse_free_set``)
+       ``case6``, and the protection monitor, which fails a drop behind a waiting held fill unless the
+       first read of the fill's own set found both ways protected (fault copies
+       ``protect_refuse_free_set`` and ``protect_refuse_later_read``)
    * - P6
      - Found by the review of row P2. A parked fill whose key a command named kept waiting on
        protection until its 1,023-cycle limit, 943 cycles after the command's fence, and the fill port

@@ -121,7 +121,9 @@ module mtt_protection_monitor
   region_wait_t held_last = '0;
   region_wait_t parked_last = '0;
   int running = RUNNING_HELD;
-  logic offered_read_blocked = 1'b0;
+  logic offered_read = 1'b0;
+  int offered_read_cycle = 0;
+  logic [1:0] offered_read_ways = '0;
   int port_entry = 0;
   logic [PENDING_DEPTH-1:0] stale_before = '0;
   logic [1:0] ways_last = '0;
@@ -217,7 +219,7 @@ module mtt_protection_monitor
     held_last = '0;
     parked_last = '0;
     running = RUNNING_HELD;
-    offered_read_blocked = 1'b0;
+    offered_read = 1'b0;
     ways_last_valid = 1'b0;
     stale_before = '0;
     requeue_set.delete();
@@ -617,18 +619,23 @@ module mtt_protection_monitor
                          fill_held, fill_parked, describe_wait(held), describe_wait(parked)));
       end
 
-      // a read of the offered fill's set, presented for the two cycles before, that found both ways protected
-      if (offered.valid && !offered.started && presented_valid && presented_before == 8'(offered.set)
-          && presented_earlier == 8'(offered.set) && protected_ways == 2'b11) begin
-        offered_read_blocked = 1'b1;
+      // first read of the offered fill's set while the held and the parked fill both wait
+      // the set must still be presented in the read cycle, because a start in the cycle before moves the
+      // presented set and the sequencer then does not read
+      if (offered.valid && !offered.started && !offered_read && held.valid && !held.started && parked.valid
+          && !parked.started && presented_valid && presented_set == 8'(offered.set)
+          && presented_before == 8'(offered.set) && presented_earlier == 8'(offered.set)) begin
+        offered_read = 1'b1;
+        offered_read_cycle = cycle;
+        offered_read_ways = protected_ways;
       end
 
       // a region fill is dropped at the fill port when it is of the parked fill's set, or while the held
-      // fill waits beside a parked one that has not started, if it is of the held fill's set or a read of
-      // its own set found both ways protected. The decision is a register, so a drop may come one cycle
-      // after its condition ended, which is counted. A record held beyond the rule can leave a way of its
-      // set protected after the rule has left it free, which is counted too. A fill whose entry is stale no
-      // longer waits on protection, so a drop that only it explains is allowed for as long as a drop past
+      // fill waits beside a parked one that has not started, if it is of the held fill's set or the first
+      // read of its own set found both ways protected. The decision is a register, so a drop may come one
+      // cycle after its condition ended, which is counted. A record held beyond the rule can leave a way of
+      // its set protected after the rule has left it free, which is counted too. A fill whose entry is stale
+      // no longer waits on protection, so a drop that only it explains is allowed for as long as a drop past
       // the wait limit.
       if (fill_dropped) begin
         logic of_parked;
@@ -671,9 +678,12 @@ module mtt_protection_monitor
                              set, held.set, held.since));
           end else if (set == held.set) begin
             dropped_held_set++;
-          end else if (!offered.valid || offered.entry != port_entry || !offered_read_blocked) begin
-            report($sformatf("a region fill of set %02h was dropped at the fill port behind the fill of set %02h held since cycle %0d, with no read of its own set that found both ways protected (the fill at the port is %s)",
+          end else if (!offered.valid || offered.entry != port_entry || !offered_read) begin
+            report($sformatf("a region fill of set %02h was dropped at the fill port behind the fill of set %02h held since cycle %0d, before any read of its own set (the fill at the port is %s)",
                              set, held.set, held.since, describe_wait(offered)));
+          end else if (offered_read_ways != 2'b11) begin
+            report($sformatf("a region fill of set %02h was dropped at the fill port behind the fill of set %02h held since cycle %0d, although the first read of its own set, in cycle %0d, found protected_ways %b",
+                             set, held.set, held.since, offered_read_cycle, offered_read_ways));
           end else begin
             dropped_blocked++;
             if (offered.free != 2'b00) begin
@@ -732,7 +742,7 @@ module mtt_protection_monitor
         offered.free = '0;
         offered.stale = 1'b0;
         offered.stale_since = 0;
-        offered_read_blocked = 1'b0;
+        offered_read = 1'b0;
       end
 
       // the end of a fill's write frees its register
@@ -840,7 +850,7 @@ module mtt_protection_monitor
              test_name, judged, requeued, decisive, failures);
     $display("summary protection %s: %0d cycles of the presented set checked, %0d protected slot-cycles checked for a record or entry, %0d fills started at the wait limit",
              test_name, presented_checked, held_checked, at_limit);
-    $display("summary protection %s: %0d fills parked, %0d parked fills started, %0d fills started from the fill port, %0d region fills dropped at the fill port (%0d of the parked set, %0d of the held set and %0d after a read of both ways protected behind a waiting held fill, the latest %0d cycles into its wait)",
+    $display("summary protection %s: %0d fills parked, %0d parked fills started, %0d fills started from the fill port, %0d region fills dropped at the fill port (%0d of the parked set, %0d of the held set and %0d after a first read of both ways protected behind a waiting held fill, the latest %0d cycles into its wait)",
              test_name, parks, parked_starts, offered_starts, dropped, dropped_parked_set, dropped_held_set, dropped_blocked,
              longest_blocked_drop);
     $display("summary protection %s: %0d waiting fills started with their entry stale, %0d of them with neither way free before the wait limit, %0d region fills dropped behind a waiting fill whose entry was stale, the latest %0d cycles after the mark",

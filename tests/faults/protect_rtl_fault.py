@@ -32,6 +32,18 @@ FAULTS = {
         ("(query_port & query_ready & (state == SEQUENCER_IDLE) & ~(|eligible)));\n",
          "(query_port & query_ready & (state == SEQUENCER_IDLE)));\n"),
     ]),
+    # the first read of the port fill's set neither starts nor refuses it and is forgotten, so a later read
+    # that finds both ways protected refuses it
+    "protect_refuse_later_read": ("mtt_region_sequencer.sv", [
+        ("  logic [1:0] released_port;\n", "  logic [1:0] released_port;\n  logic port_read_seen;\n"),
+        ("assign fill_may_start = queried_waiting & query_ready & (",
+         "assign fill_may_start = queried_waiting & query_ready & (~query_port | port_read_seen) & ("),
+        ("(query_port & query_ready & (state == SEQUENCER_IDLE) & ~(|eligible)));\n",
+         "(query_port & query_ready & port_read_seen & (state == SEQUENCER_IDLE) & ~(|eligible)));\n"),
+        ("      released_port <= '0;\n    else if (query_ready && query_port)\n      released_port <= eligible;\n  end\n",
+         "      port_read_seen <= 1'b0;\n    else if (query_ready && query_port)\n      port_read_seen <= 1'b1;\n  end\n\n"
+         "  assign released_port = '0;\n"),
+    ]),
 }
 
 parser = argparse.ArgumentParser()
