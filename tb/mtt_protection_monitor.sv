@@ -130,6 +130,20 @@ module mtt_protection_monitor
   logic [7:0] ways_last_set = '0;
   logic ways_last_valid = 1'b0;
 
+  // free ways and stale mark seen over a fill's wait, from its first cycle to its start
+  function automatic region_wait_t observe_wait(region_wait_t fill);
+    region_wait_t seen;
+    seen = fill;
+    if (fill.valid && !fill.started && cycle > fill.since) begin
+      seen.free = fill.free | ~{protected_before[{8'(fill.set), 1'b1}], protected_before[{8'(fill.set), 1'b0}]};
+      if (!fill.stale && stale_before[fill.entry]) begin
+        seen.stale = 1'b1;
+        seen.stale_since = cycle - 1;
+      end
+    end
+    return seen;
+  endfunction
+
   logic start_valid = 1'b0;
   logic start_resolve = 1'b0;
   int start_cycle = 0;
@@ -707,27 +721,9 @@ module mtt_protection_monitor
       // ways that the rule left free in the wait of each fill, from its first cycle to its start, and the
       // stale mark of its entry over the same cycles. A parked fill keeps these and the start of its wait
       // as the held fill.
-      if (held.valid && !held.started && cycle > held.since) begin
-        held.free = held.free | ~{protected_before[{8'(held.set), 1'b1}], protected_before[{8'(held.set), 1'b0}]};
-        if (!held.stale && stale_before[held.entry]) begin
-          held.stale = 1'b1;
-          held.stale_since = cycle - 1;
-        end
-      end
-      if (parked.valid && !parked.started && cycle > parked.since) begin
-        parked.free = parked.free | ~{protected_before[{8'(parked.set), 1'b1}], protected_before[{8'(parked.set), 1'b0}]};
-        if (!parked.stale && stale_before[parked.entry]) begin
-          parked.stale = 1'b1;
-          parked.stale_since = cycle - 1;
-        end
-      end
-      if (offered.valid && !offered.started && cycle > offered.since) begin
-        offered.free = offered.free | ~{protected_before[{8'(offered.set), 1'b1}], protected_before[{8'(offered.set), 1'b0}]};
-        if (!offered.stale && stale_before[offered.entry]) begin
-          offered.stale = 1'b1;
-          offered.stale_since = cycle - 1;
-        end
-      end
+      held = observe_wait(held);
+      parked = observe_wait(parked);
+      offered = observe_wait(offered);
 
       // the region fill at the fill port, from the cycle after the check takes it until it leaves the port
       if (!fill_offered && offered.valid && !offered.started) begin

@@ -3722,6 +3722,19 @@ module mtt_tb;
 
   // page walks of two resident keys protect both ways of the set, so the region fill of a third key waits in
   // the engine, and the region fill of a fourth key that the port takes behind it is dropped
+  // first cycle after the edge that follows a fill's transfer in which fill_ready is high, or -1
+  task automatic wait_port_free(int taken, int limit, output int port_free);
+    @(negedge clk);
+    port_free = -1;
+    while (port_free < 0 && cycle - taken < limit) begin
+      if (fill_ready) begin
+        port_free = cycle;
+      end else begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
   task automatic stale_dropped_region(int trial, int gap, logic with_command, logic [3:0] opcode,
                                       int command_offset, output int command_after, output int port_busy);
     logic [31:0] first_key;
@@ -3777,15 +3790,7 @@ module mtt_tb;
     // the fourth key's next region walk is held until the first fill has been written, since it would be
     // dropped as well
     walker.hold_key(behind_key);
-    @(negedge clk);
-    port_free = -1;
-    while (port_free < 0 && cycle - behind_taken < 100) begin
-      if (fill_ready) begin
-        port_free = cycle;
-      end else begin
-        @(negedge clk);
-      end
-    end
+    wait_port_free(behind_taken, 100, port_free);
     accepted = -1;
     if (with_command) begin
       while (scoreboard.commands == commands_before && cycle - start < 200) begin
@@ -3936,15 +3941,7 @@ module mtt_tb;
     walker.hold_key(port_key);
 
     // the port is ready again at the end of the fill's write slot
-    @(negedge clk);
-    port_free = -1;
-    while (port_free < 0 && cycle - port_taken < 200) begin
-      if (fill_ready) begin
-        port_free = cycle;
-      end else begin
-        @(negedge clk);
-      end
-    end
+    wait_port_free(port_taken, 200, port_free);
     waiting_at_write = scoreboard.key_outstanding(keys[0][2]) != 0 && scoreboard.key_outstanding(keys[1][2]) != 0;
     accepted = -1;
     while (scoreboard.commands == commands_before && cycle - start < 400) begin
