@@ -228,12 +228,63 @@ cycles behind two keys pass the bound, so the phase of the two sets decides the 
 120 cycles was chosen before any result was seen. A copy of the RTL in which a dropped region fill frees
 no entry fails the run with 35 lookups unanswered.
 
-The run stands in ``signoff/pending`` and is run by ``make bench-pending`` in CI, which fails once the
-run passes. It was not added to ``make bench-protect``, whose runs all pass. The repair changes the fill
-port and needs both outlines laid out again, so it was not made in this pass.
+The run stood in ``signoff/pending`` at commit 106afe5, run by ``make bench-pending`` in CI, which
+fails once a listed run passes (seen with ``lone_hits`` listed as the fault input).
+
+Repair of row P5, not laid out
+------------------------------
+
+Commit d71d6b7 repairs the fault in the RTL. While the held fill waits on protection beside the parked
+one, the region fill at the fill port takes a third turn of the sequencer's protection reads and is
+written from the fill port's own registers once a way of its set has been free. It is refused, and
+dropped by the port, only when it is of the held fill's set or when its first read finds both ways
+protected, which needs a third set contended at once. A fill of the parked fill's set is dropped as
+before. ``two_sets`` moved to ``make bench-protect``, held to the checks of ``cross_set`` (one region
+walk for each of the 24 keys, answered within 4 walker latencies), and ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Second set behind the first (cycles)
+     - RTL of E50 and E51: keys walking again, most walks, longest wait of the 24
+     - Repaired RTL: longest wait of the 24 (one walk each), longest contended wait
+   * - 0
+     - 16, 7, 5,025
+     - 1,281, 4,185
+   * - 60
+     - 18, 12, 8,124
+     - 1,284, 4,192
+   * - 120 (the run)
+     - 13, 14, 9,376
+     - 1,277, 5,449
+   * - 200
+     - 13, 7, 5,009
+     - 1,292, 4,213
+
+A review of the change found no fault in the RTL and one gap in the tests (row P7): a copy whose port
+fill asked the stale query for the held fill's entry passed every run, and wrote a stale fill after the
+command's fence. ``stale_counts`` now puts an invalidate or reregister of the port fill's key at -2 to
++13, 16, 20, 24 and 28 cycles from the fill's transfer, and the last trial of ``case6`` a reregister one
+cycle after it. That copy fails both (17 and 1 errors). The protection monitor fails a drop of a port
+fill unless its first read found both ways protected, and two new fault copies
+(``protect_refuse_free_set`` with ``two_sets``, ``protect_refuse_later_read`` with ``random_mix`` seed 4)
+are rejected by ``make bench-protect-fault``.
+
+The function sign-off of CI (``--only lock,design,bench,mutants,coverage``) on the repaired RTL passed
+with 27 of 30 general and 20 of 20 control mutants and 100% of lines and 99.58% of branches, before the
+tests of row P7 were added. Synthesis gives 39,647 cells and 10,591 flops, against 39,581 and 10,585.
+The change is not laid out or timed. A review estimate on E51's extracted layout, with ideal clocks,
+found at least 136 ps of slack on the sequencer registers that its new paths reach. The protocol models
+leave out the parked register and the port's turn, and ``make model`` was not run again.
 
 Not run
 -------
 
-One ``make signoff`` from a clean checkout of the last commit. The leakage stage's capacitance buffer
-is timed by the final stage's extraction and by sign-off, not within the stage.
+A layout of the repaired RTL. One ``make signoff`` from a clean clone of commit 106afe5, the RTL and
+flow of E50 and E51, wrote E50's DEFs at every base stage and E51's through the final outline's first
+repair round, with equal Liberty, LEF and pin views. Its base sign-off failed only on ``rebuilt``: the
+SDC views give the two timing derates of ``fakeram_256x128`` in another order than the committed ones.
+It had not finished the final outline at the end of the pass. The leakage
+stage's capacitance buffer is timed by the final stage's extraction and by sign-off, not within the
+stage.

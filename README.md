@@ -155,11 +155,13 @@ and pin order), with the base's scan order and its west, south and east pins in 
   the block at FF by only 2.1 ps (base) and 21.0 ps (final) at `apb_rdata[21]`. The integration
   notes ask a top with a later `apb_clk` or a worse flat reading to add delay there. The GDS of both
   outlines lies within its abstract.
-- Release 1.0 is not declared: E50 and E51 were built in one clean clone by several make commands
-  across commits 71db12d to 3e50c49 (the final outline's leakage stage with `-o` on the base's start
-  database, whose stage had run at commit 5f7d8f9), so one `make signoff` from a clean checkout of
-  the final commit is still to run, and the README's figures are then to be checked against it.
-  `signoff run --release` passes on both outlines on the present build (S32, S33).
+- Release 1.0 is not declared. A `make signoff` from a clean clone of commit 106afe5 (the RTL and
+  flow of E50 and E51) wrote the same DEFs as E50 at every base stage and as E51 through the final
+  outline's first repair round, and the same Liberty, LEF and pin views, but its base sign-off failed
+  `rebuilt`: the SDC views list the two timing derates of `fakeram_256x128` in another order than the
+  committed ones (every other check passed). The SDC view must be written in a fixed order before a
+  clean build can pass. That build was still running the final outline at the end of the session.
+  `signoff run --release` passes on both outlines on the build of E50 and E51 (S32, S33).
 - The final outline's routing and repair rounds have not been run twice from one tree database, so
   their repeatability without the mirroring step is not shown. Its placement and tree stage repeated.
 - The tree stage splits a leaf gate by spread only into groups of at least eight registers, so a
