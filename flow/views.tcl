@@ -61,7 +61,22 @@ if {$view eq "model"} {
 if {$view eq "sdc"} {
   set mode $::env(VIEW_MODE)
   mtt_read_sdc constraints/${design_name}_$mode.sdc $view_dir/sdc_$mode.log
-  write_sdc -no_timestamp $view_dir/${design_name}_$mode.sdc
+  write_sdc -no_timestamp $view_dir/${design_name}_$mode.sdc.unsorted
+
+  # write_sdc lists the derates of library cells in no fixed order from one session to the next, so they
+  # are sorted in place to give the same view from the same database
+  set channel [open $view_dir/${design_name}_$mode.sdc.unsorted]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  set derate_pattern {^set_timing_derate .*get_lib_cells}
+  set derates [lsort [lsearch -all -inline -regexp $lines $derate_pattern]]
+  set first [lsearch -regexp $lines $derate_pattern]
+  set others [lsearch -all -inline -not -regexp $lines $derate_pattern]
+  if {$first >= 0} {
+    set lines [concat [lrange $others 0 $first-1] $derates [lrange $others $first end]]
+  }
+  mtt_write_file $view_dir/${design_name}_$mode.sdc "[join $lines \n]\n"
+  file delete $view_dir/${design_name}_$mode.sdc.unsorted
 }
 
 # abstract and netlist
