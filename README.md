@@ -83,23 +83,20 @@ decided something. The sign-off figures of each run are in `runs/signoff.csv`.
 
 ## RTL freeze
 
-The RTL was frozen at commit 374073c. Since then it was changed for design review rows C4 (commit
-ce4d274), C7 and C8 (commit fe22c2f), D1 and S6 (commit 387d034): the response queue writes every
-response at its write pointer, `cmd_ready` rises only near a valid (as `lookup_ready` did until
-row C17), the pending
-table's loop state is plain flops behind its unit gate with the match result staged for one edge,
-and a region fill no longer evicts a way whose page walks or replays are still in flight. Each change
-has its reason in its commit message, in `doc/design_review.rst` and in the run record that follows.
-Commit 35d5044 adds protection records for review rows F2 and F3 (+1.3% synthesized area): the
-lookups replayed after a page or region fill keep its region way protected until the last of them
-has passed L6 unmarked, and a writing fill waits for a free record. Every layout from E20 on contains
-it. The
-repairs of the eleventh pass change the region-fill rule (rows P1, P2 and P6: a held fill waits for a
-way seen free of protection and parks, so that fills of other sets go ahead, commits e62cd32, 82d2966,
-2823267 and dd64b25), the stale fills (rows W1 to W3: a page fill whose slot is rewritten before its
-write is dropped, and every stale drop is counted, commits a7f3a7f and 8014317), the accept stage
-(row C17 and the reservation room: commit a15cf2d) and the counters' clock-gate map (commit a15cf2d).
-The repaired RTL synthesizes to 10,585 flops and 39,581 cells, against 10,436 and 38,659.
+The RTL was frozen at commit 374073c. The changes made since then, each under its design review row
+in `doc/design_review.rst`:
+
+| Rows | Change |
+|---|---|
+| C4 | the response queue writes every response at its write pointer |
+| C7, C8 | `cmd_ready` rises only near a valid, and the pending table's loop state is plain flops behind its unit gate with the match result staged for one edge |
+| D1, S6 | a region fill does not evict a way whose page walks or replays are in flight |
+| F2, F3 | protection records keep a region way until the lookups replayed after its fill have passed L6 unmarked, and a writing fill waits for a free record |
+| P1, P2, P5, P6 | a region fill that waits on protection parks, so that fills of other sets go ahead, and a third fill is written from the fill port once a way of its set is free |
+| W1 to W3 | a page fill whose slot is rewritten before its write is dropped, and every stale drop is counted |
+| C17 | `lookup_ready` follows the planned lookup slot, so a lone hit is answered in 9 cycles, and the STALE_FILLS counter lies behind a clock gate |
+
+The RTL synthesizes to 39,647 cells and 10,591 flops.
 
 ## Outline
 
