@@ -8,10 +8,12 @@ registers and the same scan chains, in a die that is 10% shorter. The ports, wor
 and ordering rules are specified in the document mtt interface, and the design in the document mtt
 specification.
 
-Figures below that come from a layout name their run in the table of runs. Run E50 is the base
+Figures below that come from a layout name their run in the table of runs. Run E55 is the base
 outline's final database, on the present RTL, and the source of the committed base views. Run E51 is
-the final outline's, laid out from the base outline's database ahead of its leakage stage (the same
-netlist, registers and scan chains), and the source of the committed final views. The driving-cell
+the final outline's, laid out from an earlier base database ahead of its leakage stage, and the
+source of the committed final views. Its RTL lacks the region-fill change of design review row P5, so
+its netlist and scan chains are not those of E55, and the final outline must be laid out again before
+it is used. The driving-cell
 figure of the models was measured on E1 of the second pass and has not been measured again.
 
 Clocks
@@ -54,18 +56,18 @@ clock tree path of each clock pin, so a top-level tree is balanced against it.
      - ``clk`` latest
      - ``apb_clk`` earliest
      - ``apb_clk`` latest
-   * - Base (E50)
+   * - Base (E55)
      - SS
-     - 260 ps
-     - 480 ps
-     - 124 ps
-     - 153 ps
-   * - Base (E50)
+     - 254 ps
+     - 483 ps
+     - 125 ps
+     - 150 ps
+   * - Base (E55)
      - FF
-     - 172 ps
-     - 301 ps
+     - 166 ps
+     - 300 ps
      - 68 ps
-     - 81 ps
+     - 80 ps
    * - Final (E51)
      - SS
      - 260 ps
@@ -242,7 +244,7 @@ in their height and in the y of the north pins.
    * - Base
      - 231.336 x 183.060 um
      - y 182.960
-     - E50
+     - E55
    * - Final
      - 231.336 x 164.700 um
      - y 164.600
@@ -289,15 +291,15 @@ The block takes the whole static drop limit of the specification, 3% of 0.63 V o
 the slow corner, measured from these bump sites with the macro power figures of the specification.
 The drop of the chip's grid and package above the bump sites adds to it, so the chip's budget must set
 this share aside for ``mtt`` and give the levels above it their own. With the current grid, sign-off's
-drop check read 2.33% on ``VDD`` and 1.88% on ``VSS`` in the base outline (sign-off run S30 on E50),
-and 2.11% and 1.99% in the final outline (sign-off run S31 on E51).
+drop check read 1.97% on ``VDD`` and 1.88% on ``VSS`` in the base outline (sign-off run S35 on E55),
+and 2.11% on ``VDD`` and 1.99% on ``VSS`` in the final outline (sign-off run S31 on E51).
 
 Scan and test mode
 ------------------
 
-Every flop except the four reset synchronizer flops is a scan flop, 10,581 in all, in 16 chains. Chains
+Every flop except the four reset synchronizer flops is a scan flop, 10,587 in all, in 16 chains. Chains
 0 to 14 hold the ``clk`` flops, 701 or 702 each, and chain 15 holds the 59 flops of the ``apb_clk``
-domain (runs E50 and E51). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan flop has only an
+domain (run E55; E51 has 10,581). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan flop has only an
 inverted output, so a chain inverts once per flop, and the chain list of the hand-off views gives
 each chain's flops in shift order. The final outline keeps the base outline's chains and order, so that patterns made for one
 outline hold for the other.
@@ -404,7 +406,7 @@ fresh session the abstract and the three models of a mode were loaded, the block
 of its own with a register on every pin, each output was loaded with the specification's 5 fF (the
 register's pin included), and each corner was timed. The GDS was read with KLayout and its top cell
 held to the abstract's outline. The block's own flat timing, of the netlist with its parasitics, is
-that of sign-off runs S30 (base, E50) and S31 (final, E51).
+that of sign-off runs S35 (base, E55) and S31 (final, E51).
 
 .. list-table::
    :header-rows: 1
@@ -418,37 +420,37 @@ that of sign-off runs S30 (base, E50) and S31 (final, E51).
      - Final TT
      - Final FF
    * - Setup into the block, balanced clocks
-     - 592.9
-     - 649.4
-     - 665.8
+     - 556.6
+     - 641.2
+     - 665.9
      - 542.0
      - 612.1
      - 644.5
    * - Setup out of the block, balanced clocks
-     - 569.7
-     - 798.3
-     - 918.2
+     - 480.7
+     - 741.1
+     - 875.8
      - 576.6
      - 802.0
      - 928.3
    * - Hold into the block, balanced clocks
-     - 229.0
-     - 273.6
-     - 166.1
+     - 225.8
+     - 267.8
+     - 150.2
      - 234.8
      - 283.6
      - 167.2
    * - Hold out of the block, balanced clocks
-     - 287.0
-     - 139.6
-     - 2.1
+     - 287.4
+     - 140.8
+     - 32.2
      - 289.4
      - 142.8
      - 21.0
    * - Hold into the block, registers at the clock root
-     - -251.1
-     - -206.6
-     - -185.1
+     - -257.1
+     - -204.8
+     - -174.5
      - -260.6
      - -211.8
      - -187.2
@@ -458,9 +460,9 @@ does. With the wrapper's registers at the clock root instead, hold into the bloc
 block's insertion delay (section Clocks), which a top tree must supply. The ``shift`` models give the
 same hold figures and meet setup by more than 3 ns in both outlines.
 
-The thinnest margin is hold out of the block at FF with balanced clocks, at the APB read data
-(``apb_rdata[21]`` in both outlines) against the 300 ps hold uncertainty of ``apb_clk``. It is 2.1 ps
-in the base outline and 21.0 ps in the final. The block's own sign-off counts its budgets from the
+The thinnest margin is hold out of the block at FF with balanced clocks: 32.2 ps in the base
+outline (E55) and 21.0 ps in the final (E51, at ``apb_rdata[21]``, against the 300 ps hold
+uncertainty of ``apb_clk``). The block's own sign-off counts its budgets from the
 clock arrival at the reference register ``apb_rdata[0]_reg``, while the model's clock reference in a
 balanced read-back is its earliest clock-tree path, so the two margins differ. A top whose
 ``apb_clk`` tree reaches the block's pin later than the capturing registers, or whose flat timing
@@ -485,9 +487,9 @@ Known weaknesses
        APB side has already failed is not carried out later. This holds only with an ``apb_clk`` of at
        least 60 MHz.
    * - APB read-data hold with balanced clocks
-     - Read back from the models of E50 and E51 with 5 fF on each output, hold out of the block at FF
-       is met by only 2.1 ps (base) and 21.0 ps (final) at ``apb_rdata[21]`` when the top's
-       ``apb_clk`` tree is balanced to the block's earliest insertion.
+     - Read back from the models of E55 and E51 with 5 fF on each output, hold out of the block at FF
+       is met by 32.2 ps (base) and 21.0 ps (final, at ``apb_rdata[21]``) when the top's ``apb_clk``
+       tree is balanced to the block's earliest insertion.
    * - Region miss sent again after its fill
      - A region fill that arrives while another region fill of its set waits for a way, or while two
        sets wait at once and both ways of its own set are protected, is dropped, and the block sends

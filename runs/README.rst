@@ -1815,6 +1815,96 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 36,409
      - 50,014
      - twelfth_pass
+   * - P31
+     - Base placement of the RTL at head (commit afe3e97) from a clean clone
+     - placement
+     - +2.4
+     - 0
+     - -
+     - 0
+     - -
+     - 40,577
+     - -
+   * - C23
+     - Tree stage of P31; hold repair did not converge on the apb_clk scan links
+     - clock tree
+     - +9.7 (estimate), -232.3 (global routes)
+     - -5,211
+     - -153.5 (FF, estimate)
+     - -
+     - -
+     - 40,577
+     - -
+   * - R20
+     - Routing of C23
+     - routing
+     - -20.7 (global routes, repaired), -65.7 (extracted)
+     - -822
+     - -32.8 (FF), -41.5 (SS), extracted
+     - 12
+     - 0 router
+     - 40,577
+     - -
+   * - E52
+     - First repair round of R20 (routed again after DRT-1231)
+     - repair round
+     - +2.8 (extracted at the next round's start)
+     - 0
+     - -1.2 (FF), -2.4 (SS)
+     - -
+     - 0 router
+     - 40,577
+     - -
+   * - E53
+     - Second repair round of R20
+     - repair round
+     - +10.1 (extracted at the next round's start)
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0 router
+     - 40,577
+     - -
+   * - E54
+     - Third repair round of R20 (nothing left to repair, no net routed)
+     - repair round
+     - +10.1 (extracted at the next stage's start)
+     - 0
+     - +8.1 (FF), +8.1 (SS)
+     - -
+     - 0 router
+     - 40,577
+     - -
+   * - E55
+     - Leakage stage on E54: 2,069 SLVT cells to RVT, 501 to LVT, no wire changed, and the final database
+     - final
+     - +10.1
+     - 0
+     - +7.9 (FF), +8.1 (SS)
+     - -
+     - 0 router
+     - 40,577
+     - 51,738
+   * - S34
+     - signoff run of E55 inside ``make signoff THREADS=8`` (clean clone of commit afe3e97), lock compared: SIGNOFF FAIL on ``clocks`` (one port register 50.36 ps late at SS), ``rebuilt`` (views of E50 committed) and ``record`` (figures of E50 recorded; wire length 694,431 um against 657,209 recorded), 27 checks passed; every own check passed, idle power 14.4%
+     - sign-off
+     - +10.1 (signoff, SS)
+     - 0
+     - +7.9 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 51,738
+   * - S35
+     - ``signoff run --record`` of E55 in the working checkout at commit a54d4d5 with its views, lock compared: SIGNOFF FAIL on ``clocks`` alone (the same port register), 28 checks passed, figures recorded
+     - sign-off
+     - +10.1 (signoff, SS)
+     - 0
+     - +7.9 (FF)
+     - -
+     - 0 (drc)
+     - 40,577
+     - 51,738
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
@@ -1980,3 +2070,9 @@ build/mtt/base/leakage_start.odb`` at commit 3e50c49, whose change to the leakag
 the capacitance step, which the base does not enter. S30 and S31 ran ``signoff run --record`` in the
 working checkout on that clone's build, with the new views in the working tree, and S32 and S33
 ran ``signoff run --release`` there side by side at 5 threads each.
+
+P31, C23, R20, E52 to E55, S34 and S35 belong to the thirteenth pass, described in the record
+"Thirteenth pass". They ran by ``make signoff THREADS=8`` on a clean clone of commit afe3e97 with an
+empty build folder on a new machine; its first 17 minutes ran at commit f39b436, whose stages up to
+placement have the same inputs. S35 ran ``signoff run --record`` in the working checkout on that
+clone's build, with E55's views in the working tree.

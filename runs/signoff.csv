@@ -7,19 +7,19 @@ mtt,bench_idle_end_ns,16082
 mtt,bench_idle_start_ns,14082
 mtt,bench_scan_cycles,1024
 mtt,bench_scan_lookup_pct,75
-mtt,cell_area_um2,8638.33
+mtt,cell_area_um2,8770.35
 mtt,core_area_um2,40576.8
 mtt,die_area_um2,42348.4
 mtt,excepted_endpoints,984
 mtt,exceptions,12
-mtt,hold_slack_ns,0.008025
+mtt,hold_slack_ns,0.007908
 mtt,max_delays_ns,1
 mtt,period_ns,1
-mtt,power_mw,99.4083
-mtt,setup_slack_ns,0.010391
-mtt,synth_cells,39561
-mtt,timed_endpoints,47240
-mtt,wire_length_um,657209
+mtt,power_mw,99.5779
+mtt,setup_slack_ns,0.010132
+mtt,synth_cells,39627
+mtt,timed_endpoints,47344
+mtt,wire_length_um,694432
 mtt_final,bench_full_load_end_ns,12963
 mtt_final,bench_full_load_start_ns,2963
 mtt_final,bench_hit_latency_cycles,9

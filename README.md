@@ -11,40 +11,29 @@ described in the [mtt specification](doc/specification.rst), its ports and regis
 
 ![Routed base and final outlines, 227 x 178.74 and 227 x 160.38 um cores](doc/images/mtt_outlines.png)
 
-The picture shows the routed base outline (run E50, record "Twelfth pass", left) and the final
-outline (run E51, right), drawn by `make picture` with placement density under the wiring and joined
+The picture shows the routed base outline (run E55, record "Thirteenth pass", left) and the final
+outline (run E51, of the RTL before commit d71d6b7, right), drawn by `make picture` with placement density under the wiring and joined
 by `make readme-picture`. The region macros lie on the west, the page cluster of four column pairs
 in the centre, the two payload register files in the south-west corner and the pending table in the
 south band. The north strip of the base holds no macro. The final outline is 18.36 um shorter, with
 the region and page macros raised by 12.96 um and the response queue in the south-east.
 
-**Status: both outlines of the repaired RTL are signed off (SIGNOFF PASS with the lock compared, S30
-and S31), every own check passes on both, and release 1.0 is not declared. The RTL has since been
-changed for review row P5 (region fills of other sets dropped while two contended sets wait, commit
-d71d6b7), and that change is not laid out: the layouts, views and figures below are of the RTL before
-it.** Five faults found at the
-ports (colliding keys of one set starving, stale fills written or not counted, the response queue's
-spare entry taken at full rate, a lone hit taking 10 cycles from the request port, one counter
-outside the clock gates) were repaired in the RTL (record "Eleventh pass", design review rows P1 to
-P4 and P6, W1 to W3 and C17). Both outlines were laid out again from a clean clone of commit 71db12d. The
-9-cycle hit latency clocks the L0 slot register in idle again, which put idle power over the limit
-(15.6% on the base, 15.3% on the final), and the final outline failed sign-off on one driver over its
-capacitance limit. A last stage on the routed database (`flow/eco_leakage.tcl`, review rows C18 and
-C19) recovers leakage by threshold voltage and relieves that driver with a buffer. The base outline
-E50 ran that stage with the flow of commit 5f7d8f9 and the final outline E51 with that of commit
-3e50c49, which changed only the capacitance step, which the base does not enter (record "Twelfth
-pass"). The views under `views/` are of E50 and E51.
+**Status: the base outline of the RTL at head is laid out (run E55) and misses sign-off on one
+item: the fill port register `fill_data_row[58]_reg` is clocked 50.36 ps after the port-register mean
+at SS, against a limit of 50 ps (S35), and the miss is listed in `signoff/pending`.
+Every other check and every own check pass on it. The final outline of the RTL at head is not laid
+out yet. Its column below, the views under `views/final` and the pin comparison are of run E51, whose
+RTL lacks the region-fill change of review row P5 (commit d71d6b7), so they do not describe the RTL
+at head. Release 1.0 is not declared.**
 
 ## Targets and results
 
-Figures come from the sign-off runs S30 (base outline, E50, at commit 5f7d8f9) and S31 (final
-outline, E51, at commit 9b42739), both `signoff run --record` in the working checkout on the build of
-the clean clone with the new views in the working tree and the lock compared, and from the own checks of S29 (`make signoff OUTLINES=base`) and of the
-final outline's `make own-checks`, `scan-sim`, `four-state-sim` and `compare-pins` on the same build
-(record "Twelfth pass"). Placement figures are those of P29 and P30 (record "Eleventh pass" and
-"Twelfth pass").
+Base figures come from the sign-off run S35 (E55, `signoff run --record` in the working checkout at
+commit a54d4d5 with the new views in the working tree, lock compared) and from the own checks of the same build inside `make signoff`
+(record "Thirteenth pass"). Final figures come from S31 on E51, of the RTL before commit d71d6b7
+(record "Twelfth pass"). Placement figures are those of P31 and P30.
 
-| Target | Limit | Base outline (E50, S29/S30) | Final outline (E51, S31) |
+| Target | Limit | Base outline, RTL at head (E55, S35) | Final outline, earlier RTL (E51, S31) |
 |---|---|---|---|
 | Hit latency | at most 9 cycles | 9 | 9 |
 | Hit throughput | 100% | 100 | 100 |
@@ -53,30 +42,30 @@ final outline's `make own-checks`, `scan-sim`, `four-state-sim` and `compare-pin
 | Bench runs | all pass | 16 of 16 items | 16 of 16 items |
 | Directed runs with the protection monitor (`make bench-protect`) | pass | pass (RTL, in CI) | pass (same RTL) |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.6% branches |
-| Mutants | 85% general, 70% control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
-| Setup at placement, SS, ideal clocks | within 50 ps of zero | +6.8 ps (P29) | +16.0 ps (P30) |
-| Setup, extracted, SS, both modes | no negative slack | +10.4 ps | +10.2 ps |
-| Hold, extracted, every corner, both modes | no negative slack | +8.4 ps at SS, +11.2 at TT, +8.0 at FF | +8.0 ps at SS, +13.6 at TT, +8.1 at FF |
-| Port register skew | within 50 ps of the mean | 42.4 ps at SS (early side), 31.4 at TT, 24.9 at FF | 25.9 ps at SS (late side), 20.7 at TT, 18.0 at FF |
-| Clock slew at TT | at most 60 ps | 51.2 ps | 45.3 ps |
+| Mutants | 85% general, 70% control | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 |
+| Setup at placement, SS, ideal clocks | within 50 ps of zero | +2.4 ps (P31) | +16.0 ps (P30) |
+| Setup, extracted, SS, both modes | no negative slack | +10.1 ps | +10.2 ps |
+| Hold, extracted, every corner, both modes | no negative slack | +8.1 ps at SS, +11.4 at TT, +7.9 at FF | +8.0 ps at SS, +13.6 at TT, +8.1 at FF |
+| Port register skew | within 50 ps of the mean | **50.36 ps at SS (late side, missed)**, 42.9 at TT, 38.3 at FF | 25.9 ps at SS (late side), 20.7 at TT, 18.0 at FF |
+| Clock slew at TT | at most 60 ps | 46.9 ps | 45.3 ps |
 | Signal slew, capacitance | at most 320 ps, Liberty limits | pass | pass |
-| Clock insertion at SS | about 400 ps | 452 ps (mean over registers) | 454 ps (mean over registers) |
+| Clock insertion at SS | about 400 ps | 439 ps (mean over registers) | 454 ps (mean over registers) |
 | Equivalence, gate-level runs | pass | pass (24 gate-level runs) | pass (24 gate-level runs) |
 | LVS, routing, grid, placement, macros | pass | pass | pass |
 | DRC | no class beyond a stock block's | pass | pass |
-| Static IR drop | at most 3% per rail | 2.33% (VDD), 1.88% (VSS) | 2.11% (VDD), 1.99% (VSS) |
+| Static IR drop | at most 3% per rail | 1.97% (VDD), 1.88% (VSS) | 2.11% (VDD), 1.99% (VSS) |
 | Scan | 16 chains, one on apb_clk, shift through every chain | pass | pass |
 | Four-state reset | no control output unknown | pass | pass |
-| SLVT share | at most 25% of cells | 2.4% | 2.0% |
-| Utilization | 55% in the final outline | 51.2% (reported only) | 56.7%, inside the check's 53 to 57% |
+| SLVT share | at most 25% of cells | 2.7% | 2.0% |
+| Utilization | 55% in the final outline | 51.5% (reported only) | 56.7%, inside the check's 53 to 57% |
 | Die area | at most 42,450 um2 base, 38,200 um2 final | 42,348 um2 | 38,101 um2 |
-| Standard-cell idle power | at most 15% of full load | 14.4% (2.148 of 14.932 mW) | 14.0% (2.015 of 14.432 mW) |
-| Macros settled: input hold at FF, input and output setup at SS | no negative slack | 46.7, 20.2 and 558.7 ps | 39.6, 20.9 and 569.2 ps |
-| Clock branches | within 50 ps of the mean | within 19.3 ps at every corner | within 24.6 ps at every corner |
-| Protection records' paths, extracted, SS (`make report-paths`) | no negative slack | gates +22.7 ps, registers +22.9 ps, L0 plan +206.2 ps | gates +20.8 ps, registers +72.3 ps, L0 plan +248.9 ps |
+| Standard-cell idle power | at most 15% of full load | 14.4% (2.169 of 15.073 mW) | 14.0% (2.015 of 14.432 mW) |
+| Macros settled: input hold at FF, input and output setup at SS | no negative slack | 46.6, 21.9 and 532.2 ps | 39.6, 20.9 and 569.2 ps |
+| Clock branches | within 50 ps of the mean | within 11.1 ps at every corner | within 24.6 ps at every corner |
+| Protection records' paths, extracted, SS (`make report-paths`) | no negative slack | gates +22.2 ps, registers +27.1 ps, L0 plan +243.2 ps | gates +20.8 ps, registers +72.3 ps, L0 plan +248.9 ps |
 | Logic and pin order held against the base (`[frozen]`) | pass | - | pass (against E50, no change) |
-| Pin comparison of the outlines | kept edges unchanged, north pins in order | - | pass (E50 with E51) |
-| Cells | about 50,000 | 50,553 (39,561 synthesized, 10,585 flops) | 50,014 |
+| Pin comparison of the outlines | kept edges unchanged, north pins in order | - | pass (E50 with E51; E55's pin views equal E50's) |
+| Cells | about 50,000 | 51,738 (39,627 synthesized, 10,591 flops) | 50,014 |
 
 Run names refer to the [table of runs](runs/README.rst), which holds the records of the runs that
 decided something. The sign-off figures of each run are in `runs/signoff.csv`.
@@ -109,85 +98,70 @@ and pin order), with the base's scan order and its west, south and east pins in 
 
 ## Closed
 
-- Both outlines of the repaired RTL, built in a clean clone of commit 71db12d with the leakage stage
-  added: E50 passes sign-off (S30, 29 checks) and E51 (S31, 30 checks, frozen logic and pin order
-  against E50 unchanged), both with the lock compared and figures recorded, and every own check, the
-  scan shift and four-state simulations and the pin comparison pass. Their views are committed under
-  `views/` and equal the rebuilt ones (record "Twelfth pass").
-- Idle power: 14.4% and 14.0% after the leakage stage (review rows C18 and C19), with the clock
-  tree's balance delays behind the unit gates (record "Seventh pass").
+- Base outline of the RTL at head (E55), apart from the one port register above: every other check
+  of S35 passes with the lock compared, the own checks, the scan shift and four-state simulations
+  pass, and its views are committed under `views/base` (record "Thirteenth pass").
+- Idle power within the limit after the leakage stage (review rows C18 and C19), with the clock
+  tree's balance delays behind the unit gates.
 - Port registers and clock tree: tree buffers are held through every timing repair (row C16), the
   first repair round takes the last delay out of a late branch (rows C13 to C15), and the final
-  outline's clock-leaf stage moves late port registers to an earlier leaf of their own gate (record
-  "Tenth pass"). Macro clocking is held to hold at FF and setup at SS on both sides of every macro
-  (row C12).
-- Builds repeat at a fixed thread count: the base outline rebuilt E28 with identical DEFs at every
-  stage (record "Ninth pass"), and the final outline's placement and tree stage repeated in three
-  runs (record "Tenth pass").
-- Faults found at the ports and repaired, each with a directed run that fails on the RTL of commit
-  7067634 (record "Eleventh pass"): colliding keys of one set starving (row P1, `collide_sustained`),
-  fills of other sets dropped behind a waiting fill (P2, `cross_set`), a stale waiting fill (P6),
-  stale fills written or not counted (W1 to W3, K1, `stale_counts`), a cycle of `resp_ready` low
-  costing an acceptance cycle (`resp_dip`), a lone hit taking 10 cycles (C17, `lone_hits`), and a
-  counter outside the clock gates (`make check-counter-gates`). Region-way protection (rows F2, F3,
-  G1) is checked by a monitor bound into the design (`make bench-protect`, and its fault copies).
+  outline's clock-leaf stage moves late port registers to an earlier leaf of their own gate. Macro
+  clocking is held to hold at FF and setup at SS on both sides of every macro (row C12).
+- Builds repeat at a fixed thread count: the base outline rebuilt with identical DEFs at every stage
+  (record "Ninth pass"), and the final outline's placement and tree stage repeated in three runs
+  (record "Tenth pass").
+- Each fault found at the ports has a directed run that fails on the RTL before its repair:
+  `collide_sustained` (row P1), `cross_set` (P2), `two_sets` (P5), `stale_counts` (P6, P7, W1 to W3,
+  K1), `resp_dip`, `lone_hits` (C17) and `make check-counter-gates`. Region-way protection (rows F2,
+  F3, G1) is checked by a monitor bound into the design (`make bench-protect`, and its fault copies).
 - Specification, interface, design review table and integration notes in `doc/`; reference model,
   protocol models and the self-checking bench; the flow from synthesis to GDS and hand-off views,
   driven by make; the estimate calibrated against extraction (record "Estimate against extraction").
-- Power grid: static drop at most 2.33% per rail on both outlines (S30, S31), and no DRC marker
-  beyond the classes that a stock block breaks too (records "Power grid" and "Sixth pass").
+- Power grid: static drop within 3% per rail, and no DRC marker beyond the classes that a stock block
+  breaks too (records "Power grid" and "Sixth pass").
 
 ## Open
 
-- A repair round can make timing worse: on E23 a slew buffer beside one far load and a hold cell
-  66 um from its load took -42.9 ps once routed, and on E26 a hold cell at the `cmd_valid` port put
-  147 ps in front of all its loads (-26.8 ps); the next rounds took both back. Nothing in the rounds
-  bounds where a new cell lands.
-- A clock gate that the repair swaps to SLVT moves its branch early; the clock-tree check lists each
-  (row C16) but nothing prevents it. On E28 it listed `_64336_`, whose 31 registers lay 25.2 ps early
-  of the register mean at SS; on E50 and E51 it lists none. The comment on the buffer hold in
-  `flow/lib.tcl` says so.
-- The models of E50 and E51 (both modes), read back by the commands of `make read-back` with 5 fF on
-  each output and the top's `apb_clk` balanced to the block's earliest insertion, meet hold out of
-  the block at FF by only 2.1 ps (base) and 21.0 ps (final) at `apb_rdata[21]`. The integration
-  notes ask a top with a later `apb_clk` or a worse flat reading to add delay there. The GDS of both
-  outlines lies within its abstract.
-- Release 1.0 is not declared. A `make signoff` from a clean clone of commit 106afe5 (the RTL and
-  flow of E50 and E51) wrote the same DEFs as E50 at every base stage and as E51 through the final
-  outline's first repair round, and the same Liberty, LEF and pin views, but its base sign-off failed
-  `rebuilt`: the SDC views list the two timing derates of `fakeram_256x128` in another order than the
-  committed ones (every other check passed). The SDC view must be written in a fixed order before a
-  clean build can pass. That build was still running the final outline at the end of the session.
-  `signoff run --release` passes on both outlines on the build of E50 and E51 (S32, S33).
+- Port-register skew of the base outline: `fill_data_row[58]_reg` lies 50.36 ps after the mean at SS
+  (limit 50). The tree stage splits the fill port's gate into groups of at least eight registers
+  spread over the south band, and only the final outline runs the clock-leaf stage that moves such
+  registers to an earlier leaf. Giving the base that stage, as an ECO stage on its routed database
+  that leaves the database the final outline starts from unchanged, is the next step.
+- The final outline of the RTL at head: its layout, sign-off, views and the pin comparison against
+  the new base. `make signoff` runs it beside the base's sign-off steps, and it takes about four
+  hours at 8 threads.
+- Release 1.0 is not declared. It needs one `make signoff` of a clean checkout of the commit that
+  holds both outlines' views and recorded figures to end in SIGNOFF PASS with every own check.
+- The models of E55 and E51 (both modes), read back by the commands of `make read-back` with 5 fF on
+  each output and the top's `apb_clk` balanced to the block's earliest insertion, meet hold out of the
+  block at FF by 32.2 ps (base) and 21.0 ps (final, at `apb_rdata[21]`). The integration notes ask a
+  top with a later `apb_clk` or a worse flat reading to add delay there.
+- A repair round can make timing worse: nothing in the rounds bounds where a new cell lands, so a slew
+  buffer beside one far load or a hold cell far from its load can cost tens of picoseconds once
+  routed, which the next round then takes back.
+- A clock gate that the repair swaps to SLVT moves its branch early. The clock-tree check lists each
+  (row C16) but nothing prevents it, as the comment on the buffer hold in `flow/lib.tcl` says.
 - The final outline's routing and repair rounds have not been run twice from one tree database, so
   their repeatability without the mirroring step is not shown. Its placement and tree stage repeated.
 - The tree stage splits a leaf gate by spread only into groups of at least eight registers, so a
   gate with few, scattered registers keeps a wide tree. The final outline corrects its port registers
-  after the first round (above); the base outline, whose port registers read 42.4 ps at SS on E50,
-  keeps the tree stage's groups.
-- Sign-off's comparison of the synthesized netlist with the RTL leaves 5 of its 34,036 compare
-  points undecided on E50 and E51 (`count_parity`, `u_pending.u_fill.data_parity`,
-  `u_pipe.respond_address[0]`, `u_pipe.respond_address[10]`, `u_pipe.translate_data[62]`), which rest
-  on 64 random runs of 20,000 cycles without a difference rather than on a proof (2 of 33,589 on E35
-  and E42). Its comparison of the final netlists with the synthesized one proves every output,
-  register, clock, reset and macro input. Both compare only with `scan_en` and `test_mode` at 0.
-- Review row P5 is repaired in the RTL (commit d71d6b7) and not laid out. While the held fill waits
-  on protection beside the parked one, the region fill at the fill port is written from the port's
-  registers once a way of its set has been free, and it is dropped only if it is of the held or the
-  parked fill's set or both ways of its set are protected at its first read, which needs a third set
-  contended at once. In `two_sets` (now in `make bench-protect`) each of the 24 keys of other sets walks
-  its region once. The change synthesizes to 39,647 cells and 10,591 flops (39,581 and 10,585 before),
-  and both outlines must be laid out again from it. Its new paths from the fill port's registers into
-  the sequencer's set and key registers are not timed.
+  after the first round, and the base outline keeps the tree stage's groups.
+- Sign-off's comparison of the synthesized netlist with the RTL leaves 4 of its 34,054 compare points (`count_parity`,
+  `u_pending.u_fill.data_parity`, `u_pipe.respond_address[0]` and one more)
+  undecided, which rest on 64 random runs of 20,000 cycles without a difference rather than on a
+  proof. Its comparison of the final netlists with the synthesized one proves every output, register,
+  clock, reset and macro input. Both compare only with `scan_en` and `test_mode` at 0.
 - No bound on the walks of keys that collide in one set is proved. `collide_sustained` measures every
   key completing, the longest lookup 3,217 cycles with a 600-cycle walker, and the message model
   checks progress at four keys of one set with one lookup each. A replayed lookup that finds all 48
   pending entries in use protects nothing, so a held fill can take its way (found by the message
-  model, no bench run).
+  model, no bench run). The protocol models leave out the parked register and the fill port's turn.
 - The bench's walker judges a region miss after a taken region fill from the ports alone: while an
   earlier region fill may still be held it cannot tell a legal drop from a lost fill, which leaves
   86 to 90% of the region fills of `random_mix` unchecked by that rule. The protection monitor inside
-  the design judges every drop.
+  the design judges every drop. It follows the first read of a fill from the port's commands, so a
+  command stream can mislead it, and it does not judge a port fill written after a first read that
+  found both ways protected.
 - After one absorbed cycle of `resp_ready` low under full-rate input, responses stay one cycle behind
   until the input pauses, so those hits take 10 cycles; the interface states the 9-cycle bound for
   `resp_ready` held high since the response queue was last empty. Slots given to scans, fills,
@@ -198,20 +172,21 @@ and pin order), with the base's scan order and its west, south and east pins in 
   `apb_clk` of at least 60 MHz (the integration notes give the access time).
 - The clock-leaf stage repeats the repair round's loading steps and the clock-tree report's choice of
   port registers.
-- The placement stage's congestion estimate stops with the global router's GRT-0228 (an edge usage
-  that wraps below zero at an edge of capacity 1) on the base placement of this pass at 8 threads; the
-  stage writes that the estimate was not made and leaves out its timing on global routes. The tree
-  and routing stages' global routes ran through.
+- The placement stage's congestion estimate can stop with the global router's GRT-0228 (an edge usage
+  that wraps below zero at an edge of capacity 1); the stage then writes that the estimate was not
+  made and leaves out its timing on global routes.
 - Scan chain tracing is repeated in `flow/scan_kept.tcl` and `flow/scan_order.tcl`, and the bench and
   the scripts keep two copies of the regfile model, because Icarus cannot compile the bench's package
   counter.
 - The directed runs `case8` and `case9` repeat much of their trial set-up in `tb/mtt_tb.sv`, and the
   protection monitor repeats the pending unit's parameters.
-- Mutant survivors with no effect at the ports are listed in the record "Mutants".
+- Mutant survivors with no effect at the ports (the queue's clock enable, the blocking scan's way-6
+  valid, bit 23 of BOUNDS_FAULTS) are listed in the record "Mutants".
 - The leakage stage keeps 20 ps of setup slack on every path through a swapped cell, so paths that
-  had more lose it: the protection records' registers went from +50.8 to +22.9 ps on the base. Its
-  capacitance buffer is timed only by the final stage's extraction and by sign-off, not inside the
-  stage, and the stage repeats the repair round's loading steps.
+  had more lose it. Its capacitance buffer is timed only by the final stage's extraction and by
+  sign-off, not inside the stage, and the stage repeats the repair round's loading steps.
+- The locked limits set 100,000 cells, twice the estimate, and lock no `max_delay_ns` for the
+  crossings and no `[[crossing]]` entries, so those rest on the project's own configuration.
 
 ## Tools
 
