@@ -106,6 +106,16 @@ working tree and the lock compared, at commit a54d4d5. It started before the row
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL mtt (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
 
+``signoff run signoff/mtt.toml --only clocks`` on the same build, after the row was written, read the
+miss as open:
+
+.. code-block:: text
+
+   OPEN  clocks       15 of 16 items passed, 632 s
+   SIGNOFF PARTIAL mtt (not signed off): 0 passed; open: clocks; not run: lock, design, bench, ...
+
+A full run would therefore end in SIGNOFF OPEN on E55.
+
 Own checks of the same build, inside ``make signoff``: SLVT 2.7% of 51,738 cells, idle standard-cell
 power 2.1689 of 15.0730 mW (14.4%), macro input hold at FF 46.6 ps, macro input and output setup at
 SS 21.9 and 532.2 ps, trunk and gated branches within 11.1 ps of the register mean at every corner.
