@@ -93,9 +93,21 @@ failed ``rebuilt`` and ``record``, which compare the views and figures committed
 The same register reads 42.9 ps at TT and 38.3 ps at FF. It is one of the fill port's registers, which
 the tree stage leaves on a spread copy of their gate, the case that the final outline's clock-leaf
 stage was made for (record "Tenth pass"). The base outline does not run that stage, and on E50 its
-port registers read 42.4 ps on the early side. The miss stands in ``signoff/pending``. The remedy
-is to give the base the clock-leaf stage as an ECO stage on its routed database, after the database
-that the final outline starts from, so that the final outline's inputs stay as they are.
+port registers read 42.4 ps on the early side. The miss stands in ``signoff/pending``.
+
+The clock-leaf stage's moves (``flow/eco_leaves.tcl`` up to its routing, with its own settings) were
+tried on E55's extracted database in a scratch folder, outside the flow. They found 14 port
+registers more than 40 ps after the register mean at the slowest corner and would move 13 of them,
+but not the one that fails:
+
+.. code-block:: text
+
+   register mean 472.8 ps over 10530 registers, slowest corner; limit +40.0 ps
+   fill_data_row[58]_reg                     +52.7 ps, no earlier leaf within 45 um, left
+   [INFO FLW-0096] 13 of 14 late port registers moved to earlier clock leaves
+
+That stage alone therefore does not mend the miss. The register needs a leaf of its own gate near
+it, which the tree stage's split by spread does not give, or a shorter branch to its present leaf.
 
 S35 ran ``signoff run --record`` in the working checkout on the clone's build, with E55's views in the
 working tree and the lock compared, at commit a54d4d5. It started before the row was written into

@@ -125,8 +125,9 @@ and pin order), with the base's scan order and its west, south and east pins in 
 - Port-register skew of the base outline: `fill_data_row[58]_reg` lies 50.36 ps after the mean at SS
   (limit 50). The tree stage splits the fill port's gate into groups of at least eight registers
   spread over the south band, and only the final outline runs the clock-leaf stage that moves such
-  registers to an earlier leaf. Giving the base that stage, as an ECO stage on its routed database
-  that leaves the database the final outline starts from unchanged, is the next step.
+  registers to an earlier leaf. A trial of that stage's moves on E55, outside the flow, would move 13
+  of 14 late port registers but not this one, which has no earlier leaf of its gate within 45 um
+  (record "Thirteenth pass"), so that stage alone does not mend it.
 - The final outline of the RTL at head: its layout, sign-off, views and the pin comparison against
   the new base. `make signoff` runs it beside the base's sign-off steps, and it takes about four
   hours at 8 threads.
