@@ -111,8 +111,8 @@ and pin order), with the base's scan order and its west, south and east pins in 
   (record "Ninth pass"), and the final outline's placement and tree stage repeated in three runs
   (record "Tenth pass").
 - Each fault found at the ports has a directed run that fails on the RTL before its repair:
-  `collide_sustained` (row P1), `cross_set` (P2), `two_sets` (P5), `stale_counts` (P6, P7, W1 to W3,
-  K1), `resp_dip`, `lone_hits` (C17) and `make check-counter-gates`. Region-way protection (rows F2,
+  `collide_sustained` (row P1), `cross_set` (P2), `two_sets` (P5), `stale_counts` (P6, W1 to W3,
+  K1, and the faulty copy of row P7), `resp_dip`, `lone_hits` (C17) and `make check-counter-gates`. Region-way protection (rows F2,
   F3, G1) is checked by a monitor bound into the design (`make bench-protect`, and its fault copies).
 - Specification, interface, design review table and integration notes in `doc/`; reference model,
   protocol models and the self-checking bench; the flow from synthesis to GDS and hand-off views,
