@@ -182,13 +182,18 @@ Final outline
 -------------
 
 The final outline's layout started beside the base's sign-off steps. Its placement and tree stage
-ran, and it was in the routing stage when this pass's results were committed.
+ran, and it was in the routing stage when this pass's results were committed. It then reached its
+final database and views within the same ``make signoff``, with setup +10.3 ps at SS and hold +8.2,
++0.8 and -6.2 ps at SS, TT and FF on the final stage's report (3 endpoints at FF). Its signoff run
+failed ``slack``, ``rebuilt`` and ``record`` (28 checks passed), and ``make signoff`` ended with 12
+steps passed and both signoff runs failed. Its pin comparison of E55 with this final layout passed
+(west, east and south pins unchanged, north pins moved down by the strip in order). These figures were not examined further and have no rows
+in the table of runs; the final outline's views and figures in the repository remain E51's.
 
 
 Not run
 -------
 
-The final outline of the RTL at head past its routing stage, its sign-off and the pin comparison
-against E55. ``make picture`` and ``make read-back`` were not run through make on the base, since the
+The diagnosis of the final outline's hold miss at FF. ``make picture`` and ``make read-back`` were not run through make on the base, since the
 final outline's make shared the build; their commands were run by hand with the same settings.
 
