@@ -48,7 +48,7 @@ endef
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-fault clean FORCE ci bench-case7
 .PHONY: bench-case8 bench-case9 bench-protect bench-protect-fault bench-pending bench-pending-fault
-.PHONY: cts route eco leaves eco2 eco3 leakage final gds views signoff picture readme-picture power-sources compare-pins compare-pins-fault correlate
+.PHONY: cts route eco leaves eco2 eco3 leakage fix final gds views signoff picture readme-picture power-sources compare-pins compare-pins-fault correlate
 .PHONY: report-paths
 
 all:
@@ -248,7 +248,7 @@ $(STAGE_DIR)/$(3): $(STAGE_DIR)/$(1).sha256
 	@cat $(STAGE_DIR)/$(1)_summary.rpt
 endef
 $(eval $(call later_stage,cts,place,cts.odb,flow/clock_gates.tcl flow/clock_trunk.tcl flow/scan.tcl flow/scan_order.tcl flow/scan_kept.tcl flow/macro_clocks.tcl constraints/mtt_common.tcl))
-$(eval $(call later_stage,final,leakage,6_final.odb))
+$(eval $(call later_stage,final,fix,6_final.odb))
 
 # routing; the final outline runs it through flow/route_final.tcl
 ROUTE_SCRIPT := $(if $(filter final,$(OUTLINE)),flow/route_final.tcl)
@@ -264,7 +264,9 @@ $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha256
 # session of its own; a round whose routing stopped on a pin without an access point (exit status 3) is
 # routed again in new sessions, twice at most. In the final outline a stage between the first two
 # rounds moves late port registers to earlier clock leaves (flow/eco_leaves.tcl). A last stage relieves
-# drivers over their capacitance limit and recovers leakage by threshold voltage (flow/eco_leakage.tcl).
+# drivers over their capacitance limit and recovers leakage by threshold voltage (flow/eco_leakage.tcl), and
+# a stage after it resizes the clock gates above late port registers and mends the hold misses that
+# the repair rounds left (flow/eco_fix.tcl).
 define eco_stage
 $(STAGE_DIR)/$(1).sha256: FORCE $(STAGE_DIR)/$(2).odb
 	$$(call stamp,$(STAGE_DIR)/$(2).odb $(LATER_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/clock_trunk.tcl flow/macro_clocks.tcl $(3),$(OUTLINE_VARS))
@@ -293,6 +295,7 @@ $(eval $(call eco_stage,eco2,eco))
 endif
 $(eval $(call eco_stage,eco3,eco2))
 $(eval $(call eco_stage,leakage,eco3,flow/eco_leakage.tcl))
+$(eval $(call eco_stage,fix,leakage,flow/eco_fix.tcl))
 
 cts: $(STAGE_DIR)/cts.odb
 route: $(STAGE_DIR)/route.odb
@@ -301,6 +304,7 @@ leaves: $(STAGE_DIR)/leaves.odb
 eco2: $(STAGE_DIR)/eco2.odb
 eco3: $(STAGE_DIR)/eco3.odb
 leakage: $(STAGE_DIR)/leakage.odb
+fix: $(STAGE_DIR)/fix.odb
 final: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 

@@ -7,7 +7,7 @@ set stage_dir $::env(STAGE_DIR)
 
 set ::clock_tree_built 1
 mtt_read_kit $tree_corners
-read_db $stage_dir/leakage.odb
+read_db $stage_dir/fix.odb
 mtt_set_rc
 mtt_lap start
 

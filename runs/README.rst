@@ -1825,6 +1825,7 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - -
      - 40,577
      - -
+     - thirteenth_pass
    * - C23
      - Tree stage of P31; hold repair did not converge on the apb_clk scan links
      - clock tree
@@ -1835,6 +1836,7 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - -
      - 40,577
      - -
+     - thirteenth_pass
    * - R20
      - Routing of C23
      - routing
@@ -1845,6 +1847,7 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 0 router
      - 40,577
      - -
+     - thirteenth_pass
    * - E52
      - First repair round of R20 (routed again after DRT-1231)
      - repair round
@@ -1855,6 +1858,7 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 0 router
      - 40,577
      - -
+     - thirteenth_pass
    * - E53
      - Second repair round of R20
      - repair round
@@ -1865,6 +1869,7 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 0 router
      - 40,577
      - -
+     - thirteenth_pass
    * - E54
      - Third repair round of R20 (nothing left to repair, no net routed)
      - repair round
@@ -1875,6 +1880,7 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 0 router
      - 40,577
      - -
+     - thirteenth_pass
    * - E55
      - Leakage stage on E54: 2,069 SLVT cells to RVT, 501 to LVT, no wire changed, and the final database
      - final
@@ -1885,6 +1891,7 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 0 router
      - 40,577
      - 51,738
+     - thirteenth_pass
    * - S34
      - signoff run of E55 inside ``make signoff THREADS=8`` (clean clone of commit afe3e97), lock compared: SIGNOFF FAIL on ``clocks`` (one port register 50.36 ps late at SS), ``rebuilt`` (views of E50 committed) and ``record`` (figures of E50 recorded; wire length 694,431 um against 657,209 recorded), 27 checks passed; every own check passed, idle power 14.4%
      - sign-off
@@ -1895,6 +1902,7 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 0 (drc)
      - 40,577
      - 51,738
+     - thirteenth_pass
    * - S35
      - ``signoff run --record`` of E55 in the working checkout at commit a54d4d5 with its views, lock compared: SIGNOFF FAIL on ``clocks`` alone (the same port register), 28 checks passed, figures recorded
      - sign-off
@@ -1905,6 +1913,7 @@ area of the outline. Cells exclude taps and macros. A dash marks a figure that t
      - 0 (drc)
      - 40,577
      - 51,738
+     - thirteenth_pass
    * - S1
      - Synthesis of the RTL of P2
      - synthesis
