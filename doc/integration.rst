@@ -8,12 +8,10 @@ registers and the same scan chains, in a die that is 10% shorter. The ports, wor
 and ordering rules are specified in the document mtt interface, and the design in the document mtt
 specification.
 
-Figures below that come from a layout name their run in the table of runs. Run E55 is the base
-outline's final database, on the present RTL, and the source of the committed base views. Run E51 is
-the final outline's, laid out from an earlier base database ahead of its leakage stage, and the
-source of the committed final views. Its RTL lacks the region-fill change of design review row P5, so
-its netlist and scan chains are not those of E55, and the final outline must be laid out again before
-it is used. The driving-cell
+Figures below that come from a layout name their run in the table of runs. Run E63 is the base
+outline's final database and the source of the committed base views. Run E64 is the final
+outline's, laid out from the base database ahead of its leakage stage, and the source of the
+committed final views. Both are of the present RTL. The driving-cell
 figure of the models was measured on E1 of the second pass and has not been measured again.
 
 Clocks
@@ -56,29 +54,29 @@ clock tree path of each clock pin, so a top-level tree is balanced against it.
      - ``clk`` latest
      - ``apb_clk`` earliest
      - ``apb_clk`` latest
-   * - Base (E55)
+   * - Base (E63)
      - SS
      - 254 ps
-     - 483 ps
+     - 481 ps
      - 125 ps
      - 150 ps
-   * - Base (E55)
+   * - Base (E63)
      - FF
      - 166 ps
-     - 300 ps
+     - 296 ps
      - 68 ps
      - 80 ps
-   * - Final (E51)
+   * - Final (E64)
      - SS
-     - 260 ps
-     - 495 ps
-     - 125 ps
+     - 267 ps
+     - 516 ps
+     - 123 ps
      - 150 ps
-   * - Final (E51)
+   * - Final (E64)
      - FF
-     - 171 ps
-     - 305 ps
-     - 68 ps
+     - 177 ps
+     - 331 ps
+     - 67 ps
      - 80 ps
 
 The earliest arrivals are the macro clock pins, which are clocked ahead of the registers that launch
@@ -244,11 +242,11 @@ in their height and in the y of the north pins.
    * - Base
      - 231.336 x 183.060 um
      - y 182.960
-     - E55
+     - E63
    * - Final
      - 231.336 x 164.700 um
      - y 164.600
-     - E51
+     - E64
 
 West, east and south pins keep their exact places, and west and east pins lie below the final outline's
 north edge. North pins keep their order and x positions and move down with the edge by the 10% strip
@@ -291,15 +289,15 @@ The block takes the whole static drop limit of the specification, 3% of 0.63 V o
 the slow corner, measured from these bump sites with the macro power figures of the specification.
 The drop of the chip's grid and package above the bump sites adds to it, so the chip's budget must set
 this share aside for ``mtt`` and give the levels above it their own. With the current grid, sign-off's
-drop check read 1.97% on ``VDD`` and 1.88% on ``VSS`` in the base outline (sign-off run S35 on E55),
-and 2.11% on ``VDD`` and 1.99% on ``VSS`` in the final outline (sign-off run S31 on E51).
+drop check read 1.97% on ``VDD`` and 1.88% on ``VSS`` in the base outline (sign-off run S38 on E63),
+and 2.27% on ``VDD`` and 2.02% on ``VSS`` in the final outline (sign-off run S39 on E64).
 
 Scan and test mode
 ------------------
 
 Every flop except the four reset synchronizer flops is a scan flop, 10,587 in all, in 16 chains. Chains
 0 to 14 hold the ``clk`` flops, 701 or 702 each, and chain 15 holds the 59 flops of the ``apb_clk``
-domain (run E55; E51 has 10,581). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan flop has only an
+domain (runs E63 and E64). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan flop has only an
 inverted output, so a chain inverts once per flop, and the chain list of the hand-off views gives
 each chain's flops in shift order. The final outline keeps the base outline's chains and order, so that patterns made for one
 outline hold for the other.
@@ -406,7 +404,7 @@ fresh session the abstract and the three models of a mode were loaded, the block
 of its own with a register on every pin, each output was loaded with the specification's 5 fF (the
 register's pin included), and each corner was timed. The GDS was read with KLayout and its top cell
 held to the abstract's outline. The block's own flat timing, of the netlist with its parasitics, is
-that of sign-off runs S35 (base, E55) and S31 (final, E51).
+that of sign-off runs S38 (base, E63) and S39 (final, E64).
 
 .. list-table::
    :header-rows: 1
@@ -423,37 +421,37 @@ that of sign-off runs S35 (base, E55) and S31 (final, E51).
      - 556.6
      - 641.2
      - 665.9
-     - 542.0
-     - 612.1
-     - 644.5
+     - 534.8
+     - 603.1
+     - 635.5
    * - Setup out of the block, balanced clocks
-     - 480.7
-     - 741.1
-     - 875.8
-     - 576.6
-     - 802.0
-     - 928.3
+     - 479.3
+     - 739.7
+     - 874.4
+     - 626.6
+     - 843.8
+     - 953.7
    * - Hold into the block, balanced clocks
-     - 225.8
+     - 224.3
      - 267.8
      - 150.2
-     - 234.8
-     - 283.6
-     - 167.2
+     - 231.0
+     - 276.1
+     - 158.1
    * - Hold out of the block, balanced clocks
      - 287.4
      - 140.8
      - 32.2
-     - 289.4
-     - 142.8
-     - 21.0
+     - 278.6
+     - 136.0
+     - 0.7
    * - Hold into the block, registers at the clock root
      - -257.1
      - -204.8
      - -174.5
-     - -260.6
-     - -211.8
-     - -187.2
+     - -284.6
+     - -230.2
+     - -200.2
 
 With balanced clocks the models leave out the block's insertion delay, as a top tree balanced to it
 does. With the wrapper's registers at the clock root instead, hold into the block misses by about the
@@ -461,12 +459,11 @@ block's insertion delay (section Clocks), which a top tree must supply. The ``sh
 same hold figures and meet setup by more than 3 ns in both outlines.
 
 The thinnest margin is hold out of the block at FF with balanced clocks: 32.2 ps in the base
-outline (E55) and 21.0 ps in the final (E51, at ``apb_rdata[21]``, against the 300 ps hold
-uncertainty of ``apb_clk``). The block's own sign-off counts its budgets from the
-clock arrival at the reference register ``apb_rdata[0]_reg``, while the model's clock reference in a
-balanced read-back is its earliest clock-tree path, so the two margins differ. A top whose
-``apb_clk`` tree reaches the block's pin later than the capturing registers, or whose flat timing
-reads the block's hold a few picoseconds worse, must add delay at these outputs.
+outline (E63) and 0.7 ps in the final (E64). The block's own sign-off counts its budgets from the
+clock arrival at a reference register of each clock, while the model's clock reference in a
+balanced read-back is its earliest clock-tree path, so the two margins differ. A top whose clock
+tree reaches the block's pin later than the capturing registers, or whose flat timing reads the
+block's hold a few picoseconds worse, must add delay at the outputs with the least margin.
 
 Known weaknesses
 ----------------
@@ -487,9 +484,9 @@ Known weaknesses
        APB side has already failed is not carried out later. This holds only with an ``apb_clk`` of at
        least 60 MHz.
    * - APB read-data hold with balanced clocks
-     - Read back from the models of E55 and E51 with 5 fF on each output, hold out of the block at FF
-       is met by 32.2 ps (base) and 21.0 ps (final, at ``apb_rdata[21]``) when the top's ``apb_clk``
-       tree is balanced to the block's earliest insertion.
+     - Read back from the models of E63 and E64 with 5 fF on each output, hold out of the block at FF
+       is met by 32.2 ps (base) and 0.7 ps (final) when the top's clock trees are balanced to the
+       block's earliest insertion.
    * - Region miss sent again after its fill
      - A region fill that arrives while another region fill of its set waits for a way, or while two
        sets wait at once and both ways of its own set are protected, is dropped, and the block sends

@@ -187,8 +187,8 @@ final database and views within the same ``make signoff``, with setup +10.3 ps a
 +0.8 and -6.2 ps at SS, TT and FF on the final stage's report (3 endpoints at FF). Its signoff run
 failed ``slack``, ``rebuilt`` and ``record`` (28 checks passed), and ``make signoff`` ended with 12
 steps passed and both signoff runs failed. Its pin comparison of E55 with this final layout passed
-(west, east and south pins unchanged, north pins moved down by the strip in order). These figures were not examined further and have no rows
-in the table of runs; the final outline's views and figures in the repository remain E51's.
+(west, east and south pins unchanged, north pins moved down by the strip in order). Its runs are P32 to S36 in the table of runs, and the record
+"Fourteenth pass" diagnoses and mends its hold miss.
 
 
 Not run

@@ -11,29 +11,27 @@ described in the [mtt specification](doc/specification.rst), its ports and regis
 
 ![Routed base and final outlines, 227 x 178.74 and 227 x 160.38 um cores](doc/images/mtt_outlines.png)
 
-The picture shows the routed base outline (run E55, record "Thirteenth pass", left) and the final
-outline (run E51, of the RTL before commit d71d6b7, right), drawn by `make picture` with placement density under the wiring and joined
+The picture shows the routed base outline (run E63, left) and the final outline (run E64, right),
+both of the RTL at head (record "Fourteenth pass"), drawn by `make picture` with placement density under the wiring and joined
 by `make readme-picture`. The region macros lie on the west, the page cluster of four column pairs
 in the centre, the two payload register files in the south-west corner and the pending table in the
 south band. The north strip of the base holds no macro. The final outline is 18.36 um shorter, with
 the region and page macros raised by 12.96 um and the response queue in the south-east.
 
-**Status: the base outline of the RTL at head is laid out (run E55) and misses sign-off on one
-item: the fill port register `fill_data_row[58]_reg` is clocked 50.36 ps after the port-register mean
-at SS, against a limit of 50 ps (S35), and the miss is listed in `signoff/pending`.
-Every other check and every own check pass on it. The final outline of the RTL at head is not laid
-out yet. Its column below, the views under `views/final` and the pin comparison are of run E51, whose
-RTL lacks the region-fill change of review row P5 (commit d71d6b7), so they do not describe the RTL
-at head. Release 1.0 is not declared.**
+**Status: both outlines of the RTL at head are laid out (runs E63 and E64) and pass sign-off with
+the lock compared (SIGNOFF PASS in S38 and S39), with every own check, the scan shift and
+four-state simulations and the pin comparison. Their views are committed under `views/base` and
+`views/final`. No `make signoff` of a clean checkout of this commit has run yet, so release 1.0 is
+not declared.**
 
 ## Targets and results
 
-Base figures come from the sign-off run S35 (E55, `signoff run --record` in the working checkout at
-commit a54d4d5 with the new views in the working tree, lock compared) and from the own checks of the same build inside `make signoff`
-(record "Thirteenth pass"). Final figures come from S31 on E51, of the RTL before commit d71d6b7
-(record "Twelfth pass"). Placement figures are those of P31 and P30.
+Figures come from the sign-off runs S38 (base, E63) and S39 (final, E64), `signoff run --record`
+in the working checkout at commit dc1f73e with the new views in the working tree, lock compared, and
+from the own checks run on the same build (record "Fourteenth pass"). Placement figures are those of
+P31 and P32.
 
-| Target | Limit | Base outline, RTL at head (E55, S35) | Final outline, earlier RTL (E51, S31) |
+| Target | Limit | Base outline (E63, S38) | Final outline (E64, S39) |
 |---|---|---|---|
 | Hit latency | at most 9 cycles | 9 | 9 |
 | Hit throughput | 100% | 100 | 100 |
@@ -42,30 +40,30 @@ commit a54d4d5 with the new views in the working tree, lock compared) and from t
 | Bench runs | all pass | 16 of 16 items | 16 of 16 items |
 | Directed runs with the protection monitor (`make bench-protect`) | pass | pass (RTL, in CI) | pass (same RTL) |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.6% branches |
-| Mutants | 85% general, 70% control | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 |
-| Setup at placement, SS, ideal clocks | within 50 ps of zero | +2.4 ps (P31) | +16.0 ps (P30) |
-| Setup, extracted, SS, both modes | no negative slack | +10.1 ps | +10.2 ps |
-| Hold, extracted, every corner, both modes | no negative slack | +8.1 ps at SS, +11.4 at TT, +7.9 at FF | +8.0 ps at SS, +13.6 at TT, +8.1 at FF |
-| Port register skew | within 50 ps of the mean | **50.36 ps at SS (late side, missed)**, 42.9 at TT, 38.3 at FF | 25.9 ps at SS (late side), 20.7 at TT, 18.0 at FF |
-| Clock slew at TT | at most 60 ps | 46.9 ps | 45.3 ps |
+| Mutants | 85% general, 70% control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| Setup at placement, SS, ideal clocks | within 50 ps of zero | +2.4 ps (P31) | +10.8 ps (P32) |
+| Setup, extracted, SS, both modes | no negative slack | +10.2 ps | +10.5 ps |
+| Hold, extracted, every corner, both modes | no negative slack | +8.1 ps at SS, +11.6 at TT, +8.1 at FF | +8.6 ps at SS, +12.8 at TT, +7.1 at FF |
+| Port register skew | within 50 ps of the mean | 40.5 ps at SS (late side), 36.6 at TT, 34.2 at FF | 33.2 ps at SS (early side), 26.1 at TT, 23.1 at FF |
+| Clock slew at TT | at most 60 ps | 46.9 ps | 45.9 ps |
 | Signal slew, capacitance | at most 320 ps, Liberty limits | pass | pass |
-| Clock insertion at SS | about 400 ps | 439 ps (mean over registers) | 454 ps (mean over registers) |
+| Clock insertion at SS | about 400 ps | 439 ps (mean over registers) | 466 ps (mean over registers) |
 | Equivalence, gate-level runs | pass | pass (24 gate-level runs) | pass (24 gate-level runs) |
 | LVS, routing, grid, placement, macros | pass | pass | pass |
 | DRC | no class beyond a stock block's | pass | pass |
-| Static IR drop | at most 3% per rail | 1.97% (VDD), 1.88% (VSS) | 2.11% (VDD), 1.99% (VSS) |
+| Static IR drop | at most 3% per rail | 1.97% (VDD), 1.88% (VSS) | 2.27% (VDD), 2.02% (VSS) |
 | Scan | 16 chains, one on apb_clk, shift through every chain | pass | pass |
 | Four-state reset | no control output unknown | pass | pass |
-| SLVT share | at most 25% of cells | 2.7% | 2.0% |
-| Utilization | 55% in the final outline | 51.5% (reported only) | 56.7%, inside the check's 53 to 57% |
+| SLVT share | at most 25% of cells | 2.7% | 2.5% |
+| Utilization | 55% in the final outline | 51.5% (reported only) | 57.0%, inside the check's 53 to 57% |
 | Die area | at most 42,450 um2 base, 38,200 um2 final | 42,348 um2 | 38,101 um2 |
-| Standard-cell idle power | at most 15% of full load | 14.4% (2.169 of 15.073 mW) | 14.0% (2.015 of 14.432 mW) |
-| Macros settled: input hold at FF, input and output setup at SS | no negative slack | 46.6, 21.9 and 532.2 ps | 39.6, 20.9 and 569.2 ps |
-| Clock branches | within 50 ps of the mean | within 11.1 ps at every corner | within 24.6 ps at every corner |
-| Protection records' paths, extracted, SS (`make report-paths`) | no negative slack | gates +22.2 ps, registers +27.1 ps, L0 plan +243.2 ps | gates +20.8 ps, registers +72.3 ps, L0 plan +248.9 ps |
-| Logic and pin order held against the base (`[frozen]`) | pass | - | pass (against E50, no change) |
-| Pin comparison of the outlines | kept edges unchanged, north pins in order | - | pass (E50 with E51; E55's pin views equal E50's) |
-| Cells | about 50,000 | 51,738 (39,627 synthesized, 10,591 flops) | 50,014 |
+| Standard-cell idle power | at most 15% of full load | 14.4% (2.169 of 15.073 mW) | 14.4% (2.069 of 14.377 mW) |
+| Macros settled: input hold at FF, input and output setup at SS | no negative slack | 46.6, 21.9 and 532.2 ps | 42.9, 16.5 and 490.1 ps |
+| Clock branches | within 50 ps of the mean | within 11.1 ps at every corner | within 29.6 ps at every corner |
+| Protection records' paths, extracted, SS (`make report-paths`) | no negative slack | gates +22.4 ps, registers +27.2 ps, L0 plan +243.2 ps | gates +24.2 ps, registers +20.5 ps, L0 plan +246.3 ps |
+| Logic and pin order held against the base (`[frozen]`) | pass | - | pass (against the base, no change) |
+| Pin comparison of the outlines | kept edges unchanged, north pins in order | - | pass (E63 with E64) |
+| Cells | about 50,000 | 51,738 (39,627 synthesized, 10,591 flops) | 50,798 |
 
 Run names refer to the [table of runs](runs/README.rst), which holds the records of the runs that
 decided something. The sign-off figures of each run are in `runs/signoff.csv`.
@@ -91,21 +89,23 @@ The RTL synthesizes to 39,647 cells and 10,591 flops.
 
 The cores are 227 x 178.74 um (base, 662 rows) and 227 x 160.38 um (final, 594 rows), for dies of
 42,348 and 38,101 um2 (the final by its outline settings) inside the locked die-area goals, the final die 10.0% shorter. The final
-outline holds 56.7% of its core on E51; 55% would need a die over the locked goal, so the final
+outline holds 57.0% of its core on E64; 55% would need a die over the locked goal, so the final
 core is as tall as that goal allows on whole rows (records "Fifth pass", "Sixth pass" and "Eighth
 pass"). The final outline is built from the base outline's final netlist (`[frozen]` logic
 and pin order), with the base's scan order and its west, south and east pins in place.
 
 ## Closed
 
-- Base outline of the RTL at head (E55), apart from the one port register above: every other check
-  of S35 passes with the lock compared, the own checks, the scan shift and four-state simulations
-  pass, and its views are committed under `views/base` (record "Thirteenth pass").
+- Both outlines of the RTL at head: S38 (base, E63) and S39 (final, E64) end in SIGNOFF PASS with
+  the lock compared, the own checks, the scan shift and four-state simulations, the fault inputs of
+  the own checks and the pin comparison pass, and the views are committed under `views/base` and
+  `views/final` (record "Fourteenth pass").
 - Idle power within the limit after the leakage stage (review rows C18 and C19), with the clock
   tree's balance delays behind the unit gates.
 - Port registers and clock tree: tree buffers are held through every timing repair (row C16), the
   first repair round takes the last delay out of a late branch (rows C13 to C15), and the final
-  outline's clock-leaf stage moves late port registers to an earlier leaf of their own gate. Macro
+  outline's clock-leaf stage moves late port registers to an earlier leaf of their own gate, and the
+  last ECO stage of both outlines resizes the clock gate above port registers that are still late. Macro
   clocking is held to hold at FF and setup at SS on both sides of every macro (row C12).
 - Builds repeat at a fixed thread count: the base outline rebuilt with identical DEFs at every stage
   (record "Ninth pass"), and the final outline's placement and tree stage repeated in three runs
@@ -122,21 +122,14 @@ and pin order), with the base's scan order and its west, south and east pins in 
 
 ## Open
 
-- Port-register skew of the base outline: `fill_data_row[58]_reg` lies 50.36 ps after the mean at SS
-  (limit 50). The tree stage splits the fill port's gate into groups of at least eight registers
-  spread over the south band, and only the final outline runs the clock-leaf stage that moves such
-  registers to an earlier leaf. A trial of that stage's moves on E55, outside the flow, would move 13
-  of 14 late port registers but not this one, which has no earlier leaf of its gate within 45 um
-  (record "Thirteenth pass"), so that stage alone does not mend it.
-- The final outline of the RTL at head: its layout, sign-off, views and the pin comparison against
-  the new base. `make signoff` runs it beside the base's sign-off steps, and it takes about four
-  hours at 8 threads.
-- Release 1.0 is not declared. It needs one `make signoff` of a clean checkout of the commit that
-  holds both outlines' views and recorded figures to end in SIGNOFF PASS with every own check.
-- The models of E55 and E51 (both modes), read back by the commands of `make read-back` with 5 fF on
-  each output and the top's `apb_clk` balanced to the block's earliest insertion, meet hold out of the
-  block at FF by 32.2 ps (base) and 21.0 ps (final, at `apb_rdata[21]`). The integration notes ask a
-  top with a later `apb_clk` or a worse flat reading to add delay there.
+- Release 1.0 is not declared. It needs one `make signoff` of a clean checkout of this commit to end
+  in SIGNOFF PASS with every own check. The layouts of S38 and S39 reuse the databases up to the
+  leakage stage of the `make signoff` of commit afe3e97 by their content stamps, and the last ECO
+  stage, final databases, views and checks ran by `make` in the working checkout on that build.
+- The models of E63 and E64 (both modes), read back by `make read-back` with 5 fF on each output and
+  the top's clocks balanced to the block's earliest insertion, meet hold out of the block at FF by
+  32.2 ps (base) and 0.7 ps (final, endpoint not looked up). The integration notes ask a top with a
+  later clock or a worse flat reading to add delay there.
 - A repair round can make timing worse: nothing in the rounds bounds where a new cell lands, so a slew
   buffer beside one far load or a hold cell far from its load can cost tens of picoseconds once
   routed, which the next round then takes back.
@@ -145,8 +138,12 @@ and pin order), with the base's scan order and its west, south and east pins in 
 - The final outline's routing and repair rounds have not been run twice from one tree database, so
   their repeatability without the mirroring step is not shown. Its placement and tree stage repeated.
 - The tree stage splits a leaf gate by spread only into groups of at least eight registers, so a
-  gate with few, scattered registers keeps a wide tree. The final outline corrects its port registers
-  after the first round, and the base outline keeps the tree stage's groups.
+  gate with few, scattered registers keeps a wide tree. The final outline moves late port registers
+  after the first round, and the last ECO stage resizes the gate above those still late, which in the
+  base outline gave the fill port's gate copy 7.9 ps and left its registers 40.5 ps after the mean.
+- The repair rounds' hold repair left three fill port registers of the final outline 6.2 ps short at
+  FF with over 229 ps of setup slack (RSZ-0064), for a reason not found. The last ECO stage puts hold
+  cells in front of such pins, with 20 cells in E64.
 - Sign-off's comparison of the synthesized netlist with the RTL leaves 4 of its 34,054 compare points (`count_parity`,
   `u_pending.u_fill.data_parity`, `u_pipe.respond_address[0]` and one more)
   undecided, which rest on 64 random runs of 20,000 cycles without a difference rather than on a
@@ -171,8 +168,8 @@ and pin order), with the base's scan order and its west, south and east pins in 
   the earlier line and that page misses again. Translations are correct.
 - The register bank ignores requests for 48 core cycles after a core reset, which assumes an
   `apb_clk` of at least 60 MHz (the integration notes give the access time).
-- The clock-leaf stage repeats the repair round's loading steps and the clock-tree report's choice of
-  port registers.
+- The clock-leaf stage and the last ECO stage repeat the repair round's loading, legalization and
+  routing steps and the clock-tree report's choice of port registers.
 - The placement stage's congestion estimate can stop with the global router's GRT-0228 (an edge usage
   that wraps below zero at an edge of capacity 1); the stage then writes that the estimate was not
   made and leaves out its timing on global routes.
@@ -201,7 +198,7 @@ outside CI.
 
     make ci                     # the test command, as .ci/run calls it
     make place OUTLINE=base     # synthesis, floorplan, global placement with scan stitching, placement
-    make gds OUTLINE=final      # on through the clock tree, routing, the repair rounds (with the clock-leaf stage in the final outline), the leakage stage, the final database and GDS
+    make gds OUTLINE=final      # on through the clock tree, routing, the repair rounds (with the clock-leaf stage in the final outline), the leakage stage, the last ECO stage (make fix), the final database and GDS
     make views OUTLINE=base     # hand-off views: Liberty by mode at SS, TT and FF, LEF, netlist, SDC, SPEF, GDS, pins
     make read-back OUTLINE=base # time the block from its LEF and Liberty in a wrapper, read the GDS
     make picture OUTLINE=base   # layout picture of the routed outline
